@@ -1,0 +1,19 @@
+# =============================================================================
+# tools.mk    Tool commands and their fixed options
+# =============================================================================
+
+# Synthesis
+SYNTH         = gatesyn
+SYNTH_THREADS = 8
+SYNTH_SCRIPT  = tools/synth.tcl
+SYNTH_FLAGS   = --run-record $(@D)/run.json
+SYNTH_VERSION = $(shell $(SYNTH) --version 2>/dev/null | head -n 1)
+
+# Place and route
+PNR = laypnr -no_init -no_splash -exit
+
+# Simulation
+SIM = poppy
+
+# Equivalence
+EQUIV = eqcheck
