@@ -26,6 +26,7 @@ FAMILIES = {
 MULTI_BIT = ("DFFHQNH2V2X", "DFFHQNV2X", "DFFHQNV4X")
 TECH_LEF = "asap7_tech_1x_201209.lef"
 MACROS = ("fakeregfile_128x64", "fakeram_256x128")
+VIEWS = ("lef", "lib", "gds", "macros")
 
 # Names that must never reach the library
 BANNED_FILE = re.compile(r"SLVT|SRAM|_SL[_.]")
@@ -98,7 +99,7 @@ def cell_names(path):
 
 
 def build(platform, folder, extras):
-    lef, lib, gds, macros = (folder / name for name in ("lef", "lib", "gds", "macros"))
+    lef, lib, gds, macros = (folder / name for name in VIEWS)
     for sub in (lef, lib, gds, macros):
         sub.mkdir(parents=True)
 
@@ -219,7 +220,7 @@ def write_manifest(folder, platform, views, counts):
 
 def main():
     parser = argparse.ArgumentParser(description="Copy the ASAP7 kit's RVT and LVT views, without SLVT cells.")
-    parser.add_argument("output", type=Path, help="library folder, replaced as a whole (build/lib)")
+    parser.add_argument("output", type=Path, help="library folder (build/lib); its views and manifest are replaced")
     parser.add_argument("--platform", type=Path,
                         default=Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7")
     parser.add_argument("--extra", action="append", default=[], metavar="FILE",
@@ -227,8 +228,7 @@ def main():
     arguments = parser.parse_args()
 
     output = arguments.output
-    staging = output.with_name(output.name + ".new")
-    rejected = output.with_name(output.name + ".rejected")
+    staging, rejected = output / "staging", output / "rejected"
     for stale in (staging, rejected):
         if stale.exists():
             shutil.rmtree(stale)
@@ -245,10 +245,16 @@ def main():
         print(f"make_library: {len(faults)} faults, library left in {rejected}", file=sys.stderr)
         return 1
 
+    # Swap in the checked views. Other files in the folder, such as a build stamp, stay.
     write_manifest(staging, arguments.platform, views, counts)
-    if output.exists():
-        shutil.rmtree(output)
-    staging.rename(output)
+    for name in VIEWS + ("manifest.txt",):
+        target = output / name
+        if target.is_dir():
+            shutil.rmtree(target)
+        elif target.exists():
+            target.unlink()
+        (staging / name).rename(target)
+    staging.rmdir()
     print(f"make_library: {len(views)} views in {output}")
     return 0
 

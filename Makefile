@@ -1,0 +1,63 @@
+# =============================================================================
+# Makefile    Library, synthesis and the fragments of each area
+# =============================================================================
+
+.DEFAULT_GOAL := all
+
+BUILD  = build
+PYTHON = python3
+STAMP  = $(PYTHON) scripts/stamp.py
+
+-include tools/tools.mk
+-include flow/layout.mk
+-include tb/tb.mk
+-include model/model.mk
+
+.PHONY: all library synth synth-slice synth-top FORCE
+all: library synth
+FORCE:
+
+# A step's stamp holds the SHA-256 of its inputs and is rewritten only when
+# one of them changes, so a step reruns on new content, never on a new date.
+
+# -----------------------------------------------------------------------------
+# Library
+# -----------------------------------------------------------------------------
+KIT         = $(FLOW_HOME)/platforms/asap7
+LIBRARY     = $(BUILD)/lib
+KIT_VIEWS   = $(sort $(wildcard $(KIT)/lef/*.lef $(KIT)/lib/NLDM/*.lib* $(KIT)/gds/*.gds))
+
+library: $(LIBRARY)/manifest.txt
+
+$(LIBRARY)/inputs.sha256: FORCE
+	@$(STAMP) $@ scripts/make_library.py $(KIT_VIEWS)
+
+$(LIBRARY)/manifest.txt: $(LIBRARY)/inputs.sha256
+	$(PYTHON) scripts/make_library.py $(LIBRARY)
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+# Committed RTL only, packages first. The top keeps each slice as a hardened
+# block.
+RTL          = $(shell git ls-files 'rtl/*.sv')
+RTL_ORDERED  = $(filter %_pkg.sv,$(RTL)) $(filter-out %_pkg.sv,$(RTL))
+SYNTH_SDC    = constraints/$*.func.sdc constraints/pagg_common.sdc
+BLACKBOX_pagg_slice =
+BLACKBOX_pagg_top   = pagg_slice
+
+synth: synth-slice synth-top
+synth-slice: $(BUILD)/synth/pagg_slice/synth.v
+synth-top: $(BUILD)/synth/pagg_top/synth.v
+
+$(BUILD)/synth/%/inputs.sha256: $(LIBRARY)/manifest.txt FORCE
+	@$(STAMP) $@ $(RTL_ORDERED) $(SYNTH_SDC) $(SYNTH_SCRIPT) tools/tools.mk $(LIBRARY)/manifest.txt \
+	    --text "$(SYNTH_VERSION)" --text "threads $(SYNTH_THREADS)" --text "blackbox $(BLACKBOX_$*)"
+
+$(BUILD)/synth/%/synth.v: $(BUILD)/synth/%/inputs.sha256
+	rm -rf $(@D)/stages
+	$(SYNTH) $(SYNTH_FLAGS) $(SYNTH_SCRIPT) top=$* out=$(@D) lib=$(LIBRARY) \
+	    sdc=constraints/$*.func.sdc rtl="$(RTL_ORDERED)" blackbox="$(BLACKBOX_$*)" \
+	    threads=$(SYNTH_THREADS) > $(@D)/synth.log 2>&1 || { tail -n 20 $(@D)/synth.log; exit 1; }
+	$(PYTHON) scripts/cell_counts.py $@ --lib $(LIBRARY) --top $* --min-rvt 30 > $(@D)/counts.txt
+	@cat $(@D)/counts.txt
