@@ -1,0 +1,825 @@
+.. ===========================================================================
+.. specification.rst : design specification of rukwa-pagg
+.. ===========================================================================
+
+=================================
+rukwa-pagg design specification
+=================================
+
+1. Design
+=========
+
+rukwa-pagg is the pre-aggregating exchange sender of a query-offload SmartNIC.
+It takes rows of (group key, signed value, destination) at up to four rows a
+cycle, sums the values and counts the rows of each key in four partial-aggregate
+caches, and sends the partial results to the transport engine as messages
+grouped by destination. One instance serves one 400 GbE port, whose 512-bit row
+bus at 800 MHz carries 409.6 Gb/s. The design is built on ASAP7 with RVT and
+LVT cells only, without the SLVT implant.
+
+Everything seen at the ports and registers is given in the interface
+specification and is not repeated here. This document gives the architecture,
+the floorplan and clocking, and the sizes and margins derived from them.
+
+1.1 Hierarchy
+-------------
+
+The design has two levels, and both are hardened. They are listed in the
+following table.
+
+=========  ==============  ===================================  ==================================================
+Level      Module          Instances                            Contents
+=========  ==============  ===================================  ==================================================
+Top        ``pagg_top``    1                                    ingress, crossbar, packer with four staging
+                                                                SRAMs, egress, control ring
+Partition  ``pagg_slice``  4, ``u_slice0`` to ``u_slice3``      input queue, lookup pipeline, eight way SRAMs,
+                                                                eviction queue
+=========  ==============  ===================================  ==================================================
+
+Rows enter at the south edge of the top, are hashed, and go to the slice that
+the hash of their key selects. Each slice updates its cache and sends victims,
+sealed entries and, at the end of a query, all its entries to the packer. The
+packer stages entries by destination in the spine between the slices, and the
+egress sends a destination as a message when it is full or when the query
+ends. The control ring carries the configuration in and the counters out on
+``ring_clk``.
+
+1.2 Targets
+-----------
+
+The design's targets are listed in the following table. The clock,
+uncertainty, IR-drop and throughput targets also stand in the locked sign-off
+limits of the two levels.
+
+==================================  ==============================================================
+Target                              Value
+==================================  ==============================================================
+Clock                               ``core_clk`` 800 MHz at SS, 0.63 V, 100 C, hold also at FF
+Setup and hold uncertainty          35 ps and 10 ps
+On-chip variation                   5% early and late on cells and nets, 10% on SRAM views
+                                    that have a typical corner only
+Throughput                          3.5 rows per cycle sustained on 1,024 uniformly hashed
+                                    groups while credits are open
+Size                                about 21,000 cells a slice and 15,000 in the top, about
+                                    99,000 placed in all, 36 SRAM macros
+Starting utilization                54% at both levels
+Static IR drop                      3% per rail, 1.0% in a slice and 2.0% at the top
+Threshold voltages                  RVT and LVT only, RVT at least 30% of the standard cells
+                                    at each level
+==================================  ==============================================================
+
+2. Clocks, resets and modes
+===========================
+
+2.1 Clocks
+----------
+
+The clocks are listed in the following table. The SDC clock names equal the
+port names.
+
+=============  ========  ===============================  ==========================================
+Clock          Period    Relation                         Registers
+=============  ========  ===============================  ==========================================
+``core_clk``   1.25 ns                                    every data path, both levels
+``ring_clk``   10 ns     asynchronous to ``core_clk``     control ring, top only
+=============  ========  ===============================  ==========================================
+
+A slice has ``core_clk`` alone. Every crossing between the clocks is in the top.
+The configuration reaches the slices as quasi-static ``core_clk`` signals from
+registers in the top, and slice events leave as ``core_clk`` pulses.
+
+The crossings are listed in the following table. Each one returns to idle when
+either side is reset, so that a reset of one side alone never looks like a new
+request to the other side.
+
+===========================  ================  =========================================================
+Crossing                     Direction         Scheme
+===========================  ================  =========================================================
+configuration                ring to core      held value, four-phase request and acknowledge
+counters                     core to ring      snapshot, four-phase request and acknowledge
+ring flush                   ring to core      four-phase request and acknowledge
+ring reset                   ring to core      level, synchronized in two stages without a reset
+===========================  ================  =========================================================
+
+2.2 Resets
+----------
+
+Each clock has an active-low reset, ``core_rst_n`` and ``ring_rst_n``, which is
+asynchronous at the pin. Each level synchronizes the resets it uses in two
+stages and applies them synchronously, because ASAP7 has no scan flop with an
+asynchronous reset. A slice synchronizes ``core_rst_n`` itself. What each reset
+alone does, and the minimum length of each, are given in the interface
+specification, sections 8.1 to 8.4.
+
+The way SRAMs and the staging SRAMs have no reset. After a core reset each
+slice runs its clear walk over the 128 sets (section 4.6) before it issues a
+row, and rows may queue under credits meanwhile. After either reset the core
+reloads its configuration from the ring before ``row_ready`` rises.
+
+2.3 Modes
+---------
+
+The two modes are listed in the following table.
+
+=========  ===============================  ===========  ======================================
+Mode       Clocks                           ``scan_en``  Port budgets
+=========  ===============================  ===========  ======================================
+``func``   ``core_clk`` 1.25 ns,            free         by interface (section 8.3)
+           ``ring_clk`` 10 ns
+``shift``  both clocks 10 ns                1 by case    40% of 10 ns at every port
+                                            analysis
+=========  ===============================  ===========  ======================================
+
+2.4 Scan
+--------
+
+Both levels are fully scanned. The flops are swapped to ``SDFHx1_ASAP7_75t_R``
+after the floorplan and stitched by location after the first global placement.
+This scan flop has only an inverted output, so a chain inverts a pattern once
+for each such cell (interface specification, section 9). Each chain holds
+registers of one clock domain, and no chain ends on the first stage of a
+synchronizer.
+
+A slice has four chains, and the top has 21 scan ports, as the interface
+specification, section 9, numbers them. They serve the sixteen slice chains,
+four chains of the top's ``core_clk`` registers and one of its ``ring_clk``
+registers. The chain lengths follow from the first synthesis. By the register
+estimate of section 7.2 a slice chain holds about 1,200 flops and a top
+``core_clk`` chain about 2,000, which takes about 20 us to load at 100 MHz.
+
+2.5 Clock gating
+----------------
+
+Register banks that load under an enable are clock-gated at both levels. These
+are the input queue entries, the write history, the eviction queue, the skid
+buffer and window beats, the lane registers, the eviction buffers and the ring
+registers. Every gate is the kit's ``ICGx1_ASAP7_75t_R`` behind the wrapper
+``pagg_clock_gate``, whose test enable is ``scan_en``, so that every register
+shifts in ``shift`` mode.
+
+3. Ingress (top)
+================
+
+3.1 Pipeline
+------------
+
+The ingress has three stages. They are listed in the following table.
+
+=====  ================  ==========================================================================
+Stage  Name              Contents
+=====  ================  ==========================================================================
+1      pins              a two-entry FIFO (the skid buffer) of row beats
+2      hash              one beat register, with the slice and set of each slot
+3      dispatch window   up to two beats, W0 (the older) and W1
+=====  ================  ==========================================================================
+
+``row_ready`` is a register. It is 1 in a cycle when the FIFO held fewer than
+two beats at the end of the previous cycle, after that cycle's push and pop
+(``ready_q <= count_next < 2``). It is 0 in reset and until the configuration
+reload is done. A beat pushed in cycle ``t`` can move on in cycle ``t+1``.
+
+The hash register takes the head of the FIFO when it is empty, or when its own
+beat moves on in the same cycle. It keeps, for each slot, CRC bits 1:0 (the
+slice) and 8:2 (the set) of the hash of interface specification, section 3.3.
+Only these nine bits of each CRC are kept.
+
+3.2 Dispatch rule
+-----------------
+
+The dispatch rule below decides which items each slice takes in each cycle.
+The RTL and the reference model both follow it.
+
+Each beat in the window is a list of items in order. For each slot in slot
+order, the list holds the slot's row if its valid bit is 1, and then, if its
+end-of-query bit is 1, one end-of-query marker addressed to all four slices. A
+ring flush is a pseudo-beat that holds one ring-flush marker addressed to all
+four slices. It enters the hash stage in place of a beat, behind every beat
+accepted before the flush request was seen, and goes through the window like a
+beat.
+
+In each cycle every slice ``s`` makes its choice independently. It walks the
+items of W0 and then those of W1 in order, and looks only at the items
+addressed to it, which are the rows whose slice is ``s`` and the markers that
+``s`` has not yet taken. It takes them in that order into its lanes 0, 1, 2
+and 3 while fewer than four lanes are used and the lanes used are fewer than
+its credits. It stops at the first item that it cannot take, which keeps the
+order of each slice across the two beats.
+
+A beat leaves the window at the end of the cycle in which its last item is
+taken by every slice that it is addressed to. The two beats leave
+independently, and a beat with no items leaves at the end of its first cycle
+in the window. When W0 leaves, W1 becomes W0. A beat from the hash stage
+enters the window at the end of a cycle in which the window will hold fewer
+than two beats after that cycle's departures.
+
+3.3 Lane credits
+----------------
+
+The top holds one credit counter for each slice. It is ``IQ_DEPTH`` after reset,
+falls by the lanes used at the end of each cycle, and rises by 1 at the end of
+each cycle in which the slice's ``lane_credit`` is 1. The loop takes four cycles
+(interface specification, section 5.2). Lanes loaded in cycle ``t`` are written
+into the slice's queue at the end of ``t+1`` and can be issued at the earliest
+in ``t+2``. The registered pop makes ``lane_credit`` 1 in ``t+3``, and the
+credit can be spent again in ``t+4``. A slice pops at most one entry a cycle.
+It pops a row whenever its pipeline can take one, which in the steady workload
+is every cycle in which its queue is not empty.
+
+4. Slice partition
+==================
+
+4.1 Input queue
+---------------
+
+The input queue holds ``IQ_DEPTH`` entries, takes up to four writes a cycle in
+lane order and gives one read a cycle. Its entries are the slice's input
+registers, loaded from the lane pins through the write select alone. An entry
+holds a row (key, value, destination, set) or a marker with its type, 111 bits
+in all.
+
+``IQ_DEPTH`` is 12. A credit spent in cycle ``t`` can be spent again at the
+earliest in ``t+4``, so at one row a cycle a slice always has four credits in
+flight, and only the rest of its queue absorbs the uneven arrival that the hash
+gives. The depth was planned at 8, with 4 to 14 accepted. A first estimate of
+the loop under the dispatch rule of section 3.2, with uniformly hashed rows,
+gave 3.43 rows per cycle at 8 entries, 3.55 at 10 and 3.63 at 12, against the
+3.5 required. The depth is therefore set to 12. These figures are estimates.
+The reference model's throughput table over depths 4 to 14 replaces them, and
+the workload run measures the rate at the chosen depth (section 11). A depth
+of 4 leaves no credit for uneven arrival and is expected below 3.2 rows per
+cycle.
+
+4.2 Cache
+---------
+
+The cache has 128 sets of four ways. Each way is a pair of
+``fakeregfile_128x64`` two-port SRAMs, one holding the key and the other the
+valid bit, the destination, the 40-bit sum and the 17-bit count (the entry of
+interface specification, section 4.1). Both clocks of every SRAM are
+``core_clk``. The write mask is tied to all ones, because an entry is always
+written whole.
+
+4.3 Lookup pipeline
+-------------------
+
+The lookup pipeline has five stages. They are listed in the following table.
+
+=====  ========  ===============================================================================
+Stage  Name      Work
+=====  ========  ===============================================================================
+P0     issue     Pop the queue head when the pipeline and the eviction queue can take it.
+                 The head's set drives the read address of the eight SRAMs, which take it at
+                 the end of P0. The row is registered.
+P1     read      The four ways are read, and the read words are registered at the end of P1.
+                 The row's set is compared with the sets of the four writes that the read
+                 cannot see.
+P2     compare   Forwarded entries replace the read words by set and way. The four keys are
+                 compared, and the hit way, else the lowest invalid way, else the way named
+                 by the pointer (a victim) is chosen. Whether that way is the one of the row
+                 ahead is registered as the loop select.
+P3     update    The loop mux takes the row ahead's result when the loop select is set. The
+                 value is added to the sum and one to the count, or the entry is allocated,
+                 and the seal thresholds are tested.
+P4     write     The entry, or an invalid word if it sealed, is written into both SRAMs of
+                 its way at the end of P4. The victim and then the sealed entry go to the
+                 eviction queue. The write enters the write history.
+=====  ========  ===============================================================================
+
+A row's entry is written back five cycles after the row leaves the queue,
+within the limit of six.
+
+4.4 Forwarding
+--------------
+
+The SRAMs take a row's read address at the end of P0 and a write at the end of
+P4, and a read does not rely on the SRAM's behaviour when one address is read
+and written at the same edge. The writes of the four rows ahead of a row are
+therefore invisible to its read, and all four are forwarded by set and way.
+The following table gives where each one is when the row is in P2.
+
+=============  ==================  ================================================================
+Row ahead      Where it is         How the row sees its write
+=============  ==================  ================================================================
+1              P3                  In P2, its key and way count as a valid entry of the set. Its sum,
+                                   count and seal reach the row through the loop mux in P3.
+2              P4                  Its entry, registered at the end of its P3, replaces the read word
+                                   in P2.
+3              history entry 0     Written one edge earlier, it replaces the read word in P2.
+4              history entry 1     Written two edges earlier, it replaces the read word in P2.
+5 and older    SRAM                Written before the row's read address was taken.
+=============  ==================  ================================================================
+
+The write history has two entries (set, way and entry) and shifts every cycle,
+also in cycles without a write. Where several sources hold the same set and
+way, the newest wins. The order is the loop, P4, history entry 0, history
+entry 1 and the SRAM.
+
+The same-key loop runs from P3 to P3. A row may follow a row with the same key
+in the next cycle, and its adder then takes the previous row's sum and count
+through the loop mux, whose select was registered in P2. The loop is the
+slice's critical path (section 8.1). The same mux gives the victim's content
+when a row evicts the way that the row ahead has just written.
+
+A miss takes the lowest invalid way, else the way named by a slice-wide
+two-bit pointer. The pointer advances at the end of P3 of each row that evicts
+a victim. A row in P2 whose row ahead in P3 evicts a victim uses the next
+pointer value.
+
+When the row ahead is in the same set and sealed, its way becomes invalid
+after this row chose its way in P2. In P3 the registered seal bit then selects
+zero into the loop mux, and a row that does not hit takes the lowest invalid
+way again, with the sealed way counted invalid, and drops its victim. A row of
+the same key does not hit there, and allocates afresh. This keeps the result
+and the pointer equal to one-at-a-time updates (interface specification,
+section 4.4).
+
+4.5 Seal and eviction
+---------------------
+
+An entry is sealed after an update or allocation by the thresholds of
+interface specification, section 4.2. The sealed entry goes to the eviction
+queue, and its way is written back invalid. The sum threshold is held to at
+most 2^39 - 2^31 and the count threshold to at most 2^17 - 1, so that one row
+of headroom suffices and no sum or count wraps.
+
+A row can add two entries to the eviction queue, its victim and then its own
+sealed entry. A row issues only when the eviction queue has room for two
+entries for itself and two for each row in P1 to P4. The eviction queue
+therefore holds at least ten entries. Entries leave on ``evict_`` in the order
+they are produced, under the credits of interface specification, section 5.3.
+
+4.6 Walks
+---------
+
+After a core reset the clear walk writes every set invalid without evicting,
+in about 130 cycles, before P0 issues the first row.
+
+A marker at the head of the queue stops issue. Once every earlier row has
+written back, the marker leaves the queue and the flush walk reads every set,
+sends every valid entry to the eviction queue and writes the set back invalid.
+The walk takes a set only when the eviction queue has room for the four
+entries of every set in flight. The flush-done marker of the marker's type
+then follows the last entry. Rows behind the marker are issued after it.
+
+5. Packer and egress (top)
+==========================
+
+The packer takes entries from the four eviction streams into four
+``fakeram_256x128`` single-port staging SRAMs, which hold 16 entries for each
+of the 64 destinations. Entry slot ``n`` of destination ``d`` lies in bank
+``n mod 4`` at address ``4d + n/4``, so one read of the four banks at one
+address gives one 512-bit entry beat. Each bank takes one access a cycle. A
+destination that reaches 16 entries is queued to leave, and while it drains
+its four reads own every bank and writes wait.
+
+A slice goes on with the next query as soon as its flush walk is done.
+The packer therefore stops taking a stream once it has taken that stream's
+flush-done, until the destinations queued for that flush have been read out of
+staging. When all four flush-dones of an end of query are in, every non-empty
+destination is queued, and the last message of the query carries the
+end-of-query flag. A query that leaves nothing staged is closed by a
+header-only message. A ring flush is handled alike, but no message carries the
+end-of-query flag and no header-only message is sent. The message formats and
+these rules are given in the interface specification, sections 6.1 to 6.3.
+
+The egress holds the count of granted message credits. It is 0 after a core
+reset and rises only by the credits that ``credit_*`` returns. A message starts
+when ``min(held, CREDIT_LIMIT)`` is above zero, so lowering the limit never
+discards a credit (interface specification, section 6.4). With no usable
+credit the packer fills, then stops taking from the eviction streams, the
+slices stop issuing, and the ingress stops taking rows.
+
+6. Control ring (top)
+=====================
+
+The ring is a chain of register nodes on ``ring_clk``, entered at ``ring_in_*``
+and left at ``ring_out_*`` two cycles later. It holds the seal thresholds, the
+flush command, the credit limit and the snapshots of the counters, whose map
+is given in the interface specification, section 7. The counters themselves
+count in ``core_clk``. The configuration crosses to ``core_clk`` as a held
+value, the counters come back by a snapshot handshake, and the flush command
+acts like an end-of-query marker of type ring flush (section 2.1).
+
+7. Floorplan
+============
+
+7.1 Arrangement
+---------------
+
+The top is a 2:1 rectangle with its long side south. The slices stand in two
+columns of two, and the top's logic is a spine between the columns, from
+the south edge to the north edge. The plan view is sketched below.
+
+::
+
+    north
+    +------------+-------------+------------+
+    | u_slice0   | spine:      | u_slice2   |
+    | R0, pins   | staging     | MY, pins   |
+    | on east    | SRAMs,      | on west    |
+    +------------+ packer      +------------+
+    | channel    |-------------| channel    |
+    +------------+ ingress,    +------------+
+    | u_slice1   | crossbar,   | u_slice3   |
+    | R0         | egress,     | MY         |
+    |            | ring        |            |
+    +------------+-------------+------------+
+    south: row, msg and credit pins under the spine
+
+Each slice has its pins on a short edge, which faces the spine, on M4 and M6.
+The right column uses mirrored copies (MY), so one hardened block serves all
+four places. The plain channel between the two slices of a column is at most
+12 um wide. The west channel brings ``core_clk``, ``ring_clk``, the resets, the
+ring ports and the scan ports from the west edge to the spine.
+
+In each slice the way SRAMs stand as four columns of two at the end far from
+the pins. The columns form two pairs that face each other (MY and R0) across a
+pin channel of 8 um, and the pairs stand back to back 2.16 um apart, so every
+SRAM pin edge faces logic. With 1.08 um between the two SRAMs of a column, the
+SRAM block is 51.6 x 68.3 um.
+
+In the spine the four staging SRAMs stand upright in two facing pairs north
+of the ingress and egress logic, with the packer's datapath in a 10 um channel
+inside each pair. A strip of 4 um is left free beside each slice's pin edge
+for pin access. The staging SRAMs block M1 to M4 only, so the signals of the
+two north slices pass over them on M5 and M7.
+
+7.2 Derived sizes
+-----------------
+
+The sizes below are plan estimates. The first synthesis replaces the cell
+areas, and the same arithmetic then gives the final sizes.
+
+The average cell area is derived from the kit's Liberty areas rather than
+taken as a flat 0.1 um2. Registers are counted from the widths of this
+specification and the interface specification, and each is taken as the scan
+flop ``SDFHx1_ASAP7_75t_R`` (0.3645 um2). Other cells are taken at 0.080 um2,
+because most logic cells of the kit lie between 0.044 um2 (``INVx1``) and
+0.131 um2 (``XOR2xp5``, ``AO22x1``). The register counts are rounded to 4,800
+for a slice and 8,200 for the top in the arithmetic. The register estimate of
+a slice is given in the following table.
+
+==========================================================  ===========  ==========
+Slice registers                                             Arithmetic         Bits
+==========================================================  ===========  ==========
+Input queue                                                 12 x 111          1,332
+Row registers at the ends of P0, P1 and P2                  3 x 111             333
+Read words at the end of P1                                 4 x 128             512
+Entry, victim and choice at the end of P2                                       200
+New entry and victim at the end of P3                                           268
+Write history                                               2 x 137             274
+Eviction queue                                              12 x 128          1,536
+Port output registers                                                           134
+Walker, pointer, credits, configuration copies                                  180
+Total                                                                         4,769
+==========================================================  ===========  ==========
+
+The register estimate of the top is given in the following table.
+
+==========================================================  ===========  ==========
+Top registers                                               Arithmetic         Bits
+==========================================================  ===========  ==========
+Skid buffer                                                 2 x 416             832
+Hash stage                                                  416 + 36            452
+Dispatch window                                             2 x 472             944
+Lane registers                                              4 x 448           1,792
+Lane credit counters                                        4 x 4                16
+Eviction buffers                                            16 x 130          2,080
+Packer state and staging write register                                         844
+Egress beat, sideband and credits                                               533
+Control ring, snapshots, counters and core copies                               622
+Resets and control                                                               60
+Total                                                                         8,175
+==========================================================  ===========  ==========
+
+The die is a 2:1 rectangle. Its height holds two slices, the channel of 12 um
+and the top's core margins of 2.16 um. Its width holds two slices, the spine
+and the same margins. The spine is four staging SRAMs of 16.72 um, two pin
+channels of 10 um and two pin-access strips of 4 um. With the slice's width
+``w`` and height ``h``, the die's height is ``2h + 16.32`` and its width
+``2w + 99.20``, so the 2:1 ratio gives ``w = 2h - 33.28``. The slice's core, with
+margins of 0.54 um, must hold its cells and SRAMs at 54%, which gives
+``(w - 1.08)(h - 1.08) = 9,801 um2``. The results are given in the following
+table.
+
+======================================  ===============================================  ===============
+Quantity                                Arithmetic                                       Plan estimate
+======================================  ===============================================  ===============
+Slice cells                             plan estimate                                    21,000
+Slice cell area                         4,800 x 0.3645 + 16,200 x 0.080                  3,046 um2
+Way SRAM area                           8 x 8.36 x 33.6                                  2,247 um2
+Slice core area at 54%                  (3,046 + 2,247) / 0.54                           9,801 um2
+Slice outline                           w = 2h - 33.28, (w - 1.08)(h - 1.08) = 9,801     125.9 x 79.6 um
+Slice utilization                       by construction                                  54%
+Spine width                             4 x 16.72 + 2 x 10 + 2 x 4                       94.9 um
+Die height                              2 x 79.6 + 12 + 2 x 2.16                         175.5 um
+Die width                               2 x 125.9 + 94.9 + 2 x 2.16                      351.0 um
+Top core area                           346.7 x 171.2                                    59,354 um2
+Top core less the slices                59,354 - 4 x 125.9 x 79.6                        19,265 um2
+Top cells                               plan estimate                                    15,000
+Top cell area                           8,200 x 0.3645 + 6,800 x 0.080                   3,533 um2
+Staging SRAM area                       4 x 16.72 x 84                                   5,618 um2
+Top utilization                         (3,533 + 5,618) / 19,265                         47.5%
+Spine area south of the staging SRAMs   94.9 x (171.2 - 84)                              8,273 um2
+======================================  ===============================================  ===============
+
+The slice is held at 54%. The top is kept from 54% by this geometry, because
+the slices set its height and the staging SRAMs set the width of its spine,
+and it reaches about 48%. The south part of the spine holds the top's cells at
+about 43% locally. In a slice the SRAM block leaves 73.2 x 78.5 um of core for
+the logic, which holds the slice's cells at about 53% locally.
+
+The average cell area decides the size. With a flat 0.1 um2 a cell the same
+arithmetic gives a slice of 112.9 x 73.1 um and a die of 325.0 x 162.5 um. The
+estimate keeps the planned 21,000 cells for a slice, although the queue at 12
+entries holds 444 register bits more than at 8.
+
+The top's cell count is the weakest estimate. Its registers alone leave 6,800
+cells for the CRC trees, the crossbar and the packer, and the crossbar by
+itself needs about 8,000 (16 lanes of 111 bits, each an 8-to-1 selection of
+about four cells a bit). The top is therefore expected nearer 22,000 cells, at
+which it would reach about 50%. The geometry above does not change with it.
+
+7.3 Pins
+--------
+
+The pins of each edge are counted from the interface specification, sections
+2 and 5.1, and set against the edge and the routing tracks of the kit's
+technology LEF (``asap7_tech_1x_201209.lef``). M4 and M6 run horizontally with
+pitches of 48 nm and 64 nm, and M5 and M7 run vertically with pitches of 48 nm
+and 64 nm. Pins are placed on every second track. The counts are given in the
+following table.
+
+==========================  =====  =======  ======  ============  ==========  =====
+Edge                         Pins  Span     Layers  Tracks        Pin places   Used
+==========================  =====  =======  ======  ============  ==========  =====
+Slice, short edge             651  75.6 um  M4, M6  1,575, 1,181  787, 590      47%
+Top, south, under spine     1,035  94.9 um  M5, M7  1,977, 1,482  988, 741      60%
+Top, west, at the channel     133  12 um    M4, M6  250, 187      125, 93       61%
+==========================  =====  =======  ======  ============  ==========  =====
+
+The slice's 651 pins are 449 ``lane_``, 131 ``evict_``, 57 ``cfg_``, 3 ``stat_``, 9
+``scan_``, and the clock and reset. The span leaves 2 um free at each end of the
+79.6 um edge. The south edge carries the 514 ``row_`` pins, the 516 ``msg_`` pins
+and the 5 ``credit_`` pins. The west edge carries the 86 ``ring_`` pins, the two
+clocks and two resets, and the 43 scan pins.
+
+The south and west pins must lie within the spine and the west channel. A
+slice's abstract blocks M1 to M6, the top's only signal layer above it is M7,
+which runs vertically, and M8 carries power. A top wire can therefore cross a
+slice on M7 but cannot turn over it. A pin under a slice could reach the spine
+only by running north over the slice and east through the channel, which the
+west signals use, and a pin on the west edge beside a slice could not reach it
+at all. The signals of the two north slices (about 650 each) use 1,300 of the
+3,459 vertical tracks over the staging SRAMs, or 38%.
+
+8. Timing budgets
+=================
+
+The figures in this section are read from the kit's Liberty at SS (0.63 V,
+100 C). Flops are RVT and logic is LVT. Each logic cell is taken at 40 ps input
+slew and 5.76 fF load, which is a fan-out of about four with local wire, and
+each flop at 20 ps clock slew. Wire delay is not counted. What is left of the
+period covers it and the clock skew.
+
+8.1 Same-key loop
+-----------------
+
+The same-key loop runs from the registered seal bit, the loop select and the
+P3 result through the loop mux, the 40-bit add and the seal compare back to
+the seal bit. The seal bit and the loop select are each kept in four copies,
+each copy driving 14 or 15 of the 57 mux inputs (sum and count), so their
+clock to output is taken at 11.5 fF. The scan flop gives the inverted seal bit
+that the mux needs. The add is a parallel-prefix adder of six levels. A ripple
+adder of ``FAx1`` cells would take about 80 ps a bit on the carry, or 3.2 ns.
+The seal compare tests ``sum >= T`` and ``sum <= -T`` as two prefix carry trees,
+whose results are ORed. The budget is given in the following table.
+
+=======================================================  ==========================  =====
+Step                                                     Cell                           ps
+=======================================================  ==========================  =====
+Seal bit and loop select, clock to output at 11.5 fF     ``SDFHx1`` RVT                156
+Loop mux                                                 ``AO32x1`` LVT                 65
+Add, propagate and generate                              ``XOR2xp5`` LVT                54
+Add, six prefix levels                                   ``AOI21xp5``, ``OAI21xp5``    270
+Add, sum bits                                            ``XOR2xp5`` LVT                54
+Seal compare, first level                                ``NAND2xp5`` LVT               39
+Seal compare, six prefix levels                          ``AOI21xp5``, ``OAI21xp5``    270
+Seal compare, OR of the two tests                        ``NOR2xp33`` LVT               58
+Cell delay                                                                             966
+Late derate, 5%                                                                         48
+Setup                                                    ``SDFHx1`` RVT                 37
+Setup uncertainty                                                                       35
+Total                                                                                1,086
+Left of the 1,250 ps period for wire and clock skew                                    164
+=======================================================  ==========================  =====
+
+The count side (a 17-bit increment and one compare) is shorter. Should the
+first synthesis miss the loop, the seal compare can be taken from a
+carry-save form of ``sum + value - T`` in parallel with the add, which removes
+one carry tree (about 270 ps) from the loop.
+
+8.2 SRAM read and key compare
+-----------------------------
+
+The way SRAMs give read data 218 ps after the clock edge in their Liberty view,
+which has a typical corner only and takes a 10% derate. P1 registers the read
+words, and P2 forwards, compares and chooses. The budgets of P1 and P2 are
+given in the following table.
+
+=====  ===============================================  =============================  =====
+Stage  Step                                             Cell                              ps
+=====  ===============================================  =============================  =====
+P1     SRAM clock to read data, with the 10% derate     ``fakeregfile_128x64``           240
+P1     Setup and uncertainty                                                              72
+P1     Left for the wire to the read registers                                           938
+P2     Clock to output                                  ``SDFHx1`` RVT                   118
+P2     Forwarding select, two levels                    ``AO22x1`` LVT                   120
+P2     Key compare, bit equality                        ``XNOR2xp5`` LVT                  48
+P2     Key compare, 64-bit AND in three levels          ``NAND4xp75``, ``NOR4xp25``      160
+P2     Way choice, two levels                           ``AOI21xp5`` LVT                  90
+P2     Select fan-out to 128 bits, two buffer levels    ``BUFx4`` LVT                    158
+P2     Entry select, two levels                         ``AO22x1`` LVT                   120
+P2     Late derate, setup and uncertainty                                                113
+P2     Left for wire and clock skew                                                      323
+=====  ===============================================  =============================  =====
+
+The SRAMs leave P1 with most of its period, so the read registers can stand
+at the SRAM pin channels. P2 is the slice's second longest path.
+
+8.3 Port budgets
+----------------
+
+The top's port budgets in ``func`` mode are given in the following table. Each
+budget applies to the interface's inputs and outputs and counts from the mean
+clock arrival at the registers. What is left inside is the period less the
+budget and the setup uncertainty. Every port is driven by
+``BUFx4_ASAP7_75t_R`` and every output carries 5 fF.
+
+=====================  ============  =========  ===============  ==================================
+Interface              Clock         Budget     Left inside      First or last register
+=====================  ============  =========  ===============  ==================================
+``row_*``              ``core_clk``  550 ps     665 ps           skid buffer, ``row_ready``
+``credit_*``           ``core_clk``  625 ps     590 ps           egress credit count
+``msg_*``              ``core_clk``  500 ps     715 ps           egress beat register
+``ring_*``             ``ring_clk``  4.5 ns     5.465 ns         ring frame stages
+``scan_*``             both          40%        60%, less 35 ps  chain ends
+=====================  ============  =========  ===============  ==================================
+
+In ``shift`` mode every port has 40% of 10 ns. ``msg_ready`` is the only input
+with a wide fan-out, because it holds the 515 registers of the output beat. A
+buffer tree of four levels (about 250 ps) fits in the 715 ps left.
+
+The slice's ports have 50% of the period each way, 625 ps outside and 590 ps
+inside. Inputs reach a register through the queue's write select at most, and
+outputs leave registers. Flat timing of the whole design covers the path
+across each boundary. The longest such wire runs from the lane registers in
+the south of the spine to a north slice's pin edge, up to about 200 um on M5.
+With the platform's layer values for M5 (19.3 ohm and 0.172 fF per um) it is
+3.9 kohm and 34 fF, or about 66 ps of wire and 210 ps of one LVT ``BUFx4``
+driving it. Clock to output, driver and wire take about 380 ps of the 625 ps,
+and repeaters shorten it.
+
+8.4 Hold into the SRAMs
+-----------------------
+
+Both SRAM types need 50 ps of hold in their typical view, and the fast corner
+adds 10 ps of uncertainty. An RVT scan flop's clock to output at FF (0.77 V,
+0 C) is about 45 ps at 2.88 fF. Every SRAM input driven from a nearby register
+therefore needs about 15 to 25 ps more delay at the fast corner. These are 80
+inputs of each way SRAM (640 in a slice) and 138 of each staging SRAM (552 in
+the top), and the hold repair adds delay cells there that the first synthesis
+does not count.
+
+9. Power and IR drop
+====================
+
+The static drop is limited to 3% of the supply on each rail. The drops of the
+two levels add, so the limit is shared as 1.0% inside a slice and 2.0% at the
+top. At the typical corner's 0.70 V, where sign-off takes the power, these are
+7 mV and 14 mV.
+
+Sign-off adds 2 mW to the clock-pin power of each SRAM's Liberty view. The SRAM
+power that the grids are sized for is given in the following table.
+
+======================  ======  ======================================  ==========  ==========  ==========
+SRAM                    Clock   Clock-pin power at 800 MHz              Added       Each        Level
+                        pins
+======================  ======  ======================================  ==========  ==========  ==========
+``fakeregfile_128x64``  2       2 x 2 x 1.345 pJ x 0.8 GHz = 4.30 mW    2.00 mW     6.30 mW     50.4 mW
+                                                                                                a slice
+``fakeram_256x128``     1       2 x 1.345 pJ x 0.8 GHz = 2.15 mW        2.00 mW     4.15 mW     16.6 mW
+                                                                                                at the top
+======================  ======  ======================================  ==========  ==========  ==========
+
+The clock-pin energy is 1.345 pJ for each edge in both views. Each SRAM also
+leaks 0.129 mW. The grids and feed points are sized for 6.3 mW a way SRAM.
+
+The routing and supply layers are given in the following table.
+
+=========  ===============  ================================================================
+Level      Signal layers    Supply
+=========  ===============  ================================================================
+Slice      M1 to M6         grid up to M6, supply pins on M6
+Top        M1 to M7         straps on M8 and M9, via stacks to the slices' M6 pins and to
+                            the staging SRAMs, fed at bump points on M9
+=========  ===============  ================================================================
+
+The bump points are given in the integration notes.
+
+10. Library and threshold voltages
+==================================
+
+The library restriction script (``scripts/make_library.py``) builds the
+design's library from the installed kit: the technology and cell LEF, the
+Liberty at SS, TT and FF, and the GDS of the RVT and LVT cells, with the two
+SRAM macros. It fails if any SLVT or SRAM-threshold file or cell reaches the
+library. Synthesis, placement, the clock tree, repair, ECOs, fill and taps
+draw only from it, and sign-off's platform views point to it.
+
+Flops, clock gates and clock buffers are RVT. Logic is LVT at first. A final
+step swaps LVT cells with setup margin to RVT until RVT is at least 30% of the
+functional standard cells at each level (taps, fill and decap aside), counted
+by a project script. By the register estimate of section 7.2 the slice's
+registers are 23% of its cells, so the swap must move about 1,300 logic cells
+of a slice to RVT. The top's registers alone are 55% of its cells.
+
+11. Verification plan
+=====================
+
+The testbench is self-checking against the reference model and is written
+from this specification and the interface specification. Its runs are listed
+in the following table.
+
+===================  ============================================================================
+Run                  What it drives and checks
+===================  ============================================================================
+``workload``         Sustained rows on 1,024 uniformly hashed groups with credits open. Measures
+                     rows per cycle (``FIGURE rows_per_cycle``, at least 3.5) and gives the
+                     activity for power.
+``same_key``         Rows of one key with 0 to 5 rows between them, which covers the loop, P4,
+                     both history entries and the SRAM, and the case of a write four rows
+                     ahead (row 0 key A, rows 1 to 3 other sets, row 4 key A).
+``set_conflict``     Keys of one set missing 3 and 4 rows apart, full sets with victims and the
+                     pointer, and a row that follows a sealing row in the same set.
+``seal``             Back-to-back rows of one key at count thresholds 1, 2 and 64, and the
+                     largest sum threshold with extreme values. Each sealed entry leaves once.
+``query_end``        End of query with unbalanced slices, next-query rows in the same beat (a
+                     marker and a next-query row reaching a slice in one cycle), a credit stall
+                     at the boundary, and queries that stage nothing.
+``credit``           Message credit stalls, the credit limit lowered to 0 and restored, and
+                     back-pressure on each eviction stream while a destination drains.
+``ring``             Register reads and writes through the ring, hop counts, snapshots, and
+                     ring flushes, also of an empty cache. A ring flush ends no query.
+``reset_core``       A core reset alone in mid-traffic, with credits outstanding and in
+                     mid-query, at the minimum length, from all-ones and random start states,
+                     and a row in the first cycle after it ends.
+``reset_ring``       A ring reset alone in mid-traffic, after an odd number of flushes, and in
+                     each cycle of a crossing transfer.
+``reset_both``       Both resets at the minimum length, in either order, from a random start
+                     state.
+``random``           Random mixes of rows, markers, flushes, ring accesses and credit patterns.
+===================  ============================================================================
+
+The models are listed in the following table. They run outside CI, and each
+counterexample they give becomes a testbench case.
+
+===========================  ================================================================
+Model                        What it covers
+===========================  ================================================================
+``model/pagg_messages.m``    Message level: queries, markers, flush-done, the packer's stream
+                             stop, egress credits and ring flushes. Checks order, that each
+                             query is closed once, and deadlock. A message that a state does
+                             not expect is an error.
+``model/pagg_pipeline.m``    P0 to P4 cycle by cycle, with the forwarding window, the write
+                             history, the loop mux, the seal repair and the pointer. Checks
+                             every write against one-at-a-time updates. Its variant with one
+                             history entry must fail.
+``model/pagg_model.py``      Reference model of the aggregates and messages for the
+                             testbench, and the throughput table of the dispatch rule at
+                             ``IQ_DEPTH`` 4 to 14.
+===========================  ================================================================
+
+Project scripts cover what sign-off does not measure: a scan shift simulation
+through every chain, a short four-state simulation in which no control output
+is unknown after reset, flat timing across the hierarchy, the RVT share, and
+the floorplan and scan targets of the placed design (utilization, keep-outs,
+pin sides, macro orientation, chains and routing layers).
+
+At this revision none of the runs and models has been run. Their results, and
+any case that a model's writer had to decide, go into the run records and into
+this specification.
+
+12. Open decisions
+==================
+
+The decisions below may still change with the models' results.
+
+``IQ_DEPTH`` stays at 12 until the reference model's throughput table gives the
+exact rates. A depth below 12 is taken only if it still gives 3.5 rows per
+cycle.
+
+The seal repair and the pointer rule of section 4.4 keep the pipeline equal to
+one-at-a-time updates when a row follows a sealing row of the same set. They
+rest on the pipeline model. Should it find a case they miss, the rule changes,
+and the case becomes a ``same_key`` or ``set_conflict`` testbench case.
