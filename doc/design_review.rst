@@ -46,7 +46,7 @@ The findings of the first review are given in the following table.
        through the loop mux, so A's rows are counted twice.
      - serious
      - The sealed way is written back invalid, and the registered seal bit
-       selects zero into the loop mux, so B allocates afresh. The thresholds
+       turns the loop off, so B starts from zero and allocates afresh. The thresholds
        are held to 2^39 - 2^31 and 2^17 - 1, which leaves one row of
        headroom.
      - ``seal``, pipeline model

@@ -150,10 +150,9 @@ estimate of section 7.2 a slice chain holds about 1,200 flops and a top
 2.5 Clock gating
 ----------------
 
-Register banks that load under an enable are clock-gated at both levels. These
-are the input queue entries, the write history, the eviction queue, the skid
-buffer and window beats, the lane registers, the eviction buffers and the ring
-registers. Every gate is the kit's ``ICGx1_ASAP7_75t_R`` behind the wrapper
+Register banks that load under an enable are clock-gated at both levels, for
+example the input queue and eviction queue entries, the pipeline stage
+registers, the skid buffer and window beats, and the eviction buffers. Every gate is the kit's ``ICGx1_ASAP7_75t_R`` behind the wrapper
 ``pagg_clock_gate``, whose test enable is ``scan_en``, so that every register
 shifts in ``shift`` mode.
 
@@ -270,16 +269,16 @@ Stage  Name      Work
 P0     issue     Pop the queue head when the pipeline and the eviction queue can take it.
                  The head's set drives the read address of the eight SRAMs, which take it at
                  the end of P0. The row is registered.
-P1     read      The four ways are read, and the read words are registered at the end of P1.
-                 The row's set is compared with the sets of the four writes that the read
-                 cannot see.
-P2     compare   Forwarded entries replace the read words by set and way. The four keys are
-                 compared, and the hit way, else the lowest invalid way, else the way named
-                 by the pointer (a victim) is chosen. Whether that way is the one of the row
-                 ahead is registered as the loop select.
-P3     update    The loop mux takes the row ahead's result when the loop select is set. The
-                 value is added to the sum and one to the count, or the entry is allocated,
-                 and the seal thresholds are tested.
+P1     read      The four ways are read, and their keys are compared with the row's key.
+                 The row's set and key are compared with those of the four writes that the
+                 read cannot see. The read words and the results are registered.
+P2     compare   Forwarded entries replace the read words by set and way. The hit way, else
+                 the lowest invalid way, else the way named by the pointer (a victim) is
+                 chosen. Whether that way is the one of the row ahead is registered as the
+                 loop select.
+P3     update    The value is added to the sum and one to the count, or the entry is
+                 allocated, and the seal thresholds are tested. The row ahead's result is
+                 used when the loop select is set, the entry chosen in P2 otherwise.
 P4     write     The entry, or an invalid word if it sealed, is written into both SRAMs of
                  its way at the end of P4. The victim and then the sealed entry go to the
                  eviction queue. The write enters the write history.
@@ -301,7 +300,7 @@ The following table gives where each one is when the row is in P2.
 Row ahead      Where it is         How the row sees its write
 =============  ==================  ================================================================
 1              P3                  In P2, its key and way count as a valid entry of the set. Its sum,
-                                   count and seal reach the row through the loop mux in P3.
+                                   count and seal reach the row through the loop select in P3.
 2              P4                  Its entry, registered at the end of its P3, replaces the read word
                                    in P2.
 3              history entry 0     Written one edge earlier, it replaces the read word in P2.
@@ -315,10 +314,13 @@ way, the newest wins. The order is the loop, P4, history entry 0, history
 entry 1 and the SRAM.
 
 The same-key loop runs from P3 to P3. A row may follow a row with the same key
-in the next cycle, and its adder then takes the previous row's sum and count
-through the loop mux, whose select was registered in P2. The loop is the
-slice's critical path (section 8.1). The same mux gives the victim's content
-when a row evicts the way that the row ahead has just written.
+in the next cycle, and its update then starts from the previous row's result,
+which comes straight from the P4 register. P3 computes the update and the seal
+test from that result and from the entry chosen in P2 side by side, and the
+loop select, registered in P2, picks one of the two at the end. The loop is
+the slice's critical path (section 8.1). The victim's content comes from the
+P4 register in the same way when a row evicts the way that the row ahead has
+just written.
 
 A miss takes the lowest invalid way, else the way named by a slice-wide
 two-bit pointer. The pointer advances at the end of P3 of each row that evicts
@@ -326,9 +328,9 @@ a victim. A row in P2 whose row ahead in P3 evicts a victim uses the next
 pointer value.
 
 When the row ahead is in the same set and sealed, its way becomes invalid
-after this row chose its way in P2. In P3 the registered seal bit then selects
-zero into the loop mux, and a row that does not hit takes the lowest invalid
-way again, with the sealed way counted invalid, and drops its victim. A row of
+after this row chose its way in P2. In P3 the registered seal bit of the row
+ahead then turns the loop off, and a row that does not hit takes the lowest
+invalid way again, with the sealed way counted invalid, and drops its victim. A row of
 the same key does not hit there, and allocates afresh. This keeps the result
 and the pointer equal to one-at-a-time updates (interface specification,
 section 4.4).
@@ -357,8 +359,8 @@ in about 130 cycles, before P0 issues the first row.
 A marker at the head of the queue stops issue. Once every earlier row has
 written back, the marker leaves the queue and the flush walk reads every set,
 sends every valid entry to the eviction queue and writes the set back invalid.
-The walk takes a set only when the eviction queue has room for the four
-entries of every set in flight. The flush-done marker of the marker's type
+A set waits in the walk until the eviction queue can take its entries. The
+flush-done marker of the marker's type
 then follows the last entry. Rows behind the marker are issued after it.
 
 5. Packer and egress (top)
@@ -585,67 +587,66 @@ period covers it and the clock skew.
 8.1 Same-key loop
 -----------------
 
-The same-key loop runs from the registered seal bit, the loop select and the
-P3 result through the loop mux, the 40-bit add and the seal compare back to
-the seal bit. The seal bit and the loop select are each kept in four copies,
-each copy driving 14 or 15 of the 57 mux inputs (sum and count), so their
-clock to output is taken at 11.5 fF. The scan flop gives the inverted seal bit
-that the mux needs. The add is a parallel-prefix adder of six levels. A ripple
-adder of ``FAx1`` cells would take about 80 ps a bit on the carry, or 3.2 ns.
-The seal compare tests ``sum >= T`` and ``sum <= -T`` as two prefix carry trees,
-whose results are ORed. The budget is given in the following table.
+The same-key loop runs from the P4 register through the update and the seal
+test of P3 and the loop select back to the P4 register. The add is a
+parallel-prefix adder of six levels. A ripple adder of ``FAx1`` cells would
+take about 80 ps a bit on the carry, or 3.2 ns. The seal test does not wait
+for the sum. It takes ``sum + value - T`` and ``sum + value + T - 1`` in carry-save
+form beside the adder and needs only their sign bits, one carry tree each.
+The loop select is computed from registers early in the cycle, so its fan-out
+to the 57 bits of sum and count is off the loop. The budget of the seal side,
+the longer one, is given in the following table.
 
 =======================================================  ==========================  =====
 Step                                                     Cell                           ps
 =======================================================  ==========================  =====
-Seal bit and loop select, clock to output at 11.5 fF     ``SDFHx1`` RVT                156
-Loop mux                                                 ``AO32x1`` LVT                 65
-Add, propagate and generate                              ``XOR2xp5`` LVT                54
-Add, six prefix levels                                   ``AOI21xp5``, ``OAI21xp5``    270
-Add, sum bits                                            ``XOR2xp5`` LVT                54
-Seal compare, first level                                ``NAND2xp5`` LVT               39
-Seal compare, six prefix levels                          ``AOI21xp5``, ``OAI21xp5``    270
-Seal compare, OR of the two tests                        ``NOR2xp33`` LVT               58
-Cell delay                                                                             966
-Late derate, 5%                                                                         48
+P4 sum, clock to output                                  ``SDFHx1`` RVT                118
+Carry-save stage, two XOR levels                         ``XOR2xp5`` LVT               108
+Propagate and generate                                   ``XOR2xp5`` LVT                54
+Six prefix levels                                        ``AOI21xp5``, ``OAI21xp5``    270
+Sign bit                                                 ``XOR2xp5`` LVT                54
+OR of the sum and count tests                            ``OR3x1`` LVT                  61
+Loop select                                              ``AO22x1`` LVT                 60
+Cell delay                                                                             725
+Late derate, 5%                                                                         36
 Setup                                                    ``SDFHx1`` RVT                 37
 Setup uncertainty                                                                       35
-Total                                                                                1,086
-Left of the 1,250 ps period for wire and clock skew                                    164
+Total                                                                                  833
+Left of the 1,250 ps period for wire and clock skew                                    417
 =======================================================  ==========================  =====
 
-The count side (a 17-bit increment and one compare) is shorter. Should the
-first synthesis miss the loop, the seal compare can be taken from a
-carry-save form of ``sum + value - T`` in parallel with the add, which removes
-one carry tree (about 270 ps) from the loop.
+The sum side (clock to output, add, loop select) takes about 560 ps of cell
+delay. With the seal test behind the adder the two carry trees would be in
+series, and the loop would take about 1,090 ps and leave about 160 ps.
 
 8.2 SRAM read and key compare
 -----------------------------
 
 The way SRAMs give read data 218 ps after the clock edge in their Liberty view,
-which has a typical corner only and takes a 10% derate. P1 registers the read
-words, and P2 forwards, compares and chooses. The budgets of P1 and P2 are
-given in the following table.
+which has a typical corner only and takes a 10% derate. P1 compares the four
+keys straight from the SRAM outputs and registers the results, and P2
+forwards and chooses. The budgets of P1 and P2 are given in the following
+table.
 
 =====  ===============================================  =============================  =====
 Stage  Step                                             Cell                              ps
 =====  ===============================================  =============================  =====
 P1     SRAM clock to read data, with the 10% derate     ``fakeregfile_128x64``           240
-P1     Setup and uncertainty                                                              72
-P1     Left for the wire to the read registers                                           938
+P1     Key compare, bit equality                        ``XNOR2xp5`` LVT                  48
+P1     Key compare, 64-bit AND in three levels          ``NAND4xp75``, ``NOR4xp25``      160
+P1     Late derate, setup and uncertainty                                                 82
+P1     Left for wire and clock skew                                                      720
 P2     Clock to output                                  ``SDFHx1`` RVT                   118
 P2     Forwarding select, two levels                    ``AO22x1`` LVT                   120
-P2     Key compare, bit equality                        ``XNOR2xp5`` LVT                  48
-P2     Key compare, 64-bit AND in three levels          ``NAND4xp75``, ``NOR4xp25``      160
 P2     Way choice, two levels                           ``AOI21xp5`` LVT                  90
 P2     Select fan-out to 128 bits, two buffer levels    ``BUFx4`` LVT                    158
 P2     Entry select, two levels                         ``AO22x1`` LVT                   120
-P2     Late derate, setup and uncertainty                                                113
-P2     Left for wire and clock skew                                                      323
+P2     Late derate, setup and uncertainty                                                102
+P2     Left for wire and clock skew                                                      542
 =====  ===============================================  =============================  =====
 
-The SRAMs leave P1 with most of its period, so the read registers can stand
-at the SRAM pin channels. P2 is the slice's second longest path.
+Both stages keep more than 500 ps for wire, so the compare in P1 can stand at
+the SRAM pin channels and the SRAM view's uncertainty is well covered.
 
 8.3 Port budgets
 ----------------
@@ -792,7 +793,7 @@ Model                        What it covers
                              query is closed once, and deadlock. A message that a state does
                              not expect is an error.
 ``model/pagg_pipeline.m``    P0 to P4 cycle by cycle, with the forwarding window, the write
-                             history, the loop mux, the seal repair and the pointer. Checks
+                             history, the same-key loop, the seal repair and the pointer. Checks
                              every write against one-at-a-time updates. Its variant with one
                              history entry must fail.
 ``model/pagg_model.py``      Reference model of the aggregates and messages for the
