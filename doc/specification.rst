@@ -140,8 +140,8 @@ for each such cell (interface specification, section 9). Each chain holds
 registers of one clock domain, and no chain ends on the first stage of a
 synchronizer.
 
-A slice has four chains, and the top has 21 scan ports, as the interface
-specification, section 9, numbers them. They serve the sixteen slice chains,
+A slice has four chains, and the top brings 21 chains to its ports, numbered as
+in the interface specification, section 9. They are the sixteen slice chains,
 four chains of the top's ``core_clk`` registers and one of its ``ring_clk``
 registers. The chain lengths follow from the first synthesis. By the register
 estimate of section 7.2 a slice chain holds about 1,200 flops and a top
@@ -152,9 +152,10 @@ estimate of section 7.2 a slice chain holds about 1,200 flops and a top
 
 Register banks that load under an enable are clock-gated at both levels, for
 example the input queue and eviction queue entries, the pipeline stage
-registers, the skid buffer and window beats, and the eviction buffers. Every gate is the kit's ``ICGx1_ASAP7_75t_R`` behind the wrapper
-``pagg_clock_gate``, whose test enable is ``scan_en``, so that every register
-shifts in ``shift`` mode.
+registers, the skid buffer and window beats, and the eviction buffers. Every
+gate is the kit's ``ICGx1_ASAP7_75t_R`` behind the wrapper ``pagg_clock_gate``,
+whose test enable is ``scan_en``, so that every register shifts in ``shift``
+mode.
 
 3. Ingress (top)
 ================
@@ -330,10 +331,10 @@ pointer value.
 When the row ahead is in the same set and sealed, its way becomes invalid
 after this row chose its way in P2. In P3 the registered seal bit of the row
 ahead then turns the loop off, and a row that does not hit takes the lowest
-invalid way again, with the sealed way counted invalid, and drops its victim. A row of
-the same key does not hit there, and allocates afresh. This keeps the result
-and the pointer equal to one-at-a-time updates (interface specification,
-section 4.4).
+invalid way again, with the sealed way counted invalid, and drops its victim.
+A row of the same key does not hit there, and allocates afresh. This keeps the
+result and the pointer equal to one-at-a-time updates (interface
+specification, section 4.4).
 
 4.5 Seal and eviction
 ---------------------
@@ -360,8 +361,8 @@ A marker at the head of the queue stops issue. Once every earlier row has
 written back, the marker leaves the queue and the flush walk reads every set,
 sends every valid entry to the eviction queue and writes the set back invalid.
 A set waits in the walk until the eviction queue can take its entries. The
-flush-done marker of the marker's type
-then follows the last entry. Rows behind the marker are issued after it.
+flush-done marker of the marker's type then follows the last entry. Rows
+behind the marker are issued after it.
 
 5. Packer and egress (top)
 ==========================
@@ -374,10 +375,10 @@ address gives one 512-bit entry beat. Each bank takes one access a cycle. A
 destination that reaches 16 entries is queued to leave, and while it drains
 its four reads own every bank and writes wait.
 
-A slice goes on with the next query as soon as its flush walk is done.
-The packer therefore stops taking a stream once it has taken that stream's
-flush-done, until the destinations queued for that flush have been read out of
-staging. When all four flush-dones of an end of query are in, every non-empty
+A slice goes on with the next query as soon as its flush walk is done. The
+packer therefore stops taking a stream once it has taken that stream's
+flush-done, until the destinations queued for that flush have been read out
+of staging. When all four flush-dones of an end of query are in, every non-empty
 destination is queued, and the last message of the query carries the
 end-of-query flag. A query that leaves nothing staged is closed by a
 header-only message. A ring flush is handled alike, but no message carries the
