@@ -697,7 +697,7 @@ does not count.
 ====================
 
 The static drop is limited to 3% of the supply on each rail. The drops of the
-two levels add, so the limit is shared as 1.0% inside a slice and 2.0% at the
+two levels add, so the limit is divided as 1.0% inside a slice and 2.0% at the
 top. At the typical corner's 0.70 V, where sign-off takes the power, these are
 7 mV and 14 mV.
 
