@@ -1,0 +1,98 @@
+# =============================================================================
+# floorplan.tcl    Die, macros, keep-outs, pins and taps
+# =============================================================================
+
+source flow/stage.tcl
+source flow/pins.tcl
+source flow/floorplan_$level.tcl
+
+proc set_halo {inst halo} {
+  set margin [dbu $halo]
+  odb::dbBox_create $inst $margin $margin $margin $margin
+}
+
+proc keep_out {llx lly urx ury} {
+  odb::dbBlockage_create [ord::get_db_block] [dbu $llx] [dbu $lly] [dbu $urx] [dbu $ury]
+}
+
+# Rows under a keep-out would get end caps inside it: cut them there
+proc cut_rows_under_keepouts {} {
+  set block [ord::get_db_block]
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    foreach row [$block getRows] {
+      set row_box [$row getBBox]
+      if {[$row_box yMin] >= [$box yMax] || [$row_box yMax] <= [$box yMin] ||
+          [$row_box xMin] >= [$box xMax] || [$row_box xMax] <= [$box xMin]} {
+        continue
+      }
+      set site [$row getSite]
+      set step [$row getSpacing]
+      lassign [$row getOrigin] x y
+      set name [$row getName]
+      set orient [$row getOrient]
+      set sites [$row getSiteCount]
+      set left [expr {([$box xMin] - $x) / $step}]
+      set right [expr {([$box xMax] - $x + $step - 1) / $step}]
+      odb::dbRow_destroy $row
+      if {$left > 0} {
+        odb::dbRow_create $block ${name}_a $site $x $y $orient HORIZONTAL $left $step
+      }
+      if {$right < $sites} {
+        odb::dbRow_create $block ${name}_b $site [expr {$x + $right * $step}] $y $orient HORIZONTAL \
+          [expr {$sites - $right}] $step
+      }
+    }
+  }
+}
+
+read_views
+read_verilog $::env(NETLIST)
+link_design $design(top)
+restrict_cells
+read_constraints
+check_constraints $results/1_floorplan.check_setup.rpt
+hook setup
+
+# Synthesized area
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+puts [format "floorplan: cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
+
+# Die, rows and tracks
+lassign [plan_die $cell_area $macro_area] die core
+initialize_floorplan -die_area $die -core_area $core -site $floorplan(site)
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+hook tracks
+set_parasitics
+
+place_blocks
+cut_rows_under_keepouts
+check_macros
+place_level_pins
+
+# Taps
+lassign $floorplan(tap_halo) halo_x halo_y
+tapcell -distance $floorplan(tap_distance) \
+  -tapcell_master $floorplan(tap_master) \
+  -endcap_master $floorplan(tap_master) \
+  -halo_width_x $halo_x -halo_width_y $halo_y
+
+lassign $die die_llx die_lly die_urx die_ury
+lassign $core core_llx core_lly core_urx core_ury
+set core_area [expr {($core_urx - $core_llx) * ($core_ury - $core_lly)}]
+puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um" \
+  [expr {$die_urx - $die_llx}] [expr {$die_ury - $die_lly}] \
+  [expr {$core_urx - $core_llx}] [expr {$core_ury - $core_lly}]]
+report_level_utilization $cell_area $macro_area $core_area
+
+save_stage 1_floorplan

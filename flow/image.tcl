@@ -1,0 +1,24 @@
+# =============================================================================
+# image.tcl    Picture of a placed level
+# =============================================================================
+
+set library $::env(LIBRARY)
+read_lef [glob $library/lef/asap7_tech_*.lef]
+foreach lef [concat [lsort [glob $library/lef/asap7sc7p5t_*.lef $library/macros/*.lef]] $::env(BLOCK_LEFS)] {
+  read_lef $lef
+}
+read_def $::env(DEF)
+
+# Cells, macros, pins and keep-outs, with the supply grid left out
+set options {}
+foreach {control value} {
+  Nets/Power       false
+  Nets/Ground      false
+  Layers/M1        false
+  Layers/M2        false
+  Layers/M3        false
+  "Misc/Scale bar" true
+} {
+  lappend options -display_option [list $control $value]
+}
+save_image -resolution $::env(RESOLUTION) {*}$options $::env(IMAGE)

@@ -1,0 +1,126 @@
+# =============================================================================
+# layout.mk    Floorplan, power grid, scan and placement of both levels
+# =============================================================================
+
+LAYOUT         = $(BUILD)/pnr
+LIBRARY       ?= $(BUILD)/lib
+LAYOUT_THREADS = 8
+PLATFORM_DIR   = $(FLOW_HOME)/platforms/asap7
+IMAGE_TOOL     = openroad -no_init -no_splash -exit
+IMAGES         = doc/images
+RESOLUTION_pagg_slice = 0.2
+RESOLUTION_pagg_top   = 0.5
+
+.PHONY: layout layout-slice layout-top ci-place layout-images check-floorplan
+
+layout: layout-slice layout-top
+layout-slice: $(LAYOUT)/pagg_slice/5_place.odb $(LAYOUT)/pagg_slice/pagg_slice.lef
+layout-top: $(LAYOUT)/pagg_top/5_place.odb
+
+# -----------------------------------------------------------------------------
+# Inputs by level
+# -----------------------------------------------------------------------------
+NETLIST_pagg_slice = $(BUILD)/synth/pagg_slice/synth.v
+NETLIST_pagg_top   = $(BUILD)/synth/pagg_top/synth.v
+SDC_FUNC_pagg_slice  = constraints/pagg_slice.func.sdc
+SDC_SHIFT_pagg_slice = constraints/pagg_slice.shift.sdc
+SDC_FUNC_pagg_top    = constraints/pagg_top.func.sdc
+SDC_SHIFT_pagg_top   = constraints/pagg_top.shift.sdc
+SDC_FILES            = $(SDC_FUNC_$(1)) $(SDC_SHIFT_$(1)) \
+                       $(wildcard constraints/pagg_common.sdc constraints/$(1).crossings.sdc)
+
+# The top sees each slice through the views of its placed block
+BLOCK_LEFS_pagg_slice =
+BLOCK_LIBS_pagg_slice =
+BLOCK_LEFS_pagg_top   = $(LAYOUT)/pagg_slice/pagg_slice.lef
+BLOCK_LIBS_pagg_top   = $(LAYOUT)/pagg_slice/pagg_slice_SS.lib
+EXTRA_INPUTS_pagg_top = flow/pagg_top.pins
+
+PNR_HOOKS ?=
+
+# -----------------------------------------------------------------------------
+# Stages
+# -----------------------------------------------------------------------------
+# Each stage reads the database of the one before. Its stamp holds the sums
+# of its scripts, inputs and settings, so a stage reruns on new content only.
+STAGE_SCRIPT_1_floorplan    = flow/floorplan.tcl flow/floorplan_$(1).tcl flow/pins.tcl
+STAGE_SCRIPT_2_pdn          = flow/pdn.tcl flow/grid_$(1).tcl
+STAGE_SCRIPT_3_scan_swap    = flow/scan_swap.tcl flow/scan.tcl
+STAGE_SCRIPT_4_global_place = flow/global_place.tcl flow/scan.tcl
+STAGE_SCRIPT_5_place        = flow/place.tcl flow/report.tcl
+
+STAGE_SETTINGS_1_floorplan    = design floorplan pdn
+STAGE_SETTINGS_2_pdn          = design floorplan pdn
+STAGE_SETTINGS_3_scan_swap    = design scan
+STAGE_SETTINGS_4_global_place = design scan place
+STAGE_SETTINGS_5_place        = design place
+
+STAGE_INPUT_1_floorplan    = $(NETLIST_$(1)) $(EXTRA_INPUTS_$(1))
+STAGE_INPUT_2_pdn          = $(LAYOUT)/$(1)/1_floorplan.odb
+STAGE_INPUT_3_scan_swap    = $(LAYOUT)/$(1)/2_pdn.odb
+STAGE_INPUT_4_global_place = $(LAYOUT)/$(1)/3_scan_swap.odb
+STAGE_INPUT_5_place        = $(LAYOUT)/$(1)/4_global_place.odb
+
+LAYOUT_STAGES = 1_floorplan 2_pdn 3_scan_swap 4_global_place 5_place
+
+layout_env = LEVEL=$(1) RESULTS=$(LAYOUT)/$(1) THREADS=$(LAYOUT_THREADS) \
+    LIBRARY=$(LIBRARY) PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(NETLIST_$(1)) \
+    SDC_FUNC=$(SDC_FUNC_$(1)) SDC_SHIFT=$(SDC_SHIFT_$(1)) \
+    BLOCK_LEFS="$(BLOCK_LEFS_$(1))" BLOCK_LIBS="$(BLOCK_LIBS_$(1))" PNR_HOOKS="$(PNR_HOOKS)"
+
+define layout_stage
+$(LAYOUT)/$(1)/$(2).inputs: $(STAGE_INPUT_$(2)) $(BLOCK_LEFS_$(1)) $(BLOCK_LIBS_$(1)) $(LIBRARY)/manifest.txt FORCE
+	@mkdir -p $$(@D)
+	@$$(STAMP) $$@ $(STAGE_INPUT_$(2)) $(call STAGE_SCRIPT_$(2),$(1)) flow/stage.tcl flow/settings.tcl \
+	    $(call SDC_FILES,$(1)) $(BLOCK_LEFS_$(1)) $(BLOCK_LIBS_$(1)) $(LIBRARY)/manifest.txt $(PNR_HOOKS) \
+	    --text "$$$$(tclsh flow/settings.tcl flow/settings/$(1).tcl $(STAGE_SETTINGS_$(2)))" \
+	    --text "$$(PNR)" --text "threads $(LAYOUT_THREADS)"
+
+$(LAYOUT)/$(1)/$(2).odb: $(LAYOUT)/$(1)/$(2).inputs
+	@echo "layout: $(1) $(2)"
+	@rm -f $$@ $(LAYOUT)/$(1)/$(2).def
+	@/usr/bin/time -f "$(2): %e s, %M kB" -o $(LAYOUT)/$(1)/$(2).time \
+	    env $(call layout_env,$(1)) $$(PNR) $(firstword $(call STAGE_SCRIPT_$(2),$(1))) \
+	    > $(LAYOUT)/$(1)/$(2).log 2>&1 || { grep -E "^(Error|\[ERROR)" $(LAYOUT)/$(1)/$(2).log | tail -n 5; exit 1; }
+	@cat $(LAYOUT)/$(1)/$(2).time
+endef
+
+$(foreach level,pagg_slice pagg_top,$(foreach stage,$(LAYOUT_STAGES),\
+    $(eval $(call layout_stage,$(level),$(stage)))))
+
+# -----------------------------------------------------------------------------
+# Slice views for the top
+# -----------------------------------------------------------------------------
+$(LAYOUT)/pagg_slice/pagg_slice.lef: $(LAYOUT)/pagg_slice/6_abstract.inputs
+	@echo "layout: pagg_slice views"
+	@/usr/bin/time -f "6_abstract: %e s, %M kB" -o $(LAYOUT)/pagg_slice/6_abstract.time \
+	    env $(call layout_env,pagg_slice) $(PNR) flow/abstract.tcl \
+	    > $(LAYOUT)/pagg_slice/6_abstract.log 2>&1 || { grep -E "^(Error|\[ERROR)" $(LAYOUT)/pagg_slice/6_abstract.log | tail -n 5; exit 1; }
+	@cat $(LAYOUT)/pagg_slice/6_abstract.time
+
+$(LAYOUT)/pagg_slice/pagg_slice_SS.lib: $(LAYOUT)/pagg_slice/pagg_slice.lef
+
+$(LAYOUT)/pagg_slice/6_abstract.inputs: $(LAYOUT)/pagg_slice/5_place.odb FORCE
+	@$(STAMP) $@ $< flow/abstract.tcl flow/stage.tcl $(call SDC_FILES,pagg_slice) \
+	    --text "$$(tclsh flow/settings.tcl flow/settings/pagg_slice.tcl design)" --text "$(PNR)"
+
+# -----------------------------------------------------------------------------
+# Checks and pictures
+# -----------------------------------------------------------------------------
+# The slice through global placement, with every check that stops a stage:
+# unmatched constraint names, check_setup, macro legality and the supplies
+ci-place: $(LAYOUT)/pagg_slice/4_global_place.odb
+	$(PYTHON) scripts/check_floorplan.py pagg_slice --results $(LAYOUT)/pagg_slice \
+	    --stage 4_global_place --library $(LIBRARY)
+
+check-floorplan: layout
+	$(PYTHON) scripts/check_floorplan.py pagg_slice --results $(LAYOUT)/pagg_slice --library $(LIBRARY)
+	$(PYTHON) scripts/check_floorplan.py pagg_top --results $(LAYOUT)/pagg_top --library $(LIBRARY) \
+	    --lef $(LAYOUT)/pagg_slice/pagg_slice.lef
+
+layout-images: $(IMAGES)/pagg_slice_placed.png $(IMAGES)/pagg_top_placed.png
+
+$(IMAGES)/%_placed.png: $(LAYOUT)/%/5_place.odb flow/image.tcl
+	env LEVEL=$* LIBRARY=$(LIBRARY) DEF=$(LAYOUT)/$*/5_place.def IMAGE=$@ RESOLUTION=$(RESOLUTION_$*) \
+	    BLOCK_LEFS="$(BLOCK_LEFS_$*)" QT_QPA_PLATFORM=offscreen \
+	    $(IMAGE_TOOL) flow/image.tcl > $(LAYOUT)/$*/image.log 2>&1 || { tail -n 5 $(LAYOUT)/$*/image.log; exit 1; }

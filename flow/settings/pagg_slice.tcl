@@ -1,0 +1,79 @@
+# =============================================================================
+# pagg_slice.tcl    Layout settings of the slice partition
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Design
+# -----------------------------------------------------------------------------
+set design(top)              pagg_slice
+set design(modes)            {func shift}
+set design(corner)           SS
+set design(thresholds)       {RVT LVT}
+set design(signal_layers)    M2-M6
+set design(clock_layers)     M4-M6
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+# The height is fixed by the top: two slices and a channel fill half its width.
+set floorplan(utilization)   0.54
+set floorplan(die_height)    75.06
+set floorplan(core_margin)   0.54
+set floorplan(site)          asap7sc7p5t
+
+set floorplan(ram_master)    fakeregfile_128x64
+set floorplan(ram_columns)   4
+set floorplan(ram_rows)      2
+set floorplan(ram_channel)   8.0
+set floorplan(ram_gap)       2.16
+set floorplan(ram_halo)      1.0
+
+set floorplan(pin_edge)      east
+set floorplan(pin_layers)    {M4 M6}
+set floorplan(pin_groups)    {lane_ evict_ cfg_ stat_ scan_}
+set floorplan(pin_middle)    {core_clk core_rst_n}
+set floorplan(pin_margin)    2.0
+
+set floorplan(tap_master)    TAPCELL_ASAP7_75t_R
+set floorplan(tap_distance)  25
+set floorplan(tap_halo)      {1.0 1.0}
+
+# -----------------------------------------------------------------------------
+# Power grid
+# -----------------------------------------------------------------------------
+set pdn(rail_width)          0.018
+set pdn(m5_width)            0.12
+set pdn(m5_spacing)          0.072
+set pdn(m5_pitch)            2.16
+set pdn(m5_offset)           0.3
+set pdn(m6_width)            0.288
+set pdn(m6_spacing)          0.096
+set pdn(m6_pitch)            5.4
+set pdn(m6_offset)           0.513
+set pdn(ram_m5_width)        0.12
+set pdn(ram_m5_pitch)        1.08
+set pdn(pin_layer)           M6
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+# One line a chain: clock, scan input, scan output
+set scan(chains) {
+  {core_clk scan_in[0] scan_out[0]}
+  {core_clk scan_in[1] scan_out[1]}
+  {core_clk scan_in[2] scan_out[2]}
+  {core_clk scan_in[3] scan_out[3]}
+}
+set scan(enable)             scan_en
+set scan(exclude)            {*u_sync_* *u_reset_sync.*}
+set scan(enable_fanout)      24
+set scan(enable_buffer)      BUFx4_ASAP7_75t_R
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+set place(density)           0.62
+set place(seed)              1
+set place(setup_margin)      0
+set place(hold_margin)       0
+set place(effort)            normal

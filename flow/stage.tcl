@@ -1,0 +1,234 @@
+# =============================================================================
+# stage.tcl    Views, constraints and databases shared by the stages
+# =============================================================================
+
+set level   $::env(LEVEL)
+set results $::env(RESULTS)
+source flow/settings/$level.tcl
+
+set_thread_count $::env(THREADS)
+
+proc hook {name} {
+  if {[info commands pnr_hook_$name] ne ""} {
+    pnr_hook_$name
+  }
+}
+
+if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
+  source $::env(PNR_HOOKS)
+}
+
+# -----------------------------------------------------------------------------
+# Views
+# -----------------------------------------------------------------------------
+proc liberty_files {} {
+  global design
+  set library $::env(LIBRARY)
+  set files {}
+  foreach vt $design(thresholds) {
+    lappend files {*}[lsort [glob $library/lib/*_${vt}_$design(corner)_nldm_*.lib]]
+  }
+  lappend files {*}[lsort [glob $library/macros/*.lib]]
+  lappend files {*}$::env(BLOCK_LIBS)
+  return $files
+}
+
+proc read_views {} {
+  global design
+  set library $::env(LIBRARY)
+  read_lef [glob $library/lef/asap7_tech_*.lef]
+  foreach lef [lsort [glob $library/lef/asap7sc7p5t_*.lef]] {
+    read_lef $lef
+  }
+  foreach lef [concat [lsort [glob $library/macros/*.lef]] $::env(BLOCK_LEFS)] {
+    read_lef $lef
+  }
+  foreach lib [liberty_files] {
+    read_liberty $lib
+  }
+}
+
+# Cells that repair must not pick. DFFHQx4 has no scan twin, and the
+# clock gates and scan flops are placed by hand.
+proc restrict_cells {} {
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* ICG*}
+}
+
+# A name in the constraints that matches nothing stops the stage, since
+# the timer only warns and leaves the constraint out.
+proc read_constraints {} {
+  global design
+  foreach mode $design(modes) {
+    set file $::env(SDC_[string toupper $mode])
+    utl::teeStringBegin
+    read_sdc -mode $mode $file
+    set text [utl::teeStringEnd]
+    set unmatched [regexp -all -inline -line {^.*(not found|does nothing).*$} $text]
+    if {[llength $unmatched]} {
+      error "constraints: $file names what is not in the design: [join $unmatched {; }]"
+    }
+    define_scene $design(corner)_$mode -mode $mode -liberty [liberty_files]
+  }
+  set_mode [lindex $design(modes) 0]
+}
+
+# Every endpoint constrained and every input and output given a delay,
+# in every mode
+proc check_constraints {report} {
+  global design
+  set out [open $report w]
+  set faults 0
+  foreach mode $design(modes) {
+    set_mode $mode
+    utl::teeStringBegin
+    check_setup -verbose
+    set text [utl::teeStringEnd]
+    puts $out "mode $mode\n$text"
+    incr faults [regexp -all -line {^Warning:} $text]
+  }
+  close $out
+  set_mode [lindex $design(modes) 0]
+  if {$faults} {
+    error "constraints: $faults check_setup warnings, see $report"
+  }
+}
+
+# Macros inside the core, on the placement grid and apart, halos included
+proc check_macros {} {
+  set block [ord::get_db_block]
+  lassign [lmap value [core_box] { dbu $value }] core_llx core_lly core_urx core_ury
+  set site [[lindex [$block getRows] 0] getSite]
+  set pitch_x [$site getWidth]
+  set pitch_y [$site getHeight]
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  set faults {}
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set name [$inst getName]
+    set box [$inst getBBox]
+    set llx [$box xMin]
+    set lly [$box yMin]
+    set urx [$box xMax]
+    set ury [$box yMax]
+    if {![$inst isFixed]} {
+      lappend faults "$name is not fixed"
+    }
+    if {$llx < $core_llx || $lly < $core_lly || $urx > $core_urx || $ury > $core_ury} {
+      lappend faults "$name lies outside the core"
+    }
+    if {$llx % $grid || $lly % $grid} {
+      lappend faults "$name is off the manufacturing grid"
+    }
+    if {($lly - $core_lly) % $pitch_y} {
+      lappend faults "$name is off the row grid"
+    }
+    set halo [$inst getHalo]
+    if {$halo ne "NULL"} {
+      set llx [expr {$llx - [$halo xMin]}]
+      set lly [expr {$lly - [$halo yMin]}]
+      set urx [expr {$urx + [$halo xMax]}]
+      set ury [expr {$ury + [$halo yMax]}]
+    }
+    foreach other $boxes {
+      lassign $other other_name x1 y1 x2 y2
+      if {$llx < $x2 && $x1 < $urx && $lly < $y2 && $y1 < $ury} {
+        lappend faults "$name overlaps $other_name"
+      }
+    }
+    lappend boxes [list $name $llx $lly $urx $ury]
+  }
+  if {[llength $faults]} {
+    error "macros: [join $faults {; }]"
+  }
+  puts "macros: [llength $boxes] placed legally"
+}
+
+# Every supply pin on its net, and each net one connected grid
+proc check_supplies {report {floorplanning 0}} {
+  set floating {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        lappend floating [$inst getName]/[[$iterm getMTerm] getName]
+      }
+    }
+  }
+  if {[llength $floating]} {
+    error "supplies: [llength $floating] supply pins on no net, first [lindex $floating 0]"
+  }
+  foreach net {VDD VSS} {
+    if {$floorplanning} {
+      check_power_grid -net $net -floorplanning -error_file $report.$net
+    } else {
+      check_power_grid -net $net -error_file $report.$net
+    }
+  }
+}
+
+proc set_parasitics {} {
+  global design
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_routing_layers -signal $design(signal_layers) -clock $design(clock_layers)
+}
+
+# -----------------------------------------------------------------------------
+# Databases
+# -----------------------------------------------------------------------------
+proc load_stage {name} {
+  read_views
+  read_db $::results/$name.odb
+  restrict_cells
+  read_constraints
+  set_parasitics
+}
+
+proc save_stage {name} {
+  write_db $::results/$name.odb
+  write_def $::results/$name.def
+}
+
+proc die_box {} {
+  set block [ord::get_db_block]
+  set box [$block getDieArea]
+  set unit [$block getDbUnitsPerMicron]
+  lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {double($value) / $unit} }
+}
+
+proc core_box {} {
+  set block [ord::get_db_block]
+  set box [$block getCoreArea]
+  set unit [$block getDbUnitsPerMicron]
+  lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {double($value) / $unit} }
+}
+
+proc microns {value} {
+  expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}
+}
+
+proc dbu {value} {
+  expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+proc find_site {name} {
+  foreach lib [[ord::get_db] getLibs] {
+    set site [$lib findSite $name]
+    if {$site ne "NULL"} {
+      return $site
+    }
+  }
+  error "no site $name"
+}
+
+proc instances_of {master} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend found [list [$inst getName] $inst]
+    }
+  }
+  lmap pair [lsort -dictionary -index 0 $found] { lindex $pair 1 }
+}
