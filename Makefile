@@ -42,7 +42,8 @@ $(LIBRARY)/manifest.txt: $(LIBRARY)/inputs.sha256
 # block.
 RTL          = $(shell git ls-files 'rtl/*.sv')
 RTL_ORDERED  = $(filter %_pkg.sv,$(RTL)) $(filter-out %_pkg.sv,$(RTL))
-SYNTH_SDC    = constraints/$*.func.sdc constraints/pagg_common.sdc
+SDC          = $(shell git ls-files 'constraints/*.sdc')
+SYNTH_SDC    = $(filter constraints/$*.func.sdc constraints/$*.crossings.sdc constraints/pagg_common.sdc,$(SDC))
 BLACKBOX_pagg_slice =
 BLACKBOX_pagg_top   = pagg_slice
 

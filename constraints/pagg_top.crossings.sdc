@@ -1,0 +1,33 @@
+# =============================================================================
+# pagg_top.crossings.sdc    Asynchronous resets and clock crossings of the top
+# =============================================================================
+# Sourced by both mode files of the top. Times in ps.
+
+# -----------------------------------------------------------------------------
+# Resets
+# -----------------------------------------------------------------------------
+# Both reset pins are asynchronous and feed only the first stages of the
+# two-stage synchronizers, here and inside each slice. Each is bounded to one
+# core period in place of a port budget, with no hold check, because the
+# synchronizer resolves a late edge.
+set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] 1250
+set_max_delay -ignore_clock_latency -from [get_ports ring_rst_n] 1250
+set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
+
+# -----------------------------------------------------------------------------
+# Crossings between core_clk and ring_clk
+# -----------------------------------------------------------------------------
+# Crossing ends, by the names of the synchronizer and crossing registers
+set first_stages  [get_cells -hierarchical {*u_sync_*.stage1_q*}]
+set core_copies   [get_cells -hierarchical {u_cdc_config.core_*}]
+set ring_snapshot [get_cells -hierarchical {u_ring_stats.snapshot_q*}]
+
+# Every crossing is a four-phase handshake through a pagg_sync first stage,
+# with its data held on the sending side and taken under the synchronized
+# request. The two clocks are asynchronous, so each crossing is bounded to
+# one core period, the shorter one, which keeps every bit of a held word
+# ahead of its request. Hold does not apply across the two clocks.
+set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [concat $first_stages $core_copies] 1250
+set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [concat $first_stages $ring_snapshot] 1250
+set_false_path -hold -from [get_clocks ring_clk] -to [concat $first_stages $core_copies]
+set_false_path -hold -from [get_clocks core_clk] -to [concat $first_stages $ring_snapshot]

@@ -1,0 +1,73 @@
+# =============================================================================
+# pagg_top.func.sdc    Top level, functional mode
+# =============================================================================
+# Times in ps, capacitances in fF.
+
+# -----------------------------------------------------------------------------
+# Clocks
+# -----------------------------------------------------------------------------
+create_clock -name core_clk -period 1250  [get_ports core_clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+
+source [file join [file dirname [info script]] pagg_common.sdc]
+
+# The staging SRAMs have a typical view only, so they take twice the derate
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+
+source /opt/signoff/sdc.tcl
+
+# -----------------------------------------------------------------------------
+# Ports on core_clk
+# -----------------------------------------------------------------------------
+set core [at_mean_arrival core_clk]
+
+# Row ingress
+set_input_delay  {*}$core -min   0 [get_ports {row_valid row_data[*]}]
+set_input_delay  {*}$core -max 550 [get_ports {row_valid row_data[*]}]
+set_output_delay {*}$core -min   0 [get_ports row_ready]
+set_output_delay {*}$core -max 550 [get_ports row_ready]
+
+# Message egress
+set_input_delay  {*}$core -min   0 [get_ports msg_ready]
+set_input_delay  {*}$core -max 500 [get_ports msg_ready]
+set_output_delay {*}$core -min   0 [get_ports {msg_valid msg_data[*] msg_first msg_last}]
+set_output_delay {*}$core -max 500 [get_ports {msg_valid msg_data[*] msg_first msg_last}]
+
+# Message credits
+set_input_delay  {*}$core -min   0 [get_ports {credit_valid credit_count[*]}]
+set_input_delay  {*}$core -max 625 [get_ports {credit_valid credit_count[*]}]
+
+# Scan chains 0 to 19 and the enable, at 40% of the period. The enable also
+# reaches ring_clk registers once chain 20 is stitched, and has core_clk as
+# its only clock, so those paths are timed from core_clk.
+set core_scan_in  [get_ports {scan_en scan_in[*]}]
+set core_scan_out [get_ports {scan_out[*]}]
+set core_scan_in  [delete_from_list $core_scan_in  [get_ports {scan_in[20]}]]
+set core_scan_out [delete_from_list $core_scan_out [get_ports {scan_out[20]}]]
+set_input_delay  {*}$core -min   0 $core_scan_in
+set_input_delay  {*}$core -max 500 $core_scan_in
+set_output_delay {*}$core -min   0 $core_scan_out
+set_output_delay {*}$core -max 500 $core_scan_out
+
+# -----------------------------------------------------------------------------
+# Ports on ring_clk
+# -----------------------------------------------------------------------------
+set ring [at_mean_arrival ring_clk]
+
+# Control ring
+set_input_delay  {*}$ring -min    0 [get_ports {ring_in_*}]
+set_input_delay  {*}$ring -max 4500 [get_ports {ring_in_*}]
+set_output_delay {*}$ring -min    0 [get_ports {ring_out_*}]
+set_output_delay {*}$ring -max 4500 [get_ports {ring_out_*}]
+
+# Scan chain 20, at 40% of the period
+set_input_delay  {*}$ring -min    0 [get_ports {scan_in[20]}]
+set_input_delay  {*}$ring -max 4000 [get_ports {scan_in[20]}]
+set_output_delay {*}$ring -min    0 [get_ports {scan_out[20]}]
+set_output_delay {*}$ring -max 4000 [get_ports {scan_out[20]}]
+
+# -----------------------------------------------------------------------------
+# Resets and crossings
+# -----------------------------------------------------------------------------
+source [file join [file dirname [info script]] pagg_top.crossings.sdc]

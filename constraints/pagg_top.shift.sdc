@@ -1,0 +1,56 @@
+# =============================================================================
+# pagg_top.shift.sdc    Top level, scan shift mode
+# =============================================================================
+# Times in ps, capacitances in fF.
+
+# -----------------------------------------------------------------------------
+# Clocks
+# -----------------------------------------------------------------------------
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+
+# scan_en is 1 for the whole of a shift, so the timer follows the scan path
+# of each flop and sees every clock gate held open through its SE pin.
+set_case_analysis 1 [get_ports scan_en]
+
+source [file join [file dirname [info script]] pagg_common.sdc]
+
+# The staging SRAMs have a typical view only, so they take twice the derate
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+
+source /opt/signoff/sdc.tcl
+
+# -----------------------------------------------------------------------------
+# Ports on core_clk
+# -----------------------------------------------------------------------------
+# Every port at 40% of the period
+set core [at_mean_arrival core_clk]
+
+set core_inputs  [get_ports {row_valid row_data[*] msg_ready credit_valid credit_count[*] scan_in[*]}]
+set core_outputs [get_ports {row_ready msg_valid msg_data[*] msg_first msg_last scan_out[*]}]
+set core_inputs  [delete_from_list $core_inputs  [get_ports {scan_in[20]}]]
+set core_outputs [delete_from_list $core_outputs [get_ports {scan_out[20]}]]
+
+set_input_delay  {*}$core -min    0 $core_inputs
+set_input_delay  {*}$core -max 4000 $core_inputs
+set_output_delay {*}$core -min    0 $core_outputs
+set_output_delay {*}$core -max 4000 $core_outputs
+
+# -----------------------------------------------------------------------------
+# Ports on ring_clk
+# -----------------------------------------------------------------------------
+set ring [at_mean_arrival ring_clk]
+
+set ring_inputs  [get_ports {ring_in_* scan_in[20]}]
+set ring_outputs [get_ports {ring_out_* scan_out[20]}]
+
+set_input_delay  {*}$ring -min    0 $ring_inputs
+set_input_delay  {*}$ring -max 4000 $ring_inputs
+set_output_delay {*}$ring -min    0 $ring_outputs
+set_output_delay {*}$ring -max 4000 $ring_outputs
+
+# -----------------------------------------------------------------------------
+# Resets and crossings
+# -----------------------------------------------------------------------------
+source [file join [file dirname [info script]] pagg_top.crossings.sdc]
