@@ -74,6 +74,11 @@ read_rtl {*}$sources {*}$option(rtl)
 # The SDC sources the sign-off helper for its port budgets
 read_sdc -read_dir /opt/signoff $option(sdc)
 
+# Port budgets count from the registers' mean clock arrival. gatesyn counts
+# them from the clock source and takes the estimated tree depth off every
+# output budget unless the clocks arrive as given.
+set_clock_latency 0 [all_clocks]
+
 # -----------------------------------------------------------------------------
 # Synthesis and results
 # -----------------------------------------------------------------------------
