@@ -3,6 +3,7 @@
 # =============================================================================
 
 source flow/stage.tcl
+source $::env(GEOMETRY)
 source flow/pins.tcl
 source flow/floorplan_$level.tcl
 
@@ -54,11 +55,16 @@ read_constraints
 check_constraints $results/1_floorplan.check_setup.rpt
 hook setup
 
-# Synthesized area
+# Synthesized area, each flop counted as the scan flop it becomes
+source flow/scan.tcl
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
+  set twin [scan_twin [$master getName]]
+  if {$twin ne "" && ![excluded_from_scan [$inst getName]]} {
+    set master [[ord::get_db] findMaster $twin]
+  }
   set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
@@ -66,7 +72,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-puts [format "floorplan: cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
+puts [format "floorplan: cells %.1f um2 with scan flops, macros %.1f um2" $cell_area $macro_area]
 
 # Die, rows and tracks
 lassign [plan_die $cell_area $macro_area] die core

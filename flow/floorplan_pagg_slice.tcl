@@ -2,17 +2,10 @@
 # floorplan_pagg_slice.tcl    Slice outline, way SRAMs and pin edge
 # =============================================================================
 
-# Fixed height, width from the synthesized area
+# Outline from the geometry of both levels
 proc plan_die {cell_area macro_area} {
-  global floorplan
-  set margin $floorplan(core_margin)
-  set site_width [microns [[find_site $floorplan(site)] getWidth]]
-  set core_height [expr {$floorplan(die_height) - 2 * $margin}]
-  set core_width [expr {($cell_area + $macro_area) / $floorplan(utilization) / $core_height}]
-  set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-  set die_width [expr {$core_width + 2 * $margin}]
-  list [list 0 0 $die_width $floorplan(die_height)] \
-    [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+  global geometry
+  list $geometry(slice_die) $geometry(slice_core)
 }
 
 # -----------------------------------------------------------------------------
@@ -33,8 +26,7 @@ proc place_blocks {} {
   set width [microns [$master getWidth]]
   set height [microns [$master getHeight]]
   set row_height [microns [[find_site $floorplan(site)] getHeight]]
-  set row_pitch [expr {ceil(($height + 2 * $floorplan(ram_halo)) / $row_height) * $row_height}]
-  set stack_gap [expr {$row_pitch - $height}]
+  set row_pitch [expr {$height + $floorplan(ram_stack_gap)}]
   set stack [expr {($floorplan(ram_rows) - 1) * $row_pitch + $height}]
   set bottom [expr {$core_lly + floor(($core_ury - $core_lly - $stack) / 2 / $row_height) * $row_height}]
 

@@ -9,7 +9,7 @@ PLATFORM_DIR   = $(FLOW_HOME)/platforms/asap7
 IMAGE_TOOL     = openroad -no_init -no_splash -exit
 IMAGES         = doc/images
 RESOLUTION_pagg_slice = 0.2
-RESOLUTION_pagg_top   = 0.5
+RESOLUTION_pagg_top   = 0.22
 
 .PHONY: layout layout-slice layout-top ci-place layout-images check-floorplan
 
@@ -35,27 +35,41 @@ BLOCK_LIBS_pagg_slice =
 BLOCK_LEFS_pagg_top   = $(LAYOUT)/pagg_slice/pagg_slice.lef
 BLOCK_LIBS_pagg_top   = $(LAYOUT)/pagg_slice/pagg_slice_SS.lib
 EXTRA_INPUTS_pagg_top = flow/pagg_top.pins
+EXTRA_GRID_INPUTS_pagg_top = flow/settings/pagg_slice.tcl
 
 PNR_HOOKS ?=
+
+# Both outlines follow from both netlists: two slices and the channel set the
+# top's height, two slices and the spine its width, and the top is 2:1
+GEOMETRY = $(LAYOUT)/geometry.tcl
+
+$(LAYOUT)/geometry.inputs: $(NETLIST_pagg_slice) $(NETLIST_pagg_top) $(LIBRARY)/manifest.txt FORCE
+	@mkdir -p $(@D)
+	@$(STAMP) $@ $(NETLIST_pagg_slice) $(NETLIST_pagg_top) flow/geometry.py \
+	    flow/settings/pagg_slice.tcl flow/settings/pagg_top.tcl $(LIBRARY)/manifest.txt
+
+$(GEOMETRY): $(LAYOUT)/geometry.inputs
+	$(PYTHON) flow/geometry.py $@ --slice-netlist $(NETLIST_pagg_slice) --top-netlist $(NETLIST_pagg_top) \
+	    --library $(LIBRARY) | tee $(LAYOUT)/geometry.txt
 
 # -----------------------------------------------------------------------------
 # Stages
 # -----------------------------------------------------------------------------
 # Each stage reads the database of the one before. Its stamp holds the sums
 # of its scripts, inputs and settings, so a stage reruns on new content only.
-STAGE_SCRIPT_1_floorplan    = flow/floorplan.tcl flow/floorplan_$(1).tcl flow/pins.tcl
-STAGE_SCRIPT_2_pdn          = flow/pdn.tcl flow/grid_$(1).tcl
+STAGE_SCRIPT_1_floorplan    = flow/floorplan.tcl flow/floorplan_$(1).tcl flow/pins.tcl flow/scan.tcl
+STAGE_SCRIPT_2_pdn          = flow/pdn.tcl flow/grid_$(1).tcl $(EXTRA_GRID_INPUTS_$(1))
 STAGE_SCRIPT_3_scan_swap    = flow/scan_swap.tcl flow/scan.tcl
 STAGE_SCRIPT_4_global_place = flow/global_place.tcl flow/scan.tcl
 STAGE_SCRIPT_5_place        = flow/place.tcl flow/report.tcl
 
-STAGE_SETTINGS_1_floorplan    = design floorplan pdn
+STAGE_SETTINGS_1_floorplan    = design floorplan pdn scan
 STAGE_SETTINGS_2_pdn          = design floorplan pdn
 STAGE_SETTINGS_3_scan_swap    = design scan
 STAGE_SETTINGS_4_global_place = design scan place
 STAGE_SETTINGS_5_place        = design place
 
-STAGE_INPUT_1_floorplan    = $(NETLIST_$(1)) $(EXTRA_INPUTS_$(1))
+STAGE_INPUT_1_floorplan    = $(NETLIST_$(1)) $(GEOMETRY) $(EXTRA_INPUTS_$(1))
 STAGE_INPUT_2_pdn          = $(LAYOUT)/$(1)/1_floorplan.odb
 STAGE_INPUT_3_scan_swap    = $(LAYOUT)/$(1)/2_pdn.odb
 STAGE_INPUT_4_global_place = $(LAYOUT)/$(1)/3_scan_swap.odb
@@ -63,7 +77,7 @@ STAGE_INPUT_5_place        = $(LAYOUT)/$(1)/4_global_place.odb
 
 LAYOUT_STAGES = 1_floorplan 2_pdn 3_scan_swap 4_global_place 5_place
 
-layout_env = LEVEL=$(1) RESULTS=$(LAYOUT)/$(1) THREADS=$(LAYOUT_THREADS) \
+layout_env = LEVEL=$(1) RESULTS=$(LAYOUT)/$(1) THREADS=$(LAYOUT_THREADS) GEOMETRY=$(GEOMETRY) \
     LIBRARY=$(LIBRARY) PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(NETLIST_$(1)) \
     SDC_FUNC=$(SDC_FUNC_$(1)) SDC_SHIFT=$(SDC_SHIFT_$(1)) \
     BLOCK_LEFS="$(BLOCK_LEFS_$(1))" BLOCK_LIBS="$(BLOCK_LIBS_$(1))" PNR_HOOKS="$(PNR_HOOKS)"

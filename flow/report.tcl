@@ -64,6 +64,7 @@ proc report_placed {prefix} {
     set tns [sta::total_negative_slack_scene_cmd $found max]
     puts $summary [format "%-22s %10.1f ps" "wns_$mode" [expr {min($wns, 0.0) * 1e12}]]
     puts $summary [format "%-22s %10.1f ps" "tns_$mode" [expr {$tns * 1e12}]]
+    puts $summary [format "%-22s %10.1f ps" "worst_slack_$mode" [expr {$wns * 1e12}]]
     report_worst_paths $worst $scene 20
     report_checks -path_delay max -scenes $scene -group_path_count 5 -endpoint_path_count 1 \
       -fields {capacitance slew fanout} -digits 1 -no_line_splits >> $prefix.paths.rpt

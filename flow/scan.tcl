@@ -235,7 +235,8 @@ proc manhattan {a b} {
 # Enable tree
 # -----------------------------------------------------------------------------
 # Split the loads in halves across the longer side until each group fits
-# one buffer, then buffer the buffers the same way up to the port.
+# one buffer, then buffer the buffers the same way up to the port. Repair
+# may size the buffers afterwards.
 proc group_by_place {items fanout} {
   if {[llength $items] <= $fanout} {
     return [list $items]
@@ -252,7 +253,10 @@ proc group_by_place {items fanout} {
 }
 
 proc item_location {iterm} {
-  lassign [[$iterm getInst] getLocation] x y
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
   list $x $y
 }
 
@@ -265,7 +269,6 @@ proc buffer_scan_enable {} {
   set loads [lmap iterm [$root getITerms] { if {[$iterm isInputSignal]} { set iterm } else { continue } }]
   set level 0
   set count 0
-  set tree {}
   while {[llength $loads] > $scan(enable_fanout)} {
     set drivers {}
     foreach group [group_by_place $loads $scan(enable_fanout)] {
@@ -282,15 +285,11 @@ proc buffer_scan_enable {} {
         $iterm disconnect
         $iterm connect $net
       }
-      lappend tree $buffer $net
       lappend drivers [$buffer findITerm A]
       incr count
     }
     set loads $drivers
     incr level
-  }
-  foreach object [concat $tree $root] {
-    $object setDoNotTouch 1
   }
   puts "scan: enable tree of $count buffers in $level levels"
 }

@@ -18,6 +18,15 @@ if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
   source $::env(PNR_HOOKS)
 }
 
+# One array of another level's settings
+proc level_settings {other name} {
+  set child [interp create]
+  $child eval [list source flow/settings/$other.tcl]
+  set values [$child eval [list array get $name]]
+  interp delete $child
+  return $values
+}
+
 # -----------------------------------------------------------------------------
 # Views
 # -----------------------------------------------------------------------------
@@ -93,13 +102,11 @@ proc check_constraints {report} {
   }
 }
 
-# Macros inside the core, on the placement grid and apart, halos included
+# Macros inside the core, on the manufacturing grid, and clear of each
+# other's outline and halo
 proc check_macros {} {
   set block [ord::get_db_block]
   lassign [lmap value [core_box] { dbu $value }] core_llx core_lly core_urx core_ury
-  set site [[lindex [$block getRows] 0] getSite]
-  set pitch_x [$site getWidth]
-  set pitch_y [$site getHeight]
   set grid [[ord::get_db_tech] getManufacturingGrid]
   set faults {}
   set boxes {}
@@ -122,23 +129,20 @@ proc check_macros {} {
     if {$llx % $grid || $lly % $grid} {
       lappend faults "$name is off the manufacturing grid"
     }
-    if {($lly - $core_lly) % $pitch_y} {
-      lappend faults "$name is off the row grid"
-    }
+    lassign {0 0 0 0} halo_left halo_bottom halo_right halo_top
     set halo [$inst getHalo]
     if {$halo ne "NULL"} {
-      set llx [expr {$llx - [$halo xMin]}]
-      set lly [expr {$lly - [$halo yMin]}]
-      set urx [expr {$urx + [$halo xMax]}]
-      set ury [expr {$ury + [$halo yMax]}]
+      lassign [list [$halo xMin] [$halo yMin] [$halo xMax] [$halo yMax]] halo_left halo_bottom halo_right halo_top
     }
     foreach other $boxes {
-      lassign $other other_name x1 y1 x2 y2
-      if {$llx < $x2 && $x1 < $urx && $lly < $y2 && $y1 < $ury} {
-        lappend faults "$name overlaps $other_name"
+      lassign $other other_name x1 y1 x2 y2 h1 h2 h3 h4
+      if {$llx - $halo_left < $x2 && $x1 < $urx + $halo_right && $lly - $halo_bottom < $y2 && $y1 < $ury + $halo_top} {
+        lappend faults "$name or its halo overlaps $other_name"
+      } elseif {$x1 - $h1 < $urx && $llx < $x2 + $h3 && $y1 - $h2 < $ury && $lly < $y2 + $h4} {
+        lappend faults "$name overlaps the halo of $other_name"
       }
     }
-    lappend boxes [list $name $llx $lly $urx $ury]
+    lappend boxes [list $name $llx $lly $urx $ury $halo_left $halo_bottom $halo_right $halo_top]
   }
   if {[llength $faults]} {
     error "macros: [join $faults {; }]"

@@ -299,15 +299,21 @@ def main():
     lefs = sorted((arguments.library / "lef").glob("*.lef")) + sorted((arguments.library / "macros").glob("*.lef"))
     sizes = read_lef_sizes(lefs + arguments.lef)
     placed = read_def(arguments.def_file or arguments.results / f"{arguments.stage}.def")
-    start = read_def(arguments.results / "1_floorplan.def")
+    start = read_def(arguments.results / "3_scan_swap.def")
     unit = placed["units"]
     report = Report()
 
     # Utilization at the start of placement
     target = float(settings["floorplan"]["utilization"])
     measured = utilization(arguments.level, settings, start, sizes)
-    report.check("utilization", abs(measured - target) <= UTILIZATION_TOLERANCE,
-                 f"{100 * measured:.1f} % at the floorplan, target {100 * target:.0f} +- {100 * UTILIZATION_TOLERANCE:.1f}")
+    if arguments.level == "pagg_top":
+        # The slices and the narrowest spine may hold the top below its target
+        ok = measured <= target + UTILIZATION_TOLERANCE
+        goal = f"at most {100 * target:.0f} + {100 * UTILIZATION_TOLERANCE:.1f}"
+    else:
+        ok = abs(measured - target) <= UTILIZATION_TOLERANCE
+        goal = f"{100 * target:.0f} +- {100 * UTILIZATION_TOLERANCE:.1f}"
+    report.check("utilization", ok, f"{100 * measured:.1f} % after the scan swap, target {goal}")
 
     # Halos and keep-outs
     macros = {name: c for name, c in placed["components"].items()

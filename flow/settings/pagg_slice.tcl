@@ -15,9 +15,8 @@ set design(clock_layers)     M4-M6
 # -----------------------------------------------------------------------------
 # Floorplan
 # -----------------------------------------------------------------------------
-# The height is fixed by the top: two slices and a channel fill half its width.
+# The outline comes from the geometry of both levels (flow/geometry.py)
 set floorplan(utilization)   0.54
-set floorplan(die_height)    75.06
 set floorplan(core_margin)   0.54
 set floorplan(site)          asap7sc7p5t
 
@@ -26,7 +25,8 @@ set floorplan(ram_columns)   4
 set floorplan(ram_rows)      2
 set floorplan(ram_channel)   8.0
 set floorplan(ram_gap)       2.16
-set floorplan(ram_halo)      1.0
+set floorplan(ram_stack_gap) 1.08
+set floorplan(ram_halo)      0.54
 
 set floorplan(pin_edge)      east
 set floorplan(pin_layers)    {M4 M6}
@@ -73,7 +73,4 @@ set scan(enable_buffer)      BUFx4_ASAP7_75t_R
 # Placement
 # -----------------------------------------------------------------------------
 set place(density)           0.62
-set place(seed)              1
 set place(setup_margin)      0
-set place(hold_margin)       0
-set place(effort)            normal

@@ -1,0 +1,128 @@
+# =============================================================================
+# floorplan_pagg_top.tcl    Slices, spine, staging SRAMs and pin edges
+# =============================================================================
+
+proc plan_die {cell_area macro_area} {
+  global geometry
+  list $geometry(top_die) $geometry(top_core)
+}
+
+proc slice_size {} {
+  global floorplan
+  set master [[ord::get_db] findMaster $floorplan(block_master)]
+  list [microns [$master getWidth]] [microns [$master getHeight]]
+}
+
+# -----------------------------------------------------------------------------
+# Slices and staging SRAMs
+# -----------------------------------------------------------------------------
+# Two columns of two slices, the east column mirrored so that every pin
+# edge faces the spine. A plain channel runs between the slices of each
+# column, and a free strip beside each pin edge.
+proc place_blocks {} {
+  global floorplan geometry
+  lassign [core_box] core_llx core_lly core_urx core_ury
+  lassign [slice_size] width height
+  set slices [instances_of $floorplan(block_master)]
+  if {[llength $slices] != 4} {
+    error "floorplan: [llength $slices] $floorplan(block_master) found, 4 expected"
+  }
+  set upper [expr {$core_lly + $height + $geometry(top_channel)}]
+  set east [expr {$core_urx - $width}]
+  foreach inst $slices place [list [list $core_llx $upper R0] [list $core_llx $core_lly R0] \
+                                   [list $east $upper MY] [list $east $core_lly MY]] {
+    lassign $place x y orient
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+    set_halo $inst $floorplan(block_halo)
+  }
+  foreach x [list $core_llx $east] {
+    keep_out $x [expr {$core_lly + $height}] [expr {$x + $width}] $upper
+  }
+
+  set spine_llx [expr {$core_llx + $width}]
+  set spine_urx [expr {$east}]
+  keep_out $spine_llx $core_lly [expr {$spine_llx + $floorplan(pin_strip)}] $core_ury
+  keep_out [expr {$spine_urx - $floorplan(pin_strip)}] $core_lly $spine_urx $core_ury
+
+  # Staging SRAMs at the north end, each pair facing across its channel,
+  # one pair against each pin strip
+  set rams [instances_of $floorplan(ram_master)]
+  if {[llength $rams] != 4} {
+    error "floorplan: [llength $rams] $floorplan(ram_master) found, 4 expected"
+  }
+  set master [[lindex $rams 0] getMaster]
+  set ram_width [microns [$master getWidth]]
+  set ram_height [microns [$master getHeight]]
+  set pair [expr {2 * $ram_width + $floorplan(ram_channel)}]
+  set y [expr {$core_ury - $ram_height}]
+  set west [expr {$spine_llx + $floorplan(pin_strip)}]
+  set east [expr {$spine_urx - $floorplan(pin_strip) - $pair}]
+  foreach inst $rams place [list [list $west MY] [list [expr {$west + $ram_width + $floorplan(ram_channel)}] R0] \
+                                 [list $east MY] [list [expr {$east + $ram_width + $floorplan(ram_channel)}] R0]] {
+    lassign $place x orient
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+    set_halo $inst $floorplan(ram_halo)
+  }
+  foreach x [list $west $east] {
+    keep_out $x [expr {$y - $floorplan(ram_halo)}] [expr {$x + $pair}] $core_ury
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Pins
+# -----------------------------------------------------------------------------
+# The south pins lie under the spine and the west pins in the west channel,
+# since a top wire can cross a slice only on M7 and cannot turn over it.
+proc place_level_pins {} {
+  global floorplan geometry
+  lassign [core_box] core_llx core_lly core_urx core_ury
+  lassign [slice_size] width height
+  set spans [dict create \
+    south [list [expr {$core_llx + $width}] [expr {$core_urx - $width}]] \
+    west  [list [expr {$core_lly + $height}] [expr {$core_lly + $height + $geometry(top_channel)}]]]
+
+  set layers {}
+  set ports {}
+  set handle [open $floorplan(pin_file)]
+  foreach line [split [read $handle] \n] {
+    set line [string trim [lindex [split $line #] 0]]
+    if {$line eq ""} {
+      continue
+    }
+    set words [regexp -all -inline {\S+} $line]
+    set edge [lindex $words 0]
+    dict set layers $edge [split [lindex $words 1] ,]
+    foreach bus [lrange $words 2 end] {
+      set bits [ports_of_bus $bus]
+      if {![llength $bits]} {
+        error "floorplan: $floorplan(pin_file) names $bus, which is no port"
+      }
+      dict lappend ports $edge {*}$bits
+    }
+  }
+  close $handle
+
+  set missing [unplaced_ports [concat {*}[dict values $ports]]]
+  if {[llength $missing]} {
+    error "floorplan: ports missing from $floorplan(pin_file): $missing"
+  }
+  dict for {edge ordered} $ports {
+    lassign [dict get $spans $edge] low high
+    place_edge_pins $edge [expr {$low + $floorplan(pin_margin)}] [expr {$high - $floorplan(pin_margin)}] \
+      [dict get $layers $edge] $ordered
+  }
+}
+
+# Cells and SRAMs over the core less the slices
+proc report_level_utilization {cell_area macro_area core_area} {
+  global floorplan
+  lassign [slice_size] width height
+  set block_area [expr {4 * $width * $height}]
+  set ram_area 0.0
+  foreach inst [instances_of $floorplan(ram_master)] {
+    set master [$inst getMaster]
+    set ram_area [expr {$ram_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+  puts [format "floorplan: utilization %.1f %% (cells and SRAMs over the core less the slices)" \
+    [expr {100.0 * ($cell_area + $ram_area) / ($core_area - $block_area)}]]
+}

@@ -1,0 +1,81 @@
+# =============================================================================
+# pagg_top.tcl    Layout settings of the top level
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Design
+# -----------------------------------------------------------------------------
+set design(top)              pagg_top
+set design(modes)            {func shift}
+set design(corner)           SS
+set design(thresholds)       {RVT LVT}
+set design(signal_layers)    M2-M7
+set design(clock_layers)     M4-M7
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+# Utilization is a ceiling here: the slices set the die's height and the
+# staging SRAMs the least width of the spine.
+set floorplan(utilization)   0.54
+set floorplan(core_margin)   2.16
+set floorplan(site)          asap7sc7p5t
+set floorplan(channel)       12.0
+set floorplan(pin_strip)     4.0
+
+set floorplan(block_master)  pagg_slice
+set floorplan(block_halo)    0.54
+
+set floorplan(ram_master)    fakeram_256x128
+set floorplan(ram_channel)   10.0
+set floorplan(ram_halo)      0.54
+
+set floorplan(pin_file)      flow/pagg_top.pins
+set floorplan(pin_margin)    0.5
+
+set floorplan(tap_master)    TAPCELL_ASAP7_75t_R
+set floorplan(tap_distance)  25
+set floorplan(tap_halo)      {0.54 0.54}
+
+# -----------------------------------------------------------------------------
+# Power grid
+# -----------------------------------------------------------------------------
+set pdn(rail_width)          0.018
+set pdn(m5_width)            0.12
+set pdn(m5_spacing)          0.072
+set pdn(m5_pitch)            5.4
+set pdn(m5_offset)           0.3
+set pdn(m8_width)            1.6
+set pdn(m8_spacing)          0.4
+set pdn(m8_pitch)            10.8
+set pdn(m9_width)            1.6
+set pdn(m9_spacing)          0.4
+set pdn(m9_pitch)            10.8
+set pdn(m9_offset)           2.0
+set pdn(ram_m5_width)        0.12
+set pdn(ram_m5_pitch)        2.16
+set pdn(cut_pitch_m6_m7)     {0.34 0.08}
+set pdn(cut_pitch_m8_m9)     0.114
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+# One line a chain: clock, scan input, scan output. Chains 0 to 15 run
+# through the slices and are wired in the RTL.
+set scan(chains) {
+  {core_clk scan_in[16] scan_out[16]}
+  {core_clk scan_in[17] scan_out[17]}
+  {core_clk scan_in[18] scan_out[18]}
+  {core_clk scan_in[19] scan_out[19]}
+  {ring_clk scan_in[20] scan_out[20]}
+}
+set scan(enable)             scan_en
+set scan(exclude)            {*u_sync_* *u_reset_sync.*}
+set scan(enable_fanout)      24
+set scan(enable_buffer)      BUFx4_ASAP7_75t_R
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+set place(density)           0.62
+set place(setup_margin)      0
