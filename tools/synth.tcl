@@ -10,6 +10,7 @@ foreach key {top out lib sdc rtl} {
     if {![info exists option($key)]} { error "synth.tcl: $key= is missing" }
 }
 if {![info exists option(blackbox)]} { set option(blackbox) {} }
+if {![info exists option(keep)]} { set option(keep) {} }
 if {![info exists option(threads)]} { set option(threads) 8 }
 file mkdir $option(out)
 
@@ -71,6 +72,11 @@ set sources [list -top $option(top)]
 foreach box $option(blackbox) { lappend sources -blackbox $box }
 read_rtl {*}$sources {*}$option(rtl)
 
+# Modules built apart. Their names stay in the flat netlist as prefixes.
+if {[llength $option(keep)]} {
+    set_keep_hierarchy {*}$option(keep)
+}
+
 # The SDC sources the sign-off helper for its port budgets
 read_sdc -read_dir /opt/signoff $option(sdc)
 
@@ -89,4 +95,4 @@ report_cell_usage              > $option(out)/cells.txt
 report_estimate -path_count 4  > $option(out)/estimate.txt
 report_checks -path_count 10   > $option(out)/paths.txt
 write_register_record            $option(out)/registers.tsv
-write_netlist                    $option(out)/synth.v
+write_netlist -flat -paths        $option(out)/synth.v
