@@ -14,6 +14,8 @@ STAMP  = $(PYTHON) scripts/stamp.py
 -include model/model.mk
 
 .PHONY: all library synth synth-slice synth-top FORCE
+.PRECIOUS: $(BUILD)/synth/%/inputs.sha256
+.DELETE_ON_ERROR:
 all: library synth
 FORCE:
 
@@ -39,13 +41,17 @@ $(LIBRARY)/manifest.txt: $(LIBRARY)/inputs.sha256
 # Synthesis
 # -----------------------------------------------------------------------------
 # Committed RTL only, packages first. The top keeps each slice as a hardened
-# block.
+# block and builds its own units apart, which gives far fewer cells at the
+# same slack (tools/README.rst, section 4).
 RTL          = $(shell git ls-files 'rtl/*.sv')
 RTL_ORDERED  = $(filter %_pkg.sv,$(RTL)) $(filter-out %_pkg.sv,$(RTL))
 SDC          = $(shell git ls-files 'constraints/*.sdc')
 SYNTH_SDC    = $(filter constraints/$*.func.sdc constraints/$*.crossings.sdc constraints/pagg_common.sdc,$(SDC))
 BLACKBOX_pagg_slice =
 BLACKBOX_pagg_top   = pagg_slice
+KEEP_pagg_slice     =
+KEEP_pagg_top       = pagg_ingress pagg_packer pagg_counters pagg_cdc_config pagg_cdc_snapshot \
+                      pagg_ring_node_config pagg_ring_node_stats
 
 synth: synth-slice synth-top
 synth-slice: $(BUILD)/synth/pagg_slice/synth.v
@@ -53,12 +59,14 @@ synth-top: $(BUILD)/synth/pagg_top/synth.v
 
 $(BUILD)/synth/%/inputs.sha256: $(LIBRARY)/manifest.txt FORCE
 	@$(STAMP) $@ $(RTL_ORDERED) $(SYNTH_SDC) $(SYNTH_SCRIPT) tools/tools.mk $(LIBRARY)/manifest.txt \
-	    --text "$(SYNTH_VERSION)" --text "threads $(SYNTH_THREADS)" --text "blackbox $(BLACKBOX_$*)"
+	    --text "$(SYNTH_VERSION)" --text "threads $(SYNTH_THREADS)" --text "blackbox $(BLACKBOX_$*)" \
+	    --text "keep $(KEEP_$*)"
 
 $(BUILD)/synth/%/synth.v: $(BUILD)/synth/%/inputs.sha256
 	rm -rf $(@D)/stages
 	$(SYNTH) $(SYNTH_FLAGS) $(SYNTH_SCRIPT) top=$* out=$(@D) lib=$(LIBRARY) \
 	    sdc=constraints/$*.func.sdc rtl="$(RTL_ORDERED)" blackbox="$(BLACKBOX_$*)" \
-	    threads=$(SYNTH_THREADS) > $(@D)/synth.log 2>&1 || { tail -n 20 $(@D)/synth.log; exit 1; }
+	    keep="$(KEEP_$*)" threads=$(SYNTH_THREADS) > $(@D)/synth.log 2>&1 || { tail -n 20 $(@D)/synth.log; exit 1; }
+	! grep -E '$(SYNTH_LOG_FAULTS)' $(@D)/synth.log
 	$(PYTHON) scripts/cell_counts.py $@ --lib $(LIBRARY) --top $* --min-rvt 30 > $(@D)/counts.txt
 	@cat $(@D)/counts.txt

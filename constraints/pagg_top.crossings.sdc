@@ -17,10 +17,12 @@ set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 # -----------------------------------------------------------------------------
 # Crossings between core_clk and ring_clk
 # -----------------------------------------------------------------------------
-# Crossing ends, by the names of the synchronizer and crossing registers
+# Crossing ends, by the names of the synchronizer and crossing registers.
+# Each pattern names registers within their own unit, because synthesis
+# builds the units apart and only the written netlist is flat.
 set first_stages  [get_cells -hierarchical {*u_sync_*.stage1_q*}]
-set core_copies   [get_cells -hierarchical {u_cdc_config.core_*}]
-set ring_snapshot [get_cells -hierarchical {u_ring_stats.snapshot_q*}]
+set core_copies   [get_cells -hierarchical {*core_sum_threshold* *core_count_threshold* *core_credit_limit*}]
+set ring_snapshot [get_cells -hierarchical {*snapshot_q[*}]
 
 # Every crossing is a four-phase handshake through a pagg_sync first stage,
 # with its data held on the sending side and taken under the synchronized
