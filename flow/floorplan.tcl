@@ -82,6 +82,7 @@ hook tracks
 set_parasitics
 
 place_blocks
+hook blocks
 cut_rows_under_keepouts
 check_macros
 place_level_pins

@@ -126,6 +126,8 @@ $(LAYOUT)/pagg_slice/6_abstract.inputs: $(LAYOUT)/pagg_slice/5_place.odb FORCE
 ci-place: $(LAYOUT)/pagg_slice/4_global_place.odb
 	$(PYTHON) scripts/check_floorplan.py pagg_slice --results $(LAYOUT)/pagg_slice \
 	    --stage 4_global_place --library $(LIBRARY)
+	$(PYTHON) scripts/check_floorplan_selftest.py --results $(LAYOUT)/pagg_slice \
+	    --stage 4_global_place --library $(LIBRARY)
 
 check-floorplan: layout
 	$(PYTHON) scripts/check_floorplan.py pagg_slice --results $(LAYOUT)/pagg_slice --library $(LIBRARY)

@@ -72,7 +72,7 @@ proc read_constraints {} {
     utl::teeStringBegin
     read_sdc -mode $mode $file
     set text [utl::teeStringEnd]
-    set unmatched [regexp -all -inline -line {^.*(not found|does nothing).*$} $text]
+    set unmatched [regexp -all -inline -line {^.*(?:not found|does nothing).*$} $text]
     if {[llength $unmatched]} {
       error "constraints: $file names what is not in the design: [join $unmatched {; }]"
     }

@@ -1,0 +1,90 @@
+#!/usr/bin/env python3
+# =============================================================================
+# check_floorplan_selftest.py    Floorplan checker against spoiled DEF copies
+# =============================================================================
+
+import argparse
+import re
+import subprocess
+import sys
+import tempfile
+from pathlib import Path
+
+
+def move_pin_west(text):
+    """The first lane_ pin, moved from the east edge to the west edge."""
+    match = re.search(r"(- lane_\S+ \+ NET .*?\+ (?:FIXED|PLACED) \( )(\d+)( \d+ \) )(\w+)", text, re.S)
+    return text[:match.start()] + match.group(1) + "0" + match.group(3) + "E" + text[match.end():]
+
+
+def flip_macro(text):
+    """The first mirrored SRAM turned back to R0."""
+    match = re.search(r"(- \S+ fakeregfile_128x64 \+ (?:FIXED|PLACED|FIRM) \( \d+ \d+ \) )FN", text)
+    return text[:match.start()] + match.group(1) + "N" + text[match.end():]
+
+
+def drop_halo(text):
+    """The halo of the first SRAM removed."""
+    match = re.search(r"(- \S+ fakeregfile_128x64 [^;]*?) \+ HALO \d+ \d+ \d+ \d+", text)
+    return text[:match.start()] + match.group(1) + text[match.end():]
+
+
+def cut_chain(text):
+    """The first scan output pin taken off its net."""
+    match = re.search(r"\( PIN scan_out\[0\] \)", text)
+    return text[:match.start()] + text[match.end():]
+
+
+SPOILERS = (
+    ("pin on the wrong edge", move_pin_west, "pin edges"),
+    ("SRAM in the wrong orientation", flip_macro, "macro orientations"),
+    ("SRAM without a halo", drop_halo, "halos"),
+    ("chain cut from its output", cut_chain, "scan chains"),
+)
+
+
+def run(checker, level, results, library, definition):
+    done = subprocess.run([sys.executable, checker, level, "--results", str(results), "--library", str(library),
+                           "--def", str(definition)], capture_output=True, text=True)
+    return done.returncode, done.stdout
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Show that the floorplan checker fails on spoiled DEF copies.")
+    parser.add_argument("--results", type=Path, default=Path("build/pnr/pagg_slice"))
+    parser.add_argument("--stage", default="4_global_place")
+    parser.add_argument("--library", type=Path, default=Path("build/lib"))
+    arguments = parser.parse_args()
+
+    checker = str(Path(__file__).with_name("check_floorplan.py"))
+    original = (arguments.results / f"{arguments.stage}.def").read_text()
+    passed = failed = 0
+    with tempfile.TemporaryDirectory() as folder:
+        clean = Path(folder) / "clean.def"
+        clean.write_text(original)
+        code, output = run(checker, "pagg_slice", arguments.results, arguments.library, clean)
+        if code == 0:
+            passed += 1
+            print("ok    clean copy passes")
+        else:
+            failed += 1
+            print(f"FAIL  clean copy fails:\n{output}")
+
+        for name, spoil, check in SPOILERS:
+            spoiled = Path(folder) / "spoiled.def"
+            spoiled.write_text(spoil(original))
+            code, output = run(checker, "pagg_slice", arguments.results, arguments.library, spoiled)
+            line = next((l for l in output.splitlines() if re.match(rf"FAIL\s+{re.escape(check)}\s", l)), None)
+            if code == 1 and line:
+                passed += 1
+                print(f"ok    {name}: {line}")
+            else:
+                failed += 1
+                print(f"FAIL  {name}: exit {code}, no failed '{check}' line\n{output}")
+
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
