@@ -11,7 +11,7 @@ IMAGES         = doc/images
 RESOLUTION_pagg_slice = 0.2
 RESOLUTION_pagg_top   = 0.22
 
-.PHONY: layout layout-slice layout-top ci-place layout-images check-floorplan
+.PHONY: layout layout-slice layout-top layout-ir ci-place layout-images check-floorplan
 
 layout: layout-slice layout-top
 layout-slice: $(LAYOUT)/pagg_slice/5_place.odb $(LAYOUT)/pagg_slice/pagg_slice.lef
@@ -101,6 +101,15 @@ endef
 
 $(foreach level,pagg_slice pagg_top,$(foreach stage,$(LAYOUT_STAGES),\
     $(eval $(call layout_stage,$(level),$(stage)))))
+
+# Static drop estimates on the placements
+layout-ir: $(LAYOUT)/pagg_slice/6_ir.rpt $(LAYOUT)/pagg_top/6_ir.rpt
+
+$(LAYOUT)/%/6_ir.rpt: $(LAYOUT)/%/5_place.odb flow/ir.tcl flow/settings/%.tcl
+	@echo "layout: $* drop estimate"
+	@env $(call layout_env,$*) $(PNR) flow/ir.tcl > $(LAYOUT)/$*/6_ir.log 2>&1 \
+	    || { grep -E "^(Error|\[ERROR)" $(LAYOUT)/$*/6_ir.log | tail -n 5; exit 1; }
+	@cat $@
 
 # -----------------------------------------------------------------------------
 # Slice views for the top

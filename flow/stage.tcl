@@ -217,6 +217,13 @@ proc dbu {value} {
   expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}
 }
 
+proc read_text_file {file} {
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  return $text
+}
+
 proc find_site {name} {
   foreach lib [[ord::get_db] getLibs] {
     set site [$lib findSite $name]

@@ -74,3 +74,16 @@ set scan(enable_buffer)      BUFx4_ASAP7_75t_R
 # -----------------------------------------------------------------------------
 set place(density)           0.62
 set place(setup_margin)      0
+
+# -----------------------------------------------------------------------------
+# Drop estimate
+# -----------------------------------------------------------------------------
+# Fed over the M6 supply pins, as the top feeds them; the way SRAMs at the
+# power that the grid is sized for
+set ir(supply)               0.70
+set ir(limit_pct)            1.0
+set ir(activity)             0.2
+set ir(source_type)          STRAPS
+set ir(macro_power)          {fakeregfile_128x64 0.0063}
+set ir(m8_resistance)        8.4e-3
+set ir(m9_resistance)        8.9e-3

@@ -79,3 +79,18 @@ set scan(enable_buffer)      BUFx4_ASAP7_75t_R
 # -----------------------------------------------------------------------------
 set place(density)           0.62
 set place(setup_margin)      0
+
+# -----------------------------------------------------------------------------
+# Drop estimate
+# -----------------------------------------------------------------------------
+# Fed at bumps on M9. Each slice counts with the total of its own estimate,
+# rounded up, and its own drop comes on top.
+set ir(supply)               0.70
+set ir(limit_pct)            2.0
+set ir(activity)             0.2
+set ir(source_type)          BUMPS
+set ir(bump_pitch)           50
+set ir(bump_size)            16
+set ir(macro_power)          {fakeram_256x128 0.00415 pagg_slice 0.065}
+set ir(m8_resistance)        8.4e-3
+set ir(m9_resistance)        8.9e-3
