@@ -44,8 +44,8 @@ proc place_blocks {} {
   keep_out $spine_llx $core_lly [expr {$spine_llx + $floorplan(pin_strip)}] $core_ury
   keep_out [expr {$spine_urx - $floorplan(pin_strip)}] $core_lly $spine_urx $core_ury
 
-  # Staging SRAMs at the north end, each pair facing across its channel,
-  # one pair against each pin strip
+  # Staging SRAMs at the north end, the two pairs back to back in the
+  # middle of the spine, each facing across its own channel
   set rams [instances_of $floorplan(ram_master)]
   if {[llength $rams] != 4} {
     error "floorplan: [llength $rams] $floorplan(ram_master) found, 4 expected"
@@ -54,17 +54,28 @@ proc place_blocks {} {
   set ram_width [microns [$master getWidth]]
   set ram_height [microns [$master getHeight]]
   set pair [expr {2 * $ram_width + $floorplan(ram_channel)}]
+  set back [expr {2 * $floorplan(ram_halo)}]
   set y [expr {$core_ury - $ram_height}]
-  set west [expr {$spine_llx + $floorplan(pin_strip)}]
-  set east [expr {$spine_urx - $floorplan(pin_strip) - $pair}]
+  set middle [expr {($spine_llx + $spine_urx) / 2}]
+  set west [expr {$middle - $back / 2 - $pair}]
+  set east [expr {$middle + $back / 2}]
   foreach inst $rams place [list [list $west MY] [list [expr {$west + $ram_width + $floorplan(ram_channel)}] R0] \
                                  [list $east MY] [list [expr {$east + $ram_width + $floorplan(ram_channel)}] R0]] {
     lassign $place x orient
+    set x [expr {round($x / 0.004) * 0.004}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
     set_halo $inst $floorplan(ram_halo)
   }
-  foreach x [list $west $east] {
-    keep_out $x [expr {$y - $floorplan(ram_halo)}] [expr {$x + $pair}] $core_ury
+  set bottom [expr {$y - $floorplan(ram_halo)}]
+  keep_out $west $bottom [expr {$east + $pair}] $core_ury
+
+  # Rows between the SRAMs and a pin strip narrower than the least row
+  # would hold cells far from the others: keep them free too
+  set strip_west [expr {$spine_llx + $floorplan(pin_strip)}]
+  set strip_east [expr {$spine_urx - $floorplan(pin_strip)}]
+  if {$west - $strip_west < $floorplan(min_row_width)} {
+    keep_out $strip_west $bottom $west $core_ury
+    keep_out [expr {$east + $pair}] $bottom $strip_east $core_ury
   }
 }
 

@@ -22,6 +22,7 @@ set floorplan(core_margin)   2.16
 set floorplan(site)          asap7sc7p5t
 set floorplan(channel)       12.0
 set floorplan(pin_strip)     4.0
+set floorplan(min_row_width) 14.0
 
 set floorplan(block_master)  pagg_slice
 set floorplan(block_halo)    0.54
