@@ -18,13 +18,28 @@ proc signal_ports {} {
   return $found
 }
 
+# Port names in the order of the netlist's module header
+proc netlist_port_order {} {
+  global design
+  set handle [open $::env(NETLIST)]
+  set text [read $handle]
+  close $handle
+  if {![regexp "module\\s+$design(top)\\s*\\((\[^)\]*)\\)" $text -> header]} {
+    error "pins: no module $design(top) in $::env(NETLIST)"
+  }
+  regexp -all -inline {[A-Za-z_][A-Za-z0-9_$]*} $header
+}
+
 # Buses in netlist order, each in ascending bit order
 proc order_ports {entries} {
   set rank {}
+  foreach bus [netlist_port_order] {
+    dict set rank $bus [dict size $rank]
+  }
   foreach entry $entries {
     set bus [lindex $entry 0]
     if {![dict exists $rank $bus]} {
-      dict set rank $bus [dict size $rank]
+      error "pins: port $bus is not in the netlist's header"
     }
   }
   set keyed [lmap entry $entries { list [dict get $rank [lindex $entry 0]] [lindex $entry 1] [lindex $entry 2] }]

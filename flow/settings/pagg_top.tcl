@@ -44,7 +44,7 @@ set floorplan(tap_halo)      {0.54 0.54}
 set pdn(rail_width)          0.018
 set pdn(m5_width)            0.12
 set pdn(m5_spacing)          0.072
-set pdn(m5_pitch)            5.4
+set pdn(m5_pitch)            2.16
 set pdn(m5_offset)           0.3
 set pdn(m8_width)            1.6
 set pdn(m8_spacing)          0.4
