@@ -8,6 +8,8 @@ source flow/settings/$level.tcl
 
 set_thread_count $::env(THREADS)
 
+# A stage calls hook NAME at fixed points; a file named by PNR_HOOKS may
+# define pnr_hook_NAME to act there.
 proc hook {name} {
   if {[info commands pnr_hook_$name] ne ""} {
     pnr_hook_$name
@@ -57,8 +59,8 @@ proc read_views {} {
   }
 }
 
-# Cells that repair must not pick. DFFHQx4 has no scan twin, and the
-# clock gates and scan flops are placed by hand.
+# Cells that repair must not pick. DFFHQx4 has no scan twin, and clock
+# gates and scan flops come only from synthesis and the scan swap.
 proc restrict_cells {} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* ICG*}
 }
