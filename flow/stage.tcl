@@ -84,24 +84,88 @@ proc read_constraints {} {
 }
 
 # Every endpoint constrained and every input and output given a delay,
-# in every mode
+# in every mode. An asynchronous input may go without a delay where a
+# set_max_delay from it bounds every path to the endpoints that it alone
+# reaches, as sign-off allows.
 proc check_constraints {report} {
   global design
   set out [open $report w]
   set faults 0
   foreach mode $design(modes) {
     set_mode $mode
+    set bounded [max_delay_inputs $::results/check_setup.$mode.sdc]
     utl::teeStringBegin
     check_setup -verbose
     set text [utl::teeStringEnd]
     puts $out "mode $mode\n$text"
-    incr faults [regexp -all -line {^Warning:} $text]
+    foreach {warning items} [setup_warnings $text] {
+      foreach item $items {
+        if {[bounded_item $warning $item $bounded]} {
+          puts $out "note: $item is bounded by set_max_delay alone"
+        } else {
+          puts $out "fault: $warning: $item"
+          incr faults
+        }
+      }
+    }
   }
   close $out
   set_mode [lindex $design(modes) 0]
   if {$faults} {
-    error "constraints: $faults check_setup warnings, see $report"
+    error "constraints: $faults items of check_setup, see $report"
   }
+}
+
+# {warning {items}} from check_setup -verbose
+proc setup_warnings {text} {
+  set found {}
+  set warning ""
+  foreach line [split $text \n] {
+    if {[regexp {^Warning: (.*)$} $line -> warning]} {
+      dict set found $warning {}
+    } elseif {$warning ne "" && [regexp {^\s+(\S+)} $line -> item]} {
+      dict lappend found $warning $item
+    } else {
+      set warning ""
+    }
+  }
+  return $found
+}
+
+# Inputs that some set_max_delay starts from, as the timer holds them
+proc max_delay_inputs {file} {
+  write_sdc $file
+  set handle [open $file]
+  set text [regsub -all {\\\n\s*} [read $handle] " "]
+  close $handle
+  set ports {}
+  foreach line [regexp -all -inline -line {^set_max_delay.*$} $text] {
+    if {[regexp {\-from (.*?)(?: -to | -through |\s+[0-9.]+$)} $line -> from]} {
+      foreach {match names} [regexp -all -inline {get_ports \{([^\}]*)\}} $from] {
+        lappend ports {*}$names
+      }
+    }
+  }
+  lsort -unique $ports
+}
+
+proc bounded_item {warning item bounded} {
+  if {[string match "*missing set_input_delay*" $warning]} {
+    return [expr {$item in $bounded}]
+  }
+  if {[string match "*unconstrained endpoint*" $warning]} {
+    set starts [get_fanin -to [get_pins $item] -startpoints_only -flat]
+    if {![llength $starts]} {
+      return 0
+    }
+    foreach start $starts {
+      if {[get_full_name $start] ni $bounded} {
+        return 0
+      }
+    }
+    return 1
+  }
+  return 0
 }
 
 # Macros inside the core, on the manufacturing grid, and clear of each
