@@ -76,6 +76,7 @@ STAGE_INPUT_4_global_place = $(LAYOUT)/$(1)/3_scan_swap.odb
 STAGE_INPUT_5_place        = $(LAYOUT)/$(1)/4_global_place.odb
 
 LAYOUT_STAGES = 1_floorplan 2_pdn 3_scan_swap 4_global_place 5_place
+space        := $(subst ,, )
 
 layout_env = LEVEL=$(1) RESULTS=$(LAYOUT)/$(1) THREADS=$(LAYOUT_THREADS) GEOMETRY=$(GEOMETRY) \
     LIBRARY=$(LIBRARY) PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(NETLIST_$(1)) \
@@ -102,14 +103,13 @@ endef
 $(foreach level,pagg_slice pagg_top,$(foreach stage,$(LAYOUT_STAGES),\
     $(eval $(call layout_stage,$(level),$(stage)))))
 
-# Static drop estimates on the placements
-layout-ir: $(LAYOUT)/pagg_slice/6_ir.rpt $(LAYOUT)/pagg_top/6_ir.rpt
-
-$(LAYOUT)/%/6_ir.rpt: $(LAYOUT)/%/5_place.odb flow/ir.tcl flow/settings/%.tcl
-	@echo "layout: $* drop estimate"
-	@env $(call layout_env,$*) $(PNR) flow/ir.tcl > $(LAYOUT)/$*/6_ir.log 2>&1 \
-	    || { grep -E "^(Error|\[ERROR)" $(LAYOUT)/$*/6_ir.log | tail -n 5; exit 1; }
-	@cat $@
+# Short names: layout-slice-floorplan, layout-top-place and so on
+LAYOUT_SHORT_pagg_slice = slice
+LAYOUT_SHORT_pagg_top   = top
+stage_name = layout-$(LAYOUT_SHORT_$(1))-$(subst $(space),-,$(wordlist 2,9,$(subst _, ,$(2))))
+$(foreach level,pagg_slice pagg_top,$(foreach stage,$(LAYOUT_STAGES),\
+    $(eval .PHONY: $(call stage_name,$(level),$(stage)))\
+    $(eval $(call stage_name,$(level),$(stage)): $(LAYOUT)/$(level)/$(stage).odb)))
 
 # -----------------------------------------------------------------------------
 # Slice views for the top
