@@ -5,6 +5,7 @@
 source flow/stage.tcl
 source $::env(GEOMETRY)
 source flow/pins.tcl
+source flow/scan.tcl
 source flow/floorplan_$level.tcl
 
 proc set_halo {inst halo} {
@@ -47,6 +48,7 @@ proc cut_rows_under_keepouts {} {
   }
 }
 
+# Design and constraints
 read_views
 read_verilog $::env(NETLIST)
 link_design $design(top)
@@ -56,7 +58,6 @@ check_constraints $results/1_floorplan.check_setup.rpt
 hook setup
 
 # Synthesized area, each flop counted as the scan flop it becomes
-source flow/scan.tcl
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
@@ -81,6 +82,7 @@ source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 hook tracks
 set_parasitics
 
+# Macros, keep-outs and pins
 place_blocks
 hook blocks
 cut_rows_under_keepouts

@@ -229,7 +229,7 @@ def utilization(level, settings, design, sizes):
     return area / core
 
 
-def trace_chains(design, settings, sizes):
+def trace_chains(design, settings):
     """Follow each scan input through SI pins and Q outputs to a scan output."""
     loads = {}
     for net, connections in design["nets"].items():
@@ -367,7 +367,7 @@ def main():
 
     # Scan chains
     if arguments.stage in ("4_global_place", "5_place") or arguments.def_file:
-        check_scan(report, settings, placed, sizes)
+        check_scan(report, settings, placed)
 
     print(f"{report.passed} passed, {report.failed} failed")
     return 1 if report.failed else 0
@@ -408,9 +408,9 @@ def check_orientations(level, settings, placed, macros, sizes):
     return faults
 
 
-def check_scan(report, settings, placed, sizes):
+def check_scan(report, settings, placed):
     patterns = [re.compile(re.escape(p).replace(r"\*", ".*")) for p in tcl_list(settings["scan"]["exclude"])]
-    chains = trace_chains(placed, settings, sizes)
+    chains = trace_chains(placed, settings)
     expected = len(tcl_list(settings["scan"]["chains"]))
     broken = [f"{c['in']}: {c['fault'] or 'ends at ' + str(c['end'])}" for c in chains
               if c["fault"] or c["end"] != c["out"]]
