@@ -5,7 +5,9 @@
 source flow/stage.tcl
 
 # The views leave the port drivers out, or every arc would count the
-# clock port's driver
+# clock port's driver. Each corner's view is written in a session of its
+# own, since with several corners loaded every view takes the slow
+# clock-to-output.
 set ::timing_views 1
 load_stage 5_place
 estimate_parasitics -placement

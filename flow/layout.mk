@@ -114,18 +114,25 @@ $(foreach level,pagg_slice pagg_top,$(foreach stage,$(LAYOUT_STAGES),\
 # -----------------------------------------------------------------------------
 # Slice views for the top
 # -----------------------------------------------------------------------------
+VIEW_CORNERS = SS TT FF
+
 $(LAYOUT)/pagg_slice/pagg_slice.lef: $(LAYOUT)/pagg_slice/6_abstract.inputs
 	@echo "layout: pagg_slice views"
-	@/usr/bin/time -f "6_abstract: %e s, %M kB" -o $(LAYOUT)/pagg_slice/6_abstract.time \
-	    env $(call layout_env,pagg_slice) $(PNR) flow/abstract.tcl \
-	    > $(LAYOUT)/pagg_slice/6_abstract.log 2>&1 || { grep -E "^(Error|\[ERROR)" $(LAYOUT)/pagg_slice/6_abstract.log | tail -n 5; exit 1; }
+	@rm -f $(LAYOUT)/pagg_slice/6_abstract.time
+	@for corner in $(VIEW_CORNERS); do \
+	    /usr/bin/time -a -f "6_abstract $$corner: %e s, %M kB" -o $(LAYOUT)/pagg_slice/6_abstract.time \
+	        env $(call layout_env,pagg_slice) CORNER=$$corner $(PNR) flow/abstract.tcl \
+	        > $(LAYOUT)/pagg_slice/6_abstract.$$corner.log 2>&1 \
+	        || { grep -E "^(Error|\[ERROR)" $(LAYOUT)/pagg_slice/6_abstract.$$corner.log | tail -n 5; exit 1; }; \
+	done
 	@cat $(LAYOUT)/pagg_slice/6_abstract.time
 
-$(LAYOUT)/pagg_slice/pagg_slice_SS.lib: $(LAYOUT)/pagg_slice/pagg_slice.lef
+$(addprefix $(LAYOUT)/pagg_slice/pagg_slice_,$(addsuffix .lib,$(VIEW_CORNERS))): $(LAYOUT)/pagg_slice/pagg_slice.lef
 
 $(LAYOUT)/pagg_slice/6_abstract.inputs: $(LAYOUT)/pagg_slice/5_place.odb FORCE
 	@$(STAMP) $@ $< flow/abstract.tcl flow/stage.tcl $(call SDC_FILES,pagg_slice) \
-	    --text "$$(tclsh flow/settings.tcl flow/settings/pagg_slice.tcl design)" --text "$(PNR)"
+	    --text "$$(tclsh flow/settings.tcl flow/settings/pagg_slice.tcl design)" --text "$(PNR)" \
+	    --text "corners $(VIEW_CORNERS)"
 
 # -----------------------------------------------------------------------------
 # Checks and pictures

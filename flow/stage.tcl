@@ -6,6 +6,11 @@ set level   $::env(LEVEL)
 set results $::env(RESULTS)
 source flow/settings/$level.tcl
 
+# One corner a session: the block's views need each corner apart
+if {[info exists ::env(CORNER)] && $::env(CORNER) ne ""} {
+  set design(corner) $::env(CORNER)
+}
+
 set_thread_count $::env(THREADS)
 
 # A stage calls hook NAME at fixed points; a file named by PNR_HOOKS may
