@@ -70,3 +70,10 @@ $(BUILD)/synth/%/synth.v: $(BUILD)/synth/%/inputs.sha256
 	! grep -E '$(SYNTH_LOG_FAULTS)' $(@D)/synth.log
 	$(PYTHON) scripts/cell_counts.py $@ --lib $(LIBRARY) --top $* --min-rvt 30 > $(@D)/counts.txt
 	@cat $(@D)/counts.txt
+
+# -----------------------------------------------------------------------------
+# Continuous integration
+# -----------------------------------------------------------------------------
+.PHONY: ci
+ci:
+	scripts/ci.sh

@@ -1,0 +1,56 @@
+#!/usr/bin/env bash
+# =============================================================================
+# ci.sh    Landing checks: sign-off subsets, early flow, equivalence
+# =============================================================================
+# Every step runs even after a failure, so that one landing shows all that is
+# wrong. The last line counts the steps.
+
+set -u
+cd "$(dirname "$0")/.."
+
+out=build/ci
+mkdir -p "$out"
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" > "$out/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    printf 'PASS  %-22s %5d s\n' "$name" $((SECONDS - start))
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    printf 'FAIL  %-22s %5d s\n' "$name" $((SECONDS - start))
+    tail -n 15 "$out/$name.log" | sed 's/^/      /'
+  fi
+}
+
+# Sign-off of sources: lock, design, bench and mutants at both levels
+step signoff-slice signoff run signoff/pagg_slice.toml -j 8 --only lock,design,bench,mutants --out "$out/signoff_slice"
+step signoff-top   signoff run signoff/pagg_top.toml   -j 8 --only lock,design,bench,mutants --out "$out/signoff_top"
+
+# Reference model
+step model         python3 model/test_model.py
+
+# Library, synthesis and the slice through global placement
+step library       make library
+step synth         make synth-slice synth-top
+step place-slice   make ci-place
+
+# The placed slice against its RTL
+step equiv-slice   make equiv-slice
+
+# Constraints and taps of each level
+step early-slice   signoff run signoff/pagg_slice.toml -j 8 --early build/pnr/pagg_slice/4_global_place.def --out "$out/early_slice"
+step early-top     signoff run signoff/pagg_top.toml   -j 8 --early build/synth/pagg_top/synth.v --out "$out/early_top"
+
+echo
+if [ $failed -gt 0 ]; then
+  echo "failed: ${failures[*]}"
+fi
+echo "ci: $passed passed, $failed failed"
+[ $failed -eq 0 ]
