@@ -21,3 +21,6 @@ SIM = poppy
 
 # Equivalence
 EQUIV = eqcheck
+
+# Checks of the placed netlists
+-include tools/checks.mk
