@@ -7,7 +7,7 @@
 EQUIV_DIR     = $(BUILD)/eq
 XSIM_DIR      = $(BUILD)/xsim
 SCANSIM_DIR   = $(BUILD)/scansim
-NETLIST_DIR   = $(EQUIV_DIR)/netlists
+NETLIST_DIR   = $(EQUIV_DIR)/netlists/$(CHECK_STAGE)
 EQUIV_THREADS = 4
 EQUIV_BUDGET  = 600
 SIM_THREADS   = 4
@@ -19,8 +19,11 @@ CHECK_RTL = rtl/pagg_pkg.sv $(filter-out rtl/pagg_pkg.sv,$(shell git ls-files 'r
 # -----------------------------------------------------------------------------
 # Netlists of the placed databases
 # -----------------------------------------------------------------------------
-# The full netlist is simulated, and the copy without scan_out goes to eqcheck.
-$(NETLIST_DIR)/%.v: $(BUILD)/pnr/%/5_place.odb tools/netlist.tcl
+# A later stage of the layout can be checked with CHECK_STAGE=NAME. The full
+# netlist is simulated, and the copy without scan_out goes to eqcheck.
+CHECK_STAGE = 5_place
+
+$(NETLIST_DIR)/%.v: $(BUILD)/pnr/%/$(CHECK_STAGE).odb tools/netlist.tcl
 	@mkdir -p $(@D)
 	env ODB=$< NETLIST=$@.part EQUIV_NETLIST=$(NETLIST_DIR)/$*.equiv.v REMOVE_PORTS=scan_out \
 	    $(PNR) tools/netlist.tcl > $(NETLIST_DIR)/$*.log 2>&1 || { tail -n 5 $(NETLIST_DIR)/$*.log; exit 1; }
