@@ -302,8 +302,14 @@ module pagg_ingress_tb;
 
   // independent of the model: credits held by the bench, and per-slice streams
   int bench_credits[4];
+  // Lanes loaded at the end of cycle t are at the pins in t+1 and enter the
+  // slice's queue at the end of t+1
+  int at_pins[4];
+
   task automatic check_lanes_independent();
     for (int s = 0; s < 4; s++) begin
+      repeat (at_pins[s]) queue_items[s].push_back(1);
+      at_pins[s] = 0;
       for (int l = 0; l < 4; l++) if (lane_valid[s][l]) begin
         if (bench_credits[s] <= 0) begin
           $error("slice %0d lane %0d without a credit", s, l); errors++;
@@ -322,7 +328,7 @@ module pagg_ingress_tb;
           end
           rows_out++;
         end
-        queue_items[s].push_back(1);
+        at_pins[s]++;
       end
     end
   endtask
@@ -335,7 +341,7 @@ module pagg_ingress_tb;
     rst_n = 0; open = 0; row_valid = 0; flush_request = 0; lane_credit = '0;
     fifo.delete(); stage2.delete(); window.delete();
     for (int s = 0; s < 4; s++) begin
-      credits[s] = IQ_DEPTH; bench_credits[s] = IQ_DEPTH; queue_items[s].delete();
+      credits[s] = IQ_DEPTH; bench_credits[s] = IQ_DEPTH; queue_items[s].delete(); at_pins[s] = 0;
       sent_stream[s].delete(); got_stream[s].delete(); flush_markers_seen[s] = 0; pop_now[s] = 0;
       for (int l = 0; l < 4; l++) exp_valid[s][l] = 0;
     end
