@@ -142,7 +142,9 @@ into the entry that is there. A row that misses allocates an entry with its
 own key, destination, its value as the sum and a count of 1. The way taken is
 the lowest-numbered invalid way of the set; in a full set it is the way named
 by a two-bit pointer shared by the whole slice, which then advances by one.
-The entry that was in that way is evicted unchanged (a victim).
+The entry that was in that way is evicted unchanged (a victim). The pointer is
+0 after a core reset and is not changed by the walks of section 5.5. It
+advances on every victim, also when the new entry is sealed at once.
 
 4.2 Seal
 --------
@@ -267,8 +269,7 @@ t+3    ``lane_credit`` is 1
 t+4    the credit can be spent again
 =====  =========================================================================
 
-``IQ_DEPTH`` is a constant of the design (8 unless the specification states
-another value), shared by both levels.
+``IQ_DEPTH`` is a constant of the design (12), shared by both levels.
 
 5.3 Eviction protocol
 ---------------------
@@ -288,11 +289,12 @@ follows the last entry of its walk (section 5.5).
 --------------------------------
 
 ``stat_hit`` and ``stat_miss`` are one-cycle pulses, one per row when the row
-updates the cache. ``stat_evict`` is a one-cycle pulse for each entry beat on
-``evict_`` (not for flush-done markers). ``cfg_sum_threshold`` and
-``cfg_count_threshold`` are driven from registers in the top. They change only
-when the ring loads a new configuration, and the slice may take a new value
-at any cycle boundary.
+updates the cache. The first row of a key after its entry was sealed misses,
+because the sealed entry has left (section 4.2), and counts on ``stat_miss``.
+``stat_evict`` is a one-cycle pulse for each entry beat on ``evict_`` (not for
+flush-done markers). ``cfg_sum_threshold`` and ``cfg_count_threshold`` are
+driven from registers in the top. They change only when the ring loads a new
+configuration, and the slice may take a new value at any cycle boundary.
 
 5.5 Walks
 ---------
@@ -304,9 +306,10 @@ issues no row until the walk is done.
 A marker at the head of the queue stops issue. Once every earlier row has
 written its entry back, the marker leaves the queue and the slice reads every
 set, evicts every valid entry and writes the set back invalid (the flush
-walk). It then sends a flush-done marker of the same type as the queue
-marker, behind the last entry of the walk. Rows behind the marker are issued
-after the flush-done marker is sent.
+walk). The walk takes the sets in ascending order and the ways of each set in
+ascending order. It then sends a flush-done marker of the same type as the
+queue marker, behind the last entry of the walk. Rows behind the marker are
+issued after the flush-done marker is sent.
 
 6. Message egress
 =================
@@ -354,10 +357,13 @@ leave in the order their destinations are queued.
 -------------------------------
 
 When every slice has sent its flush-done for an end of query, every
-non-empty destination is queued, in ascending destination order, and the last
-message of the query carries the end-of-query flag. When nothing is staged at
-that point, a header-only message (destination 0, count 0, end of query 1)
-closes the query.
+non-empty destination that is not already queued is queued, in ascending
+destination order. The end-of-query flag goes on the message of the last
+destination queued at that point. A destination queued earlier because it was
+full never carries the flag. When no destination is newly queued, a
+header-only message (destination 0, count 0, end of query 1) closes the
+query, also while full messages of that query are still waiting to leave.
+Either way the message with the flag is the last of its query.
 
 After a slice's flush-done the packer takes no further entry from that slice
 until the destinations queued for that flush have been read out of staging.
@@ -367,7 +373,8 @@ eviction queue.
 A ring flush (section 7.3) is handled the same way, except that no message
 carries the end-of-query flag and no header-only message is sent. The ring's
 flush request is acknowledged once the last message of the flush has been
-started.
+started. A ring flush that stages nothing is acknowledged when the packer
+takes the last flush-done.
 
 6.4 Message credits
 -------------------
@@ -444,9 +451,11 @@ Index    Register              Access  Reset         Bits
 ----------------------
 
 ``CONTROL.FLUSH``: writing 1 requests a ring flush. The bit reads 1 until the
-flush is acknowledged (section 6.3), then 0. Writing 0 has no effect. A flush
-inserts a marker of type ring flush into all four slices' input queues,
-behind every row accepted before it.
+flush is acknowledged (section 6.3), then 0. Writing 0 has no effect, and
+writing 1 while a flush is pending has no effect either. A flush inserts a
+marker of type ring flush into all four slices' input queues. The beats
+accepted up to and including the ``core_clk`` cycle in which the core sees the
+request go ahead of the flush.
 
 ``CONTROL.SNAPSHOT``: writing 1 requests a snapshot of the six counters. The
 bit reads 1 until the snapshot registers 0x08 to 0x0D hold the counters' values
@@ -481,11 +490,12 @@ registers keep their values. Staged entries and rows in flight are lost.
 
 While ``core_rst_n`` is low, ``row_ready`` and ``msg_valid`` are 0 and
 ``credit_valid`` is ignored, so credits returned during a core reset are lost
-(the integration notes give the recovery). The reset is taken through a
-two-stage synchronizer in each level and applied synchronously, so the ports
-reach their reset values by the third rising edge of ``core_clk`` after the
-pin falls. After the pin rises, the core reloads its configuration (section
-8.3) before ``row_ready`` rises.
+(the integration notes give the recovery). ``msg_first``, ``msg_last``,
+``evict_done`` and ``evict_flush`` reset to 0 as well. The reset is taken
+through a two-stage synchronizer in each level and applied synchronously, so
+the ports reach their reset values by the third rising edge of ``core_clk``
+after the pin falls. After the pin rises, the core reloads its configuration
+(section 8.3) before ``row_ready`` rises.
 
 A ring flush or snapshot that was pending at the core reset completes after
 it: the core sees the ring's request again and serves it.
