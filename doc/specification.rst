@@ -60,8 +60,8 @@ On-chip variation                   5% early and late on cells and nets, 10% on 
                                     that have a typical corner only
 Throughput                          3.5 rows per cycle sustained on 1,024 uniformly hashed
                                     groups while credits are open
-Size                                about 21,000 cells a slice and 15,000 in the top, about
-                                    99,000 placed in all, 36 SRAM macros
+Size                                36 SRAM macros and about 99,000 placed instances, planned
+                                    as 21,000 cells a slice and 15,000 in the top
 Starting utilization                54% at both levels
 Static IR drop                      3% per rail, 1.0% in a slice and 2.0% at the top
 Threshold voltages                  RVT and LVT only, RVT at least 30% of the standard cells
@@ -143,9 +143,23 @@ synchronizer.
 A slice has four chains, and the top brings 21 chains to its ports, numbered as
 in the interface specification, section 9. They are the sixteen slice chains,
 four chains of the top's ``core_clk`` registers and one of its ``ring_clk``
-registers. The chain lengths follow from the first synthesis. By the register
-estimate of section 7.2 a slice chain holds about 1,200 flops and a top
-``core_clk`` chain about 2,000, which takes about 20 us to load at 100 MHz.
+registers. The synchronizer flops (2 in a slice, 22 at the top) are on no
+chain. The chains stitched at the global placement of commit 63800ad are given
+in the following table.
+
+=====  ==========  ============  ===========  ========
+Level  Chains      Clock         Flops each   Inverted
+=====  ==========  ============  ===========  ========
+Slice  0 and 2     ``core_clk``  1,214        no
+Slice  1 and 3     ``core_clk``  1,215        yes
+Top    16 to 19    ``core_clk``  2,274        no
+Top    20          ``ring_clk``  417          yes
+=====  ==========  ============  ===========  ========
+
+Every scan flop passes its QN to the next scan input, so a chain with an odd
+number of flops inverts. At the top, chains ``4s + 1`` and ``4s + 3`` run through
+slice chains 1 and 3 and come out inverted too. The longest chain loads in
+22.7 us at 100 MHz.
 
 2.5 Clock gating
 ----------------
@@ -193,8 +207,8 @@ Each beat in the window is a list of items in order. For each slot in slot
 order, the list holds the slot's row if its valid bit is 1, and then, if its
 end-of-query bit is 1, one end-of-query marker addressed to all four slices. A
 ring flush is a pseudo-beat that holds one ring-flush marker addressed to all
-four slices. It enters the hash stage in place of a beat, behind every beat
-accepted before the flush request was seen, and goes through the window like a
+four slices. It enters the hash stage in place of a beat, behind the beats of
+interface specification, section 7.3, and goes through the window like a
 beat.
 
 In each cycle every slice ``s`` makes its choice independently. It walks the
@@ -207,10 +221,11 @@ order of each slice across the two beats.
 
 A beat leaves the window at the end of the cycle in which its last item is
 taken by every slice that it is addressed to. The two beats leave
-independently, and a beat with no items leaves at the end of its first cycle
-in the window. When W0 leaves, W1 becomes W0. A beat from the hash stage
-enters the window at the end of a cycle in which the window will hold fewer
-than two beats after that cycle's departures.
+independently, so W1 may leave before W0 once all its items are taken. A beat
+with no items leaves at the end of its first cycle in the window. When W0
+leaves, W1 becomes W0. A beat from the hash stage enters the window at the end
+of a cycle in which the window will hold fewer than two beats after that
+cycle's departures.
 
 3.3 Lane credits
 ----------------
@@ -240,14 +255,39 @@ in all.
 ``IQ_DEPTH`` is 12. A credit spent in cycle ``t`` can be spent again at the
 earliest in ``t+4``, so at one row a cycle a slice always has four credits in
 flight, and only the rest of its queue absorbs the uneven arrival that the hash
-gives. The depth was planned at 8, with 4 to 14 accepted. A first estimate of
-the loop under the dispatch rule of section 3.2, with uniformly hashed rows,
-gave 3.43 rows per cycle at 8 entries, 3.55 at 10 and 3.63 at 12, against the
-3.5 required. The depth is therefore set to 12. These figures are estimates.
-The reference model's throughput table over depths 4 to 14 replaces them, and
-the workload run measures the rate at the chosen depth (section 11). A depth
-of 4 leaves no credit for uneven arrival and is expected below 3.2 rows per
-cycle.
+gives. The depth was planned at 8, with 4 to 14 accepted.
+
+The reference model follows the ingress and the dispatch rule of section 3.2
+cycle by cycle. Its rates for full beats of 1,024 uniformly hashed keys with
+credits open are given in the following table, from
+``python3 model/pagg_model.py throughput`` (four seeds of 100,000 cycles).
+
+========  ===============  ===============
+IQ_DEPTH  Rows per cycle   Worst seed
+========  ===============  ===============
+4         2.795            2.790
+5         3.035            3.028
+6         3.196            3.188
+7         3.307            3.298
+8         3.385            3.376
+9         3.443            3.433
+10        3.486            3.474
+11        3.519            3.504
+12        3.546            3.529
+13        3.567            3.549
+14        3.585            3.566
+========  ===============  ===============
+
+The required 3.5 rows per cycle is met from 11 entries upward. Depth 11 clears
+it by only 0.004 in its worst seed, so the depth is 12, the smallest with
+margin. One more entry costs 111 register bits, and the slice stays below its
+planned size at every accepted depth (section 7.2). The plan expected 3.5 rows
+per cycle at 8 entries and 3.2 at 4, and neither holds (3.385 and 2.795).
+
+An end of query costs a flush walk of about 260 cycles with 1,024 keys. With
+an end of query every 65,536 rows, depth 12 gives 3.496 rows per cycle. The
+throughput target is set for sustained rows, without ends of query. The
+testbench's workload run measures the rate of the RTL (section 11).
 
 4.2 Cache
 ---------
@@ -331,10 +371,15 @@ pointer value.
 When the row ahead is in the same set and sealed, its way becomes invalid
 after this row chose its way in P2. In P3 the registered seal bit of the row
 ahead then turns the loop off, and a row that does not hit takes the lowest
-invalid way again, with the sealed way counted invalid, and drops its victim.
-A row of the same key does not hit there, and allocates afresh. This keeps the
-result and the pointer equal to one-at-a-time updates (interface
-specification, section 4.4).
+invalid way again, with the sealed way counted invalid, and drops its victim,
+so the pointer does not advance. A row of the same key does not hit there, and
+allocates afresh. This keeps the result and the pointer equal to one-at-a-time
+updates (interface specification, section 4.4).
+
+Without this re-pick a row in a full set takes the sealed entry as its victim,
+and that entry is evicted twice. The pipeline model shows it with keys 0, 1, 0
+and 2 at count threshold 2, and keeps that version as a variant that must fail
+(design review, finding 4.1).
 
 4.5 Seal and eviction
 ---------------------
@@ -450,98 +495,69 @@ two north slices pass over them on M5 and M7.
 7.2 Derived sizes
 -----------------
 
-The sizes below are plan estimates. The first synthesis replaces the cell
-areas, and the same arithmetic then gives the final sizes.
-
-The average cell area is derived from the kit's Liberty areas rather than
-taken as a flat 0.1 um2. Registers are counted from the widths of this
-specification and the interface specification, and each is taken as the scan
-flop ``SDFHx1_ASAP7_75t_R`` (0.3645 um2). Other cells are taken at 0.080 um2,
-because most logic cells of the kit lie between 0.044 um2 (``INVx1``) and
-0.131 um2 (``XOR2xp5``, ``AO22x1``). The register counts are rounded to 4,800
-for a slice and 8,200 for the top in the arithmetic. The register estimate of
-a slice is given in the following table.
-
-==========================================================  ===========  ==========
-Slice registers                                             Arithmetic         Bits
-==========================================================  ===========  ==========
-Input queue                                                 12 x 111          1,332
-Row registers at the ends of P0, P1 and P2                  3 x 111             333
-Read words at the end of P1                                 4 x 128             512
-Entry, victim and choice at the end of P2                                       200
-New entry and victim at the end of P3                                           268
-Write history                                               2 x 137             274
-Eviction queue                                              12 x 128          1,536
-Port output registers                                                           134
-Walker, pointer, credits, configuration copies                                  180
-Total                                                                         4,769
-==========================================================  ===========  ==========
-
-The register estimate of the top is given in the following table.
-
-==========================================================  ===========  ==========
-Top registers                                               Arithmetic         Bits
-==========================================================  ===========  ==========
-Skid buffer                                                 2 x 416             832
-Hash stage                                                  416 + 36            452
-Dispatch window                                             2 x 472             944
-Lane registers                                              4 x 448           1,792
-Lane credit counters                                        4 x 4                16
-Eviction buffers                                            16 x 130          2,080
-Packer state and staging write register                                         844
-Egress beat, sideband and credits                                               533
-Control ring, snapshots, counters and core copies                               622
-Resets and control                                                               60
-Total                                                                         8,175
-==========================================================  ===========  ==========
-
-The die is a 2:1 rectangle. Its height holds two slices, the channel of 12 um
-and the top's core margins of 2.16 um. Its width holds two slices, the spine
-and the same margins. The spine is four staging SRAMs of 16.72 um, two pin
-channels of 10 um and two pin-access strips of 4 um. With the slice's width
-``w`` and height ``h``, the die's height is ``2h + 16.32`` and its width
-``2w + 99.20``, so the 2:1 ratio gives ``w = 2h - 33.28``. The slice's core, with
-margins of 0.54 um, must hold its cells and SRAMs at 54%, which gives
-``(w - 1.08)(h - 1.08) = 9,801 um2``. The results are given in the following
+The outlines are derived from the synthesized netlists of both levels by
+``flow/geometry.py``. Every flop is counted as its scan twin
+(``SDFHx1_ASAP7_75t_R``), and the SRAMs at their LEF sizes. The figures below
+come from the synthesis of commit 63800ad on 8 threads, from which both levels
+were placed. The synthesized sizes are set against the plan in the following
 table.
 
-======================================  ===============================================  ===============
-Quantity                                Arithmetic                                       Plan estimate
-======================================  ===============================================  ===============
-Slice cells                             plan estimate                                    21,000
-Slice cell area                         4,800 x 0.3645 + 16,200 x 0.080                  3,046 um2
-Way SRAM area                           8 x 8.36 x 33.6                                  2,247 um2
-Slice core area at 54%                  (3,046 + 2,247) / 0.54                           9,801 um2
-Slice outline                           w = 2h - 33.28, (w - 1.08)(h - 1.08) = 9,801     125.9 x 79.6 um
-Slice utilization                       by construction                                  54%
-Spine width                             4 x 16.72 + 2 x 10 + 2 x 4                       94.9 um
-Die height                              2 x 79.6 + 12 + 2 x 2.16                         175.5 um
-Die width                               2 x 125.9 + 94.9 + 2 x 2.16                      351.0 um
-Top core area                           346.7 x 171.2                                    59,354 um2
-Top core less the slices                59,354 - 4 x 125.9 x 79.6                        19,265 um2
-Top cells                               plan estimate                                    15,000
-Top cell area                           8,200 x 0.3645 + 6,800 x 0.080                   3,533 um2
-Staging SRAM area                       4 x 16.72 x 84                                   5,618 um2
-Top utilization                         (3,533 + 5,618) / 19,265                         47.5%
-Spine area south of the staging SRAMs   94.9 x (171.2 - 84)                              8,273 um2
-======================================  ===============================================  ===============
+=========================  ==========  ===========  ==========  ===========
+Figure                     Slice plan  Slice        Top plan    Top
+=========================  ==========  ===========  ==========  ===========
+Cells, SRAMs included      21,000      17,232       15,000      35,957
+Registers                  4,769       4,860        8,175       9,535
+Clock gates                            47                       168
+SRAM macros                8           8            4           4
+Cell area, SRAMs aside     3,046 um2   2,437.5 um2  3,533 um2   4,960.9 um2
+RVT share of cells                     98.9%                    96.2%
+=========================  ==========  ===========  ==========  ===========
 
-The slice is held at 54%. The top is kept from 54% by this geometry, because
-the slices set its height and the staging SRAMs set the width of its spine,
-and it reaches about 48%. The south part of the spine holds the top's cells at
-about 43% locally. In a slice the SRAM block leaves 73.2 x 78.5 um of core for
-the logic, which holds the slice's cells at about 53% locally.
+The slice is smaller than planned at an ``IQ_DEPTH`` of 12. The top has 2.4
+times its planned cells, mostly in the dispatch window and the lane registers.
+A trial synthesis with every unit built apart gave 16,799 cells for the
+dispatch window alone. The sign-off size check allows 1.5 times the locked
+``cells`` limit (63,000 for a slice and 45,000 at the top), so both levels
+still meet it.
 
-The average cell area decides the size. With a flat 0.1 um2 a cell the same
-arithmetic gives a slice of 112.9 x 73.1 um and a die of 325.0 x 162.5 um. The
-estimate keeps the planned 21,000 cells for a slice, although the queue at 12
-entries holds 444 register bits more than at 8.
+The die is a 2:1 rectangle. Its height holds two slices, the channel of at
+most 12 um and the top's core margins of 2.16 um. Its width holds two slices,
+the spine and the same margins. With the slice's width ``w``, its height ``h``
+and the spine's width ``s``, the die is ``2w + s + 4.32`` wide and
+``2h + 16.32`` high, so the 2:1 ratio gives ``w = 2h + 14.16 - s/2``. The
+slice's core, with margins of 0.54 um, must hold its cells and SRAMs at 54%.
 
-The top's cell count is the weakest estimate. Its registers alone leave 6,800
-cells for the CRC trees, the crossbar and the packer, and the crossbar by
-itself needs about 8,000 (16 lanes of 111 bits, each an 8-to-1 selection of
-about four cells a bit). The top is therefore expected nearer 22,000 cells, at
-which it would reach about 50%. The geometry above does not change with it.
+The narrowest spine holds the four staging SRAMs of 16.72 um, two SRAM
+channels of 10 um and two pin-access strips of 4 um, which is 94.88 um. At
+that width the top's cells and SRAMs would fill 59.9% of the core beside the
+slices, so the spine is widened until they fill 54%. The slice's outline is
+then rounded up to whole rows (0.27 um) and sites (0.054 um), and the top's
+core height down to whole rows, which sets the channel. The results are given
+in the following table.
+
+=====================================  ==========================================  ===================
+Quantity                               Arithmetic                                  As built
+=====================================  ==========================================  ===================
+Slice cell area, scan flops counted    17,224 cells                                2,791.7 um2
+Way SRAM area                          8 x 8.36 x 33.6                             2,247.2 um2
+Slice core needed at 54%               (2,791.7 + 2,247.2) / 0.54                  9,331 um2
+Slice die                              rounded to rows and sites                   120.744 x 79.650 um
+Slice core                             less margins of 0.54 um                     119.664 x 78.570 um
+Slice utilization                      5,038.9 / (119.664 x 78.570)                53.6%
+Top cell area, scan flops counted      35,953 cells                                5,654.4 um2
+Staging SRAM area                      4 x 16.72 x 84                              5,617.9 um2
+Top die                                2:1, height 2 x 79.650 + 11.880 + 4.32      351.000 x 175.500 um
+Top core                               less margins of 2.16 um                     346.680 x 171.180 um
+Channel between slices of a column     171.180 - 2 x 79.650                        11.880 um
+Spine                                  346.680 - 2 x 120.744                       105.192 um
+Top core less the slices               346.680 x 171.180 - 4 x 120.744 x 79.650    20,875.6 um2
+Top utilization                        (5,654.4 + 5,617.9) / 20,875.6              54.0%
+=====================================  ==========================================  ===================
+
+The plan took 21,000 cells at an average of 0.080 um2 for logic and gave a
+slice of 125.9 x 79.6 um and a spine of 94.9 um, with the top at about 48%. The
+smaller slice and the larger top move both outlines, but the die stays
+351.0 x 175.5 um.
 
 7.3 Pins
 --------
@@ -550,20 +566,21 @@ The pins of each edge are counted from the interface specification, sections
 2 and 5.1, and set against the edge and the routing tracks of the kit's
 technology LEF (``asap7_tech_1x_201209.lef``). M4 and M6 run horizontally with
 pitches of 48 nm and 64 nm, and M5 and M7 run vertically with pitches of 48 nm
-and 64 nm. Pins are placed on every second track. The counts are given in the
-following table.
+and 64 nm. Pins are placed on every second track, and in the slice clear of
+the M6 supply pins. The counts of the floorplan of commit 63800ad are given in
+the following table.
 
-==========================  =====  =======  ======  ============  ==========  =====
-Edge                         Pins  Span     Layers  Tracks        Pin places   Used
-==========================  =====  =======  ======  ============  ==========  =====
-Slice, short edge             651  75.6 um  M4, M6  1,575, 1,181  787, 590      47%
-Top, south, under spine     1,035  94.9 um  M5, M7  1,977, 1,482  988, 741      60%
-Top, west, at the channel     133  12 um    M4, M6  250, 187      125, 93       61%
-==========================  =====  =======  ======  ============  ==========  =====
+==========================  =====  ==================  ======  ==========  =====
+Edge                         Pins  Span                Layers  Pin places   Used
+==========================  =====  ==================  ======  ==========  =====
+Slice, east (short) edge      651  2.0 to 77.7 um      M4, M6       1,294    50%
+Top, south, under spine     1,035  123.4 to 227.6 um   M5, M7       1,900    54%
+Top, west, in the channel     133  82.3 to 93.2 um     M4, M6         199    67%
+==========================  =====  ==================  ======  ==========  =====
 
 The slice's 651 pins are 449 ``lane_``, 131 ``evict_``, 57 ``cfg_``, 3 ``stat_``, 9
 ``scan_``, and the clock and reset. The span leaves 2 um free at each end of the
-79.6 um edge. The south edge carries the 514 ``row_`` pins, the 516 ``msg_`` pins
+79.65 um edge. The south edge carries the 514 ``row_`` pins, the 516 ``msg_`` pins
 and the 5 ``credit_`` pins. The west edge carries the 86 ``ring_`` pins, the two
 clocks and two resets, and the 43 scan pins.
 
@@ -574,7 +591,31 @@ slice on M7 but cannot turn over it. A pin under a slice could reach the spine
 only by running north over the slice and east through the channel, which the
 west signals use, and a pin on the west edge beside a slice could not reach it
 at all. The signals of the two north slices (about 650 each) use 1,300 of the
-3,459 vertical tracks over the staging SRAMs, or 38%.
+3,834 vertical tracks of M5 and M7 across the spine, or 34%.
+
+7.4 First placement
+-------------------
+
+Both levels were placed from the synthesis of commit 63800ad, at SS with the
+scan flops, clock gates, OCV derates and setup uncertainty in, before clock
+trees and fill. The results are given in the following table.
+
+==================================  ==============  ==============
+Figure                              ``pagg_slice``  ``pagg_top``
+==================================  ==============  ==============
+Placed instances                    20,528          44,831
+Scan flops                          4,858           9,513
+RVT share                           98.8%           94.8%
+Worst setup slack, ``func``         +180.6 ps       +49.0 ps
+Worst setup slack, ``shift``        +1,208.9 ps     +838.5 ps
+WNS, both modes                     0               0
+==================================  ==============  ==============
+
+The instance counts include the SRAMs, taps, endcaps, the scan enable trees
+and the buffers of repair, and leave out the slices and fill. The design holds
+4 x 20,528 + 44,831 = 126,943 placed instances before the clock trees and
+fill, against the 99,000 planned. After the reset fix of commit 5003eae the
+slice was placed again, with 20,483 instances and +180.4 ps.
 
 8. Timing budgets
 =================
@@ -739,12 +780,13 @@ SRAM macros. It fails if any SLVT or SRAM-threshold file or cell reaches the
 library. Synthesis, placement, the clock tree, repair, ECOs, fill and taps
 draw only from it, and sign-off's platform views point to it.
 
-Flops, clock gates and clock buffers are RVT. Logic is LVT at first. A final
-step swaps LVT cells with setup margin to RVT until RVT is at least 30% of the
-functional standard cells at each level (taps, fill and decap aside), counted
-by a project script. By the register estimate of section 7.2 the slice's
-registers are 23% of its cells, so the swap must move about 1,300 logic cells
-of a slice to RVT. The top's registers alone are 55% of its cells.
+Flops, clock gates and clock buffers are RVT. The plan took logic as LVT and
+a final swap to RVT where setup allows, to reach the floor of 30% of the
+functional standard cells at each level (taps, fill and decap aside). Synthesis
+maps nearly all logic to RVT instead. The share is 98.9% in the slice and
+96.2% at the top after synthesis (section 7.2), and 98.8% and 94.8% after
+placement (section 7.4), where repair takes LVT cells for speed. The swap is
+needed only if later repair brings a level near the floor.
 
 11. Verification plan
 =====================
@@ -792,36 +834,50 @@ Model                        What it covers
 ``model/pagg_messages.m``    Message level: queries, markers, flush-done, the packer's stream
                              stop, egress credits and ring flushes. Checks order, that each
                              query is closed once, and deadlock. A message that a state does
-                             not expect is an error.
+                             not expect is an error. Its variant in which the packer keeps
+                             taking a stream after its flush-done must fail.
 ``model/pagg_pipeline.m``    P0 to P4 cycle by cycle, with the forwarding window, the write
                              history, the same-key loop, the seal repair and the pointer. Checks
-                             every write against one-at-a-time updates. Its variant with one
-                             history entry must fail.
+                             every write against one-at-a-time updates. Its variants with one
+                             history entry and without the re-pick in P3 must fail.
 ``model/pagg_model.py``      Reference model of the aggregates and messages for the
                              testbench, and the throughput table of the dispatch rule at
                              ``IQ_DEPTH`` 4 to 14.
 ===========================  ================================================================
 
-Project scripts cover what sign-off does not measure: a scan shift simulation
-through every chain, a short four-state simulation in which no control output
-is unknown after reset, flat timing across the hierarchy, the RVT share, and
-the floorplan and scan targets of the placed design (utilization, keep-outs,
-pin sides, macro orientation, chains and routing layers).
+Project scripts cover what sign-off does not measure. They are listed in the
+following table.
 
-At this revision none of the runs and models has been run. Their results, and
-any case that a model's writer had to decide, go into the run records and into
+=====================================  ===============================================================
+Check                                  What it does
+=====================================  ===============================================================
+``make equiv-slice``, ``equiv-top``    Proves the placed netlist of each level equal to the RTL, with
+                                       ``scan_en`` at 0.
+``make xsim``                          Four-state simulation from x of the RTL and both placed
+                                       netlists. No control output may be unknown after the resets.
+``make scansim``                       Traces every chain of the placed netlists and shifts random
+                                       bits through all of them at once.
+Flat timing                            Timing of the whole design across the slice boundaries. Not
+                                       yet written.
+RVT share                              Counts the cells of each synthesized netlist by threshold
+                                       voltage and fails below 30% RVT.
+Floorplan and scan targets             Holds the placed design in CI to its utilization, keep-outs,
+                                       pin sides, macro orientation, chains and routing layers.
+=====================================  ===============================================================
+
+Every testbench run passed in the sign-off bench check at commit 5003eae. There
+the workload run measured 3.573 rows per cycle at an ``IQ_DEPTH`` of 12, over a
+steady window of 2,799 cycles. The figures of one run of the models are given
+in the models document (rukwa-pagg models, section 5). The decisions that the
+models forced stand in the interface specification, sections 4.1, 5.4, 5.5,
+6.3 and 7.3, and the pipeline model's counterexample in the design review,
+section 4.
+
+Equivalence and the scan shift simulation passed on the placed netlists of the
+RTL of commit f648b2c. The reset simulation of that RTL and its netlists found
+``msg_first``, ``msg_last`` and ``evict_done`` unknown after reset (design
+review, finding 4.2), and their reset values now stand in the interface
+specification, section 8.1. The reset simulation figures of the tools document
+(rukwa-pagg tools, section 5.5) predate the fix of commit 5003eae. Flat timing,
+the clock trees, routing and hold repair are not covered by the figures of
 this specification.
-
-12. Open decisions
-==================
-
-The decisions below may still change with the models' results.
-
-``IQ_DEPTH`` stays at 12 until the reference model's throughput table gives the
-exact rates. A depth below 12 is taken only if it still gives 3.5 rows per
-cycle.
-
-The seal repair and the pointer rule of section 4.4 keep the pipeline equal to
-one-at-a-time updates when a row follows a sealing row of the same set. They
-rest on the pipeline model. Should it find a case they miss, the rule changes,
-and the case becomes a ``same_key`` or ``set_conflict`` testbench case.
