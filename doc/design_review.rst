@@ -9,10 +9,11 @@ rukwa-pagg design review
 The plan of the design specification was reviewed before design work
 against the block's requirements, by working concrete cases through it and
 recomputing its budgets. It was fixed, reviewed again, and its credit loop was
-checked in a first throughput model. Each finding below gives the failing
-case, its severity, the fix or the reason for none, and the testbench run,
-model or check that covers it. The runs and models are those of the design
-specification, section 11.
+checked in a first throughput model. The findings of the reference model, the
+pipeline model and the reset simulation of the first netlists follow in the
+same form. Each finding below gives the failing case, its severity, the fix or
+the reason for none, and the testbench run, model or check that covers it. The
+runs and models are those of the design specification, section 11.
 
 1. First review
 ===============
@@ -105,7 +106,7 @@ The findings of the first review are given in the following table.
      - serious
      - Slice pins on the short edge facing the spine. Way SRAMs as four
        columns of two in two facing pairs. Die, slice and spine sizes
-       derived, and the top's utilization below 54% stated (design
+       derived, with the spine widened until the top is at 54% (design
        specification, section 7.2).
      - first floorplan of both levels, CI floorplan check
    * - 1.9
@@ -183,10 +184,11 @@ table.
        header-only message.
      - ``ring``
 
-3. Throughput model
-===================
+3. Throughput models
+====================
 
-The finding of the first throughput model is given in the following table.
+The findings of the first throughput model and of the reference model are
+given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -206,3 +208,51 @@ The finding of the first throughput model is given in the following table.
      - ``IQ_DEPTH`` is set to 12, within the accepted range of 4 to 14, until
        the reference model gives the exact figures.
      - reference model throughput table, ``workload``
+   * - 3.2
+     - The reference model, with four seeds of 100,000 cycles, gives 3.385
+       rows per cycle at an ``IQ_DEPTH`` of 8 and 2.795 at 4. Neither the
+       planned 3.5 at 8 nor the planned 3.2 at 4 holds, and 3.5 is met only
+       from 11 upward.
+     - serious
+     - ``IQ_DEPTH`` stays at 12, which gives 3.546 and is the smallest depth
+       with margin (design specification, section 4.1).
+     - reference model throughput table, ``workload`` (3.573 rows per cycle
+       at commit 5003eae)
+
+4. Models and first netlists
+============================
+
+The findings of the pipeline model and of the reset simulation are given in
+the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 9 30 17
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 4.1
+     - Count threshold 2 and a full set, with rows of keys 0, 1, 0 and 2.
+       The second row of key 0 seals in P3 while the row of key 2 behind it
+       chooses its way in P2. Without a re-pick in P3, that row takes the
+       sealed entry as its victim, and the entry is evicted twice.
+     - serious
+     - In P3, when the row ahead in the same set has sealed, the row takes
+       the lowest invalid way again (counting the sealed way), drops its
+       victim, and the pointer does not advance (design specification,
+       section 4.4). The RTL and the pipeline model follow this rule, and
+       the pipeline model keeps the version without it as a variant that
+       must fail.
+     - pipeline model, ``same_key``, ``seal``
+   * - 4.2
+     - ``msg_first``, ``msg_last`` and ``evict_done`` have no reset and load
+       only through their clock gates, so they are unknown after reset until
+       the first message or eviction (four-state reset simulation of the RTL
+       and placed netlists of commit f648b2c).
+     - moderate
+     - These outputs and ``evict_flush`` reset to 0 with their valid flags
+       (commit 5003eae, interface specification, section 8.1).
+     - ``make xsim``
