@@ -15,6 +15,7 @@ SYNTH_LOG_FAULTS = \[SDC-[0-9]+\]
 
 # Place and route
 PNR = laypnr -no_init -no_splash -exit
+PNR_HOOKS = tools/layout_hooks.tcl
 
 # Simulation
 SIM = poppy
