@@ -1,5 +1,5 @@
 # =============================================================================
-# abstract.tcl    Slice LEF and timing view for the top
+# abstract.tcl    LEF and one corner's timing view of a routed level
 # =============================================================================
 
 source flow/stage.tcl
@@ -9,10 +9,12 @@ source flow/stage.tcl
 # own, since with several corners loaded every view takes the slow
 # clock-to-output.
 set ::timing_views 1
-load_stage 5_place
-estimate_parasitics -placement
+set clock_tree_built 1
+load_stage 10_eco
+read_spef $results/10_eco.spef
 
-write_abstract_lef -bloat_occupied_layers $results/$design(top).lef
+set views $::env(VIEWS)
+write_abstract_lef -bloat_occupied_layers $views/$design(top).lef
 set_mode func
 write_timing_model -scene $design(corner)_func -library_name $design(top)_$design(corner) \
-  $results/$design(top)_$design(corner).lib
+  $views/$design(top)_$design(corner).lib

@@ -17,6 +17,101 @@ proc keep_out {llx lly urx ury} {
   odb::dbBlockage_create [ord::get_db_block] [dbu $llx] [dbu $lly] [dbu $urx] [dbu $ury]
 }
 
+# Distance up to the next track of a placed macro's first signal pin on
+# its horizontal layer, and that layer's track pitch. The router reaches a
+# macro pin only on a track.
+proc pin_track_shift {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set layer [[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
+    set grid [[ord::get_db_block] findTrackGrid $layer]
+    lassign [$grid getGridPatternY 0] origin count step
+    set box [$iterm getBBox]
+    set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+    set track [expr {$origin + int(ceil(double($centre - $origin) / $step)) * $step}]
+    return [list [microns [expr {$track - $centre}]] [microns $step]]
+  }
+  error "floorplan: [$inst getName] has no signal pin"
+}
+
+# Least move to the east, in microns, after which the tracks of the layers
+# next to a macro's pin layer cross its first signal pin only in the half
+# at the macro's edge. The router reaches an edge pin at such a track, and
+# from the inner half the wire's end comes within spacing of the macro's
+# supply bars and obstruction.
+proc pin_access_shift {inst x y orient} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  $inst setOrient $orient
+  $inst setLocation [dbu $x] [dbu $y]
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+      break
+    }
+  }
+  set layer [[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
+  set pin [$iterm getBBox]
+  set low [$pin xMin]
+  set high [$pin xMax]
+  set west [expr {$low - [$box xMin] < [$box xMax] - $high}]
+
+  set grids {}
+  foreach number [list [expr {[$layer getRoutingLevel] - 1}] [expr {[$layer getRoutingLevel] + 1}]] {
+    set other [$tech findRoutingLayer $number]
+    if {$other ne "NULL"} {
+      lappend grids [lrange [[$block findTrackGrid $other] getGridPatternX 0] 0 2]
+    }
+  }
+  set grid [$tech getManufacturingGrid]
+  set centre [expr {($low + $high) / 2.0}]
+  for {set shift 0} {$shift < [dbu 1.0]} {incr shift $grid} {
+    set tracks {}
+    foreach pattern $grids {
+      lassign $pattern origin count step
+      set first [expr {int(ceil(double($low + $shift - $origin) / $step))}]
+      for {set track [expr {$origin + $first * $step}]} {$track <= $high + $shift} {incr track $step} {
+        lappend tracks [expr {$track - $shift}]
+      }
+    }
+    set good [llength $tracks]
+    foreach track $tracks {
+      if {($west && $track >= $centre - $grid) || (!$west && $track <= $centre + $grid)} {
+        set good 0
+      }
+    }
+    if {$good} {
+      return [microns $shift]
+    }
+  }
+  error "floorplan: no place for [$inst getName] with its pins on reachable tracks"
+}
+
+# No via from above onto a macro's edge pins: the via's metal would reach
+# the macro's supply bars and obstruction behind them. The router then
+# enters each pin along its own layer from outside the strip.
+proc block_pin_vias {inst reach} {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+      break
+    }
+  }
+  set layer [[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
+  set cut [$layer getUpperLayer]
+  set box [$inst getBBox]
+  set pin [$iterm getBBox]
+  if {[$pin xMin] - [$box xMin] < [$box xMax] - [$pin xMax]} {
+    set low [expr {[$box xMin] - [dbu $reach]}]
+    set high [expr {[$box xMin] + [dbu $reach]}]
+  } else {
+    set low [expr {[$box xMax] - [dbu $reach]}]
+    set high [expr {[$box xMax] + [dbu $reach]}]
+  }
+  odb::dbObstruction_create [ord::get_db_block] $cut $low [$box yMin] $high [$box yMax]
+}
+
 # Rows under a keep-out would get end caps inside it: cut them there
 proc cut_rows_under_keepouts {} {
   set block [ord::get_db_block]

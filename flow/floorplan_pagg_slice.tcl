@@ -30,15 +30,25 @@ proc place_blocks {} {
   set stack [expr {($floorplan(ram_rows) - 1) * $row_pitch + $height}]
   set bottom [expr {$core_lly + floor(($core_ury - $core_lly - $stack) / 2 / $row_height) * $row_height}]
 
+  # The stack starts with its pins on tracks and steps by whole pitches
+  set first [lindex $rams 0]
+  $first setOrient R0
+  $first setLocation [dbu $core_llx] [dbu $bottom]
+  lassign [pin_track_shift $first] shift pitch
+  set bottom [expr {$bottom + $shift}]
+  set row_pitch [expr {ceil($row_pitch / $pitch - 1e-6) * $pitch}]
+
   set x $core_llx
   set index 0
   for {set column 0} {$column < $floorplan(ram_columns)} {incr column} {
     set orient [expr {$column % 2 ? "R0" : "MY"}]
+    set x [expr {$x + [pin_access_shift [lindex $rams $index] $x $bottom $orient]}]
     for {set row 0} {$row < $floorplan(ram_rows)} {incr row} {
       set inst [lindex $rams $index]
       set y [expr {$bottom + $row * $row_pitch}]
       place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
       set_halo $inst $floorplan(ram_halo)
+      block_pin_vias $inst $floorplan(pin_via_reach)
       incr index
     }
     set x [expr {$x + $width + ($column % 2 ? $floorplan(ram_gap) : $floorplan(ram_channel))}]

@@ -13,6 +13,30 @@ proc slice_size {} {
   list [microns [$master getWidth]] [microns [$master getHeight]]
 }
 
+# Lowest and highest origin of the slice rows on the common pitch of the
+# slice's pin layers
+proc slice_rows {} {
+  global floorplan
+  lassign [core_box] core_llx core_lly core_urx core_ury
+  lassign [slice_size] width height
+  array set slice_floorplan [level_settings pagg_slice floorplan]
+  set step 1
+  foreach layer $slice_floorplan(pin_layers) {
+    set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+    set pitch [lindex [$grid getGridPatternY 0] 2]
+    set step [expr {$step * $pitch / [greatest_divisor $step $pitch]}]
+  }
+  set step [microns $step]
+  list [expr {ceil($core_lly / $step - 1e-6) * $step}] [expr {floor(($core_ury - $height) / $step + 1e-6) * $step}]
+}
+
+proc greatest_divisor {a b} {
+  while {$b} {
+    lassign [list $b [expr {$a % $b}]] a b
+  }
+  return $a
+}
+
 # -----------------------------------------------------------------------------
 # Slices and staging SRAMs
 # -----------------------------------------------------------------------------
@@ -27,16 +51,18 @@ proc place_blocks {} {
   if {[llength $slices] != 4} {
     error "floorplan: [llength $slices] $floorplan(block_master) found, 4 expected"
   }
-  set upper [expr {$core_lly + $height + $geometry(top_channel)}]
+  # A slice's pins lie on the top's tracks when its origin is a multiple
+  # of the common pitch of its pin layers, so the channel gives way
+  lassign [slice_rows] lower upper
   set east [expr {$core_urx - $width}]
-  foreach inst $slices place [list [list $core_llx $upper R0] [list $core_llx $core_lly R0] \
-                                   [list $east $upper MY] [list $east $core_lly MY]] {
+  foreach inst $slices place [list [list $core_llx $upper R0] [list $core_llx $lower R0] \
+                                   [list $east $upper MY] [list $east $lower MY]] {
     lassign $place x y orient
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
     set_halo $inst $floorplan(block_halo)
   }
   foreach x [list $core_llx $east] {
-    keep_out $x [expr {$core_lly + $height}] [expr {$x + $width}] $upper
+    keep_out $x [expr {$lower + $height}] [expr {$x + $width}] $upper
   }
 
   set spine_llx [expr {$core_llx + $width}]
@@ -56,16 +82,27 @@ proc place_blocks {} {
   set pair [expr {2 * $ram_width + $floorplan(ram_channel)}]
   set back [expr {2 * $floorplan(ram_halo)}]
   set y [expr {$core_ury - $ram_height}]
+  [lindex $rams 0] setOrient R0
+  [lindex $rams 0] setLocation [dbu $core_llx] [dbu $y]
+  lassign [pin_track_shift [lindex $rams 0]] shift pitch
+  if {$shift > 0} {
+    set y [expr {$y + $shift - $pitch}]
+  }
   set middle [expr {($spine_llx + $spine_urx) / 2}]
   set west [expr {$middle - $back / 2 - $pair}]
   set east [expr {$middle + $back / 2}]
-  foreach inst $rams place [list [list $west MY] [list [expr {$west + $ram_width + $floorplan(ram_channel)}] R0] \
-                                 [list $east MY] [list [expr {$east + $ram_width + $floorplan(ram_channel)}] R0]] {
-    lassign $place x orient
-    set x [expr {round($x / 0.004) * 0.004}]
+  # From west to east, each SRAM moved on until its pins meet reachable
+  # tracks, and the next one kept its distance
+  set x [expr {round($west / 0.004) * 0.004}]
+  set gaps [list $floorplan(ram_channel) $back $floorplan(ram_channel) 0]
+  foreach inst $rams orient {MY R0 MY R0} gap $gaps {
+    set x [expr {$x + [pin_access_shift $inst $x $y $orient]}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
     set_halo $inst $floorplan(ram_halo)
+    block_pin_vias $inst $floorplan(pin_via_reach)
+    set x [expr {$x + $ram_width + $gap}]
   }
+  set east [expr {$x - $pair}]
   set bottom [expr {$y - $floorplan(ram_halo)}]
   keep_out $west $bottom [expr {$east + $pair}] $core_ury
 
@@ -90,7 +127,7 @@ proc place_level_pins {} {
   lassign [slice_size] width height
   set spans [dict create \
     south [list [expr {$core_llx + $width}] [expr {$core_urx - $width}]] \
-    west  [list [expr {$core_lly + $height}] [expr {$core_lly + $height + $geometry(top_channel)}]]]
+    west  [list [expr {[lindex [slice_rows] 0] + $height}] [lindex [slice_rows] 1]]]
 
   set layers {}
   set ports {}

@@ -9,7 +9,8 @@ foreach lef [concat [lsort [glob $library/lef/asap7sc7p5t_*.lef $library/macros/
 }
 read_def $::env(DEF)
 
-# Cells, macros, pins and keep-outs, with the supply grid left out
+# Cells, macros, pins and keep-outs, with the supply grid left out, and
+# the layers that HIDE names
 set options {}
 foreach {control value} {
   Nets/Power       false
@@ -20,5 +21,10 @@ foreach {control value} {
   "Misc/Scale bar" true
 } {
   lappend options -display_option [list $control $value]
+}
+if {[info exists ::env(HIDE)]} {
+  foreach layer $::env(HIDE) {
+    lappend options -display_option [list Layers/$layer false]
+  }
 }
 save_image -resolution $::env(RESOLUTION) {*}$options $::env(IMAGE)

@@ -14,8 +14,8 @@ RESOLUTION_pagg_top   = 0.22
 .PHONY: layout layout-slice layout-top layout-ir ci-place layout-images check-floorplan
 
 layout: layout-slice layout-top
-layout-slice: $(LAYOUT)/pagg_slice/5_place.odb $(LAYOUT)/pagg_slice/pagg_slice.lef
-layout-top: $(LAYOUT)/pagg_top/5_place.odb
+layout-slice: $(LAYOUT)/pagg_slice/final.gds $(LAYOUT)/pagg_slice/pagg_slice.lef
+layout-top: $(LAYOUT)/pagg_top/final.gds
 
 # -----------------------------------------------------------------------------
 # Inputs by level
@@ -33,7 +33,7 @@ SDC_FILES            = $(SDC_FUNC_$(1)) $(SDC_SHIFT_$(1)) \
 BLOCK_LEFS_pagg_slice =
 BLOCK_LIBS_pagg_slice =
 BLOCK_LEFS_pagg_top   = $(LAYOUT)/pagg_slice/pagg_slice.lef
-BLOCK_LIBS_pagg_top   = $(LAYOUT)/pagg_slice/pagg_slice_SS.lib
+BLOCK_LIBS_pagg_top   = $(addprefix $(LAYOUT)/pagg_slice/pagg_slice_,SS.lib TT.lib FF.lib)
 EXTRA_INPUTS_pagg_top = flow/pagg_top.pins
 EXTRA_GRID_INPUTS_pagg_top = flow/settings/pagg_slice.tcl
 
@@ -62,20 +62,36 @@ STAGE_SCRIPT_2_pdn          = flow/pdn.tcl flow/grid_$(1).tcl $(EXTRA_GRID_INPUT
 STAGE_SCRIPT_3_scan_swap    = flow/scan_swap.tcl flow/scan.tcl
 STAGE_SCRIPT_4_global_place = flow/global_place.tcl flow/scan.tcl
 STAGE_SCRIPT_5_place        = flow/place.tcl flow/report.tcl
+STAGE_SCRIPT_6_cts          = flow/cts.tcl flow/clock.tcl flow/report.tcl
+STAGE_SCRIPT_7_global_route = flow/global_route.tcl flow/report.tcl
+STAGE_SCRIPT_8_route        = flow/route.tcl flow/report.tcl
+STAGE_SCRIPT_9_fill         = flow/fill.tcl flow/report.tcl
+STAGE_SCRIPT_10_eco         = flow/eco.tcl flow/report.tcl
 
 STAGE_SETTINGS_1_floorplan    = design floorplan pdn scan
 STAGE_SETTINGS_2_pdn          = design floorplan pdn
 STAGE_SETTINGS_3_scan_swap    = design scan
 STAGE_SETTINGS_4_global_place = design scan place
 STAGE_SETTINGS_5_place        = design place
+STAGE_SETTINGS_6_cts          = design cts
+STAGE_SETTINGS_7_global_route = design cts route
+STAGE_SETTINGS_8_route        = design route
+STAGE_SETTINGS_9_fill         = design route
+STAGE_SETTINGS_10_eco         = design cts route eco
 
 STAGE_INPUT_1_floorplan    = $(NETLIST_$(1)) $(GEOMETRY) $(EXTRA_INPUTS_$(1))
 STAGE_INPUT_2_pdn          = $(LAYOUT)/$(1)/1_floorplan.odb
 STAGE_INPUT_3_scan_swap    = $(LAYOUT)/$(1)/2_pdn.odb
 STAGE_INPUT_4_global_place = $(LAYOUT)/$(1)/3_scan_swap.odb
 STAGE_INPUT_5_place        = $(LAYOUT)/$(1)/4_global_place.odb
+STAGE_INPUT_6_cts          = $(LAYOUT)/$(1)/5_place.odb
+STAGE_INPUT_7_global_route = $(LAYOUT)/$(1)/6_cts.odb
+STAGE_INPUT_8_route        = $(LAYOUT)/$(1)/7_global_route.odb
+STAGE_INPUT_9_fill         = $(LAYOUT)/$(1)/8_route.odb
+STAGE_INPUT_10_eco         = $(LAYOUT)/$(1)/9_fill.odb
 
-LAYOUT_STAGES = 1_floorplan 2_pdn 3_scan_swap 4_global_place 5_place
+LAYOUT_STAGES = 1_floorplan 2_pdn 3_scan_swap 4_global_place 5_place 6_cts 7_global_route \
+                8_route 9_fill 10_eco
 space        := $(subst ,, )
 
 layout_env = LEVEL=$(1) RESULTS=$(LAYOUT)/$(1) THREADS=$(LAYOUT_THREADS) GEOMETRY=$(GEOMETRY) \
@@ -114,25 +130,85 @@ $(foreach level,pagg_slice pagg_top,$(foreach stage,$(LAYOUT_STAGES),\
 # -----------------------------------------------------------------------------
 # Slice views for the top
 # -----------------------------------------------------------------------------
+# From the routed slice with its extracted wires, one corner a session
 VIEW_CORNERS = SS TT FF
 
-$(LAYOUT)/pagg_slice/pagg_slice.lef: $(LAYOUT)/pagg_slice/6_abstract.inputs
-	@echo "layout: pagg_slice views"
-	@rm -f $(LAYOUT)/pagg_slice/6_abstract.time
+# view_sessions LEVEL FOLDER
+define view_sessions
+	@mkdir -p $(2)
+	@rm -f $(LAYOUT)/$(1)/11_abstract.time
 	@for corner in $(VIEW_CORNERS); do \
-	    /usr/bin/time -a -f "6_abstract $$corner: %e s, %M kB" -o $(LAYOUT)/pagg_slice/6_abstract.time \
-	        env $(call layout_env,pagg_slice) CORNER=$$corner $(PNR) flow/abstract.tcl \
-	        > $(LAYOUT)/pagg_slice/6_abstract.$$corner.log 2>&1 \
-	        || { grep -E "^(Error|\[ERROR)" $(LAYOUT)/pagg_slice/6_abstract.$$corner.log | tail -n 5; exit 1; }; \
+	    /usr/bin/time -a -f "11_abstract $$$$corner: %e s, %M kB" -o $(LAYOUT)/$(1)/11_abstract.time \
+	        env $(call layout_env,$(1)) CORNER=$$$$corner VIEWS=$(2) $(PNR) flow/abstract.tcl \
+	        > $(LAYOUT)/$(1)/11_abstract.$$$$corner.log 2>&1 \
+	        || { grep -E "^(Error|\[ERROR)" $(LAYOUT)/$(1)/11_abstract.$$$$corner.log | tail -n 5; exit 1; }; \
 	done
-	@cat $(LAYOUT)/pagg_slice/6_abstract.time
+	@cat $(LAYOUT)/$(1)/11_abstract.time
+endef
+
+define slice_views
+$(LAYOUT)/pagg_slice/pagg_slice.lef: $(LAYOUT)/pagg_slice/11_abstract.inputs
+	@echo "layout: pagg_slice views"
+	$(call view_sessions,pagg_slice,$(LAYOUT)/pagg_slice)
+endef
+$(eval $(slice_views))
 
 $(addprefix $(LAYOUT)/pagg_slice/pagg_slice_,$(addsuffix .lib,$(VIEW_CORNERS))): $(LAYOUT)/pagg_slice/pagg_slice.lef
 
-$(LAYOUT)/pagg_slice/6_abstract.inputs: $(LAYOUT)/pagg_slice/5_place.odb FORCE
-	@$(STAMP) $@ $< flow/abstract.tcl flow/stage.tcl $(call SDC_FILES,pagg_slice) \
-	    --text "$$(tclsh flow/settings.tcl flow/settings/pagg_slice.tcl design)" --text "$(PNR)" \
+$(LAYOUT)/%/11_abstract.inputs: $(LAYOUT)/%/10_eco.odb FORCE
+	@$(STAMP) $@ $< $(LAYOUT)/$*/10_eco.spef flow/abstract.tcl flow/stage.tcl $(call SDC_FILES,$*) \
+	    $(BLOCK_LEFS_$*) $(BLOCK_LIBS_$*) \
+	    --text "$$(tclsh flow/settings.tcl flow/settings/$*.tcl design)" --text "$(PNR)" \
 	    --text "corners $(VIEW_CORNERS)"
+
+# -----------------------------------------------------------------------------
+# GDS
+# -----------------------------------------------------------------------------
+# The platform's layer map and technology, every LEF by its full path, and
+# the cells' own layouts in place of their abstracts. The SRAMs have none.
+GDS_TOOL   = klayout -zz
+GDS_TECH   = $(PLATFORM_DIR)/KLayout/asap7.lyt
+GDS_EMPTY  = fake.*
+CELL_GDS   = $(sort $(wildcard $(LIBRARY)/gds/*.gds))
+GDS_CELLS_pagg_slice = $(CELL_GDS)
+GDS_CELLS_pagg_top   = $(CELL_GDS) $(LAYOUT)/pagg_slice/final.gds
+level_lefs = $(abspath $(wildcard $(LIBRARY)/lef/asap7_tech_*.lef) \
+    $(sort $(wildcard $(LIBRARY)/lef/asap7sc7p5t_*.lef $(LIBRARY)/macros/*.lef)) $(BLOCK_LEFS_$(1)))
+
+define level_gds
+$(LAYOUT)/$(1)/final.gds: $(LAYOUT)/$(1)/10_eco.odb flow/gds.py $(GDS_CELLS_$(1)) $(BLOCK_LEFS_$(1))
+	@echo "layout: $(1) GDS"
+	@/usr/bin/time -f "12_gds: %e s, %M kB" -o $(LAYOUT)/$(1)/12_gds.time \
+	    $(GDS_TOOL) -rd def=$(LAYOUT)/$(1)/final.def -rd out=$$@ -rd top=$(1) -rd lyt=$(GDS_TECH) \
+	    -rd lefs="$(call level_lefs,$(1))" -rd cells="$(GDS_CELLS_$(1))" -rd empty="$(GDS_EMPTY)" \
+	    -r flow/gds.py > $(LAYOUT)/$(1)/12_gds.log 2>&1 || { tail -n 5 $(LAYOUT)/$(1)/12_gds.log; exit 1; }
+	@tail -n 1 $(LAYOUT)/$(1)/12_gds.log
+	@cat $(LAYOUT)/$(1)/12_gds.time
+endef
+$(foreach level,pagg_slice pagg_top,$(eval $(call level_gds,$(level))))
+
+.PHONY: layout-gds handoff
+layout-gds: $(LAYOUT)/pagg_slice/final.gds $(LAYOUT)/pagg_top/final.gds
+
+# -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+HANDOFF = $(BUILD)/handoff
+
+handoff: $(HANDOFF)/pagg_slice/pagg_slice.pins $(HANDOFF)/pagg_top/pagg_top.pins
+
+define level_handoff
+$(HANDOFF)/$(1)/$(1).pins: $(LAYOUT)/$(1)/final.gds $(LAYOUT)/$(1)/11_abstract.inputs flow/handoff.tcl
+	@echo "handoff: $(1)"
+	@mkdir -p $(HANDOFF)/$(1)
+	$(call view_sessions,$(1),$(HANDOFF)/$(1))
+	@env $(call layout_env,$(1)) HANDOFF=$(HANDOFF)/$(1) $(PNR) flow/handoff.tcl \
+	    > $(LAYOUT)/$(1)/13_handoff.log 2>&1 || { grep -E "^(Error|\[ERROR)" $(LAYOUT)/$(1)/13_handoff.log | tail -n 5; exit 1; }
+	@cp $(LAYOUT)/$(1)/final.gds $(HANDOFF)/$(1)/$(1).gds
+	@cp $(LAYOUT)/$(1)/10_eco.spef $(HANDOFF)/$(1)/$(1).spef
+	@ls $(HANDOFF)/$(1)
+endef
+$(foreach level,pagg_slice pagg_top,$(eval $(call level_handoff,$(level))))
 
 # -----------------------------------------------------------------------------
 # Checks and pictures
@@ -150,9 +226,20 @@ check-floorplan: layout
 	$(PYTHON) scripts/check_floorplan.py pagg_top --results $(LAYOUT)/pagg_top --library $(LIBRARY) \
 	    --lef $(LAYOUT)/pagg_slice/pagg_slice.lef
 
-layout-images: $(IMAGES)/pagg_slice_placed.png $(IMAGES)/pagg_top_placed.png
+layout-images: $(IMAGES)/pagg_slice_placed.png $(IMAGES)/pagg_top_placed.png \
+    $(IMAGES)/pagg_slice_routed.png $(IMAGES)/pagg_top_routed.png
 
 $(IMAGES)/%_placed.png: $(LAYOUT)/%/5_place.odb flow/image.tcl
 	env LEVEL=$* LIBRARY=$(LIBRARY) DEF=$(LAYOUT)/$*/5_place.def IMAGE=$@ RESOLUTION=$(RESOLUTION_$*) \
 	    BLOCK_LEFS="$(BLOCK_LEFS_$*)" QT_QPA_PLATFORM=offscreen \
+	    $(IMAGE_TOOL) flow/image.tcl > $(LAYOUT)/$*/image.log 2>&1 || { tail -n 5 $(LAYOUT)/$*/image.log; exit 1; }
+
+# Routed levels, coarser to stay small
+ROUTED_RESOLUTION_pagg_slice = 0.3
+ROUTED_RESOLUTION_pagg_top   = 0.7
+ROUTED_HIDE                  = M6 M7 V5 V6
+
+$(IMAGES)/%_routed.png: $(LAYOUT)/%/10_eco.odb flow/image.tcl
+	env LEVEL=$* LIBRARY=$(LIBRARY) DEF=$(LAYOUT)/$*/final.def IMAGE=$@ RESOLUTION=$(ROUTED_RESOLUTION_$*) \
+	    BLOCK_LEFS="$(BLOCK_LEFS_$*)" HIDE="$(ROUTED_HIDE)" QT_QPA_PLATFORM=offscreen \
 	    $(IMAGE_TOOL) flow/image.tcl > $(LAYOUT)/$*/image.log 2>&1 || { tail -n 5 $(LAYOUT)/$*/image.log; exit 1; }

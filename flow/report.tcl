@@ -69,6 +69,15 @@ proc report_placed {prefix} {
     report_checks -path_delay max -scenes $scene -group_path_count 5 -endpoint_path_count 1 \
       -fields {capacitance slew fanout} -digits 1 -no_line_splits >> $prefix.paths.rpt
   }
+  foreach corner $::corners {
+    foreach mode $design(modes) {
+      set found [sta::find_scene ${corner}_$mode]
+      set hold [sta::worst_slack_scene $found min]
+      set hold_tns [sta::total_negative_slack_scene_cmd $found min]
+      puts $summary [format "%-22s %10.1f ps" "hold_${corner}_$mode" [expr {$hold * 1e12}]]
+      puts $summary [format "%-22s %10.1f ps" "hold_tns_${corner}_$mode" [expr {$hold_tns * 1e12}]]
+    }
+  }
   close $worst
 
   set mix [threshold_mix]
@@ -77,6 +86,12 @@ proc report_placed {prefix} {
   puts $summary [format "%-22s %10d" cells $cells]
   puts $summary [format "%-22s %10.1f %%" rvt_share [expr {100.0 * [dict get $mix R] / max($cells, 1)}]]
   puts $summary [format "%-22s %10d" scan_flops $flops]
+  lassign [cell_area] area core
+  puts $summary [format "%-22s %10.1f um2" cell_area $area]
+  puts $summary [format "%-22s %10.1f %%" utilization [expr {100.0 * $area / $core}]]
+  puts $summary [format "%-22s %10d" slew_violations [sta::max_slew_violation_count]]
+  puts $summary [format "%-22s %10d" cap_violations [sta::max_capacitance_violation_count]]
+  puts $summary [format "%-22s %10d" fanout_violations [sta::max_fanout_violation_count]]
   close $summary
 
   report_design_area
@@ -84,9 +99,50 @@ proc report_placed {prefix} {
   puts [read_text $prefix.worst.rpt]
 }
 
+# Standard cells and macros over the core, fill aside
+proc cell_area {} {
+  set block [ord::get_db_block]
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isFiller]} {
+      continue
+    }
+    set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+  lassign [core_box] llx lly urx ury
+  list $area [expr {($urx - $llx) * ($ury - $lly)}]
+}
+
 proc read_text {file} {
   set handle [open $file]
   set text [read $handle]
   close $handle
   return $text
+}
+
+# -----------------------------------------------------------------------------
+# Routed levels
+# -----------------------------------------------------------------------------
+# Router markers left in its report, and nets without a full route
+proc check_routed {prefix} {
+  set markers 0
+  if {[file exists $prefix.drc.rpt]} {
+    set markers [llength [regexp -all -inline -line {^\s*violation type:} [read_text $prefix.drc.rpt]]]
+  }
+  set out [open $prefix.route.rpt w]
+  puts $out [format "%-22s %10d" router_markers $markers]
+  close $out
+  puts [read_text $prefix.route.rpt]
+  if {![design_is_routed]} {
+    error "route: the design has unrouted nets"
+  }
+}
+
+# Timing on extracted wires, written as SPEF for the views and the ECO
+proc report_extracted {prefix} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $prefix.spef
+  read_spef $prefix.spef
+  report_placed $prefix
 }

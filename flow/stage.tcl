@@ -21,6 +21,14 @@ proc hook {name} {
   }
 }
 
+# Options of the router's own for a command, from pnr_options_NAME
+proc tool_options {name} {
+  if {[info commands pnr_options_$name] ne ""} {
+    return [pnr_options_$name]
+  }
+  return {}
+}
+
 if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
   source $::env(PNR_HOOKS)
 }
@@ -37,20 +45,40 @@ proc level_settings {other name} {
 # -----------------------------------------------------------------------------
 # Views
 # -----------------------------------------------------------------------------
-proc liberty_files {} {
+# The corners that a session times, its main corner first. The stages
+# behind the clock tree repair setup at SS and hold at FF in one session.
+set corners [list $design(corner)]
+
+proc set_corners {names} {
+  global corners design
+  if {[info exists ::env(CORNER)] && $::env(CORNER) ne ""} {
+    return
+  }
+  set corners [list $design(corner) {*}[lsearch -all -inline -not -exact $names $design(corner)]]
+}
+
+# A block's Liberty files end in its corner's name
+proc liberty_files {{corner ""}} {
   global design
+  if {$corner eq ""} {
+    set corner $design(corner)
+  }
   set library $::env(LIBRARY)
   set files {}
   foreach vt $design(thresholds) {
-    lappend files {*}[lsort [glob $library/lib/*_${vt}_$design(corner)_nldm_*.lib]]
+    lappend files {*}[lsort [glob $library/lib/*_${vt}_${corner}_nldm_*.lib]]
   }
   lappend files {*}[lsort [glob $library/macros/*.lib]]
-  lappend files {*}$::env(BLOCK_LIBS)
+  foreach file $::env(BLOCK_LIBS) {
+    if {[string match *_$corner.lib $file]} {
+      lappend files $file
+    }
+  }
   return $files
 }
 
 proc read_views {} {
-  global design
+  global corners
   set library $::env(LIBRARY)
   read_lef [glob $library/lef/asap7_tech_*.lef]
   foreach lef [lsort [glob $library/lef/asap7sc7p5t_*.lef]] {
@@ -59,8 +87,14 @@ proc read_views {} {
   foreach lef [concat [lsort [glob $library/macros/*.lef]] $::env(BLOCK_LEFS)] {
     read_lef $lef
   }
-  foreach lib [liberty_files] {
-    read_liberty $lib
+  set read {}
+  foreach corner $corners {
+    foreach lib [liberty_files $corner] {
+      if {$lib ni $read} {
+        read_liberty $lib
+        lappend read $lib
+      }
+    }
   }
 }
 
@@ -73,7 +107,7 @@ proc restrict_cells {} {
 # A name in the constraints that matches nothing stops the stage, since
 # the timer only warns and leaves the constraint out.
 proc read_constraints {} {
-  global design
+  global design corners
   foreach mode $design(modes) {
     set file $::env(SDC_[string toupper $mode])
     utl::teeStringBegin
@@ -83,7 +117,24 @@ proc read_constraints {} {
     if {[llength $unmatched]} {
       error "constraints: $file names what is not in the design: [join $unmatched {; }]"
     }
-    define_scene $design(corner)_$mode -mode $mode -liberty [liberty_files]
+    foreach corner $corners {
+      define_scene ${corner}_$mode -mode $mode -liberty [liberty_files $corner]
+    }
+  }
+  set_mode [lindex $design(modes) 0]
+}
+
+# Behind the tree the constraints are read again with clock_tree_built
+# set, so that port budgets count from the mean register arrival. Each
+# mode is timed with its own scenes in place.
+proc reread_constraints {} {
+  global design
+  set ::clock_tree_built 1
+  foreach mode $design(modes) {
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+    read_sdc -mode $mode $::env(SDC_[string toupper $mode])
+    set_propagated_clock [all_clocks]
   }
   set_mode [lindex $design(modes) 0]
 }
@@ -244,9 +295,12 @@ proc check_supplies {report {floorplanning 0}} {
   }
 }
 
+# The platform prices clock wires at 51 ohm/um, while the tree is routed
+# on M5 at 19
 proc set_parasitics {} {
   global design
   source $::env(PLATFORM_DIR)/setRC.tcl
+  set_wire_rc -clock -layer $design(clock_wire_layer)
   set_routing_layers -signal $design(signal_layers) -clock $design(clock_layers)
 }
 
@@ -258,6 +312,9 @@ proc load_stage {name} {
   read_db $::results/$name.odb
   restrict_cells
   read_constraints
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    reread_constraints
+  }
   set_parasitics
 }
 
@@ -278,6 +335,23 @@ proc core_box {} {
   set box [$block getCoreArea]
   set unit [$block getDbUnitsPerMicron]
   lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {double($value) / $unit} }
+}
+
+# Extent of the rows, in microns
+proc rows_box {} {
+  set box {}
+  foreach row [[ord::get_db_block] getRows] {
+    set row_box [$row getBBox]
+    set corners [list [$row_box xMin] [$row_box yMin] [$row_box xMax] [$row_box yMax]]
+    if {$box eq ""} {
+      set box $corners
+    } else {
+      lassign $box llx lly urx ury
+      set box [list [expr {min($llx, [lindex $corners 0])}] [expr {min($lly, [lindex $corners 1])}] \
+        [expr {max($urx, [lindex $corners 2])}] [expr {max($ury, [lindex $corners 3])}]]
+    }
+  }
+  lmap value $box { microns $value }
 }
 
 proc microns {value} {

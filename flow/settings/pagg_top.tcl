@@ -11,6 +11,7 @@ set design(corner)           SS
 set design(thresholds)       {RVT LVT}
 set design(signal_layers)    M2-M7
 set design(clock_layers)     M4-M7
+set design(clock_wire_layer) M5
 
 # -----------------------------------------------------------------------------
 # Floorplan
@@ -30,6 +31,7 @@ set floorplan(block_halo)    0.54
 set floorplan(ram_master)    fakeram_256x128
 set floorplan(ram_channel)   10.0
 set floorplan(ram_halo)      0.54
+set floorplan(pin_via_reach) 0.1
 
 set floorplan(pin_file)      flow/pagg_top.pins
 set floorplan(pin_margin)    0.5
@@ -80,6 +82,43 @@ set scan(enable_buffer)      BUFx4_ASAP7_75t_R
 # -----------------------------------------------------------------------------
 set place(density)           0.62
 set place(setup_margin)      0
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+# Setup is repaired at SS and hold at FF, in both modes. The hold margin
+# covers the 4 to 6 ps by which flat timing read hold inside a block worse
+# than the block's own timing.
+set cts(corners)             {SS FF}
+set cts(port)                core_clk
+set cts(clock)               core_clk
+set cts(buffers)             {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set cts(root_buffer)         BUFx12f_ASAP7_75t_R
+set cts(max_skew)            30
+set cts(macro_masters)       fakeram_256x128
+set cts(macro_buffer)        BUFx12f_ASAP7_75t_R
+set cts(macro_lead)          0
+set cts(setup_margin)        0
+set cts(hold_margin)         6
+set cts(hold_buffer_percent) 40
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+set route(corners)           {SS FF}
+set route(layer_adjustments) {M2-M7 0.25}
+set route(row_adjustments)   {}
+set route(congestion_iterations) 100
+set route(setup_margin)      0
+set route(hold_margin)       6
+set route(end_iteration)     64
+set route(fill_masters)      {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
+# -----------------------------------------------------------------------------
+# ECO
+# -----------------------------------------------------------------------------
+set eco(setup_margin)        0
+set eco(hold_margin)         0
 
 # -----------------------------------------------------------------------------
 # Drop estimate

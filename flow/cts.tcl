@@ -1,0 +1,39 @@
+# =============================================================================
+# cts.tcl    Clock tree, SRAM clocks and repair behind the tree
+# =============================================================================
+
+source flow/stage.tcl
+source flow/clock.tcl
+source flow/report.tcl
+set_corners $cts(corners)
+load_stage 5_place
+hook setup
+
+# Tree on the registers alone
+set detached [detach_macro_clocks $cts(macro_masters)]
+clock_tree_synthesis -buf_list $cts(buffers) -root_buf $cts(root_buffer) \
+  {*}[tool_options clock_tree]
+hook clock_tree
+reread_constraints
+
+hang_macro_clocks $detached $cts(port) $cts(clock) $cts(macro_buffer) $cts(macro_lead) \
+  $results/6_cts.macros.rpt
+detailed_placement
+estimate_parasitics -placement
+report_clock_tree $results/6_cts.clock.rpt
+
+# Repair: setup at the slow corner, hold at the fast one
+repair_design
+repair_timing -setup -setup_margin $cts(setup_margin)
+repair_timing -hold -hold_margin $cts(hold_margin) -max_buffer_percent $cts(hold_buffer_percent)
+detailed_placement
+hook repaired
+
+check_placement -verbose
+global_connect
+check_supplies $results/6_cts.grid.rpt
+
+estimate_parasitics -placement
+report_placed $results/6_cts
+
+save_stage 6_cts

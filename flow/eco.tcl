@@ -1,0 +1,131 @@
+# =============================================================================
+# eco.tcl    Last repairs on the routed, filled level
+# =============================================================================
+
+source flow/stage.tcl
+source flow/report.tcl
+set_corners $route(corners)
+set clock_tree_built 1
+load_stage 9_fill
+read_spef $results/9_fill.spef
+hook setup
+
+# -----------------------------------------------------------------------------
+# What is left
+# -----------------------------------------------------------------------------
+proc worst_slack {side} {
+  set worst {}
+  foreach scene [sta::scenes] {
+    set slack [expr {[sta::worst_slack_scene $scene $side] * 1e12}]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc router_markers {file} {
+  if {![file exists $file]} {
+    return 0
+  }
+  llength [regexp -all -inline -line {^\s*violation type:} [read_text $file]]
+}
+
+set setup [worst_slack max]
+set hold [worst_slack min]
+set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+  + [sta::max_fanout_violation_count]}]
+set markers [router_markers $results/8_route.drc.rpt]
+set out [open $results/10_eco.todo.rpt w]
+puts $out [format "%-22s %10.1f ps" setup_slack $setup]
+puts $out [format "%-22s %10.1f ps" hold_slack $hold]
+puts $out [format "%-22s %10d" limit_violations $limits]
+puts $out [format "%-22s %10d" router_markers $markers]
+close $out
+puts [read_text $results/10_eco.todo.rpt]
+
+set repair [expr {$setup < $eco(setup_margin) || $hold < $eco(hold_margin) || $limits > 0}]
+
+# -----------------------------------------------------------------------------
+# Repair
+# -----------------------------------------------------------------------------
+# Cells that keep their master are locked while the legalizer runs, so
+# that only new and resized cells move and the rest of the wiring stands.
+if {$repair} {
+  set block [ord::get_db_block]
+  set masters {}
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+
+  remove_fillers
+  global_route -start_incremental
+  if {$limits > 0} {
+    repair_design
+  }
+  if {$setup < $eco(setup_margin)} {
+    repair_timing -setup -setup_margin $eco(setup_margin)
+  }
+  if {[worst_slack min] < $eco(hold_margin)} {
+    repair_timing -hold -hold_margin $eco(hold_margin) -max_buffer_percent $cts(hold_buffer_percent)
+  }
+
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] &&
+        [dict get $masters $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_route -end_incremental -congestion_report_file $results/10_eco.congestion.rpt
+}
+
+# -----------------------------------------------------------------------------
+# Route
+# -----------------------------------------------------------------------------
+# A route after an edit can stop on a pin without an access point (DRT-1231)
+# on nets that the edit never touched. Their wires are taken out and the
+# route is run again.
+proc eco_route {report} {
+  global route
+  for {set attempt 1} {$attempt <= 2} {incr attempt} {
+    if {![catch {detailed_route -output_drc $report -droute_end_iter $route(end_iteration) -verbose 1} message]} {
+      return
+    }
+    if {$attempt == 2 || ![string match *DRT-1231* $message]} {
+      error $message
+    }
+    set block [ord::get_db_block]
+    foreach {match name} [regexp -all -inline {net (\S+)} $message] {
+      set net [$block findNet [string trim $name ".,;'\""]]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "eco: route stopped on a pin without access, wires taken out, route again"
+  }
+}
+
+if {$repair || $markers > 0} {
+  eco_route $results/10_eco.drc.rpt
+  filler_placement $route(fill_masters)
+  global_connect
+} else {
+  file copy -force $results/8_route.drc.rpt $results/10_eco.drc.rpt
+}
+hook routed
+
+check_routed $results/10_eco
+check_placement -verbose
+check_supplies $results/10_eco.grid.rpt
+
+save_stage 10_eco
+write_db $results/final.odb
+write_def $results/final.def
+report_extracted $results/10_eco
