@@ -1,0 +1,201 @@
+# =============================================================================
+# flat_timing.tcl    Timing of the whole design across the slices
+# =============================================================================
+
+set corner  $::env(CORNER)
+set mode    $::env(MODE)
+set library $::env(LIBRARY)
+set prefix  $::env(REPORT)
+set slices  {u_slice0 u_slice1 u_slice2 u_slice3}
+
+foreach name {TOP_NETLIST SLICE_NETLIST TOP_SPEF SLICE_SPEF SDC} {
+  if {![file readable $::env($name)]} {
+    error "flat: $name $::env($name) is missing"
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Netlists
+# -----------------------------------------------------------------------------
+foreach vt {RVT LVT} {
+  foreach lib [lsort [glob $library/lib/*_${vt}_${corner}_nldm_*.lib]] {
+    read_liberty $lib
+  }
+}
+foreach lib [lsort [glob $library/macros/*.lib]] {
+  read_liberty $lib
+}
+read_verilog $::env(SLICE_NETLIST)
+read_verilog $::env(TOP_NETLIST)
+link_design pagg_top
+
+# Taps and fill have no Liberty view. Any other cell without one would
+# leave its paths out.
+set unbound {}
+foreach cell [get_cells -hierarchical *] {
+  if {[$cell is_leaf] && [$cell liberty_cell] eq "NULL"} {
+    set master [get_property $cell ref_name]
+    if {![regexp {^(TAPCELL|FILLER|DECAP)} $master]} {
+      lappend unbound "[get_full_name $cell] ($master)"
+    }
+  }
+}
+if {[llength $unbound]} {
+  error "flat: [llength $unbound] cells without Liberty, first [lindex $unbound 0]"
+}
+foreach slice $slices {
+  if {[get_property [get_cells $slice] ref_name] ne "pagg_slice"} {
+    error "flat: $slice is not a pagg_slice"
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Parasitics and constraints
+# -----------------------------------------------------------------------------
+proc read_parasitics {} {
+  global slices
+  read_spef $::env(TOP_SPEF)
+  foreach slice $slices {
+    read_spef -path $slice $::env(SLICE_SPEF)
+  }
+}
+
+# With a clock tree the port budgets count from the mean register arrival,
+# which needs the wires before the constraints. Loads set by the
+# constraints count only once the wires are read again.
+set ::clock_tree_built $::env(PROPAGATED)
+if {$::clock_tree_built} {
+  read_parasitics
+}
+read_sdc $::env(SDC)
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+read_parasitics
+
+# The top's constraints derate only its own SRAMs. The slices' register
+# files have a typical view alone too, so they take the same 10%.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+
+# -----------------------------------------------------------------------------
+# Completeness
+# -----------------------------------------------------------------------------
+set faults {}
+
+# Drivers without wires. Unused inputs and open outputs have no load, and
+# so no wire to annotate.
+proc loaded {name} {
+  set pin [get_pins -quiet $name]
+  if {$pin ne ""} {
+    set net [get_nets -quiet -of_objects $pin]
+  } else {
+    set net [get_nets -quiet $name]
+  }
+  if {$net eq "" || $net eq "NULL"} {
+    return 0
+  }
+  set ends [concat [get_pins -quiet -of_objects $net] [get_ports -quiet -of_objects $net]]
+  set loads [lsearch -all -inline -not -exact [lmap end $ends { get_full_name $end }] $name]
+  expr {[llength $loads] > 0}
+}
+
+with_output_to_variable text { report_parasitic_annotation -report_unannotated }
+set bare {}
+foreach line [split $text \n] {
+  if {[regexp {^\s+(\S+)$} $line -> name] && [loaded $name]} {
+    lappend bare $name
+  }
+}
+if {[llength $bare]} {
+  lappend faults "[llength $bare] drivers without parasitics, first [lindex $bare 0]"
+}
+
+# check_setup lists the resets, which only set_max_delay bounds: an item
+# passes where a timed path starts or ends at it. Behind a clock tree it
+# also lists the input bits that drive nothing.
+proc timed {direction name} {
+  if {$direction eq "from"} {
+    set object [get_ports -quiet $name]
+  } else {
+    set object [get_pins -quiet $name]
+    if {$object eq ""} {
+      set object [get_ports -quiet $name]
+    }
+  }
+  if {$object eq ""} {
+    return 0
+  }
+  set paths [find_timing_paths -$direction $object -path_delay max -group_path_count 1]
+  expr {[llength $paths] > 0}
+}
+
+with_output_to_variable text { check_setup -verbose }
+set warning ""
+set bounded 0
+set unused 0
+set open {}
+foreach line [split $text \n] {
+  if {[regexp {^Warning: (.*)$} $line -> warning]} {
+    continue
+  }
+  if {$warning ne "" && [regexp {^\s+(\S+)} $line -> item]} {
+    if {[string match "*missing set_input_delay*" $warning] && [timed from $item]} {
+      incr bounded
+    } elseif {[string match "*unconstrained endpoint*" $warning] && [timed to $item]} {
+      incr bounded
+    } elseif {[string match "*unconstrained endpoint*" $warning] && [llength [get_ports -quiet $item]]
+              && [get_property [get_ports $item] direction] eq "input" && ![loaded $item]} {
+      incr unused
+    } else {
+      dict lappend open $warning $item
+    }
+  } elseif {[string trim $line] ne ""} {
+    dict lappend open [string trim $line] {}
+  }
+}
+dict for {warning items} $open {
+  lappend faults "check_setup: $warning ([llength $items] left, first [lindex $items 0])"
+}
+
+# -----------------------------------------------------------------------------
+# Slack
+# -----------------------------------------------------------------------------
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -digits 1 \
+  -fields {slew capacitance fanout} -no_line_splits > $prefix.setup.rpt
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -digits 1 \
+  -fields {slew capacitance fanout} -no_line_splits > $prefix.hold.rpt
+
+set setup [worst_slack -max]
+set hold  [worst_slack -min]
+set endpoints [sta::endpoint_count]
+if {$setup > 1e6 || $hold > 1e6} {
+  lappend faults "no timed path"
+}
+if {$setup < 0} {
+  lappend faults [format "setup slack %.1f ps" $setup]
+}
+if {$hold < 0} {
+  lappend faults [format "hold slack %.1f ps" $hold]
+}
+
+set out [open $prefix.summary w]
+puts $out [format "%-22s %10s" mode $mode]
+puts $out [format "%-22s %10s" corner $corner]
+puts $out [format "%-22s %10.1f ps" setup_slack $setup]
+puts $out [format "%-22s %10.1f ps" setup_tns [total_negative_slack -max]]
+puts $out [format "%-22s %10.1f ps" hold_slack $hold]
+puts $out [format "%-22s %10.1f ps" hold_tns [total_negative_slack -min]]
+puts $out [format "%-22s %10d" endpoints $endpoints]
+puts $out [format "%-22s %10d" bounded_by_max_delay $bounded]
+puts $out [format "%-22s %10d" unused_inputs $unused]
+foreach fault $faults {
+  puts $out "fault: $fault"
+}
+close $out
+
+puts [format "flat %-5s %-2s  setup %8.1f ps  hold %8.1f ps  %s" $mode $corner $setup $hold \
+  [expr {[llength $faults] ? "FAIL: [lindex $faults 0]" : "pass"}]]
+if {[llength $faults]} {
+  exit 1
+}
