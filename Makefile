@@ -12,6 +12,7 @@ STAMP  = $(PYTHON) scripts/stamp.py
 -include flow/layout.mk
 -include tb/tb.mk
 -include model/model.mk
+-include flow/signoff.mk
 
 .PHONY: all library synth synth-slice synth-top FORCE
 .PRECIOUS: $(BUILD)/synth/%/inputs.sha256
