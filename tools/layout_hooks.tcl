@@ -14,3 +14,17 @@ proc pnr_hook_routed {} {
   puts $out [format "%-22s %10d" wiring_faults $faults]
   close $out
 }
+
+# Overflow from what global_route printed. GRT-9010 counts the gcell edges
+# over the derated capacity; an incremental route that leaves none prints
+# GRT-1279 instead. Anything else cannot be read and stops the stage.
+proc pnr_route_overflow {text} {
+  set counts [regexp -all -inline {GRT-9010\] (\d+) gcell edges exceed} $text]
+  if {[llength $counts]} {
+    return [lindex $counts end]
+  }
+  if {[string match "*GRT-1279*stored no congestion markers*" $text]} {
+    return 0
+  }
+  error "route: no overflow figure in the router's output"
+}
