@@ -9,6 +9,13 @@ set_corners $cts(corners)
 load_stage 5_place
 hook setup
 
+# A buffer on every port, as sign-off asks; the clock port gets the root
+# of its tree instead. The scan enable was held from the placer's buffers
+# until its own tree stood, and is free for repair from here on.
+unset_dont_touch [get_nets $scan(enable)]
+buffer_ports -buffer_cell $cts(port_buffer)
+detailed_placement
+
 # Tree on the registers alone
 set detached [detach_macro_clocks $cts(macro_masters)]
 clock_tree_synthesis -buf_list $cts(buffers) -root_buf $cts(root_buffer) \

@@ -30,8 +30,18 @@ repair_design
 repair_timing -setup -setup_margin $route(setup_margin)
 repair_timing -hold -hold_margin $route(hold_margin) -max_buffer_percent $cts(hold_buffer_percent)
 detailed_placement
+utl::teeStringBegin
 global_route -end_incremental -congestion_report_file $results/7_global_route.repaired.congestion.rpt
+set overflow [route_overflow [utl::teeStringEnd]]
 hook repaired
+
+# No overflow goes on to detailed routing
+set out [open $results/7_global_route.overflow.rpt w]
+puts $out [format "%-22s %10d" overflow_edges $overflow]
+close $out
+if {$overflow > 0} {
+  error "route: $overflow gcell edges over capacity after repair"
+}
 
 check_placement -verbose
 global_connect

@@ -89,6 +89,15 @@ proc report_placed {prefix} {
   lassign [cell_area] area core
   puts $summary [format "%-22s %10.1f um2" cell_area $area]
   puts $summary [format "%-22s %10.1f %%" utilization [expr {100.0 * $area / $core}]]
+  if {[info exists ::floorplan(block_master)]} {
+    set blocks 0.0
+    foreach inst [instances_of $::floorplan(block_master)] {
+      set master [$inst getMaster]
+      set blocks [expr {$blocks + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+    puts $summary [format "%-22s %10.1f %%" utilization_less_blocks \
+      [expr {100.0 * ($area - $blocks) / ($core - $blocks)}]]
+  }
   puts $summary [format "%-22s %10d" slew_violations [sta::max_slew_violation_count]]
   puts $summary [format "%-22s %10d" cap_violations [sta::max_capacitance_violation_count]]
   puts $summary [format "%-22s %10d" fanout_violations [sta::max_fanout_violation_count]]

@@ -29,6 +29,15 @@ proc tool_options {name} {
   return {}
 }
 
+# Gcell edges over capacity after a global route, read by the router's own
+# hook from what the route printed
+proc route_overflow {text} {
+  if {[info commands pnr_route_overflow] eq ""} {
+    error "route: no hook reads the overflow"
+  }
+  pnr_route_overflow $text
+}
+
 if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
   source $::env(PNR_HOOKS)
 }

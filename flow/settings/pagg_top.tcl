@@ -94,6 +94,7 @@ set cts(port)                core_clk
 set cts(clock)               core_clk
 set cts(buffers)             {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set cts(root_buffer)         BUFx12f_ASAP7_75t_R
+set cts(port_buffer)         BUFx2_ASAP7_75t_R
 set cts(max_skew)            30
 set cts(macro_masters)       fakeram_256x128
 set cts(macro_buffer)        BUFx12f_ASAP7_75t_R
@@ -118,7 +119,7 @@ set route(fill_masters)      {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_AS
 # ECO
 # -----------------------------------------------------------------------------
 set eco(setup_margin)        0
-set eco(hold_margin)         0
+set eco(hold_margin)         6
 
 # -----------------------------------------------------------------------------
 # Drop estimate
