@@ -29,6 +29,9 @@ step() {
   fi
 }
 
+# The restricted library comes first: every sign-off corner reads it
+step library       make library
+
 # Sign-off of sources: lock, design, bench and mutants at both levels
 step signoff-slice signoff run signoff/pagg_slice.toml -j 8 --only lock,design,bench,mutants --out "$out/signoff_slice"
 step signoff-top   signoff run signoff/pagg_top.toml   -j 8 --only lock,design,bench,mutants --out "$out/signoff_top"
@@ -37,7 +40,6 @@ step signoff-top   signoff run signoff/pagg_top.toml   -j 8 --only lock,design,b
 step model         python3 model/test_model.py
 
 # Library, synthesis and the slice through global placement
-step library       make library
 step synth         make synth-slice synth-top
 step place-slice   make ci-place
 
