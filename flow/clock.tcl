@@ -183,6 +183,34 @@ proc hang_macro_clocks {detached port clock buffer lead report} {
 }
 
 # -----------------------------------------------------------------------------
+# Ports
+# -----------------------------------------------------------------------------
+# Port buffering leaves out inputs under case analysis in some mode, such as
+# the scan enable. Each gets a buffer at its pin, ahead of its own tree.
+proc buffer_case_port {port cell} {
+  set bterm [[ord::get_db_block] findBTerm $port]
+  set box [$bterm getBBox]
+  set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  insert_buffer -buffer_cell $cell -net [get_nets -of_objects [get_ports $port]] -location [list $x $y] \
+    -buffer_name ${port}_port -net_name ${port}_port
+}
+
+# The buffers that drive the output ports stay as they are. Hold repair
+# otherwise turned a slice's output buffer into a delay cell, and the top
+# then saw 455 ps of slew on that pin.
+proc hold_output_drivers {} {
+  set count 0
+  foreach port [get_ports -filter "direction == output"] {
+    foreach pin [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == output"] {
+      set_dont_touch [get_cells -of_objects $pin]
+      incr count
+    }
+  }
+  puts "clock: $count output drivers held"
+}
+
+# -----------------------------------------------------------------------------
 # Reports
 # -----------------------------------------------------------------------------
 proc report_clock_tree {file} {

@@ -7,13 +7,19 @@ source flow/clock.tcl
 source flow/report.tcl
 set_corners $cts(corners)
 load_stage 5_place
+unset_dont_use [get_lib_cells $cts(hold_cells)]
 hook setup
 
 # A buffer on every port, as sign-off asks; the clock port gets the root
 # of its tree instead. The scan enable was held from the placer's buffers
 # until its own tree stood, and is free for repair from here on.
 unset_dont_touch [get_nets $scan(enable)]
-buffer_ports -buffer_cell $cts(port_buffer)
+buffer_ports -inputs -buffer_cell $cts(input_buffer)
+buffer_ports -outputs -buffer_cell $cts(output_buffer)
+hold_output_drivers
+foreach port $cts(case_ports) {
+  buffer_case_port $port $cts(case_port_buffer)
+}
 detailed_placement
 
 # Tree on the registers alone

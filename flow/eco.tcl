@@ -8,6 +8,7 @@ set_corners $route(corners)
 set clock_tree_built 1
 load_stage 9_fill
 read_spef $results/9_fill.spef
+unset_dont_use [get_lib_cells $cts(hold_cells)]
 hook setup
 
 # -----------------------------------------------------------------------------
@@ -44,7 +45,7 @@ puts $out [format "%-22s %10d" router_markers $markers]
 close $out
 puts [read_text $results/10_eco.todo.rpt]
 
-set repair [expr {$setup < $eco(setup_margin) || $hold < $eco(hold_margin) || $limits > 0}]
+set repair [expr {($eco(repair_setup) && $setup < $eco(setup_margin)) || $hold < $eco(hold_margin) || $limits > 0}]
 
 # -----------------------------------------------------------------------------
 # Repair
@@ -63,7 +64,7 @@ if {$repair} {
   if {$limits > 0} {
     repair_design
   }
-  if {$setup < $eco(setup_margin)} {
+  if {$eco(repair_setup) && $setup < $eco(setup_margin)} {
     repair_timing -setup -setup_margin $eco(setup_margin)
   }
   if {[worst_slack min] < $eco(hold_margin)} {

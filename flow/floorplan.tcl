@@ -116,6 +116,9 @@ proc block_pin_vias {inst reach} {
 proc cut_rows_under_keepouts {} {
   set block [ord::get_db_block]
   foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} {
+      continue
+    }
     set box [$blockage getBBox]
     foreach row [$block getRows] {
       set row_box [$row getBBox]

@@ -106,6 +106,17 @@ proc place_blocks {} {
   set bottom [expr {$y - $floorplan(ram_halo)}]
   keep_out $west $bottom [expr {$east + $pair}] $core_ury
 
+  # Every wire to a pair's pins enters its channel from below, and global
+  # routing overflowed under the channels' mouths with cells packed there:
+  # soft keep-outs leave the placer's cells elsewhere
+  foreach left [list $west $east] {
+    set mouth_llx [expr {$left + $ram_width - $floorplan(ram_halo)}]
+    set mouth_urx [expr {$left + $ram_width + $floorplan(ram_channel) + $floorplan(ram_halo)}]
+    set blockage [odb::dbBlockage_create [ord::get_db_block] [dbu $mouth_llx] \
+      [dbu [expr {$bottom - $floorplan(ram_mouth)}]] [dbu $mouth_urx] [dbu $bottom]]
+    $blockage setSoft
+  }
+
   # Rows between the SRAMs and a pin strip narrower than the least row
   # would hold cells far from the others: keep them free too
   set strip_west [expr {$spine_llx + $floorplan(pin_strip)}]

@@ -7,6 +7,7 @@ source flow/report.tcl
 set_corners $route(corners)
 set clock_tree_built 1
 load_stage 6_cts
+unset_dont_use [get_lib_cells $cts(hold_cells)]
 hook setup
 
 foreach {layers adjustment} $route(layer_adjustments) {
@@ -35,12 +36,13 @@ global_route -end_incremental -congestion_report_file $results/7_global_route.re
 set overflow [route_overflow [utl::teeStringEnd]]
 hook repaired
 
-# No overflow goes on to detailed routing
+# Overflow beyond the level's allowance stops the stage
 set out [open $results/7_global_route.overflow.rpt w]
 puts $out [format "%-22s %10d" overflow_edges $overflow]
+puts $out [format "%-22s %10d" allowed_edges $route(max_overflow)]
 close $out
-if {$overflow > 0} {
-  error "route: $overflow gcell edges over capacity after repair"
+if {$overflow > $route(max_overflow)} {
+  error "route: $overflow gcell edges over capacity after repair, $route(max_overflow) allowed"
 }
 
 check_placement -verbose

@@ -88,7 +88,14 @@ set cts(port)                core_clk
 set cts(clock)               core_clk
 set cts(buffers)             {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set cts(root_buffer)         BUFx12f_ASAP7_75t_R
-set cts(port_buffer)         BUFx2_ASAP7_75t_R
+# Slice outputs drive the top's wires across the spine
+set cts(input_buffer)        BUFx2_ASAP7_75t_R
+set cts(output_buffer)       BUFx6f_ASAP7_75t_R
+set cts(case_ports)          scan_en
+set cts(case_port_buffer)    BUFx12f_ASAP7_75t_R
+# Hold repair behind the tree may take the RVT delay cells, which the
+# placement stages bar with the other small cells
+set cts(hold_cells)          HB*xp67_ASAP7_75t_R
 set cts(max_skew)            30
 set cts(macro_masters)       fakeregfile_128x64
 set cts(macro_buffer)        BUFx12f_ASAP7_75t_R
@@ -104,8 +111,13 @@ set route(corners)           {SS FF}
 set route(layer_adjustments) {M2-M6 0.0}
 set route(row_adjustments)   {M2 0.25 M3 0.25 M4 0.25 M5 0.25}
 set route(congestion_iterations) 100
+set route(max_overflow)      0
 set route(setup_margin)      0
-set route(hold_margin)       6
+# Global route mends real hold misses only. With the margin there, the top
+# took 2,710 more buffers for ends that its estimate moved by a few ps, and
+# at 0 the repair still pads ends that meet hold narrowly, so the margin
+# lies just under 0. The ECO holds the margin again on extracted wires.
+set route(hold_margin)       -0.1
 set route(end_iteration)     64
 set route(fill_masters)      {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 
@@ -113,6 +125,7 @@ set route(fill_masters)      {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_AS
 # ECO
 # -----------------------------------------------------------------------------
 set eco(setup_margin)        0
+set eco(repair_setup)        1
 set eco(hold_margin)         6
 
 # -----------------------------------------------------------------------------

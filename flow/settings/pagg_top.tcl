@@ -30,6 +30,7 @@ set floorplan(block_halo)    0.54
 
 set floorplan(ram_master)    fakeram_256x128
 set floorplan(ram_channel)   10.0
+set floorplan(ram_mouth)     30.0
 set floorplan(ram_halo)      0.54
 set floorplan(pin_via_reach) 0.1
 
@@ -48,11 +49,13 @@ set pdn(m5_width)            0.12
 set pdn(m5_spacing)          0.072
 set pdn(m5_pitch)            2.16
 set pdn(m5_offset)           0.3
+# Straps of 1 um and wider need 1 um between them where they run side by
+# side for 1.8 um or more; the router reported 0.4 um on M8 and M9
 set pdn(m8_width)            1.6
-set pdn(m8_spacing)          0.4
+set pdn(m8_spacing)          1.0
 set pdn(m8_pitch)            10.8
 set pdn(m9_width)            1.6
-set pdn(m9_spacing)          0.4
+set pdn(m9_spacing)          1.0
 set pdn(m9_pitch)            10.8
 set pdn(m9_offset)           2.0
 set pdn(ram_m5_width)        0.12
@@ -94,7 +97,13 @@ set cts(port)                core_clk
 set cts(clock)               core_clk
 set cts(buffers)             {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set cts(root_buffer)         BUFx12f_ASAP7_75t_R
-set cts(port_buffer)         BUFx2_ASAP7_75t_R
+set cts(input_buffer)        BUFx2_ASAP7_75t_R
+set cts(output_buffer)       BUFx2_ASAP7_75t_R
+set cts(case_ports)          scan_en
+set cts(case_port_buffer)    BUFx12f_ASAP7_75t_R
+# Hold repair behind the tree may take the RVT delay cells, which the
+# placement stages bar with the other small cells
+set cts(hold_cells)          HB*xp67_ASAP7_75t_R
 set cts(max_skew)            30
 set cts(macro_masters)       fakeram_256x128
 set cts(macro_buffer)        BUFx12f_ASAP7_75t_R
@@ -107,18 +116,32 @@ set cts(hold_buffer_percent) 40
 # Routing
 # -----------------------------------------------------------------------------
 set route(corners)           {SS FF}
-set route(layer_adjustments) {M2-M7 0.25}
-set route(row_adjustments)   {}
+set route(layer_adjustments) {M2-M7 0.0}
+set route(row_adjustments)   {M2 0.2 M3 0.2 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
 set route(congestion_iterations) 100
+# The spine's rows are over 80% full behind the tree. Its first routes left
+# 89 to 366 gcell edges one or two tracks over the derated capacity, with
+# free tracks on every one, and the detailed route of the 89-edge case
+# ended with no marker: below this count detailed routing judges
+set route(max_overflow)      500
 set route(setup_margin)      0
-set route(hold_margin)       6
+# Global route mends real hold misses only. With the margin there, the top
+# took 2,710 more buffers for ends that its estimate moved by a few ps, and
+# at 0 the repair still pads ends that meet hold narrowly, so the margin
+# lies just under 0. The ECO holds the margin again on extracted wires.
+set route(hold_margin)       -0.1
 set route(end_iteration)     64
 set route(fill_masters)      {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 
 # -----------------------------------------------------------------------------
 # ECO
 # -----------------------------------------------------------------------------
+# No setup repair on the routed top: the misses left there are port and
+# slice paths whose budgets the constraints fix, and one such round took the
+# worst slack from -32 to -265 ps by its own estimate and did not route
+# clean in 13 minutes
 set eco(setup_margin)        0
+set eco(repair_setup)        0
 set eco(hold_margin)         6
 
 # -----------------------------------------------------------------------------
