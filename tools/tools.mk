@@ -18,7 +18,9 @@ PNR = laypnr -no_init -no_splash -exit
 PNR_HOOKS = tools/layout_hooks.tcl
 
 # Simulation
-SIM = poppy
+SIM           = poppy
+SIM_RUN_FLAGS = sim --threads 4
+SIM_TOP_FLAG  = --top
 
 # Equivalence
 EQUIV = eqcheck
