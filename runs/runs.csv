@@ -4,3 +4,22 @@ synth-1,2026-12-23,63800ad,pagg_top,synthesis,0,0,,,,4960.9,35957 cells with uni
 place-1,2026-12-23,63800ad,pagg_slice,placement,0,0,,,,,20528 instances; worst slack +180.6 ps at SS; static drop estimate 0.53%
 place-1,2026-12-23,63800ad,pagg_top,placement,0,0,,,,,44831 instances; worst slack +49.0 ps at SS; static drop estimate 0.91% after M5 straps at 2.16 um
 place-2,2026-12-23,5003eae,pagg_slice,placement,0,0,,,,,20483 instances; worst slack +180.4 ps at SS
+route-s01,2026-12-23,14dcb5a+wip,pagg_slice,6_cts,0.0,0.0,7.0,,,5747.5,SRAM clocks hung before the constraints were read again: all on the root net; 5080 hold buffers
+route-s02,2026-12-23,14dcb5a+wip,pagg_slice,6_cts,0.0,0.0,7.0,,,5714.4,constraints read again first; SRAM clocks 271 to 298 ps against a mean of 280 ps; 4680 hold buffers
+route-s03,2026-12-23,14dcb5a+wip,pagg_slice,7_global_route,0.0,0.0,8.6,2081,,5750.1,derating 0.25 on every layer; overflow on M6 over the SRAM field
+route-s04,2026-12-23,14dcb5a+wip,pagg_slice,7_global_route,0.0,0.0,6.1,1,,5750.0,no derating on M6 and 0.2 on M2 to M5
+route-s05,2026-12-23,14dcb5a+wip,pagg_slice,8_route,,,,1,stopped,,DRT-0073: 1680 SRAM pins on no M4 track
+route-s06,2026-12-23,14dcb5a+wip,pagg_slice,8_route,,,,3,1364,,SRAMs on M4 tracks; router stalled near 1400 markers (M4 spacing at SRAM pins) and was stopped
+route-s07,2026-12-23,14dcb5a+wip,pagg_slice,8_route,,,,3,46,,no V4 within 0.1 um of an SRAM pin edge: 4752 markers after three passes fell to 46
+route-s08,2026-12-23,14dcb5a+wip,pagg_slice,7_global_route,0.0,0.0,6.2,3,,5749.0,derating over the rows only; an SRAM clock lead of 15 ps changed nothing and was dropped
+route-s09,2026-12-23,1810c54,pagg_slice,10_eco,0.0,0.0,4.4,3,0,5713.0,first routed slice; sign-off --only: slack and clocks pass; electrical fails on 398 ports without a buffer
+route-s10,2026-12-23,5f2a8f5,pagg_slice,10_eco,0.0,0.0,6.6,0,0,5629.9,a buffer on every port; sign-off --only slack electrical clocks pass (setup 138.1 ps; hold 6.4 ps)
+route-t01,2026-12-23,5f2a8f5,pagg_top,7_global_route,-97.3,-14312.4,6.2,1295,,50982.6,first top: 5325 hold buffers; global route stopped on overflow
+route-t02,2026-12-23,2d4a791+wip,pagg_top,7_global_route,-74.0,-7180.4,6.2,4884,,50811.0,RVT delay cells for hold (3649 hold buffers); repair at global route added 2710 hold buffers and 1035 setup buffers
+route-t03,2026-12-23,2d4a791+wip,pagg_top,7_global_route,-87.7,,6.1,3723,,50984.8,no hold margin at global route; slice outputs on BUFx6f
+route-t04,2026-12-23,2d4a791+wip,pagg_top,7_global_route,,,,148,,,derating 0.2 over the rows only
+route-t05,2026-12-23,2d4a791+wip,pagg_top,7_global_route,,,,111,,,derating 0.15 over the rows (not kept)
+route-t06,2026-12-23,2d4a791+wip,pagg_top,8_route,-37.6,-41.5,3.7,114,48,51115.0,soft keep-outs under the SRAM channel mouths; signal routes clean; 48 markers on M8 and M9 supply straps 0.4 um apart
+route-t07,2026-12-23,2d4a791+wip,pagg_top,9_fill,-32.0,-166.4,6.4,89,0,51182.0,M8 and M9 straps 1 um apart: no markers; ECO with setup repair on SPEF stopped after 13 minutes of routing
+route-s11,2026-12-23,706f4d8,pagg_slice,10_eco,0.0,0.0,9.0,0,0,5554.8,output buffers held; ECO added 571 hold buffers on extracted wires; sign-off --only slack electrical clocks pass (setup 155.7 ps; hold 7.9 ps)
+route-t08,2026-12-23,706f4d8,pagg_top,10_eco,-64.0,-4864.6,6.2,366,0,50754.9,all 193 setup misses on scan_en paths; no slew or capacitance violation; flat timing func SS -36.6 ps on the same paths

@@ -1,0 +1,104 @@
+.. ===========================================================================
+.. 2026-12-23-pagg_top-routing.rst : top clock tree, routing and ECO
+.. ===========================================================================
+
+Top clock tree, routing and ECO
+===============================
+
+The top's tree is built on the same settings as the slice's. Each slice's
+clock pin is a sink whose insertion delay comes from the slice's timing view
+(232 to 287 ps at SS). The tree builder reaches the slice pins about 240 ps
+after the port and the top's own registers about 480 ps after it, so that
+the slices' registers and the top's meet in flat timing. The four staging
+SRAMs are hung on the register tree as in the slice.
+
+The spine's rows hold 8,389 um2. The placed top cells take 6,284 um2 of it
+(75%), and 6,668 um2 (79.5%) once the tree, the port buffers and hold repair
+are in, while the floorplan's utilization over the core less the slices
+reads 56.7% and 58.9%. The first global route (run t01) ended with 1,295
+gcell edges over capacity, in the west half of the spine, after the repair
+at global route had added 2,710 hold buffers and 1,035 setup buffers.
+Runs are named as in the run table, less its prefix ``route-``.
+
+The following changes brought the top to a routed state, in the order of
+the runs.
+
+=======  ==========================================================  ==========  =========
+Run      Change                                                      Overflow    Markers
+=======  ==========================================================  ==========  =========
+t01      slice settings                                              1,295       -
+t02      RVT delay cells (``HB*xp67``) free for hold repair          4,884       -
+t03      no hold margin at global route, slice outputs on BUFx6f     3,723       -
+t04      derating 0.2 over the rows only                             148         -
+t05      derating 0.15 over the rows (not kept)                      111         -
+t06      soft keep-outs under the SRAM channel mouths                114         48
+t07      M8 and M9 straps 1 um apart                                 89          0
+t08      output buffers held, hold margin just under 0 at global     366         0
+         route, setup repair left out of the ECO
+=======  ==========================================================  ==========  =========
+
+Each remaining overflow was one or two tracks over the derated capacity on
+edges with free tracks (``GRT-9010 ... all have free tracks``), and detailed
+routing ended with no marker from 89 and from 366 such edges. The top's
+global route stage therefore allows up to 500 edges; the slice allows none.
+
+The 48 markers of run t06 were the top grid's own straps::
+
+    violation type: Metal Spacing
+        srcs: net:VDD net:VSS
+        bbox = (4.9600, 2.1510) - (5.3600, 173.3490) on Layer M9
+
+The technology's spacing table asks 1.0 um between wires of 1 um and more
+that run side by side for 1.8 um, and the straps of 1.6 um stood 0.4 um
+apart. They now stand 1.0 um apart. The drop estimate of the top was not
+run again for this change.
+
+In run t03 the hold repair of the slice had turned its ``scan_out[1]``
+output buffer into an ``HB1xp67``. The slice's view then gave that pin 455 ps
+of slew at the top's 19 fF, and the top repaired 425 slew violations. The
+output buffers are now held from repair, and the top's last run had 27
+before global route and none after.
+
+In run t07 the ECO repaired setup on the extracted wires. Its own estimate
+took the worst slack from -32 to -265 ps after buffering 146 nets for slew,
+and its route had not converged after 13 minutes (186 markers at pass 10),
+so the run was stopped. The top's ECO now mends hold and limits only.
+
+The last run (t08, commit 706f4d8) gives the following figures, on
+extracted wires at SS for setup and FF for hold.
+
+==============================  ==============  ==============
+Figure                          After the tree  Routed
+==============================  ==============  ==============
+Worst setup slack, func         -127.6 ps       -64.0 ps
+Setup TNS, func                 -17,779 ps      -4,865 ps
+Worst hold slack, FF            +6.6 ps         +6.2 ps
+Cells (fill aside)              47,746          48,121
+Slew violations                 27              0
+Router markers                  -               0
+==============================  ==============  ==============
+
+All 193 ends that miss setup are ``scan_en`` paths: 192 to the
+``SE`` pins of ``u_ring_stats.snapshot_q``, bounded by the crossing's
+``set_max_delay`` of 1,250 ps, and one to ``u_slice2/scan_en``. The crossing
+bound starts from the input delay of ``scan_en``, which counts 500 ps from
+the reference pin's latency of about 540 ps, so about 145 ps remain for a
+path of 140 um with a fanout tree. Flat timing of both routed levels (``make
+flat-timing FLAT_SOURCE=extracted``) read the same paths::
+
+    flat func  SS  setup    -36.6 ps  hold     27.7 ps  FAIL: setup slack -36.6 ps
+    flat func  FF  setup    316.2 ps  hold      6.5 ps  pass
+    flat shift SS  setup    829.6 ps  hold     27.7 ps  pass
+    flat shift FF  setup   1052.0 ps  hold      6.5 ps  pass
+
+Sign-off with ``--only slack,electrical,clocks`` on run t08 read::
+
+    PASS  electrical   13 of 13 items passed, 286 s
+    FAIL  slack        35 of 36 items passed, 287 s
+            fail setup/func/SS: -0.07196 ns (at least 0), scan_en to
+            u_ring_stats.snapshot_q[150]$_SDFFE_PP0P_/SE; 193 of 31468 endpoints miss
+
+The derating of the top's rows was lowered from the platform's 0.25 to 0.2
+to let global routing close on an overfull spine; it was judged by the
+detailed route alone. The staging SRAMs' clock lead, the spine's width and
+a placement density below the rows' fill were not tried.
