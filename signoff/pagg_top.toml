@@ -84,3 +84,49 @@ scheme = "reset"
 from   = ["core_rst_n", "ring_rst_n"]
 modes  = ["func"]
 reason = "both reset pins are asynchronous and each is synchronized in two stages"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cdc_config.u_reload.acknowledge_q", "u_cdc_config.u_reload.request_q",
+          "u_cdc_config.u_transfer.acknowledge_q", "u_cdc_config.u_transfer.request_q",
+          "u_cdc_flush.acknowledge_q", "u_cdc_flush.request_q",
+          "u_cdc_snapshot.u_snapshot.acknowledge_q", "u_cdc_snapshot.u_snapshot.request_q"]
+modes  = ["func"]
+reason = "four-phase request and acknowledge levels, each taken through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cdc_config.held_sum_q", "u_cdc_config.held_count_q", "u_cdc_config.held_limit_q"]
+to     = ["u_cdc_config.core_sum_threshold", "u_cdc_config.core_count_threshold", "u_cdc_config.core_credit_limit"]
+modes  = ["func"]
+reason = "the ring holds the configuration copy stable from request to acknowledge, and the core loads it under the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cdc_snapshot.held_q"]
+to     = ["u_ring_stats.snapshot_q"]
+modes  = ["func"]
+reason = "the core holds the counter snapshot stable from request to acknowledge, and the ring loads it under the synchronized acknowledge"
+
+# -----------------------------------------------------------------------------
+# Structure
+# -----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["row_data[104]", "row_data[105]", "row_data[106]", "row_data[107]", "row_data[108]", "row_data[109]",
+         "row_data[110]", "row_data[111]", "row_data[112]", "row_data[113]", "row_data[114]", "row_data[115]",
+         "row_data[116]", "row_data[117]", "row_data[118]", "row_data[119]", "row_data[120]", "row_data[121]",
+         "row_data[122]", "row_data[123]", "row_data[124]", "row_data[125]", "row_data[126]", "row_data[127]",
+         "row_data[232]", "row_data[233]", "row_data[234]", "row_data[235]", "row_data[236]", "row_data[237]",
+         "row_data[238]", "row_data[239]", "row_data[240]", "row_data[241]", "row_data[242]", "row_data[243]",
+         "row_data[244]", "row_data[245]", "row_data[246]", "row_data[247]", "row_data[248]", "row_data[249]",
+         "row_data[250]", "row_data[251]", "row_data[252]", "row_data[253]", "row_data[254]", "row_data[255]",
+         "row_data[360]", "row_data[361]", "row_data[362]", "row_data[363]", "row_data[364]", "row_data[365]",
+         "row_data[366]", "row_data[367]", "row_data[368]", "row_data[369]", "row_data[370]", "row_data[371]",
+         "row_data[372]", "row_data[373]", "row_data[374]", "row_data[375]", "row_data[376]", "row_data[377]",
+         "row_data[378]", "row_data[379]", "row_data[380]", "row_data[381]", "row_data[382]", "row_data[383]",
+         "row_data[488]", "row_data[489]", "row_data[490]", "row_data[491]", "row_data[492]", "row_data[493]",
+         "row_data[494]", "row_data[495]", "row_data[496]", "row_data[497]", "row_data[498]", "row_data[499]",
+         "row_data[500]", "row_data[501]", "row_data[502]", "row_data[503]", "row_data[504]", "row_data[505]",
+         "row_data[506]", "row_data[507]", "row_data[508]", "row_data[509]", "row_data[510]", "row_data[511]"]
+reason = "bits 127:104 of every row slot are reserved, and the interface specification has them ignored"
