@@ -50,6 +50,11 @@ set_input_delay  {*}$core -max 500 $core_scan_in
 set_output_delay {*}$core -min   0 $core_scan_out
 set_output_delay {*}$core -max 500 $core_scan_out
 
+# scan_en is 0 for the whole of functional operation. It is held there so
+# that its paths, which reach ring_clk registers as well, are timed only in
+# shift mode, where it is 1 and both clocks run at 10 ns.
+set_case_analysis 0 [get_ports scan_en]
+
 # -----------------------------------------------------------------------------
 # Ports on ring_clk
 # -----------------------------------------------------------------------------
