@@ -857,8 +857,8 @@ Check                                  What it does
                                        netlists. No control output may be unknown after the resets.
 ``make scansim``                       Traces every chain of the placed netlists and shifts random
                                        bits through all of them at once.
-Flat timing                            Timing of the whole design across the slice boundaries. Not
-                                       yet written.
+``make flat-timing``                   Timing of the whole design across the slice boundaries, both
+                                       modes, setup at SS and hold at FF.
 RVT share                              Counts the cells of each synthesized netlist by threshold
                                        voltage and fails below 30% RVT.
 Floorplan and scan targets             Holds the placed design in CI to its utilization, keep-outs,
@@ -878,6 +878,6 @@ RTL of commit f648b2c. The reset simulation of that RTL and its netlists found
 ``msg_first``, ``msg_last`` and ``evict_done`` unknown after reset (design
 review, finding 4.2), and their reset values now stand in the interface
 specification, section 8.1. The reset simulation figures of the tools document
-(rukwa-pagg tools, section 5.5) predate the fix of commit 5003eae. Flat timing,
-the clock trees, routing and hold repair are not covered by the figures of
-this specification.
+(rukwa-pagg tools, section 5.5) predate the fix of commit 5003eae. The clock
+trees, routing and hold repair are recorded in the run records, and the
+sign-off results in the project's README.
