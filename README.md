@@ -42,6 +42,7 @@ sign-off run of `pagg_top` on the same commit, not finished in all checks.
 |---|---|---|---|
 | Setup at SS, func, 1.25 ns, 5% OCV | slack >= 0 | +155 ps (slice run) | -72 ps on `scan_en` paths only (top run) |
 | Hold at FF | slack >= 0 | +6.2 ps (slice run) | passed (top run) |
+| Clocks, constraints, exceptions | sign-off checks | pass (slice run) | pass (top run) |
 | Throughput, sustained workload | >= 3.5 rows/cycle | 3.573 (bench run workload) | same bench |
 | Synthesized cells | <= 1.5 x `cells` | 17,187 of 63,000 | 35,957 of 45,000 |
 | Static IR drop | 1.0% slice, 2.0% top | 0.69% (slice run) | 0.71% (top run, fed at M9 pins) |
