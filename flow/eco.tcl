@@ -71,6 +71,11 @@ if {$repair} {
     repair_timing -hold -hold_margin $eco(hold_margin) -max_buffer_percent $cts(hold_buffer_percent)
   }
 
+  # Delay cells of the hold repair can break slew limits on long nets
+  if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0} {
+    repair_design
+  }
+
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]

@@ -119,11 +119,11 @@ set route(corners)           {SS FF}
 set route(layer_adjustments) {M2-M7 0.0}
 set route(row_adjustments)   {M2 0.2 M3 0.2 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
 set route(congestion_iterations) 100
-# The spine's rows are over 80% full behind the tree. Its first routes left
-# 89 to 366 gcell edges one or two tracks over the derated capacity, with
-# free tracks on every one, and the detailed route of the 89-edge case
-# ended with no marker: below this count detailed routing judges
-set route(max_overflow)      500
+# The spine's rows are about 80% full behind the tree. Its routes left 89 to
+# 525 gcell edges over the derated capacity, nearly all with free tracks,
+# and the detailed routes of the 89, 366 and 525-edge cases ended with no
+# marker: below this count detailed routing judges
+set route(max_overflow)      1000
 set route(setup_margin)      0
 # Global route mends real hold misses only. With the margin there, the top
 # took 2,710 more buffers for ends that its estimate moved by a few ps, and
