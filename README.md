@@ -24,7 +24,8 @@ sign-off runs named in each row, made on 2026-12-23.
   run (27 checks passed).
 - **Open:** the top's whole sign-off run at commit 706f4d8 failed on
   unlisted crossings, 96 reserved input bits not yet allowed, 193 `scan_en`
-  setup paths (-72 ps) and the level check. The configuration and the
+  setup paths (-72 ps) and 877 DRC markers of the maximum M6 and M7 width on
+  supply shapes; its other 25 checks passed, the level check among them. The configuration and the
   functional constraints were corrected after that run, and the run has not
   been repeated; `signoff/pending` lists each item. RTL freeze is not
   declared. `scan_en` transitions are timed in no mode (functional mode holds
@@ -36,7 +37,7 @@ sign-off runs named in each row, made on 2026-12-23.
 The following table compares the specification's targets with the measured
 results. "slice run" is the whole sign-off run of `pagg_slice` on the layout
 of commit 706f4d8 (recorded in `runs/signoff.csv`); "top run" is the whole
-sign-off run of `pagg_top` on the same commit, not finished in all checks.
+sign-off run of `pagg_top` on the same commit.
 
 | Target | Limit | pagg_slice | pagg_top |
 |---|---|---|---|
@@ -46,14 +47,14 @@ sign-off run of `pagg_top` on the same commit, not finished in all checks.
 | Throughput, sustained workload | >= 3.5 rows/cycle | 3.573 (bench run workload) | same bench |
 | Synthesized cells | <= 1.5 x `cells` | 17,187 of 63,000 | 35,957 of 45,000 |
 | Static IR drop | 1.0% slice, 2.0% top | 0.69% (slice run) | 0.71% (top run, fed at M9 pins) |
-| DRC, LVS, routing | clean | pass (slice run) | LVS and routing pass; DRC not finished |
+| DRC, LVS, routing | clean | pass (slice run) | LVS and routing pass; DRC 877 markers of the maximum M6 and M7 width on supply shapes (top run) |
 | No SLVT cell at any level | none | none (`make check-cells`) | none (`make check-cells`) |
 | RVT share of standard cells | >= 30% | 98.7% (`make check-cells`) | 93.6% (`make check-cells`) |
 | Starting utilization | 54% | 53.6% | 54.0% (core less the slices) |
 | Outline | top 2:1, long side south | 120.744 x 79.650 um | 351.0 x 175.5 um |
 | Channels between slices | <= 12 um | | 11.55 um (`make check-cells`) |
 | Coverage (lines, branches) | >= 90% | 99.3%, 99.2% (slice run) | passed (top run) |
-| Mutants caught | 26 of 30, 14 of 20 | 30, 20 (slice run) | passed (CI source run) |
+| Mutants caught | 26 of 30, 14 of 20 | 30, 20 (slice run) | passed (top run) |
 | Power, workload | | 55.6 mW (slice run) | |
 
 ## Documents
