@@ -44,3 +44,9 @@ Sign-off clocks                 pass                  pass
 
 Only the three groups named were run. Placement, routing, DRC, LVS, power
 and drop belong to the whole sign-off and were left to it.
+
+The slice of commit c13a0db (run s12), on a new netlist, routed with a hold
+slack of -2.2 ps at FF. The ECO added 575 hold buffers and routed them
+clean, and sign-off with the same three groups then read a setup slack of
+0.1534 ns and a hold slack of 0.00863 ns, and passed all three.
+

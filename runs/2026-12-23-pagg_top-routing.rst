@@ -35,12 +35,17 @@ t06      soft keep-outs under the SRAM channel mouths                114        
 t07      M8 and M9 straps 1 um apart                                 89          0
 t08      output buffers held, hold margin just under 0 at global     366         0
          route, setup repair left out of the ECO
+t09      new netlists, ``scan_en`` held at 0 in functional mode      525         0
+t10      slew mended behind the ECO's hold repair                    525         0
 =======  ==========================================================  ==========  =========
 
-Each remaining overflow was one or two tracks over the derated capacity on
-edges with free tracks (``GRT-9010 ... all have free tracks``), and detailed
-routing ended with no marker from 89 and from 366 such edges. The top's
-global route stage therefore allows up to 500 edges; the slice allows none.
+Each remaining overflow lay over the derated capacity on edges with free
+tracks (``GRT-9010 ... all have free tracks``; run t09 had two edges short
+of tracks in its first passes), and detailed routing ended with no marker
+from 89, 366 and 525 such edges. The top's global route stage therefore
+allows up to 1,000 edges; the slice allows none. The overflow moves with
+each netlist: in run t09 it lay along the row under the staging SRAMs,
+where vertical wires change layer before crossing them.
 
 The 48 markers of run t06 were the top grid's own straps::
 
@@ -64,8 +69,8 @@ took the worst slack from -32 to -265 ps after buffering 146 nets for slew,
 and its route had not converged after 13 minutes (186 markers at pass 10),
 so the run was stopped. The top's ECO now mends hold and limits only.
 
-The last run (t08, commit 706f4d8) gives the following figures, on
-extracted wires at SS for setup and FF for hold.
+Run t08 (commit 706f4d8) gives the following figures, on extracted wires
+at SS for setup and FF for hold.
 
 ==============================  ==============  ==============
 Figure                          After the tree  Routed
@@ -97,6 +102,36 @@ Sign-off with ``--only slack,electrical,clocks`` on run t08 read::
     FAIL  slack        35 of 36 items passed, 287 s
             fail setup/func/SS: -0.07196 ns (at least 0), scan_en to
             u_ring_stats.snapshot_q[150]$_SDFFE_PP0P_/SE; 193 of 31468 endpoints miss
+
+The constraints of commit a466036 hold ``scan_en`` at 0 in the functional
+mode, which took those paths out of it, and synthesis then gave a new top
+netlist. The following table compares runs t08 and t10 (commit c13a0db) at
+the routed stage, on extracted wires.
+
+==============================  ==============  ==============
+Figure                          t08             t10
+==============================  ==============  ==============
+Worst setup slack, func SS      -64.0 ps        +110.7 ps
+Setup TNS, func SS              -4,865 ps       0
+Worst hold slack, FF            +6.2 ps         +6.5 ps
+ECO hold buffers                none            1,346
+Cells (fill aside)              48,121          50,213
+Utilization less the slices     58.9%           59.8%
+Slew violations                 0               0 (5 before the fix)
+Router markers                  0               0
+==============================  ==============  ==============
+
+Flat timing of run t10 with the slice of the same commit passed in every
+session::
+
+    flat func  SS  setup    138.2 ps  hold     15.1 ps  pass
+    flat func  FF  setup    438.7 ps  hold      3.5 ps  pass
+    flat shift SS  setup    823.6 ps  hold     15.1 ps  pass
+    flat shift FF  setup   1037.0 ps  hold      3.5 ps  pass
+
+Its least hold slack is on top inputs (``row_data[75]`` into the ingress skid
+buffer), 3 ps below the top's own figure, because the flat mean clock
+arrival takes in the slices' registers.
 
 The derating of the top's rows was lowered from the platform's 0.25 to 0.2
 to let global routing close on an overfull spine; it was judged by the

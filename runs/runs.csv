@@ -23,3 +23,6 @@ route-t06,2026-12-23,2d4a791+wip,pagg_top,8_route,-37.6,-41.5,3.7,114,48,51115.0
 route-t07,2026-12-23,2d4a791+wip,pagg_top,9_fill,-32.0,-166.4,6.4,89,0,51182.0,M8 and M9 straps 1 um apart: no markers; ECO with setup repair on SPEF stopped after 13 minutes of routing
 route-s11,2026-12-23,706f4d8,pagg_slice,10_eco,0.0,0.0,9.0,0,0,5554.8,output buffers held; ECO added 571 hold buffers on extracted wires; sign-off --only slack electrical clocks pass (setup 155.7 ps; hold 7.9 ps)
 route-t08,2026-12-23,706f4d8,pagg_top,10_eco,-64.0,-4864.6,6.2,366,0,50754.9,all 193 setup misses on scan_en paths; no slew or capacitance violation; flat timing func SS -36.6 ps on the same paths
+route-t09,2026-12-23,c8aeff8+wip,pagg_top,10_eco,0.0,0.0,6.5,525,0,50961.0,new netlists with scan_en held at 0 in func; setup +110.7 ps; ECO of 1346 hold buffers left 5 slew violations
+route-t10,2026-12-23,c13a0db,pagg_top,10_eco,0.0,0.0,6.5,525,0,50961.0,slew mended behind the ECO hold repair; flat timing passes in every mode and corner (func SS setup +138.2 ps; FF hold +3.5 ps)
+route-s12,2026-12-23,c13a0db,pagg_slice,10_eco,0.0,0.0,9.8,0,0,5590.7,new slice netlist; routed hold -2.2 ps at FF mended by an ECO of 575 hold buffers; setup +151.6 ps
