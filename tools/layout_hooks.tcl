@@ -28,3 +28,10 @@ proc pnr_route_overflow {text} {
   }
   error "route: no overflow figure in the router's output"
 }
+
+# Repair buffers the nets of ports under case analysis too. The scan enable
+# is constant in both modes of the top, and its tree kept 28 pins over the
+# slew limit without this.
+proc pnr_options_repair_design {} {
+  return [list -case_ports]
+}
