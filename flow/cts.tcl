@@ -36,7 +36,7 @@ estimate_parasitics -placement
 report_clock_tree $results/6_cts.clock.rpt
 
 # Repair: setup at the slow corner, hold at the fast one
-repair_design
+repair_design {*}[tool_options repair_design]
 repair_timing -setup -setup_margin $cts(setup_margin)
 repair_timing -hold -hold_margin $cts(hold_margin) -max_buffer_percent $cts(hold_buffer_percent)
 detailed_placement

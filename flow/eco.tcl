@@ -62,7 +62,7 @@ if {$repair} {
   remove_fillers
   global_route -start_incremental
   if {$limits > 0} {
-    repair_design
+    repair_design {*}[tool_options repair_design]
   }
   if {$eco(repair_setup) && $setup < $eco(setup_margin)} {
     repair_timing -setup -setup_margin $eco(setup_margin)
@@ -71,9 +71,11 @@ if {$repair} {
     repair_timing -hold -hold_margin $eco(hold_margin) -max_buffer_percent $cts(hold_buffer_percent)
   }
 
-  # Delay cells of the hold repair can break slew limits on long nets
+  # Delay cells of the hold repair can break slew limits on long nets. The
+  # margin covers the routes still to come: without it a delay cell that
+  # drives four registers read 352 ps against 320 once routed.
   if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0} {
-    repair_design
+    repair_design -slew_margin $eco(slew_margin) {*}[tool_options repair_design]
   }
 
   set locked {}

@@ -14,7 +14,8 @@ add_pdn_stripe -grid core -layer M9 -width $pdn(m9_width) -spacing $pdn(m9_spaci
   -pitch $pdn(m9_pitch) -offset $pdn(m9_offset)
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $pdn(cut_pitch_m6_m7)
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $pdn(cut_pitch_m6_m7) \
+  -max_rows $pdn(stack_max_rows)
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $pdn(cut_pitch_m8_m9)
 
 # Slices: M8 straps laid over their M6 supply pins, joined by via stacks.
@@ -24,7 +25,8 @@ array set slice_floorplan [level_settings pagg_slice floorplan]
 define_pdn_grid -name slices -macro -cells $floorplan(block_master) -voltage_domains CORE
 add_pdn_stripe -grid slices -layer M8 -width $slice_pdn(m6_width) -spacing $slice_pdn(m6_spacing) \
   -pitch $slice_pdn(m6_pitch) -offset [expr {$slice_floorplan(core_margin) + $slice_pdn(m6_offset)}]
-add_pdn_connect -grid slices -layers {M6 M8} -cut_pitch $pdn(cut_pitch_m6_m7)
+add_pdn_connect -grid slices -layers {M6 M8} -cut_pitch $pdn(cut_pitch_m6_m7) \
+  -split_cuts [list M7 $pdn(slice_m7_split)]
 add_pdn_connect -grid slices -layers {M8 M9} -cut_pitch $pdn(cut_pitch_m8_m9)
 
 # Staging SRAMs: their M4 supply bars meet M5 straps that stack up to M8
@@ -33,4 +35,5 @@ define_pdn_grid -name rams -macro -cells $floorplan(ram_master) -voltage_domains
 add_pdn_stripe -grid rams -layer M5 -width $pdn(ram_m5_width) -pitch $pdn(ram_m5_pitch) \
   -offset [expr {$pdn(ram_m5_pitch) / 2}]
 add_pdn_connect -grid rams -layers {M4 M5}
-add_pdn_connect -grid rams -layers {M5 M8} -cut_pitch $pdn(cut_pitch_m6_m7)
+add_pdn_connect -grid rams -layers {M5 M8} -cut_pitch $pdn(cut_pitch_m6_m7) \
+  -max_rows $pdn(stack_max_rows)

@@ -127,6 +127,7 @@ set route(fill_masters)      {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_AS
 set eco(setup_margin)        0
 set eco(repair_setup)        1
 set eco(hold_margin)         6
+set eco(slew_margin)         15
 
 # -----------------------------------------------------------------------------
 # Drop estimate

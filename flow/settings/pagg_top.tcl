@@ -62,6 +62,13 @@ set pdn(ram_m5_width)        0.12
 set pdn(ram_m5_pitch)        2.16
 set pdn(cut_pitch_m6_m7)     {0.34 0.08}
 set pdn(cut_pitch_m8_m9)     0.114
+# Stacks from M5 to M8 keep their M6 and M7 pads under the 640 nm most width
+# across those layers; a full stack under a 1.6 um strap made them 1.574 um
+set pdn(stack_max_rows)      6
+# A slice's M6 pin and the M8 strap over it run side by side, so their stack
+# is split into vias 1 um apart, each with a small M7 pad, where one stack
+# made a 120 um M7 pad across that vertical layer
+set pdn(slice_m7_split)      1.0
 
 # -----------------------------------------------------------------------------
 # Scan
@@ -143,6 +150,7 @@ set route(fill_masters)      {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_AS
 set eco(setup_margin)        0
 set eco(repair_setup)        0
 set eco(hold_margin)         6
+set eco(slew_margin)         15
 
 # -----------------------------------------------------------------------------
 # Drop estimate
