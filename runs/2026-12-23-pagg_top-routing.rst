@@ -37,6 +37,8 @@ t08      output buffers held, hold margin just under 0 at global     366        
          route, setup repair left out of the ECO
 t09      new netlists, ``scan_en`` held at 0 in functional mode      525         0
 t10      slew mended behind the ECO's hold repair                    525         0
+t11      grid stacks kept within the most width of M6 and M7         445         0
+t12      slew margin of 15% in the ECO's design repair               445         0
 =======  ==========================================================  ==========  =========
 
 Each remaining overflow lay over the derated capacity on edges with free
@@ -132,6 +134,30 @@ session::
 Its least hold slack is on top inputs (``row_data[75]`` into the ingress skid
 buffer), 3 ps below the top's own figure, because the flat mean clock
 arrival takes in the slices' registers.
+
+The full sign-off of commit 706f4d8 found 802 M6.W.2 and 75 M7.W.2 markers
+(a most width of 640 nm across each layer's direction) on the top grid. The
+stacks from M5 to the 1.6 um M8 straps had M6 pads 1.55 um tall, and each
+slice's M6 pin runs under an M8 strap of its own, so that the stack between
+them had a 120 um M7 pad. A trial grid on the floorplan listed the vias of
+each kind::
+
+    over: via6_7_120_1600_20_1_340_80 M6 54x1552
+    over: via6_7_119664_288_4_352_340_80 M7 119628x272
+
+The stacks from M5 to M8 now have at most six rows of cuts, and the slice
+stacks are split into vias 1 um apart. No via of the grid then has an M6 or
+M7 pad over 640 nm (run t11), and the top's drop estimate of its placement
+read 0.69% on VDD and 0.63% on VSS against 0.88% and 0.91% before. The deck
+itself was not run again here. Run t11 left 5 slew violations behind the
+ECO's hold repair, on a delay cell that drives four registers (352 ps
+against 320 once routed), and the ECO's design repair now keeps a margin of
+15%. Run t12 (commit 02801df) reads a setup slack of +86.7 ps at SS and a
+hold slack of +6.5 ps at FF on extracted wires, with 50,039 cells, no slew
+violation and no router marker. Flat timing of runs t12 and s12 passed::
+
+    flat func  SS  setup    127.7 ps  hold     16.8 ps  pass
+    flat func  FF  setup    412.9 ps  hold      4.2 ps  pass
 
 The derating of the top's rows was lowered from the platform's 0.25 to 0.2
 to let global routing close on an overfull spine; it was judged by the

@@ -26,3 +26,5 @@ route-t08,2026-12-23,706f4d8,pagg_top,10_eco,-64.0,-4864.6,6.2,366,0,50754.9,all
 route-t09,2026-12-23,c8aeff8+wip,pagg_top,10_eco,0.0,0.0,6.5,525,0,50961.0,new netlists with scan_en held at 0 in func; setup +110.7 ps; ECO of 1346 hold buffers left 5 slew violations
 route-t10,2026-12-23,c13a0db,pagg_top,10_eco,0.0,0.0,6.5,525,0,50961.0,slew mended behind the ECO hold repair; flat timing passes in every mode and corner (func SS setup +138.2 ps; FF hold +3.5 ps)
 route-s12,2026-12-23,c13a0db,pagg_slice,10_eco,0.0,0.0,9.8,0,0,5590.7,new slice netlist; routed hold -2.2 ps at FF mended by an ECO of 575 hold buffers; setup +151.6 ps
+route-t11,2026-12-23,5a93160+wip,pagg_top,10_eco,0.0,0.0,6.5,445,0,50904.6,M5 to M8 stacks of at most six cut rows and slice stacks split 1 um apart: no M6 or M7 via pad over 640 nm; drop estimate 0.69%; 5 slew violations behind the ECO hold repair
+route-t12,2026-12-23,02801df,pagg_top,10_eco,0.0,0.0,6.5,445,0,50904.8,slew margin of 15% in the ECO design repair; no slew violation; flat timing passes (func SS setup +127.7 ps; FF hold +4.2 ps)
