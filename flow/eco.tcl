@@ -32,10 +32,31 @@ proc router_markers {file} {
   llength [regexp -all -inline -line {^\s*violation type:} [read_text $file]]
 }
 
+# A port held by case analysis leaves its tree without slews in the timer,
+# while sign-off checks that tree's limits. The ECO counts and mends limits
+# with those cases lifted in the first mode.
+proc lift_cases {} {
+  foreach {port value} $::eco(case_ports) {
+    unset_case_analysis [get_ports $port]
+  }
+}
+
+proc hold_cases {} {
+  foreach {port value} $::eco(case_ports) {
+    set_case_analysis $value [get_ports $port]
+  }
+}
+
+proc limit_violations {} {
+  expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+    + [sta::max_fanout_violation_count]}
+}
+
 set setup [worst_slack max]
 set hold [worst_slack min]
-set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
-  + [sta::max_fanout_violation_count]}]
+lift_cases
+set limits [limit_violations]
+hold_cases
 set markers [router_markers $results/8_route.drc.rpt]
 set out [open $results/10_eco.todo.rpt w]
 puts $out [format "%-22s %10.1f ps" setup_slack $setup]
@@ -62,7 +83,9 @@ if {$repair} {
   remove_fillers
   global_route -start_incremental
   if {$limits > 0} {
+    lift_cases
     repair_design {*}[tool_options repair_design]
+    hold_cases
   }
   if {$eco(repair_setup) && $setup < $eco(setup_margin)} {
     repair_timing -setup -setup_margin $eco(setup_margin)
@@ -74,9 +97,11 @@ if {$repair} {
   # Delay cells of the hold repair can break slew limits on long nets. The
   # margin covers the routes still to come: without it a delay cell that
   # drives four registers read 352 ps against 320 once routed.
-  if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0} {
+  lift_cases
+  if {[limit_violations] > 0} {
     repair_design -slew_margin $eco(slew_margin) {*}[tool_options repair_design]
   }
+  hold_cases
 
   set locked {}
   foreach inst [$block getInsts] {
@@ -137,3 +162,8 @@ save_stage 10_eco
 write_db $results/final.odb
 write_def $results/final.def
 report_extracted $results/10_eco
+
+lift_cases
+set out [open $results/10_eco.todo.rpt a]
+puts $out [format "%-22s %10d" limit_violations_left [limit_violations]]
+close $out

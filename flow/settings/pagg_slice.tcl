@@ -128,6 +128,7 @@ set eco(setup_margin)        0
 set eco(repair_setup)        1
 set eco(hold_margin)         6
 set eco(slew_margin)         15
+set eco(case_ports)          {}
 
 # -----------------------------------------------------------------------------
 # Drop estimate

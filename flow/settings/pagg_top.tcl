@@ -151,6 +151,7 @@ set eco(setup_margin)        0
 set eco(repair_setup)        0
 set eco(hold_margin)         6
 set eco(slew_margin)         15
+set eco(case_ports)          {scan_en 0}
 
 # -----------------------------------------------------------------------------
 # Drop estimate
