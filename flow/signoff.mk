@@ -2,7 +2,7 @@
 # signoff.mk    Flat timing, cell checks and the whole sign-off
 # =============================================================================
 
-.PHONY: flat-timing flat-timing-selftest check-cells check-cells-selftest signoff
+.PHONY: flat-timing flat-timing-selftest check-cells check-cells-selftest bump-sources check-bump-sources signoff
 
 CHECKS        = $(BUILD)/checks
 FLAT          = $(CHECKS)/flat
@@ -132,6 +132,18 @@ check-cells-selftest:
 	$(PYTHON) scripts/check_cells_selftest.py --layout $(LAYOUT) --library $(LIBRARY) --work $(CHECKS)/cells
 
 # -----------------------------------------------------------------------------
+# Bump points
+# -----------------------------------------------------------------------------
+# The top's feed points in its sign-off configuration follow its M9 straps.
+# bump-sources writes them after a change of the grid; the check fails when
+# they no longer match the routed top.
+bump-sources: $(LAYOUT)/pagg_top/10_eco.odb
+	$(PYTHON) scripts/bump_sources.py $(LAYOUT)/pagg_top/final.def --toml signoff/pagg_top.toml
+
+check-bump-sources: $(LAYOUT)/pagg_top/10_eco.odb
+	$(PYTHON) scripts/bump_sources.py $(LAYOUT)/pagg_top/final.def --toml signoff/pagg_top.toml --check
+
+# -----------------------------------------------------------------------------
 # Sign-off
 # -----------------------------------------------------------------------------
 # The flow stops at its first failure. Every check after it runs, and the
@@ -163,6 +175,7 @@ signoff:
 	$(MAKE) layout-gds
 	@rm -rf $(SIGNOFF_LOGS)
 	@mkdir -p $(SIGNOFF_LOGS)
+	$(call signoff_step,bump-sources,$(MAKE) check-bump-sources)
 	$(call signoff_level,pagg_slice,slice)
 	$(call signoff_level,pagg_top,top)
 	$(call signoff_step,flat-timing,$(MAKE) -j 4 flat-timing)

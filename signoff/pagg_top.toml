@@ -68,6 +68,97 @@ gds  = "build/pnr/pagg_slice/final.gds"
 lib  = { slow = "build/pnr/pagg_slice/pagg_slice_SS.lib", typical = "build/pnr/pagg_slice/pagg_slice_TT.lib", fast = "build/pnr/pagg_slice/pagg_slice_FF.lib" }
 
 # -----------------------------------------------------------------------------
+# Supply feeds
+# -----------------------------------------------------------------------------
+# Each rail is fed at bumps of 16 um on a 50 um array of its own, the VSS
+# array offset by 25 um in both directions, as the grid was sized. The
+# points lie on the M9 straps under each bump, 4 um apart.
+[power]
+# bump points begin: written by scripts/bump_sources.py, do not edit
+sources.VDD = [
+  ["M9", 17.560, 17.000], ["M9", 17.560, 21.000], ["M9", 17.560, 25.000], ["M9", 17.560, 29.000],
+  ["M9", 17.560, 33.000], ["M9", 17.560, 67.000], ["M9", 17.560, 71.000], ["M9", 17.560, 75.000],
+  ["M9", 17.560, 79.000], ["M9", 17.560, 83.000], ["M9", 17.560, 117.000], ["M9", 17.560, 121.000],
+  ["M9", 17.560, 125.000], ["M9", 17.560, 129.000], ["M9", 17.560, 133.000], ["M9", 17.560, 167.000],
+  ["M9", 17.560, 171.000], ["M9", 28.360, 17.000], ["M9", 28.360, 21.000], ["M9", 28.360, 25.000],
+  ["M9", 28.360, 29.000], ["M9", 28.360, 33.000], ["M9", 28.360, 67.000], ["M9", 28.360, 71.000],
+  ["M9", 28.360, 75.000], ["M9", 28.360, 79.000], ["M9", 28.360, 83.000], ["M9", 28.360, 117.000],
+  ["M9", 28.360, 121.000], ["M9", 28.360, 125.000], ["M9", 28.360, 129.000], ["M9", 28.360, 133.000],
+  ["M9", 28.360, 167.000], ["M9", 28.360, 171.000], ["M9", 71.560, 17.000], ["M9", 71.560, 21.000],
+  ["M9", 71.560, 25.000], ["M9", 71.560, 29.000], ["M9", 71.560, 33.000], ["M9", 71.560, 67.000],
+  ["M9", 71.560, 71.000], ["M9", 71.560, 75.000], ["M9", 71.560, 79.000], ["M9", 71.560, 83.000],
+  ["M9", 71.560, 117.000], ["M9", 71.560, 121.000], ["M9", 71.560, 125.000], ["M9", 71.560, 129.000],
+  ["M9", 71.560, 133.000], ["M9", 71.560, 167.000], ["M9", 71.560, 171.000], ["M9", 82.360, 17.000],
+  ["M9", 82.360, 21.000], ["M9", 82.360, 25.000], ["M9", 82.360, 29.000], ["M9", 82.360, 33.000],
+  ["M9", 82.360, 67.000], ["M9", 82.360, 71.000], ["M9", 82.360, 75.000], ["M9", 82.360, 79.000],
+  ["M9", 82.360, 83.000], ["M9", 82.360, 117.000], ["M9", 82.360, 121.000], ["M9", 82.360, 125.000],
+  ["M9", 82.360, 129.000], ["M9", 82.360, 133.000], ["M9", 82.360, 167.000], ["M9", 82.360, 171.000],
+  ["M9", 125.560, 17.000], ["M9", 125.560, 21.000], ["M9", 125.560, 25.000], ["M9", 125.560, 29.000],
+  ["M9", 125.560, 33.000], ["M9", 125.560, 67.000], ["M9", 125.560, 71.000], ["M9", 125.560, 75.000],
+  ["M9", 125.560, 79.000], ["M9", 125.560, 83.000], ["M9", 125.560, 117.000], ["M9", 125.560, 121.000],
+  ["M9", 125.560, 125.000], ["M9", 125.560, 129.000], ["M9", 125.560, 133.000], ["M9", 125.560, 167.000],
+  ["M9", 125.560, 171.000], ["M9", 168.760, 17.000], ["M9", 168.760, 21.000], ["M9", 168.760, 25.000],
+  ["M9", 168.760, 29.000], ["M9", 168.760, 33.000], ["M9", 168.760, 67.000], ["M9", 168.760, 71.000],
+  ["M9", 168.760, 75.000], ["M9", 168.760, 79.000], ["M9", 168.760, 83.000], ["M9", 168.760, 117.000],
+  ["M9", 168.760, 121.000], ["M9", 168.760, 125.000], ["M9", 168.760, 129.000], ["M9", 168.760, 133.000],
+  ["M9", 168.760, 167.000], ["M9", 168.760, 171.000], ["M9", 179.560, 17.000], ["M9", 179.560, 21.000],
+  ["M9", 179.560, 25.000], ["M9", 179.560, 29.000], ["M9", 179.560, 33.000], ["M9", 179.560, 67.000],
+  ["M9", 179.560, 71.000], ["M9", 179.560, 75.000], ["M9", 179.560, 79.000], ["M9", 179.560, 83.000],
+  ["M9", 179.560, 117.000], ["M9", 179.560, 121.000], ["M9", 179.560, 125.000], ["M9", 179.560, 129.000],
+  ["M9", 179.560, 133.000], ["M9", 179.560, 167.000], ["M9", 179.560, 171.000], ["M9", 222.760, 17.000],
+  ["M9", 222.760, 21.000], ["M9", 222.760, 25.000], ["M9", 222.760, 29.000], ["M9", 222.760, 33.000],
+  ["M9", 222.760, 67.000], ["M9", 222.760, 71.000], ["M9", 222.760, 75.000], ["M9", 222.760, 79.000],
+  ["M9", 222.760, 83.000], ["M9", 222.760, 117.000], ["M9", 222.760, 121.000], ["M9", 222.760, 125.000],
+  ["M9", 222.760, 129.000], ["M9", 222.760, 133.000], ["M9", 222.760, 167.000], ["M9", 222.760, 171.000],
+  ["M9", 276.760, 17.000], ["M9", 276.760, 21.000], ["M9", 276.760, 25.000], ["M9", 276.760, 29.000],
+  ["M9", 276.760, 33.000], ["M9", 276.760, 67.000], ["M9", 276.760, 71.000], ["M9", 276.760, 75.000],
+  ["M9", 276.760, 79.000], ["M9", 276.760, 83.000], ["M9", 276.760, 117.000], ["M9", 276.760, 121.000],
+  ["M9", 276.760, 125.000], ["M9", 276.760, 129.000], ["M9", 276.760, 133.000], ["M9", 276.760, 167.000],
+  ["M9", 276.760, 171.000], ["M9", 319.960, 17.000], ["M9", 319.960, 21.000], ["M9", 319.960, 25.000],
+  ["M9", 319.960, 29.000], ["M9", 319.960, 33.000], ["M9", 319.960, 67.000], ["M9", 319.960, 71.000],
+  ["M9", 319.960, 75.000], ["M9", 319.960, 79.000], ["M9", 319.960, 83.000], ["M9", 319.960, 117.000],
+  ["M9", 319.960, 121.000], ["M9", 319.960, 125.000], ["M9", 319.960, 129.000], ["M9", 319.960, 133.000],
+  ["M9", 319.960, 167.000], ["M9", 319.960, 171.000], ["M9", 330.760, 17.000], ["M9", 330.760, 21.000],
+  ["M9", 330.760, 25.000], ["M9", 330.760, 29.000], ["M9", 330.760, 33.000], ["M9", 330.760, 67.000],
+  ["M9", 330.760, 71.000], ["M9", 330.760, 75.000], ["M9", 330.760, 79.000], ["M9", 330.760, 83.000],
+  ["M9", 330.760, 117.000], ["M9", 330.760, 121.000], ["M9", 330.760, 125.000], ["M9", 330.760, 129.000],
+  ["M9", 330.760, 133.000], ["M9", 330.760, 167.000], ["M9", 330.760, 171.000],
+]
+sources.VSS = [
+  ["M9", 47.360, 42.000], ["M9", 47.360, 46.000], ["M9", 47.360, 50.000], ["M9", 47.360, 54.000],
+  ["M9", 47.360, 58.000], ["M9", 47.360, 92.000], ["M9", 47.360, 96.000], ["M9", 47.360, 100.000],
+  ["M9", 47.360, 104.000], ["M9", 47.360, 108.000], ["M9", 47.360, 142.000], ["M9", 47.360, 146.000],
+  ["M9", 47.360, 150.000], ["M9", 47.360, 154.000], ["M9", 47.360, 158.000], ["M9", 101.360, 42.000],
+  ["M9", 101.360, 46.000], ["M9", 101.360, 50.000], ["M9", 101.360, 54.000], ["M9", 101.360, 58.000],
+  ["M9", 101.360, 92.000], ["M9", 101.360, 96.000], ["M9", 101.360, 100.000], ["M9", 101.360, 104.000],
+  ["M9", 101.360, 108.000], ["M9", 101.360, 142.000], ["M9", 101.360, 146.000], ["M9", 101.360, 150.000],
+  ["M9", 101.360, 154.000], ["M9", 101.360, 158.000], ["M9", 144.560, 42.000], ["M9", 144.560, 46.000],
+  ["M9", 144.560, 50.000], ["M9", 144.560, 54.000], ["M9", 144.560, 58.000], ["M9", 144.560, 92.000],
+  ["M9", 144.560, 96.000], ["M9", 144.560, 100.000], ["M9", 144.560, 104.000], ["M9", 144.560, 108.000],
+  ["M9", 144.560, 142.000], ["M9", 144.560, 146.000], ["M9", 144.560, 150.000], ["M9", 144.560, 154.000],
+  ["M9", 144.560, 158.000], ["M9", 155.360, 42.000], ["M9", 155.360, 46.000], ["M9", 155.360, 50.000],
+  ["M9", 155.360, 54.000], ["M9", 155.360, 58.000], ["M9", 155.360, 92.000], ["M9", 155.360, 96.000],
+  ["M9", 155.360, 100.000], ["M9", 155.360, 104.000], ["M9", 155.360, 108.000], ["M9", 155.360, 142.000],
+  ["M9", 155.360, 146.000], ["M9", 155.360, 150.000], ["M9", 155.360, 154.000], ["M9", 155.360, 158.000],
+  ["M9", 198.560, 42.000], ["M9", 198.560, 46.000], ["M9", 198.560, 50.000], ["M9", 198.560, 54.000],
+  ["M9", 198.560, 58.000], ["M9", 198.560, 92.000], ["M9", 198.560, 96.000], ["M9", 198.560, 100.000],
+  ["M9", 198.560, 104.000], ["M9", 198.560, 108.000], ["M9", 198.560, 142.000], ["M9", 198.560, 146.000],
+  ["M9", 198.560, 150.000], ["M9", 198.560, 154.000], ["M9", 198.560, 158.000], ["M9", 252.560, 42.000],
+  ["M9", 252.560, 46.000], ["M9", 252.560, 50.000], ["M9", 252.560, 54.000], ["M9", 252.560, 58.000],
+  ["M9", 252.560, 92.000], ["M9", 252.560, 96.000], ["M9", 252.560, 100.000], ["M9", 252.560, 104.000],
+  ["M9", 252.560, 108.000], ["M9", 252.560, 142.000], ["M9", 252.560, 146.000], ["M9", 252.560, 150.000],
+  ["M9", 252.560, 154.000], ["M9", 252.560, 158.000], ["M9", 295.760, 42.000], ["M9", 295.760, 46.000],
+  ["M9", 295.760, 50.000], ["M9", 295.760, 54.000], ["M9", 295.760, 58.000], ["M9", 295.760, 92.000],
+  ["M9", 295.760, 96.000], ["M9", 295.760, 100.000], ["M9", 295.760, 104.000], ["M9", 295.760, 108.000],
+  ["M9", 295.760, 142.000], ["M9", 295.760, 146.000], ["M9", 295.760, 150.000], ["M9", 295.760, 154.000],
+  ["M9", 295.760, 158.000], ["M9", 306.560, 42.000], ["M9", 306.560, 46.000], ["M9", 306.560, 50.000],
+  ["M9", 306.560, 54.000], ["M9", 306.560, 58.000], ["M9", 306.560, 92.000], ["M9", 306.560, 96.000],
+  ["M9", 306.560, 100.000], ["M9", 306.560, 104.000], ["M9", 306.560, 108.000], ["M9", 306.560, 142.000],
+  ["M9", 306.560, 146.000], ["M9", 306.560, 150.000], ["M9", 306.560, 154.000], ["M9", 306.560, 158.000],
+]
+# bump points end
+
+# -----------------------------------------------------------------------------
 # Scan, inserted after synthesis
 # -----------------------------------------------------------------------------
 [[inserted]]

@@ -1,0 +1,124 @@
+#!/usr/bin/env python3
+# =============================================================================
+# bump_sources.py    Supply feed points under the top's bumps
+# =============================================================================
+
+import argparse
+import re
+import sys
+
+BEGIN = "# bump points begin: written by scripts/bump_sources.py, do not edit"
+END = "# bump points end"
+
+
+def read_straps(def_path, layer):
+    text = open(def_path).read()
+    units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M).group(1))
+    die = [int(v) for v in re.search(r"^DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)", text, re.M).groups()]
+    section = re.search(r"^SPECIALNETS.*?^END SPECIALNETS", text, re.M | re.S)
+    if section is None:
+        sys.exit("bump_sources: no SPECIALNETS in %s" % def_path)
+
+    straps = {}
+    for block in re.split(r"\n\s*- ", section.group(0))[1:]:
+        net = block.split()[0]
+        pattern = r"(?:ROUTED|NEW) %s (\d+) \+ SHAPE STRIPE \( (\d+) (\d+) \) \( (\S+) (\S+) \)" % layer
+        for width, x1, y1, x2, y2 in re.findall(pattern, block):
+            x1, y1 = int(x1), int(y1)
+            x2 = x1 if x2 == "*" else int(x2)
+            y2 = y1 if y2 == "*" else int(y2)
+            straps.setdefault(net, []).append((int(width), x1, y1, x2, y2))
+    return units, die, straps
+
+
+def bump_points(units, die, straps, net, pitch, pad, offset, step):
+    """Points on the net's straps under each bump of the net's own array"""
+    half = pad / 2
+    width_um = die[2] / units
+    height_um = die[3] / units
+    points = []
+
+    y = pitch / 2 + offset
+    while y < height_um:
+        x = pitch / 2 + offset
+        while x < width_um:
+            for width, x1, y1, x2, y2 in straps.get(net, []):
+                if x1 == x2:
+                    centre = x1 / units
+                    low, high = min(y1, y2) / units, max(y1, y2) / units
+                    if abs(centre - x) <= half:
+                        along = y - half
+                        while along <= y + half + 1e-9:
+                            if low <= along <= high:
+                                points.append((centre, round(along, 3)))
+                            along += step
+                elif y1 == y2:
+                    centre = y1 / units
+                    low, high = min(x1, x2) / units, max(x1, x2) / units
+                    if abs(centre - y) <= half:
+                        along = x - half
+                        while along <= x + half + 1e-9:
+                            if low <= along <= high:
+                                points.append((round(along, 3), centre))
+                            along += step
+            x += pitch
+        y += pitch
+    return sorted(set(points))
+
+
+def block_text(layer, sources):
+    lines = [BEGIN]
+    for net, points in sources.items():
+        lines.append("sources.%s = [" % net)
+        row = []
+        for x, y in points:
+            row.append('["%s", %.3f, %.3f]' % (layer, x, y))
+            if len(row) == 4:
+                lines.append("  " + ", ".join(row) + ",")
+                row = []
+        if row:
+            lines.append("  " + ", ".join(row) + ",")
+        lines.append("]")
+    lines.append(END)
+    return "\n".join(lines) + "\n"
+
+
+def main():
+    parser = argparse.ArgumentParser(description="feed points of each rail under its bumps")
+    parser.add_argument("def_file")
+    parser.add_argument("--toml", required=True, help="configuration whose bump block is written or checked")
+    parser.add_argument("--layer", default="M9")
+    parser.add_argument("--pitch", type=float, default=50.0, help="bump pitch of each rail, um")
+    parser.add_argument("--pad", type=float, default=16.0, help="bump pad width, um")
+    parser.add_argument("--step", type=float, default=4.0, help="spacing of points along a strap, um")
+    parser.add_argument("--nets", default="VDD:0,VSS:25", help="net:offset of its array, um")
+    parser.add_argument("--check", action="store_true", help="fail if the block differs")
+    args = parser.parse_args()
+
+    units, die, straps = read_straps(args.def_file, args.layer)
+    sources = {}
+    for item in args.nets.split(","):
+        net, offset = item.split(":")
+        points = bump_points(units, die, straps, net, args.pitch, args.pad, float(offset), args.step)
+        if not points:
+            sys.exit("bump_sources: no %s strap of %s lies under a bump" % (args.layer, net))
+        sources[net] = points
+        print("bump_sources: %s %d points" % (net, len(points)))
+
+    text = open(args.toml).read()
+    block = block_text(args.layer, sources)
+    pattern = re.compile(re.escape(BEGIN) + r".*?" + re.escape(END) + r"\n", re.S)
+    if not pattern.search(text):
+        sys.exit("bump_sources: %s has no bump block" % args.toml)
+    new_text = pattern.sub(lambda match: block, text)
+
+    if args.check:
+        if new_text != text:
+            sys.exit("bump_sources: the bump block of %s differs from the grid of %s" % (args.toml, args.def_file))
+        print("bump_sources: %s matches the grid" % args.toml)
+        return
+    open(args.toml, "w").write(new_text)
+
+
+if __name__ == "__main__":
+    main()
