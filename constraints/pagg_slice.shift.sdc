@@ -8,10 +8,6 @@
 # -----------------------------------------------------------------------------
 create_clock -name core_clk -period 10000 [get_ports core_clk]
 
-# scan_en is 1 for the whole of a shift, so the timer follows the scan path
-# of each flop and sees every clock gate held open through its SE pin.
-set_case_analysis 1 [get_ports scan_en]
-
 source [file join [file dirname [info script]] pagg_common.sdc]
 
 # The register file has a typical view only, so it takes twice the derate
@@ -24,7 +20,7 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 # Half the period each way, counted from the mean clock arrival
 source /opt/signoff/sdc.tcl
 set core    [at_mean_arrival core_clk]
-set inputs  [delete_from_list [all_inputs] [get_ports {core_clk core_rst_n scan_en}]]
+set inputs  [delete_from_list [all_inputs] [get_ports {core_clk core_rst_n}]]
 set outputs [all_outputs]
 
 set_input_delay  {*}$core -min    0 $inputs

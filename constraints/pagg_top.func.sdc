@@ -52,7 +52,7 @@ set_output_delay {*}$core -max 500 $core_scan_out
 
 # scan_en is 0 for the whole of functional operation. It is held there so
 # that its paths, which reach ring_clk registers as well, are timed only in
-# shift mode, where it is 1 and both clocks run at 10 ns.
+# shift mode, where it is free and both clocks run at 10 ns.
 set_case_analysis 0 [get_ports scan_en]
 
 # -----------------------------------------------------------------------------

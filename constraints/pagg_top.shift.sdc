@@ -9,10 +9,8 @@
 create_clock -name core_clk -period 10000 [get_ports core_clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 
-# scan_en is 1 for the whole of a shift, so the timer follows the scan path
-# of each flop and sees every clock gate held open through its SE pin.
-set_case_analysis 1 [get_ports scan_en]
-
+# scan_en is left free, so that its edges into and out of a shift are timed
+# here at the shift clock. Functional mode holds it at 0.
 source [file join [file dirname [info script]] pagg_common.sdc]
 
 # The staging SRAMs have a typical view only, so they take twice the derate
@@ -27,7 +25,7 @@ source /opt/signoff/sdc.tcl
 # Every port at 40% of the period
 set core [at_mean_arrival core_clk]
 
-set core_inputs  [get_ports {row_valid row_data[*] msg_ready credit_valid credit_count[*] scan_in[*]}]
+set core_inputs  [get_ports {row_valid row_data[*] msg_ready credit_valid credit_count[*] scan_en scan_in[*]}]
 set core_outputs [get_ports {row_ready msg_valid msg_data[*] msg_first msg_last scan_out[*]}]
 set core_inputs  [delete_from_list $core_inputs  [get_ports {scan_in[20]}]]
 set core_outputs [delete_from_list $core_outputs [get_ports {scan_out[20]}]]
