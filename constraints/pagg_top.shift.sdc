@@ -52,3 +52,9 @@ set_output_delay {*}$ring -max 4000 $ring_outputs
 # Resets and crossings
 # -----------------------------------------------------------------------------
 source [file join [file dirname [info script]] pagg_top.crossings.sdc]
+
+# scan_en leaves the tester on the shift edge that clocks both domains, so
+# its paths to the ring_clk snapshot registers are held to the shift period
+# and not to the crossing bound above. Their hold stays under the crossing's
+# false path.
+set_max_delay 10000 -from [get_ports scan_en] -to $ring_snapshot

@@ -73,7 +73,7 @@ set repair [expr {($eco(repair_setup) && $setup < $eco(setup_margin)) || $hold <
 # -----------------------------------------------------------------------------
 # Cells that keep their master are locked while the legalizer runs, so
 # that only new and resized cells move and the rest of the wiring stands.
-if {$repair} {
+proc place_repairs {script} {
   set block [ord::get_db_block]
   set masters {}
   foreach inst [$block getInsts] {
@@ -82,26 +82,7 @@ if {$repair} {
 
   remove_fillers
   global_route -start_incremental
-  if {$limits > 0} {
-    lift_cases
-    repair_design {*}[tool_options repair_design]
-    hold_cases
-  }
-  if {$eco(repair_setup) && $setup < $eco(setup_margin)} {
-    repair_timing -setup -setup_margin $eco(setup_margin)
-  }
-  if {[worst_slack min] < $eco(hold_margin)} {
-    repair_timing -hold -hold_margin $eco(hold_margin) -max_buffer_percent $cts(hold_buffer_percent)
-  }
-
-  # Delay cells of the hold repair can break slew limits on long nets. The
-  # margin covers the routes still to come: without it a delay cell that
-  # drives four registers read 352 ps against 320 once routed.
-  lift_cases
-  if {[limit_violations] > 0} {
-    repair_design -slew_margin $eco(slew_margin) {*}[tool_options repair_design]
-  }
-  hold_cases
+  uplevel 1 $script
 
   set locked {}
   foreach inst [$block getInsts] {
@@ -116,12 +97,9 @@ if {$repair} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
-  global_route -end_incremental -congestion_report_file $results/10_eco.congestion.rpt
+  global_route -end_incremental -congestion_report_file $::results/10_eco.congestion.rpt
 }
 
-# -----------------------------------------------------------------------------
-# Route
-# -----------------------------------------------------------------------------
 # A route after an edit can stop on a pin without an access point (DRT-1231)
 # on nets that the edit never touched. Their wires are taken out and the
 # route is run again.
@@ -129,7 +107,7 @@ proc eco_route {report} {
   global route
   for {set attempt 1} {$attempt <= 2} {incr attempt} {
     if {![catch {detailed_route -output_drc $report -droute_end_iter $route(end_iteration) -verbose 1} message]} {
-      return
+      break
     }
     if {$attempt == 2 || ![string match *DRT-1231* $message]} {
       error $message
@@ -143,27 +121,76 @@ proc eco_route {report} {
     }
     puts "eco: route stopped on a pin without access, wires taken out, route again"
   }
+  filler_placement $route(fill_masters)
+  global_connect
+}
+
+proc finish_round {} {
+  global results
+  hook routed
+  check_routed $results/10_eco
+  check_placement -verbose
+  check_supplies $results/10_eco.grid.rpt
+  save_stage 10_eco
+  write_db $results/final.odb
+  write_def $results/final.def
+  report_extracted $results/10_eco
+}
+
+if {$repair} {
+  place_repairs {
+    if {$limits > 0} {
+      lift_cases
+      repair_design {*}[tool_options repair_design]
+      hold_cases
+    }
+    if {$eco(repair_setup) && $setup < $eco(setup_margin)} {
+      repair_timing -setup -setup_margin $eco(setup_margin)
+    }
+    if {[worst_slack min] < $eco(hold_margin)} {
+      repair_timing -hold -hold_margin $eco(hold_margin) -max_buffer_percent $cts(hold_buffer_percent)
+    }
+
+    # Delay cells of the hold repair can break slew limits on long nets. The
+    # margin covers the routes still to come: without it a delay cell that
+    # drives four registers read 352 ps against 320 once routed. The repair
+    # runs even where no limit is broken yet, since the margin is its point.
+    lift_cases
+    repair_design -slew_margin $eco(slew_margin) {*}[tool_options repair_design]
+    hold_cases
+  }
 }
 
 if {$repair || $markers > 0} {
   eco_route $results/10_eco.drc.rpt
-  filler_placement $route(fill_masters)
-  global_connect
 } else {
   file copy -force $results/8_route.drc.rpt $results/10_eco.drc.rpt
 }
-hook routed
+finish_round
 
-check_routed $results/10_eco
-check_placement -verbose
-check_supplies $results/10_eco.grid.rpt
-
-save_stage 10_eco
-write_db $results/final.odb
-write_def $results/final.def
-report_extracted $results/10_eco
+# -----------------------------------------------------------------------------
+# Second round on extracted wires
+# -----------------------------------------------------------------------------
+# A net that the first round made is repaired on its estimated wires, which
+# can miss a detour: a hold buffer's net in the top's spine read 321 ps once
+# routed against 224 allowed by the margin. Limits still broken on the
+# extracted wires get one more round of design repair alone.
+lift_cases
+set left [limit_violations]
+hold_cases
+if {$left > 0 && $eco(rounds) > 1} {
+  puts "eco: $left limit violations on extracted wires, second round"
+  place_repairs {
+    lift_cases
+    repair_design {*}[tool_options repair_design]
+    hold_cases
+  }
+  eco_route $results/10_eco.drc.rpt
+  finish_round
+}
 
 lift_cases
 set out [open $results/10_eco.todo.rpt a]
+puts $out [format "%-22s %10d" limits_after_round_1 $left]
 puts $out [format "%-22s %10d" limit_violations_left [limit_violations]]
 close $out

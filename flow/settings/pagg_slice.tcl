@@ -129,6 +129,7 @@ set eco(repair_setup)        1
 set eco(hold_margin)         6
 set eco(slew_margin)         15
 set eco(case_ports)          {}
+set eco(rounds)              2
 
 # -----------------------------------------------------------------------------
 # Drop estimate

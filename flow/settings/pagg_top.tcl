@@ -150,8 +150,9 @@ set route(fill_masters)      {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_AS
 set eco(setup_margin)        0
 set eco(repair_setup)        0
 set eco(hold_margin)         6
-set eco(slew_margin)         15
+set eco(slew_margin)         30
 set eco(case_ports)          {scan_en 0}
+set eco(rounds)              2
 
 # -----------------------------------------------------------------------------
 # Drop estimate
