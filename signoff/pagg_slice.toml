@@ -100,3 +100,9 @@ scheme = "reset"
 from   = ["core_rst_n"]
 modes  = ["func"]
 reason = "the reset pin is asynchronous and is synchronized in two stages"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+modes  = ["shift"]
+reason = "scan_en is free in shift, so the reset pin reaches the first stage of its two-stage synchronizer in this mode as well"

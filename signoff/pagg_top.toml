@@ -177,26 +177,32 @@ modes  = ["func"]
 reason = "both reset pins are asynchronous and each is synchronized in two stages"
 
 [[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "ring_rst_n"]
+modes  = ["shift"]
+reason = "scan_en is free in shift, so both reset pins reach the first stages of their two-stage synchronizers in this mode as well"
+
+[[crossing]]
 scheme = "synchroniser"
 from   = ["u_cdc_config.u_reload.acknowledge_q", "u_cdc_config.u_reload.request_q",
           "u_cdc_config.u_transfer.acknowledge_q", "u_cdc_config.u_transfer.request_q",
           "u_cdc_flush.acknowledge_q", "u_cdc_flush.request_q",
           "u_cdc_snapshot.u_snapshot.acknowledge_q", "u_cdc_snapshot.u_snapshot.request_q"]
-modes  = ["func"]
+modes  = ["func", "shift"]
 reason = "four-phase request and acknowledge levels, each taken through a two-stage synchronizer"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_cdc_config.held_sum_q", "u_cdc_config.held_count_q", "u_cdc_config.held_limit_q"]
 to     = ["u_cdc_config.core_sum_threshold", "u_cdc_config.core_count_threshold", "u_cdc_config.core_credit_limit"]
-modes  = ["func"]
+modes  = ["func", "shift"]
 reason = "the ring holds the configuration copy stable from request to acknowledge, and the core loads it under the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_cdc_snapshot.held_q"]
 to     = ["u_ring_stats.snapshot_q"]
-modes  = ["func"]
+modes  = ["func", "shift"]
 reason = "the core holds the counter snapshot stable from request to acknowledge, and the ring loads it under the synchronized acknowledge"
 
 # -----------------------------------------------------------------------------
