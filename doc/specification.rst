@@ -121,14 +121,19 @@ reloads its configuration from the ring before ``row_ready`` rises.
 
 The two modes are listed in the following table.
 
-=========  ===============================  ===========  ======================================
-Mode       Clocks                           ``scan_en``  Port budgets
-=========  ===============================  ===========  ======================================
-``func``   ``core_clk`` 1.25 ns,            free         by interface (section 8.3)
-           ``ring_clk`` 10 ns
-``shift``  both clocks 10 ns                1 by case    40% of 10 ns at every port
-                                            analysis
-=========  ===============================  ===========  ======================================
+=========  ===============================  ==============  ======================================
+Mode       Clocks                           ``scan_en``     Port budgets
+=========  ===============================  ==============  ======================================
+``func``   ``core_clk`` 1.25 ns,            free in the     by interface (section 8.3)
+           ``ring_clk`` 10 ns               slice, 0 by
+                                            case analysis
+                                            at the top
+``shift``  both clocks 10 ns                free            40% of 10 ns at every port
+=========  ===============================  ==============  ======================================
+
+The edges of ``scan_en`` into and out of a shift are timed in ``shift`` at
+both levels. The top's ``func`` mode holds it at 0, because its paths also
+reach ``ring_clk`` registers and have only ``core_clk`` as their clock.
 
 2.4 Scan
 --------
@@ -498,19 +503,19 @@ two north slices pass over them on M5 and M7.
 The outlines are derived from the synthesized netlists of both levels by
 ``flow/geometry.py``. Every flop is counted as its scan twin
 (``SDFHx1_ASAP7_75t_R``), and the SRAMs at their LEF sizes. The figures below
-come from the synthesis of commit 63800ad on 8 threads, from which both levels
-were placed. The synthesized sizes are set against the plan in the following
-table.
+come from the synthesis of the frozen RTL (section 7.5) on 8 threads, as built
+at commit 2cbf46a. The synthesized sizes are set against the plan in the
+following table.
 
 =========================  ==========  ===========  ==========  ===========
 Figure                     Slice plan  Slice        Top plan    Top
 =========================  ==========  ===========  ==========  ===========
-Cells, SRAMs included      21,000      17,232       15,000      35,957
+Cells, SRAMs included      21,000      17,195       15,000      35,532
 Registers                  4,769       4,860        8,175       9,535
-Clock gates                            47                       168
+Clock gates                            48                       168
 SRAM macros                8           8            4           4
-Cell area, SRAMs aside     3,046 um2   2,437.5 um2  3,533 um2   4,960.9 um2
-RVT share of cells                     98.9%                    96.2%
+Cell area, SRAMs aside     3,046 um2   2,435.9 um2  3,533 um2   4,943.6 um2
+RVT share of cells                     99.0%                    96.3%
 =========================  ==========  ===========  ==========  ===========
 
 The slice is smaller than planned at an ``IQ_DEPTH`` of 12. The top has 2.4
@@ -538,20 +543,20 @@ in the following table.
 =====================================  ==========================================  ===================
 Quantity                               Arithmetic                                  As built
 =====================================  ==========================================  ===================
-Slice cell area, scan flops counted    17,224 cells                                2,791.7 um2
+Slice cell area, scan flops counted    17,187 cells                                2,790.1 um2
 Way SRAM area                          8 x 8.36 x 33.6                             2,247.2 um2
-Slice core needed at 54%               (2,791.7 + 2,247.2) / 0.54                  9,331 um2
-Slice die                              rounded to rows and sites                   120.744 x 79.650 um
-Slice core                             less margins of 0.54 um                     119.664 x 78.570 um
-Slice utilization                      5,038.9 / (119.664 x 78.570)                53.6%
-Top cell area, scan flops counted      35,953 cells                                5,654.4 um2
+Slice core needed at 54%               (2,790.1 + 2,247.2) / 0.54                  9,328 um2
+Slice die                              rounded to rows and sites                   120.798 x 79.650 um
+Slice core                             less margins of 0.54 um                     119.718 x 78.570 um
+Slice utilization                      5,037.3 / (119.718 x 78.570)                53.6%
+Top cell area, scan flops counted      35,528 cells                                5,637.1 um2
 Staging SRAM area                      4 x 16.72 x 84                              5,617.9 um2
 Top die                                2:1, height 2 x 79.650 + 11.880 + 4.32      351.000 x 175.500 um
 Top core                               less margins of 2.16 um                     346.680 x 171.180 um
 Channel between slices of a column     171.180 - 2 x 79.650                        11.880 um
-Spine                                  346.680 - 2 x 120.744                       105.192 um
-Top core less the slices               346.680 x 171.180 - 4 x 120.744 x 79.650    20,875.6 um2
-Top utilization                        (5,654.4 + 5,617.9) / 20,875.6              54.0%
+Spine                                  346.680 - 2 x 120.798                       105.084 um
+Top core less the slices               346.680 x 171.180 - 4 x 120.798 x 79.650    20,858.4 um2
+Top utilization                        (5,637.1 + 5,617.9) / 20,858.4              54.0%
 =====================================  ==========================================  ===================
 
 The plan took 21,000 cells at an average of 0.080 um2 for logic and gave a
@@ -616,6 +621,24 @@ and the buffers of repair, and leave out the slices and fill. The design holds
 4 x 20,528 + 44,831 = 126,943 placed instances before the clock trees and
 fill, against the 99,000 planned. After the reset fix of commit 5003eae the
 slice was placed again, with 20,483 instances and +180.4 ps.
+
+7.5 RTL freeze and die areas
+----------------------------
+
+The RTL is frozen at commit b8205c0, the last change to ``rtl/``. A later RTL
+change needs a reason from a report, a review or a failing test, and is
+listed here with that reason. None has been made since the freeze.
+
+The die area of each level at the starting utilization of 54% follows from
+the frozen RTL's synthesis and the derivation of section 7.2. It is given in
+the following table, as a goal for the sign-off limits.
+
+==============  ======================  ============  ===========================  ============
+Level           Die                     Die area      Core area for cells          Utilization
+==============  ======================  ============  ===========================  ============
+``pagg_slice``  120.798 x 79.650 um     9,621.6 um2   9,406.2 um2                  53.6%
+``pagg_top``    351.000 x 175.500 um    61,600.5 um2  20,858.4 um2 beside slices   54.0%
+==============  ======================  ============  ===========================  ============
 
 8. Timing budgets
 =================

@@ -32,9 +32,9 @@ step() {
 # The restricted library comes first: every sign-off corner reads it
 step library       make library
 
-# Sign-off of sources: lock, design, bench and mutants at both levels
-step signoff-slice signoff run signoff/pagg_slice.toml -j 8 --only lock,design,bench,mutants --out "$out/signoff_slice"
-step signoff-top   signoff run signoff/pagg_top.toml   -j 8 --only lock,design,bench,mutants --out "$out/signoff_top"
+# Sign-off of sources: lock, design, bench, coverage and mutants at both levels
+step signoff-slice signoff run signoff/pagg_slice.toml -j 8 --only lock,design,bench,coverage,mutants --out "$out/signoff_slice"
+step signoff-top   signoff run signoff/pagg_top.toml   -j 8 --only lock,design,bench,coverage,mutants --out "$out/signoff_top"
 
 # Reference model
 step model         python3 model/test_model.py
