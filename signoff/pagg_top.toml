@@ -170,17 +170,20 @@ reason = "flops are swapped to scan cells after the floorplan and stitched after
 # -----------------------------------------------------------------------------
 # Crossings
 # -----------------------------------------------------------------------------
+# The slices take the raw core reset at their pins, and each synchronizes
+# it in two stages inside, which the slice's own run checks
 [[crossing]]
-scheme = "reset"
-from   = ["core_rst_n", "ring_rst_n"]
-modes  = ["func"]
-reason = "both reset pins are asynchronous and each is synchronized in two stages"
+scheme = "other"
+from   = ["core_rst_n"]
+to     = ["u_slice0.core_rst_n", "u_slice1.core_rst_n", "u_slice2.core_rst_n", "u_slice3.core_rst_n"]
+modes  = ["func", "shift"]
+reason = "each hardened slice synchronizes core_rst_n in two stages behind its pin, as its own sign-off run checks"
 
 [[crossing]]
 scheme = "reset"
 from   = ["core_rst_n", "ring_rst_n"]
-modes  = ["shift"]
-reason = "scan_en is free in shift, so both reset pins reach the first stages of their two-stage synchronizers in this mode as well"
+modes  = ["func", "shift"]
+reason = "both reset pins are asynchronous and each is synchronized in two stages, in shift as well, where scan_en is free"
 
 [[crossing]]
 scheme = "synchroniser"
