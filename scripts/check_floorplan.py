@@ -126,8 +126,10 @@ def read_def(path):
 
     blockages = re.search(r"^BLOCKAGES \d+ ;(.*?)^END BLOCKAGES", text, re.M | re.S)
     if blockages:
-        for rect in re.finditer(r"- PLACEMENT[^;]*?RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", blockages.group(1)):
-            design["blockages"].append(tuple(int(value) for value in rect.groups()))
+        pattern = r"- PLACEMENT([^;]*?)RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)"
+        for rect in re.finditer(pattern, blockages.group(1)):
+            soft = "SOFT" in rect.group(1)
+            design["blockages"].append(tuple(int(value) for value in rect.groups()[1:]) + (soft,))
 
     nets = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
     if nets:
@@ -322,17 +324,22 @@ def main():
     report.check("halos", macros and not bare,
                  f"{len(macros) - len(bare)} of {len(macros)} macros" + (f", none on {bare[0]}" if bare else ""))
     report.check("keep-outs", bool(placed["blockages"]), f"{len(placed['blockages'])} placement blockages")
+    # Soft keep-outs only steer the global placer, and repair buffers and
+    # the legalizer may use them, so their cells are counted, not judged
     if arguments.stage == "5_place" or arguments.def_file:
-        inside = []
+        inside, softly = [], []
         for name, c in placed["components"].items():
             if name in macros or c["x"] is None or c["master"].startswith("TAPCELL"):
                 continue
-            for llx, lly, urx, ury in placed["blockages"]:
+            for llx, lly, urx, ury, soft in placed["blockages"]:
                 if llx <= c["x"] < urx and lly <= c["y"] < ury:
-                    inside.append(name)
+                    (softly if soft else inside).append(name)
                     break
         report.check("keep-outs empty", not inside,
-                     f"{len(inside)} cells inside a keep-out" + (f", first {inside[0]}" if inside else ""))
+                     f"{len(inside)} cells inside a hard keep-out" + (f", first {inside[0]}" if inside else ""))
+        soft_count = sum(1 for blockage in placed["blockages"] if blockage[4])
+        if soft_count:
+            print(f"info  {'soft keep-outs':<28} {len(softly)} cells in {soft_count} soft keep-outs")
 
     # Pin edges and layers
     rules = expected_pin_sides(arguments.level, settings, arguments.pins)

@@ -35,11 +35,19 @@ def cut_chain(text):
     return text[:match.start()] + text[match.end():]
 
 
+def into_keep_out(text):
+    """The first standard cell moved into the first hard placement blockage."""
+    rect = re.search(r"- PLACEMENT RECT \( (-?\d+) (-?\d+) \)", text)
+    match = re.search(r"(- \S+ (?!TAPCELL|fakeregfile)\S+ \+ PLACED \( )(\d+) (\d+)( \))", text)
+    return text[:match.start()] + match.group(1) + rect.group(1) + " " + rect.group(2) + match.group(4) + text[match.end():]
+
+
 SPOILERS = (
     ("pin on the wrong edge", move_pin_west, "pin edges"),
     ("SRAM in the wrong orientation", flip_macro, "macro orientations"),
     ("SRAM without a halo", drop_halo, "halos"),
     ("chain cut from its output", cut_chain, "scan chains"),
+    ("cell in a keep-out", into_keep_out, "keep-outs empty"),
 )
 
 
