@@ -5,7 +5,17 @@
 # Environment: ODB (input), NETLIST (full netlist), EQUIV_NETLIST (copy for
 # eqcheck without the ports listed in REMOVE_PORTS)
 read_db $::env(ODB)
-write_verilog $::env(NETLIST)
+
+# Fill cells carry no function and have no simulation model
+set fillers {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    if {[$master getType] eq "CORE_SPACER"} {
+      lappend fillers [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $fillers $::env(NETLIST)
 
 # The stitched chains drive ports that the RTL ties to 0. Their nets stay
 # as internal wires once the ports are gone.
@@ -23,4 +33,4 @@ if {$removed == 0} {
   error "netlist: no port of '$::env(REMOVE_PORTS)' in $::env(ODB)"
 }
 puts "netlist: $removed port bits removed from the equivalence copy"
-write_verilog $::env(EQUIV_NETLIST)
+write_verilog -remove_cells $fillers $::env(EQUIV_NETLIST)
