@@ -73,9 +73,10 @@ The top carries its supplies on M9 and M8, with M8 straps laid on the slices'
 M6 supply pins. The static drop is shared as 1.0% inside each slice and 2.0%
 at the top. The grid was sized for bump points every 50 um on each rail, with
 bumps of 16 um, and for about 6.3 mW a way SRAM (its clock-pin power plus the
-2 mW that sign-off adds). The bump points of the package are not yet fixed;
-the drop figures of the sign-off runs assume the feeds that the top's
-configuration states.
+2 mW that sign-off adds). The sign-off runs feed each rail at 16 um bumps on
+a 50 um array of its own, the VSS array offset by 25 um in both directions,
+at points 4 um apart on the M9 straps under each bump. The package's bump
+map is not yet fixed, and the drop figures hold for this arrangement only.
 
 7. Scan
 =======

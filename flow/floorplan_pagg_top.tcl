@@ -108,7 +108,8 @@ proc place_blocks {} {
 
   # Every wire to a pair's pins enters its channel from below, and global
   # routing overflowed under the channels' mouths with cells packed there:
-  # soft keep-outs leave the placer's cells elsewhere
+  # soft keep-outs thin the placer's cells out there, and repair buffers
+  # may still use them
   foreach left [list $west $east] {
     set mouth_llx [expr {$left + $ram_width - $floorplan(ram_halo)}]
     set mouth_urx [expr {$left + $ram_width + $floorplan(ram_channel) + $floorplan(ram_halo)}]
