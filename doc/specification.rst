@@ -833,7 +833,9 @@ Run                  What it drives and checks
                      largest sum threshold with extreme values. Each sealed entry leaves once.
 ``query_end``        End of query with unbalanced slices, next-query rows in the same beat (a
                      marker and a next-query row reaching a slice in one cycle), a credit stall
-                     at the boundary, and queries that stage nothing.
+                     at the boundary, and queries that stage nothing. For each slice, a newer
+                     beat with five items for it, which must stay in W1 for its fifth item
+                     while W0 leaves.
 ``credit``           Message credit stalls, the credit limit lowered to 0 and restored, and
                      back-pressure on each eviction stream while a destination drains.
 ``ring``             Register reads and writes through the ring, hop counts, snapshots, and
