@@ -26,7 +26,7 @@ define_pdn_grid -name slices -macro -cells $floorplan(block_master) -voltage_dom
 add_pdn_stripe -grid slices -layer M8 -width $slice_pdn(m6_width) -spacing $slice_pdn(m6_spacing) \
   -pitch $slice_pdn(m6_pitch) -offset [expr {$slice_floorplan(core_margin) + $slice_pdn(m6_offset)}]
 add_pdn_connect -grid slices -layers {M6 M8} -cut_pitch $pdn(cut_pitch_m6_m7) \
-  -split_cuts [list M7 $pdn(slice_m7_split)]
+  -split_cuts [list M7 $pdn(slice_m7_split)] -dont_use_vias $pdn(slice_dont_use_vias)
 add_pdn_connect -grid slices -layers {M8 M9} -cut_pitch $pdn(cut_pitch_m8_m9)
 
 # Staging SRAMs: their M4 supply bars meet M5 straps that stack up to M8

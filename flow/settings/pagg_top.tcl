@@ -69,6 +69,9 @@ set pdn(stack_max_rows)      6
 # is split into vias 1 um apart, each with a small M7 pad, where one stack
 # made a 120 um M7 pad across that vertical layer
 set pdn(slice_m7_split)      1.0
+# The wide-cut rule from M6 to M7 gives each split via an M7 pad of
+# 288 x 32 nm, under the 44 nm least width of M7
+set pdn(slice_dont_use_vias) {M7_M6widePWR*}
 
 # -----------------------------------------------------------------------------
 # Scan
