@@ -28,3 +28,10 @@ route-t10,2026-12-23,c13a0db,pagg_top,10_eco,0.0,0.0,6.5,525,0,50961.0,slew mend
 route-s12,2026-12-23,c13a0db,pagg_slice,10_eco,0.0,0.0,9.8,0,0,5590.7,new slice netlist; routed hold -2.2 ps at FF mended by an ECO of 575 hold buffers; setup +151.6 ps
 route-t11,2026-12-23,5a93160+wip,pagg_top,10_eco,0.0,0.0,6.5,445,0,50904.6,M5 to M8 stacks of at most six cut rows and slice stacks split 1 um apart: no M6 or M7 via pad over 640 nm; drop estimate 0.69%; 5 slew violations behind the ECO hold repair
 route-t12,2026-12-23,02801df,pagg_top,10_eco,0.0,0.0,6.5,445,0,50904.8,slew margin of 15% in the ECO design repair; no slew violation; flat timing passes (func SS setup +127.7 ps; FF hold +4.2 ps)
+route-t13,2026-12-23,b0fbb21,pagg_top,10_eco,0.0,0.0,6.5,445,0,50904.8,ECO counts and mends limits with scan_en's case lifted: 14 slew violations on the scan enable tree (334.8 ps in sign-off) mended; setup +87.7 ps
+route-t14,2026-12-23,2cbf46a,pagg_top,10_eco,-3476.4,-665877.1,6.1,430,0,50907.3,scan_en free in shift: its paths to the ring_clk snapshot registers fell under the 1.25 ns crossing bound
+route-t15,2026-12-23,2cbf46a+wip,pagg_top,10_eco,0.0,0.0,6.3,430,0,50871.4,scan_en held to the shift period at the snapshot registers; 1318 hold buffers in the ECO left 10 slew violations (up to 334 ps) because the margin repair was gated on a broken limit
+route-t16,2026-12-23,9eb3ba7,pagg_top,10_eco,0.0,0.0,6.3,430,0,50875.2,margin repair always run at 30% and a second round on extracted wires (3 nets up to 321 ps): no limit violation; setup +68.1 ps; shift +900.4 ps
+signoff-s12,2026-12-23,3337efd,pagg_slice,signoff,0.0,0.0,8.6,0,0,5590.7,whole slice sign-off: SIGNOFF PASS with 27 checks; setup +153.4 ps; drop 0.60% on VSS; 55.5 mW
+signoff-t16,2026-12-23,9dd769d,pagg_top,signoff,0.0,0.0,6.2,430,1826,50875.2,whole top sign-off: 27 passed; failed ir (VSS 8.78% and VDD 5.71% at the slices' centres with bump feeds) and drc (1826 M7.W.5 on the split slice stacks)
+route-t17,2026-12-23,68ba53d,pagg_top,10_eco,0.0,0.0,6.7,432,0,51001.2,slice stacks without the wide-cut M6 to M7 rule: no M7 shape under 44 nm tall; setup +32.3 ps; shift +918.4 ps
