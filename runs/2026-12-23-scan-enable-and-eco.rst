@@ -112,3 +112,10 @@ M7's resistance, so its bump model does not predict this figure. The drop
 is listed as pending. Neither a denser M8 and M9 mesh nor a bump map with bumps over the
 slices has been tried, and the part that comes from sinking each slice's
 power at one node has not been measured apart.
+
+The top's whole run on commit 68ba53d (route t17) passed 28 checks, DRC
+among them, and failed only the drop: 9.09% on VSS and 5.99% on VDD, at the
+same slice centres. Setup reads +50.3 ps at SS and hold +6.2 ps at FF. DRC
+ran the deck on 130 of the die's 648 windows, as the command draws them.
+Flat timing of that run and the slice's passed (func SS setup +50.2 ps,
+FF hold +1.3 ps).

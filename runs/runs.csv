@@ -35,3 +35,4 @@ route-t16,2026-12-23,9eb3ba7,pagg_top,10_eco,0.0,0.0,6.3,430,0,50875.2,margin re
 signoff-s12,2026-12-23,3337efd,pagg_slice,signoff,0.0,0.0,8.6,0,0,5590.7,whole slice sign-off: SIGNOFF PASS with 27 checks; setup +153.4 ps; drop 0.60% on VSS; 55.5 mW
 signoff-t16,2026-12-23,9dd769d,pagg_top,signoff,0.0,0.0,6.2,430,1826,50875.2,whole top sign-off: 27 passed; failed ir (VSS 8.78% and VDD 5.71% at the slices' centres with bump feeds) and drc (1826 M7.W.5 on the split slice stacks)
 route-t17,2026-12-23,68ba53d,pagg_top,10_eco,0.0,0.0,6.7,432,0,51001.2,slice stacks without the wide-cut M6 to M7 rule: no M7 shape under 44 nm tall; setup +32.3 ps; shift +918.4 ps
+signoff-t17,2026-12-23,68ba53d,pagg_top,signoff,0.0,0.0,6.2,432,0,51001.2,whole top sign-off: 28 passed; failed only ir (VSS 9.09% and VDD 5.99% at the slices' centres with bump feeds); setup +50.3 ps

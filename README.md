@@ -13,54 +13,69 @@ hardened slice partitions (`pagg_slice`) inside the top (`pagg_top`).
 
 ## Status
 
-Not signed off. Figures below come from commit 706f4d8 (layout) and the
-sign-off runs named in each row, made on 2026-12-23.
+Not signed off. The slice partition is signed off; the top is not. The
+figures below come from the layouts of commit 68ba53d (top) and 3337efd
+(slice, unchanged since), made on 2026-12-23. The RTL is frozen at commit
+b8205c0 (specification, section 7.5).
 
 - **Closed:** specification, interface specification, review table and
-  integration notes; reference model and both protocol models; the whole RTL
-  at full size (`IQ_DEPTH` 12); the self-checking testbench (twelve runs,
-  passing, 3.573 rows per cycle); both levels placed, routed and streamed to
-  GDS by make; the slice partition gave **SIGNOFF PASS** in a whole sign-off
-  run (27 checks passed).
-- **Open:** the top's whole sign-off run at commit 706f4d8 failed on
-  unlisted crossings, 96 reserved input bits not yet allowed, 193 `scan_en`
-  setup paths (-72 ps) and 877 DRC markers of the maximum M6 and M7 width on
-  supply shapes; its other 25 checks passed, the level check among them. The configuration and the
-  functional constraints were corrected after that run, and the run has not
-  been repeated; `signoff/pending` lists each item. RTL freeze is not
-  declared. `scan_en` transitions are timed in no mode (functional mode holds
-  it at 0, shift mode at 1). The top's supply feeds in sign-off are its M9
-  pin shapes, not package bumps, which are not yet fixed.
+  integration notes; reference model and both protocol models; the RTL at
+  full size (`IQ_DEPTH` 12), frozen, with the die areas stated; the
+  self-checking testbench (twelve runs, 3.573 rows per cycle); both levels
+  placed, routed and streamed to GDS by make, with hand-off views
+  (`make handoff`); **SIGNOFF PASS** for `pagg_slice` in a whole sign-off run
+  (27 checks, recorded in `runs/signoff.csv`); flat timing, the four-state
+  and scan shift simulations, equivalence of both routed netlists, and the
+  cell, outline and floorplan checks all pass.
+- **Open:** the top's whole sign-off run passed 28 checks, the slice's
+  level check among them, and failed only the static drop, which is 9.09% on VSS and 5.99% on VDD against 2.0%, with the rails
+  fed at bumps of 16 um on a 50 um array each (see below and
+  `signoff/pending`). The bump map of the package is not fixed.
+- Top mutants 90 and 97 survive. Each changes only timing that the interface
+  specification leaves free (the rate of a flush walk, and how often the
+  configuration is copied to the core), so no test written from the
+  specification catches them.
+- In shift mode the hold of `scan_en` into the 190 `ring_clk` snapshot
+  registers is not timed; it falls under the crossing's hold false path.
 
 ## Targets and measured results
 
 The following table compares the specification's targets with the measured
-results. "slice run" is the whole sign-off run of `pagg_slice` on the layout
-of commit 706f4d8 (recorded in `runs/signoff.csv`); "top run" is the whole
-sign-off run of `pagg_top` on the same commit.
+results. "slice run" is the whole sign-off run of `pagg_slice` on commit
+3337efd and "top run" that of `pagg_top` on commit 68ba53d; both are
+recorded in `runs/signoff.csv` and described in
+`runs/2026-12-23-scan-enable-and-eco.rst`. "flat" is `make flat-timing` on
+the netlists and parasitics of those two runs.
 
 | Target | Limit | pagg_slice | pagg_top |
 |---|---|---|---|
-| Setup at SS, func, 1.25 ns, 5% OCV | slack >= 0 | +155 ps (slice run) | -72 ps on `scan_en` paths only (top run) |
-| Hold at FF | slack >= 0 | +6.2 ps (slice run) | passed (top run) |
-| Clocks, constraints, exceptions | sign-off checks | pass (slice run) | pass (top run) |
-| Throughput, sustained workload | >= 3.5 rows/cycle | 3.573 (bench run workload) | same bench |
-| Synthesized cells | <= 1.5 x `cells` | 17,187 of 63,000 | 35,957 of 45,000 |
-| Static IR drop | 1.0% slice, 2.0% top | 0.69% (slice run) | 0.71% (top run, fed at M9 pins) |
-| DRC, LVS, routing | clean | pass (slice run) | LVS and routing pass; DRC 877 markers of the maximum M6 and M7 width on supply shapes (top run) |
+| Setup at SS, func, 1.25 ns, 5% OCV | slack >= 0 | +153.4 ps (slice run) | +50.3 ps (top run); +50.2 ps flat |
+| Hold at FF | slack >= 0 | +8.6 ps (slice run) | +6.2 ps (top run); +1.3 ps flat |
+| Shift mode, 10 ns | slack >= 0 | passed (slice run) | passed (top run); +700.5 ps flat |
+| Clocks, constraints, exceptions, crossings | sign-off checks | pass (slice run) | pass (top run) |
+| Throughput, sustained workload | >= 3.5 rows/cycle | 3.573 (bench run `workload`) | same bench |
+| Synthesized cells | <= 1.5 x `cells` | 17,187 of 63,000 | 35,528 of 45,000 |
+| Static IR drop | 1.0% slice, 2.0% top | 0.60% (slice run) | **9.09% VSS, 5.99% VDD** at bumps (top run) |
+| DRC, LVS, routing | clean | pass (slice run; DRC on 36 of 104 windows) | pass (top run; DRC on 130 of 648 windows) |
 | No SLVT cell at any level | none | none (`make check-cells`) | none (`make check-cells`) |
-| RVT share of standard cells | >= 30% | 98.7% (`make check-cells`) | 93.6% (`make check-cells`) |
+| RVT share of standard cells | >= 30% | 98.8% (`make check-cells`) | 93.0% (`make check-cells`) |
 | Starting utilization | 54% | 53.6% | 54.0% (core less the slices) |
-| Outline | top 2:1, long side south | 120.744 x 79.650 um | 351.0 x 175.5 um |
+| Outline | top 2:1, long side south | 120.798 x 79.650 um | 351.0 x 175.5 um |
 | Channels between slices | <= 12 um | | 11.55 um (`make check-cells`) |
-| Coverage (lines, branches) | >= 90% | 99.3%, 99.2% (slice run) | passed (top run) |
-| Mutants caught | 26 of 30, 14 of 20 | 30, 20 (slice run) | passed (top run) |
-| Power, workload | | 55.6 mW (slice run) | |
+| Coverage (lines, branches) | >= 90% | 99.3%, 99.2% (slice run) | 99.5%, 99.2% (top run) |
+| Mutants caught | 26 of 30, 14 of 20 | 30, 20 (slice run) | 30, 18 (top run) |
+| Power, workload at TT | | 55.5 mW (slice run) | 248.0 mW with the slices (top run) |
+
+The top's drop is worst at the centre of each slice, where the sign-off
+solver sinks the slice's whole power at one node of its M6 pins. The top's
+own cells read at most 1.27% on VSS and 0.47% on VDD on the same feeds, and
+the same layout fed over its 32 M9 pin shapes read 0.71%. A denser M8 and
+M9 mesh and a bump map with bumps over the slices are the next steps.
 
 ## Documents
 
-- `doc/specification.rst`: the specification, with floorplan, clocking and
-  derived sizes.
+- `doc/specification.rst`: the specification, with floorplan, clocking,
+  derived sizes and the RTL freeze.
 - `doc/interface.rst`: ports, formats, protocols, registers and resets.
 - `doc/design_review.rst`: review findings with their fixes and covering
   tests.
@@ -73,19 +88,21 @@ sign-off run of `pagg_top` on the same commit.
 
 The test command is `make ci`; `.ci/run` installs what it needs and calls it.
 It runs the sign-off command on the sources of both levels (lock, design,
-bench, mutants), the reference model's self-checks, the restricted library,
-synthesis of both levels, the slice's layout through global placement with
-the floorplan checker, the equivalence check of the placed slice against its
-RTL, and the sign-off command's early checks of both levels.
+bench, coverage, mutants), the reference model's self-checks, the restricted
+library, synthesis of both levels, the slice's layout through global
+placement with the floorplan checker, the equivalence check of the placed
+slice against its RTL, and the sign-off command's early checks of both
+levels.
 
 | Target | What it does |
 |---|---|
 | `make library` | restricted RVT and LVT library from the installed kit |
 | `make synth` | synthesis of both levels |
 | `make layout-gds` | both levels from floorplan to GDS |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of each level |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC and pin order of each level |
 | `make sim` | the testbench's twelve runs |
 | `make model` | the protocol models (outside CI; needs the Debian package rumur) |
+| `make flat-timing` | timing of the whole design, both modes, SS and FF |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command at each level, then the project's own checks |
 
 The project needs the machine's installed sign-off command (`signoff`), the
