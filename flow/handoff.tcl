@@ -13,11 +13,15 @@ foreach mode $design(modes) {
   write_sdc -mode $mode $out/$design(top).$mode.sdc
 }
 
-# Pin order: each port with its layer, edge and centre, along each edge
+# Pin order: each signal port with its layer, edge and centre, along each
+# edge. The supply pins are straps across the block and stand in the LEF.
 set block [ord::get_db_block]
 lassign [die_box] llx lly urx ury
 set rows {}
 foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
       set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]

@@ -133,13 +133,13 @@ $(foreach level,pagg_slice pagg_top,$(foreach stage,$(LAYOUT_STAGES),\
 # From the routed slice with its extracted wires, one corner a session
 VIEW_CORNERS = SS TT FF
 
-# view_sessions LEVEL FOLDER
+# view_sessions LEVEL FOLDER [SETTINGS], later settings winning
 define view_sessions
 	@mkdir -p $(2)
 	@rm -f $(LAYOUT)/$(1)/11_abstract.time
 	@for corner in $(VIEW_CORNERS); do \
 	    /usr/bin/time -a -f "11_abstract $$$$corner: %e s, %M kB" -o $(LAYOUT)/$(1)/11_abstract.time \
-	        env $(call layout_env,$(1)) CORNER=$$$$corner VIEWS=$(2) $(PNR) flow/abstract.tcl \
+	        env $(call layout_env,$(1)) $(3) CORNER=$$$$corner VIEWS=$(2) $(PNR) flow/abstract.tcl \
 	        > $(LAYOUT)/$(1)/11_abstract.$$$$corner.log 2>&1 \
 	        || { grep -E "^(Error|\[ERROR)" $(LAYOUT)/$(1)/11_abstract.$$$$corner.log | tail -n 5; exit 1; }; \
 	done
@@ -193,22 +193,84 @@ layout-gds: $(LAYOUT)/pagg_slice/final.gds $(LAYOUT)/pagg_top/final.gds
 # -----------------------------------------------------------------------------
 # Hand-off views
 # -----------------------------------------------------------------------------
-HANDOFF = $(BUILD)/handoff
+# What chip integration receives, from the routed database of each level.
+# ASAP7 has one set of extraction rules, so each corner's SPEF is the one
+# extraction that the timing views were written from. The check compares
+# every view with the layout and stamps that made it, and the slice's views
+# with those that the top's stages read.
+HANDOFF         = $(BUILD)/handoff
+HANDOFF_THREADS = 2
+HANDOFF_CHECK   = $(PYTHON) scripts/check_handoff.py
 
-handoff: $(HANDOFF)/pagg_slice/pagg_slice.pins $(HANDOFF)/pagg_top/pagg_top.pins
+handoff: $(HANDOFF)/pagg_slice/manifest.txt $(HANDOFF)/pagg_top/manifest.txt
+	@$(call handoff_check,pagg_slice,$(HANDOFF)/pagg_slice) > $(HANDOFF)/pagg_slice/check.txt; \
+	status=$$?; cat $(HANDOFF)/pagg_slice/check.txt; exit $$status
+	@$(call handoff_check,pagg_top,$(HANDOFF)/pagg_top,--block pagg_slice=$(HANDOFF)/pagg_slice) \
+	    > $(HANDOFF)/pagg_top/check.txt; status=$$?; cat $(HANDOFF)/pagg_top/check.txt; exit $$status
+
+# handoff_check LEVEL FOLDER [OPTIONS]
+handoff_check = $(HANDOFF_CHECK) $(1) --views $(2) --layout $(LAYOUT)/$(1) --settings flow/settings/$(1).tcl \
+    --empty '$(GDS_EMPTY)' $(3)
 
 define level_handoff
-$(HANDOFF)/$(1)/$(1).pins: $(LAYOUT)/$(1)/final.gds $(LAYOUT)/$(1)/11_abstract.inputs flow/handoff.tcl
+$(HANDOFF)/$(1)/manifest.txt: $(LAYOUT)/$(1)/final.gds $(LAYOUT)/$(1)/11_abstract.inputs flow/handoff.tcl \
+    scripts/handoff_manifest.py scripts/make_library.py
 	@echo "handoff: $(1)"
+	@rm -rf $(HANDOFF)/$(1)
 	@mkdir -p $(HANDOFF)/$(1)
-	$(call view_sessions,$(1),$(HANDOFF)/$(1))
-	@env $(call layout_env,$(1)) HANDOFF=$(HANDOFF)/$(1) $(PNR) flow/handoff.tcl \
+	$(call view_sessions,$(1),$(HANDOFF)/$(1),THREADS=$(HANDOFF_THREADS))
+	@env $(call layout_env,$(1)) THREADS=$(HANDOFF_THREADS) HANDOFF=$(HANDOFF)/$(1) $(PNR) flow/handoff.tcl \
 	    > $(LAYOUT)/$(1)/13_handoff.log 2>&1 || { grep -E "^(Error|\[ERROR)" $(LAYOUT)/$(1)/13_handoff.log | tail -n 5; exit 1; }
 	@cp $(LAYOUT)/$(1)/final.gds $(HANDOFF)/$(1)/$(1).gds
-	@cp $(LAYOUT)/$(1)/10_eco.spef $(HANDOFF)/$(1)/$(1).spef
+	@for corner in $(VIEW_CORNERS); do cp $(LAYOUT)/$(1)/10_eco.spef $(HANDOFF)/$(1)/$(1)_$$$$corner.spef; done
+	@cp scripts/make_library.py $(HANDOFF)/$(1)/
+	$(PYTHON) scripts/handoff_manifest.py $(1) --views $(HANDOFF)/$(1) --database $(LAYOUT)/$(1)/10_eco.odb \
+	    --library-script scripts/make_library.py
 	@ls $(HANDOFF)/$(1)
 endef
 $(foreach level,pagg_slice pagg_top,$(eval $(call level_handoff,$(level))))
+
+# The check must fail on spoiled copies of the slice's views: a LEF without
+# one pin, a Liberty with one direction turned, a fast view that took the
+# slow corner's clock to output, and a top that read another slice LEF
+HANDOFF_SPOILED = $(BUILD)/checks/handoff
+
+.PHONY: handoff-selftest
+handoff-selftest:
+	@rm -rf $(HANDOFF_SPOILED)
+	@for case in pin direction corner block; do \
+	    mkdir -p $(HANDOFF_SPOILED)/$$case; \
+	    for file in $(abspath $(HANDOFF)/pagg_slice)/*; do ln -s $$file $(HANDOFF_SPOILED)/$$case/; done; \
+	done
+	@cd $(HANDOFF_SPOILED) && rm pin/pagg_slice.lef direction/pagg_slice_SS.lib corner/pagg_slice_FF.lib \
+	    block/pagg_slice.lef
+	sed '/^  PIN evict_done$$/,/^  END evict_done$$/d' $(HANDOFF)/pagg_slice/pagg_slice.lef \
+	    > $(HANDOFF_SPOILED)/pin/pagg_slice.lef
+	sed '/pin("evict_done")/,/direction/s/direction : output;/direction : input;/' \
+	    $(HANDOFF)/pagg_slice/pagg_slice_SS.lib > $(HANDOFF_SPOILED)/direction/pagg_slice_SS.lib
+	cp $(HANDOFF)/pagg_slice/pagg_slice_SS.lib $(HANDOFF_SPOILED)/corner/pagg_slice_FF.lib
+	sed '1a # another abstract' $(HANDOFF)/pagg_slice/pagg_slice.lef > $(HANDOFF_SPOILED)/block/pagg_slice.lef
+	! cmp -s $(HANDOFF)/pagg_slice/pagg_slice.lef $(HANDOFF_SPOILED)/pin/pagg_slice.lef
+	! cmp -s $(HANDOFF)/pagg_slice/pagg_slice_SS.lib $(HANDOFF_SPOILED)/direction/pagg_slice_SS.lib
+	! cmp -s $(HANDOFF)/pagg_slice/pagg_slice.lef $(HANDOFF_SPOILED)/block/pagg_slice.lef
+
+	@echo "selftest: hand-off check with evict_done left out of the LEF (a failure is expected)"
+	! $(call handoff_check,pagg_slice,$(HANDOFF_SPOILED)/pin) > $(HANDOFF_SPOILED)/pin.log
+	grep -F 'evict_done only in the DEF' $(HANDOFF_SPOILED)/pin.log
+
+	@echo "selftest: hand-off check with evict_done an input at SS (a failure is expected)"
+	! $(call handoff_check,pagg_slice,$(HANDOFF_SPOILED)/direction) > $(HANDOFF_SPOILED)/direction.log
+	grep -F 'evict_done: direction INPUT in the Liberty, OUTPUT in the LEF' $(HANDOFF_SPOILED)/direction.log
+
+	@echo "selftest: hand-off check with the SS view as the FF view (a failure is expected)"
+	! $(call handoff_check,pagg_slice,$(HANDOFF_SPOILED)/corner) > $(HANDOFF_SPOILED)/corner.log
+	grep -E '^FAIL .* corner order' $(HANDOFF_SPOILED)/corner.log
+
+	@echo "selftest: hand-off check of the top against another slice LEF (a failure is expected)"
+	! $(call handoff_check,pagg_top,$(HANDOFF)/pagg_top,--block pagg_slice=$(HANDOFF_SPOILED)/block) \
+	    > $(HANDOFF_SPOILED)/block.log
+	grep -F 'read another pagg_slice.lef' $(HANDOFF_SPOILED)/block.log
+	@echo "selftest: the hand-off check failed on every spoiled view"
 
 # -----------------------------------------------------------------------------
 # Checks and pictures

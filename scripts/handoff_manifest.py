@@ -1,0 +1,71 @@
+#!/usr/bin/env python3
+# =============================================================================
+# handoff_manifest.py    Manifest of a level's hand-off folder
+# =============================================================================
+
+import argparse
+import hashlib
+import subprocess
+import sys
+from pathlib import Path
+
+CORNERS = ("SS", "TT", "FF")
+
+
+def digest(path):
+    sha = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            sha.update(block)
+    return sha.hexdigest()
+
+
+def commit():
+    head = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True)
+    if head.returncode:
+        return "unknown (not a git checkout)"
+    changed = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"],
+                             capture_output=True, text=True).stdout.strip()
+    return head.stdout.strip() + (" with uncommitted changes" if changed else "")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write manifest.txt of a level's hand-off folder.")
+    parser.add_argument("level")
+    parser.add_argument("--views", type=Path, required=True)
+    parser.add_argument("--database", type=Path, required=True)
+    parser.add_argument("--library-script", type=Path, required=True)
+    arguments = parser.parse_args()
+    level, views = arguments.level, arguments.views
+
+    contents = [(f"{level}.gds", "layout with the kit's cells merged; SRAM cells are empty")]
+    contents += [(f"{level}.lef", "abstract: size, pins, obstructions, supply pins")]
+    contents += [(f"{level}_{corner}.lib", f"timing model at {corner}, func mode, extracted wires")
+                 for corner in CORNERS]
+    contents += [(f"{level}_{corner}.spef", f"parasitics for {corner}, one rule set for all corners")
+                 for corner in CORNERS]
+    contents += [(f"{level}.v", "routed netlist without fill cells")]
+    contents += [(f"{level}.{mode}.sdc", f"constraints of {mode} mode") for mode in ("func", "shift")]
+    contents += [(f"{level}.pins", "pin order: edge, port, direction, layer, centre")]
+    contents += [(arguments.library_script.name, "library restriction script (RVT and LVT only)")]
+
+    missing = [name for name, _ in contents if not (views / name).is_file()]
+    if missing or not arguments.database.is_file():
+        print(f"handoff_manifest: missing {' '.join(missing) or arguments.database}", file=sys.stderr)
+        return 1
+
+    lines = [
+        f"# Hand-off views of {level}, written by scripts/handoff_manifest.py",
+        f"# Written at commit {commit()}",
+        f"# Database {arguments.database}, sha256 {digest(arguments.database)}",
+        f"# Library  built from the ASAP7 kit by {arguments.library_script}, copied here",
+        "",
+        f"{'file':<24} {'sha256':<64}  content",
+    ]
+    lines += [f"{name:<24} {digest(views / name)}  {content}" for name, content in contents]
+    (views / "manifest.txt").write_text("\n".join(lines) + "\n")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
