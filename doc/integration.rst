@@ -9,47 +9,192 @@ rukwa-pagg integration notes
 1. Deliverables
 ===============
 
-The block is delivered as two hardened levels, ``pagg_slice`` (placed four
-times inside the top) and ``pagg_top``. ``make handoff`` writes the views of
-each level into ``build/handoff/<level>/`` from the routed databases. The
-views are listed in the following table.
+The block is delivered as the hardened top ``pagg_top``, which contains four
+placed copies of the hardened slice ``pagg_slice``. Chip integration places
+the top. The slice's views are delivered as well, for flat timing and for
+checks of the top's contents.
 
-=========================  =====================================================
-View                       Content
-=========================  =====================================================
-GDS                        merged layout with the kit's cells as instances
-LEF                        abstract with pins and obstructions
-Liberty                    one file for each of SS, TT and FF, each written in
-                           a session of its own, from constraints without a
-                           driving cell
-Netlist                    final Verilog netlist
-SPEF                       extracted parasitics
-SDC                        the constraints of each mode
-Pin order                  ``flow/pagg_top.pins``
-Library restriction        ``scripts/make_library.py``
-=========================  =====================================================
+``make handoff`` writes the views of each level into ``build/handoff/<level>/``
+from its routed database. The views of each level are listed in the following
+table.
 
-None of these is committed. Every one is rebuilt from the repository by make.
+==========================  ================================================================
+File                        Content
+==========================  ================================================================
+``<level>.gds``             layout with the kit's cells merged, the SRAM cells left empty
+``<level>.lef``             abstract with size, signal pins, supply pins and obstructions
+``<level>_<corner>.lib``    timing model at SS, TT and FF in ``func`` mode
+``<level>_<corner>.spef``   parasitics at SS, TT and FF
+``<level>.v``               routed netlist without fill cells
+``<level>.<mode>.sdc``      constraints of ``func`` and ``shift``
+``<level>.pins``            pin order, with the edge, direction, layer and centre of each pin
+``make_library.py``         copy of the library restriction script
+``manifest.txt``            SHA-256 of every file, with the commit and the source database
+``check.txt``               result of the hand-off check (section 1.1)
+==========================  ================================================================
 
-2. Clocks and resets
-====================
+The SRAM macros (``fakeregfile_128x64`` in the slice, ``fakeram_256x128`` at
+the top) have no layout in the kit. Their LEF and Liberty come from the
+restricted library that the restriction script builds (design specification,
+section 10). None of the views is committed, and every one is rebuilt from the
+repository by make.
 
-``core_clk`` (800 MHz) and ``ring_clk`` (100 MHz) are asynchronous to each
-other and enter on the west edge. Both must run during every reset. The
-resets ``core_rst_n`` and ``ring_rst_n`` are asynchronous at the pins and are
-synchronized inside each level. Their minimum lengths are given in the
-interface specification, section 8.4.
+1.1 Hand-off check
+------------------
 
-3. Ports and pin order
-======================
+After building, ``make handoff`` compares every view with the layout that
+made it and fails on any difference. The comparisons are listed in the
+following table.
 
-Row ingress, credit return and message egress sit on the south edge under the
-spine, in the bit order of the query and transport engines. Ring, clock,
-reset and scan ports sit on the west edge, in the channel between the two
-west slices. ``flow/pagg_top.pins`` gives the order and the layers, and the
-floorplan reads it.
+==========================  ====================================================================
+View                        Compared with
+==========================  ====================================================================
+LEF                         size, and the name, direction, use, layer and rectangles of every
+                            pin, against the DEF of the same database, with obstructions
+                            inside the outline
+Liberty                     signal pins, directions and supply pins against the LEF, with
+                            the clock to output of every clocked arc falling from SS to FF
+Netlist and SPEF            ports and directions against the LEF, with no fill cell
+SDC                         every port that the constraints name, against the LEF
+Pin order                   every signal pin shape of the DEF, listed once
+GDS                         top cell, outline and the instances of each master against the
+                            DEF, and at the top the slice cell against the slice's own GDS
+Stamps                      the database and constraints that the views were written under,
+                            and at the top the slice views that every stage read
+==========================  ====================================================================
 
-4. Message credits after a core reset
+``make handoff-selftest`` shows the check failing on spoiled copies of the
+slice's views. The results on the present layouts are given in the following
+table, from ``make handoff`` at commit c109e46 on the layouts of runs
+signoff-s12 (slice) and route-t17 (top).
+
+==============  ======  ======  ======  ===================  =======
+Level           Checks  Passed  Pins    Clocked output arcs  Stamps
+==============  ======  ======  ======  ===================  =======
+``pagg_slice``  14      14      653     276
+``pagg_top``    15      15      1,170   1,160                11
+==============  ======  ======  ======  ===================  =======
+
+Stamps counts the top's stamps (ten stages and its own views) that hold the
+sums of the slice views as handed off.
+
+2. Outline and placement
+========================
+
+The outlines and the slices' places are given in the following table, in um
+from the lower left corner of each level's die. The figures are those of the
+layouts of runs signoff-s12 and route-t17.
+
+=============  =====================  ==========================  ===========
+Level or copy  Outline                Lower left corner in top    Orientation
+=============  =====================  ==========================  ===========
+``pagg_top``   351.000 x 175.500
+``u_slice0``   120.798 x 79.650       (2.160, 93.504)             R0
+``u_slice1``   120.798 x 79.650       (2.160, 2.304)              R0
+``u_slice2``   120.798 x 79.650       (228.042, 93.504)           MY
+``u_slice3``   120.798 x 79.650       (228.042, 2.304)            MY
+=============  =====================  ==========================  ===========
+
+The top is delivered with its long side south. The slices stand in two
+columns with the spine of the top's logic between them, and the channel
+between the two slices of a column is 11.55 um.
+
+3. Pins and layers
+==================
+
+Each slice has its pins on its east edge, which faces the spine in both
+orientations. The top's row, credit and message ports sit on the south edge
+under the spine, in the bit order of the query and transport engines. Its
+ring, clock, reset and scan ports sit on the west edge, in the channel
+between the west slices. ``flow/pagg_top.pins`` gives the order that the
+floorplan follows, and ``pagg_top.pins`` in the hand-off lists every pin as
+placed. The pin edges are given in the following table.
+
+==============  =====  ======  ====  ====  ======================
+Level           Edge   Pins    M4    M6    Span along the edge
+==============  =====  ======  ====  ====  ======================
+``pagg_slice``  east   651     393   258   2.000 to 77.580 um
+``pagg_top``    west   133     77    56    82.476 to 92.880 um
+==============  =====  ======  ====  ====  ======================
+
+The top's south edge carries 1,035 pins, 591 on M5 and 444 on M7, from
+123.468 to 227.532 um. The slice routes on M1 to M6 and the top's signals
+reach M7. M8 and M9 carry the top's supplies.
+
+4. Power
+========
+
+4.1 Supply pins
+---------------
+
+The supply pins are straps across each level, listed in the following table
+from the hand-off LEFs.
+
+==============  =====  ==============  =========  ==========  =============
+Level           Layer  Direction       Width      Pitch       Straps a rail
+==============  =====  ==============  =========  ==========  =============
+``pagg_slice``  M6     horizontal      0.288 um   5.4 um      15
+``pagg_top``    M9     vertical        1.6 um     10.8 um     32
+==============  =====  ==============  =========  ==========  =============
+
+The top lays M8 straps on the slices' M6 pins and joins them through via
+stacks. The package must feed VDD and VSS on the top's M9 straps.
+
+4.2 Drop budget and bumps
+-------------------------
+
+The static drop is limited to 3% of the supply on each rail, shared between
+the levels as given in the following table. The millivolts are taken at the
+typical corner's 0.70 V, where sign-off takes the power.
+
+==============  =====  ======  ===================================================
+Level           Limit  At TT   Measured
+==============  =====  ======  ===================================================
+``pagg_slice``  1.0%   7 mV    0.60% on VSS (run signoff-s12)
+``pagg_top``    2.0%   14 mV   9.09% on VSS, 5.99% on VDD (run signoff-t17), open
+==============  =====  ======  ===================================================
+
+The top's grid was sized for a bump of 16 um on a 50 um array for each rail.
+The VDD bumps are centred at (25 + 50i, 25 + 50j) um and the VSS bumps at
+(50 + 50i, 50 + 50j) um from the die's lower left corner. Sign-off feeds each
+rail at points 4 um apart on the M9 straps under its bumps, 187 points on VDD
+and 120 on VSS. The package's bump map is not yet fixed, and the drop figures
+hold for this arrangement only.
+
+The grid was sized for about 6.3 mW a way SRAM (design specification,
+section 9). The workload at TT takes 55.5 mW a slice (run signoff-s12) and
+248.0 mW for the top with its four slices (run signoff-t17).
+
+5. Clocks and test
+==================
+
+The clocks in each mode are given in the following table.
+
+=========  ======================  ======================  ===================================
+Mode       ``core_clk``            ``ring_clk``            ``scan_en``
+=========  ======================  ======================  ===================================
+``func``   800 MHz                 100 MHz, asynchronous   held at 0
+``shift``  100 MHz                 100 MHz                 set up to the tester's clock source
+=========  ======================  ======================  ===================================
+
+In shift mode the tester drives ``core_clk`` and ``ring_clk`` in phase from
+one source at 100 MHz, and ``scan_en`` is set up to that source. Every port
+then has 40% of the 10 ns period outside the block. The ``func`` port budgets
+are those of the design specification, section 8.3. Both clocks enter on the
+west edge.
+
+6. Resets
+=========
+
+Both clocks must run during every reset. ``core_rst_n`` and ``ring_rst_n``
+are asynchronous at the pins and are synchronized inside each level. They may
+be asserted and released in either order and at any time. The minimum low
+times are 8 ``core_clk`` cycles for ``core_rst_n``, and 4 ``ring_clk`` cycles
+and 8 ``core_clk`` cycles for ``ring_rst_n`` (interface specification,
+section 8.4). ``row_ready`` rises once the core has reloaded its
+configuration after either reset.
+
+7. Message credits after a core reset
 =====================================
 
 A core reset sets the egress credit count to zero, and credits returned while
@@ -58,30 +203,86 @@ are therefore lost. The transport engine must grant its credits again after
 every core reset of the block, once ``row_ready`` has risen or at any later
 time. A ring reset alone leaves the credits as they are.
 
-5. Control ring
+8. Control ring
 ===============
 
-The ring is daisy-chained through both instances of a NIC. A frame reaches
-the n-th block of the chain with hop count n (``ring_in_addr[7:6]``), since
-every block passes on a frame with a non-zero hop count after decrementing
-it. A frame spends two ``ring_clk`` cycles in each block.
+The ring is daisy-chained, ``ring_out_`` of one block to ``ring_in_`` of the
+next. Every block passes on a frame with a non-zero hop count after
+decrementing it, so a frame reaches the block at place n of the chain,
+counting from 0, with hop count n (``ring_in_addr[7:6]``). A chain can hold
+up to four blocks. A frame spends two ``ring_clk`` cycles in each block.
 
-6. Power
-========
-
-The top carries its supplies on M9 and M8, with M8 straps laid on the slices'
-M6 supply pins. The static drop is shared as 1.0% inside each slice and 2.0%
-at the top. The grid was sized for bump points every 50 um on each rail, with
-bumps of 16 um, and for about 6.3 mW a way SRAM (its clock-pin power plus the
-2 mW that sign-off adds). The sign-off runs feed each rail at 16 um bumps on
-a 50 um array of its own, the VSS array offset by 25 um in both directions,
-at points 4 um apart on the M9 straps under each bump. The package's bump
-map is not yet fixed, and the drop figures hold for this arrangement only.
-
-7. Scan
+9. Scan
 =======
 
-The top has 21 chains (interface specification, section 9). Chains 0 to 15
-run through the slices, four in each. ``scan_en`` is 1 for a whole shift, at
-10 ns on both clocks. A chain's output is inverted where scan cells with only
-an inverted output link it, and the specification lists which chains invert.
+The top brings 21 chains to its ports, each from ``scan_in[n]`` to
+``scan_out[n]`` and each on one clock. The chains are given in the following
+table, from the placement reports of the layouts of runs signoff-s12 and
+route-t17 (``4_global_place.chains.rpt``).
+
+==========  ==============================  ============  ==========  ==========
+Chains      Registers                       Clock         Flops each  Output
+==========  ==============================  ============  ==========  ==========
+4s, 4s + 2  slice ``s``, chains 0 and 2     ``core_clk``  1,214       true
+4s + 1,     slice ``s``, chains 1 and 3     ``core_clk``  1,215       inverted
+4s + 3
+16 to 19    top ``core_clk`` registers      ``core_clk``  2,274       true
+20          top ``ring_clk`` registers      ``ring_clk``  417         inverted
+==========  ==============================  ============  ==========  ==========
+
+Here ``s`` is 0 to 3. Each scan flop passes its inverted output on, so a
+chain with an odd number of flops inverts the pattern. The longest chain
+loads in 22.74 us at 100 MHz, and every chain shifts at once.
+
+10. Timing views
+================
+
+The timing views and the modes they belong to are given in the following
+table.
+
+=======================  ==============  =================================================
+View                     Mode            Use
+=======================  ==============  =================================================
+Liberty, SS, TT and FF   ``func``        the level as one cell, each corner written in a
+                                         session of its own from constraints without the
+                                         port drivers, on the extracted wires
+SDC                      ``func``,       each mode's clocks, port budgets, case analysis
+                         ``shift``       and exceptions, with ``BUFx4`` drivers and 5 fF
+                                         loads
+Netlist and SPEF         both            flat timing of a mode that has no Liberty
+=======================  ==============  =================================================
+
+There is no Liberty of ``shift`` mode. The chip's shift timing needs the
+netlists, the SPEF and the shift SDC of both levels. The SPEF is the
+router's extraction, which the Liberty was written from. Sign-off extracts
+each layout again, so its figures below come from its own parasitics. They are
+given in the following table.
+
+====================================  ================  =================  =================
+Figure                                ``pagg_slice``    ``pagg_top``       Flat
+====================================  ================  =================  =================
+Setup slack, ``func``, SS             +153.4 ps         +50.3 ps           +50.2 ps
+Hold slack, FF                        +8.6 ps           +6.2 ps            +1.3 ps
+Setup slack, ``shift``, SS            passed            passed             +700.5 ps
+Run                                   signoff-s12       signoff-t17        flat timing of
+                                                                           both runs
+====================================  ================  =================  =================
+
+The top's Liberty leaves out the paths inside the slices, which only flat
+timing covers.
+
+11. Open items
+==============
+
+The following items are not signed off or not checked.
+
+- The top's static drop fails its 2.0% limit at the bump feeds of section
+  4.2, worst at the centre of a slice. It stands on the pending list.
+- In shift mode the hold of ``scan_en`` into the 190 ``ring_clk`` snapshot
+  registers of the top is not timed. It falls under the hold false path of
+  their crossing.
+- The hand-off check compares pins, directions, ports and contents. It does
+  not compare the Liberty's delays with flat timing, nor the LEF's
+  obstructions with the wires beneath them.
+- The SRAM cells are empty in both GDS files, so DRC and LVS of the chip do
+  not see inside them.
