@@ -793,6 +793,53 @@ Top        M1 to M7         straps on M8 and M9, via stacks to the slices' M6 pi
 
 The bump points are given in the integration notes.
 
+9.1 Top grid over the slices
+----------------------------
+
+The top is fed at bumps of 16 um on a 50 um array for each rail, the VSS array
+offset by 25 um in both directions. The array is the power boundary of the
+block and is not sized with the grid. Each slice draws 55.5 mW, or 79.3 mA on
+each rail at 0.70 V. Sign-off reads a slice through its abstract and takes that
+current at the centre of each M6 supply pin, so the current of a slice runs
+along its pins to the pin centres. In the run of the first grid the worst VSS
+node read 63.6 mV (9.1%), of which 42 mV lay along one 0.288 um M6 pin over the
+15 um from the bump's M9 strap to the pin centre and 16 mV in one M9 strap
+between the feed point and the pin row. The top's own M8 over each pin did not
+share the current, because a single cut every 1 um joined it to the pin.
+
+The grid is therefore sized for current along the pins. Each rail's M6 pins of
+the slice are 0.576 um wide and lie half the 5.4 um pitch from the other
+rail's, so that the top lays a 1.6 um M8 strap over every pin with 1.1 um to
+its neighbour. The stack from M6 to M8 has a V6 and a V7 cut every 0.125 um
+along the pin. M9 carries 2.0 um straps at 3.125 um, the rails alternating, so
+that each 16 um bump covers two or three straps of its own rail. The sizes and
+the current that each part carries are given in the following table.
+
+==========================  ==============================  ==========================  ==========
+Part                        Size                            Current                     Budget
+==========================  ==============================  ==========================  ==========
+M6 pin of the slice         0.576 um, 0.66 ohm/um,          5.3 mA (VSS, 15 pins),      7 mV with
+                            15 a rail at 5.4 um             5.7 mA (VDD, 14 pins)       the M8
+M8 strap over each pin      1.6 um, 0.25 ohm/um             shares the pin's current    above
+Stack M6 to M8              one V6 and one V7 cut each      5.3 mA a pin, taken within  1.5 mV
+                            0.125 um, 2.05 ohm um           about 2 um of its centre
+M8 to M9 array              2.0 x 1.6 um crossings          under 3 mA each             0.5 mV
+M9 strap                    2.0 um at 3.125 um, 1.25 ohm    79.3 mA a slice from two    3 mV
+                            a square for each rail          or three bumps
+Margin                                                                                  2 mV
+==========================  ==============================  ==========================  ==========
+
+The budgets add up to the 14 mV of the top. Along a pin the two layers share
+the current in inverse proportion to their resistance, 0.18 ohm/um together,
+and the half of a pin's 5.3 mA that comes from each side runs at most 16 um
+from the nearest feed point, or about 5 mV. The stack adds the resistance of
+the cuts near the centre, where the whole current of the pin must reach M6. A
+drop analysis of the grid stage with each slice's power at its instance and
+the same bump points gave 10.9 mV on VSS (1.56%) and 7.6 mV on VDD (1.09%);
+the same analysis of the first grid gave the sign-off run's 9.08% and 5.99%.
+The top's own cells add little at the slices' pin centres. The routed result
+is recorded in the runs.
+
 10. Library and threshold voltages
 ==================================
 

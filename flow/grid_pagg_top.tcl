@@ -18,13 +18,15 @@ add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $pdn(cut_pitch_m6_m7) \
   -max_rows $pdn(stack_max_rows)
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $pdn(cut_pitch_m8_m9)
 
-# Slices: M8 straps laid over their M6 supply pins, joined by via stacks.
-# The pins repeat the slice's own strap pitch and offset.
+# Slices: a wide M8 strap over each M6 supply pin, joined by dense stacks.
+# The rails' pins lie half a pitch apart, so each strap covers its own pin.
 array set slice_pdn [level_settings pagg_slice pdn]
 array set slice_floorplan [level_settings pagg_slice floorplan]
+set first_pin [expr {$slice_floorplan(core_margin) + $slice_pdn(m6_offset)}]
 define_pdn_grid -name slices -macro -cells $floorplan(block_master) -voltage_domains CORE
-add_pdn_stripe -grid slices -layer M8 -width $slice_pdn(m6_width) -spacing $slice_pdn(m6_spacing) \
-  -pitch $slice_pdn(m6_pitch) -offset [expr {$slice_floorplan(core_margin) + $slice_pdn(m6_offset)}]
+add_pdn_stripe -grid slices -layer M8 -width $pdn(slice_m8_width) \
+  -spacing [expr {$slice_pdn(m6_pitch) / 2.0 - $pdn(slice_m8_width)}] \
+  -pitch $slice_pdn(m6_pitch) -offset $first_pin
 add_pdn_connect -grid slices -layers {M6 M8} -cut_pitch $pdn(cut_pitch_m6_m7) \
   -split_cuts [list M7 $pdn(slice_m7_split)] -dont_use_vias $pdn(slice_dont_use_vias)
 add_pdn_connect -grid slices -layers {M8 M9} -cut_pitch $pdn(cut_pitch_m8_m9)

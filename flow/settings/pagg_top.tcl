@@ -54,9 +54,11 @@ set pdn(m5_offset)           0.3
 set pdn(m8_width)            1.6
 set pdn(m8_spacing)          1.0
 set pdn(m8_pitch)            10.8
-set pdn(m9_width)            1.6
-set pdn(m9_spacing)          1.0
-set pdn(m9_pitch)            10.8
+# M9 at 2.0 um every 3.125 um, the rails alternating, so that each 16 um
+# bump covers two or three straps of its own rail
+set pdn(m9_width)            2.0
+set pdn(m9_spacing)          1.125
+set pdn(m9_pitch)            6.25
 set pdn(m9_offset)           2.0
 set pdn(ram_m5_width)        0.12
 set pdn(ram_m5_pitch)        2.16
@@ -66,9 +68,12 @@ set pdn(cut_pitch_m8_m9)     0.114
 # across those layers; a full stack under a 1.6 um strap made them 1.574 um
 set pdn(stack_max_rows)      6
 # A slice's M6 pin and the M8 strap over it run side by side, so their stack
-# is split into vias 1 um apart, each with a small M7 pad, where one stack
-# made a 120 um M7 pad across that vertical layer
-set pdn(slice_m7_split)      1.0
+# is split into single vias, each with a small M7 pad, where one stack made a
+# 120 um M7 pad across that vertical layer. The sign-off solver takes a
+# slice's current at its pin centres, and one cut every 1 um held the current
+# in the narrow pin (specification, section 9.1).
+set pdn(slice_m7_split)      0.125
+set pdn(slice_m8_width)      1.6
 # The wide-cut rule from M6 to M7 gives each split via an M7 pad of
 # 288 x 32 nm, under the 44 nm least width of M7
 set pdn(slice_dont_use_vias) {M7_M6widePWR*}
