@@ -11,6 +11,7 @@ STAMP  = $(PYTHON) scripts/stamp.py
 -include tools/tools.mk
 -include flow/layout.mk
 -include tb/tb.mk
+-include tools/sim.mk
 -include model/model.mk
 -include flow/signoff.mk
 
