@@ -23,6 +23,12 @@ proc pnr_route_overflow {text} {
   if {[llength $counts]} {
     return [lindex $counts end]
   }
+  # An incremental route that ends without a GRT-9010 line states its
+  # overflow in the congestion warning
+  set counts [regexp -all -inline {GRT-9012\].*? (\d+) gcell edges short of free tracks} $text]
+  if {[llength $counts]} {
+    return [lindex $counts end]
+  }
   if {[string match "*GRT-1279*stored no congestion markers*" $text]} {
     return 0
   }
