@@ -53,8 +53,15 @@ set_output_delay {*}$ring -max 4000 $ring_outputs
 # -----------------------------------------------------------------------------
 source [file join [file dirname [info script]] pagg_top.crossings.sdc]
 
-# scan_en leaves the tester on the shift edge that clocks both domains, so
-# its paths to the ring_clk snapshot registers are held to the shift period
-# and not to the crossing bound above. Their hold stays under the crossing's
-# false path.
-set_max_delay 10000 -from [get_ports scan_en] -to $ring_snapshot
+# -----------------------------------------------------------------------------
+# Scan enable into the ring_clk domain
+# -----------------------------------------------------------------------------
+# In shift the tester drives both clock pins in phase from one source and
+# sets scan_en up to that source, so scan_en arrives at the same budget on
+# ring_clk as well. Its paths into ring_clk registers are timed against that
+# reference for setup and hold. The core_clk reference of the same edge is
+# cut at the snapshot registers only, where the crossing's bound would
+# otherwise judge a scan enable edge as a handshake.
+set_input_delay {*}$ring -min    0 -add_delay [get_ports scan_en]
+set_input_delay {*}$ring -max 4000 -add_delay [get_ports scan_en]
+set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to $ring_snapshot

@@ -135,6 +135,14 @@ The edges of ``scan_en`` into and out of a shift are timed in ``shift`` at
 both levels. The top's ``func`` mode holds it at 0, because its paths also
 reach ``ring_clk`` registers and have only ``core_clk`` as their clock.
 
+In ``shift`` the tester drives ``core_clk`` and ``ring_clk`` in phase from one
+100 MHz source, and sets ``scan_en`` and every ``scan_in`` up to that source.
+The shift constraints therefore give ``scan_en`` its 40% budget on both
+clocks, and its paths into ``ring_clk`` registers, the 190 snapshot registers
+among them, have setup and hold checks against ``ring_clk``. Every scan chain
+runs on one clock, so every scan path and every path from ``scan_en`` has a
+setup and a hold check in ``shift``.
+
 2.4 Scan
 --------
 
@@ -808,17 +816,20 @@ between the feed point and the pin row. The top's own M8 over each pin did not
 share the current, because a single cut every 1 um joined it to the pin.
 
 The grid is therefore sized for current along the pins. Each rail's M6 pins of
-the slice are 0.576 um wide and lie half the 5.4 um pitch from the other
-rail's, so that the top lays a 1.6 um M8 strap over every pin with 1.1 um to
-its neighbour. The stack from M6 to M8 has a V6 and a V7 cut every 0.125 um
-along the pin. M9 carries 2.0 um straps at 3.125 um, the rails alternating, so
-that each 16 um bump covers two or three straps of its own rail. The sizes and
-the current that each part carries are given in the following table.
+the slice lie half the 5.4 um pitch from the other rail's, so that the top
+lays a 1.6 um M8 strap over every pin with 1.1 um to its neighbour. The pins
+keep their 0.288 um width, since wider pins took M6 tracks from the slice's
+own routing (0.576 um pins left 1,589 tracks over 115% at the slice's global
+route, against 400). The stack from M6 to M8 has a V6 and a V7 cut every
+0.125 um along the pin. M9 carries 2.0 um straps at 3.125 um, the rails
+alternating, so that each 16 um bump covers two or three straps of its own
+rail, and a VSS strap lies over the slices' pin centres. The sizes and the
+current that each part carries are given in the following table.
 
 ==========================  ==============================  ==========================  ==========
 Part                        Size                            Current                     Budget
 ==========================  ==============================  ==========================  ==========
-M6 pin of the slice         0.576 um, 0.66 ohm/um,          5.3 mA (VSS, 15 pins),      7 mV with
+M6 pin of the slice         0.288 um, 1.32 ohm/um,          5.3 mA (VSS, 15 pins),      7 mV with
                             15 a rail at 5.4 um             5.7 mA (VDD, 14 pins)       the M8
 M8 strap over each pin      1.6 um, 0.25 ohm/um             shares the pin's current    above
 Stack M6 to M8              one V6 and one V7 cut each      5.3 mA a pin, taken within  1.5 mV
@@ -830,12 +841,12 @@ Margin                                                                          
 ==========================  ==============================  ==========================  ==========
 
 The budgets add up to the 14 mV of the top. Along a pin the two layers share
-the current in inverse proportion to their resistance, 0.18 ohm/um together,
+the current in inverse proportion to their resistance, 0.21 ohm/um together,
 and the half of a pin's 5.3 mA that comes from each side runs at most 16 um
-from the nearest feed point, or about 5 mV. The stack adds the resistance of
+from the nearest feed point, or about 6 mV. The stack adds the resistance of
 the cuts near the centre, where the whole current of the pin must reach M6. A
 drop analysis of the grid stage with each slice's power at its instance and
-the same bump points gave 10.9 mV on VSS (1.56%) and 7.6 mV on VDD (1.09%);
+the same bump points gave 11.6 mV on VSS (1.65%) and 11.6 mV on VDD (1.66%);
 the same analysis of the first grid gave the sign-off run's 9.08% and 5.99%.
 The top's own cells add little at the slices' pin centres. The routed result
 is recorded in the runs.

@@ -50,7 +50,7 @@ set pdn(m5_pitch)            2.16
 set pdn(m5_offset)           0.3
 # Each rail's M6 pins lie half a pitch from the other rail's, so that the top
 # can lay a wide M8 strap with a full stack over every pin
-set pdn(m6_width)            0.576
+set pdn(m6_width)            0.288
 set pdn(m6_pitch)            5.4
 set pdn(m6_spacing)          [expr {$pdn(m6_pitch) / 2.0 - $pdn(m6_width)}]
 set pdn(m6_offset)           0.513

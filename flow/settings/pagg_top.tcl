@@ -59,7 +59,9 @@ set pdn(m8_pitch)            10.8
 set pdn(m9_width)            2.0
 set pdn(m9_spacing)          1.125
 set pdn(m9_pitch)            6.25
-set pdn(m9_offset)           2.0
+# A VSS strap over the slices' pin centres, where sign-off takes their
+# current, and a VDD strap 3.125 um off
+set pdn(m9_offset)           5.125
 set pdn(ram_m5_width)        0.12
 set pdn(ram_m5_pitch)        2.16
 set pdn(cut_pitch_m6_m7)     {0.34 0.08}
