@@ -58,10 +58,11 @@ source [file join [file dirname [info script]] pagg_top.crossings.sdc]
 # -----------------------------------------------------------------------------
 # In shift the tester drives both clock pins in phase from one source and
 # sets scan_en up to that source, so scan_en arrives at the same budget on
-# ring_clk as well. Its paths into ring_clk registers are timed against that
-# reference for setup and hold. The core_clk reference of the same edge is
-# cut at the snapshot registers only, where the crossing's bound would
-# otherwise judge a scan enable edge as a handshake.
+# ring_clk as well. Its paths into the registers of each clock are timed for
+# setup and hold against the reference of that clock. The other reference of
+# the same edge is cut, where the crossings' bound would otherwise judge a
+# scan enable edge as a handshake.
 set_input_delay {*}$ring -min    0 -add_delay [get_ports scan_en]
 set_input_delay {*}$ring -max 4000 -add_delay [get_ports scan_en]
-set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to $ring_snapshot
+set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
+set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks core_clk]

@@ -73,8 +73,9 @@ set pdn(stack_max_rows)      6
 # is split into single vias, each with a small M7 pad, where one stack made a
 # 120 um M7 pad across that vertical layer. The sign-off solver takes a
 # slice's current at its pin centres, and one cut every 1 um held the current
-# in the narrow pin (specification, section 9.1).
-set pdn(slice_m7_split)      0.125
+# in the narrow pin (specification, section 9.1). Two M7 tracks a cut keep
+# the pads on the M7 grid and leave every second track free across the pins.
+set pdn(slice_m7_split)      0.128
 set pdn(slice_m8_width)      1.6
 # The wide-cut rule from M6 to M7 gives each split via an M7 pad of
 # 288 x 32 nm, under the 44 nm least width of M7
