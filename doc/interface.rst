@@ -311,6 +311,13 @@ ascending order. It then sends a flush-done marker of the same type as the
 queue marker, behind the last entry of the walk. Rows behind the marker are
 issued after the flush-done marker is sent.
 
+The flush walk reads one set a cycle and passes up to two entries a cycle to
+the eviction queue. While the queue has room, a set with three or four valid
+entries therefore takes two cycles and any other set one. The top returns a
+credit on ``evict_credit`` two cycles after the beat at the earliest, and the
+slice can spend it again two cycles after that, so ``evict_`` carries at most
+four beats in five cycles.
+
 6. Message egress
 =================
 
@@ -375,6 +382,34 @@ carries the end-of-query flag and no header-only message is sent. The ring's
 flush request is acknowledged once the last message of the flush has been
 started. A ring flush that stages nothing is acknowledged when the packer
 takes the last flush-done.
+
+The time that a flush takes is bounded for the following state. One slice
+holds ``E`` entries in ``F`` full sets, which are spread evenly over its 128
+sets, and the other slices are empty. No row or marker is queued, no
+destination holds 16 entries, ``msg_ready`` is 1, ``CREDIT_LIMIT`` is not 0,
+and the credits held cover every message of the flush. With ``B`` message
+beats (headers and entry beats) ahead of the last header of the flush, the
+time ``T`` in ``core_clk`` cycles is
+
+::
+
+    T = 17 + max(128 + F, ceil(5 (E + 1) / 4)) + ceil(4 B / 3)
+
+The header that carries the end-of-query flag is first presented on ``msg_``
+within ``ceil(1.1 T)`` cycles of the cycle in which the beat with the
+``eoq`` slot is accepted. For a ring flush, a read of ``CONTROL`` whose frame
+leaves ``ring_out_`` at least ``ceil(1.1 (T + 4))`` ``core_clk`` cycles plus
+5 ``ring_clk`` cycles after the frame of the ``FLUSH`` write returns
+``FLUSH`` 0. The states used by the testbench are given in the following
+table, with the entries dealt to the destinations in turn.
+
+=========  =======  ============  =====  =====  ============  ===========================
+F          E        Destinations  B      T      End of query  Ring flush
+=========  =======  ============  =====  =====  ============  ===========================
+32         128      10            44     238    262           267 plus 5 ``ring_clk``
+64         256      20            92     462    509           513 plus 5 ``ring_clk``
+128        512      40            188    910    1,001         1,006 plus 5 ``ring_clk``
+=========  =======  ============  =====  =====  ============  ===========================
 
 6.4 Message credits
 -------------------
@@ -474,7 +509,16 @@ counts the cycles in which ``msg_valid`` is 1 and ``msg_ready`` is 0, and the
 cycles in which a message is ready to start but no credit is usable.
 
 A threshold or limit write reaches the core copy within 8 ``ring_clk`` cycles
-plus 4 ``core_clk`` cycles of the frame leaving ``ring_out_``.
+plus 4 ``core_clk`` cycles of the frame leaving ``ring_out_``. The 8
+``ring_clk`` cycles allow for a transfer already under way. The core copies
+are loaded only by the reload after a reset and by the transfers that writes
+start. A write finds no transfer under way, and reaches the core copy within
+4 ``core_clk`` cycles of its frame leaving ``ring_out_``, when its frame
+leaves at least 8 ``ring_clk`` cycles after the frame of the previous
+threshold or limit write and at least 16 ``ring_clk`` cycles after
+``row_ready`` rose after a reset. A message that waits only for a usable
+credit is first presented on ``msg_`` 3 ``core_clk`` cycles after the core
+copy of ``CREDIT_LIMIT`` makes one usable.
 
 8. Resets
 =========
