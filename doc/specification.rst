@@ -422,6 +422,66 @@ A set waits in the walk until the eviction queue can take its entries. The
 flush-done marker of the marker's type then follows the last entry. Rows
 behind the marker are issued after it.
 
+4.7 Flush time
+--------------
+
+The flush time of interface specification, section 6.3, is the sum of the
+stages in the following table. One slice holds ``E`` entries in ``F`` full
+sets spread evenly, the other slices are empty, and the egress is open.
+
+=========================  ==================================  ============================================
+Stage                      Cycles                              Reason
+=========================  ==================================  ============================================
+Beat to the walk           8                                   skid buffer, hash register, window, lane
+                                                               registers and queue put the marker at the
+                                                               head in 5 (sections 3.1 and 3.3), and
+                                                               the walk's read and P2 take 3
+Eviction stream            max(128 + F, ceil(5 (E + 1) / 4))   the slower of the walk and the port
+Stream to first header     7                                   eviction queue to ``evict_`` (2), the
+                                                               top's buffer and the flush-done's take (2),
+                                                               scan, queue and header issue (3)
+Beats ahead of the header  ceil(4 B / 3)                       ``B`` beats at three in four cycles
+Header to ``msg_``         2                                   egress stage B and the output register
+=========================  ==================================  ============================================
+
+The walk takes a set a cycle and a second cycle for each set with three or
+four entries, because it passes two entries a cycle. The eviction port
+carries the ``E`` entries and the flush-done marker at four beats in five
+cycles, which is one credit's loop (interface specification, section 5.5).
+The eviction queue's twelve entries let the two overlap, so the stream takes
+the longer of the two. With every set full the port sets the pace (642
+cycles against a walk of 256), and a walk of one entry a cycle would still
+keep ahead of it. With every fourth set full the two take about as long (162
+and 160 cycles), so that state shows the walk's second entry a cycle at the
+ports. The output register of the egress and its two skid places each hold a
+beat for four cycles, so the egress issues at most three beats in four. The
+interface adds 10% to the sum ``T``.
+
+A ring flush counts from its write frame on ``ring_out_``. The request rises
+as the frame leaves, and its two synchronizer stages and the ingress put the
+flush into the hash stage less than 4 ``core_clk`` cycles later. An accepted
+beat reaches that stage one cycle after its acceptance, so the flush then
+stands where a beat accepted 3 cycles after the frame would. The acknowledge
+takes 1 ``core_clk`` cycle to register and up to 1 ``ring_clk`` cycle to meet
+a ring edge. Two synchronizer stages, the clearing of ``FLUSH``, the read's
+service and its frame leaving take 4 more ``ring_clk`` cycles. The total is
+at most ``T + 4`` ``core_clk`` cycles plus 5 ``ring_clk`` cycles.
+
+The testbench's ``query_end`` run gave the times in the following table, the
+same in all four slices. Ring flush times are in ``core_clk`` cycles of
+1.25 ns, from the write frame on ``ring_out_`` to the first read frame there
+with ``FLUSH`` 0, so they are read to the 8 cycles of one ring cycle.
+
+=====  =====  ===================  =================  =================  ===============
+F      T      End of query, bound  End of query, run  Ring flush, bound  Ring flush, run
+=====  =====  ===================  =================  =================  ===============
+32     238    262                  237                307                280
+64     462    509                  461                553                504
+128    910    1,001                909                1,046              952
+=====  =====  ===================  =================  =================  ===============
+
+The derived ``T`` lies 1 cycle above each measured end-of-query time.
+
 5. Packer and egress (top)
 ==========================
 
@@ -460,6 +520,34 @@ is given in the interface specification, section 7. The counters themselves
 count in ``core_clk``. The configuration crosses to ``core_clk`` as a held
 value, the counters come back by a snapshot handshake, and the flush command
 acts like an end-of-query marker of type ring flush (section 2.1).
+
+A threshold or limit write marks the ring side's copy dirty at the edge that
+serves its frame. In the next ``ring_clk`` cycle, as the frame leaves
+``ring_out_``, the held copy is loaded and the transfer's request rises,
+unless a transfer is under way. Two synchronizer stages and the load put the
+value into the core copy less than 3 ``core_clk`` cycles later, within the 4
+of interface specification, section 7.3. A transfer leaves the channel idle
+again within 6 ``ring_clk`` cycles of its start. The acknowledge rises in
+the core and crosses two stages, the request falls, its fall reaches the
+core in under 3 ``core_clk`` cycles, and the acknowledge's fall crosses two
+stages back. A write that finds a transfer under way waits for it, which the
+general bound of 8 ``ring_clk`` cycles plus 4 ``core_clk`` cycles covers.
+
+The core asks for a transfer only for the reload after a reset. After a ring
+reset the reload is the only transfer, and it has started before
+``row_ready`` rises. A core reset can meet a transfer still under way, which
+the core then takes first and which raises ``row_ready``. The reload's own
+transfer follows, and both are idle again about 13 ``ring_clk`` cycles after
+``row_ready`` rose, which the interface rounds up to 16. A header that waits
+for a credit issues in the cycle after the limit copy is loaded and passes
+egress stage A, stage B and the output register, 3 cycles in all.
+
+The testbench's ``credit`` run measured 5.02 ``core_clk`` cycles from the write
+frame on ``ring_out_`` to the header on ``msg_`` in each of eight isolated
+writes, against the bound of 7. The testbench drives a single phase between
+the two clocks, in which a ring edge falls just before a core edge, so the
+phases that cost up to one more ``core_clk`` cycle were not run. The reset
+condition of 16 ``ring_clk`` cycles is derived here and not tested.
 
 7. Floorplan
 ============
@@ -893,9 +981,14 @@ Run                  What it drives and checks
                      marker and a next-query row reaching a slice in one cycle), a credit stall
                      at the boundary, and queries that stage nothing. For each slice, a newer
                      beat with five items for it, which must stay in W1 for its fifth item
-                     while W0 leaves.
+                     while W0 leaves. The flush time of each slice with every fourth, every
+                     second and every set full, for an end of query and a ring flush, against
+                     the bounds of interface specification, section 6.3.
 ``credit``           Message credit stalls, the credit limit lowered to 0 and restored, and
-                     back-pressure on each eviction stream while a destination drains.
+                     back-pressure on each eviction stream while a destination drains. Eight
+                     isolated raises of the limit from 0, each of which must start a waiting
+                     message within 7 cycles of its write frame (interface specification,
+                     section 7.3).
 ``ring``             Register reads and writes through the ring, hop counts, snapshots, and
                      ring flushes, also of an empty cache. A ring flush ends no query.
 ``reset_core``       A core reset alone in mid-traffic, with credits outstanding and in
