@@ -5,6 +5,8 @@
 source flow/stage.tcl
 source flow/clock.tcl
 source flow/report.tcl
+source flow/scan.tcl
+source flow/scan_order.tcl
 set_corners $cts(corners)
 load_stage 5_place
 unset_dont_use [get_lib_cells $cts(hold_cells)]
@@ -32,6 +34,10 @@ reread_constraints
 hang_macro_clocks $detached $cts(port) $cts(clock) $cts(macro_buffer) $cts(macro_lead) \
   $results/6_cts.macros.rpt
 detailed_placement
+
+# Chains along the tree, ahead of the first hold repair
+order_scan_chains $results/6_cts.chains.rpt
+
 estimate_parasitics -placement
 report_clock_tree $results/6_cts.clock.rpt
 
