@@ -288,6 +288,22 @@ check-floorplan: layout
 	$(PYTHON) scripts/check_floorplan.py pagg_top --results $(LAYOUT)/pagg_top --library $(LIBRARY) \
 	    --lef $(LAYOUT)/pagg_slice/pagg_slice.lef
 
+# Hold cells of the routed levels by the class of endpoint that they pad.
+# The databases are read as they stand and never rebuilt from here.
+.PHONY: hold-report
+hold-report: hold-report-slice hold-report-top
+
+define level_hold_report
+.PHONY: hold-report-$(LAYOUT_SHORT_$(1))
+hold-report-$(LAYOUT_SHORT_$(1)):
+	@echo "hold: $(1)"
+	@rm -f $(LAYOUT)/$(1)/hold_buffers.rpt
+	@env $(call layout_env,$(1)) $(PNR) flow/hold_report.tcl > $(LAYOUT)/$(1)/hold_report.log 2>&1 \
+	    || { grep -E "^(Error|\[ERROR)" $(LAYOUT)/$(1)/hold_report.log | tail -n 5; exit 1; }
+	@sed -n '/^class/,/^total/p' $(LAYOUT)/$(1)/hold_buffers.rpt
+endef
+$(foreach level,pagg_slice pagg_top,$(eval $(call level_hold_report,$(level))))
+
 layout-images: $(IMAGES)/pagg_slice_placed.png $(IMAGES)/pagg_top_placed.png \
     $(IMAGES)/pagg_slice_routed.png $(IMAGES)/pagg_top_routed.png
 
