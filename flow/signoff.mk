@@ -167,7 +167,9 @@ endef
 
 # A level passes only with the verdict SIGNOFF PASS, since OPEN and
 # PARTIAL exit 0 as well
-signoff_level = $(call signoff_step,signoff-$(2),signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS),\
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from a closing run
+SIGNOFF_FLAGS ?=
+signoff_level = $(call signoff_step,signoff-$(2),signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS),\
     tail -n 1 $(SIGNOFF_LOGS)/signoff-$(2).log | grep -q '^SIGNOFF PASS')
 
 signoff:

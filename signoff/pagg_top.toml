@@ -76,85 +76,140 @@ lib  = { slow = "build/pnr/pagg_slice/pagg_slice_SS.lib", typical = "build/pnr/p
 [power]
 # bump points begin: written by scripts/bump_sources.py, do not edit
 sources.VDD = [
-  ["M9", 17.560, 17.000], ["M9", 17.560, 21.000], ["M9", 17.560, 25.000], ["M9", 17.560, 29.000],
-  ["M9", 17.560, 33.000], ["M9", 17.560, 67.000], ["M9", 17.560, 71.000], ["M9", 17.560, 75.000],
-  ["M9", 17.560, 79.000], ["M9", 17.560, 83.000], ["M9", 17.560, 117.000], ["M9", 17.560, 121.000],
-  ["M9", 17.560, 125.000], ["M9", 17.560, 129.000], ["M9", 17.560, 133.000], ["M9", 17.560, 167.000],
-  ["M9", 17.560, 171.000], ["M9", 28.360, 17.000], ["M9", 28.360, 21.000], ["M9", 28.360, 25.000],
-  ["M9", 28.360, 29.000], ["M9", 28.360, 33.000], ["M9", 28.360, 67.000], ["M9", 28.360, 71.000],
-  ["M9", 28.360, 75.000], ["M9", 28.360, 79.000], ["M9", 28.360, 83.000], ["M9", 28.360, 117.000],
-  ["M9", 28.360, 121.000], ["M9", 28.360, 125.000], ["M9", 28.360, 129.000], ["M9", 28.360, 133.000],
-  ["M9", 28.360, 167.000], ["M9", 28.360, 171.000], ["M9", 71.560, 17.000], ["M9", 71.560, 21.000],
-  ["M9", 71.560, 25.000], ["M9", 71.560, 29.000], ["M9", 71.560, 33.000], ["M9", 71.560, 67.000],
-  ["M9", 71.560, 71.000], ["M9", 71.560, 75.000], ["M9", 71.560, 79.000], ["M9", 71.560, 83.000],
-  ["M9", 71.560, 117.000], ["M9", 71.560, 121.000], ["M9", 71.560, 125.000], ["M9", 71.560, 129.000],
-  ["M9", 71.560, 133.000], ["M9", 71.560, 167.000], ["M9", 71.560, 171.000], ["M9", 82.360, 17.000],
-  ["M9", 82.360, 21.000], ["M9", 82.360, 25.000], ["M9", 82.360, 29.000], ["M9", 82.360, 33.000],
-  ["M9", 82.360, 67.000], ["M9", 82.360, 71.000], ["M9", 82.360, 75.000], ["M9", 82.360, 79.000],
-  ["M9", 82.360, 83.000], ["M9", 82.360, 117.000], ["M9", 82.360, 121.000], ["M9", 82.360, 125.000],
-  ["M9", 82.360, 129.000], ["M9", 82.360, 133.000], ["M9", 82.360, 167.000], ["M9", 82.360, 171.000],
-  ["M9", 125.560, 17.000], ["M9", 125.560, 21.000], ["M9", 125.560, 25.000], ["M9", 125.560, 29.000],
-  ["M9", 125.560, 33.000], ["M9", 125.560, 67.000], ["M9", 125.560, 71.000], ["M9", 125.560, 75.000],
-  ["M9", 125.560, 79.000], ["M9", 125.560, 83.000], ["M9", 125.560, 117.000], ["M9", 125.560, 121.000],
-  ["M9", 125.560, 125.000], ["M9", 125.560, 129.000], ["M9", 125.560, 133.000], ["M9", 125.560, 167.000],
-  ["M9", 125.560, 171.000], ["M9", 168.760, 17.000], ["M9", 168.760, 21.000], ["M9", 168.760, 25.000],
-  ["M9", 168.760, 29.000], ["M9", 168.760, 33.000], ["M9", 168.760, 67.000], ["M9", 168.760, 71.000],
-  ["M9", 168.760, 75.000], ["M9", 168.760, 79.000], ["M9", 168.760, 83.000], ["M9", 168.760, 117.000],
-  ["M9", 168.760, 121.000], ["M9", 168.760, 125.000], ["M9", 168.760, 129.000], ["M9", 168.760, 133.000],
-  ["M9", 168.760, 167.000], ["M9", 168.760, 171.000], ["M9", 179.560, 17.000], ["M9", 179.560, 21.000],
-  ["M9", 179.560, 25.000], ["M9", 179.560, 29.000], ["M9", 179.560, 33.000], ["M9", 179.560, 67.000],
-  ["M9", 179.560, 71.000], ["M9", 179.560, 75.000], ["M9", 179.560, 79.000], ["M9", 179.560, 83.000],
-  ["M9", 179.560, 117.000], ["M9", 179.560, 121.000], ["M9", 179.560, 125.000], ["M9", 179.560, 129.000],
-  ["M9", 179.560, 133.000], ["M9", 179.560, 167.000], ["M9", 179.560, 171.000], ["M9", 222.760, 17.000],
-  ["M9", 222.760, 21.000], ["M9", 222.760, 25.000], ["M9", 222.760, 29.000], ["M9", 222.760, 33.000],
-  ["M9", 222.760, 67.000], ["M9", 222.760, 71.000], ["M9", 222.760, 75.000], ["M9", 222.760, 79.000],
-  ["M9", 222.760, 83.000], ["M9", 222.760, 117.000], ["M9", 222.760, 121.000], ["M9", 222.760, 125.000],
-  ["M9", 222.760, 129.000], ["M9", 222.760, 133.000], ["M9", 222.760, 167.000], ["M9", 222.760, 171.000],
-  ["M9", 276.760, 17.000], ["M9", 276.760, 21.000], ["M9", 276.760, 25.000], ["M9", 276.760, 29.000],
-  ["M9", 276.760, 33.000], ["M9", 276.760, 67.000], ["M9", 276.760, 71.000], ["M9", 276.760, 75.000],
-  ["M9", 276.760, 79.000], ["M9", 276.760, 83.000], ["M9", 276.760, 117.000], ["M9", 276.760, 121.000],
-  ["M9", 276.760, 125.000], ["M9", 276.760, 129.000], ["M9", 276.760, 133.000], ["M9", 276.760, 167.000],
-  ["M9", 276.760, 171.000], ["M9", 319.960, 17.000], ["M9", 319.960, 21.000], ["M9", 319.960, 25.000],
-  ["M9", 319.960, 29.000], ["M9", 319.960, 33.000], ["M9", 319.960, 67.000], ["M9", 319.960, 71.000],
-  ["M9", 319.960, 75.000], ["M9", 319.960, 79.000], ["M9", 319.960, 83.000], ["M9", 319.960, 117.000],
-  ["M9", 319.960, 121.000], ["M9", 319.960, 125.000], ["M9", 319.960, 129.000], ["M9", 319.960, 133.000],
-  ["M9", 319.960, 167.000], ["M9", 319.960, 171.000], ["M9", 330.760, 17.000], ["M9", 330.760, 21.000],
-  ["M9", 330.760, 25.000], ["M9", 330.760, 29.000], ["M9", 330.760, 33.000], ["M9", 330.760, 67.000],
-  ["M9", 330.760, 71.000], ["M9", 330.760, 75.000], ["M9", 330.760, 79.000], ["M9", 330.760, 83.000],
-  ["M9", 330.760, 117.000], ["M9", 330.760, 121.000], ["M9", 330.760, 125.000], ["M9", 330.760, 129.000],
-  ["M9", 330.760, 133.000], ["M9", 330.760, 167.000], ["M9", 330.760, 171.000],
+  ["M9", 22.910, 17.000], ["M9", 22.910, 21.000], ["M9", 22.910, 25.000], ["M9", 22.910, 29.000],
+  ["M9", 22.910, 33.000], ["M9", 22.910, 67.000], ["M9", 22.910, 71.000], ["M9", 22.910, 75.000],
+  ["M9", 22.910, 79.000], ["M9", 22.910, 83.000], ["M9", 22.910, 117.000], ["M9", 22.910, 121.000],
+  ["M9", 22.910, 125.000], ["M9", 22.910, 129.000], ["M9", 22.910, 133.000], ["M9", 22.910, 167.000],
+  ["M9", 22.910, 171.000], ["M9", 29.160, 17.000], ["M9", 29.160, 21.000], ["M9", 29.160, 25.000],
+  ["M9", 29.160, 29.000], ["M9", 29.160, 33.000], ["M9", 29.160, 67.000], ["M9", 29.160, 71.000],
+  ["M9", 29.160, 75.000], ["M9", 29.160, 79.000], ["M9", 29.160, 83.000], ["M9", 29.160, 117.000],
+  ["M9", 29.160, 121.000], ["M9", 29.160, 125.000], ["M9", 29.160, 129.000], ["M9", 29.160, 133.000],
+  ["M9", 29.160, 167.000], ["M9", 29.160, 171.000], ["M9", 72.910, 17.000], ["M9", 72.910, 21.000],
+  ["M9", 72.910, 25.000], ["M9", 72.910, 29.000], ["M9", 72.910, 33.000], ["M9", 72.910, 67.000],
+  ["M9", 72.910, 71.000], ["M9", 72.910, 75.000], ["M9", 72.910, 79.000], ["M9", 72.910, 83.000],
+  ["M9", 72.910, 117.000], ["M9", 72.910, 121.000], ["M9", 72.910, 125.000], ["M9", 72.910, 129.000],
+  ["M9", 72.910, 133.000], ["M9", 72.910, 167.000], ["M9", 72.910, 171.000], ["M9", 79.160, 17.000],
+  ["M9", 79.160, 21.000], ["M9", 79.160, 25.000], ["M9", 79.160, 29.000], ["M9", 79.160, 33.000],
+  ["M9", 79.160, 67.000], ["M9", 79.160, 71.000], ["M9", 79.160, 75.000], ["M9", 79.160, 79.000],
+  ["M9", 79.160, 83.000], ["M9", 79.160, 117.000], ["M9", 79.160, 121.000], ["M9", 79.160, 125.000],
+  ["M9", 79.160, 129.000], ["M9", 79.160, 133.000], ["M9", 79.160, 167.000], ["M9", 79.160, 171.000],
+  ["M9", 122.910, 17.000], ["M9", 122.910, 21.000], ["M9", 122.910, 25.000], ["M9", 122.910, 29.000],
+  ["M9", 122.910, 33.000], ["M9", 122.910, 67.000], ["M9", 122.910, 71.000], ["M9", 122.910, 75.000],
+  ["M9", 122.910, 79.000], ["M9", 122.910, 83.000], ["M9", 122.910, 117.000], ["M9", 122.910, 121.000],
+  ["M9", 122.910, 125.000], ["M9", 122.910, 129.000], ["M9", 122.910, 133.000], ["M9", 122.910, 167.000],
+  ["M9", 122.910, 171.000], ["M9", 129.160, 17.000], ["M9", 129.160, 21.000], ["M9", 129.160, 25.000],
+  ["M9", 129.160, 29.000], ["M9", 129.160, 33.000], ["M9", 129.160, 67.000], ["M9", 129.160, 71.000],
+  ["M9", 129.160, 75.000], ["M9", 129.160, 79.000], ["M9", 129.160, 83.000], ["M9", 129.160, 117.000],
+  ["M9", 129.160, 121.000], ["M9", 129.160, 125.000], ["M9", 129.160, 129.000], ["M9", 129.160, 133.000],
+  ["M9", 129.160, 167.000], ["M9", 129.160, 171.000], ["M9", 172.910, 17.000], ["M9", 172.910, 21.000],
+  ["M9", 172.910, 25.000], ["M9", 172.910, 29.000], ["M9", 172.910, 33.000], ["M9", 172.910, 67.000],
+  ["M9", 172.910, 71.000], ["M9", 172.910, 75.000], ["M9", 172.910, 79.000], ["M9", 172.910, 83.000],
+  ["M9", 172.910, 117.000], ["M9", 172.910, 121.000], ["M9", 172.910, 125.000], ["M9", 172.910, 129.000],
+  ["M9", 172.910, 133.000], ["M9", 172.910, 167.000], ["M9", 172.910, 171.000], ["M9", 179.160, 17.000],
+  ["M9", 179.160, 21.000], ["M9", 179.160, 25.000], ["M9", 179.160, 29.000], ["M9", 179.160, 33.000],
+  ["M9", 179.160, 67.000], ["M9", 179.160, 71.000], ["M9", 179.160, 75.000], ["M9", 179.160, 79.000],
+  ["M9", 179.160, 83.000], ["M9", 179.160, 117.000], ["M9", 179.160, 121.000], ["M9", 179.160, 125.000],
+  ["M9", 179.160, 129.000], ["M9", 179.160, 133.000], ["M9", 179.160, 167.000], ["M9", 179.160, 171.000],
+  ["M9", 222.910, 17.000], ["M9", 222.910, 21.000], ["M9", 222.910, 25.000], ["M9", 222.910, 29.000],
+  ["M9", 222.910, 33.000], ["M9", 222.910, 67.000], ["M9", 222.910, 71.000], ["M9", 222.910, 75.000],
+  ["M9", 222.910, 79.000], ["M9", 222.910, 83.000], ["M9", 222.910, 117.000], ["M9", 222.910, 121.000],
+  ["M9", 222.910, 125.000], ["M9", 222.910, 129.000], ["M9", 222.910, 133.000], ["M9", 222.910, 167.000],
+  ["M9", 222.910, 171.000], ["M9", 229.160, 17.000], ["M9", 229.160, 21.000], ["M9", 229.160, 25.000],
+  ["M9", 229.160, 29.000], ["M9", 229.160, 33.000], ["M9", 229.160, 67.000], ["M9", 229.160, 71.000],
+  ["M9", 229.160, 75.000], ["M9", 229.160, 79.000], ["M9", 229.160, 83.000], ["M9", 229.160, 117.000],
+  ["M9", 229.160, 121.000], ["M9", 229.160, 125.000], ["M9", 229.160, 129.000], ["M9", 229.160, 133.000],
+  ["M9", 229.160, 167.000], ["M9", 229.160, 171.000], ["M9", 272.910, 17.000], ["M9", 272.910, 21.000],
+  ["M9", 272.910, 25.000], ["M9", 272.910, 29.000], ["M9", 272.910, 33.000], ["M9", 272.910, 67.000],
+  ["M9", 272.910, 71.000], ["M9", 272.910, 75.000], ["M9", 272.910, 79.000], ["M9", 272.910, 83.000],
+  ["M9", 272.910, 117.000], ["M9", 272.910, 121.000], ["M9", 272.910, 125.000], ["M9", 272.910, 129.000],
+  ["M9", 272.910, 133.000], ["M9", 272.910, 167.000], ["M9", 272.910, 171.000], ["M9", 279.160, 17.000],
+  ["M9", 279.160, 21.000], ["M9", 279.160, 25.000], ["M9", 279.160, 29.000], ["M9", 279.160, 33.000],
+  ["M9", 279.160, 67.000], ["M9", 279.160, 71.000], ["M9", 279.160, 75.000], ["M9", 279.160, 79.000],
+  ["M9", 279.160, 83.000], ["M9", 279.160, 117.000], ["M9", 279.160, 121.000], ["M9", 279.160, 125.000],
+  ["M9", 279.160, 129.000], ["M9", 279.160, 133.000], ["M9", 279.160, 167.000], ["M9", 279.160, 171.000],
+  ["M9", 322.910, 17.000], ["M9", 322.910, 21.000], ["M9", 322.910, 25.000], ["M9", 322.910, 29.000],
+  ["M9", 322.910, 33.000], ["M9", 322.910, 67.000], ["M9", 322.910, 71.000], ["M9", 322.910, 75.000],
+  ["M9", 322.910, 79.000], ["M9", 322.910, 83.000], ["M9", 322.910, 117.000], ["M9", 322.910, 121.000],
+  ["M9", 322.910, 125.000], ["M9", 322.910, 129.000], ["M9", 322.910, 133.000], ["M9", 322.910, 167.000],
+  ["M9", 322.910, 171.000], ["M9", 329.160, 17.000], ["M9", 329.160, 21.000], ["M9", 329.160, 25.000],
+  ["M9", 329.160, 29.000], ["M9", 329.160, 33.000], ["M9", 329.160, 67.000], ["M9", 329.160, 71.000],
+  ["M9", 329.160, 75.000], ["M9", 329.160, 79.000], ["M9", 329.160, 83.000], ["M9", 329.160, 117.000],
+  ["M9", 329.160, 121.000], ["M9", 329.160, 125.000], ["M9", 329.160, 129.000], ["M9", 329.160, 133.000],
+  ["M9", 329.160, 167.000], ["M9", 329.160, 171.000],
 ]
 sources.VSS = [
-  ["M9", 47.360, 42.000], ["M9", 47.360, 46.000], ["M9", 47.360, 50.000], ["M9", 47.360, 54.000],
-  ["M9", 47.360, 58.000], ["M9", 47.360, 92.000], ["M9", 47.360, 96.000], ["M9", 47.360, 100.000],
-  ["M9", 47.360, 104.000], ["M9", 47.360, 108.000], ["M9", 47.360, 142.000], ["M9", 47.360, 146.000],
-  ["M9", 47.360, 150.000], ["M9", 47.360, 154.000], ["M9", 47.360, 158.000], ["M9", 101.360, 42.000],
-  ["M9", 101.360, 46.000], ["M9", 101.360, 50.000], ["M9", 101.360, 54.000], ["M9", 101.360, 58.000],
-  ["M9", 101.360, 92.000], ["M9", 101.360, 96.000], ["M9", 101.360, 100.000], ["M9", 101.360, 104.000],
-  ["M9", 101.360, 108.000], ["M9", 101.360, 142.000], ["M9", 101.360, 146.000], ["M9", 101.360, 150.000],
-  ["M9", 101.360, 154.000], ["M9", 101.360, 158.000], ["M9", 144.560, 42.000], ["M9", 144.560, 46.000],
-  ["M9", 144.560, 50.000], ["M9", 144.560, 54.000], ["M9", 144.560, 58.000], ["M9", 144.560, 92.000],
-  ["M9", 144.560, 96.000], ["M9", 144.560, 100.000], ["M9", 144.560, 104.000], ["M9", 144.560, 108.000],
-  ["M9", 144.560, 142.000], ["M9", 144.560, 146.000], ["M9", 144.560, 150.000], ["M9", 144.560, 154.000],
-  ["M9", 144.560, 158.000], ["M9", 155.360, 42.000], ["M9", 155.360, 46.000], ["M9", 155.360, 50.000],
-  ["M9", 155.360, 54.000], ["M9", 155.360, 58.000], ["M9", 155.360, 92.000], ["M9", 155.360, 96.000],
-  ["M9", 155.360, 100.000], ["M9", 155.360, 104.000], ["M9", 155.360, 108.000], ["M9", 155.360, 142.000],
-  ["M9", 155.360, 146.000], ["M9", 155.360, 150.000], ["M9", 155.360, 154.000], ["M9", 155.360, 158.000],
-  ["M9", 198.560, 42.000], ["M9", 198.560, 46.000], ["M9", 198.560, 50.000], ["M9", 198.560, 54.000],
-  ["M9", 198.560, 58.000], ["M9", 198.560, 92.000], ["M9", 198.560, 96.000], ["M9", 198.560, 100.000],
-  ["M9", 198.560, 104.000], ["M9", 198.560, 108.000], ["M9", 198.560, 142.000], ["M9", 198.560, 146.000],
-  ["M9", 198.560, 150.000], ["M9", 198.560, 154.000], ["M9", 198.560, 158.000], ["M9", 252.560, 42.000],
-  ["M9", 252.560, 46.000], ["M9", 252.560, 50.000], ["M9", 252.560, 54.000], ["M9", 252.560, 58.000],
-  ["M9", 252.560, 92.000], ["M9", 252.560, 96.000], ["M9", 252.560, 100.000], ["M9", 252.560, 104.000],
-  ["M9", 252.560, 108.000], ["M9", 252.560, 142.000], ["M9", 252.560, 146.000], ["M9", 252.560, 150.000],
-  ["M9", 252.560, 154.000], ["M9", 252.560, 158.000], ["M9", 295.760, 42.000], ["M9", 295.760, 46.000],
-  ["M9", 295.760, 50.000], ["M9", 295.760, 54.000], ["M9", 295.760, 58.000], ["M9", 295.760, 92.000],
-  ["M9", 295.760, 96.000], ["M9", 295.760, 100.000], ["M9", 295.760, 104.000], ["M9", 295.760, 108.000],
-  ["M9", 295.760, 142.000], ["M9", 295.760, 146.000], ["M9", 295.760, 150.000], ["M9", 295.760, 154.000],
-  ["M9", 295.760, 158.000], ["M9", 306.560, 42.000], ["M9", 306.560, 46.000], ["M9", 306.560, 50.000],
-  ["M9", 306.560, 54.000], ["M9", 306.560, 58.000], ["M9", 306.560, 92.000], ["M9", 306.560, 96.000],
-  ["M9", 306.560, 100.000], ["M9", 306.560, 104.000], ["M9", 306.560, 108.000], ["M9", 306.560, 142.000],
-  ["M9", 306.560, 146.000], ["M9", 306.560, 150.000], ["M9", 306.560, 154.000], ["M9", 306.560, 158.000],
+  ["M9", 44.785, 42.000], ["M9", 44.785, 46.000], ["M9", 44.785, 50.000], ["M9", 44.785, 54.000],
+  ["M9", 44.785, 58.000], ["M9", 44.785, 92.000], ["M9", 44.785, 96.000], ["M9", 44.785, 100.000],
+  ["M9", 44.785, 104.000], ["M9", 44.785, 108.000], ["M9", 44.785, 142.000], ["M9", 44.785, 146.000],
+  ["M9", 44.785, 150.000], ["M9", 44.785, 154.000], ["M9", 44.785, 158.000], ["M9", 51.035, 42.000],
+  ["M9", 51.035, 46.000], ["M9", 51.035, 50.000], ["M9", 51.035, 54.000], ["M9", 51.035, 58.000],
+  ["M9", 51.035, 92.000], ["M9", 51.035, 96.000], ["M9", 51.035, 100.000], ["M9", 51.035, 104.000],
+  ["M9", 51.035, 108.000], ["M9", 51.035, 142.000], ["M9", 51.035, 146.000], ["M9", 51.035, 150.000],
+  ["M9", 51.035, 154.000], ["M9", 51.035, 158.000], ["M9", 57.285, 42.000], ["M9", 57.285, 46.000],
+  ["M9", 57.285, 50.000], ["M9", 57.285, 54.000], ["M9", 57.285, 58.000], ["M9", 57.285, 92.000],
+  ["M9", 57.285, 96.000], ["M9", 57.285, 100.000], ["M9", 57.285, 104.000], ["M9", 57.285, 108.000],
+  ["M9", 57.285, 142.000], ["M9", 57.285, 146.000], ["M9", 57.285, 150.000], ["M9", 57.285, 154.000],
+  ["M9", 57.285, 158.000], ["M9", 94.785, 42.000], ["M9", 94.785, 46.000], ["M9", 94.785, 50.000],
+  ["M9", 94.785, 54.000], ["M9", 94.785, 58.000], ["M9", 94.785, 92.000], ["M9", 94.785, 96.000],
+  ["M9", 94.785, 100.000], ["M9", 94.785, 104.000], ["M9", 94.785, 108.000], ["M9", 94.785, 142.000],
+  ["M9", 94.785, 146.000], ["M9", 94.785, 150.000], ["M9", 94.785, 154.000], ["M9", 94.785, 158.000],
+  ["M9", 101.035, 42.000], ["M9", 101.035, 46.000], ["M9", 101.035, 50.000], ["M9", 101.035, 54.000],
+  ["M9", 101.035, 58.000], ["M9", 101.035, 92.000], ["M9", 101.035, 96.000], ["M9", 101.035, 100.000],
+  ["M9", 101.035, 104.000], ["M9", 101.035, 108.000], ["M9", 101.035, 142.000], ["M9", 101.035, 146.000],
+  ["M9", 101.035, 150.000], ["M9", 101.035, 154.000], ["M9", 101.035, 158.000], ["M9", 107.285, 42.000],
+  ["M9", 107.285, 46.000], ["M9", 107.285, 50.000], ["M9", 107.285, 54.000], ["M9", 107.285, 58.000],
+  ["M9", 107.285, 92.000], ["M9", 107.285, 96.000], ["M9", 107.285, 100.000], ["M9", 107.285, 104.000],
+  ["M9", 107.285, 108.000], ["M9", 107.285, 142.000], ["M9", 107.285, 146.000], ["M9", 107.285, 150.000],
+  ["M9", 107.285, 154.000], ["M9", 107.285, 158.000], ["M9", 144.785, 42.000], ["M9", 144.785, 46.000],
+  ["M9", 144.785, 50.000], ["M9", 144.785, 54.000], ["M9", 144.785, 58.000], ["M9", 144.785, 92.000],
+  ["M9", 144.785, 96.000], ["M9", 144.785, 100.000], ["M9", 144.785, 104.000], ["M9", 144.785, 108.000],
+  ["M9", 144.785, 142.000], ["M9", 144.785, 146.000], ["M9", 144.785, 150.000], ["M9", 144.785, 154.000],
+  ["M9", 144.785, 158.000], ["M9", 151.035, 42.000], ["M9", 151.035, 46.000], ["M9", 151.035, 50.000],
+  ["M9", 151.035, 54.000], ["M9", 151.035, 58.000], ["M9", 151.035, 92.000], ["M9", 151.035, 96.000],
+  ["M9", 151.035, 100.000], ["M9", 151.035, 104.000], ["M9", 151.035, 108.000], ["M9", 151.035, 142.000],
+  ["M9", 151.035, 146.000], ["M9", 151.035, 150.000], ["M9", 151.035, 154.000], ["M9", 151.035, 158.000],
+  ["M9", 157.285, 42.000], ["M9", 157.285, 46.000], ["M9", 157.285, 50.000], ["M9", 157.285, 54.000],
+  ["M9", 157.285, 58.000], ["M9", 157.285, 92.000], ["M9", 157.285, 96.000], ["M9", 157.285, 100.000],
+  ["M9", 157.285, 104.000], ["M9", 157.285, 108.000], ["M9", 157.285, 142.000], ["M9", 157.285, 146.000],
+  ["M9", 157.285, 150.000], ["M9", 157.285, 154.000], ["M9", 157.285, 158.000], ["M9", 194.785, 42.000],
+  ["M9", 194.785, 46.000], ["M9", 194.785, 50.000], ["M9", 194.785, 54.000], ["M9", 194.785, 58.000],
+  ["M9", 194.785, 92.000], ["M9", 194.785, 96.000], ["M9", 194.785, 100.000], ["M9", 194.785, 104.000],
+  ["M9", 194.785, 108.000], ["M9", 194.785, 142.000], ["M9", 194.785, 146.000], ["M9", 194.785, 150.000],
+  ["M9", 194.785, 154.000], ["M9", 194.785, 158.000], ["M9", 201.035, 42.000], ["M9", 201.035, 46.000],
+  ["M9", 201.035, 50.000], ["M9", 201.035, 54.000], ["M9", 201.035, 58.000], ["M9", 201.035, 92.000],
+  ["M9", 201.035, 96.000], ["M9", 201.035, 100.000], ["M9", 201.035, 104.000], ["M9", 201.035, 108.000],
+  ["M9", 201.035, 142.000], ["M9", 201.035, 146.000], ["M9", 201.035, 150.000], ["M9", 201.035, 154.000],
+  ["M9", 201.035, 158.000], ["M9", 207.285, 42.000], ["M9", 207.285, 46.000], ["M9", 207.285, 50.000],
+  ["M9", 207.285, 54.000], ["M9", 207.285, 58.000], ["M9", 207.285, 92.000], ["M9", 207.285, 96.000],
+  ["M9", 207.285, 100.000], ["M9", 207.285, 104.000], ["M9", 207.285, 108.000], ["M9", 207.285, 142.000],
+  ["M9", 207.285, 146.000], ["M9", 207.285, 150.000], ["M9", 207.285, 154.000], ["M9", 207.285, 158.000],
+  ["M9", 244.785, 42.000], ["M9", 244.785, 46.000], ["M9", 244.785, 50.000], ["M9", 244.785, 54.000],
+  ["M9", 244.785, 58.000], ["M9", 244.785, 92.000], ["M9", 244.785, 96.000], ["M9", 244.785, 100.000],
+  ["M9", 244.785, 104.000], ["M9", 244.785, 108.000], ["M9", 244.785, 142.000], ["M9", 244.785, 146.000],
+  ["M9", 244.785, 150.000], ["M9", 244.785, 154.000], ["M9", 244.785, 158.000], ["M9", 251.035, 42.000],
+  ["M9", 251.035, 46.000], ["M9", 251.035, 50.000], ["M9", 251.035, 54.000], ["M9", 251.035, 58.000],
+  ["M9", 251.035, 92.000], ["M9", 251.035, 96.000], ["M9", 251.035, 100.000], ["M9", 251.035, 104.000],
+  ["M9", 251.035, 108.000], ["M9", 251.035, 142.000], ["M9", 251.035, 146.000], ["M9", 251.035, 150.000],
+  ["M9", 251.035, 154.000], ["M9", 251.035, 158.000], ["M9", 257.285, 42.000], ["M9", 257.285, 46.000],
+  ["M9", 257.285, 50.000], ["M9", 257.285, 54.000], ["M9", 257.285, 58.000], ["M9", 257.285, 92.000],
+  ["M9", 257.285, 96.000], ["M9", 257.285, 100.000], ["M9", 257.285, 104.000], ["M9", 257.285, 108.000],
+  ["M9", 257.285, 142.000], ["M9", 257.285, 146.000], ["M9", 257.285, 150.000], ["M9", 257.285, 154.000],
+  ["M9", 257.285, 158.000], ["M9", 294.785, 42.000], ["M9", 294.785, 46.000], ["M9", 294.785, 50.000],
+  ["M9", 294.785, 54.000], ["M9", 294.785, 58.000], ["M9", 294.785, 92.000], ["M9", 294.785, 96.000],
+  ["M9", 294.785, 100.000], ["M9", 294.785, 104.000], ["M9", 294.785, 108.000], ["M9", 294.785, 142.000],
+  ["M9", 294.785, 146.000], ["M9", 294.785, 150.000], ["M9", 294.785, 154.000], ["M9", 294.785, 158.000],
+  ["M9", 301.035, 42.000], ["M9", 301.035, 46.000], ["M9", 301.035, 50.000], ["M9", 301.035, 54.000],
+  ["M9", 301.035, 58.000], ["M9", 301.035, 92.000], ["M9", 301.035, 96.000], ["M9", 301.035, 100.000],
+  ["M9", 301.035, 104.000], ["M9", 301.035, 108.000], ["M9", 301.035, 142.000], ["M9", 301.035, 146.000],
+  ["M9", 301.035, 150.000], ["M9", 301.035, 154.000], ["M9", 301.035, 158.000], ["M9", 307.285, 42.000],
+  ["M9", 307.285, 46.000], ["M9", 307.285, 50.000], ["M9", 307.285, 54.000], ["M9", 307.285, 58.000],
+  ["M9", 307.285, 92.000], ["M9", 307.285, 96.000], ["M9", 307.285, 100.000], ["M9", 307.285, 104.000],
+  ["M9", 307.285, 108.000], ["M9", 307.285, 142.000], ["M9", 307.285, 146.000], ["M9", 307.285, 150.000],
+  ["M9", 307.285, 154.000], ["M9", 307.285, 158.000], ["M9", 344.785, 42.000], ["M9", 344.785, 46.000],
+  ["M9", 344.785, 50.000], ["M9", 344.785, 54.000], ["M9", 344.785, 58.000], ["M9", 344.785, 92.000],
+  ["M9", 344.785, 96.000], ["M9", 344.785, 100.000], ["M9", 344.785, 104.000], ["M9", 344.785, 108.000],
+  ["M9", 344.785, 142.000], ["M9", 344.785, 146.000], ["M9", 344.785, 150.000], ["M9", 344.785, 154.000],
+  ["M9", 344.785, 158.000],
 ]
 # bump points end
 
