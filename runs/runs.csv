@@ -36,3 +36,7 @@ signoff-s12,2026-12-23,3337efd,pagg_slice,signoff,0.0,0.0,8.6,0,0,5590.7,whole s
 signoff-t16,2026-12-23,9dd769d,pagg_top,signoff,0.0,0.0,6.2,430,1826,50875.2,whole top sign-off: 27 passed; failed ir (VSS 8.78% and VDD 5.71% at the slices' centres with bump feeds) and drc (1826 M7.W.5 on the split slice stacks)
 route-t17,2026-12-23,68ba53d,pagg_top,10_eco,0.0,0.0,6.7,432,0,51001.2,slice stacks without the wide-cut M6 to M7 rule: no M7 shape under 44 nm tall; setup +32.3 ps; shift +918.4 ps
 signoff-t17,2026-12-23,68ba53d,pagg_top,signoff,0.0,0.0,6.2,432,0,51001.2,whole top sign-off: 28 passed; failed only ir (VSS 9.09% and VDD 5.99% at the slices' centres with bump feeds); setup +50.3 ps
+hold-s0,2026-12-23,40fec44,pagg_slice,10_eco,0.0,0.0,9.8,0,0,5590.7,layout of 40fec44 rebuilt: 3356 hold buffers with 2544 on scan inputs and 520 on port registers; setup +151.6 ps
+hold-s1,2026-12-23,40fec44+wip,pagg_slice,10_eco,0.0,0.0,6.4,0,0,5442.5,scan chains stitched again along the clock tree: 841 hold buffers with 11 on scan inputs; 22158 cells; setup +165.3 ps; sign-off timing group passes (setup +167.7 ps; hold +4.0 ps)
+hold-t0,2026-12-23,40fec44,pagg_top,10_eco,0.0,0.0,6.7,432,0,51001.2,layout of 40fec44 rebuilt: 6189 hold buffers with 4523 on scan inputs and 1430 on port registers; setup +32.3 ps
+hold-t1,2026-12-23,40fec44+wip,pagg_top,10_eco,0.0,0.0,8.9,447,0,50724.1,scan chains stitched again along the clock tree: 1342 hold buffers with 49 on scan inputs; 46263 cells; setup +95.1 ps; sign-off timing group passes (setup +109.5 ps; hold +8.6 ps)
