@@ -256,3 +256,104 @@ the following table.
      - These outputs and ``evict_flush`` reset to 0 with their valid flags
        (commit 5003eae, interface specification, section 8.1).
      - ``make xsim``
+
+5. Closure
+==========
+
+The findings of the closure of both levels, and of a review of the top
+grid's derivation (design specification, section 9.1) by a reviewer who had
+only the requirements and the plan, are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 9 30 17
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 5.1
+     - The top's whole sign-off run on commit 68ba53d read a static drop of
+       9.09% on VSS and 5.99% on VDD at the bumps, against 2.0%. Sign-off
+       takes a slice's current at its pin centres, and 42 of the 63.6 mV lay
+       along one 0.288 um M6 pin, 16 mV in the one M9 strap that its bump
+       fed.
+     - serious
+     - Rails' pins of the slice half a pitch apart, a 1.6 um M8 strap over
+       every pin with a cut every 0.128 um, M9 at 2.0 um every 3.125 um with
+       a VSS strap over the pin centres (design specification, section 9.1).
+     - ``ir`` of both levels; ``scripts/ir_split.py``
+   * - 5.2
+     - Review of section 9.1: the along-pin figure of 5 mV was wrong (7.7 mV
+       for 16 um at 0.181 ohm/um), and a rail's nearest bumps on a 50 um
+       array can leave a pin centre 19 to 23 um from its nearest strap, so
+       the 7 mV budget does not hold for every placement of the array.
+     - serious
+     - The bump positions are fixed by the frozen outline and stated. A VSS
+       M9 strap lies over the pin centres and a VDD strap 3.125 um off, so
+       no pin runs more than 3.1 um to its feed. The figures were corrected.
+     - ``ir`` of the top
+   * - 5.3
+     - Review of section 9.1: the slice's current meets the M9 straps along
+       one column of pin centres, so a 3 mV budget for M9 as a sheet does
+       not hold (6.7 mV at one M9 node in the reviewer's mesh model).
+     - serious
+     - The spreading in M8 and M9 is budgeted at 4.5 mV and not derived by
+       hand; the grid-stage drop analysis with the slices' power stands for
+       it.
+     - ``ir`` of the top
+   * - 5.4
+     - Review of section 9.1: the stack near a pin centre adds
+       (I / 2) r6^2 / (r6 + r8) lambda, about 2 mV with 0.576 um pins, over
+       its 1.5 mV budget.
+     - moderate
+     - With 0.288 um pins the term is 3.7 mV, and the budget is 4 mV.
+     - ``ir`` of the top
+   * - 5.5
+     - Review of section 9.1: 0.576 um is not a width of the M6 width table
+       (0.288, 0.416 and 0.544 um are), and no V5 via rule of the kit fits
+       an M6 strap of another width than 0.288 um.
+     - serious
+     - The slice's pins stay 0.288 um wide.
+     - ``grid``, ``drc`` of the slice
+   * - 5.6
+     - Review of section 9.1: cuts every 0.125 um put the M7 pads off the
+       M7 grid, and left no M7 track free across a pin row.
+     - moderate
+     - Cuts every 0.128 um, two M7 tracks apart, leave every second track
+       free. The pads' area below the M7 minimum area is that of the first
+       grid, whose DRC passed.
+     - ``drc`` of the top
+   * - 5.7
+     - Review of section 9.1: electromigration is not stated, and the kit
+       gives no current density limit.
+     - minor
+     - Stated, with the peak densities, as not checked.
+     - none
+   * - 5.8
+     - In shift the hold of ``scan_en`` into the 190 ``ring_clk`` snapshot
+       registers fell under the crossing's hold false path and was not timed
+       in any mode.
+     - moderate
+     - The tester drives both clocks in phase from one source in shift;
+       ``scan_en`` has its budget on both clocks and each reference is timed
+       against its own clock (design specification, section 2.3).
+     - ``slack``, shift mode, of the top
+   * - 5.9
+     - Top mutants 90 (the walk's second push) and 97 (repeated
+       configuration reloads) survived, because the interface specification
+       left the flush time and the reach of a write free.
+     - moderate
+     - The flush time of one slice and the reach of an isolated limit write
+       are bounded (interface specification, sections 6.3 and 7.3) and
+       tested.
+     - runs ``query_end`` and ``credit``; ``mutants`` of the top
+   * - 5.10
+     - The slice carried 3,356 hold buffers, 2,544 of them on scan inputs,
+       and the top 6,189 (4,523), because the chains were stitched by place
+       before the clock tree was built.
+     - moderate
+     - The chains are stitched again along the clock tree ahead of hold
+       repair: 11 and 49 scan input hold buffers remain.
+     - ``make hold-report``; ``make scansim``

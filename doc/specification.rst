@@ -894,50 +894,70 @@ The bump points are given in the integration notes.
 
 The top is fed at bumps of 16 um on a 50 um array for each rail, the VSS array
 offset by 25 um in both directions. The array is the power boundary of the
-block and is not sized with the grid. Each slice draws 55.5 mW, or 79.3 mA on
-each rail at 0.70 V. Sign-off reads a slice through its abstract and takes that
-current at the centre of each M6 supply pin, so the current of a slice runs
-along its pins to the pin centres. In the run of the first grid the worst VSS
-node read 63.6 mV (9.1%), of which 42 mV lay along one 0.288 um M6 pin over the
-15 um from the bump's M9 strap to the pin centre and 16 mV in one M9 strap
-between the feed point and the pin row. The top's own M8 over each pin did not
-share the current, because a single cut every 1 um joined it to the pin.
+block and is not sized with the grid. With the frozen outline the VDD bumps
+lie at x = 25, 75, ... 325 um and y = 25, 75, 125 um, and the VSS bumps at
+x = 50, 100, ... 300 um and y = 50, 100, 150 um. Each slice draws 55.5 mW, or
+79.3 mA on each rail at 0.70 V. Sign-off reads a slice through its abstract
+and takes that current at the centre of each M6 supply pin, which puts the
+centres of all four slices' pins in two columns, at x = 62.56 um (west) and
+288.44 um (east). In the run of the first grid the worst VSS node read
+63.6 mV (9.1%), of which 42 mV lay along one 0.288 um M6 pin over the 15 um
+from the bump's M9 strap to the pin centre and 16 mV in the one M9 strap that
+the bump fed. The top's M8 over each pin carried little, because a single cut
+every 1 um joined it to the pin.
 
-The grid is therefore sized for current along the pins. Each rail's M6 pins of
-the slice lie half the 5.4 um pitch from the other rail's, so that the top
-lays a 1.6 um M8 strap over every pin with 1.1 um to its neighbour. The pins
-keep their 0.288 um width, since wider pins took M6 tracks from the slice's
-own routing (0.576 um pins left 1,589 tracks over 115% at the slice's global
-route, against 400). The stack from M6 to M8 has a V6 and a V7 cut every
-0.125 um along the pin. M9 carries 2.0 um straps at 3.125 um, the rails
-alternating, so that each 16 um bump covers two or three straps of its own
-rail, and a VSS strap lies over the slices' pin centres. The sizes and the
-current that each part carries are given in the following table.
+The grid is therefore sized for current along the pins and into the pin
+centres. Each rail's M6 pins of the slice lie half the 5.4 um pitch from the
+other rail's, so that the top lays a 1.6 um M8 strap over every pin with
+1.1 um to its neighbour. The pins keep their 0.288 um width, since wider pins
+took M6 tracks from the slice's own routing (0.576 um pins left 1,589 tracks
+over 115% at the slice's global route, against 400). The stack from M6 to M8
+has a V6 and a V7 cut every 0.128 um along the pin, two M7 tracks apart. M9
+carries 2.0 um straps at 3.125 um, the rails alternating, and a VSS strap
+lies over each column of pin centres, with a VDD strap 3.125 um off. Each
+16 um bump covers two straps of its own rail, and three where a strap centre
+falls within 0.75 um of the bump centre. The sizes and the current that each
+part carries are given in the following table.
 
 ==========================  ==============================  ==========================  ==========
 Part                        Size                            Current                     Budget
 ==========================  ==============================  ==========================  ==========
-M6 pin of the slice         0.288 um, 1.32 ohm/um,          5.3 mA (VSS, 15 pins),      7 mV with
-                            15 a rail at 5.4 um             5.7 mA (VDD, 14 pins)       the M8
-M8 strap over each pin      1.6 um, 0.25 ohm/um             shares the pin's current    above
-Stack M6 to M8              one V6 and one V7 cut each      5.3 mA a pin, taken within  1.5 mV
-                            0.125 um, 2.05 ohm um           about 2 um of its centre
-M8 to M9 array              2.0 x 1.6 um crossings          under 3 mA each             0.5 mV
-M9 strap                    2.0 um at 3.125 um, 1.25 ohm    79.3 mA a slice from two    3 mV
-                            a square for each rail          or three bumps
-Margin                                                                                  2 mV
+M6 pin of the slice         0.288 um, 1.32 ohm/um,          5.3 mA (VSS, 15 pins),      4 mV with
+                            15 VSS and 14 VDD at 5.4 um     5.7 mA (VDD, 14 pins)       the M8
+M8 strap over each pin      1.6 um, 0.25 ohm/um             84% of the pin's current    above
+                                                            away from its centre
+Stack M6 to M8              one V6 and one V7 cut each      a pin's current, taken      4 mV
+                            0.128 um, 16.4 ohm a pair       within about 1.2 um of its
+                                                            centre
+M8 to M9 array              2.0 x 1.6 um crossings,         up to 5.5 mA where a pin's  0.5 mV
+                            about 250 V8 cuts               centre lies under its strap
+M9 and M8 spreading         2.0 um at 3.125 um, 1.25 ohm    79.3 mA a slice from the    4.5 mV
+                            a square for each rail on M9,   two or three nearest bumps
+                            1.35 on M8
+Margin                                                                                  1 mV
 ==========================  ==============================  ==========================  ==========
 
 The budgets add up to the 14 mV of the top. Along a pin the two layers share
-the current in inverse proportion to their resistance, 0.21 ohm/um together,
-and the half of a pin's 5.3 mA that comes from each side runs at most 16 um
-from the nearest feed point, or about 6 mV. The stack adds the resistance of
-the cuts near the centre, where the whole current of the pin must reach M6. A
-drop analysis of the grid stage with each slice's power at its instance and
-the same bump points gave 11.6 mV on VSS (1.65%) and 11.6 mV on VDD (1.66%);
-the same analysis of the first grid gave the sign-off run's 9.08% and 5.99%.
-The top's own cells add little at the slices' pin centres. The routed result
-is recorded in the runs.
+the current in inverse proportion to their resistance, 0.21 ohm/um together.
+A pin is fed from the M9 strap over its centre, or for VDD from the one
+3.125 um off, so the whole current of a VDD pin runs at most 3.1 um, or
+5.7 mA x 0.21 ohm/um x 3.1 um = 3.7 mV. The current moves from M8 into M6
+within lambda = 1 / sqrt(g (r6 + r8)) = 1.16 um of the centre, where
+g = 1 / (16.4 ohm x 0.128 um) per um, and the whole current then runs in
+M6, which adds (I / 2) r6^2 / (r6 + r8) lambda, or 3.7 mV for VDD. The
+spreading from the bumps to the pin centres in the two orthogonal meshes is
+not derived by hand; the drop analysis of the grid stage stands for it, with
+each slice's power at its instance, each staging SRAM's at 6.3 mW and the
+same bump points, run by the same solver version as sign-off. That analysis
+read the sign-off run's 9.08% and 5.99% on the first grid, and 1.65% on VSS
+and 1.66% on VDD on this one before routing; on the routed top (layout of
+commit d6a8503) it read 1.68% (11.7 mV) on VSS and 1.73% (12.1 mV) on VDD.
+The top's own cells were left out of that analysis. Sign-off's figure is
+recorded in the runs.
+
+The kit gives no current density limit, so electromigration is not checked.
+The highest densities are at the pin centres, about 10 mA per um of M6 width
+and about 0.3 mA per V6 and V7 cut.
 
 10. Library and threshold voltages
 ==================================
