@@ -40,3 +40,5 @@ hold-s0,2026-12-23,40fec44,pagg_slice,10_eco,0.0,0.0,9.8,0,0,5590.7,layout of 40
 hold-s1,2026-12-23,40fec44+wip,pagg_slice,10_eco,0.0,0.0,6.4,0,0,5442.5,scan chains stitched again along the clock tree: 841 hold buffers with 11 on scan inputs; 22158 cells; setup +165.3 ps; sign-off timing group passes (setup +167.7 ps; hold +4.0 ps)
 hold-t0,2026-12-23,40fec44,pagg_top,10_eco,0.0,0.0,6.7,432,0,51001.2,layout of 40fec44 rebuilt: 6189 hold buffers with 4523 on scan inputs and 1430 on port registers; setup +32.3 ps
 hold-t1,2026-12-23,40fec44+wip,pagg_top,10_eco,0.0,0.0,8.9,447,0,50724.1,scan chains stitched again along the clock tree: 1342 hold buffers with 49 on scan inputs; 46263 cells; setup +95.1 ps; sign-off timing group passes (setup +109.5 ps; hold +8.6 ps)
+grid-s8,2026-12-23,d6a8503,pagg_slice,10_eco,0.0,0.0,8.6,21,0,5559.1,rails' M6 pins half a pitch apart (0.288 um); setup +162.2 ps; sign-off power and ir alone: 55.5 mW; drop 0.70% VSS and 0.27% VDD
+grid-t8,2026-12-23,d6a8503,pagg_top,10_eco,0.0,0.0,6.2,394,0,50915.8,1.6 um M8 over every slice pin with a cut every 0.128 um; M9 2.0 um every 3.125 um; setup +91.7 ps; shift +844.0 ps; grid-stage solver with the slices' power at the bumps: 1.68% VSS and 1.73% VDD
