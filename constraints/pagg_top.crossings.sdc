@@ -28,8 +28,13 @@ set ring_snapshot [get_cells -hierarchical {*snapshot_q[*}]
 # with its data held on the sending side and taken under the synchronized
 # request. The two clocks are asynchronous, so each crossing is bounded to
 # one core period, the shorter one, which keeps every bit of a held word
-# ahead of its request. Hold does not apply across the two clocks.
+# ahead of its request. Hold does not apply across the two clocks, except
+# into the snapshot registers in shift, where one source drives both.
 set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [concat $first_stages $core_copies] 1250
 set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [concat $first_stages $ring_snapshot] 1250
 set_false_path -hold -from [get_clocks ring_clk] -to [concat $first_stages $core_copies]
-set_false_path -hold -from [get_clocks core_clk] -to [concat $first_stages $ring_snapshot]
+if {[info exists shift_mode] && $shift_mode} {
+  set_false_path -hold -from [get_clocks core_clk] -to $first_stages
+} else {
+  set_false_path -hold -from [get_clocks core_clk] -to [concat $first_stages $ring_snapshot]
+}

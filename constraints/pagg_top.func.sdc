@@ -75,4 +75,5 @@ set_output_delay {*}$ring -max 4000 [get_ports {scan_out[20]}]
 # -----------------------------------------------------------------------------
 # Resets and crossings
 # -----------------------------------------------------------------------------
+set shift_mode 0
 source [file join [file dirname [info script]] pagg_top.crossings.sdc]

@@ -51,18 +51,13 @@ set_output_delay {*}$ring -max 4000 $ring_outputs
 # -----------------------------------------------------------------------------
 # Resets and crossings
 # -----------------------------------------------------------------------------
+# In shift the tester drives both clock pins in phase from one source, so
+# the paths into the ring_clk snapshot registers keep their hold check here
+# (the crossings file cuts it in functional mode only).
+set shift_mode 1
 source [file join [file dirname [info script]] pagg_top.crossings.sdc]
 
-# -----------------------------------------------------------------------------
-# Scan enable into the ring_clk domain
-# -----------------------------------------------------------------------------
-# In shift the tester drives both clock pins in phase from one source and
-# sets scan_en up to that source, so scan_en arrives at the same budget on
-# ring_clk as well. Its paths into the registers of each clock are timed for
-# setup and hold against the reference of that clock. The other reference of
-# the same edge is cut, where the crossings' bound would otherwise judge a
-# scan enable edge as a handshake.
-set_input_delay {*}$ring -min    0 -add_delay [get_ports scan_en]
-set_input_delay {*}$ring -max 4000 -add_delay [get_ports scan_en]
-set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
-set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
+# scan_en is set up to the tester's shift edge that clocks both domains, so
+# its paths to the snapshot registers are held to the shift period and not
+# to the crossing bound above.
+set_max_delay 10000 -from [get_ports scan_en] -to $ring_snapshot

@@ -127,7 +127,10 @@ set cts(macro_masters)       fakeram_256x128
 set cts(macro_buffer)        BUFx12f_ASAP7_75t_R
 set cts(macro_lead)          0
 set cts(setup_margin)        0
-set cts(hold_margin)         6
+# Flat timing takes the port budgets from the mean arrival of every register,
+# the slices' among them, 6 ps earlier than the top's own mean, and read a
+# port register's hold at -1.8 ps with a margin of 6 ps here
+set cts(hold_margin)         12
 set cts(hold_buffer_percent) 40
 
 # -----------------------------------------------------------------------------
@@ -160,7 +163,7 @@ set route(fill_masters)      {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_AS
 # clean in 13 minutes
 set eco(setup_margin)        0
 set eco(repair_setup)        0
-set eco(hold_margin)         6
+set eco(hold_margin)         12
 set eco(slew_margin)         30
 set eco(case_ports)          {scan_en 0}
 set eco(rounds)              2
