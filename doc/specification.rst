@@ -137,11 +137,13 @@ reach ``ring_clk`` registers and have only ``core_clk`` as their clock.
 
 In ``shift`` the tester drives ``core_clk`` and ``ring_clk`` in phase from one
 100 MHz source, and sets ``scan_en`` and every ``scan_in`` up to that source.
-The shift constraints therefore give ``scan_en`` its 40% budget on both
-clocks, and its paths into ``ring_clk`` registers, the 190 snapshot registers
-among them, have setup and hold checks against ``ring_clk``. Every scan chain
-runs on one clock, so every scan path and every path from ``scan_en`` has a
-setup and a hold check in ``shift``.
+``scan_en`` keeps its 40% budget on ``core_clk``, and its paths into
+``ring_clk`` registers are timed from ``core_clk`` to ``ring_clk`` at the shift
+period for setup and hold. The crossing's hold cut into the 190 snapshot
+registers applies in ``func`` only, and their setup from ``scan_en`` is held to
+the 10 ns period in place of the crossing bound. Every scan chain runs on one
+clock, so every scan path and every path from ``scan_en`` has a setup and a
+hold check in ``shift``.
 
 2.4 Scan
 --------
