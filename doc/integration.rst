@@ -133,12 +133,14 @@ from the hand-off LEFs.
 ==============  =====  ==============  =========  ==========  =============
 Level           Layer  Direction       Width      Pitch       Straps a rail
 ==============  =====  ==============  =========  ==========  =============
-``pagg_slice``  M6     horizontal      0.288 um   5.4 um      15
-``pagg_top``    M9     vertical        1.6 um     10.8 um     32
+``pagg_slice``  M6     horizontal      0.288 um   5.4 um      15 VSS, 14 VDD
+``pagg_top``    M9     vertical        2.0 um     6.25 um     55
 ==============  =====  ==============  =========  ==========  =============
 
-The top lays M8 straps on the slices' M6 pins and joins them through via
-stacks. The package must feed VDD and VSS on the top's M9 straps.
+Each rail's M6 pins of the slice lie half the 5.4 um pitch from the other
+rail's. The top lays a 1.6 um M8 strap over every slice pin and joins it
+with a V6 and a V7 cut every 0.128 um. The package must feed VDD and VSS on
+the top's M9 straps.
 
 4.2 Drop budget and bumps
 -------------------------
@@ -150,20 +152,23 @@ typical corner's 0.70 V, where sign-off takes the power.
 ==============  =====  ======  ===================================================
 Level           Limit  At TT   Measured
 ==============  =====  ======  ===================================================
-``pagg_slice``  1.0%   7 mV    0.60% on VSS (run signoff-s12)
-``pagg_top``    2.0%   14 mV   9.09% on VSS, 5.99% on VDD (run signoff-t17), open
+``pagg_slice``  1.0%   7 mV    0.74% on VSS, 0.28% on VDD over its pins (run close-2)
+``pagg_top``    2.0%   14 mV   1.67% on VSS, 1.72% on VDD at the bumps (run close-2)
 ==============  =====  ======  ===================================================
 
 The top's grid was sized for a bump of 16 um on a 50 um array for each rail.
 The VDD bumps are centred at (25 + 50i, 25 + 50j) um and the VSS bumps at
 (50 + 50i, 50 + 50j) um from the die's lower left corner. Sign-off feeds each
-rail at points 4 um apart on the M9 straps under its bumps, 187 points on VDD
-and 120 on VSS. The package's bump map is not yet fixed, and the drop figures
-hold for this arrangement only.
+rail at points 4 um apart on the M9 straps under its bumps, 238 points on VDD
+and 285 on VSS. This bump array is the power boundary of the block: the
+package's bump map must be at least as dense, and the drop figures hold for
+this arrangement only. The top's figure counts each slice's current as the
+sign-off command takes it, at the centres of the slice's pins, and the
+slice's own figure comes on top of it within the 3% of each rail.
 
 The grid was sized for about 6.3 mW a way SRAM (design specification,
-section 9). The workload at TT takes 55.5 mW a slice (run signoff-s12) and
-248.0 mW for the top with its four slices (run signoff-t17).
+section 9). The workload at TT takes 55.5 mW a slice and 247.8 mW for the
+top with its four slices (run close-2).
 
 5. Clocks and test
 ==================
@@ -179,7 +184,9 @@ Mode       ``core_clk``            ``ring_clk``            ``scan_en``
 
 In shift mode the tester drives ``core_clk`` and ``ring_clk`` in phase from
 one source at 100 MHz, and ``scan_en`` is set up to that source. Every port
-then has 40% of the 10 ns period outside the block. The ``func`` port budgets
+then has 40% of the 10 ns period outside the block. The paths from
+``scan_en`` into ``ring_clk`` registers are timed for setup and hold on that
+condition only. The ``func`` port budgets
 are those of the design specification, section 8.3. Both clocks enter on the
 west edge.
 
@@ -261,11 +268,11 @@ given in the following table.
 ====================================  ================  =================  =================
 Figure                                ``pagg_slice``    ``pagg_top``       Flat
 ====================================  ================  =================  =================
-Setup slack, ``func``, SS             +153.4 ps         +50.3 ps           +50.2 ps
-Hold slack, FF                        +8.6 ps           +6.2 ps            +1.3 ps
-Setup slack, ``shift``, SS            passed            passed             +700.5 ps
-Run                                   signoff-s12       signoff-t17        flat timing of
-                                                                           both runs
+Setup slack, ``func``, SS             +165.3 ps         +145.0 ps          +145.0 ps
+Hold slack, FF                        +11.4 ps          +12.5 ps           +11.4 ps
+Setup slack, ``shift``, SS            passed            +938.9 ps          +763.8 ps
+Run                                   close-2           close-2            flat timing of
+                                                                           close-2
 ====================================  ================  =================  =================
 
 The top's Liberty leaves out the paths inside the slices, which only flat
@@ -276,11 +283,10 @@ timing covers.
 
 The following items are not signed off or not checked.
 
-- The top's static drop fails its 2.0% limit at the bump feeds of section
-  4.2, worst at the centre of a slice. It stands on the pending list.
-- In shift mode the hold of ``scan_en`` into the 190 ``ring_clk`` snapshot
-  registers of the top is not timed. It falls under the hold false path of
-  their crossing.
+- Both levels gave SIGNOFF PASS in run close-2 (commit 9ad5d03), and the
+  pending list is empty. Release 1.0 has not been run.
+- Electromigration is not checked, because the kit gives no current density
+  limit (design specification, section 9.1).
 - The hand-off check compares pins, directions, ports and contents. It does
   not compare the Liberty's delays with flat timing, nor the LEF's
   obstructions with the wires beneath them.

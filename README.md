@@ -13,64 +13,57 @@ hardened slice partitions (`pagg_slice`) inside the top (`pagg_top`).
 
 ## Status
 
-Not signed off. The slice partition is signed off; the top is not. The
-figures below come from the layouts of commit 68ba53d (top) and 3337efd
-(slice, unchanged since), made on 2026-12-23. The RTL is frozen at commit
-b8205c0 (specification, section 7.5).
+Signed off: one run gave SIGNOFF PASS at both levels, and the project's own checks passed. The figures below come from one
+`make signoff` run from a clean checkout of commit 9ad5d03 (run close-2,
+2026-12-23, 68 minutes), recorded in `runs/signoff.csv` and
+`runs/2026-12-23-closing-run.rst`. The RTL is frozen at commit b8205c0
+(specification, section 7.5).
 
 - **Closed:** specification, interface specification, review table and
   integration notes; reference model and both protocol models; the RTL at
   full size (`IQ_DEPTH` 12), frozen, with the die areas stated; the
-  self-checking testbench (twelve runs, 3.573 rows per cycle); both levels
-  placed, routed and streamed to GDS by make, with hand-off views
-  (`make handoff`); **SIGNOFF PASS** for `pagg_slice` in a whole sign-off run
-  (27 checks, recorded in `runs/signoff.csv`); flat timing, the four-state
-  and scan shift simulations, equivalence of both routed netlists, and the
-  cell, outline and floorplan checks all pass.
-- **Open:** the top's whole sign-off run passed 28 checks, the slice's
-  level check among them, and failed only the static drop, which is 9.09% on VSS and 5.99% on VDD against 2.0%, with the rails
-  fed at bumps of 16 um on a 50 um array each (see below and
-  `signoff/pending`). The bump map of the package is not fixed.
-- Top mutants 90 and 97 survive. Each changes only timing that the interface
-  specification leaves free (the rate of a flush walk, and how often the
-  configuration is copied to the core), so no test written from the
-  specification catches them.
-- In shift mode the hold of `scan_en` into the 190 `ring_clk` snapshot
-  registers is not timed; it falls under the crossing's hold false path.
+  self-checking testbench (twelve runs, 3.573 rows per cycle, flush and
+  configuration latencies bounded); both levels placed, routed and streamed
+  to GDS by make, with hand-off views checked against their layouts
+  (`make handoff`); **SIGNOFF PASS** for `pagg_slice` (28 checks); **SIGNOFF PASS** for `pagg_top` (29 checks, the slice's level check among them); the project's own checks
+  (flat timing in both modes at SS and FF, the four-state reset and scan shift simulations, equivalence of both routed netlists, and the cell, RVT, outline, channel and floorplan checks; 10 of 10 steps of `make signoff` passed).
+- **Open:** nothing in `signoff/pending`. Electromigration is not checked, because the kit gives no current density limit (specification, section 9.1). The drop at the top holds for the bump array assumed in the specification (16 um bumps on a 50 um array for each rail).
+- Release 1.0 (`signoff run --release` at each level) has not been run.
 
 ## Targets and measured results
 
 The following table compares the specification's targets with the measured
-results. "slice run" is the whole sign-off run of `pagg_slice` on commit
-3337efd and "top run" that of `pagg_top` on commit 68ba53d; both are
-recorded in `runs/signoff.csv` and described in
-`runs/2026-12-23-scan-enable-and-eco.rst`. "flat" is `make flat-timing` on
-the netlists and parasitics of those two runs.
+results of run close-2 on commit 9ad5d03. "flat" is `make flat-timing` on
+the netlists and parasitics of that run.
 
 | Target | Limit | pagg_slice | pagg_top |
 |---|---|---|---|
-| Setup at SS, func, 1.25 ns, 5% OCV | slack >= 0 | +153.4 ps (slice run) | +50.3 ps (top run); +50.2 ps flat |
-| Hold at FF | slack >= 0 | +8.6 ps (slice run) | +6.2 ps (top run); +1.3 ps flat |
-| Shift mode, 10 ns | slack >= 0 | passed (slice run) | passed (top run); +700.5 ps flat |
-| Clocks, constraints, exceptions, crossings | sign-off checks | pass (slice run) | pass (top run) |
+| Setup at SS, func, 1.25 ns, 5% OCV | slack >= 0 | +165.3 ps | +145.0 ps; +145.0 ps flat |
+| Hold at FF | slack >= 0 | +11.4 ps | +12.5 ps; +11.4 ps flat |
+| Shift mode, 10 ns | slack >= 0 | passed | +938.9 ps; +763.8 ps flat |
+| Clocks, constraints, exceptions, crossings | sign-off checks | pass | pass |
 | Throughput, sustained workload | >= 3.5 rows/cycle | 3.573 (bench run `workload`) | same bench |
 | Synthesized cells | <= 1.5 x `cells` | 17,187 of 63,000 | 35,528 of 45,000 |
-| Static IR drop | 1.0% slice, 2.0% top | 0.60% (slice run) | **9.09% VSS, 5.99% VDD** at bumps (top run) |
-| DRC, LVS, routing | clean | pass (slice run; DRC on 36 of 104 windows) | pass (top run; DRC on 130 of 648 windows) |
+| Static IR drop | 1.0% slice, 2.0% top | 0.74% VSS, 0.28% VDD over its pins | 1.72% VDD (12.1 mV), 1.67% VSS, at 16 um bumps on a 50 um array each |
+| DRC, LVS, routing | clean | pass (DRC on 36 of 104 windows) | pass (DRC on 130 of 648 windows) |
 | No SLVT cell at any level | none | none (`make check-cells`) | none (`make check-cells`) |
-| RVT share of standard cells | >= 30% | 98.8% (`make check-cells`) | 93.0% (`make check-cells`) |
+| RVT share of standard cells | >= 30% | 98.2% (`make check-cells`) | 95.1% (`make check-cells`) |
 | Starting utilization | 54% | 53.6% | 54.0% (core less the slices) |
 | Outline | top 2:1, long side south | 120.798 x 79.650 um | 351.0 x 175.5 um |
 | Channels between slices | <= 12 um | | 11.55 um (`make check-cells`) |
-| Coverage (lines, branches) | >= 90% | 99.3%, 99.2% (slice run) | 99.5%, 99.2% (top run) |
-| Mutants caught | 26 of 30, 14 of 20 | 30, 20 (slice run) | 30, 18 (top run) |
-| Power, workload at TT | | 55.5 mW (slice run) | 248.0 mW with the slices (top run) |
+| Coverage (lines, branches) | >= 90% | 99.3%, 99.2% | 99.5%, 99.2% |
+| Mutants caught | 26 of 30, 14 of 20 | 30, 20 | 30, 20 |
+| Power, workload at TT | | 55.5 mW | 247.8 mW with the slices |
 
-The top's drop is worst at the centre of each slice, where the sign-off
-solver sinks the slice's whole power at one node of its M6 pins. The top's
-own cells read at most 1.27% on VSS and 0.47% on VDD on the same feeds, and
-the same layout fed over its 32 M9 pin shapes read 0.71%. A denser M8 and
-M9 mesh and a bump map with bumps over the slices are the next steps.
+The top's grid lays a 1.6 um M8 strap with a cut every 0.128 um over every
+supply pin of the slices, whose two rails' pins now lie half a pitch apart,
+and M9 straps of 2.0 um every 3.125 um (specification, section 9.1). The
+first grid read 9.09% at the same bumps, because sign-off takes each
+slice's current at its pin centres and that current ran along one narrow
+pin (`runs/2026-12-23-top-static-drop.rst`). The scan chains are stitched
+again along the clock tree, which took the scan-input hold buffers from
+2,544 to 11 in the slice and from 4,523 to 49 at the top
+(`runs/2026-12-23-hold-buffers.rst`).
 
 ## Documents
 
