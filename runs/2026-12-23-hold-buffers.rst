@@ -158,3 +158,28 @@ Port registers are now the largest class at both levels and are left to
 the input budget. The remaining padded scan links (7 in the slice, 56 at
 the top) were not examined. Synthesis leaves 4 delay cells in the slice and
 5 at the top that drive nothing, which the report lists.
+
+Closing run
+-----------
+
+``make hold-report`` on the layouts of the closing run close-2 (commit
+9ad5d03, with the new top grid, the moved slice pins, and the top's hold
+margin raised from 6 to 12 ps for flat timing) gave the counts in the
+following table.
+
+=====================  ==========  ==========
+Class                  slice       top
+=====================  ==========  ==========
+Scan input             34          318
+Port register          816         547
+SRAM pin               264         25
+Functional             267         373
+Total                  1,381       1,263
+Cells                  22,622      46,046
+=====================  ==========  ==========
+
+The top's larger margin brought back 269 scan input buffers. The slice's
+total rose from 841 (run s1) to 1,381 on the same settings; its port
+registers took most of it, and the cause was not separated from the moved
+supply pins and the new views. Both levels stay well under the 3,356 and
+6,189 of runs s0 and t0.
