@@ -92,10 +92,11 @@ levels.
 | `make library` | restricted RVT and LVT library from the installed kit |
 | `make synth` | synthesis of both levels |
 | `make layout-gds` | both levels from floorplan to GDS |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC and pin order of each level |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC and pin order of each level, checked against the layout |
 | `make sim` | the testbench's twelve runs |
 | `make model` | the protocol models (outside CI; needs the Debian package rumur) |
 | `make flat-timing` | timing of the whole design, both modes, SS and FF |
+| `make hold-report` | hold buffers of each routed level by endpoint class |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command at each level, then the project's own checks |
 
 The project needs the machine's installed sign-off command (`signoff`), the
