@@ -25,7 +25,7 @@ Signed off: one run gave SIGNOFF PASS at both levels, and the project's own chec
   self-checking testbench (twelve runs, 3.573 rows per cycle, flush and
   configuration latencies bounded); both levels placed, routed and streamed
   to GDS by make, with hand-off views checked against their layouts
-  (`make handoff`); **SIGNOFF PASS** for `pagg_slice` (28 checks); **SIGNOFF PASS** for `pagg_top` (29 checks, the slice's level check among them); the project's own checks
+  (`make handoff`, last run on the layouts before close-2); **SIGNOFF PASS** for `pagg_slice` (28 checks); **SIGNOFF PASS** for `pagg_top` (29 checks, the slice's level check among them); the project's own checks
   (flat timing in both modes at SS and FF, the four-state reset and scan shift simulations, equivalence of both routed netlists, and the cell, RVT, outline, channel and floorplan checks; 10 of 10 steps of `make signoff` passed).
 - **Open:** nothing in `signoff/pending`. Electromigration is not checked, because the kit gives no current density limit (specification, section 9.1). The drop at the top holds for the bump array assumed in the specification (16 um bumps on a 50 um array for each rail).
 - Release 1.0 (`signoff run --release` at each level) has not been run.
