@@ -1,7 +1,8 @@
 # =============================================================================
 # pagg_common.sdc    Margins, drivers and loads of both levels
 # =============================================================================
-# Sourced by every mode file once its clocks and case analysis are set.
+# Sourced by every mode file once its clocks are created. Times in ps,
+# capacitances in fF.
 
 # -----------------------------------------------------------------------------
 # Margins

@@ -32,7 +32,9 @@ set_output_delay {*}$core -max 5000 $outputs
 # Reset
 # -----------------------------------------------------------------------------
 # core_rst_n is asynchronous at the pin and feeds only the first stage of the
-# reset synchronizer. It is bounded to one core period in place of a port
-# budget, with no hold check, because the synchronizer resolves a late edge.
+# reset synchronizer. It keeps the functional bound of one 1250 ps period in
+# place of a port budget. Hold is not checked, because the pin has no timing
+# relation to the clock and the second stage resolves a metastable first
+# stage.
 set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] 1250
 set_false_path -hold -from [get_ports core_rst_n]

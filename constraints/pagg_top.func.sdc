@@ -38,9 +38,7 @@ set_output_delay {*}$core -max 500 [get_ports {msg_valid msg_data[*] msg_first m
 set_input_delay  {*}$core -min   0 [get_ports {credit_valid credit_count[*]}]
 set_input_delay  {*}$core -max 625 [get_ports {credit_valid credit_count[*]}]
 
-# Scan chains 0 to 19 and the enable, at 40% of the period. The enable also
-# reaches ring_clk registers once chain 20 is stitched, and has core_clk as
-# its only clock, so those paths are timed from core_clk.
+# Scan chains 0 to 19 and the enable, at 40% of the period
 set core_scan_in  [get_ports {scan_en scan_in[*]}]
 set core_scan_out [get_ports {scan_out[*]}]
 set core_scan_in  [delete_from_list $core_scan_in  [get_ports {scan_in[20]}]]

@@ -9,8 +9,6 @@
 create_clock -name core_clk -period 10000 [get_ports core_clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 
-# scan_en is left free, so that its edges into and out of a shift are timed
-# here at the shift clock. Functional mode holds it at 0.
 source [file join [file dirname [info script]] pagg_common.sdc]
 
 # The staging SRAMs have a typical view only, so they take twice the derate
@@ -22,7 +20,9 @@ source /opt/signoff/sdc.tcl
 # -----------------------------------------------------------------------------
 # Ports on core_clk
 # -----------------------------------------------------------------------------
-# Every port at 40% of the period
+# Every port at 40% of the period. scan_en is left free here, so that its
+# edges into and out of a shift are timed at the shift clock, and it has
+# core_clk as its only clock. Functional mode holds it at 0.
 set core [at_mean_arrival core_clk]
 
 set core_inputs  [get_ports {row_valid row_data[*] msg_ready credit_valid credit_count[*] scan_en scan_in[*]}]
