@@ -1,5 +1,5 @@
 # =============================================================================
-# Makefile    Library, synthesis and the fragments of each area
+# Makefile    Library, synthesis and the make files of each step
 # =============================================================================
 
 .DEFAULT_GOAL := all
@@ -43,8 +43,8 @@ $(LIBRARY)/manifest.txt: $(LIBRARY)/inputs.sha256
 # Synthesis
 # -----------------------------------------------------------------------------
 # Committed RTL only, packages first. The top keeps each slice as a hardened
-# block and builds its own units apart, which gives far fewer cells at the
-# same slack (tools/README.rst, section 4).
+# block and builds its own units apart, which gives far fewer cells than a
+# flat top at no cost in slack (rukwa-pagg tools, section 4.2).
 RTL          = $(shell git ls-files 'rtl/*.sv')
 RTL_ORDERED  = $(filter %_pkg.sv,$(RTL)) $(filter-out %_pkg.sv,$(RTL))
 SDC          = $(shell git ls-files 'constraints/*.sdc')

@@ -1,5 +1,5 @@
 # =============================================================================
-# abstract.tcl    LEF and one corner's timing view of a routed level
+# abstract.tcl    Abstract and one corner's timing view
 # =============================================================================
 
 source flow/stage.tcl

@@ -12,8 +12,8 @@ load_stage 5_place
 unset_dont_use [get_lib_cells $cts(hold_cells)]
 hook setup
 
-# A buffer on every port, as sign-off asks; the clock port gets the root
-# of its tree instead. The scan enable was held from the placer's buffers
+# A buffer on every port, as sign-off asks, except the clock port, which
+# gets the root of its tree. The scan enable was held from the placer's buffers
 # until its own tree stood, and is free for repair from here on.
 unset_dont_touch [get_nets $scan(enable)]
 buffer_ports -inputs -buffer_cell $cts(input_buffer)

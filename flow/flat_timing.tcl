@@ -6,7 +6,6 @@ set corner  $::env(CORNER)
 set mode    $::env(MODE)
 set library $::env(LIBRARY)
 set prefix  $::env(REPORT)
-set slices  {u_slice0 u_slice1 u_slice2 u_slice3}
 
 foreach name {TOP_NETLIST SLICE_NETLIST TOP_SPEF SLICE_SPEF SDC} {
   if {![file readable $::env($name)]} {
@@ -43,10 +42,12 @@ foreach cell [get_cells -hierarchical *] {
 if {[llength $unbound]} {
   error "flat: [llength $unbound] cells without Liberty, first [lindex $unbound 0]"
 }
-foreach slice $slices {
-  if {[get_property [get_cells $slice] ref_name] ne "pagg_slice"} {
-    error "flat: $slice is not a pagg_slice"
-  }
+set slices {}
+foreach cell [get_cells -filter "ref_name == pagg_slice" *] {
+  lappend slices [get_full_name $cell]
+}
+if {[llength $slices] != 4} {
+  error "flat: [llength $slices] slices found, 4 expected"
 }
 
 # -----------------------------------------------------------------------------

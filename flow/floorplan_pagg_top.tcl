@@ -44,7 +44,7 @@ proc greatest_divisor {a b} {
 # edge faces the spine. A plain channel runs between the slices of each
 # column, and a free strip beside each pin edge.
 proc place_blocks {} {
-  global floorplan geometry
+  global floorplan
   lassign [core_box] core_llx core_lly core_urx core_ury
   lassign [slice_size] width height
   set slices [instances_of $floorplan(block_master)]
@@ -107,9 +107,9 @@ proc place_blocks {} {
   keep_out $west $bottom [expr {$east + $pair}] $core_ury
 
   # Every wire to a pair's pins enters its channel from below, and global
-  # routing overflowed under the channels' mouths with cells packed there:
-  # soft keep-outs thin the placer's cells out there, and repair buffers
-  # may still use them
+  # routing overflowed under the channels' mouths with cells packed there.
+  # Soft keep-outs thin out the placer's cells there, and repair buffers
+  # may still use them.
   foreach left [list $west $east] {
     set mouth_llx [expr {$left + $ram_width - $floorplan(ram_halo)}]
     set mouth_urx [expr {$left + $ram_width + $floorplan(ram_channel) + $floorplan(ram_halo)}]
@@ -134,7 +134,7 @@ proc place_blocks {} {
 # The south pins lie under the spine and the west pins in the west channel,
 # since a top wire can cross a slice only on M7 and cannot turn over it.
 proc place_level_pins {} {
-  global floorplan geometry
+  global floorplan
   lassign [core_box] core_llx core_lly core_urx core_ury
   lassign [slice_size] width height
   set spans [dict create \

@@ -1,8 +1,8 @@
 # =============================================================================
-# gds.py    GDS of a routed level from its DEF and the cells' layouts
+# gds.py    GDS of a routed level with the cells' layouts
 # =============================================================================
 """Run as: klayout -zz -rd def=DEF -rd out=GDS -rd lyt=LYT -rd lefs="A B"
-   -rd cells="GDS ..." -rd empty="REGEX" -r flow/gds.py"""
+   -rd cells="GDS ..." -rd empty="REGEX" -rd top=CELL -r flow/gds.py"""
 
 import re
 

@@ -1,5 +1,5 @@
 # =============================================================================
-# grid_pagg_top.tcl    Top grid on M8 and M9, stacked down to the slices
+# grid_pagg_top.tcl    Top M8 and M9 grid, stacked down to the slices
 # =============================================================================
 
 # Core rails, M5 straps and the M8 and M9 mesh, pins on M9 for the bumps

@@ -1,5 +1,5 @@
 # =============================================================================
-# image.tcl    Picture of a placed level
+# image.tcl    Picture of a placed or routed level
 # =============================================================================
 
 set library $::env(LIBRARY)

@@ -1,5 +1,5 @@
 # =============================================================================
-# layout.mk    Floorplan, power grid, scan and placement of both levels
+# layout.mk    Layout of both levels, from netlist to hand-off
 # =============================================================================
 
 LAYOUT         = $(BUILD)/pnr
@@ -11,7 +11,7 @@ IMAGES         = doc/images
 RESOLUTION_pagg_slice = 0.2
 RESOLUTION_pagg_top   = 0.22
 
-.PHONY: layout layout-slice layout-top layout-ir ci-place layout-images check-floorplan
+.PHONY: layout layout-slice layout-top ci-place layout-images check-floorplan
 
 layout: layout-slice layout-top
 layout-slice: $(LAYOUT)/pagg_slice/final.gds $(LAYOUT)/pagg_slice/pagg_slice.lef
@@ -34,7 +34,7 @@ BLOCK_LEFS_pagg_slice =
 BLOCK_LIBS_pagg_slice =
 BLOCK_LEFS_pagg_top   = $(LAYOUT)/pagg_slice/pagg_slice.lef
 BLOCK_LIBS_pagg_top   = $(addprefix $(LAYOUT)/pagg_slice/pagg_slice_,SS.lib TT.lib FF.lib)
-EXTRA_INPUTS_pagg_top = flow/pagg_top.pins
+EXTRA_INPUTS_pagg_top = flow/pagg_top.pins flow/settings/pagg_slice.tcl
 EXTRA_GRID_INPUTS_pagg_top = flow/settings/pagg_slice.tcl
 
 PNR_HOOKS ?=

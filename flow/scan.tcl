@@ -1,5 +1,5 @@
 # =============================================================================
-# scan.tcl    Scan flop swap, stitching by place and scan enable tree
+# scan.tcl    Scan swap, stitching by place and enable tree
 # =============================================================================
 
 # Plain flop masters and their scan twins of the same threshold

@@ -250,7 +250,7 @@ proc clock_root {clock} {
 # -----------------------------------------------------------------------------
 # Stitch again
 # -----------------------------------------------------------------------------
-# A port's driver may be held against repair; it is freed for the move
+# A port's driver held against repair is freed for the move, then held again
 proc move_tail {tail net} {
   set held 0
   if {[string match *dbITerm $tail]} {

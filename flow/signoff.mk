@@ -135,8 +135,8 @@ check-cells-selftest:
 # Bump points
 # -----------------------------------------------------------------------------
 # The top's feed points in its sign-off configuration follow its M9 straps.
-# bump-sources writes them after a change of the grid; the check fails when
-# they no longer match the routed top.
+# bump-sources writes them after a change of the grid, and
+# check-bump-sources fails when they no longer match the routed top.
 bump-sources: $(LAYOUT)/pagg_top/10_eco.odb
 	$(PYTHON) scripts/bump_sources.py $(LAYOUT)/pagg_top/final.def --toml signoff/pagg_top.toml
 
@@ -166,8 +166,8 @@ define signoff_step
 endef
 
 # A level passes only with the verdict SIGNOFF PASS, since OPEN and
-# PARTIAL exit 0 as well
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv from a closing run
+# PARTIAL exit 0 as well. SIGNOFF_FLAGS=--record renews runs/signoff.csv
+# from a closing run.
 SIGNOFF_FLAGS ?=
 signoff_level = $(call signoff_step,signoff-$(2),signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS),\
     tail -n 1 $(SIGNOFF_LOGS)/signoff-$(2).log | grep -q '^SIGNOFF PASS')

@@ -13,8 +13,8 @@ if {[info exists ::env(CORNER)] && $::env(CORNER) ne ""} {
 
 set_thread_count $::env(THREADS)
 
-# A stage calls hook NAME at fixed points; a file named by PNR_HOOKS may
-# define pnr_hook_NAME to act there.
+# A stage calls hook NAME at fixed points, where a file named by PNR_HOOKS
+# may define pnr_hook_NAME to act.
 proc hook {name} {
   if {[info commands pnr_hook_$name] ne ""} {
     pnr_hook_$name
@@ -369,13 +369,6 @@ proc microns {value} {
 
 proc dbu {value} {
   expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}
-}
-
-proc read_text_file {file} {
-  set handle [open $file]
-  set text [read $handle]
-  close $handle
-  return $text
 }
 
 proc find_site {name} {

@@ -39,7 +39,7 @@ step signoff-top   signoff run signoff/pagg_top.toml   -j 8 --only lock,design,b
 # Reference model
 step model         python3 model/test_model.py
 
-# Library, synthesis and the slice through global placement
+# Synthesis and the slice through global placement
 step synth         make synth-slice synth-top
 step place-slice   make ci-place
 

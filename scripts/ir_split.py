@@ -118,7 +118,7 @@ def place_rect(rect, origin, size, orient):
 
 
 # -----------------------------------------------------------------------------
-# Network
+# Main
 # -----------------------------------------------------------------------------
 def main():
     parser = argparse.ArgumentParser(description="split a sign-off run's static drop along its main current path")

@@ -50,7 +50,7 @@ name = "shift"
 sdc  = ["constraints/pagg_slice.shift.sdc"]
 
 # -----------------------------------------------------------------------------
-# Port budgets: half the period each way, as the specification states
+# Port budgets, 50% in func and 40% in shift
 # -----------------------------------------------------------------------------
 [[timing.port]]
 name       = ["*"]

@@ -49,7 +49,7 @@ set pdn(m5_spacing)          0.072
 set pdn(m5_pitch)            2.16
 set pdn(m5_offset)           0.3
 # Each rail's M6 pins lie half a pitch from the other rail's, so that the top
-# can lay a wide M8 strap with a full stack over every pin
+# can lay a wide M8 strap over every pin
 set pdn(m6_width)            0.288
 set pdn(m6_pitch)            5.4
 set pdn(m6_spacing)          [expr {$pdn(m6_pitch) / 2.0 - $pdn(m6_width)}]
@@ -132,16 +132,3 @@ set eco(hold_margin)         6
 set eco(slew_margin)         15
 set eco(case_ports)          {}
 set eco(rounds)              2
-
-# -----------------------------------------------------------------------------
-# Drop estimate
-# -----------------------------------------------------------------------------
-# Fed over the M6 supply pins, as the top feeds them; the way SRAMs at the
-# power that the grid is sized for
-set ir(supply)               0.70
-set ir(limit_pct)            1.0
-set ir(activity)             0.2
-set ir(source_type)          STRAPS
-set ir(macro_power)          {fakeregfile_128x64 0.0063}
-set ir(m8_resistance)        8.4e-3
-set ir(m9_resistance)        8.9e-3

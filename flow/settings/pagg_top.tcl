@@ -50,7 +50,8 @@ set pdn(m5_spacing)          0.072
 set pdn(m5_pitch)            2.16
 set pdn(m5_offset)           0.3
 # Straps of 1 um and wider need 1 um between them where they run side by
-# side for 1.8 um or more; the router reported 0.4 um on M8 and M9
+# side for 1.8 um or more. The router marked the 0.4 um gaps of the first
+# M8 and M9 straps.
 set pdn(m8_width)            1.6
 set pdn(m8_spacing)          1.0
 set pdn(m8_pitch)            10.8
@@ -67,14 +68,16 @@ set pdn(ram_m5_pitch)        2.16
 set pdn(cut_pitch_m6_m7)     {0.34 0.08}
 set pdn(cut_pitch_m8_m9)     0.114
 # Stacks from M5 to M8 keep their M6 and M7 pads under the 640 nm most width
-# across those layers; a full stack under a 1.6 um strap made them 1.574 um
+# across those layers. A full stack under a 1.6 um strap made pads of
+# 1.574 um.
 set pdn(stack_max_rows)      6
-# A slice's M6 pin and the M8 strap over it run side by side, so their stack
+# A slice's M6 pin and the M8 strap over it run in parallel, so their stack
 # is split into single vias, each with a small M7 pad, where one stack made a
 # 120 um M7 pad across that vertical layer. The sign-off solver takes a
-# slice's current at its pin centres, and one cut every 1 um held the current
-# in the narrow pin (specification, section 9.1). Two M7 tracks a cut keep
-# the pads on the M7 grid and leave every second track free across the pins.
+# slice's current at its pin centres, and with one cut every 1 um the current
+# stayed in the narrow pin (specification, section 9.1). A cut every two M7
+# tracks keeps the pads on the M7 grid and leaves every second track free
+# across the pins.
 set pdn(slice_m7_split)      0.128
 set pdn(slice_m8_width)      1.6
 # The wide-cut rule from M6 to M7 gives each split via an M7 pad of
@@ -127,9 +130,10 @@ set cts(macro_masters)       fakeram_256x128
 set cts(macro_buffer)        BUFx12f_ASAP7_75t_R
 set cts(macro_lead)          0
 set cts(setup_margin)        0
-# Flat timing takes the port budgets from the mean arrival of every register,
-# the slices' among them, 6 ps earlier than the top's own mean, and read a
-# port register's hold at -1.8 ps with a margin of 6 ps here
+# Flat timing counts the port budgets from the mean arrival of every
+# register, the slices' among them, which lies 6 ps earlier than the top's
+# own mean. With a margin of 6 ps here it read a port register's hold at
+# -1.8 ps.
 set cts(hold_margin)         12
 set cts(hold_buffer_percent) 40
 
@@ -143,7 +147,7 @@ set route(congestion_iterations) 100
 # The spine's rows are about 80% full behind the tree. Its routes left 89 to
 # 525 gcell edges over the derated capacity, nearly all with free tracks,
 # and the detailed routes of the 89, 366 and 525-edge cases ended with no
-# marker: below this count detailed routing judges
+# marker. Below this count the stage goes on and detailed routing judges.
 set route(max_overflow)      1000
 set route(setup_margin)      0
 # Global route mends real hold misses only. With the margin there, the top
@@ -167,18 +171,3 @@ set eco(hold_margin)         12
 set eco(slew_margin)         30
 set eco(case_ports)          {scan_en 0}
 set eco(rounds)              2
-
-# -----------------------------------------------------------------------------
-# Drop estimate
-# -----------------------------------------------------------------------------
-# Fed at bumps on M9. Each slice counts with the total of its own estimate,
-# rounded up, and its own drop comes on top.
-set ir(supply)               0.70
-set ir(limit_pct)            2.0
-set ir(activity)             0.2
-set ir(source_type)          BUMPS
-set ir(bump_pitch)           50
-set ir(bump_size)            16
-set ir(macro_power)          {fakeram_256x128 0.00415 pagg_slice 0.065}
-set ir(m8_resistance)        8.4e-3
-set ir(m9_resistance)        8.9e-3
