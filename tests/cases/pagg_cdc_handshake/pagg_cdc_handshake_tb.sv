@@ -4,12 +4,6 @@
 
 `timescale 1ns/1ps
 
-// +mode=0 has the ring ask and the core answer (configuration, flush and
-// snapshot), +mode=1 the core ask and the ring answer (reload). Resets are
-// held at least as long as the specification's minimum, measured behind each
-// side's synchronizer. In mode 0 the answering side, as the top does, serves
-// nothing until some ring cycles after its own reset (the reload).
-
 module pagg_cdc_handshake_tb;
 
   realtime source_half = 5.0;
@@ -44,6 +38,7 @@ module pagg_cdc_handshake_tb;
   // Records
   // ==========================================================================
 
+  // mode 0 has the ring ask and the core answer, mode 1 the reverse
   int      mode = 0;
   int      short_resets = 0;
   int      errors = 0;

@@ -2,11 +2,6 @@
 // pagg_ingress_model_tb.sv : ingress rows per cycle against the reference model
 // ============================================================================
 
-// Drives the beats that model_dispatch.py wrote, offers one in every cycle,
-// and has every slice pop each cycle its queue is not empty, as the model's
-// slices do with rows only. The rows dispatched in each cycle must equal the
-// model's, from the first dispatch on.
-
 module pagg_ingress_model_tb;
 
   import pagg_pkg::*;
@@ -128,6 +123,7 @@ module pagg_ingress_model_tb;
       end
     end
 
+    // Rows per cycle against the model, aligned at the first dispatch
     foreach (rows_seen[i]) begin
       if (start < 0 && rows_seen[i] != 0) start = i;
     end

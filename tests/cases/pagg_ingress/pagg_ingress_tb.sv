@@ -1,12 +1,9 @@
 // ============================================================================
-// pagg_ingress_tb.sv : ingress and dispatch against a cycle model of the rule
+// pagg_ingress_tb.sv : ingress and dispatch against a cycle model
 // ============================================================================
 
 // The model keeps each beat as a list of items and walks it as the rule is
 // written, so that it shares no structure with the bit masks of the RTL.
-// Lanes and row_ready are compared in every cycle. Independent of the model,
-// the bench holds its own lane credits and checks each slice's stream of rows,
-// end-of-query markers and ring-flush markers against the order of arrival.
 
 module pagg_ingress_tb;
   import pagg_pkg::*;
@@ -455,7 +452,8 @@ module pagg_ingress_tb;
     directed_beats.push_back(beat_of(slot_for(0, 1, 0), slot_for(1, 1, 0), slot_for(0, 1, 0), slot_for(1, 1, 0)));
     pending_directed = 5;
     run(60, "directed: two beats");
-    // slice 0 holds its last 4 of 12 credits: two rows of the fourth beat wait
+    // Slice 0 has spent its 12 credits on the first three beats, so the fourth
+    // beat and two rows of the fifth wait.
     if (bench_credits[0] != 0) begin
       $error("slice 0 holds %0d credits, expected none", bench_credits[0]); errors++;
     end

@@ -731,7 +731,7 @@ module pagg_packer_tb;
 
     // Only 255 of the 300 credits granted can be held, which the credit
     // check of the monitor then enforces.
-    baseline        = headers_presented;
+    baseline      = headers_presented;
     granted_total = 255;
     for (int f = 0; f < 5; f++) begin
       for (int d = 0; d < DESTS; d++) begin

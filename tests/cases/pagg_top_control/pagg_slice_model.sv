@@ -5,8 +5,7 @@
 `timescale 1ns/1ps
 
 // Pops one queue entry a cycle, sends a flush-done behind each marker, pulses
-// the statistics and now and then sends an entry. Items are numbered as the
-// bench numbers rows: -1 end of query, -2 ring flush, else the row's value.
+// the statistics and now and then sends an entry.
 module pagg_slice import pagg_pkg::*; (
   input  logic core_clk, input logic core_rst_n,
   input  logic [LANES-1:0] lane_valid, lane_marker, lane_flush,

@@ -6,9 +6,8 @@
 
 // The slices and the packer are the behavioural models of this folder, so
 // that the ring registers, the crossings, the counters and both resets are
-// tested apart from the cache and the egress. Every ring frame is compared
-// with a register model two ring cycles after it enters. The bench reaches
-// into the design for the core copies and the models' counts.
+// tested apart from the cache and the egress. The bench reaches into the
+// design for the core copies and the models' counts.
 
 module pagg_top_control_tb;
 
@@ -47,7 +46,10 @@ module pagg_top_control_tb;
     errors++;
   endtask
 
-  // ------------------------------------------------------------ ring mirror
+  // ==========================================================================
+  // Ring mirror
+  // ==========================================================================
+
   logic [31:0] mirror_lo;
   logic [7:0]  mirror_hi;
   logic [16:0] mirror_count;
@@ -61,7 +63,10 @@ module pagg_top_control_tb;
     return value > 40'h7F_8000_0000 ? 40'h7F_8000_0000 : value;
   endfunction
 
-  // ------------------------------------------------------------ ring monitor
+  // ==========================================================================
+  // Ring monitor
+  // ==========================================================================
+
   // Every frame leaves exactly two ring cycles after it enters.
   typedef struct { bit valid, write, done; logic [7:0] addr; logic [31:0] data; bit data_free; } frame_t;
   frame_t history[$];
@@ -132,7 +137,10 @@ module pagg_top_control_tb;
     if (skip_compare > 0) skip_compare--;
   end
 
-  // ------------------------------------------------------------ ring driver
+  // ==========================================================================
+  // Ring driver
+  // ==========================================================================
+
   task automatic ring_frame(input bit write, input logic [1:0] hop, input logic [5:0] index, input logic [31:0] data,
                             input bit done_in, output logic [31:0] data_out, output bit done_out, output logic [7:0] addr_out);
     @(posedge ring_clk);
@@ -169,7 +177,10 @@ module pagg_top_control_tb;
            dut.cfg_credit_limit, clamp({mirror_hi, mirror_lo}), mirror_count, mirror_limit));
   endtask
 
-  // ------------------------------------------------------------ rows
+  // ==========================================================================
+  // Rows
+  // ==========================================================================
+
   bit traffic = 0;
   int rows_sent = 0;            // rows with valid 1 accepted since the last core reset
   int row_number = 1;
@@ -201,7 +212,7 @@ module pagg_top_control_tb;
     end
   end
 
-  // the highest row number accepted so far
+  // one above the highest row number accepted so far
   function automatic int last_row();
     return row_number * 4;
   endfunction
@@ -221,7 +232,7 @@ module pagg_top_control_tb;
     return count_in(s, -2);
   endfunction
 
-  // largest row number received earlier the last flush marker of a slice
+  // largest row number a slice received before its last flush marker
   function automatic int rows_before_last_flush(input int s);
     int best = -1, last_marker = -1;
     int items[$];
@@ -251,7 +262,10 @@ module pagg_top_control_tb;
     return n;
   endfunction
 
-  // ------------------------------------------------------------ resets
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
   task automatic core_reset(input int cycles);
     @(negedge core_clk) core_rst_n = 0;
     repeat (cycles) @(negedge core_clk);
@@ -276,8 +290,8 @@ module pagg_top_control_tb;
     skip_compare = 3;
   endtask
 
-  // row_ready is 0 while either reset is seen, and its rise needs the reload
-  // row_ready is a register, so it follows the reload state one cycle later
+  // row_ready is 0 while either reset is seen and rises only after the reload.
+  // It is a register, so it follows the reload state one cycle later.
   bit open_before = 0;
   always @(posedge core_clk) begin
     if (row_ready && !open_before)
@@ -368,7 +382,10 @@ module pagg_top_control_tb;
     return flush_markers(0) + flush_markers(1) + flush_markers(2) + flush_markers(3);
   endfunction
 
-  // ------------------------------------------------------------ the tests
+  // ==========================================================================
+  // Tests
+  // ==========================================================================
+
   initial begin
     logic [31:0] value, data_out;
     bit done_out;
@@ -379,7 +396,7 @@ module pagg_top_control_tb;
     mirror_reset();
     ring_in_reset = 1;
 
-    // ---- power-up: both resets, then the reload
+    // power-up: both resets, then the reload
     phase = "power-up";
     repeat (20) @(posedge core_clk);
     @(negedge ring_clk) ring_rst_n = 1;
@@ -390,7 +407,7 @@ module pagg_top_control_tb;
     wait_ready("power-up");
     check_copies("power-up");
 
-    // ---- every register with its reset value, unmapped indices pass
+    // every register with its reset value, unmapped indices pass
     phase = "register map";
     for (int i = 0; i < 64; i++) begin
       automatic logic [31:0] sent = $urandom;
@@ -435,7 +452,7 @@ module pagg_top_control_tb;
     ring_read(0, value);
     if (value !== 0) fail("CONTROL after writing 0");
 
-    // ---- hop count and done bit
+    // hop count and done bit
     phase = "hops";
     for (int hop = 1; hop < 4; hop++) begin
       ring_frame(1, hop, 1, 32'h1234_5678, 0, data_out, done_out, addr_out);
@@ -479,7 +496,7 @@ module pagg_top_control_tb;
       check_copies($sformatf("write burst %0d", burst));
     end
 
-    // ---- traffic, flushes, snapshots
+    // traffic, flushes, snapshots
     phase = "traffic";
     ring_write(1, 32'h0000_1000);
     ring_write(2, 0);
@@ -526,7 +543,7 @@ module pagg_top_control_tb;
     quiesce();
     snapshot_check("second quiet snapshot");
 
-    // ---- core reset alone, mid-traffic and in each phase of a transfer
+    // core reset alone, mid-traffic and in each phase of a transfer
     phase = "core reset";
     unquiet();
     for (int offset = 0; offset < 48; offset += 3) begin
@@ -548,7 +565,7 @@ module pagg_top_control_tb;
     ring_read(8, value);
     snapshot_check("snapshot after core resets");
 
-    // ---- ring reset alone, in each phase of a transfer
+    // ring reset alone, in each phase of a transfer
     phase = "ring reset";
     unquiet();
     for (int offset = 0; offset < 12; offset++) begin
@@ -573,7 +590,7 @@ module pagg_top_control_tb;
     ring_read(8, value);
     if (value !== 0) fail("snapshot register not cleared by the ring reset");
 
-    // ---- a pending flush and a core reset
+    // a pending flush and a core reset
     phase = "flush and core reset";
     for (int offset = 0; offset < 60; offset += 4) begin
       automatic int markers = total_flush_markers();
@@ -591,7 +608,7 @@ module pagg_top_control_tb;
       wait_ready("after flush and core reset");
     end
 
-    // ---- a pending flush and a ring reset
+    // a pending flush and a ring reset
     phase = "flush and ring reset";
     for (int offset = 0; offset < 16; offset++) begin
       automatic int markers = total_flush_markers();
@@ -606,7 +623,7 @@ module pagg_top_control_tb;
       flush_and_check($sformatf("flush after a ring reset at %0d", offset));
     end
 
-    // ---- a pending snapshot and a reset of either side
+    // a pending snapshot and a reset of either side
     phase = "snapshot and resets";
     for (int offset = 0; offset < 40; offset += 4) begin
       traffic = 1;
@@ -628,7 +645,7 @@ module pagg_top_control_tb;
     quiesce();
     snapshot_check("snapshot at the end");
 
-    // ---- both resets at once, released in either order
+    // both resets at once, released in either order
     phase = "both resets";
     for (int order = 0; order < 2; order++) begin
       fork
