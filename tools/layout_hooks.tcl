@@ -16,8 +16,8 @@ proc pnr_hook_routed {} {
 }
 
 # Overflow from what global_route printed. GRT-9010 counts the gcell edges
-# over the derated capacity; an incremental route that leaves none prints
-# GRT-1279 instead. Anything else cannot be read and stops the stage.
+# over the derated capacity, and an incremental route that leaves none prints
+# GRT-1279 instead. Output that gives no figure stops the stage.
 proc pnr_route_overflow {text} {
   set counts [regexp -all -inline {GRT-9010\] (\d+) gcell edges exceed} $text]
   if {[llength $counts]} {

@@ -2,7 +2,7 @@
 # sim.mk    Testbench runs in the four-state simulator
 # =============================================================================
 
-# The verdict is read from each log as for Verilator
+# Each log's verdict is read as in the two-state runs
 .PHONY: sim-4state
 sim-4state: $(TB_DIR)/files.f
 	@mkdir -p $(TB_DIR)/runs-4state

@@ -77,7 +77,7 @@ if {[llength $option(keep)]} {
     set_keep_hierarchy {*}$option(keep)
 }
 
-# The SDC sources the sign-off helper for its port budgets
+# The SDC sources the sign-off command's sdc.tcl for its port budgets
 read_sdc -read_dir /opt/signoff $option(sdc)
 
 # Port budgets count from the registers' mean clock arrival. gatesyn counts
@@ -95,4 +95,4 @@ report_cell_usage              > $option(out)/cells.txt
 report_estimate -path_count 4  > $option(out)/estimate.txt
 report_checks -path_count 10   > $option(out)/paths.txt
 write_register_record            $option(out)/registers.tsv
-write_netlist -flat -paths        $option(out)/synth.v
+write_netlist -flat -paths       $option(out)/synth.v
