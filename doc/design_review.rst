@@ -260,9 +260,9 @@ the following table.
 5. Closure
 ==========
 
-The findings of the closure of both levels, and of a review of the top
-grid's derivation (design specification, section 9.1) by a reviewer who had
-only the requirements and the plan, are given in the following table.
+The findings of the closure of both levels, and of an independent review of
+the top grid's derivation (design specification, section 9.1) made from the
+requirements and the plan alone, are given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -297,7 +297,7 @@ only the requirements and the plan, are given in the following table.
    * - 5.3
      - Review of section 9.1: the slice's current meets the M9 straps along
        one column of pin centres, so a 3 mV budget for M9 as a sheet does
-       not hold (6.7 mV at one M9 node in the reviewer's mesh model).
+       not hold (6.7 mV at one M9 node in the review's mesh model).
      - serious
      - The spreading in M8 and M9 is budgeted at 4.5 mV and not derived by
        hand; the grid-stage drop analysis with the slices' power stands for
@@ -332,13 +332,15 @@ only the requirements and the plan, are given in the following table.
      - Stated, with the peak densities, as not checked.
      - none
    * - 5.8
-     - In shift the hold of ``scan_en`` into the 190 ``ring_clk`` snapshot
+     - In shift the hold of ``scan_en`` into the 192 ``ring_clk`` snapshot
        registers fell under the crossing's hold false path and was not timed
        in any mode.
      - moderate
-     - The tester drives both clocks in phase from one source in shift;
-       ``scan_en`` has its budget on both clocks and each reference is timed
-       against its own clock (design specification, section 2.3).
+     - The tester drives both clocks in phase from one source in shift.
+       ``scan_en`` keeps its budget on ``core_clk``, its paths into
+       ``ring_clk`` registers are timed for setup and hold at the shift
+       period, and the crossing's hold cut into the snapshot registers
+       applies in ``func`` only (design specification, section 2.3).
      - ``slack``, shift mode, of the top
    * - 5.9
      - Top mutants 90 (the walk's second push) and 97 (repeated
@@ -355,5 +357,7 @@ only the requirements and the plan, are given in the following table.
        before the clock tree was built.
      - moderate
      - The chains are stitched again along the clock tree ahead of hold
-       repair: 11 and 49 scan input hold buffers remain.
+       repair. The slice and the top kept 11 and 49 scan input hold
+       buffers in runs hold-s1 and hold-t1, and 34 and 318 in run close-2,
+       where the top's hold margin is 12 ps.
      - ``make hold-report``; ``make scansim``

@@ -64,9 +64,9 @@ Stamps                      the database and constraints that the views were wri
 ==========================  ====================================================================
 
 ``make handoff-selftest`` shows the check failing on spoiled copies of the
-slice's views. The results on the present layouts are given in the following
-table, from ``make handoff`` at commit c109e46 on the layouts of runs
-signoff-s12 (slice) and route-t17 (top).
+slice's views. The check was last run by ``make handoff`` at commit c109e46
+on the layouts of runs signoff-s12 (slice) and route-t17 (top), which came
+before the closing run close-2. Its results are given in the following table.
 
 ==============  ======  ======  ======  ===================  =======
 Level           Checks  Passed  Pins    Clocked output arcs  Stamps
@@ -75,8 +75,9 @@ Level           Checks  Passed  Pins    Clocked output arcs  Stamps
 ``pagg_top``    15      15      1,170   1,160                11
 ==============  ======  ======  ======  ===================  =======
 
-Stamps counts the top's stamps (ten stages and its own views) that hold the
-sums of the slice views as handed off.
+Pins counts the pins of the LEF, VDD and VSS among them. Stamps counts the
+top's stamps (ten stages and its own views) that hold the sums of the slice
+views as handed off.
 
 2. Outline and placement
 ========================
@@ -127,8 +128,9 @@ reach M7. M8 and M9 carry the top's supplies.
 4.1 Supply pins
 ---------------
 
-The supply pins are straps across each level, listed in the following table
-from the hand-off LEFs.
+The supply pins are straps across each level. Those of the grid built from
+commit d6a8503 on, which run close-2 signed off, are given in the following
+table (design specification, section 9.1).
 
 ==============  =====  ==============  =========  ==========  =============
 Level           Layer  Direction       Width      Pitch       Straps a rail
@@ -186,9 +188,8 @@ In shift mode the tester drives ``core_clk`` and ``ring_clk`` in phase from
 one source at 100 MHz, and ``scan_en`` is set up to that source. Every port
 then has 40% of the 10 ns period outside the block. The paths from
 ``scan_en`` into ``ring_clk`` registers are timed for setup and hold on that
-condition only. The ``func`` port budgets
-are those of the design specification, section 8.3. Both clocks enter on the
-west edge.
+condition only. The ``func`` port budgets are those of the design
+specification, section 8.3. Both clocks enter on the west edge.
 
 6. Resets
 =========
@@ -227,15 +228,14 @@ The top brings 21 chains to its ports, each from ``scan_in[n]`` to
 table, from the placement reports of the layouts of runs signoff-s12 and
 route-t17 (``4_global_place.chains.rpt``).
 
-==========  ==============================  ============  ==========  ==========
-Chains      Registers                       Clock         Flops each  Output
-==========  ==============================  ============  ==========  ==========
-4s, 4s + 2  slice ``s``, chains 0 and 2     ``core_clk``  1,214       true
-4s + 1,     slice ``s``, chains 1 and 3     ``core_clk``  1,215       inverted
-4s + 3
-16 to 19    top ``core_clk`` registers      ``core_clk``  2,274       true
-20          top ``ring_clk`` registers      ``ring_clk``  417         inverted
-==========  ==============================  ============  ==========  ==========
+==============  ==============================  ============  ==========  ==========
+Chains          Registers                       Clock         Flops each  Output
+==============  ==============================  ============  ==========  ==========
+4s, 4s + 2      slice ``s``, chains 0 and 2     ``core_clk``  1,214       true
+4s + 1, 4s + 3  slice ``s``, chains 1 and 3     ``core_clk``  1,215       inverted
+16 to 19        top ``core_clk`` registers      ``core_clk``  2,274       true
+20              top ``ring_clk`` registers      ``ring_clk``  417         inverted
+==============  ==============================  ============  ==========  ==========
 
 Here ``s`` is 0 to 3. Each scan flop passes its inverted output on, so a
 chain with an odd number of flops inverts the pattern. The longest chain
@@ -251,8 +251,8 @@ table.
 View                     Mode            Use
 =======================  ==============  =================================================
 Liberty, SS, TT and FF   ``func``        the level as one cell, each corner written in a
-                                         session of its own from constraints without the
-                                         port drivers, on the extracted wires
+                                         timer run of its own from constraints without
+                                         the port drivers, on the extracted wires
 SDC                      ``func``,       each mode's clocks, port budgets, case analysis
                          ``shift``       and exceptions, with ``BUFx4`` drivers and 5 fF
                                          loads
@@ -262,7 +262,7 @@ Netlist and SPEF         both            flat timing of a mode that has no Liber
 There is no Liberty of ``shift`` mode. The chip's shift timing needs the
 netlists, the SPEF and the shift SDC of both levels. The SPEF is the
 router's extraction, which the Liberty was written from. Sign-off extracts
-each layout again, so its figures below come from its own parasitics. They are
+each layout again, so its figures come from its own parasitics. They are
 given in the following table.
 
 ====================================  ================  =================  =================
@@ -287,8 +287,15 @@ The following items are not signed off or not checked.
   pending list is empty. Release 1.0 has not been run.
 - Electromigration is not checked, because the kit gives no current density
   limit (design specification, section 9.1).
+- The hand-off views were last built and checked on the layouts of runs
+  signoff-s12 and route-t17, before the closing run. ``make handoff`` has
+  not been run on the layouts of run close-2, whose top grid and slice
+  supply pins differ from those layouts.
 - The hand-off check compares pins, directions, ports and contents. It does
   not compare the Liberty's delays with flat timing, nor the LEF's
   obstructions with the wires beneath them.
+- Sign-off ran DRC on the windows that it drew, 36 of 104 in the slice and
+  130 of 648 at the top (run close-2). The rest of each die was not checked
+  by DRC.
 - The SRAM cells are empty in both GDS files, so DRC and LVS of the chip do
   not see inside them.

@@ -99,8 +99,8 @@ The eight key bytes are fed least significant byte first, so the hash equals
 ``zlib.crc32(key.to_bytes(8, "little"))``. Hash bits 1:0 select the slice and
 bits 8:2 select the set in that slice.
 
-The check value of the nine ASCII bytes "123456789" is 0xCBF43926. Two key
-values serve as test vectors.
+The check value of the nine ASCII bytes "123456789" is 0xCBF43926. Two keys
+that serve as test vectors are given in the following table.
 
 ====================  ==========  =====  ===
 Key                   CRC-32      Slice  Set
@@ -140,7 +140,7 @@ sum and 1 to the count. The entry keeps the destination of the row that
 allocated it, so a row of a known key with another destination is summed
 into the entry that is there. A row that misses allocates an entry with its
 own key, destination, its value as the sum and a count of 1. The way taken is
-the lowest-numbered invalid way of the set; in a full set it is the way named
+the lowest-numbered invalid way of the set. In a full set it is the way named
 by a two-bit pointer shared by the whole slice, which then advances by one.
 The entry that was in that way is evicted unchanged (a victim). The pointer is
 0 after a core reset and is not changed by the walks of section 5.5. It
@@ -153,11 +153,11 @@ After each update or allocation, the entry is sealed when
 ``|sum| >= SUM_THRESHOLD`` or ``count >= COUNT_THRESHOLD`` (section 7.3). A
 sealed entry is evicted and its way is left invalid. The next row of the same
 key allocates afresh, so no row is counted twice. A row can cause two
-evictions: first its victim, then its own sealed entry.
+evictions, first its victim and then its own sealed entry.
 
-The thresholds are limited to keep one row of headroom: the sum threshold is
-taken as at most 2^39 - 2^31 and the count threshold is at most 2^17 - 1. With
-these limits no sum or count wraps.
+The thresholds are limited to keep one row of headroom. The sum threshold is
+taken as at most 2^39 - 2^31 and the count threshold is at most 2^17 - 1.
+With these limits no sum or count wraps.
 
 4.3 Result
 ----------
@@ -165,9 +165,9 @@ these limits no sum or count wraps.
 For every query, every destination and every key, the sums and counts of all
 entries of that key sent with that destination in that query's messages add
 up to the sum of the values and the number of rows of that key, taken with
-the destination rule of section 4.1. An entry is never split: it leaves in one
-message. A key can appear in several entries of one query, because of a seal,
-an eviction or a ring flush.
+the destination rule of section 4.1. An entry is never split, and it leaves
+in one message. A key can appear in several entries of one query, because of
+a seal, an eviction or a ring flush.
 
 4.4 Where requests meet
 -----------------------
@@ -178,24 +178,25 @@ table.
 ==============================  ==============================================
 Case                            Outcome
 ==============================  ==============================================
-same key, consecutive rows      applied in arrival order; the result equals
-                                one-at-a-time application, at any spacing
+same key, consecutive rows      applied in arrival order, and the result
+                                equals one-at-a-time application at any
+                                spacing
 same key, same beat             slots enter the same slice in slot order
-same set, different keys        applied in arrival order; victims follow the
-                                rule of section 4.1 in that order
+same set, different keys        applied in arrival order, and victims follow
+                                the rule of section 4.1 in that order
 same destination, two slices    entries are staged in the order the packer
-                                takes them; which slice goes first is free
-same staging bank               one access per bank and cycle; a draining
-                                destination owns all four banks, and writes
+                                takes them, and which slice goes first is free
+same staging bank               one access per bank and cycle, and a draining
+                                destination owns all four banks while writes
                                 wait
 full destination, more entries  the stream's next entry for it waits until
                                 the destination has been read out
 query boundary                  no entry of one query shares a message with
                                 an entry of another query
 threshold or limit write        applies to rows that reach the update stage
-                                after the core copy is loaded; which rows in
-                                flight see the old value is free
-ring flush and end of query     each is handled in arrival order; a ring
+                                after the core copy is loaded, and which rows
+                                in flight see the old value is free
+ring flush and end of query     each is handled in arrival order, and a ring
                                 flush never ends a query
 ==============================  ==============================================
 
@@ -257,13 +258,13 @@ The lanes are under credit. The top holds ``IQ_DEPTH`` credits for each slice
 after reset and spends one for each valid lane. The slice returns one credit,
 as a one-cycle pulse on ``lane_credit``, for each queue entry (row or marker)
 that leaves its queue. The top never presents more valid lanes than it holds
-credits. The loop takes four cycles:
+credits. The loop takes four cycles, as given in the following table.
 
 =====  =========================================================================
 Cycle  Event
 =====  =========================================================================
 t      the top spends credits and loads its lane registers
-t+1    lanes at the slice pins; the slice writes its queue entries
+t+1    lanes at the slice pins, and the slice writes its queue entries
 t+2    earliest cycle in which an entry written at t+1 is issued (popped)
 t+3    ``lane_credit`` is 1
 t+4    the credit can be spent again
@@ -422,7 +423,7 @@ in this way too. Starting a message (its header beat first presented on
 engine must not grant more than that.
 
 The ring's credit limit caps the credits that may be spent, never the credits
-held: a message may start when ``min(held, CREDIT_LIMIT) > 0``. Lowering the
+held. A message may start when ``min(held, CREDIT_LIMIT) > 0``. Lowering the
 limit never discards a credit, and raising it again makes the held credits
 usable. A limit of 0 pauses egress.
 
@@ -464,7 +465,8 @@ with ``ring_in_valid`` 0 the other input fields are don't-care, and
 7.2 Register map
 ----------------
 
-The registers are 32 bits wide. Bits not listed read zero and ignore writes.
+The registers are listed in the following table. They are 32 bits wide, and
+bits not listed read zero and ignore writes.
 
 =======  ====================  ======  ============  ===============================
 Index    Register              Access  Reset         Bits
@@ -512,11 +514,11 @@ A threshold or limit write reaches the core copy within 8 ``ring_clk`` cycles
 plus 4 ``core_clk`` cycles of the frame leaving ``ring_out_``. The 8
 ``ring_clk`` cycles allow for a transfer already under way. The core copies
 are loaded only by the reload after a reset and by the transfers that writes
-start. A write finds no transfer under way, and reaches the core copy within
-4 ``core_clk`` cycles of its frame leaving ``ring_out_``, when its frame
-leaves at least 8 ``ring_clk`` cycles after the frame of the previous
-threshold or limit write and at least 16 ``ring_clk`` cycles after
-``row_ready`` rose after a reset. A message that waits only for a usable
+start. When a write's frame leaves ``ring_out_`` at least 8 ``ring_clk``
+cycles after the frame of the previous threshold or limit write, and at least
+16 ``ring_clk`` cycles after ``row_ready`` rose after a reset, the write finds
+no transfer under way and reaches the core copy within 4 ``core_clk`` cycles
+of its frame leaving ``ring_out_``. A message that waits only for a usable
 credit is first presented on ``msg_`` 3 ``core_clk`` cycles after the core
 copy of ``CREDIT_LIMIT`` makes one usable.
 
@@ -542,7 +544,7 @@ after the pin falls. After the pin rises, the core reloads its configuration
 (section 8.3) before ``row_ready`` rises.
 
 A ring flush or snapshot that was pending at the core reset completes after
-it: the core sees the ring's request again and serves it.
+it, because the core sees the ring's request again and serves it.
 
 8.2 Reset of the ring alone
 ---------------------------
@@ -551,7 +553,7 @@ it: the core sees the ring's request again and serves it.
 the values of section 7.2 and the ring's side of every crossing.
 ``ring_out_valid`` is 0, and frames that enter are dropped. A pending flush
 or snapshot request is withdrawn. The core side sees the ring reset as a
-synchronized level: while it is seen, the core ignores requests from the ring
+synchronized level. While it is seen, the core ignores requests from the ring
 and holds ``row_ready`` at 0, but goes on draining its queues and sending
 messages with its current configuration copies. After the ring reset ends the
 core reloads its configuration (section 8.3), so the core copies then hold
@@ -589,7 +591,7 @@ while the logic behind it is in reset.
 
 The top has 21 scan chains. Chains hold registers of one clock domain each,
 and no chain ends on the first stage of a synchronizer. The chains are given
-below.
+in the following table.
 
 =========  ================================  ============
 Chains     Registers                         Clock
@@ -600,7 +602,8 @@ Chains     Registers                         Clock
 =========  ================================  ============
 
 ``scan_en`` 1 shifts every chain by one bit per rising edge of its clock.
-``scan_out`` is 0 in the RTL; the chains are stitched after placement. A scan
-cell's output is the complement of the bit shifted in where the library's
-scan flop has only an inverted output, so a pattern shifted through a chain
-may come out inverted, by the number of such cells in the chain.
+The chains are stitched in layout, so ``scan_out`` is 0 in the RTL. The
+library's scan flop has only an inverted output, and each scan cell passes
+the complement of the bit shifted in. A pattern shifted through a chain
+therefore comes out inverted when the chain holds an odd number of such
+cells.

@@ -18,8 +18,7 @@ bus at 800 MHz carries 409.6 Gb/s. The design is built on ASAP7 with RVT and
 LVT cells only, without the SLVT implant.
 
 Everything seen at the ports and registers is given in the interface
-specification and is not repeated here. This document gives the architecture,
-the floorplan and clocking, and the sizes and margins derived from them.
+specification and is not repeated here.
 
 1.1 Hierarchy
 -------------
@@ -60,6 +59,8 @@ On-chip variation                   5% early and late on cells and nets, 10% on 
                                     that have a typical corner only
 Throughput                          3.5 rows per cycle sustained on 1,024 uniformly hashed
                                     groups while credits are open
+Write-back latency                  a row's entry written back at most 6 cycles after the row
+                                    leaves the input queue
 Size                                36 SRAM macros and about 99,000 placed instances, planned
                                     as 21,000 cells a slice and 15,000 in the top
 Starting utilization                54% at both levels
@@ -129,6 +130,7 @@ Mode       Clocks                           ``scan_en``     Port budgets
                                             case analysis
                                             at the top
 ``shift``  both clocks 10 ns                free            40% of 10 ns at every port
+                                                            of the top, 50% at the slice's
 =========  ===============================  ==============  ======================================
 
 The edges of ``scan_en`` into and out of a shift are timed in ``shift`` at
@@ -139,7 +141,7 @@ In ``shift`` the tester drives ``core_clk`` and ``ring_clk`` in phase from one
 100 MHz source, and sets ``scan_en`` and every ``scan_in`` up to that source.
 ``scan_en`` keeps its 40% budget on ``core_clk``, and its paths into
 ``ring_clk`` registers are timed from ``core_clk`` to ``ring_clk`` at the shift
-period for setup and hold. The crossing's hold cut into the 190 snapshot
+period for setup and hold. The crossing's hold cut into the 192 snapshot
 registers applies in ``func`` only, and their setup from ``scan_en`` is held to
 the 10 ns period in place of the crossing bound. Every scan chain runs on one
 clock, so every scan path and every path from ``scan_en`` has a setup and a
@@ -150,17 +152,21 @@ hold check in ``shift``.
 
 Both levels are fully scanned. The flops are swapped to ``SDFHx1_ASAP7_75t_R``
 after the floorplan and stitched by location after the first global placement.
-This scan flop has only an inverted output, so a chain inverts a pattern once
-for each such cell (interface specification, section 9). Each chain holds
-registers of one clock domain, and no chain ends on the first stage of a
-synchronizer.
+Once each clock tree is built, its chains are stitched again in the order of
+the tree, ahead of hold repair, because links between flops on distant
+branches of the tree need hold buffers. The new order keeps the number and
+lengths of the chains (run record "Hold buffers by endpoint class and scan
+chains along the clock tree"). This scan flop has only an inverted output, so
+a chain inverts a pattern once for each such cell (interface specification,
+section 9). Each chain holds registers of one clock domain, and no chain ends
+on the first stage of a synchronizer.
 
 A slice has four chains, and the top brings 21 chains to its ports, numbered as
 in the interface specification, section 9. They are the sixteen slice chains,
 four chains of the top's ``core_clk`` registers and one of its ``ring_clk``
 registers. The synchronizer flops (2 in a slice, 22 at the top) are on no
-chain. The chains stitched at the global placement of commit 63800ad are given
-in the following table.
+chain. The chains stitched at the global placement of commit 63800ad (run
+place-1) are given in the following table.
 
 =====  ==========  ============  ===========  ========
 Level  Chains      Clock         Flops each   Inverted
@@ -275,7 +281,8 @@ gives. The depth was planned at 8, with 4 to 14 accepted.
 The reference model follows the ingress and the dispatch rule of section 3.2
 cycle by cycle. Its rates for full beats of 1,024 uniformly hashed keys with
 credits open are given in the following table, from
-``python3 model/pagg_model.py throughput`` (four seeds of 100,000 cycles).
+``python3 model/pagg_model.py throughput`` (four seeds of 100,000 cycles, run
+record "Ingress throughput and queue depth").
 
 ========  ===============  ===============
 IQ_DEPTH  Rows per cycle   Worst seed
@@ -300,9 +307,10 @@ planned size at every accepted depth (section 7.2). The plan expected 3.5 rows
 per cycle at 8 entries and 3.2 at 4, and neither holds (3.385 and 2.795).
 
 An end of query costs a flush walk of about 260 cycles with 1,024 keys. With
-an end of query every 65,536 rows, depth 12 gives 3.496 rows per cycle. The
-throughput target is set for sustained rows, without ends of query. The
-testbench's workload run measures the rate of the RTL (section 11).
+an end of query every 65,536 rows (``--query-rows 65536``), depth 12 gives
+3.496 rows per cycle. The throughput target is set for sustained rows,
+without ends of query. The testbench's workload run measures the rate of the
+RTL (section 11).
 
 4.2 Cache
 ---------
@@ -341,7 +349,7 @@ P4     write     The entry, or an invalid word if it sealed, is written into bot
 =====  ========  ===============================================================================
 
 A row's entry is written back five cycles after the row leaves the queue,
-within the limit of six.
+one cycle inside the target of section 1.2.
 
 4.4 Forwarding
 --------------
@@ -639,7 +647,7 @@ core height down to whole rows, which sets the channel. The results are given
 in the following table.
 
 =====================================  ==========================================  ===================
-Quantity                               Arithmetic                                  As built
+Quantity                               Arithmetic                                  Result
 =====================================  ==========================================  ===================
 Slice cell area, scan flops counted    17,187 cells                                2,790.1 um2
 Way SRAM area                          8 x 8.36 x 33.6                             2,247.2 um2
@@ -656,6 +664,10 @@ Spine                                  346.680 - 2 x 120.798                    
 Top core less the slices               346.680 x 171.180 - 4 x 120.798 x 79.650    20,858.4 um2
 Top utilization                        (5,637.1 + 5,617.9) / 20,858.4              54.0%
 =====================================  ==========================================  ===================
+
+The slices are placed with their origins on the common pitch of their pin
+layers, so that their pins lie on the top's tracks. This narrows the built
+channel to 11.55 um (cell check of run close-2).
 
 The plan took 21,000 cells at an average of 0.080 um2 for logic and gave a
 slice of 125.9 x 79.6 um and a spine of 94.9 um, with the top at about 48%. The
@@ -699,9 +711,9 @@ at all. The signals of the two north slices (about 650 each) use 1,300 of the
 7.4 First placement
 -------------------
 
-Both levels were placed from the synthesis of commit 63800ad, at SS with the
-scan flops, clock gates, OCV derates and setup uncertainty in, before clock
-trees and fill. The results are given in the following table.
+Both levels were placed from the synthesis of commit 63800ad (run place-1),
+at SS with the scan flops, clock gates, OCV derates and setup uncertainty in,
+before clock trees and fill. The results are given in the following table.
 
 ==================================  ==============  ==============
 Figure                              ``pagg_slice``  ``pagg_top``
@@ -718,7 +730,7 @@ The instance counts include the SRAMs, taps, endcaps, the scan enable trees
 and the buffers of repair, and leave out the slices and fill. The design holds
 4 x 20,528 + 44,831 = 126,943 placed instances before the clock trees and
 fill, against the 99,000 planned. After the reset fix of commit 5003eae the
-slice was placed again, with 20,483 instances and +180.4 ps.
+slice was placed again (run place-2), with 20,483 instances and +180.4 ps.
 
 7.5 RTL freeze and die areas
 ----------------------------
@@ -830,7 +842,7 @@ Interface              Clock         Budget     Left inside      First or last r
 ``scan_*``             both          40%        60%, less 35 ps  chain ends
 =====================  ============  =========  ===============  ==================================
 
-In ``shift`` mode every port has 40% of 10 ns. ``msg_ready`` is the only input
+In ``shift`` mode every port of the top has 40% of 10 ns. ``msg_ready`` is the only input
 with a wide fan-out, because it holds the 515 registers of the output beat. A
 buffer tree of four levels (about 250 ps) fits in the 715 ps left.
 
@@ -841,7 +853,7 @@ across each boundary. The longest such wire runs from the lane registers in
 the south of the spine to a north slice's pin edge, up to about 200 um on M5.
 With the platform's layer values for M5 (19.3 ohm and 0.172 fF per um) it is
 3.9 kohm and 34 fF, or about 66 ps of wire and 210 ps of one LVT ``BUFx4``
-driving it. Clock to output, driver and wire take about 380 ps of the 625 ps,
+driving it. Clock to output, driver and wire take about 390 ps of the 625 ps,
 and repeaters shorten it.
 
 8.4 Hold into the SRAMs
@@ -899,13 +911,14 @@ offset by 25 um in both directions. The array is the power boundary of the
 block and is not sized with the grid. With the frozen outline the VDD bumps
 lie at x = 25, 75, ... 325 um and y = 25, 75, 125 um, and the VSS bumps at
 x = 50, 100, ... 300 um and y = 50, 100, 150 um. Each slice draws 55.5 mW, or
-79.3 mA on each rail at 0.70 V. Sign-off reads a slice through its abstract
-and takes that current at the centre of each M6 supply pin, which puts the
-centres of all four slices' pins in two columns, at x = 62.56 um (west) and
-288.44 um (east). In the run of the first grid the worst VSS node read
-63.6 mV (9.1%), of which 42 mV lay along one 0.288 um M6 pin over the 15 um
-from the bump's M9 strap to the pin centre and 16 mV in the one M9 strap that
-the bump fed. The top's M8 over each pin carried little, because a single cut
+79.3 mA on each rail at 0.70 V (runs signoff-s12 and close-2). Sign-off reads
+a slice through its abstract and takes that current at the centre of each M6
+supply pin, which puts the centres of all four slices' pins in two columns,
+at x = 62.56 um (west) and 288.44 um (east). In the sign-off run of the first
+grid (run signoff-t17, commit 68ba53d) the worst VSS node read 63.6 mV
+(9.1%), of which 42 mV lay along one 0.288 um M6 pin over the 15 um from the
+bump's M9 strap to the pin centre and 16 mV in the one M9 strap that the bump
+fed. The top's M8 over each pin carried little, because a single cut
 every 1 um joined it to the pin.
 
 The grid is therefore sized for current along the pins and into the pin
@@ -932,7 +945,8 @@ Stack M6 to M8              one V6 and one V7 cut each      a pin's current, tak
                             0.128 um, 16.4 ohm a pair       within about 1.2 um of its
                                                             centre
 M8 to M9 array              2.0 x 1.6 um crossings,         up to 5.5 mA where a pin's  0.5 mV
-                            about 250 V8 cuts               centre lies under its strap
+                            about 250 V8 cuts               centre lies under its
+                                                            strap
 M9 and M8 spreading         2.0 um at 3.125 um, 1.25 ohm    79.3 mA a slice from the    4.5 mV
                             a square for each rail on M9,   two or three nearest bumps
                             1.35 on M8
@@ -946,16 +960,21 @@ A pin is fed from the M9 strap over its centre, or for VDD from the one
 5.7 mA x 0.21 ohm/um x 3.1 um = 3.7 mV. The current moves from M8 into M6
 within lambda = 1 / sqrt(g (r6 + r8)) = 1.16 um of the centre, where
 g = 1 / (16.4 ohm x 0.128 um) per um, and the whole current then runs in
-M6, which adds (I / 2) r6^2 / (r6 + r8) lambda, or 3.7 mV for VDD. The
-spreading from the bumps to the pin centres in the two orthogonal meshes is
-not derived by hand; the drop analysis of the grid stage stands for it, with
-each slice's power at its instance, each staging SRAM's at 6.3 mW and the
-same bump points, run by the same solver version as sign-off. That analysis
-read the sign-off run's 9.08% and 5.99% on the first grid, and 1.65% on VSS
-and 1.66% on VDD on this one before routing; on the routed top (layout of
-commit d6a8503) it read 1.68% (11.7 mV) on VSS and 1.73% (12.1 mV) on VDD.
-The top's own cells were left out of that analysis. Sign-off's figure is
-recorded in the runs.
+M6, which adds (I / 2) r6^2 / (r6 + r8) lambda, or 3.7 mV for VDD.
+
+The spreading from the bumps to the pin centres in the two orthogonal meshes
+is not derived by hand. The drop analysis of the grid stage stands for it,
+with each slice's power at its instance, each staging SRAM's at 6.3 mW (above
+the 4.15 mW of section 9, so the analysis errs high) and
+the same bump points, run by the same solver version as sign-off. The top's
+own cells are left out of that analysis. It was run outside the flow and is
+not part of the repository, so the sign-off runs are the measure of the drop.
+On the first grid it read 9.08% on
+VSS and 5.99% on VDD, close to the 9.09% and 5.99% of sign-off (run
+signoff-t17). On this grid it read 1.65% on VSS and 1.66% on VDD before
+routing, and 1.68% (11.7 mV) on VSS and 1.73% (12.1 mV) on VDD on the routed
+top of commit d6a8503 (run grid-t8). The closing sign-off read 1.67% on VSS
+and 1.72% on VDD at the top (run close-2).
 
 The kit gives no current density limit, so electromigration is not checked.
 The highest densities are at the pin centres, about 10 mA per um of M6 width
@@ -975,9 +994,12 @@ Flops, clock gates and clock buffers are RVT. The plan took logic as LVT and
 a final swap to RVT where setup allows, to reach the floor of 30% of the
 functional standard cells at each level (taps, fill and decap aside). Synthesis
 maps nearly all logic to RVT instead. The share is 98.9% in the slice and
-96.2% at the top after synthesis (section 7.2), and 98.8% and 94.8% after
-placement (section 7.4), where repair takes LVT cells for speed. The swap is
-needed only if later repair brings a level near the floor.
+96.2% at the top after the first synthesis (run synth-1, commit 63800ad), and
+98.8% and 94.8% after its placement (run place-1, section 7.4), where repair
+takes LVT cells for speed. The synthesis of the frozen RTL gives 99.0% and
+96.3% (section 7.2), and the cell check of the closing run read 98.2% and
+95.1% of the functional cells (run close-2). The swap is needed only if later
+repair brings a level near the floor.
 
 11. Verification plan
 =====================
@@ -1020,7 +1042,8 @@ Run                  What it drives and checks
                      each cycle of a crossing transfer.
 ``reset_both``       Both resets at the minimum length, in either order, from a random start
                      state.
-``random``           Random mixes of rows, markers, flushes, ring accesses and credit patterns.
+``random``           Random mixes of rows, markers, flushes, ring accesses and credit patterns,
+                     in two seeds.
 ===================  ============================================================================
 
 The models are listed in the following table. They run outside CI, and each
@@ -1057,6 +1080,10 @@ Check                                  What it does
                                        bits through all of them at once.
 ``make flat-timing``                   Timing of the whole design across the slice boundaries, both
                                        modes, setup at SS and hold at FF.
+``make check-cells``                   Counts the cells of each laid-out level by threshold voltage.
+                                       Fails on an SLVT cell, below 30% RVT, more than 1.5 points
+                                       off the 54% starting utilization, off the 2:1 outline, or on
+                                       a channel over 12 um.
 RVT share                              Counts the cells of each synthesized netlist by threshold
                                        voltage and fails below 30% RVT.
 Floorplan and scan targets             Holds the placed design in CI to its utilization, keep-outs,
@@ -1065,17 +1092,22 @@ Floorplan and scan targets             Holds the placed design in CI to its util
 
 Every testbench run passed in the sign-off bench check at commit 5003eae. There
 the workload run measured 3.573 rows per cycle at an ``IQ_DEPTH`` of 12, over a
-steady window of 2,799 cycles. The figures of one run of the models are given
-in the models document (rukwa-pagg models, section 5). The decisions that the
-models forced stand in the interface specification, sections 4.1, 5.4, 5.5,
-6.3 and 7.3, and the pipeline model's counterexample in the design review,
-section 4.
+steady window of 2,799 cycles, and the closing run recorded the same rate and
+window (run close-2). The figures of one run of the models are given in the
+models document (rukwa-pagg models, section 5). The decisions that the models
+forced stand in the interface specification, sections 4.1, 5.4, 5.5, 6.3 and
+7.3, and the pipeline model's counterexample in the design review, section 4.
 
 Equivalence and the scan shift simulation passed on the placed netlists of the
 RTL of commit f648b2c. The reset simulation of that RTL and its netlists found
 ``msg_first``, ``msg_last`` and ``evict_done`` unknown after reset (design
 review, finding 4.2), and their reset values now stand in the interface
 specification, section 8.1. The reset simulation figures of the tools document
-(rukwa-pagg tools, section 5.5) predate the fix of commit 5003eae. The clock
-trees, routing and hold repair are recorded in the run records, and the
-sign-off results in the project's README.
+(rukwa-pagg tools, section 5.5) predate the fix of commit 5003eae.
+
+In the closing run (close-2, commit 9ad5d03) flat timing in both modes, the
+cell check, the floorplan checker, the four-state reset simulation, the scan
+shift simulation and the equivalence of both routed netlists with the RTL
+passed. The clock trees, routing and hold repair are recorded in the run
+records, and the sign-off results in the run record "Closing sign-off of both
+levels".

@@ -39,7 +39,7 @@ reference's paths as crossings without a bound. Shift mode now keeps
 ``scan_en`` on ``core_clk`` alone; its paths into ``ring_clk`` registers are
 timed as paths between two clocks driven from one source, and the crossing's
 hold cut into the snapshot registers applies in functional mode only
-(specification, section 2.3). Flat timing takes the input budgets from the
+(design specification, section 2.3). Flat timing takes the input budgets from the
 mean arrival of every register, the slices' among them, which was 6 ps
 earlier than the top's own (221.1 against 227.3 ps at FF), so a port
 register's hold read +4.4 ps in the top's run and -1.8 ps flat. The top's

@@ -14,8 +14,8 @@ folder of their own and gave the same summaries and counts as the layouts
 then in ``build/pnr``. Runs s1 and t1 are the same commit with the change
 below. Runs are named as in the run table, less its prefix ``hold-``.
 
-Cause
------
+1. Cause
+--------
 
 Scan inputs were the largest class at both levels, with 2,544 of the
 slice's 3,356 hold buffers and 4,523 of the top's 6,189. The chains were
@@ -49,8 +49,8 @@ The worst hold path of every such endpoint starts at an input port, whose
 minimum delay is 0 ps from the mean register arrival. That budget belongs
 to the constraints and was not changed here.
 
-Fix
----
+2. Fix
+------
 
 The clock tree stage now stitches each clock's chains again once the tree
 stands and the SRAM clocks are hung, ahead of the first hold repair
@@ -67,8 +67,8 @@ held output buffer of each scan output is freed only for its move, and
 buffers of the old links left driving nothing are removed (4 in the slice,
 6 at the top). The new order is written to ``6_cts.chains.rpt``.
 
-Results
--------
+3. Results
+----------
 
 The following table gives the hold buffers of each class from
 ``hold_buffers.rpt``.
@@ -93,19 +93,19 @@ enable, output port) or was left without a timed path. The stage of each
 buffer was counted on the stage databases. The flow figures of
 ``10_eco.summary`` and the stage reports are listed in the following table.
 
-==============================  ==========  ==========  ==========  ==========
-Figure                          s0          s1          t0          t1
-==============================  ==========  ==========  ==========  ==========
-Setup, func, SS                 +151.6 ps   +165.3 ps   +32.3 ps    +95.1 ps
-Setup, shift, SS                +1173.2 ps  +1174.2 ps  +918.4 ps   +920.6 ps
-Hold, FF                        +9.8 ps     +6.4 ps     +6.7 ps     +8.9 ps
-Hold at the ECO's start         -2.2 ps     +6.4 ps     +5.9 ps     -0.1 ps
-Cell area                       5590.7 um2  5442.5 um2  51001.2 um2 50724.1 um2
-Overflow edges at global route  0           0           432         447
-Router markers                  0           0           0           0
-Scan chain length               9093 um     12347 um    15296 um    15170 um
-Clock tree stage                48.6 s      63.7 s      125.1 s     144.2 s
-==============================  ==========  ==========  ==========  ==========
+==============================  ===========  ===========  ===========  ===========
+Figure                          s0           s1           t0           t1
+==============================  ===========  ===========  ===========  ===========
+Setup, func, SS                 +151.6 ps    +165.3 ps    +32.3 ps     +95.1 ps
+Setup, shift, SS                +1173.2 ps   +1174.2 ps   +918.4 ps    +920.6 ps
+Hold, FF                        +9.8 ps      +6.4 ps      +6.7 ps      +8.9 ps
+Hold at the ECO's start         -2.2 ps      +6.4 ps      +5.9 ps      -0.1 ps
+Cell area                       5590.7 um2   5442.5 um2   51001.2 um2  50724.1 um2
+Overflow edges at global route  0            0            432          447
+Router markers                  0            0            0            0
+Scan chain length               9093 um      12347 um     15296 um     15170 um
+Clock tree stage                48.6 s       63.7 s       125.1 s      144.2 s
+==============================  ===========  ===========  ===========  ===========
 
 Both levels keep the flow's margins (setup 0 ps, hold 6 ps). The slice's
 ECO needed no repair round in run s1, where run s0 added 575 hold buffers
@@ -122,8 +122,8 @@ registers (1,430 to 809) and the rise of the functional class (198 to 440)
 at the top come with that repair and with the new slice views, and were not
 separated from the chain order.
 
-Checks
-------
+4. Checks
+---------
 
 The scan shift simulation passed on the routed netlists of runs s1 and t1
 (4 chains in the slice and 21 at the top, 96 bits each compared), and
@@ -144,8 +144,8 @@ scan input of the 101st flop of chain 1 was left open. It stopped with::
 
 and wrote no report.
 
-Not checked
------------
+5. Not checked
+--------------
 
 No whole sign-off run was made on either new layout, so DRC, LVS, the
 drop, power and the crossings were not checked again. The grid and
@@ -159,8 +159,8 @@ the input budget. The remaining padded scan links (7 in the slice, 56 at
 the top) were not examined. Synthesis leaves 4 delay cells in the slice and
 5 at the top that drive nothing, which the report lists.
 
-Closing run
------------
+6. Closing run
+--------------
 
 ``make hold-report`` on the layouts of the closing run close-2 (commit
 9ad5d03, with the new top grid, the moved slice pins, and the top's hold

@@ -28,10 +28,10 @@ inputs) was tried in run s08 and dropped: it left the hold buffers at 3,580
 against 3,571, because SRAM inputs are a small share of the ends that miss
 hold. Most of them are scan inputs and registered slice inputs, whose input
 delay is 0 ps from the mean clock arrival.
-Runs are named as in the run table, less its prefix ``route-``.
 
-The following table compares the runs at the clock tree stage, on
-placement estimates.
+Runs are named as in the run table, less its prefix ``route-``. The
+following table compares the runs at the clock tree stage, on placement
+estimates.
 
 =============================  ===========  ===========  ===========
 Figure                         s01          s02          s10
@@ -44,8 +44,9 @@ Worst hold slack at FF         +7.0 ps      +7.0 ps      +6.9 ps
 Utilization                    61.1%        60.8%        59.5%
 =============================  ===========  ===========  ===========
 
-Run s10 has a buffer on every port (see the port buffer record), which
-delays the registered inputs and took about 1,700 hold buffers off.
+Run s10 has a buffer on every port (run record "Port buffers of the routed
+slice"), which delays the registered inputs and took about 1,700 hold
+buffers off.
 
 The hold margin of 6 ps at this stage and at global route covers the 4 to
 6 ps by which flat timing read hold inside a block worse than the block's

@@ -24,10 +24,10 @@ The input buffers delay each registered slice input, whose input delay is
 0 ps from the mean clock arrival, so hold repair behind the tree added 2,983
 buffers instead of 4,680. The same run (s10) was the first whose global
 route ended without overflow.
-Runs are named as in the run table, less its prefix ``route-``.
 
-The following table compares the two routed slices. The first four rows
-are the layout's own figures on extracted wires, the rest sign-off's.
+Runs are named as in the run table, less its prefix ``route-``. The
+following table compares the two routed slices. The first four rows are the
+layout's own figures on extracted wires, the rest sign-off's.
 
 ==============================  ====================  ====================
 Figure                          s09 (1810c54)         s10 (5f2a8f5)
@@ -49,4 +49,3 @@ The slice of commit c13a0db (run s12), on a new netlist, routed with a hold
 slack of -2.2 ps at FF. The ECO added 575 hold buffers and routed them
 clean, and sign-off with the same three groups then read a setup slack of
 0.1534 ns and a hold slack of 0.00863 ns, and passed all three.
-

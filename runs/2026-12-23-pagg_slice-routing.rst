@@ -42,9 +42,9 @@ router enters each pin on M4 from the channel. It also moves each column
 east until the vertical tracks cross its pins only in the half at the edge.
 Three passes then left 46 markers against 4,752 (run s07), and the full
 route ends with none.
-Runs are named as in the run table, less its prefix ``route-``.
 
-The following table gives the routing figures of the runs.
+Runs are named as in the run table, less its prefix ``route-``. The
+following table gives the routing figures of the runs.
 
 =======  ================================  ==========  ==================
 Run      Setting                           Overflow    Router markers

@@ -18,10 +18,10 @@ are in, while the floorplan's utilization over the core less the slices
 reads 56.7% and 58.9%. The first global route (run t01) ended with 1,295
 gcell edges over capacity, in the west half of the spine, after the repair
 at global route had added 2,710 hold buffers and 1,035 setup buffers.
-Runs are named as in the run table, less its prefix ``route-``.
 
-The following changes brought the top to a routed state, in the order of
-the runs.
+Runs are named as in the run table, less its prefix ``route-``. The
+following changes brought the top to a routed state, in the order of the
+runs.
 
 =======  ==========================================================  ==========  =========
 Run      Change                                                      Overflow    Markers
@@ -123,8 +123,8 @@ Slew violations                 0               0 (5 before the fix)
 Router markers                  0               0
 ==============================  ==============  ==============
 
-Flat timing of run t10 with the slice of the same commit passed in every
-session::
+Flat timing of run t10 with the slice of the same commit passed in both
+modes at both corners::
 
     flat func  SS  setup    138.2 ps  hold     15.1 ps  pass
     flat func  FF  setup    438.7 ps  hold      3.5 ps  pass

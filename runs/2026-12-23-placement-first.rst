@@ -5,10 +5,11 @@
 First placement of both levels
 ==============================
 
-Both levels were placed from the netlists of commit 63800ad: floorplan, power
-grid, scan swap, global placement with chain stitching, detailed placement
-and repair at SS with both modes' constraints, OCV derates and the 35 ps setup
-uncertainty. Clocks were ideal, so no hold figure exists at this stage.
+Both levels were placed from the netlists of commit 63800ad (run place-1).
+The steps were floorplan, power grid, scan swap, global placement with chain
+stitching, detailed placement and repair at SS with both modes' constraints,
+OCV derates and the 35 ps setup uncertainty. Clocks were ideal, so no hold
+figure exists at this stage. The results are given in the following table.
 
 =========================  ================  ================
 Figure                     pagg_slice        pagg_top
@@ -29,6 +30,16 @@ its pin to the slices (+77 ps).
 
 The first top grid had M5 straps every 5.4 um and its drop estimate read
 2.3%, above the 2.0% share, at a hotspot of clock gates. The straps were
-moved to 2.16 um and the estimate fell to 0.91%. The drop estimate assumes an
-activity of 0.2 before the clock tree and bumps 50 um apart, so it is a
-guide only; sign-off's drop check on the routed layout decides.
+moved to 2.16 um. The estimates of both grids are given in the following
+table.
+
+============================  ===============  ===============
+Figure                        First top grid   Grid kept
+============================  ===============  ===============
+M5 strap pitch                5.4 um           2.16 um
+Static drop estimate          2.3%             0.91%
+============================  ===============  ===============
+
+The drop estimate assumes an activity of 0.2 before the clock tree and bumps
+50 um apart, so it is a guide only. Sign-off's drop check on the routed
+layout decides.

@@ -30,7 +30,8 @@ timed in no mode at the top. Three changes followed.
    read -3476 ps (run t14). Those paths start at the tester's shift edge,
    which clocks both domains in this mode, so the shift constraints hold
    them to the 10 ns period. Their hold check stays under the crossing's
-   false path, which is a gap of the shift mode.
+   false path, which is a gap of the shift mode. The gap was closed before
+   the closing run (run record "Closing sign-off of both levels").
 3. The ECO then added 1,318 hold buffers, and ten of their nets read up to
    334 ps once routed (run t15). The design repair behind the hold repair,
    with its slew margin, ran only where a limit was already broken, so the
@@ -53,11 +54,11 @@ t16    margin repair always, second round          +68.1 ps    +900.4 ps   +6.3 
 
 Slews are the flow's own count with the case lifted, on the extracted
 wires. Run t13's setup figure is the ECO's reading before its repair, and a
-dash marks a figure that was not read. The slice's final layout was unchanged by all three (its DEF was
-compared line for line).
+dash marks a figure that was not read. The slice's final layout was
+unchanged by all three (its DEF was compared line for line).
 
-Sign-off configuration
-----------------------
+1. Sign-off configuration
+-------------------------
 
 The slice's whole run after change 2 failed one item of the crossings
 check: with ``scan_en`` free in shift, ``core_rst_n`` reaches the first
@@ -73,8 +74,8 @@ The top's drop is now fed at bump points (16 um bumps on a 50 um array for
 each rail, 187 points on VDD and 120 on VSS on the M9 straps) instead of
 its 32 M9 pin shapes.
 
-Project checks
---------------
+2. Project checks
+-----------------
 
 The floorplan checker failed the top on 229 cells in the two soft keep-outs
 under the staging SRAM channels (71 of them repair buffers). It now judges
@@ -84,8 +85,8 @@ simulation model. The netlists now leave them out, and both simulations and
 the equivalence checks of both levels passed on the routed layouts of
 commit 9eb3ba7.
 
-Whole sign-off runs
--------------------
+3. Whole sign-off runs
+----------------------
 
 The slice's whole run on the layout of commit 3337efd gave SIGNOFF PASS
 with 27 checks (setup +153.4 ps at SS, hold +8.6 ps at FF, drop 0.60% on
@@ -109,9 +110,9 @@ the nearest bump carry up to 11.9 mA. The top's own cells read at most
 earlier run fed over the 32 M9 pin shapes read 0.71%. The flow's own drop
 estimate at placement reads 0.76% even with bumps and with M8 and M9 given
 M7's resistance, so its bump model does not predict this figure. The drop
-is listed as pending. Neither a denser M8 and M9 mesh nor a bump map with bumps over the
-slices has been tried, and the part that comes from sinking each slice's
-power at one node has not been measured apart.
+is listed as pending. Neither a denser M8 and M9 mesh nor a bump map with
+bumps over the slices has been tried, and the part that comes from sinking
+each slice's power at one node has not been measured apart.
 
 The top's whole run on commit 68ba53d (route t17) passed 28 checks, DRC
 among them, and failed only the drop: 9.09% on VSS and 5.99% on VDD, at the

@@ -7,7 +7,8 @@ First synthesis of both levels
 
 Both levels were synthesized from the RTL of commit 63800ad with 8 threads,
 on the restricted RVT and LVT library, at the SS corner with the functional
-constraints. The counts below come from the synthesis step's own count file.
+constraints (run synth-1). The counts, from the synthesis step's own count
+file, are given in the following table.
 
 ======================  ==========  ==========
 Figure                  pagg_slice  pagg_top
@@ -20,8 +21,8 @@ RVT share               98.9%       96.2%
 Estimated setup slack   +2 ps       +11 ps
 ======================  ==========  ==========
 
-Cause and decision
-------------------
+1. Cause and decision
+---------------------
 
 The slice came out below its planned 21,000 cells at ``IQ_DEPTH`` 12. The
 queue depth is held at 12 because the reference model needs at least 11 for
@@ -38,8 +39,8 @@ synthesis of the top gave 58,439 cells, above the size limit of 45,000
 synthesized that way. The slice stays flat, because building its units apart
 gave slightly more cells.
 
-What was not checked
---------------------
+2. What was not checked
+-----------------------
 
 Synthesis times no hold path, and its wide nets are unbuffered until
 placement, so its own timing report shows misses of up to about 766 ps into

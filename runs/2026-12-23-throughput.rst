@@ -10,7 +10,7 @@ rough model of the dispatch rule gave about 3.43 at depth 8, so the reference
 model's cycle model of the ingress, dispatch window and lane credit loop was
 run for every depth in the accepted range (4 seeds of 100,000 cycles, 1,024
 uniformly chosen keys, credits open), with ``python3 model/pagg_model.py
-throughput``.
+throughput``. The mean rows per cycle are given in the following table.
 
 ========  =====  ========================
 IQ_DEPTH  Mean   3.5 rows per cycle met
@@ -24,8 +24,8 @@ IQ_DEPTH  Mean   3.5 rows per cycle met
 14        3.585  yes
 ========  =====  ========================
 
-Cause and fix
--------------
+1. Cause and fix
+----------------
 
 A credit is away for four cycles (dispatch, queue write, registered pop,
 counter), and a slice that falls behind blocks its beat in the two-beat
@@ -37,3 +37,9 @@ testbench's sustained workload then measured 3.573 rows per cycle
 The plan's 3.5 at depth 8 and the requirements' 3.2 at depth 4 do not hold in
 the model. An end of query costs a walk of about 260 cycles, so with an end of
 query every 65,536 rows depth 12 gives 3.496.
+
+2. What was not checked
+-----------------------
+
+The model takes eviction credits as always available, so a stall of the
+eviction path is not in its figures.

@@ -11,8 +11,8 @@ drop, fed at 16 um bumps on a 50 um array for each rail::
     ir/VSS  Worstcase IR drop: 6.36e-02 V   Percentage drop  : 9.09 %
     ir/VDD  Percentage drop  : 5.99 %        (limit 2.0%)
 
-Split of the worst node
------------------------
+1. Split of the worst node
+--------------------------
 
 The worst VSS node is the node of ``u_slice1`` at (62.559, 41.157) um. The
 solver reads a slice through its abstract: it gives each supply pin a
@@ -52,8 +52,8 @@ row. The top's 0.288 um M8 over the pin carried little, because one single
 cut every 1 um joined it to the pin (16.4 ohm a stack), and the rails' pins
 lay 0.096 um apart, so no wider strap could reach them.
 
-Grids tried
------------
+2. Grids tried
+--------------
 
 Each grid was first judged by a drop analysis of the top's grid stage with
 each slice's power (55.5 mW) at its instance, each staging SRAM's at 6.3 mW,
@@ -82,10 +82,10 @@ edited copy of the slice's abstract before the slice was rebuilt. Grid 6
 rebuilt the slice with 0.576 um pins, and the slice's global route then left
 1,589 tracks over 115% (400 before), because the wider pins took M6 tracks
 from its own routing, so the pins kept their width. Grid 8 is the one built.
-Its derivation is in the specification, section 9.1.
+Its derivation is in the design specification, section 9.1.
 
-Routed grid
------------
+3. Routed grid
+--------------
 
 Grid 8 was built from commit d6a8503 (runs grid-s8 and grid-t8): both levels
 routed clean, with setup +162.2 ps in the slice and +91.7 ps at the top. The
@@ -102,4 +102,6 @@ A run of the top's power and drop checks alone on that layout read 0.56% on
 VSS and 0.41% on VDD, but took each slice at 0 W: the top counts a slice with
 the power of the slice's own run only when that run says PASS, and the
 slice's run of two checks said PARTIAL. That figure is not used. The drop
-with the slices' power comes from the whole run below.
+with the slices' power comes from the whole sign-off run of both levels,
+run close-2 on commit 9ad5d03, which read 1.67% on VSS and 1.72% on VDD at
+the bumps (run record "Closing sign-off of both levels").
