@@ -11,25 +11,6 @@ hardened slice partitions (`pagg_slice`) inside the top (`pagg_top`).
 
 ![Top level](doc/images/pagg_top_routed.png)
 
-## Status
-
-Signed off: one run gave SIGNOFF PASS at both levels, and the project's own checks passed. The figures below come from one
-`make signoff` run from a clean checkout of commit 9ad5d03 (run close-2,
-2026-12-23, 68 minutes), recorded in `runs/signoff.csv` and
-`runs/2026-12-23-closing-run.rst`. The RTL is frozen at commit b8205c0
-(specification, section 7.5).
-
-- **Closed:** specification, interface specification, review table and
-  integration notes; reference model and both protocol models; the RTL at
-  full size (`IQ_DEPTH` 12), frozen, with the die areas stated; the
-  self-checking testbench (twelve runs, 3.573 rows per cycle, flush and
-  configuration latencies bounded); both levels placed, routed and streamed
-  to GDS by make, with hand-off views checked against their layouts
-  (`make handoff`, last run on the layouts before close-2); **SIGNOFF PASS** for `pagg_slice` (28 checks); **SIGNOFF PASS** for `pagg_top` (29 checks, the slice's level check among them); the project's own checks
-  (flat timing in both modes at SS and FF, the four-state reset and scan shift simulations, equivalence of both routed netlists, and the cell, RVT, outline, channel and floorplan checks; 10 of 10 steps of `make signoff` passed).
-- **Open:** nothing in `signoff/pending`. Electromigration is not checked, because the kit gives no current density limit (specification, section 9.1). The drop at the top holds for the bump array assumed in the specification (16 um bumps on a 50 um array for each rail).
-- Release 1.0 (`signoff run --release` at each level) has not been run.
-
 ## Targets and measured results
 
 The following table compares the specification's targets with the measured
@@ -57,35 +38,78 @@ the netlists and parasitics of that run.
 
 The top's grid lays a 1.6 um M8 strap with a cut every 0.128 um over every
 supply pin of the slices, whose two rails' pins now lie half a pitch apart,
-and M9 straps of 2.0 um every 3.125 um (specification, section 9.1). The
-first grid read 9.09% at the same bumps, because sign-off takes each
+and M9 straps of 2.0 um every 3.125 um (design specification, section 9.1).
+The first grid read 9.09% at the same bumps, because sign-off takes each
 slice's current at its pin centres and that current ran along one narrow
-pin (`runs/2026-12-23-top-static-drop.rst`). The scan chains are stitched
-again along the clock tree, which took the scan-input hold buffers from
-2,544 to 11 in the slice and from 4,523 to 49 at the top
-(`runs/2026-12-23-hold-buffers.rst`).
+pin (run record "The top's static drop at the bumps"). The scan chains are
+stitched again along the clock tree, which took the scan-input hold buffers
+from 2,544 to 11 in the slice and from 4,523 to 49 at the top (run record
+"Hold buffers by endpoint class and scan chains along the clock tree").
+
+## Status
+
+Both levels are signed off. One `make signoff` run from a clean checkout of
+commit 9ad5d03 (run close-2, 2026-12-23, 68 minutes) gave SIGNOFF PASS for
+`pagg_slice` (28 checks) and for `pagg_top` (29 checks, the slice's level
+check among them), and all 10 steps of `make signoff` passed. Its figures are
+recorded in `runs/signoff.csv` and in the run record "Closing sign-off of both
+levels". The RTL is frozen at commit b8205c0 (design specification,
+section 7.5).
+
+Closed:
+
+- the design specification, interface specification, design review and
+  integration notes
+- the reference model and both protocol models
+- the RTL at full size (`IQ_DEPTH` 12), frozen, with the die areas stated
+- the self-checking testbench (twelve runs, 3.573 rows per cycle, flush and
+  configuration latencies bounded)
+- both levels placed, routed and streamed to GDS by make
+- **SIGNOFF PASS** for `pagg_slice` and `pagg_top`
+- the project's own checks: flat timing in both modes at SS and FF, the
+  four-state reset and scan shift simulations, equivalence of both routed
+  netlists, and the cell, RVT, outline, channel and floorplan checks
+
+Open:
+
+- The hand-off views were last built and checked (`make handoff`) on the
+  layouts before close-2, not on the signed-off layouts.
+- Electromigration is not checked, because the kit gives no current density
+  limit (design specification, section 9.1).
+- The drop at the top holds for the bump array assumed in the specification
+  (16 um bumps on a 50 um array for each rail).
+- Sign-off's DRC covered only the windows that it drew (36 of 104 in the
+  slice, 130 of 648 at the top).
+- Release 1.0 (`signoff run --release` at each level) has not been run.
+
+Nothing is left in `signoff/pending`.
 
 ## Documents
 
-- `doc/specification.rst`: the specification, with floorplan, clocking,
+- Design specification (`doc/specification.rst`): floorplan, clocking,
   derived sizes and the RTL freeze.
-- `doc/interface.rst`: ports, formats, protocols, registers and resets.
-- `doc/design_review.rst`: review findings with their fixes and covering
-  tests.
-- `doc/integration.rst`: notes for chip integration.
-- `runs/`: the table of runs and a record of each run that decided something.
-- `tools/README.rst`: the tools behind synthesis, the router, the simulator
-  and the equivalence checker, their versions and which step each runs.
+- Interface specification (`doc/interface.rst`): ports, formats, protocols,
+  registers and resets.
+- Design review (`doc/design_review.rst`): review findings with their fixes
+  and covering tests.
+- Integration notes (`doc/integration.rst`): notes for chip integration.
+- Runs (`runs/`): the table of runs and a record of each run that decided
+  something.
+- Tools (`tools/README.rst`): the tools behind synthesis, the router, the
+  simulator and the equivalence checker, their versions and which step each
+  runs.
 
 ## Building and testing
 
-The test command is `make ci`; `.ci/run` installs what it needs and calls it.
-It runs the sign-off command on the sources of both levels (lock, design,
-bench, coverage, mutants), the reference model's self-checks, the restricted
-library, synthesis of both levels, the slice's layout through global
-placement with the floorplan checker, the equivalence check of the placed
-slice against its RTL, and the sign-off command's early checks of both
+The test command is `make ci`, which `.ci/run` calls after installing what it
+needs. It runs the sign-off command on the sources of both levels (lock,
+design, bench, coverage, mutants), the reference model's self-checks, the
+restricted library, synthesis of both levels, the slice's layout through
+global placement with the floorplan checker, the equivalence check of the
+placed slice against its RTL, and the sign-off command's early checks of both
 levels.
+
+The main make targets are listed in the following table.
 
 | Target | What it does |
 |---|---|
@@ -94,8 +118,11 @@ levels.
 | `make layout-gds` | both levels from floorplan to GDS |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC and pin order of each level, checked against the layout |
 | `make sim` | the testbench's twelve runs |
-| `make model` | the protocol models (outside CI; needs the Debian package rumur) |
+| `make xsim` | four-state reset simulation of both levels |
+| `make scansim` | scan shift simulation of both levels |
+| `make model` | the protocol models (outside CI, needs the Debian package rumur) |
 | `make flat-timing` | timing of the whole design, both modes, SS and FF |
+| `make check-cells` | threshold voltages, utilization, outline and slice channels of both layouts |
 | `make hold-report` | hold buffers of each routed level by endpoint class |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command at each level, then the project's own checks |
 
