@@ -16,8 +16,9 @@ The spine's rows hold 8,389 um2. The placed top cells take 6,284 um2 of it
 (75%), and 6,668 um2 (79.5%) once the tree, the port buffers and hold repair
 are in, while the floorplan's utilization over the core less the slices
 reads 56.7% and 58.9%. The first global route (run t01) ended with 1,295
-gcell edges over capacity, in the west half of the spine, after the repair
-at global route had added 2,710 hold buffers and 1,035 setup buffers.
+gcell edges over capacity, in the west half of the spine, with 5,325 hold
+buffers in. In run t02 the repair at global route added 2,710 hold buffers
+and 1,035 setup buffers, as the run table gives them.
 
 Runs are named as in the run table, less its prefix ``route-``. The
 following changes brought the top to a routed state, in the order of the
