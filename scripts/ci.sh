@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # =============================================================================
-# ci.sh    Landing checks: sign-off subsets, early flow, equivalence
+# ci.sh    Landing checks: sign-off subsets, unit testbenches, early flow, equivalence
 # =============================================================================
 # Every step runs even after a failure, so that one landing shows all that is
 # wrong. The last line counts the steps.
@@ -38,6 +38,9 @@ step signoff-top   signoff run signoff/pagg_top.toml   -j 8 --only lock,design,b
 
 # Reference model
 step model         python3 model/test_model.py
+
+# Unit testbenches
+step unit          make unit
 
 # Synthesis and the slice through global placement
 step synth         make synth-slice synth-top

@@ -6,5 +6,5 @@ rtl/pagg_skid.sv
 rtl/pagg_lane_select.sv
 rtl/pagg_dispatch.sv
 rtl/pagg_ingress.sv
-tests/cases/pagg_ingress/ICGx1_ASAP7_75t_R.sv
+tb/ICGx1_ASAP7_75t_R.sv
 tests/cases/pagg_ingress/pagg_ingress_tb.sv

@@ -55,7 +55,9 @@ module pagg_ingress_model_tb;
   initial begin
     string beats_file;
     string dispatch_file;
+    string line;
     int    handle;
+    int    words = 0;
     int    beat = 0;
     int    start = -1;
     int    errors = 0;
@@ -64,7 +66,29 @@ module pagg_ingress_model_tb;
 
     if (!$value$plusargs("beats=%s", beats_file)) beats_file = "beats.hex";
     if (!$value$plusargs("dispatch=%s", dispatch_file)) dispatch_file = "dispatch.txt";
+
+    // $readmemh reports no count, so the words of the file are counted first
+    handle = $fopen(beats_file, "r");
+    if (handle != 0) begin
+      while ($fgets(line, handle) > 0) begin
+        if (line.len() > 1) words++;
+      end
+      $fclose(handle);
+    end
+    if (words != BEATS) begin
+      $error("%s holds %0d beats, expected %0d", beats_file, words, BEATS);
+      $display("BENCH FAIL");
+      $finish;
+    end
     $readmemh(beats_file, beats);
+    foreach (beats[i]) begin
+      if ($isunknown(beats[i])) begin
+        $error("%s: beat %0d not read", beats_file, i);
+        $display("BENCH FAIL");
+        $finish;
+      end
+    end
+
     handle = $fopen(dispatch_file, "r");
     if (handle == 0) begin
       $error("cannot read %s", dispatch_file);

@@ -186,7 +186,6 @@ module pagg_ingress_tb;
   // Slices: queue written at t+1, popped from t+2, credit in t+3
   // ==========================================================================
 
-  int queue_depth[4];
   int queue_items[4][$];
   bit pop_now[4];
   int pop_percent[4] = '{100, 100, 100, 100};
@@ -259,7 +258,6 @@ module pagg_ingress_tb;
 
   bit directed = 0;
   int pending_directed = 0;
-  bit flush_outstanding = 0;
   int flushes_requested = 0, flush_markers_seen[4];
 
   // ==========================================================================
@@ -320,7 +318,7 @@ module pagg_ingress_tb;
         end else begin
           got_stream[s].push_back(int'(lane_row[s][l].value));
           received_cycle[int'(lane_row[s][l].value)] = cycles;
-          if (lane_row[s][l].key[1:0] !== 2'bxx && crc_ref(lane_row[s][l].key) % 4 != s) begin
+          if (!$isunknown(lane_row[s][l].key) && crc_ref(lane_row[s][l].key) % 4 != s) begin
             $error("row of slice %0d on lanes of slice %0d", crc_ref(lane_row[s][l].key) % 4, s); errors++;
           end
           rows_out++;

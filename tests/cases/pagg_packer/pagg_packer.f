@@ -8,5 +8,5 @@ rtl/pagg_staging.sv
 rtl/pagg_egress.sv
 rtl/pagg_packer.sv
 tb/macros/fakeram_256x128.sv
-tests/cases/pagg_packer/ICGx1_ASAP7_75t_R.sv
+tb/ICGx1_ASAP7_75t_R.sv
 tests/cases/pagg_packer/pagg_packer_tb.sv

@@ -894,7 +894,7 @@ module pagg_packer_tb;
     wait_sent();
     cycles(100);
     if (headers_presented != 0) begin
-      fail("a message started after reset baseline any credit");
+      fail("a message started after reset before any credit");
     end
     grant_budget = 5;
     wait_quiet(30);

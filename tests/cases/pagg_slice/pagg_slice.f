@@ -8,5 +8,5 @@ rtl/pagg_slice_update.sv
 rtl/pagg_slice_pipe.sv
 rtl/pagg_slice.sv
 tb/macros/fakeregfile_128x64.sv
-tests/cases/pagg_slice/ICGx1_ASAP7_75t_R.sv
+tb/ICGx1_ASAP7_75t_R.sv
 tests/cases/pagg_slice/pagg_slice_tb.sv

@@ -15,7 +15,7 @@ rtl/pagg_cdc_config.sv
 rtl/pagg_cdc_snapshot.sv
 rtl/pagg_counters.sv
 rtl/pagg_top.sv
-tests/cases/pagg_top_control/ICGx1_ASAP7_75t_R.sv
+tb/ICGx1_ASAP7_75t_R.sv
 tests/cases/pagg_top_control/pagg_slice_model.sv
 tests/cases/pagg_top_control/pagg_packer_model.sv
 tests/cases/pagg_top_control/pagg_top_control_tb.sv

@@ -184,7 +184,6 @@ module pagg_top_control_tb;
   bit traffic = 0;
   int rows_sent = 0;            // rows with valid 1 accepted since the last core reset
   int row_number = 1;
-  int flush_markers_before[4];
 
   always @(negedge core_clk) begin
     if (traffic) begin
@@ -230,21 +229,6 @@ module pagg_top_control_tb;
 
   function automatic int flush_markers(input int s);
     return count_in(s, -2);
-  endfunction
-
-  // largest row number a slice received before its last flush marker
-  function automatic int rows_before_last_flush(input int s);
-    int best = -1, last_marker = -1;
-    int items[$];
-    case (s)
-      0: items = dut.u_slice0.received;
-      1: items = dut.u_slice1.received;
-      2: items = dut.u_slice2.received;
-      3: items = dut.u_slice3.received;
-    endcase
-    foreach (items[i]) if (items[i] == -2) last_marker = i;
-    for (int i = 0; i < last_marker; i++) if (items[i] > best) best = items[i];
-    return best;
   endfunction
 
   // rows with numbers up to a bound that arrived behind the last flush marker
@@ -346,6 +330,8 @@ module pagg_top_control_tb;
     dut.u_slice0.quiet = 0; dut.u_slice1.quiet = 0; dut.u_slice2.quiet = 0; dut.u_slice3.quiet = 0;
   endtask
 
+  logic [31:0] snapshot_rows;
+
   task automatic snapshot_check(input string what);
     logic [31:0] value[6];
     int expected[6];
@@ -360,21 +346,22 @@ module pagg_top_control_tb;
     expected[5] = dut.u_packer.stalls;
     for (int c = 0; c < 6; c++) if (value[c] !== 32'(expected[c]))
       fail($sformatf("%s: counter %0d reads %0d, expected %0d", what, c, value[c], expected[c]));
-    if (expected[0] == 0 && what != "after ring reset") fail($sformatf("%s: no rows counted", what));
+    if (expected[0] == 0) fail($sformatf("%s: no rows counted", what));
+    snapshot_rows = value[0];
   endtask
 
   task automatic flush_and_check(input string what);
     int earlier[4];
     int bound;
     for (int s = 0; s < 4; s++) earlier[s] = flush_markers(s);
-    bound = last_row();
+    bound = last_row() - 1;
     ring_write(0, 1);
     wait_control_clear(0, what);
     for (int s = 0; s < 4; s++) begin
       if (flush_markers(s) != earlier[s] + 1)
         fail($sformatf("%s: slice %0d got %0d flush markers", what, s, flush_markers(s) - earlier[s]));
-      if (late_rows(s, bound - 4) != 0)
-        fail($sformatf("%s: slice %0d has %0d rows accepted earlier the flush behind its marker", what, s, late_rows(s, bound - 4)));
+      if (late_rows(s, bound) != 0)
+        fail($sformatf("%s: slice %0d has %0d rows accepted before the flush behind its marker", what, s, late_rows(s, bound)));
     end
   endtask
 
@@ -563,6 +550,7 @@ module pagg_top_control_tb;
     end
     quiesce();
     ring_read(8, value);
+    if (value !== snapshot_rows) fail($sformatf("snapshot register reads %0d after core resets, %0d before", value, snapshot_rows));
     snapshot_check("snapshot after core resets");
 
     // ring reset alone, in each phase of a transfer
@@ -577,6 +565,11 @@ module pagg_top_control_tb;
           repeat (offset) @(posedge ring_clk);
           repeat ($urandom_range(8)) @(posedge core_clk);
           ring_reset($urandom_range(4, 7));
+
+          // a frame in the first ring cycle after the reset
+          ring_frame(0, 0, 3, $urandom, 0, data_out, done_out, addr_out);
+          if (!done_out || data_out !== 32'h1FFFF)
+            fail($sformatf("first frame after the reset: done %0d data %h", done_out, data_out));
         end
       join
       wait_ready($sformatf("ring reset at %0d", offset));
@@ -585,7 +578,6 @@ module pagg_top_control_tb;
         ring_read(i, value);
       end
       if (total_flush_markers() != markers) fail("a ring reset alone caused a ring flush");
-      // a frame in the first ring cycle after the reset
     end
     ring_read(8, value);
     if (value !== 0) fail("snapshot register not cleared by the ring reset");

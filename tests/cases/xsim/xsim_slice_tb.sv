@@ -130,6 +130,7 @@ module xsim_slice_tb;
 
   logic [63:0] keys [KEYS];
   int sent = 0;
+  int keyed = 0;
 
   // Lanes are packed from lane 0 and never exceed the credits held back
   task automatic send_lanes(int count, bit marker);
@@ -140,7 +141,9 @@ module xsim_slice_tb;
       lane_flush[lane]  = 1'b0;
       if (lane < count && !marker) begin
         logic [63:0] key;
-        key = keys[$urandom_range(KEYS - 1)];
+        // each key once before the random draws, so that no seed leaves one out
+        key = (keyed < KEYS) ? keys[keyed] : keys[$urandom_range(KEYS - 1)];
+        keyed++;
         lane_key[64*lane +: 64]  = key;
         lane_value[32*lane +: 32] = $urandom;
         lane_dest[6*lane +: 6]   = key[13:8];

@@ -118,6 +118,7 @@ The main make targets are listed in the following table.
 | `make layout-gds` | both levels from floorplan to GDS |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC and pin order of each level, checked against the layout |
 | `make sim` | the testbench's twelve runs |
+| `make unit` | the unit testbenches of `tests/cases`, each run in its own log |
 | `make xsim` | four-state reset simulation of both levels |
 | `make scansim` | scan shift simulation of both levels |
 | `make model` | the protocol models (outside CI, needs the Debian package rumur) |
