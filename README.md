@@ -103,11 +103,11 @@ Nothing is left in `signoff/pending`.
 
 The test command is `make ci`, which `.ci/run` calls after installing what it
 needs. It runs the sign-off command on the sources of both levels (lock,
-design, bench, coverage, mutants), the reference model's self-checks, the
-restricted library, synthesis of both levels, the slice's layout through
-global placement with the floorplan checker, the equivalence check of the
-placed slice against its RTL, and the sign-off command's early checks of both
-levels.
+design, bench, coverage, mutants), the reference model's self-checks, the unit
+testbenches, the restricted library, synthesis of both levels, the slice's
+layout through global placement with the floorplan checker, the equivalence
+check of the placed slice against its RTL, and the sign-off command's early
+checks of both levels.
 
 The main make targets are listed in the following table.
 
