@@ -735,9 +735,28 @@ slice was placed again (run place-2), with 20,483 instances and +180.4 ps.
 7.5 RTL freeze and die areas
 ----------------------------
 
-The RTL is frozen at commit b8205c0, the last change to ``rtl/``. A later RTL
-change needs a reason from a report, a review or a failing test, and is
-listed here with that reason. None has been made since the freeze.
+The RTL is frozen at commit b8205c0. A later RTL change needs a reason from a
+report, a review or a failing test, and is listed here with that reason. No
+statement has changed since the freeze. Commit 31c149c corrected comments
+only, which the equivalence checks of the release run cover.
+
+The items in the following table were found in the read-through before
+release 1.0. None changes the function, so they wait for the next RTL change.
+
+=================================  ===============================================================
+Place                              Item
+=================================  ===============================================================
+``pagg_cdc_config``,               Both clip the sum threshold to ``SUM_THRESHOLD_MAX``. In the
+``pagg_slice_pipe``                assembled design the slice's clip never acts. One of them
+                                   should stay, with the reason.
+``pagg_pkg``                       ``COUNT_THRESHOLD_MAX`` and ``SETS`` are not used.
+Six modules with assertions        ``checks_armed`` relies on a declaration's initial value.
+                                   The checks should stand under a simulation guard or be bound
+                                   from the testbench.
+``pagg_packer``, ``pagg_top``      Some port widths are literals where package constants exist.
+``pagg_top_pkg``,                  Both define ``SLOT_W`` (128 bits each) for different slots.
+``pagg_packer_pkg``
+=================================  ===============================================================
 
 The die area of each level at the starting utilization of 54% follows from
 the frozen RTL's synthesis and the derivation of section 7.2. It is given in
