@@ -42,3 +42,10 @@ hold-t0,2026-12-23,40fec44,pagg_top,10_eco,0.0,0.0,6.7,432,0,51001.2,layout of 4
 hold-t1,2026-12-23,40fec44+wip,pagg_top,10_eco,0.0,0.0,8.9,447,0,50724.1,scan chains stitched again along the clock tree: 1342 hold buffers with 49 on scan inputs; 46263 cells; setup +95.1 ps; sign-off timing group passes (setup +109.5 ps; hold +8.6 ps)
 grid-s8,2026-12-23,d6a8503,pagg_slice,10_eco,0.0,0.0,8.6,21,0,5559.1,rails' M6 pins half a pitch apart (0.288 um); setup +162.2 ps; sign-off power and ir alone: 55.5 mW; drop 0.70% VSS and 0.27% VDD
 grid-t8,2026-12-23,d6a8503,pagg_top,10_eco,0.0,0.0,6.2,394,0,50915.8,1.6 um M8 over every slice pin with a cut every 0.128 um; M9 2.0 um every 3.125 um; setup +91.7 ps; shift +844.0 ps; grid-stage solver with the slices' power at the bumps: 1.68% VSS and 1.73% VDD
+close-1,2026-12-23,20e0d47,pagg_top,signoff,0.0,0.0,4.4,,0,,whole top sign-off: failed exceptions (2 shift false paths match no path) and constrained (scan_en's second reference); setup +127.3 ps; flat FF hold -1.8 ps
+close-2,2026-12-23,9ad5d03,pagg_slice,signoff,0.0,0.0,11.4,,0,,make signoff from a clean checkout: SIGNOFF PASS with 28 checks; setup +165.3 ps; drop 0.74% VSS and 0.28% VDD; 55.5 mW
+close-2,2026-12-23,9ad5d03,pagg_top,signoff,0.0,0.0,12.5,,0,,make signoff from a clean checkout: SIGNOFF PASS with 29 checks; setup +145.0 ps; drop 1.67% VSS and 1.72% VDD at the bumps; 247.8 mW; 10 of 10 steps passed in 4070 s
+warm-1,2026-12-24,ce2466d,both,signoff,0.0,0.0,11.4,,0,,make signoff --release on a new machine: SIGNOFF PASS at both levels with the figures of close-2; 1993 s
+rel-0,2026-12-24,a54199f,both,signoff,,,,,,,make signoff with --record and --release: SIGNOFF ERROR at both levels (releases compare with the record and do not write it)
+release-1.0,2026-12-24,e0f9f5d,pagg_slice,signoff,0.0,0.0,11.4,0,0,5463.6,release run from a clean checkout: SIGNOFF PASS with the release bars (29 checks); figures equal to close-2; 22622 cells
+release-1.0,2026-12-24,e0f9f5d,pagg_top,signoff,0.0,0.0,12.5,414,0,50709.4,release run from a clean checkout: SIGNOFF PASS with the release bars (30 checks); figures equal to close-2; 46046 cells; 10 of 10 steps passed in 1964 s
