@@ -64,9 +64,9 @@ Stamps                      the database and constraints that the views were wri
 ==========================  ====================================================================
 
 ``make handoff-selftest`` shows the check failing on spoiled copies of the
-slice's views. The check was last run by ``make handoff`` at commit c109e46
-on the layouts of runs signoff-s12 (slice) and route-t17 (top), which came
-before the closing run close-2. Its results are given in the following table.
+slice's views. The check was run by ``make handoff`` on the layouts of
+release 1.0 (run release-1.0, commit e0f9f5d). Its results are given in the
+following table.
 
 ==============  ======  ======  ======  ===================  =======
 Level           Checks  Passed  Pins    Clocked output arcs  Stamps
@@ -84,7 +84,7 @@ views as handed off.
 
 The outlines and the slices' places are given in the following table, in um
 from the lower left corner of each level's die. The figures are those of the
-layouts of runs signoff-s12 and route-t17.
+layouts of release 1.0 (run release-1.0).
 
 =============  =====================  ==========================  ===========
 Level or copy  Outline                Lower left corner in top    Orientation
@@ -114,12 +114,13 @@ placed. The pin edges are given in the following table.
 ==============  =====  ======  ====  ====  ======================
 Level           Edge   Pins    M4    M6    Span along the edge
 ==============  =====  ======  ====  ====  ======================
-``pagg_slice``  east   651     393   258   2.000 to 77.580 um
+``pagg_slice``  east   651     495   156   2.028 to 77.484 um
 ``pagg_top``    west   133     77    56    82.476 to 92.880 um
 ==============  =====  ======  ====  ====  ======================
 
 The top's south edge carries 1,035 pins, 591 on M5 and 444 on M7, from
-123.468 to 227.532 um. The slice routes on M1 to M6 and the top's signals
+123.468 to 227.532 um. Spans are given between pin centres, from the
+pin lists of release 1.0. The slice routes on M1 to M6 and the top's signals
 reach M7. M8 and M9 carry the top's supplies.
 
 4. Power
@@ -128,9 +129,9 @@ reach M7. M8 and M9 carry the top's supplies.
 4.1 Supply pins
 ---------------
 
-The supply pins are straps across each level. Those of the grid built from
-commit d6a8503 on, which run close-2 signed off, are given in the following
-table (design specification, section 9.1).
+The supply pins are straps across each level. Those of release 1.0 are
+given in the following table, from its hand-off LEFs (design specification,
+section 9.1).
 
 ==============  =====  ==============  =========  ==========  =============
 Level           Layer  Direction       Width      Pitch       Straps a rail
@@ -154,8 +155,8 @@ typical corner's 0.70 V, where sign-off takes the power.
 ==============  =====  ======  ===================================================
 Level           Limit  At TT   Measured
 ==============  =====  ======  ===================================================
-``pagg_slice``  1.0%   7 mV    0.74% on VSS, 0.28% on VDD over its pins (run close-2)
-``pagg_top``    2.0%   14 mV   1.67% on VSS, 1.72% on VDD at the bumps (run close-2)
+``pagg_slice``  1.0%   7 mV    0.74% on VSS, 0.28% on VDD over its pins (run release-1.0)
+``pagg_top``    2.0%   14 mV   1.67% on VSS, 1.72% on VDD at the bumps (run release-1.0)
 ==============  =====  ======  ===================================================
 
 The top's grid was sized for a bump of 16 um on a 50 um array for each rail.
@@ -170,7 +171,7 @@ slice's own figure comes on top of it within the 3% of each rail.
 
 The grid was sized for about 6.3 mW a way SRAM (design specification,
 section 9). The workload at TT takes 55.5 mW a slice and 247.8 mW for the
-top with its four slices (run close-2).
+top with its four slices (run release-1.0).
 
 5. Clocks and test
 ==================
@@ -225,8 +226,8 @@ up to four blocks. A frame spends two ``ring_clk`` cycles in each block.
 
 The top brings 21 chains to its ports, each from ``scan_in[n]`` to
 ``scan_out[n]`` and each on one clock. The chains are given in the following
-table, from the placement reports of the layouts of runs signoff-s12 and
-route-t17 (``4_global_place.chains.rpt``).
+table, from the chain reports of the clock tree stage of release 1.0
+(``6_cts.chains.rpt``).
 
 ==============  ==============================  ============  ==========  ==========
 Chains          Registers                       Clock         Flops each  Output
@@ -270,9 +271,9 @@ Figure                                ``pagg_slice``    ``pagg_top``       Flat
 ====================================  ================  =================  =================
 Setup slack, ``func``, SS             +165.3 ps         +145.0 ps          +145.0 ps
 Hold slack, FF                        +11.4 ps          +12.5 ps           +11.4 ps
-Setup slack, ``shift``, SS            passed            +938.9 ps          +763.8 ps
-Run                                   close-2           close-2            flat timing of
-                                                                           close-2
+Setup slack, ``shift``, SS            +1,173.9 ps       +938.9 ps          +763.8 ps
+Run                                   release-1.0       release-1.0        flat timing of
+                                                                           release-1.0
 ====================================  ================  =================  =================
 
 The top's Liberty leaves out the paths inside the slices, which only flat
@@ -283,19 +284,16 @@ timing covers.
 
 The following items are not signed off or not checked.
 
-- Both levels gave SIGNOFF PASS in run close-2 (commit 9ad5d03), and the
-  pending list is empty. Release 1.0 has not been run.
+- Both levels gave SIGNOFF PASS with the release bars in run release-1.0
+  (commit e0f9f5d), and the pending list is empty. Nothing of the sign-off
+  is open.
 - Electromigration is not checked, because the kit gives no current density
   limit (design specification, section 9.1).
-- The hand-off views were last built and checked on the layouts of runs
-  signoff-s12 and route-t17, before the closing run. ``make handoff`` has
-  not been run on the layouts of run close-2, whose top grid and slice
-  supply pins differ from those layouts.
 - The hand-off check compares pins, directions, ports and contents. It does
   not compare the Liberty's delays with flat timing, nor the LEF's
   obstructions with the wires beneath them.
 - Sign-off ran DRC on the windows that it drew, 36 of 104 in the slice and
-  130 of 648 at the top (run close-2). The rest of each die was not checked
+  130 of 648 at the top (run release-1.0). The rest of each die was not checked
   by DRC.
 - The SRAM cells are empty in both GDS files, so DRC and LVS of the chip do
   not see inside them.
