@@ -477,8 +477,8 @@ a ring edge. Two synchronizer stages, the clearing of ``FLUSH``, the read's
 service and its frame leaving take 4 more ``ring_clk`` cycles. The total is
 at most ``T + 4`` ``core_clk`` cycles plus 5 ``ring_clk`` cycles.
 
-The testbench's ``query_end`` run gave the times in the following table, the
-same in all four slices. Ring flush times are in ``core_clk`` cycles of
+The testbench's ``query_end`` run (run bench-1) gave the times in the
+following table, the same in all four slices. Ring flush times are in ``core_clk`` cycles of
 1.25 ns, from the write frame on ``ring_out_`` to the first read frame there
 with ``FLUSH`` 0, so they are read to the 8 cycles of one ring cycle.
 
@@ -552,12 +552,12 @@ transfer follows, and both are idle again about 13 ``ring_clk`` cycles after
 for a credit issues in the cycle after the limit copy is loaded and passes
 egress stage A, stage B and the output register, 3 cycles in all.
 
-The testbench's ``credit`` run measured 5.02 ``core_clk`` cycles from the write
-frame on ``ring_out_`` to the header on ``msg_`` in each of eight isolated
-writes, against the bound of 7. The testbench drives a single phase between
-the two clocks, in which a ring edge falls just before a core edge, so the
-phases that cost up to one more ``core_clk`` cycle were not run. The reset
-condition of 16 ``ring_clk`` cycles is derived here and not tested.
+The testbench's ``credit`` run (run bench-1) measured 5.02 ``core_clk`` cycles
+from the write frame on ``ring_out_`` to the header on ``msg_`` in each of
+eight isolated writes, against the bound of 7. The testbench drives a single
+phase between the two clocks, in which a ring edge falls just before a core
+edge, so the phases that cost up to one more ``core_clk`` cycle were not run.
+The reset condition of 16 ``ring_clk`` cycles is derived here and not tested.
 
 7. Floorplan
 ============
@@ -610,7 +610,8 @@ The outlines are derived from the synthesized netlists of both levels by
 ``flow/geometry.py``. Every flop is counted as its scan twin
 (``SDFHx1_ASAP7_75t_R``), and the SRAMs at their LEF sizes. The figures below
 come from the synthesis of the frozen RTL (section 7.5) on 8 threads, as built
-at commit 2cbf46a. The synthesized sizes are set against the plan in the
+at commit 2cbf46a, and the synthesis of run release-1.0 gave the same
+figures. The synthesized sizes are set against the plan in the
 following table.
 
 =========================  ==========  ===========  ==========  ===========

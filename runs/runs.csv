@@ -49,3 +49,4 @@ warm-1,2026-12-24,ce2466d,both,signoff,0.0,0.0,11.4,,0,,make signoff --release o
 rel-0,2026-12-24,a54199f,both,signoff,,,,,,,make signoff with --record and --release: SIGNOFF ERROR at both levels (releases compare with the record and do not write it)
 release-1.0,2026-12-24,e0f9f5d,pagg_slice,signoff,0.0,0.0,11.4,0,0,5463.6,release run from a clean checkout: SIGNOFF PASS with the release bars (29 checks); figures equal to close-2; 22622 cells
 release-1.0,2026-12-24,e0f9f5d,pagg_top,signoff,0.0,0.0,12.5,414,0,50709.4,release run from a clean checkout: SIGNOFF PASS with the release bars (30 checks); figures equal to close-2; 46046 cells; 10 of 10 steps passed in 1964 s
+bench-1,2026-12-24,caa7879,pagg_top,bench,,,,,,,testbench runs query_end and credit on the RTL: end of query 237/461/909 and ring flush 280/504/952 core_clk cycles for 32/64/128 sets in each slice; limit latency 5.02 cycles in each of 8 writes (bound 7)
