@@ -87,9 +87,31 @@ of 15 for the top, and ``make handoff-selftest`` failed the check on every
 spoiled view. ``make layout-images`` wrote pictures byte for byte equal to
 those committed, and ``make hold-report`` gave the hold buffer counts above.
 
-5. Not run
+5. Further DRC draws
+--------------------
+
+Sign-off's DRC checks a random draw of windows, 36 of the slice's 104 and
+130 of the top's 648. ``signoff run --only drc --seed N`` drew other windows
+of the release layouts (run drc-review), each draw in a folder of its own.
+Every draw passed with no judged marker, as given in the following table.
+
+=======  ======  ==============  ==========  ===============================
+Level    Seed    Windows         Time        Stock markers, not judged
+=======  ======  ==============  ==========  ===============================
+slice    2       36 of 104       342 s       32,075
+slice    3       36 of 104       354 s       32,072
+slice    4       36 of 104       298 s       32,276
+top      2       130 of 648      671 s       143,612
+top      3       130 of 648      536 s       136,410
+top      4       130 of 648      571 s       144,899
+top      5       130 of 648      534 s       141,512
+=======  ======  ==============  ==========  ===============================
+
+The draws overlap, and the number of distinct windows they covered was not
+counted. These runs are partial and are no part of the sign-off verdict.
+
+6. Not run
 ----------
 
-DRC ran on the windows that sign-off drew, 36 of 104 in the slice and 130 of
-648 at the top. Electromigration is not checked, because the kit gives no
-current density limit.
+DRC has not run on every window of either die. Electromigration is not
+checked, because the kit gives no current density limit.

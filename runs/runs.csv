@@ -50,3 +50,4 @@ rel-0,2026-12-24,a54199f,both,signoff,,,,,,,make signoff with --record and --rel
 release-1.0,2026-12-24,e0f9f5d,pagg_slice,signoff,0.0,0.0,11.4,0,0,5463.6,release run from a clean checkout: SIGNOFF PASS with the release bars (29 checks); figures equal to close-2; 22622 cells
 release-1.0,2026-12-24,e0f9f5d,pagg_top,signoff,0.0,0.0,12.5,414,0,50709.4,release run from a clean checkout: SIGNOFF PASS with the release bars (30 checks); figures equal to close-2; 46046 cells; 10 of 10 steps passed in 1964 s
 bench-1,2026-12-24,caa7879,pagg_top,bench,,,,,,,testbench runs query_end and credit on the RTL: end of query 237/461/909 and ring flush 280/504/952 core_clk cycles for 32/64/128 sets in each slice; limit latency 5.02 cycles in each of 8 writes (bound 7)
+drc-review,2026-12-24,e0f9f5d,both,signoff drc,,,,,0,,DRC alone with seeds 2 to 4 (slice, 36 of 104 windows each) and 2 to 5 (top, 130 of 648 each) on the release layouts: every draw passed

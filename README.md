@@ -88,7 +88,9 @@ Open or not checked:
 - The drop at the top holds for the bump array assumed in the specification
   (16 um bumps on a 50 um array for each rail).
 - Sign-off's DRC covered only the windows that it drew (36 of 104 in the
-  slice, 130 of 648 at the top). The SRAMs have no layout, so DRC and LVS see
+  slice, 130 of 648 at the top). Further draws with other seeds (three in the
+  slice, four at the top) also passed, but no run covered every window. The
+  SRAMs have no layout, so DRC and LVS see
   only their LEF pins.
 - Port registers are the largest class of hold buffers (816 in the slice and
   547 at the top), because the minimum input budget is 0 ps from the mean
