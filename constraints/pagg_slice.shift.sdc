@@ -17,13 +17,15 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 # -----------------------------------------------------------------------------
 # Ports on core_clk
 # -----------------------------------------------------------------------------
-# Half the period each way, counted from the mean clock arrival
+# Half the period each way, counted from the mean clock arrival. Registers
+# of the top launch every input, and their data reaches the pins no earlier
+# than 20 ps after this mean, so the inputs get no hold padding below it.
 source /opt/signoff/sdc.tcl
 set core    [at_mean_arrival core_clk]
 set inputs  [delete_from_list [all_inputs] [get_ports {core_clk core_rst_n}]]
 set outputs [all_outputs]
 
-set_input_delay  {*}$core -min    0 $inputs
+set_input_delay  {*}$core -min   20 $inputs
 set_input_delay  {*}$core -max 5000 $inputs
 set_output_delay {*}$core -min    0 $outputs
 set_output_delay {*}$core -max 5000 $outputs

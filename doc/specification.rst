@@ -876,6 +876,50 @@ With the platform's layer values for M5 (19.3 ohm and 0.172 fF per um) it is
 driving it. Clock to output, driver and wire take about 390 ps of the 625 ps,
 and repeaters shorten it.
 
+The slice's minimum budgets follow from the registers of the top that drive
+and take its ports. Every slice input is launched by a register of the top
+(a lane, eviction credit or configuration register, or the top's scan chain),
+and every slice output is taken by one. The earliest input data at a slice pin
+is the launching register's clock arrival less the mean arrival at the
+slice's registers, plus its clock to output at FF and the wire. The flat
+timing of release 1.0's layouts at FF, with extracted wires and the early
+derate (run boundary-1), gives the earliest arrivals in the following table,
+as the worst of the four slices.
+
+=========================  ======  ===================  =================
+Slice inputs               Pins    Earliest, func FF    Earliest, shift FF
+=========================  ======  ===================  =================
+``lane_key``               256     39.5 ps              39.5 ps
+``lane_value``             128     46.9 ps              46.9 ps
+``lane_set``               28      44.8 ps              44.8 ps
+``lane_dest``              24      51.8 ps              51.8 ps
+``lane_valid``             4       54.7 ps              54.7 ps
+``lane_marker``            4       52.2 ps              52.2 ps
+``lane_flush``             4       50.6 ps              50.6 ps
+``evict_credit``           1       54.4 ps              54.4 ps
+``cfg_*``                  57      55.0 ps              55.0 ps
+``scan_in``                4       37.6 ps              37.6 ps
+=========================  ======  ===================  =================
+
+The earliest lane path starts at a lane register of the top whose clock
+arrives 8.9 ps before the slice's mean. Its clock to QN at FF is 38.1 ps, the
+output inverter adds 10.0 ps and the wire 0.3 ps. The slice's inputs are
+therefore constrained with a minimum delay of 20 ps in both modes, which
+leaves about 18 ps for the top's clock tree to move its registers earlier. The
+slice then pads no input path below 20 ps, and the top's timing views of the
+slice carry the remaining hold requirement at each pin to the top, whose own
+repair sees its real launch times. A smaller top would move its registers, so
+the flat hold at FF in both modes is the check of this budget in every
+sign-off run, and ``flow/flat_timing.tcl`` writes the same table for each
+run (``boundary.rpt``).
+
+At the outputs the top's capturing registers allow a slice output to change
+no earlier than 35.2 ps after the slice's mean (run boundary-1, the
+``evict_*`` bits of slice 3), which is later than the 10 ps that a minimum
+output delay of 0 ps asks of the slice. That budget is kept at 0 ps, so the top
+pads the difference once where it is needed, instead of every slice copy
+padding all its outputs.
+
 8.4 Hold into the SRAMs
 -----------------------
 

@@ -180,6 +180,87 @@ if {$hold < 0} {
   lappend faults [format "hold slack %.1f ps" $hold]
 }
 
+# -----------------------------------------------------------------------------
+# Slice boundary
+# -----------------------------------------------------------------------------
+# For each slice port, counted from the mean clock arrival at that slice's
+# registers: the earliest data at an input, and the earliest time at which
+# the top's capturing registers allow an output to change. These bound the
+# slice's own minimum budgets.
+proc arrival_pair {text edge} {
+  if {[regexp "\\(core_clk \\^\\) $edge (\\S+):(\\S+)" $text -> early late]} {
+    return [list $early $late]
+  }
+  return {}
+}
+
+proc earliest_arrival {pin} {
+  with_output_to_variable text { report_arrival -digits 3 $pin }
+  set times {}
+  foreach edge {r f} {
+    set pair [arrival_pair $text $edge]
+    if {[llength $pair]} {
+      lappend times [lindex $pair 0]
+    }
+  }
+  if {![llength $times]} {
+    return ""
+  }
+  tcl::mathfunc::min {*}$times
+}
+
+set boundary [open $prefix.boundary.rpt w]
+puts $boundary "Slice ports against the mean clock arrival at the slice's registers, $mode $corner"
+puts $boundary [format "%-10s %-4s %-22s %6s %10s" slice side group pins ps]
+foreach slice $slices {
+  set clock_times {}
+  foreach pin [all_registers -clock_pins] {
+    if {![string match $slice/* [get_full_name $pin]]} {
+      continue
+    }
+    with_output_to_variable text { report_arrival -digits 3 $pin }
+    set pair [arrival_pair $text r]
+    if {[llength $pair]} {
+      lappend clock_times [expr {([lindex $pair 0] + [lindex $pair 1]) / 2.0}]
+    }
+  }
+  if {![llength $clock_times]} {
+    lappend faults "boundary: no register clock arrival in $slice"
+    continue
+  }
+  set mean [expr {[tcl::mathop::+ {*}$clock_times] / [llength $clock_times]}]
+  puts $boundary [format "%-10s %-4s %-22s %6d %10.1f" $slice clk "register mean" [llength $clock_times] $mean]
+
+  # Inputs: earliest arrival. Outputs: earliest allowed change, the pin's
+  # arrival less the hold slack of its worst path.
+  set groups {}
+  foreach pin [get_pins $slice/*] {
+    regsub {\[\d+\]$} [lindex [split [get_full_name $pin] /] end] {} group
+    if {$group in {core_clk core_rst_n}} {
+      continue
+    }
+    set time [earliest_arrival $pin]
+    if {$time eq ""} {
+      continue
+    }
+    if {[get_property $pin direction] eq "input"} {
+      dict lappend groups [list in $group] [expr {$time - $mean}]
+    } else {
+      set paths [find_timing_paths -through $pin -path_delay min -group_path_count 1]
+      if {[llength $paths]} {
+        set slack [get_property [lindex $paths 0] slack]
+        dict lappend groups [list out $group] [expr {$time - $slack - $mean}]
+      }
+    }
+  }
+  dict for {key values} $groups {
+    lassign $key side group
+    set worst [expr {$side eq "in" ? [tcl::mathfunc::min {*}$values] : [tcl::mathfunc::max {*}$values]}]
+    puts $boundary [format "%-10s %-4s %-22s %6d %10.1f" $slice $side $group [llength $values] $worst]
+  }
+}
+close $boundary
+
 set out [open $prefix.summary w]
 puts $out [format "%-22s %10s" mode $mode]
 puts $out [format "%-22s %10s" corner $corner]

@@ -50,19 +50,20 @@ name = "shift"
 sdc  = ["constraints/pagg_slice.shift.sdc"]
 
 # -----------------------------------------------------------------------------
-# Port budgets, 50% in func and 40% in shift
+# Port budgets, 50% in func and 40% in shift. Inputs arrive at least 20 ps
+# after the mean register arrival (specification, section 8.3).
 # -----------------------------------------------------------------------------
 [[timing.port]]
 name       = ["*"]
 modes      = ["func"]
-input_pct  = [0.0, 50.0]
+input_pct  = [1.6, 50.0]
 output_pct = [0.0, 50.0]
 against    = "mean"
 
 [[timing.port]]
 name       = ["*"]
 modes      = ["shift"]
-input_pct  = [0.0, 40.0]
+input_pct  = [0.2, 40.0]
 output_pct = [0.0, 40.0]
 against    = "mean"
 
