@@ -304,6 +304,26 @@ hold-report-$(LAYOUT_SHORT_$(1)):
 endef
 $(foreach level,pagg_slice pagg_top,$(eval $(call level_hold_report,$(level))))
 
+# Cells, area and power of the routed levels by class and unit, with totals
+# that must match sign-off. The top counts each slice with its own run.
+BREAKDOWN_SIGNOFF         = $(BUILD)/signoff
+BREAKDOWN_BLOCKS_pagg_top = --block pagg_slice=$(BREAKDOWN_SIGNOFF)/pagg_slice/report.json
+
+.PHONY: breakdown
+breakdown: breakdown-slice breakdown-top
+
+define level_breakdown
+.PHONY: breakdown-$(LAYOUT_SHORT_$(1))
+breakdown-$(LAYOUT_SHORT_$(1)):
+	@echo "breakdown: $(1)"
+	@$(PYTHON) scripts/breakdown.py --level $(1) --def $(LAYOUT)/$(1)/final.def --lef $$(call level_lefs,$(1)) \
+	    --power $(BREAKDOWN_SIGNOFF)/$(1)/power/instances.tsv --report $(BREAKDOWN_SIGNOFF)/$(1)/report.json \
+	    --settings signoff/$(1).toml $(BREAKDOWN_BLOCKS_$(1)) > $(LAYOUT)/$(1)/breakdown.txt \
+	    || { rm -f $(LAYOUT)/$(1)/breakdown.txt; exit 1; }
+	@sed -n '/^By class/,/^level/p' $(LAYOUT)/$(1)/breakdown.txt
+endef
+$(foreach level,pagg_slice pagg_top,$(eval $(call level_breakdown,$(level))))
+
 layout-images: $(IMAGES)/pagg_slice_placed.png $(IMAGES)/pagg_top_placed.png \
     $(IMAGES)/pagg_slice_routed.png $(IMAGES)/pagg_top_routed.png
 
