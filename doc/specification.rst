@@ -736,28 +736,45 @@ slice was placed again (run place-2), with 20,483 instances and +180.4 ps.
 7.5 RTL freeze and die areas
 ----------------------------
 
-The RTL is frozen at commit b8205c0. A later RTL change needs a reason from a
-report, a review or a failing test, and is listed here with that reason. No
-statement has changed since the freeze. Commit 31c149c corrected comments
-only, which the equivalence checks of the release run cover.
+The RTL was frozen at commit b8205c0 for release 1.0. A later RTL change
+needs a reason from a report, a review or a failing test, and is listed here
+with that reason. Commit 31c149c corrected comments only, which the
+equivalence checks of the release run cover.
 
-The items in the following table were found in the read-through before
-release 1.0. None changes the function, so they wait for the next RTL change.
+Release 1.1 changes the RTL for the reason that the top synthesized to 2.4
+times its planned cells (section 7.2). The changes are listed in the following
+table. Every register keeps its name, its clock and its next-state function,
+so the ports behave as before cycle for cycle. The top's new netlist was
+proved equal to release 1.0's RTL with the slices as boxes (run
+recover-eq-1), and the testbench gives the figures of release 1.0.
 
 =================================  ===============================================================
-Place                              Item
+Place                              Change
 =================================  ===============================================================
-``pagg_cdc_config``,               Both clip the sum threshold to ``SUM_THRESHOLD_MAX``. In the
-``pagg_slice_pipe``                assembled design the slice's clip never acts. One of them
-                                   should stay, with the reason.
-``pagg_pkg``                       ``COUNT_THRESHOLD_MAX`` and ``SETS`` are not used.
-Six modules with assertions        ``checks_armed`` relies on a declaration's initial value.
-                                   The checks should stand under a simulation guard or be bound
-                                   from the testbench.
-``pagg_packer``, ``pagg_top``      Some port widths are literals where package constants exist.
-``pagg_top_pkg``,                  Both define ``SLOT_W`` (128 bits each) for different slots.
-``pagg_packer_pkg``
+``pagg_dispatch``                  The lane of each row is worked out once per physical beat slot
+                                   and row slot, so every lane row bit is a one-hot AND-OR of
+                                   eight sources. Synthesis had folded the choice of W0 or W1
+                                   into each of the 1,744 row bits.
+``pagg_packer``                    An entry at a stream head is eligible when the fill count
+                                   already looked up for it is below 16, in place of a second
+                                   lookup of the full flags of 64 destinations.
+``pagg_slice_pipe``                The sum threshold is clipped once, in the top's configuration
+                                   crossing, which is the only source of the slice's
+                                   ``cfg_sum_threshold``. The slice checks in simulation that the
+                                   value at its port is below the ceiling.
+``pagg_pkg``                       The unused constants ``COUNT_THRESHOLD_MAX`` and ``SETS`` are
+                                   removed.
+Seven modules with assertions      The checks and their arming flag stand under a simulation
+                                   guard, so synthesis never sees the flag's initial value.
+``pagg_packer``, ``pagg_top``      Port widths are written with the package constants.
+``pagg_top_pkg``                   The row slot width is named ``ROW_SLOT_W``, apart from the
+                                   staged entry slot ``SLOT_W`` of the packer.
 =================================  ===============================================================
+
+A slice driven alone with a sum threshold above the ceiling no longer clips
+it. In the assembled design the crossing clips every value before it leaves,
+on the ring write and on the reload after either reset, so no port of the top
+changes.
 
 The die area of each level at the starting utilization of 54% follows from
 the frozen RTL's synthesis and the derivation of section 7.2. It is given in
