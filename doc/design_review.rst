@@ -361,3 +361,88 @@ requirements and the plan alone, are given in the following table.
        buffers in runs hold-s1 and hold-t1, and 34 and 318 in run close-2,
        where the top's hold margin is 12 ps.
      - ``make hold-report``; ``make scansim``
+
+6. Recovery change of release 1.1
+=================================
+
+The RTL change of release 1.1 (design specification, section 7.5) was reviewed
+before it was written, from the requirements, the specification and the
+proposed change alone. The review worked each case of the following table
+cycle by cycle through the dispatch rule, the lane credits, the packer and
+the resets, and traced the present and the proposed lane row gather side by
+side in a model of the dispatch rule of its own. Cases that held are listed
+with the step that decides them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 9 30 17
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 6.1
+     - Eight rows of one slice in W0 and W1 with 4, 3, 2 and 1 credits, and
+       both beats taken in one cycle with ``head`` on either physical slot.
+       The one-hot gather selects the same eight terms as before.
+     - none
+     - None needed.
+     - run recover-eq-1; runs ``workload`` and ``random``
+   * - 6.2
+     - End-of-query markers in several slots of one beat and in both beats,
+       and the ring-flush pseudo-beat alone and behind a beat. Markers never
+       enter the row gather, and a lane that takes a marker loads zeros.
+     - none
+     - None needed.
+     - run recover-eq-1; runs ``query_end`` and ``ring``
+   * - 6.3
+     - Lane credits of 0 to 4 for one slice while the others hold 4, and W1
+       leaving before W0, so that ``head`` points at each physical slot in
+       turn. No testbench run is listed for W1 leaving first.
+     - none
+     - None needed. The equivalence of the whole top covers the order of
+       departures.
+     - run recover-eq-1; run ``credit``
+   * - 6.4
+     - Core reset while both beats hold items, and the first cycle after it.
+       The interface specification said that every ``core_clk`` register
+       resets, while the beat slots and lane rows have no reset.
+     - minor
+     - Interface specification, section 8.1, now names the data registers
+       without a reset and why no port shows them.
+     - runs ``reset_core`` and ``reset_both``
+   * - 6.5
+     - Two streams whose heads share a destination at fill 15. The packer's
+       eligibility is right only if the head's fill count is looked up in the
+       same cycle, which the specification did not state.
+     - none
+     - The lookup is combinational, and the top's netlist is equal to release
+       1.0's RTL.
+     - run recover-eq-1
+   * - 6.6
+     - A slice driven alone with a sum threshold of the ceiling plus one:
+       255 rows of 2^31 - 1 and one of 255 reach the ceiling, which sealed
+       before and does not now. The slice alone is not equal to its release
+       1.0 RTL.
+     - moderate
+     - Accepted, because the top clips every value on the ring write and on
+       the reload after either reset. The slice checks in simulation that
+       ``cfg_sum_threshold`` is at most the ceiling, and the interface
+       specification, section 5.4, states the bound.
+     - run recover-eq-1 (the top's ``cfg_*`` outputs); run ``seal``; the
+       slice's port check in every run
+   * - 6.7
+     - The checks under a simulation guard would vanish without a failure if
+       a sign-off simulator defined the synthesis macro.
+     - minor
+     - Both simulators were seen to compile the guarded code. The top's
+       mutant score of release 1.1 is compared with release 1.0's.
+     - ``mutants`` of both levels
+   * - 6.8
+     - The proposal's baseline (35,521 cells, a window of 16,790) did not
+       match the specification's figures (35,532 and 16,799).
+     - minor
+     - The figures of both trial syntheses are given in one run record,
+       beside the synthesis of the sign-off runs.
+     - run record "Release 1.1, power and area recovery"

@@ -295,7 +295,9 @@ because the sealed entry has left (section 4.2), and counts on ``stat_miss``.
 ``stat_evict`` is a one-cycle pulse for each entry beat on ``evict_`` (not for
 flush-done markers). ``cfg_sum_threshold`` and ``cfg_count_threshold`` are
 driven from registers in the top. They change only when the ring loads a new
-configuration, and the slice may take a new value at any cycle boundary.
+configuration, and the slice may take a new value at any cycle boundary. The
+top clips the sum threshold to 2^39 - 2^31 before it leaves the crossing, and
+a slice requires ``cfg_sum_threshold`` at most that value.
 
 5.5 Walks
 ---------
@@ -530,7 +532,10 @@ copy of ``CREDIT_LIMIT`` makes one usable.
 
 ``core_rst_n`` low resets every ``core_clk`` register of both levels: input
 queues, pipelines, eviction queues, packer state, message credits (to 0) and
-counters. The way SRAMs and staging SRAMs keep their contents, and the clear
+counters. Registers that only hold data behind a valid flag or a count
+have no reset (the dispatch window's beat slots, the lane rows, the queue
+entries and the output beat), because no port shows them until a write after
+the reset has filled them. The way SRAMs and staging SRAMs keep their contents, and the clear
 walk of section 5.5 makes the caches empty before any row is issued. The ring
 registers keep their values. Staged entries and rows in flight are lost.
 
