@@ -79,56 +79,63 @@ sources.VDD = [
   ["M9", 22.910, 17.000], ["M9", 22.910, 21.000], ["M9", 22.910, 25.000], ["M9", 22.910, 29.000],
   ["M9", 22.910, 33.000], ["M9", 22.910, 67.000], ["M9", 22.910, 71.000], ["M9", 22.910, 75.000],
   ["M9", 22.910, 79.000], ["M9", 22.910, 83.000], ["M9", 22.910, 117.000], ["M9", 22.910, 121.000],
-  ["M9", 22.910, 125.000], ["M9", 22.910, 129.000], ["M9", 22.910, 133.000], ["M9", 29.160, 17.000],
-  ["M9", 29.160, 21.000], ["M9", 29.160, 25.000], ["M9", 29.160, 29.000], ["M9", 29.160, 33.000],
-  ["M9", 29.160, 67.000], ["M9", 29.160, 71.000], ["M9", 29.160, 75.000], ["M9", 29.160, 79.000],
-  ["M9", 29.160, 83.000], ["M9", 29.160, 117.000], ["M9", 29.160, 121.000], ["M9", 29.160, 125.000],
-  ["M9", 29.160, 129.000], ["M9", 29.160, 133.000], ["M9", 72.910, 17.000], ["M9", 72.910, 21.000],
+  ["M9", 22.910, 125.000], ["M9", 22.910, 129.000], ["M9", 22.910, 133.000], ["M9", 22.910, 167.000],
+  ["M9", 22.910, 171.000], ["M9", 29.160, 17.000], ["M9", 29.160, 21.000], ["M9", 29.160, 25.000],
+  ["M9", 29.160, 29.000], ["M9", 29.160, 33.000], ["M9", 29.160, 67.000], ["M9", 29.160, 71.000],
+  ["M9", 29.160, 75.000], ["M9", 29.160, 79.000], ["M9", 29.160, 83.000], ["M9", 29.160, 117.000],
+  ["M9", 29.160, 121.000], ["M9", 29.160, 125.000], ["M9", 29.160, 129.000], ["M9", 29.160, 133.000],
+  ["M9", 29.160, 167.000], ["M9", 29.160, 171.000], ["M9", 72.910, 17.000], ["M9", 72.910, 21.000],
   ["M9", 72.910, 25.000], ["M9", 72.910, 29.000], ["M9", 72.910, 33.000], ["M9", 72.910, 67.000],
   ["M9", 72.910, 71.000], ["M9", 72.910, 75.000], ["M9", 72.910, 79.000], ["M9", 72.910, 83.000],
   ["M9", 72.910, 117.000], ["M9", 72.910, 121.000], ["M9", 72.910, 125.000], ["M9", 72.910, 129.000],
-  ["M9", 72.910, 133.000], ["M9", 79.160, 17.000], ["M9", 79.160, 21.000], ["M9", 79.160, 25.000],
-  ["M9", 79.160, 29.000], ["M9", 79.160, 33.000], ["M9", 79.160, 67.000], ["M9", 79.160, 71.000],
-  ["M9", 79.160, 75.000], ["M9", 79.160, 79.000], ["M9", 79.160, 83.000], ["M9", 79.160, 117.000],
-  ["M9", 79.160, 121.000], ["M9", 79.160, 125.000], ["M9", 79.160, 129.000], ["M9", 79.160, 133.000],
+  ["M9", 72.910, 133.000], ["M9", 72.910, 167.000], ["M9", 72.910, 171.000], ["M9", 79.160, 17.000],
+  ["M9", 79.160, 21.000], ["M9", 79.160, 25.000], ["M9", 79.160, 29.000], ["M9", 79.160, 33.000],
+  ["M9", 79.160, 67.000], ["M9", 79.160, 71.000], ["M9", 79.160, 75.000], ["M9", 79.160, 79.000],
+  ["M9", 79.160, 83.000], ["M9", 79.160, 117.000], ["M9", 79.160, 121.000], ["M9", 79.160, 125.000],
+  ["M9", 79.160, 129.000], ["M9", 79.160, 133.000], ["M9", 79.160, 167.000], ["M9", 79.160, 171.000],
   ["M9", 122.910, 17.000], ["M9", 122.910, 21.000], ["M9", 122.910, 25.000], ["M9", 122.910, 29.000],
   ["M9", 122.910, 33.000], ["M9", 122.910, 67.000], ["M9", 122.910, 71.000], ["M9", 122.910, 75.000],
   ["M9", 122.910, 79.000], ["M9", 122.910, 83.000], ["M9", 122.910, 117.000], ["M9", 122.910, 121.000],
-  ["M9", 122.910, 125.000], ["M9", 122.910, 129.000], ["M9", 122.910, 133.000], ["M9", 129.160, 17.000],
-  ["M9", 129.160, 21.000], ["M9", 129.160, 25.000], ["M9", 129.160, 29.000], ["M9", 129.160, 33.000],
-  ["M9", 129.160, 67.000], ["M9", 129.160, 71.000], ["M9", 129.160, 75.000], ["M9", 129.160, 79.000],
-  ["M9", 129.160, 83.000], ["M9", 129.160, 117.000], ["M9", 129.160, 121.000], ["M9", 129.160, 125.000],
-  ["M9", 129.160, 129.000], ["M9", 129.160, 133.000], ["M9", 172.910, 17.000], ["M9", 172.910, 21.000],
+  ["M9", 122.910, 125.000], ["M9", 122.910, 129.000], ["M9", 122.910, 133.000], ["M9", 122.910, 167.000],
+  ["M9", 122.910, 171.000], ["M9", 129.160, 17.000], ["M9", 129.160, 21.000], ["M9", 129.160, 25.000],
+  ["M9", 129.160, 29.000], ["M9", 129.160, 33.000], ["M9", 129.160, 67.000], ["M9", 129.160, 71.000],
+  ["M9", 129.160, 75.000], ["M9", 129.160, 79.000], ["M9", 129.160, 83.000], ["M9", 129.160, 117.000],
+  ["M9", 129.160, 121.000], ["M9", 129.160, 125.000], ["M9", 129.160, 129.000], ["M9", 129.160, 133.000],
+  ["M9", 129.160, 167.000], ["M9", 129.160, 171.000], ["M9", 172.910, 17.000], ["M9", 172.910, 21.000],
   ["M9", 172.910, 25.000], ["M9", 172.910, 29.000], ["M9", 172.910, 33.000], ["M9", 172.910, 67.000],
   ["M9", 172.910, 71.000], ["M9", 172.910, 75.000], ["M9", 172.910, 79.000], ["M9", 172.910, 83.000],
   ["M9", 172.910, 117.000], ["M9", 172.910, 121.000], ["M9", 172.910, 125.000], ["M9", 172.910, 129.000],
-  ["M9", 172.910, 133.000], ["M9", 179.160, 17.000], ["M9", 179.160, 21.000], ["M9", 179.160, 25.000],
-  ["M9", 179.160, 29.000], ["M9", 179.160, 33.000], ["M9", 179.160, 67.000], ["M9", 179.160, 71.000],
-  ["M9", 179.160, 75.000], ["M9", 179.160, 79.000], ["M9", 179.160, 83.000], ["M9", 179.160, 117.000],
-  ["M9", 179.160, 121.000], ["M9", 179.160, 125.000], ["M9", 179.160, 129.000], ["M9", 179.160, 133.000],
+  ["M9", 172.910, 133.000], ["M9", 172.910, 167.000], ["M9", 172.910, 171.000], ["M9", 179.160, 17.000],
+  ["M9", 179.160, 21.000], ["M9", 179.160, 25.000], ["M9", 179.160, 29.000], ["M9", 179.160, 33.000],
+  ["M9", 179.160, 67.000], ["M9", 179.160, 71.000], ["M9", 179.160, 75.000], ["M9", 179.160, 79.000],
+  ["M9", 179.160, 83.000], ["M9", 179.160, 117.000], ["M9", 179.160, 121.000], ["M9", 179.160, 125.000],
+  ["M9", 179.160, 129.000], ["M9", 179.160, 133.000], ["M9", 179.160, 167.000], ["M9", 179.160, 171.000],
   ["M9", 222.910, 17.000], ["M9", 222.910, 21.000], ["M9", 222.910, 25.000], ["M9", 222.910, 29.000],
   ["M9", 222.910, 33.000], ["M9", 222.910, 67.000], ["M9", 222.910, 71.000], ["M9", 222.910, 75.000],
   ["M9", 222.910, 79.000], ["M9", 222.910, 83.000], ["M9", 222.910, 117.000], ["M9", 222.910, 121.000],
-  ["M9", 222.910, 125.000], ["M9", 222.910, 129.000], ["M9", 222.910, 133.000], ["M9", 229.160, 17.000],
-  ["M9", 229.160, 21.000], ["M9", 229.160, 25.000], ["M9", 229.160, 29.000], ["M9", 229.160, 33.000],
-  ["M9", 229.160, 67.000], ["M9", 229.160, 71.000], ["M9", 229.160, 75.000], ["M9", 229.160, 79.000],
-  ["M9", 229.160, 83.000], ["M9", 229.160, 117.000], ["M9", 229.160, 121.000], ["M9", 229.160, 125.000],
-  ["M9", 229.160, 129.000], ["M9", 229.160, 133.000], ["M9", 272.910, 17.000], ["M9", 272.910, 21.000],
+  ["M9", 222.910, 125.000], ["M9", 222.910, 129.000], ["M9", 222.910, 133.000], ["M9", 222.910, 167.000],
+  ["M9", 222.910, 171.000], ["M9", 229.160, 17.000], ["M9", 229.160, 21.000], ["M9", 229.160, 25.000],
+  ["M9", 229.160, 29.000], ["M9", 229.160, 33.000], ["M9", 229.160, 67.000], ["M9", 229.160, 71.000],
+  ["M9", 229.160, 75.000], ["M9", 229.160, 79.000], ["M9", 229.160, 83.000], ["M9", 229.160, 117.000],
+  ["M9", 229.160, 121.000], ["M9", 229.160, 125.000], ["M9", 229.160, 129.000], ["M9", 229.160, 133.000],
+  ["M9", 229.160, 167.000], ["M9", 229.160, 171.000], ["M9", 272.910, 17.000], ["M9", 272.910, 21.000],
   ["M9", 272.910, 25.000], ["M9", 272.910, 29.000], ["M9", 272.910, 33.000], ["M9", 272.910, 67.000],
   ["M9", 272.910, 71.000], ["M9", 272.910, 75.000], ["M9", 272.910, 79.000], ["M9", 272.910, 83.000],
   ["M9", 272.910, 117.000], ["M9", 272.910, 121.000], ["M9", 272.910, 125.000], ["M9", 272.910, 129.000],
-  ["M9", 272.910, 133.000], ["M9", 279.160, 17.000], ["M9", 279.160, 21.000], ["M9", 279.160, 25.000],
-  ["M9", 279.160, 29.000], ["M9", 279.160, 33.000], ["M9", 279.160, 67.000], ["M9", 279.160, 71.000],
-  ["M9", 279.160, 75.000], ["M9", 279.160, 79.000], ["M9", 279.160, 83.000], ["M9", 279.160, 117.000],
-  ["M9", 279.160, 121.000], ["M9", 279.160, 125.000], ["M9", 279.160, 129.000], ["M9", 279.160, 133.000],
+  ["M9", 272.910, 133.000], ["M9", 272.910, 167.000], ["M9", 272.910, 171.000], ["M9", 279.160, 17.000],
+  ["M9", 279.160, 21.000], ["M9", 279.160, 25.000], ["M9", 279.160, 29.000], ["M9", 279.160, 33.000],
+  ["M9", 279.160, 67.000], ["M9", 279.160, 71.000], ["M9", 279.160, 75.000], ["M9", 279.160, 79.000],
+  ["M9", 279.160, 83.000], ["M9", 279.160, 117.000], ["M9", 279.160, 121.000], ["M9", 279.160, 125.000],
+  ["M9", 279.160, 129.000], ["M9", 279.160, 133.000], ["M9", 279.160, 167.000], ["M9", 279.160, 171.000],
   ["M9", 322.910, 17.000], ["M9", 322.910, 21.000], ["M9", 322.910, 25.000], ["M9", 322.910, 29.000],
   ["M9", 322.910, 33.000], ["M9", 322.910, 67.000], ["M9", 322.910, 71.000], ["M9", 322.910, 75.000],
   ["M9", 322.910, 79.000], ["M9", 322.910, 83.000], ["M9", 322.910, 117.000], ["M9", 322.910, 121.000],
-  ["M9", 322.910, 125.000], ["M9", 322.910, 129.000], ["M9", 322.910, 133.000], ["M9", 329.160, 17.000],
-  ["M9", 329.160, 21.000], ["M9", 329.160, 25.000], ["M9", 329.160, 29.000], ["M9", 329.160, 33.000],
-  ["M9", 329.160, 67.000], ["M9", 329.160, 71.000], ["M9", 329.160, 75.000], ["M9", 329.160, 79.000],
-  ["M9", 329.160, 83.000], ["M9", 329.160, 117.000], ["M9", 329.160, 121.000], ["M9", 329.160, 125.000],
-  ["M9", 329.160, 129.000], ["M9", 329.160, 133.000],
+  ["M9", 322.910, 125.000], ["M9", 322.910, 129.000], ["M9", 322.910, 133.000], ["M9", 322.910, 167.000],
+  ["M9", 322.910, 171.000], ["M9", 329.160, 17.000], ["M9", 329.160, 21.000], ["M9", 329.160, 25.000],
+  ["M9", 329.160, 29.000], ["M9", 329.160, 33.000], ["M9", 329.160, 67.000], ["M9", 329.160, 71.000],
+  ["M9", 329.160, 75.000], ["M9", 329.160, 79.000], ["M9", 329.160, 83.000], ["M9", 329.160, 117.000],
+  ["M9", 329.160, 121.000], ["M9", 329.160, 125.000], ["M9", 329.160, 129.000], ["M9", 329.160, 133.000],
+  ["M9", 329.160, 167.000], ["M9", 329.160, 171.000],
 ]
 sources.VSS = [
   ["M9", 44.785, 42.000], ["M9", 44.785, 46.000], ["M9", 44.785, 50.000], ["M9", 44.785, 54.000],
@@ -198,7 +205,11 @@ sources.VSS = [
   ["M9", 307.285, 46.000], ["M9", 307.285, 50.000], ["M9", 307.285, 54.000], ["M9", 307.285, 58.000],
   ["M9", 307.285, 92.000], ["M9", 307.285, 96.000], ["M9", 307.285, 100.000], ["M9", 307.285, 104.000],
   ["M9", 307.285, 108.000], ["M9", 307.285, 142.000], ["M9", 307.285, 146.000], ["M9", 307.285, 150.000],
-  ["M9", 307.285, 154.000], ["M9", 307.285, 158.000],
+  ["M9", 307.285, 154.000], ["M9", 307.285, 158.000], ["M9", 344.785, 42.000], ["M9", 344.785, 46.000],
+  ["M9", 344.785, 50.000], ["M9", 344.785, 54.000], ["M9", 344.785, 58.000], ["M9", 344.785, 92.000],
+  ["M9", 344.785, 96.000], ["M9", 344.785, 100.000], ["M9", 344.785, 104.000], ["M9", 344.785, 108.000],
+  ["M9", 344.785, 142.000], ["M9", 344.785, 146.000], ["M9", 344.785, 150.000], ["M9", 344.785, 154.000],
+  ["M9", 344.785, 158.000],
 ]
 # bump points end
 
