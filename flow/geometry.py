@@ -142,7 +142,20 @@ def main():
 
     width, height = slice_outline(spine, slice_area, slice_plan, top_plan, site)
     top_width, top_height, spine, channel, free = top_outline(width, height, top_plan, site)
+    derived = (width, height, top_width, top_height)
     c, m = slice_plan["core_margin"], top_plan["core_margin"]
+
+    # Outlines that the settings keep replace the derived ones
+    kept = [plan["floorplan"].get("outline") for plan in (slice_settings, top_settings)]
+    if any(kept):
+        if not all(kept):
+            raise SystemExit("geometry: an outline is kept at one level only")
+        width, height = (float(value) for value in kept[0].split())
+        top_width, top_height = (float(value) for value in kept[1].split())
+        core_width, core_height = top_width - 2 * m, top_height - 2 * m
+        spine = core_width - 2 * width
+        channel = core_height - 2 * height
+        free = core_width * core_height - 4 * width * height
     slice_utilization = slice_area / ((width - 2 * c) * (height - 2 * c))
 
     lines = [
@@ -166,6 +179,7 @@ def main():
             ("slice cells (scan flops counted)", f"{slice_count}"),
             ("slice cell area um2", f"{slice_cells:.1f}"),
             ("slice SRAM area um2", f"{slice_rams:.1f}"),
+            ("slice die um, derived", f"{derived[0]:.3f} x {derived[1]:.3f}"),
             ("slice die um", f"{width:.3f} x {height:.3f}"),
             ("slice utilization", f"{100 * slice_utilization:.1f} %"),
             ("top cells", f"{top_count}"),
@@ -174,6 +188,7 @@ def main():
             ("narrowest spine um", f"{narrowest:.3f}"),
             ("spine um", f"{spine:.3f}"),
             ("channel um", f"{channel:.3f}"),
+            ("top die um, derived", f"{derived[2]:.3f} x {derived[3]:.3f}"),
             ("top die um", f"{top_width:.3f} x {top_height:.3f}"),
             ("top core less slices um2", f"{free:.1f}"),
             ("top utilization", f"{100 * top_area / free:.1f} %")):

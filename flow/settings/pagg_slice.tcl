@@ -19,6 +19,9 @@ set design(clock_wire_layer) M5
 # The outline comes from the geometry of both levels (flow/geometry.py)
 set floorplan(utilization)   0.54
 set floorplan(core_margin)   0.54
+
+# Release 1.0's outline, kept with the top's (flow/settings/pagg_top.tcl)
+set floorplan(outline)       {120.798 79.650}
 set floorplan(site)          asap7sc7p5t
 
 set floorplan(ram_master)    fakeregfile_128x64

@@ -20,6 +20,11 @@ set design(clock_wire_layer) M5
 # staging SRAMs the least width of the spine.
 set floorplan(utilization)   0.54
 set floorplan(core_margin)   2.16
+
+# Release 1.0's outlines are kept. The die derived from release 1.1's smaller
+# synthesis (348.840 x 174.420 um) leaves the row of VDD bumps at y = 175 um
+# off the die, and the top's drop then read 2.008% against 2.0%.
+set floorplan(outline)       {351.000 175.500}
 set floorplan(site)          asap7sc7p5t
 set floorplan(channel)       12.0
 set floorplan(pin_strip)     4.0
