@@ -18,7 +18,7 @@ module pagg_ingress_model_tb;
   logic                         open = 1'b0;
   logic                         row_valid = 1'b0;
   logic                         row_ready;
-  logic [SLOTS*SLOT_W-1:0]      row_data = '0;
+  logic [SLOTS*ROW_SLOT_W-1:0]      row_data = '0;
   logic [2:0]                   rows_accepted;
   logic [SLICES-1:0][LANES-1:0] lane_valid;
   logic [SLICES-1:0][LANES-1:0] lane_marker;
@@ -45,7 +45,7 @@ module pagg_ingress_model_tb;
     .lane_credit   (lane_credit)
   );
 
-  logic [SLOTS*SLOT_W-1:0] beats [BEATS];
+  logic [SLOTS*ROW_SLOT_W-1:0] beats [BEATS];
   int                      expected [CYCLES];
   int                      rows_seen [$];
   int                      queued [SLICES];

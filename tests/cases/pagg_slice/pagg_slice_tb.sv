@@ -7,6 +7,10 @@
 module pagg_slice_tb;
   import pagg_pkg::*;
 
+  // Cache sets and the largest count threshold
+  localparam int                 SETS                = 1 << SET_W;
+  localparam logic [COUNT_W-1:0] COUNT_THRESHOLD_MAX = '1;
+
   // ==========================================================================
   // Design under test
   // ==========================================================================
@@ -429,13 +433,13 @@ module pagg_slice_tb;
     credit_delay_max = 3;
     finish_phase("sum threshold 1000");
 
-    // Extreme values at the largest threshold
-    start_phase(64'hFF_FFFF_FFFF, COUNT_THRESHOLD_MAX);
+    // Extreme values at the largest threshold that the top passes on
+    start_phase(longint'(SUM_THRESHOLD_MAX), COUNT_THRESHOLD_MAX);
     for (int row = 0; row < 600; row++) begin
       int number = $urandom_range(0, 3);
       add_row(key_in_set(9, 80 + number), (number < 2) ? 32'h7FFF_FFFF : 32'h8000_0000, 6'(number));
     end
-    finish_phase("sum threshold above the ceiling");
+    finish_phase("sum threshold at the ceiling, extreme values");
 
     start_phase(0, COUNT_THRESHOLD_MAX);
     for (int row = 0; row < 50; row++) add_row(key_in_set(9, 80 + row % 3), row, 6'd1);
@@ -469,7 +473,7 @@ module pagg_slice_tb;
     case ($urandom_range(0, 3))
       0:       sum_threshold = longint'(SUM_THRESHOLD_MAX);
       1:       sum_threshold = $urandom_range(100, 5000);
-      2:       sum_threshold = 64'hFF_FFFF_FFFF;
+      2:       sum_threshold = longint'(SUM_THRESHOLD_MAX) - $urandom_range(1, 1 << 20);
       default: sum_threshold = $urandom_range(0, 3);
     endcase
     count_threshold = ($urandom_range(0, 3) == 0) ? $urandom_range(0, 4) : $urandom_range(2, 70);

@@ -1,5 +1,6 @@
 rtl/pagg_pkg.sv
 rtl/pagg_top_pkg.sv
+rtl/pagg_packer_pkg.sv
 rtl/pagg_sync.sv
 rtl/pagg_reset_sync.sv
 rtl/pagg_clock_gate.sv
