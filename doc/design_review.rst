@@ -428,10 +428,11 @@ with the step that decides them.
      - moderate
      - Accepted, because the top clips every value on the ring write and on
        the reload after either reset. The slice checks in simulation that
-       ``cfg_sum_threshold`` is at most the ceiling, and the interface
-       specification, section 5.4, states the bound.
+       its threshold is at most the ceiling while a row meets the seal test,
+       and the interface specification, section 5.4, states the bound.
      - run recover-eq-1 (the top's ``cfg_*`` outputs); run ``seal``; the
-       slice's port check in every run
+       slice's threshold check in every run; the slice's unit testbench,
+       whose phases above the ceiling now run at it
    * - 6.7
      - The checks under a simulation guard would vanish without a failure if
        a sign-off simulator defined the synthesis macro.

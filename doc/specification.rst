@@ -609,28 +609,29 @@ two north slices pass over them on M5 and M7.
 The outlines are derived from the synthesized netlists of both levels by
 ``flow/geometry.py``. Every flop is counted as its scan twin
 (``SDFHx1_ASAP7_75t_R``), and the SRAMs at their LEF sizes. The figures below
-come from the synthesis of the frozen RTL (section 7.5) on 8 threads, as built
-at commit 2cbf46a, and the synthesis of run release-1.0 gave the same
-figures. The synthesized sizes are set against the plan in the
-following table.
+come from the synthesis of release 1.1's RTL (section 7.5) on 8 threads, in
+run close-3, with release 1.0's beside them. The synthesized sizes are set
+against the plan in the following table.
 
-=========================  ==========  ===========  ==========  ===========
-Figure                     Slice plan  Slice        Top plan    Top
-=========================  ==========  ===========  ==========  ===========
-Cells, SRAMs included      21,000      17,195       15,000      35,532
-Registers                  4,769       4,860        8,175       9,535
-Clock gates                            48                       168
-SRAM macros                8           8            4           4
-Cell area, SRAMs aside     3,046 um2   2,435.9 um2  3,533 um2   4,943.6 um2
-RVT share of cells                     99.0%                    96.3%
-=========================  ==========  ===========  ==========  ===========
+=========================  ==========  ===========  ===========  ==========  ===========  ===========
+Figure                     Slice plan  Slice 1.0    Slice 1.1    Top plan    Top 1.0      Top 1.1
+=========================  ==========  ===========  ===========  ==========  ===========  ===========
+Cells, SRAMs included      21,000      17,195       17,157       15,000      35,532       32,777
+Registers                  4,769       4,860        4,860        8,175       9,535        9,535
+Clock gates                            48           48                       168          168
+SRAM macros                8           8            8            4           4            4
+Cell area, SRAMs aside     3,046 um2   2,435.9 um2  2,432.7 um2  3,533 um2   4,943.6 um2  4,701.4 um2
+RVT share of cells                     99.0%        99.0%                    96.3%        96.2%
+=========================  ==========  ===========  ===========  ==========  ===========  ===========
 
-The slice is smaller than planned at an ``IQ_DEPTH`` of 12. The top has 2.4
-times its planned cells, mostly in the dispatch window and the lane registers.
-A trial synthesis with every unit built apart gave 16,799 cells for the
-dispatch window alone. The sign-off size check allows 1.5 times the locked
-``cells`` limit (63,000 for a slice and 45,000 at the top), so both levels
-still meet it.
+The slice is smaller than planned at an ``IQ_DEPTH`` of 12. The top has 2.2
+times its planned cells. Its 9,535 registers alone, each a flop with only an
+inverted output and most with an inverter behind it (5,912 inverters), come
+to about 15,400 cells, so the plan's 15,000 cannot be reached with the
+register count that the architecture sets. Release 1.1 took 2,755 cells out
+of the dispatch window and the packer (section 7.5). The sign-off size check
+allows 1.5 times the locked ``cells`` limit (63,000 for a slice and 45,000 at
+the top), so both levels meet it.
 
 The die is a 2:1 rectangle. Its height holds two slices, the channel of at
 most 12 um and the top's core margins of 2.16 um. Its width holds two slices,
@@ -641,39 +642,54 @@ slice's core, with margins of 0.54 um, must hold its cells and SRAMs at 54%.
 
 The narrowest spine holds the four staging SRAMs of 16.72 um, two SRAM
 channels of 10 um and two pin-access strips of 4 um, which is 94.88 um. At
-that width the top's cells and SRAMs would fill 59.9% of the core beside the
+that width the top's cells and SRAMs would fill 58.6% of the core beside the
 slices, so the spine is widened until they fill 54%. The slice's outline is
 then rounded up to whole rows (0.27 um) and sites (0.054 um), and the top's
-core height down to whole rows, which sets the channel. The results are given
-in the following table.
+core height down to whole rows, which sets the channel. The derivation from
+release 1.1's synthesis is given in the following table.
 
 =====================================  ==========================================  ===================
 Quantity                               Arithmetic                                  Result
 =====================================  ==========================================  ===================
-Slice cell area, scan flops counted    17,187 cells                                2,790.1 um2
+Slice cell area, scan flops counted    17,149 cells                                2,786.9 um2
 Way SRAM area                          8 x 8.36 x 33.6                             2,247.2 um2
-Slice core needed at 54%               (2,790.1 + 2,247.2) / 0.54                  9,328 um2
-Slice die                              rounded to rows and sites                   120.798 x 79.650 um
-Slice core                             less margins of 0.54 um                     119.718 x 78.570 um
-Slice utilization                      5,037.3 / (119.718 x 78.570)                53.6%
-Top cell area, scan flops counted      35,528 cells                                5,637.1 um2
+Slice core needed at 54%               (2,786.9 + 2,247.2) / 0.54                  9,322 um2
+Slice die                              rounded to rows and sites                   120.744 x 79.110 um
+Slice core                             less margins of 0.54 um                     119.664 x 78.030 um
+Slice utilization                      5,034.1 / (119.664 x 78.030)                53.9%
+Top cell area, scan flops counted      32,773 cells                                5,395.0 um2
 Staging SRAM area                      4 x 16.72 x 84                              5,617.9 um2
-Top die                                2:1, height 2 x 79.650 + 11.880 + 4.32      351.000 x 175.500 um
-Top core                               less margins of 2.16 um                     346.680 x 171.180 um
-Channel between slices of a column     171.180 - 2 x 79.650                        11.880 um
-Spine                                  346.680 - 2 x 120.798                       105.084 um
-Top core less the slices               346.680 x 171.180 - 4 x 120.798 x 79.650    20,858.4 um2
-Top utilization                        (5,637.1 + 5,617.9) / 20,858.4              54.0%
+Top die                                2:1, height 2 x 79.110 + 11.880 + 4.32      348.840 x 174.420 um
+Top core                               less margins of 2.16 um                     344.520 x 170.100 um
+Channel between slices of a column     170.100 - 2 x 79.110                        11.880 um
+Spine                                  344.520 - 2 x 120.744                       103.032 um
+Top core less the slices               344.520 x 170.100 - 4 x 120.744 x 79.110    20,394.6 um2
+Top utilization                        (5,395.0 + 5,617.9) / 20,394.6              54.0%
 =====================================  ==========================================  ===================
 
-The slices are placed with their origins on the common pitch of their pin
+The derived die is 2.16 um narrower and 1.08 um lower than release 1.0's.
+The top is fed at bumps on a fixed 50 um array (section 9.1), and on that die
+the row of VDD bumps at y = 175 um falls off the die's north edge. Without it
+the top's static drop read 2.008% on VDD against the limit of 2.0% (run
+close-3a). Release 1.1 therefore keeps release 1.0's outlines, given in the
+following table, and its levels start below 54%.
+
+==============  ======================  ======================  ==================
+Level           Derived outline         Kept outline            Utilization, kept
+==============  ======================  ======================  ==================
+``pagg_slice``  120.744 x 79.110 um     120.798 x 79.650 um     53.5%
+``pagg_top``    348.840 x 174.420 um    351.000 x 175.500 um    52.8%
+==============  ======================  ======================  ==================
+
+In the kept outlines the spine is 105.084 um and the channel 11.880 um. The
+slices are placed with their origins on the common pitch of their pin
 layers, so that their pins lie on the top's tracks. This narrows the built
-channel to 11.55 um (cell check of run close-2).
+channel to 11.55 um (cell check of run close-3).
 
 The plan took 21,000 cells at an average of 0.080 um2 for logic and gave a
 slice of 125.9 x 79.6 um and a spine of 94.9 um, with the top at about 48%. The
-smaller slice and the larger top move both outlines, but the die stays
-351.0 x 175.5 um.
+smaller slice and the larger top moved both outlines, and release 1.0's
+synthesis gave the outlines that release 1.1 keeps.
 
 7.3 Pins
 --------
@@ -761,7 +777,8 @@ Place                              Change
 ``pagg_slice_pipe``                The sum threshold is clipped once, in the top's configuration
                                    crossing, which is the only source of the slice's
                                    ``cfg_sum_threshold``. The slice checks in simulation that the
-                                   value at its port is below the ceiling.
+                                   threshold is at most the ceiling while a
+                                   row meets the seal test.
 ``pagg_pkg``                       The unused constants ``COUNT_THRESHOLD_MAX`` and ``SETS`` are
                                    removed.
 Seven modules with assertions      The checks and their arming flag stand under a simulation
@@ -777,7 +794,7 @@ on the ring write and on the reload after either reset, so no port of the top
 changes.
 
 The die area of each level at the starting utilization of 54% follows from
-the frozen RTL's synthesis and the derivation of section 7.2. It is given in
+the synthesis of release 1.0's RTL and the derivation of section 7.2. It is given in
 the following table, as a goal for the sign-off limits.
 
 ==============  ======================  ============  ===========================  ============
@@ -786,6 +803,9 @@ Level           Die                     Die area      Core area for cells       
 ``pagg_slice``  120.798 x 79.650 um     9,621.6 um2   9,406.2 um2                  53.6%
 ``pagg_top``    351.000 x 175.500 um    61,600.5 um2  20,858.4 um2 beside slices   54.0%
 ==============  ======================  ============  ===========================  ============
+
+Release 1.1 keeps these outlines, at 53.5% in the slice and 52.8% at the top
+(section 7.2).
 
 8. Timing budgets
 =================

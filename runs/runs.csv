@@ -51,3 +51,15 @@ release-1.0,2026-12-24,e0f9f5d,pagg_slice,signoff,0.0,0.0,11.4,0,0,5463.6,releas
 release-1.0,2026-12-24,e0f9f5d,pagg_top,signoff,0.0,0.0,12.5,414,0,50709.4,release run from a clean checkout: SIGNOFF PASS with the release bars (30 checks); figures equal to close-2; 46046 cells; 10 of 10 steps passed in 1964 s
 bench-1,2026-12-24,caa7879,pagg_top,bench,,,,,,,testbench runs query_end and credit on the RTL: end of query 237/461/909 and ring flush 280/504/952 core_clk cycles for 32/64/128 sets in each slice; limit latency 5.02 cycles in each of 8 writes (bound 7)
 drc-review,2026-12-24,e0f9f5d,both,signoff drc,,,,,0,,DRC alone with seeds 2 to 4 (slice, 36 of 104 windows each) and 2 to 5 (top, 130 of 648 each) on the release layouts: every draw passed
+breakdown-1.0,2026-12-24,e0f9f5d,both,breakdown,,,,,,,make breakdown on the layouts and sign-off reports of release-1.0: totals equal to sign-off at both levels; standard cells 3.774 mW (slice) and 8.486 mW (top) at TT with 3 uW and 7 uW of leakage; SRAMs 51.757 and 17.169 mW (estimates)
+boundary-1,2026-12-24,e0f9f5d,both,flat timing,,,11.4,,,,slice boundary at FF on the release-1.0 layouts: earliest slice input 37.6 ps (scan_in) and lane input 39.5 ps after the slice's mean register arrival; top allows slice outputs to change from 35.2 ps
+budget-a,2026-12-24,a381de2,both,route,0.0,0.0,12.2,,,50735.9,slice input minimum delay 20 ps on release 1.0's RTL: hold buffers 777 in the slice (port registers 106 of 816) and 1895 at the top; 22049 and 46729 cells
+recover-syn-1,2026-12-24,484d887,pagg_top,synthesis,,,,,,,trial syntheses with the units built apart: dispatch window 16790 to 14352 cells and packer 4777 to 4646 for release 1.0 and 1.1 RTL; top 35532 to 32777 cells in the flow's synthesis
+recover-eq-1,2026-12-24,484d887,pagg_top,equivalence,,,,,,,top netlist of release 1.1's RTL proved equal to release 1.0's RTL with the slices as boxes and scan_en at 0 (9563 registers)
+budget-b,2026-12-24,484d887,both,route,0.0,0.0,12.1,,,50222.2,release 1.1 RTL with the derived outlines: hold buffers 124 in the slice and 1879 at the top; 21467 and 43474 cells
+hold-source-1,2026-12-24,484d887,pagg_top,hold report,,,,,,,worst hold path through each top hold buffer: port to register 548 and 793; register to register 607 and 815; slice output to register 108 and 271 (release-1.0 and budget-b)
+close-3-0,2026-12-24,dc39b22,both,signoff,,,,,,,make signoff --record: stopped at bump-sources (feed points of the old die)
+close-3a,2026-12-24,37646c1,pagg_slice,signoff,0.0,0.0,7.2,,0,5403.3,make signoff --record on the derived outlines: SIGNOFF PASS with 28 checks; setup +119.1 ps; 20598 cells
+close-3a,2026-12-24,37646c1,pagg_top,signoff,0.0,0.0,11.1,,,50222.2,make signoff --record on the derived outlines: SIGNOFF FAIL (ir 2.0084% on VDD; gatesim from seed 3 on the slice's threshold check); setup +116.1 ps; 248.1 mW
+close-3,2026-12-24,1940abe,pagg_slice,signoff,0.0,0.0,12.2,,0,5405.6,make signoff --record from a clean checkout: SIGNOFF PASS with 28 checks; setup +147.2 ps; drop 0.72%; 55.5 mW; 20799 cells; 568 hold buffers
+close-3,2026-12-24,1940abe,pagg_top,signoff,0.0,0.0,12.3,,0,50457.6,make signoff --record from a clean checkout: SIGNOFF PASS with 29 checks; setup +83.7 ps; drop 1.72% VDD; 247.2 mW; 42765 cells; 2281 hold buffers; flat hold +3.7 ps at FF; 10 of 10 steps passed in 1909 s
