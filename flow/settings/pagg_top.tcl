@@ -130,7 +130,10 @@ set cts(case_port_buffer)    BUFx12f_ASAP7_75t_R
 # Hold repair behind the tree may take the RVT delay cells, which the
 # placement stages bar with the other small cells
 set cts(hold_cells)          HB*xp67_ASAP7_75t_R
-set cts(max_skew)            30
+# The tree builder spends the skew limit on setup. At 30 ps the top's tree
+# of release 1.1 took 25.6 ps of it and the hold repair 2,281 buffers; at
+# 15 ps it kept 16.5 ps and took 1,607, for 312 more tree buffers.
+set cts(max_skew)            15
 set cts(macro_masters)       fakeram_256x128
 set cts(macro_buffer)        BUFx12f_ASAP7_75t_R
 set cts(macro_lead)          0
