@@ -63,3 +63,6 @@ close-3a,2026-12-24,37646c1,pagg_slice,signoff,0.0,0.0,7.2,,0,5403.3,make signof
 close-3a,2026-12-24,37646c1,pagg_top,signoff,0.0,0.0,11.1,,,50222.2,make signoff --record on the derived outlines: SIGNOFF FAIL (ir 2.0084% on VDD; gatesim from seed 3 on the slice's threshold check); setup +116.1 ps; 248.1 mW
 close-3,2026-12-24,1940abe,pagg_slice,signoff,0.0,0.0,12.2,,0,5405.6,make signoff --record from a clean checkout: SIGNOFF PASS with 28 checks; setup +147.2 ps; drop 0.72%; 55.5 mW; 20799 cells; 568 hold buffers
 close-3,2026-12-24,1940abe,pagg_top,signoff,0.0,0.0,12.3,,0,50457.6,make signoff --record from a clean checkout: SIGNOFF PASS with 29 checks; setup +83.7 ps; drop 1.72% VDD; 247.2 mW; 42765 cells; 2281 hold buffers; flat hold +3.7 ps at FF; 10 of 10 steps passed in 1909 s
+top-skew-1,2026-12-24,bd04145,pagg_top,route,0.0,0.0,12.1,,,50445.5,top tree bounded to 15 ps of skew (30 before): tree skew 16.5 ps against 25.6; hold buffers 1607 against 2281; 42175 placed cells against 42765; flow setup +114.5 ps against +63.9
+close-4,2026-12-24,bd04145,pagg_slice,signoff,0.0,0.0,12.2,,0,5405.6,make signoff --record from a clean checkout: SIGNOFF PASS with 28 checks; figures equal to close-3's slice
+close-4,2026-12-24,bd04145,pagg_top,signoff,0.0,0.0,10.9,,0,50445.5,make signoff --record from a clean checkout: SIGNOFF PASS with 29 checks; setup +131.4 ps; drop 1.72% VDD; 247.4 mW; 42175 cells; 1607 hold buffers; flat FF hold +9.6 ps; 10 of 10 steps passed in 2025 s

@@ -20,16 +20,16 @@ pagg_top,bench_cycles,2799
 pagg_top,bench_rows_per_cycle,3.573
 pagg_top,bench_steady_end_ns,4424.4
 pagg_top,bench_steady_start_ns,926.9
-pagg_top,cell_area_um2,6320.71
+pagg_top,cell_area_um2,6308.59
 pagg_top,core_area_um2,8379.42
 pagg_top,die_area_um2,61600.5
 pagg_top,excepted_endpoints,1280
 pagg_top,exceptions,10
-pagg_top,hold_slack_ns,0.012286
+pagg_top,hold_slack_ns,0.010935
 pagg_top,max_delays_ns,11.25
 pagg_top,period_ns,1.25
-pagg_top,power_mw,247.225
-pagg_top,setup_slack_ns,0.083678
+pagg_top,power_mw,247.397
+pagg_top,setup_slack_ns,0.131388
 pagg_top,synth_cells,32773
 pagg_top,timed_endpoints,54411
-pagg_top,wire_length_um,554950
+pagg_top,wire_length_um,554088
