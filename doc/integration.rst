@@ -65,7 +65,7 @@ Stamps                      the database and constraints that the views were wri
 
 ``make handoff-selftest`` shows the check failing on spoiled copies of the
 slice's views. The check was run by ``make handoff`` on the layouts of
-release 1.0 (run release-1.0, commit e0f9f5d). Its results are given in the
+release 1.1 (run release-1.1, commit 57cf99a). Its results are given in the
 following table.
 
 ==============  ======  ======  ======  ===================  =======
@@ -84,7 +84,7 @@ views as handed off.
 
 The outlines and the slices' places are given in the following table, in um
 from the lower left corner of each level's die. The figures are those of the
-layouts of release 1.0 (run release-1.0).
+layouts of release 1.1 (run release-1.1), whose outlines are release 1.0's.
 
 =============  =====================  ==========================  ===========
 Level or copy  Outline                Lower left corner in top    Orientation
@@ -109,7 +109,8 @@ under the spine, in the bit order of the query and transport engines. Its
 ring, clock, reset and scan ports sit on the west edge, in the channel
 between the west slices. ``flow/pagg_top.pins`` gives the order that the
 floorplan follows, and ``pagg_top.pins`` in the hand-off lists every pin as
-placed. The pin edges are given in the following table.
+placed. The pin edges are given in the following table, from the pin lists
+of release 1.1.
 
 ==============  =====  ======  ====  ====  ======================
 Level           Edge   Pins    M4    M6    Span along the edge
@@ -119,8 +120,7 @@ Level           Edge   Pins    M4    M6    Span along the edge
 ==============  =====  ======  ====  ====  ======================
 
 The top's south edge carries 1,035 pins, 591 on M5 and 444 on M7, from
-123.468 to 227.532 um. Spans are given between pin centres, from the
-pin lists of release 1.0. The slice routes on M1 to M6 and the top's signals
+123.468 to 227.532 um. Spans are given between pin centres. The slice routes on M1 to M6 and the top's signals
 reach M7. M8 and M9 carry the top's supplies.
 
 4. Power
@@ -129,7 +129,7 @@ reach M7. M8 and M9 carry the top's supplies.
 4.1 Supply pins
 ---------------
 
-The supply pins are straps across each level. Those of release 1.0 are
+The supply pins are straps across each level. Those of release 1.1 are
 given in the following table, from its hand-off LEFs (design specification,
 section 9.1).
 
@@ -155,13 +155,15 @@ typical corner's 0.70 V, where sign-off takes the power.
 ==============  =====  ======  ===================================================
 Level           Limit  At TT   Measured
 ==============  =====  ======  ===================================================
-``pagg_slice``  1.0%   7 mV    0.74% on VSS, 0.28% on VDD over its pins (run release-1.0)
-``pagg_top``    2.0%   14 mV   1.67% on VSS, 1.72% on VDD at the bumps (run release-1.0)
+``pagg_slice``  1.0%   7 mV    0.72% on VSS, 0.27% on VDD over its pins (run release-1.1)
+``pagg_top``    2.0%   14 mV   1.67% on VSS, 1.72% on VDD at the bumps (run release-1.1)
 ==============  =====  ======  ===================================================
 
 The top's grid was sized for a bump of 16 um on a 50 um array for each rail.
 The VDD bumps are centred at (25 + 50i, 25 + 50j) um and the VSS bumps at
-(50 + 50i, 50 + 50j) um from the die's lower left corner. Sign-off feeds each
+(50 + 50i, 50 + 50j) um from the die's lower left corner. The VDD row at
+y = 175 um and the VSS column at x = 350 um straddle the die's edges, and the
+drop holds only with them, so the die cannot shrink under this array. Sign-off feeds each
 rail at points 4 um apart on the M9 straps under its bumps, 238 points on VDD
 and 285 on VSS. This bump array is the power boundary of the block: the
 package's bump map must be at least as dense, and the drop figures hold for
@@ -170,8 +172,8 @@ sign-off command takes it, at the centres of the slice's pins, and the
 slice's own figure comes on top of it within the 3% of each rail.
 
 The grid was sized for about 6.3 mW a way SRAM (design specification,
-section 9). The workload at TT takes 55.5 mW a slice and 247.8 mW for the
-top with its four slices (run release-1.0).
+section 9). The workload at TT takes 55.5 mW a slice and 247.4 mW for the
+top with its four slices (run release-1.1).
 
 5. Clocks and test
 ==================
@@ -226,7 +228,7 @@ up to four blocks. A frame spends two ``ring_clk`` cycles in each block.
 
 The top brings 21 chains to its ports, each from ``scan_in[n]`` to
 ``scan_out[n]`` and each on one clock. The chains are given in the following
-table, from the chain reports of the clock tree stage of release 1.0
+table, from the chain reports of the clock tree stage of release 1.1
 (``6_cts.chains.rpt``).
 
 ==============  ==============================  ============  ==========  ==========
@@ -269,23 +271,25 @@ given in the following table.
 ====================================  ================  =================  =================
 Figure                                ``pagg_slice``    ``pagg_top``       Flat
 ====================================  ================  =================  =================
-Setup slack, ``func``, SS             +165.3 ps         +145.0 ps          +145.0 ps
-Hold slack, FF                        +11.4 ps          +12.5 ps           +11.4 ps
-Setup slack, ``shift``, SS            +1,173.9 ps       +938.9 ps          +763.8 ps
-Run                                   release-1.0       release-1.0        flat timing of
-                                                                           release-1.0
+Setup slack, ``func``, SS             +147.2 ps         +131.4 ps          +131.3 ps
+Hold slack, FF                        +12.2 ps          +10.9 ps           +9.6 ps
+Setup slack, ``shift``, SS            +1,139.9 ps       +823.7 ps          +613.9 ps
+Run                                   release-1.1       release-1.1        flat timing of
+                                                                           release-1.1
 ====================================  ================  =================  =================
 
 The top's Liberty leaves out the paths inside the slices, which only flat
-timing covers.
+timing covers. The slice's views assume that its inputs change no earlier
+than 20 ps after the mean clock arrival at its registers, which the top's
+launching registers give (design specification, section 8.3).
 
 11. Open items
 ==============
 
 The following items are not signed off or not checked.
 
-- Both levels gave SIGNOFF PASS with the release bars in run release-1.0
-  (commit e0f9f5d), and the pending list is empty. Nothing of the sign-off
+- Both levels gave SIGNOFF PASS with the release bars in run release-1.1
+  (commit 57cf99a), and the pending list is empty. Nothing of the sign-off
   is open.
 - Electromigration is not checked, because the kit gives no current density
   limit (design specification, section 9.1).
@@ -293,8 +297,7 @@ The following items are not signed off or not checked.
   not compare the Liberty's delays with flat timing, nor the LEF's
   obstructions with the wires beneath them.
 - Sign-off ran DRC on the windows that it drew, 36 of 104 in the slice and
-  130 of 648 at the top (run release-1.0). Further random draws, three in the
-  slice and four at the top, also passed (run drc-review). They overlap, and
-  no run covered every window of either die.
+  130 of 648 at the top (run release-1.1). No run covered every window of
+  either die.
 - The SRAM cells are empty in both GDS files, so DRC and LVS of the chip do
   not see inside them.

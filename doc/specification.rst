@@ -610,7 +610,7 @@ The outlines are derived from the synthesized netlists of both levels by
 ``flow/geometry.py``. Every flop is counted as its scan twin
 (``SDFHx1_ASAP7_75t_R``), and the SRAMs at their LEF sizes. The figures below
 come from the synthesis of release 1.1's RTL (section 7.5) on 8 threads, in
-run close-3, with release 1.0's beside them. The synthesized sizes are set
+run close-4, with release 1.0's beside them. The synthesized sizes are set
 against the plan in the following table.
 
 =========================  ==========  ===========  ===========  ==========  ===========  ===========
@@ -684,7 +684,7 @@ Level           Derived outline         Kept outline            Utilization, kep
 In the kept outlines the spine is 105.084 um and the channel 11.880 um. The
 slices are placed with their origins on the common pitch of their pin
 layers, so that their pins lie on the top's tracks. This narrows the built
-channel to 11.55 um (cell check of run close-3).
+channel to 11.55 um (cell check of run close-4).
 
 The plan took 21,000 cells at an average of 0.080 um2 for logic and gave a
 slice of 125.9 x 79.6 um and a spine of 94.9 um, with the top at about 48%. The
@@ -794,8 +794,8 @@ on the ring write and on the reload after either reset, so no port of the top
 changes.
 
 The die area of each level at the starting utilization of 54% follows from
-the synthesis of release 1.0's RTL and the derivation of section 7.2. It is given in
-the following table, as a goal for the sign-off limits.
+the synthesis of release 1.0's RTL and the derivation of section 7.2. It is
+given in the following table, as a goal for the sign-off limits.
 
 ==============  ======================  ============  ===========================  ============
 Level           Die                     Die area      Core area for cells          Utilization
@@ -1010,8 +1010,10 @@ The bump points are given in the integration notes.
 The top is fed at bumps of 16 um on a 50 um array for each rail, the VSS array
 offset by 25 um in both directions. The array is the power boundary of the
 block and is not sized with the grid. With the frozen outline the VDD bumps
-lie at x = 25, 75, ... 325 um and y = 25, 75, 125 um, and the VSS bumps at
-x = 50, 100, ... 300 um and y = 50, 100, 150 um. Each slice draws 55.5 mW, or
+lie at x = 25, 75, ... 325 um and y = 25, 75, 125 and 175 um, and the VSS
+bumps at x = 50, 100, ... 350 um and y = 50, 100, 150 um. The VDD row at
+y = 175 um and the VSS column at x = 350 um straddle the die's north and east
+edges, and only the straps under their halves on the die are fed. Each slice draws 55.5 mW, or
 79.3 mA on each rail at 0.70 V (runs signoff-s12 and close-2). Sign-off reads
 a slice through its abstract and takes that current at the centre of each M6
 supply pin, which puts the centres of all four slices' pins in two columns,
@@ -1075,7 +1077,8 @@ VSS and 5.99% on VDD, close to the 9.09% and 5.99% of sign-off (run
 signoff-t17). On this grid it read 1.65% on VSS and 1.66% on VDD before
 routing, and 1.68% (11.7 mV) on VSS and 1.73% (12.1 mV) on VDD on the routed
 top of commit d6a8503 (run grid-t8). The closing sign-off read 1.67% on VSS
-and 1.72% on VDD at the top (run close-2).
+and 1.72% on VDD at the top (run close-2), and the same on release 1.1's
+layouts (run close-4).
 
 The kit gives no current density limit, so electromigration is not checked.
 The highest densities are at the pin centres, about 10 mA per um of M6 width
@@ -1099,7 +1102,8 @@ maps nearly all logic to RVT instead. The share is 98.9% in the slice and
 98.8% and 94.8% after its placement (run place-1, section 7.4), where repair
 takes LVT cells for speed. The synthesis of the frozen RTL gives 99.0% and
 96.3% (section 7.2), and the cell check of the closing run read 98.2% and
-95.1% of the functional cells (run close-2). The swap is needed only if later
+95.1% of the functional cells (run close-2), and 98.6% and 97.1% on release
+1.1 (run close-4). The swap is needed only if later
 repair brings a level near the floor.
 
 11. Verification plan
@@ -1193,11 +1197,12 @@ Floorplan and scan targets             Holds the placed design in CI to its util
 
 Every testbench run passed in the sign-off bench check at commit 5003eae. There
 the workload run measured 3.573 rows per cycle at an ``IQ_DEPTH`` of 12, over a
-steady window of 2,799 cycles, and the closing run recorded the same rate and
-window (run close-2). The figures of one run of the models are given in the
-models document (rukwa-pagg models, section 5). The decisions that the models
-forced stand in the interface specification, sections 4.1, 5.4, 5.5, 6.3 and
-7.3, and the pipeline model's counterexample in the design review, section 4.
+steady window of 2,799 cycles, and the closing runs recorded the same rate
+and window (runs close-2 and close-4). The figures of one run of the models
+are given in the models document (rukwa-pagg models, section 5). The
+decisions that the models forced stand in the interface specification,
+sections 4.1, 5.4, 5.5, 6.3 and 7.3, and the pipeline model's counterexample
+in the design review, section 4.
 
 Equivalence and the scan shift simulation passed on the placed netlists of the
 RTL of commit f648b2c. The reset simulation of that RTL and its netlists found
@@ -1206,9 +1211,9 @@ review, finding 4.2), and their reset values now stand in the interface
 specification, section 8.1. The reset simulation figures of the tools document
 (rukwa-pagg tools, section 5.5) predate the fix of commit 5003eae.
 
-In the closing run (close-2, commit 9ad5d03) flat timing in both modes, the
-cell check, the floorplan checker, the four-state reset simulation, the scan
-shift simulation and the equivalence of both routed netlists with the RTL
-passed. The clock trees, routing and hold repair are recorded in the run
+In the closing runs (close-2, commit 9ad5d03, and close-4, commit bd04145)
+flat timing in both modes, the cell check, the floorplan checker, the
+four-state reset simulation, the scan shift simulation and the equivalence of
+both routed netlists with the RTL passed. The clock trees, routing and hold repair are recorded in the run
 records, and the sign-off results in the run record "Closing sign-off of both
 levels".

@@ -89,7 +89,9 @@ Total                  1,381        777       124       1,263        1,895     1
 
 The slice's port registers fell from 816 to 106 hold buffers with the budget
 alone. In run budget-b, whose slice outline is two rows lower (section 4),
-its SRAM and functional classes fell too, to 124 buffers in all. At the top
+its SRAM and functional classes fell too, to 124 buffers in all. With
+release 1.0's outline kept, the slice of run close-4 took 568, so part of
+that fall came with the other outline. At the top
 the functional and port register classes grew by about 400 and 240 buffers.
 The top pads every hold path to 12 ps at the clock tree and the ECO
 (``flow/settings/pagg_top.tcl``), because flat timing counts its port budgets
@@ -108,8 +110,9 @@ Slice output to top register    108          271
 
 Every kind grew, the paths from the slices' outputs most, so the top's new
 clock tree and the slices' new views both play a part. No path into a slice
-input needed a buffer at the top. Over the whole design the hold buffers fall
-from 6,787 to 2,375.
+input needed a buffer at the top. Over the whole design the hold buffers fell
+from 6,787 to 2,375 in run budget-b. Section 5 gives the top's clock tree as
+the larger cause.
 
 A margin of 12 ps at the port registers alone and 6 ps elsewhere was tried
 in a probe session on budget-b's routed top, by a larger hold uncertainty on
@@ -213,3 +216,138 @@ a row meets the seal test (commit 8e64a49). The same simulation from seed 3,
 built from the netlist of close-3a, fired the old check at 2 ns and passed
 the workload, same-key, credit and both reset runs with seeds 3 to 5 with the
 new one.
+
+5. Closing runs
+---------------
+
+``make signoff SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record`` from a clean checkout
+of commit 1940abe with an empty build folder (run close-3) passed all 10
+steps in 1,909 s, with SIGNOFF PASS at both levels (28 and 29 checks). The
+slice's figures are those of the release. At the top the setup slack fell to
++83.7 ps, the flat hold at FF to +3.7 ps (at the row ingress registers), and
+the top took 2,281 hold buffers against 1,263 in release 1.0, in every class.
+Its clock tree stage reported a skew of 25.6 ps against 11.4 ps in release
+1.0, with 476 tree buffers against 717: the builder had spent the 30 ps
+bound on setup, and the hold repair paid for it.
+
+The top's bound was set to 15 ps (commit bd04145) and the layout built again
+in the working copy (run top-skew-1). The following table gives both.
+
+==============================  ==========  ==========
+Figure, top                     close-3     top-skew-1
+==============================  ==========  ==========
+Tree skew at the tree stage     25.6 ps     16.5 ps
+Tree buffers                    476         788
+Hold buffers                    2,281       1,607
+Placed cells                    42,765      42,175
+Standard cell area              6,320.7     6,308.6 um2
+Setup slack at the ECO stage    +63.9 ps    +114.5 ps
+==============================  ==========  ==========
+
+The same command on commit bd04145 (run close-4) passed all 10 steps in
+2,025 s::
+
+    PASS  bump-sources          9 s
+    PASS  signoff-slice       381 s
+    PASS  signoff-top        1214 s
+    PASS  flat-timing          15 s
+    PASS  check-cells          10 s
+    PASS  check-floorplan      14 s
+    PASS  xsim                  3 s
+    PASS  scansim               4 s
+    PASS  equiv-slice           4 s
+    PASS  equiv-top             9 s
+    signoff: 10 passed, 0 failed
+
+    SIGNOFF PASS pagg_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS pagg_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures were written to ``runs/signoff.csv`` (commit 57cf99a). Flat timing
+read +131.3 ps of setup and +9.6 ps of hold at FF in ``func``, and +613.9 ps
+of setup in ``shift``. Its boundary report gives the earliest lane input 44.3
+ps after the slice's mean and the earliest scan input at 20.0 ps, which the
+top's repair held at the slice's assumed 20 ps.
+
+The figures of release 1.0 and of run close-4 are given in the following
+table. The breakdowns are ``make breakdown`` on each run's layouts and
+reports, and the hold buffers ``make hold-report``.
+
+=================================  ===========  ===========  ===========  ===========
+Figure                             1.0 slice    1.1 slice    1.0 top      1.1 top
+=================================  ===========  ===========  ===========  ===========
+Synthesized cells                  17,181       17,143       35,521       32,766
+Placed cells                       21,747       20,799       44,923       42,175
+Standard cell area                 3,191.0 um2  3,133.0 um2  6,572.5 um2  6,308.6 um2
+Registers                          4,860        4,860        9,535        9,535
+Clock gates and tree cells         323          336          943          1,034
+Logic cells                        12,689       12,666       25,882       23,093
+Hold buffers                       1,381        568          1,263        1,607
+Other buffers                      2,494        2,369        7,300        6,906
+Standard cells' power, TT          3.774 mW     3.777 mW     8.486 mW     8.137 mW
+Of which clock gates and tree      0.951 mW     1.024 mW     1.960 mW     1.937 mW
+Standard cells' leakage, TT        3 uW         3 uW         7 uW         6 uW
+Level's power, TT                  55.531 mW    55.520 mW    247.777 mW   247.397 mW
+Level's leakage, TT                1.035 mW     1.034 mW     0.523 mW     0.522 mW
+Worst setup, func SS               +165.3 ps    +147.2 ps    +145.0 ps    +131.4 ps
+Worst hold, FF                     +11.4 ps     +12.2 ps     +12.5 ps     +10.9 ps
+Static drop, worst rail            0.74%        0.72%        1.72%        1.72%
+RVT share                          98.2%        98.6%        95.1%        97.1%
+Coverage, lines and branches       99.3, 99.2%  100, 100%    99.5, 99.2%  99.8, 99.5%
+=================================  ===========  ===========  ===========  ===========
+
+The whole design places 125,371 standard cells against 131,911 (5.0% fewer),
+with 3,879 hold buffers against 6,787. Nearly all the power and the leakage
+lie in the SRAM models and the slices, so the level's power moved by less
+than 0.2%.
+
+6. Release run
+--------------
+
+``make signoff SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--release`` was run once from a
+clean checkout of commit 57cf99a, which holds close-4's record, with an empty
+build folder (run release-1.1). Its design files equal those of bd04145. It
+passed all 10 steps in 1,955 s::
+
+    PASS  bump-sources          8 s
+    PASS  signoff-slice       366 s
+    PASS  signoff-top        1168 s
+    PASS  flat-timing          14 s
+    PASS  check-cells          10 s
+    PASS  check-floorplan      10 s
+    PASS  xsim                  2 s
+    PASS  scansim               4 s
+    PASS  equiv-slice           4 s
+    PASS  equiv-top             7 s
+    signoff: 10 passed, 0 failed
+
+    SIGNOFF PASS pagg_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS pagg_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Both reports state ``release: true`` and nothing left out. The record check
+compared 19 figures of each level with ``runs/signoff.csv`` and every one was
+equal, and both final DEFs are byte-identical to close-4's. On its layouts
+``make handoff`` passed 14 of 14 comparisons for the slice and 15 of 15 for
+the top, ``make handoff-selftest`` failed the check on every spoiled view,
+``make hold-report`` gave the hold buffers of section 5, and
+``make layout-images`` drew the pictures in ``doc/images``.
+
+An earlier release run on commit 1f41234, with close-3's record, was stopped
+after its first step, once the bound on the top's tree had been found
+(section 5).
+
+7. What was not done or not checked
+-----------------------------------
+
+- The top's hold margin of 12 ps was kept (section 2). A margin only at the
+  port registers was probed once and not carried further.
+- The derived, smaller outlines were left out (section 4). A grid that
+  carries the north slices' current to the bump row at y = 125 um was not
+  tried.
+- The top still has more hold buffers than release 1.0 in every class. Which
+  of its paths the new slice views and tree moved was not traced further
+  than the probe of section 2.
+- DRC ran on the windows that sign-off drew (36 of 104 in the slice, 130 of
+  648 at the top). The further draws of release 1.0 (run drc-review) were not
+  repeated on these layouts.
+- The slice alone is not equal to its release 1.0 RTL, since its clip of the
+  sum threshold was removed. Its unit testbench runs at or below the ceiling.

@@ -66,3 +66,6 @@ close-3,2026-12-24,1940abe,pagg_top,signoff,0.0,0.0,12.3,,0,50457.6,make signoff
 top-skew-1,2026-12-24,bd04145,pagg_top,route,0.0,0.0,12.1,,,50445.5,top tree bounded to 15 ps of skew (30 before): tree skew 16.5 ps against 25.6; hold buffers 1607 against 2281; 42175 placed cells against 42765; flow setup +114.5 ps against +63.9
 close-4,2026-12-24,bd04145,pagg_slice,signoff,0.0,0.0,12.2,,0,5405.6,make signoff --record from a clean checkout: SIGNOFF PASS with 28 checks; figures equal to close-3's slice
 close-4,2026-12-24,bd04145,pagg_top,signoff,0.0,0.0,10.9,,0,50445.5,make signoff --record from a clean checkout: SIGNOFF PASS with 29 checks; setup +131.4 ps; drop 1.72% VDD; 247.4 mW; 42175 cells; 1607 hold buffers; flat FF hold +9.6 ps; 10 of 10 steps passed in 2025 s
+rel-1.1-0,2026-12-24,1f41234,both,signoff,,,,,,,make signoff --release on close-3's record: stopped after bump-sources once the top's tree bound was found
+release-1.1,2026-12-24,57cf99a,pagg_slice,signoff,0.0,0.0,12.2,,0,5405.6,release run from a clean checkout: SIGNOFF PASS with the release bars (29 checks); figures equal to close-4; 20799 cells; 568 hold buffers
+release-1.1,2026-12-24,57cf99a,pagg_top,signoff,0.0,0.0,10.9,,0,50445.5,release run from a clean checkout: SIGNOFF PASS with the release bars (30 checks); figures equal to close-4; 42175 cells; 1607 hold buffers; handoff 14/14 and 15/15; 10 of 10 steps passed in 1955 s

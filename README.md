@@ -13,67 +13,94 @@ hardened slice partitions (`pagg_slice`) inside the top (`pagg_top`).
 
 ## Targets and measured results
 
-Release 1.0 is commit e0f9f5d. The following table compares the
-specification's targets with the results of its release run (run
-release-1.0), in which both levels gave SIGNOFF PASS with the release bars.
-"flat" is `make flat-timing` on the netlists and parasitics of that run.
+Release 1.1 is commit 57cf99a, and release 1.0 (commit e0f9f5d) stays
+buildable from its commit. The following table compares the specification's
+targets with the results of release 1.1's release run (run release-1.1), in
+which both levels gave SIGNOFF PASS with the release bars. "flat" is
+`make flat-timing` on the netlists and parasitics of that run.
 
 | Target | Limit | pagg_slice | pagg_top |
 |---|---|---|---|
-| Setup at SS, func, 1.25 ns, 5% OCV | slack >= 0 | +165.3 ps | +145.0 ps; +145.0 ps flat |
-| Hold at FF | slack >= 0 | +11.4 ps | +12.5 ps; +11.4 ps flat |
-| Setup at SS, shift, 10 ns | slack >= 0 | +1,173.9 ps | +938.9 ps; +763.8 ps flat |
+| Setup at SS, func, 1.25 ns, 5% OCV | slack >= 0 | +147.2 ps | +131.4 ps; +131.3 ps flat |
+| Hold at FF | slack >= 0 | +12.2 ps | +10.9 ps; +9.6 ps flat |
+| Setup at SS, shift, 10 ns | slack >= 0 | +1,139.9 ps | +823.7 ps; +613.9 ps flat |
 | Clocks, constraints, exceptions, crossings | sign-off checks | pass | pass |
-| Skew at port registers, func, SS | <= 62.5 ps | 20.6 ps | 10.3 ps |
+| Skew at port registers, func, SS | <= 62.5 ps | 17.5 ps | 5.6 ps |
 | Throughput, sustained workload | >= 3.5 rows/cycle | 3.573 (bench run `workload`) | same bench |
-| Synthesized cells, buffers and ties aside | <= 1.5 x `cells` | 17,181 of 63,000 | 35,521 of 45,000 |
-| Placed cells, taps, fill and decap aside | about 99,000 in all (plan) | 21,747 | 44,923; 131,911 with the four slices |
+| Synthesized cells, buffers and ties aside | <= 1.5 x `cells` | 17,143 of 63,000 | 32,766 of 45,000 |
+| Placed cells, taps, fill and decap aside | about 99,000 in all (plan) | 20,799 | 42,175; 125,371 with the four slices |
 | Die area | goal | 9,621.6 of 9,622 um2 | 61,600.5 of 61,601 um2 |
-| Static IR drop | 1.0% slice, 2.0% top | 0.74% VSS (5.2 mV), 0.28% VDD over its pins | 1.72% VDD (12.1 mV), 1.67% VSS (11.7 mV) at 16 um bumps on a 50 um array each |
+| Static IR drop | 1.0% slice, 2.0% top | 0.72% VSS (5.0 mV), 0.27% VDD over its pins | 1.72% VDD (12.1 mV), 1.67% VSS (11.7 mV) at 16 um bumps on a 50 um array each |
 | DRC, LVS, routing | clean | pass (DRC on 36 of 104 windows) | pass (DRC on 130 of 648 windows) |
 | No SLVT cell at any level | none | none (`make check-cells`) | none (`make check-cells`) |
-| RVT share of standard cells | >= 30% | 98.2% (`make check-cells`) | 95.1% (`make check-cells`) |
-| Starting utilization | 54% | 53.6% | 54.0% (core less the slices) |
+| RVT share of standard cells | >= 30% | 98.6% (`make check-cells`) | 97.1% (`make check-cells`) |
+| Starting utilization | 54% | 53.5% | 52.8% (core less the slices) |
 | Outline | top 2:1, long side south | 120.798 x 79.650 um | 351.000 x 175.500 um |
 | Channels between slices | <= 12 um | | 11.55 um (`make check-cells`) |
-| Coverage (lines, branches) | >= 90% | 99.3%, 99.2% | 99.5%, 99.2% |
+| Coverage (lines, branches) | >= 90% | 100%, 100% | 99.8%, 99.5% |
 | Mutants caught | >= 85% of all, >= 70% of control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
-| Power, workload at TT | | 55.5 mW | 247.8 mW with the slices |
+| Power, workload at TT | | 55.5 mW | 247.4 mW with the slices |
 
-The top's grid lays a 1.6 um M8 strap with a cut every 0.128 um over every
-supply pin of the slices, whose two rails' pins lie half a pitch apart, and
-M9 straps of 2.0 um every 3.125 um (design specification, section 9.1). The
-first grid read 9.09% at the same bumps, because sign-off takes each slice's
-current at its pin centres and that current ran along one narrow pin (run
-record "The top's static drop at the bumps"). The scan chains are stitched
-again along the clock tree, which took the scan-input hold buffers from
-2,544 to 11 in the slice and from 4,523 to 49 at the top (runs hold-s1 and
-hold-t1). The release layouts have 34 and 318 of them, of 1,381 and 1,263
-hold buffers in all (run record "Release 1.0").
+Release 1.1 recovers cells and area that the function does not need, with the
+same function, cycle for cycle at the top's ports, and the same targets. Its
+figures are set against release 1.0's in the following table (runs
+release-1.0 and release-1.1; hold buffers from `make hold-report`, standard
+cells' power from `make breakdown`).
+
+| Figure | 1.0 slice | 1.1 slice | 1.0 top | 1.1 top |
+|---|---|---|---|---|
+| Synthesized cells | 17,181 | 17,143 | 35,521 | 32,766 |
+| Placed cells | 21,747 | 20,799 | 44,923 | 42,175 |
+| Placed cells, whole design | | | 131,911 | 125,371 |
+| Standard cell area | 3,191.0 um2 | 3,133.0 um2 | 6,572.5 um2 | 6,308.6 um2 |
+| Hold buffers on scan inputs | 34 | 40 | 318 | 381 |
+| Hold buffers at port registers | 816 | 79 | 547 | 664 |
+| Hold buffers at SRAM pins | 264 | 211 | 25 | 3 |
+| Other hold buffers | 267 | 238 | 373 | 559 |
+| Hold buffers, whole design | | | 6,787 | 3,879 |
+| Standard cells' power at TT | 3.774 mW | 3.777 mW | 8.486 mW | 8.137 mW |
+| Standard cells' leakage at TT | 3 uW | 3 uW | 7 uW | 6 uW |
+| Level's power at TT (SRAMs estimated) | 55.5 mW | 55.5 mW | 247.8 mW | 247.4 mW |
+| Level's leakage at TT (SRAMs estimated) | 1.035 mW | 1.034 mW | 0.523 mW | 0.522 mW |
+| Die area | 9,621.6 um2 | 9,621.6 um2 | 61,600.5 um2 | 61,600.5 um2 |
+| Worst setup, func SS | +165.3 ps | +147.2 ps | +145.0 ps | +131.4 ps |
+| Worst hold, FF | +11.4 ps | +12.2 ps | +12.5 ps | +10.9 ps |
+
+Three changes did the work. The dispatch window's lane gather was rebuilt as
+a one-hot AND-OR, and the top's new netlist was proved equal to release 1.0's
+RTL (design specification, section 7.5). The slice's inputs now assume the
+earliest arrival that the top's launching registers give, 20 ps after the
+slice's mean register arrival, in place of 0 ps (design specification, section
+8.3), which removed most of the slice's port hold buffers. The top's clock
+tree is bounded to 15 ps of skew, in place of 30 ps, which the builder had
+spent to 25.6 ps on the smaller top. The top still carries more hold buffers
+than in release 1.0, in every class. Outlines derived from the smaller synthesis were tried and left
+out, because the smaller die drops a row of VDD bumps and the top's drop then
+read 2.008% against 2.0%. Nearly all the power and leakage lie in the SRAM
+models, so power barely moved. The run record "Release 1.1: power and area
+recovery" gives every step, including those left out.
 
 ## Status
 
-Release 1.0 (commit e0f9f5d) is signed off. One
+Release 1.1 (commit 57cf99a) is signed off. One
 `make signoff SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--release` run from a clean
-checkout of that commit with an empty build folder (run release-1.0,
-2026-12-24, 33 minutes) gave SIGNOFF PASS with the release bars for
-`pagg_slice` (29 checks) and for `pagg_top` (30 checks, the slice's level
-check among them), and all 10 steps of `make signoff` passed. Its sign-off
-figures equal those recorded in `runs/signoff.csv` by run close-2, as the
-record check found. The run is described in the run record "Release 1.0"
-and listed in `runs/runs.csv`. The hand-off views were built and checked on
-its layouts (`make handoff`, 14 of 14 and 15 of 15 comparisons passed), and
-the pictures are those of its layouts. Later commits change only documents
-and run records.
+checkout of that commit with an empty build folder (run release-1.1,
+2026-12-24) gave SIGNOFF PASS with the release bars for `pagg_slice` (29
+checks) and for `pagg_top` (30 checks, the slice's level check among them),
+and all 10 steps of `make signoff` passed. Its sign-off figures equal those
+recorded in `runs/signoff.csv` by run close-4 (commit bd04145, the same design
+files), as the record check found. Later commits change only documents and
+run records.
 
 Closed:
 
 - the design specification, interface specification, design review and
   integration notes
 - the reference model and both protocol models
-- the RTL at full size (`IQ_DEPTH` 12), frozen, with the die areas stated
+- the RTL at full size (`IQ_DEPTH` 12), changed for release 1.1 after review
 - the self-checking testbench (twelve runs, 3.573 rows per cycle, flush and
-  configuration latencies bounded) and the unit testbenches
+  configuration latencies bounded), locked as of release 1.0, and the unit
+  testbenches
 - both levels placed, routed and streamed to GDS by make, with hand-off views
   checked against their layouts
 - **SIGNOFF PASS** with the release bars for `pagg_slice` and `pagg_top`
@@ -86,17 +113,17 @@ Open or not checked:
 - Electromigration is not checked, because the kit gives no current density
   limit (design specification, section 9.1).
 - The drop at the top holds for the bump array assumed in the specification
-  (16 um bumps on a 50 um array for each rail).
+  (16 um bumps on a 50 um array for each rail). The north row of VDD bumps
+  straddles the die's edge, and the outlines cannot shrink without losing it.
 - Sign-off's DRC covered only the windows that it drew (36 of 104 in the
-  slice, 130 of 648 at the top). Further draws with other seeds (three in the
-  slice, four at the top) also passed, but no run covered every window. The
-  SRAMs have no layout, so DRC and LVS see
-  only their LEF pins.
-- Port registers are the largest class of hold buffers (816 in the slice and
-  547 at the top), because the minimum input budget is 0 ps from the mean
-  register arrival. The budget was left as it is.
-- Items for the next RTL change, none of which changes the function, are
-  listed in the design specification, section 7.5.
+  slice, 130 of 648 at the top), and no run covered every window. The SRAMs
+  have no layout, so DRC and LVS see only their LEF pins.
+- The top pads every hold path to 12 ps, because flat timing counts its port
+  budgets from the mean arrival of all registers, the slices' among them,
+  which lies about 6 ps earlier. Port registers and other paths are its
+  largest classes of hold buffers (664 and 559).
+- The slice's clip of the sum threshold was removed. A slice driven alone
+  needs a threshold of at most 2^39 - 2^31, which the top guarantees.
 
 Nothing is left in `signoff/pending`.
 
@@ -141,6 +168,7 @@ The main make targets are listed in the following table.
 | `make flat-timing` | timing of the whole design, both modes, SS and FF |
 | `make check-cells` | threshold voltages, utilization, outline and slice channels of both layouts |
 | `make hold-report` | hold buffers of each routed level by endpoint class |
+| `make breakdown` | cells, area and power of each routed level by class and unit, held to sign-off's totals |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command at each level, then the project's own checks |
 
 The project needs the machine's installed sign-off command (`signoff`), the
