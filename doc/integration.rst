@@ -297,7 +297,8 @@ The following items are not signed off or not checked.
   not compare the Liberty's delays with flat timing, nor the LEF's
   obstructions with the wires beneath them.
 - Sign-off ran DRC on the windows that it drew, 36 of 104 in the slice and
-  130 of 648 at the top (run release-1.1). No run covered every window of
-  either die.
+  130 of 648 at the top (run release-1.1). Further draws, two in the slice
+  and one at the top, also passed (run drc-review-1.1). They overlap, and no
+  run covered every window of either die.
 - The SRAM cells are empty in both GDS files, so DRC and LVS of the chip do
   not see inside them.

@@ -347,7 +347,9 @@ after its first step, once the bound on the top's tree had been found
   of its paths the new slice views and tree moved was not traced further
   than the probe of section 2.
 - DRC ran on the windows that sign-off drew (36 of 104 in the slice, 130 of
-  648 at the top). The further draws of release 1.0 (run drc-review) were not
-  repeated on these layouts.
+  648 at the top). Further draws on the release layouts, ``signoff run
+  --only drc`` with seeds 2 and 3 in the slice and seed 2 at the top (run
+  drc-review-1.1), also passed. They overlap, and no run covered every
+  window.
 - The slice alone is not equal to its release 1.0 RTL, since its clip of the
   sum threshold was removed. Its unit testbench runs at or below the ceiling.

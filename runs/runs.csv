@@ -69,3 +69,4 @@ close-4,2026-12-24,bd04145,pagg_top,signoff,0.0,0.0,10.9,,0,50445.5,make signoff
 rel-1.1-0,2026-12-24,1f41234,both,signoff,,,,,,,make signoff --release on close-3's record: stopped after bump-sources once the top's tree bound was found
 release-1.1,2026-12-24,57cf99a,pagg_slice,signoff,0.0,0.0,12.2,,0,5405.6,release run from a clean checkout: SIGNOFF PASS with the release bars (29 checks); figures equal to close-4; 20799 cells; 568 hold buffers
 release-1.1,2026-12-24,57cf99a,pagg_top,signoff,0.0,0.0,10.9,,0,50445.5,release run from a clean checkout: SIGNOFF PASS with the release bars (30 checks); figures equal to close-4; 42175 cells; 1607 hold buffers; handoff 14/14 and 15/15; 10 of 10 steps passed in 1955 s
+drc-review-1.1,2026-12-24,57cf99a,both,signoff drc,,,,,0,,DRC alone on the release-1.1 layouts with seeds 2 and 3 (slice, 36 of 104 windows each) and 2 (top, 130 of 648): every draw passed

@@ -116,7 +116,8 @@ Open or not checked:
   (16 um bumps on a 50 um array for each rail). The north row of VDD bumps
   straddles the die's edge, and the outlines cannot shrink without losing it.
 - Sign-off's DRC covered only the windows that it drew (36 of 104 in the
-  slice, 130 of 648 at the top), and no run covered every window. The SRAMs
+  slice, 130 of 648 at the top). Two more draws in the slice and one at the
+  top also passed (run drc-review-1.1), but no run covered every window. The SRAMs
   have no layout, so DRC and LVS see only their LEF pins.
 - The top pads every hold path to 12 ps, because flat timing counts its port
   budgets from the mean arrival of all registers, the slices' among them,
