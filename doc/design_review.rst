@@ -447,3 +447,117 @@ with the step that decides them.
      - The figures of both trial syntheses are given in one run record,
        beside the synthesis of the sign-off runs.
      - run record "Release 1.1, power and area recovery"
+
+7. ECO 1: credit overflow status
+================================
+
+The change of ECO 1 (interface specification, sections 6.4, 7.2, 7.3 and
+8.1; design specification, section 12) was reviewed before it was written,
+from the requirements, the interface specification with the change written in
+and the proposed change alone. The review enumerated the held count and the
+flag for held counts of 252 to 255, returns of 0 to 15 and a start or none,
+128 cases against plain credit accounting, with no mismatch, and worked the
+snapshot, reset and ring cases cycle by cycle. Its findings are listed in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 9 30 17
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 7.1
+     - Held count 255, one credit returned and a header presented on ``msg_``
+       one cycle later. The text tied a start to the header on ``msg_``,
+       while the flag follows the cycle in which the egress issues the
+       header, so the cycle of a start was ambiguous by several cycles.
+     - moderate
+     - Section 6.4 now gives the cycle of a return (the cycle after the edge
+       that takes ``credit_valid``) and of a spend (3 cycles before the
+       header is first presented when the output buffer is empty).
+     - run ``credit_overflow``
+   * - 7.2
+     - Held 255, return 1 and a start in one cycle. A literal reading clipped
+       the count to 255 first and then spent, giving 254 and a lost credit
+       without the flag.
+     - moderate
+     - Section 6.4 gives the count as ``min(held + returned - spent, 255)``,
+       which is the release 1.1 rule, and the flag as ``held + returned -
+       spent > 255``.
+     - run ``credit_overflow``
+   * - 7.3
+     - A core reset of 8 to 14 cycles that falls after the core has taken a
+       snapshot and raised its acknowledge. After the reset the core serves
+       the still pending request again and can load the hold registers near
+       the ``ring_clk`` edge at which the ring loads its snapshot registers,
+       so the counters and ``STATUS`` of that snapshot can come from two
+       loads.
+     - moderate
+     - Not fixed. The hazard is in release 1.1 for the six counters already,
+       and the change request keeps every other register as it is. It is
+       listed as open in the README. A fix would hold the core's reset of
+       the handshake until the ring has dropped its request.
+     - none (open)
+   * - 7.4
+     - A snapshot whose values the core took before a core reset completes
+       with those values, while section 8.1 said a pending snapshot is
+       served after the reset.
+     - minor
+     - Section 8.1 now says that such a snapshot can complete with the values
+       taken before the reset.
+     - runs ``reset_core`` and ``credit_overflow``
+   * - 7.5
+     - An overflow long before a snapshot request, and a snapshot that reads
+       ``STATUS`` 0. Nothing placed the cycle taken after the request.
+     - minor
+     - Section 7.3 now says that the cycle taken comes after the write's
+       frame enters the ring.
+     - run ``credit_overflow``
+   * - 7.6
+     - A snapshot reads ``STATUS`` 1, then a core reset alone, then a read of
+       0x0E before the next snapshot.
+     - minor
+     - Section 7.3 now says that a core reset alone leaves the snapshot
+       register as it is.
+     - run ``credit_overflow``
+   * - 7.7
+     - Credits returned in the first two edges after ``core_rst_n`` rises are
+       ignored behind the reset synchronizer, while the text said they count
+       once the pin is high.
+     - minor
+     - Section 8.1 now says that ``credit_valid`` is taken again from the
+       third rising edge after the pin rises. The behaviour is release 1.1's.
+     - run ``credit_overflow``
+   * - 7.8
+     - ``CONTROL.SNAPSHOT`` written 1 while a snapshot is pending.
+     - minor
+     - Section 7.3 now says that such a write has no effect, unless it is
+       served in the ``ring_clk`` cycle in which the snapshot completes.
+     - run ``ring``
+   * - 7.9
+     - The three new flops and the new crossing were not placed in scan or
+       in the constraints.
+     - moderate
+     - The ECO stitches each flop into the chain of its clock beside its
+       neighbour, and the ECO's constraints bound the new crossing as the
+       counters' snapshot registers are bounded (design specification,
+       section 12).
+     - run eco1-1; the ECO's scan shift simulation
+   * - 7.10
+     - The proposal named the egress's held count and the counters' hold
+       register ``held_q`` alike.
+     - minor
+     - The ECO script finds every register by its full hierarchical name.
+     - run eco1-1
+
+Cases that held: a return with a count of 0 (the flag is never set),
+``CREDIT_LIMIT`` 0 (no spend, so the first return above 255 sets the flag),
+an overflow in the cycle taken by a snapshot and in the cycles around it (as
+for the counters, an overflow in the cycle taken shows at the next
+snapshot), a snapshot requested during a core reset and during a ring reset
+alone, a ring reset alone with the flag set (0 until the next snapshot, which
+reads 1), and reads of 0x0E before any snapshot, with a hop count other than
+0, and a write to 0x0E.

@@ -424,6 +424,18 @@ in this way too. Starting a message (its header beat first presented on
 ``msg_``) spends one credit. The count never exceeds 255 and the transport
 engine must not grant more than that.
 
+The count is updated once a cycle. The credits of a ``credit_valid`` taken
+at a rising edge of ``core_clk`` are added in the cycle that begins at the
+next rising edge. A message's credit is spent in the cycle in which the
+egress issues its header, which is 3 cycles before the header is first
+presented on ``msg_`` when the output buffer is empty, and earlier when beats
+wait there. The new count is ``min(held + returned - spent, 255)``, so a
+return that would take the count above 255 leaves it at 255 and the credits
+above 255 are lost. The egress then sets ``STATUS.CREDIT_OVERFLOW`` (section
+7.3) in the cycle in which ``held + returned - spent`` exceeds 255. The flag
+stays set until a core reset, and the held count behaves exactly as it does
+without it.
+
 The ring's credit limit caps the credits that may be spent, never the credits
 held. A message may start when ``min(held, CREDIT_LIMIT) > 0``. Lowering the
 limit never discards a credit, and raising it again makes the held credits
@@ -484,6 +496,7 @@ Index    Register              Access  Reset         Bits
 0x0B     ``EVICTIONS``         RO      0             entries evicted by the slices
 0x0C     ``MESSAGES``          RO      0             messages started
 0x0D     ``STALL_CYCLES``      RO      0             egress stall cycles
+0x0E     ``STATUS``            RO      0             [0] CREDIT_OVERFLOW
 =======  ====================  ======  ============  ===============================
 
 7.3 Register behaviour
@@ -496,9 +509,12 @@ marker of type ring flush into all four slices' input queues. The beats
 accepted up to and including the ``core_clk`` cycle in which the core sees the
 request go ahead of the flush.
 
-``CONTROL.SNAPSHOT``: writing 1 requests a snapshot of the six counters. The
-bit reads 1 until the snapshot registers 0x08 to 0x0D hold the counters' values
-of one ``core_clk`` cycle, then 0. Writing 0 has no effect.
+``CONTROL.SNAPSHOT``: writing 1 requests a snapshot of the six counters and
+of ``STATUS``. The bit reads 1 until the snapshot registers 0x08 to 0x0E hold
+the values of one ``core_clk`` cycle, then 0. The cycle taken comes after the
+write's frame enters the ring. Writing 0 has no effect. Writing 1 while a
+snapshot is pending has no effect either, unless the write is served in the
+``ring_clk`` cycle in which the snapshot completes, which requests a new one.
 
 ``SUM_THRESHOLD``: the 40-bit value of 0x02 and 0x01. The slices use
 ``min(SUM_THRESHOLD, 2^39 - 2^31)``. Reads return the value as written.
@@ -511,6 +527,16 @@ The counters count in ``core_clk``, wrap at 2^32 and are cleared by a core
 reset. ``ROWS`` counts accepted slots with ``valid`` 1. ``STALL_CYCLES``
 counts the cycles in which ``msg_valid`` is 1 and ``msg_ready`` is 0, and the
 cycles in which a message is ready to start but no credit is usable.
+
+``STATUS``: bit 0 (``CREDIT_OVERFLOW``) is the core's credit overflow flag
+(section 6.4), and the other bits read 0. Like the counters, the snapshot
+holds the flag as it stands at the start of the ``core_clk`` cycle that is
+taken, so it shows every overflow of the cycles before that one, and an
+overflow in the cycle taken shows at the next snapshot. The core clears the
+flag at a core reset, and a core reset alone leaves the snapshot register
+as it is, so it reads its last value until the next snapshot. The snapshot
+register reads 0 after a ring reset until the next snapshot completes.
+Writes to ``STATUS`` pass unchanged, as for the other read-only registers.
 
 A threshold or limit write reaches the core copy within 8 ``ring_clk`` cycles
 plus 4 ``core_clk`` cycles of the frame leaving ``ring_out_``. The 8
@@ -531,8 +557,8 @@ copy of ``CREDIT_LIMIT`` makes one usable.
 ---------------------------
 
 ``core_rst_n`` low resets every ``core_clk`` register of both levels: input
-queues, pipelines, eviction queues, packer state, message credits (to 0) and
-counters. Registers that only hold data behind a valid flag or a count
+queues, pipelines, eviction queues, packer state, message credits (to 0), the
+credit overflow flag and counters. Registers that only hold data behind a valid flag or a count
 have no reset (the dispatch window's beat slots, the lane rows, the queue
 entries and the output beat), because no port shows them until a write after
 the reset has filled them. The way SRAMs and staging SRAMs keep their contents, and the clear
@@ -545,11 +571,14 @@ While ``core_rst_n`` is low, ``row_ready`` and ``msg_valid`` are 0 and
 ``evict_done`` and ``evict_flush`` reset to 0 as well. The reset is taken
 through a two-stage synchronizer in each level and applied synchronously, so
 the ports reach their reset values by the third rising edge of ``core_clk``
-after the pin falls. After the pin rises, the core reloads its configuration
+after the pin falls. After the pin rises, ``credit_valid`` is taken again from
+the third rising edge of ``core_clk``, and the core reloads its configuration
 (section 8.3) before ``row_ready`` rises.
 
 A ring flush or snapshot that was pending at the core reset completes after
-it, because the core sees the ring's request again and serves it.
+it, because the core sees the ring's request again and serves it. A snapshot
+whose values the core had already taken before the reset can complete with
+those values.
 
 8.2 Reset of the ring alone
 ---------------------------

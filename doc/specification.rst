@@ -1217,3 +1217,97 @@ four-state reset simulation, the scan shift simulation and the equivalence of
 both routed netlists with the RTL passed. The clock trees, routing and hold repair are recorded in the run
 records, and the sign-off results in the run record "Closing sign-off of both
 levels".
+
+12. ECO 1: credit overflow status
+=================================
+
+12.1 Change
+-----------
+
+ECO 1 adds the read-only register ``STATUS`` at index 0x0E of the control ring,
+whose bit 0 (``CREDIT_OVERFLOW``) shows that a credit return took the held
+message credits above 255 (interface specification, sections 6.4, 7.2, 7.3
+and 8.1). No port, pin, clock, mode or other register changes, and the held
+count behaves exactly as in release 1.1. The change is made on release 1.1's
+routed top (commit 57cf99a), which make rebuilds from the frozen RTL, scripts,
+constraints and settings. The slice's database is not touched. The RTL change
+is the patch ``eco/eco1/rtl.patch``, which make applies to a copy of the
+frozen RTL under the build folder together with the testbench, model and unit
+testbench patches. It adds three registers:
+
+========================================  ==========  ===========================================
+Register                                  Clock       Function
+========================================  ==========  ===========================================
+``u_packer.u_egress.overflow_q``          core_clk    set when ``held + returned - spent > 255``,
+                                                      cleared by the core reset
+``u_cdc_snapshot.held_status_q``          core_clk    loaded beside the counters' hold register
+                                                      under the snapshot's clock gate, no reset
+``u_ring_stats.status_q``                 ring_clk    loaded with the snapshot registers, cleared
+                                                      by the ring reset
+========================================  ==========  ===========================================
+
+The ring node serves a read with hop count 0 at index 0x0E with
+``{31'b0, status_q}``. Release 1.1's node does not serve that index, so its
+next frame there is the frame as it came in, and the ECO only sets ``done``,
+clears ``data[31:1]`` and puts ``status_q`` on ``data[0]`` when such a read
+arrives out of the ring reset.
+
+12.2 Why the base layers change
+-------------------------------
+
+Release 1.1 holds no spare cells, so the change cannot be made in the metal
+layers alone. The ECO places new cells in free sites and routes them, and is
+a base-layer ECO. No start cell is moved or removed. The fill is placed again
+after the new cells, and takes the same names wherever its sites are free as
+before.
+
+12.3 Logic added
+----------------
+
+The logic is written in the ECO script as cells of the restricted library, on
+nets that it finds by query from the registers' names, and is proved equal to
+the synthesis of the patched RTL by sign-off and by the project's own
+equivalence check. Every flop of the level has ``QN`` alone, so the gates take
+the inverted register outputs, and the adder alternates polarity from stage
+to stage. A credit is lost exactly when ``held[7:4]`` is all ones, the low sum
+``held[3:0] + returned`` carries, and not both the low sum is zero and a
+message starts. A start is the egress's header state with room in the output
+buffer and a limit above 0, since the held count is then above 0. The cells
+of run eco1-1 are given in the following table.
+
+============================  =====  ================================================  ==================
+Group                         Cells  Cells                                             Placed at (um)
+============================  =====  ================================================  ==================
+Overflow flag                 24     7 OR2, 4 NOR2 and INV, 3 FA, XOR2, 2 NOR4,        x 176 to 198,
+                                     2 AND4, 2 NAND2, NAND3, AND3, AOI21, one SDFH     y 7 to 28; limit
+                                                                                       gates at x 145 to
+                                                                                       160, y 56 to 81
+Snapshot hold bit             2      INV, one SDFH                                     x 133 to 174,
+                                                                                       y 23 to 57
+STATUS register               5      NOR2, OR2, AO22, NOR2, one SDFH                   x 129 to 140,
+                                                                                       y 69 to 79
+Read of 0x0E                  39     AND4, 2 AND3, NOR5, INV, OR2, NOR2, AO21,         x 127 to 138,
+                                     31 AND2 at the ``out_data`` registers             y 73 to 88
+============================  =====  ================================================  ==================
+
+Each group starts at the mean place of the cells on its nets and is
+legalized with every start cell locked. The new flops take the clock net and
+the scan enable net of the register beside them: ``overflow_q`` a leaf of the
+egress's held count, ``held_status_q`` the gated leaf of the counters' hold
+register, and ``status_q`` the leaf of the snapshot registers. Each enters its
+neighbour's scan chain just ahead of it, so chains 16 and 19 grow to 2,275
+flops and chain 20 to 418, and each of these chains gains one inversion. The
+ECO's constraints bound the new crossing from ``held_status_q`` to
+``status_q`` as the counters' snapshot registers are bounded (1,250 ps, no
+hold check in functional mode, the shift period for ``scan_en``).
+
+12.4 Targets of the ECO
+-----------------------
+
+The ECO is signed off by its own configuration with the top's limits and a
+``[frozen]`` table whose start is release 1.1's rebuilt top. Its own targets
+follow from the logic above: 70 cells of the change, and at most 10 cells of
+timing repair, so at most 80 cells added; no start cell removed or moved;
+at most 5 cells resized by repair; and the nets rerouted bounded by the 154
+nets whose pins change plus the nets of the repair cells. Setup and hold must
+meet the top's limits, and the chains must shift with their new lengths.

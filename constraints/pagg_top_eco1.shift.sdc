@@ -1,0 +1,18 @@
+# =============================================================================
+# pagg_top_eco1.shift.sdc    Top level after ECO 1, scan shift mode
+# =============================================================================
+# Times in ps, capacitances in fF.
+
+source [file join [file dirname [info script]] pagg_top.shift.sdc]
+
+# -----------------------------------------------------------------------------
+# STATUS snapshot register
+# -----------------------------------------------------------------------------
+# It is loaded with the counters' snapshot registers under the same
+# handshake, so the crossing from its hold register is bounded as theirs is.
+set status_snapshot [get_cells -hierarchical {*status_q*}]
+set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to $status_snapshot 1250
+
+# scan_en is set up to the tester's shift edge, as for the other snapshot
+# registers
+set_max_delay 10000 -from [get_ports scan_en] -to $status_snapshot

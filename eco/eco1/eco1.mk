@@ -1,0 +1,97 @@
+# =============================================================================
+# eco1.mk    ECO 1 on release 1.1's routed top
+# =============================================================================
+
+.PHONY: eco1 eco1-sources eco1-synth eco1-layout eco1-sim
+
+ECO1          = $(BUILD)/eco1
+ECO1_SRC      = $(ECO1)/src
+ECO1_PATCHES  = $(sort $(wildcard eco/eco1/*.patch))
+ECO1_FROZEN   = $(shell git ls-files rtl tb model tests)
+ECO1_LAYOUT   = $(ECO1)/pnr/pagg_top
+ECO1_SDC_FUNC  = constraints/pagg_top_eco1.func.sdc
+ECO1_SDC_SHIFT = constraints/pagg_top_eco1.shift.sdc
+
+eco1: $(ECO1_LAYOUT)/final.gds
+
+# -----------------------------------------------------------------------------
+# Sources: the frozen files with the patches applied
+# -----------------------------------------------------------------------------
+# A patch that no longer applies exactly stops the build.
+eco1-sources: $(ECO1_SRC)/applied
+
+$(ECO1_SRC)/inputs.sha256: FORCE
+	@mkdir -p $(@D)
+	@$(STAMP) $@ $(ECO1_FROZEN) $(ECO1_PATCHES) eco/eco1/eco1.mk
+
+$(ECO1_SRC)/applied: $(ECO1_SRC)/inputs.sha256
+	@rm -rf $(ECO1_SRC)/rtl $(ECO1_SRC)/tb $(ECO1_SRC)/model $(ECO1_SRC)/tests $@
+	@for file in $(ECO1_FROZEN); do install -D -m 644 $$file $(ECO1_SRC)/$$file; done
+	@for patch in $(ECO1_PATCHES); do \
+	    patch -d $(ECO1_SRC) -p1 -F0 -s --no-backup-if-mismatch < $$patch \
+	        || { echo "eco1: $$patch no longer applies"; exit 1; }; \
+	done
+	@echo "eco1: $(words $(ECO1_PATCHES)) patches applied" > $@
+	@cat $@
+
+ECO1_RTL = $(ECO1_SRC)/rtl/pagg_pkg.sv $(filter-out %/pagg_pkg.sv,$(filter %_pkg.sv,$(addprefix $(ECO1_SRC)/,$(filter rtl/%,$(ECO1_FROZEN))))) \
+           $(filter-out %_pkg.sv,$(addprefix $(ECO1_SRC)/,$(filter rtl/%.sv,$(ECO1_FROZEN))))
+
+# -----------------------------------------------------------------------------
+# Synthesis of the patched RTL
+# -----------------------------------------------------------------------------
+# The new registers' names and functions come from here, and sign-off
+# compares the ECO'd layout with this netlist.
+eco1-synth: $(ECO1)/synth/pagg_top/synth.v
+
+$(ECO1)/synth/pagg_top/inputs.sha256: $(ECO1_SRC)/applied $(LIBRARY)/manifest.txt FORCE
+	@mkdir -p $(@D)
+	@$(STAMP) $@ $(ECO1_RTL) $(ECO1_SDC_FUNC) $(SYNTH_SDC_pagg_top) $(SYNTH_SCRIPT) tools/tools.mk \
+	    $(LIBRARY)/manifest.txt --text "$(SYNTH_VERSION)" --text "threads $(SYNTH_THREADS)" \
+	    --text "blackbox $(BLACKBOX_pagg_top)" --text "keep $(KEEP_pagg_top)"
+
+$(ECO1)/synth/pagg_top/synth.v: $(ECO1)/synth/pagg_top/inputs.sha256
+	rm -rf $(@D)/stages
+	$(SYNTH) $(SYNTH_FLAGS) $(SYNTH_SCRIPT) top=pagg_top out=$(@D) lib=$(LIBRARY) \
+	    sdc=$(ECO1_SDC_FUNC) rtl="$(ECO1_RTL)" blackbox="$(BLACKBOX_pagg_top)" \
+	    keep="$(KEEP_pagg_top)" threads=$(SYNTH_THREADS) > $(@D)/synth.log 2>&1 || { tail -n 20 $(@D)/synth.log; exit 1; }
+	! grep -E '$(SYNTH_LOG_FAULTS)' $(@D)/synth.log
+	$(PYTHON) scripts/cell_counts.py $@ --lib $(LIBRARY) --top pagg_top --min-rvt 30 > $(@D)/counts.txt
+	@cat $(@D)/counts.txt
+
+SYNTH_SDC_pagg_top = constraints/pagg_top.func.sdc constraints/pagg_top.crossings.sdc constraints/pagg_common.sdc
+
+# -----------------------------------------------------------------------------
+# ECO stage on the routed top
+# -----------------------------------------------------------------------------
+eco1-layout: $(ECO1_LAYOUT)/eco1.odb
+
+ECO1_STAGE_INPUTS = $(LAYOUT)/pagg_top/10_eco.odb $(LAYOUT)/pagg_top/10_eco.spef
+
+$(ECO1_LAYOUT)/eco1.inputs: $(ECO1_STAGE_INPUTS) $(BLOCK_LEFS_pagg_top) $(BLOCK_LIBS_pagg_top) $(ECO1)/synth/pagg_top/synth.v FORCE
+	@mkdir -p $(@D)
+	@$(STAMP) $@ $(ECO1_STAGE_INPUTS) eco/eco1/eco1.tcl flow/stage.tcl flow/report.tcl flow/scan.tcl \
+	    flow/scan_order.tcl flow/settings.tcl $(call SDC_FILES,pagg_top) $(ECO1_SDC_FUNC) $(ECO1_SDC_SHIFT) \
+	    $(BLOCK_LEFS_pagg_top) $(BLOCK_LIBS_pagg_top) $(LIBRARY)/manifest.txt $(PNR_HOOKS) \
+	    --text "$$(tclsh flow/settings.tcl flow/settings/pagg_top.tcl design scan cts route eco)" \
+	    --text "$(PNR)" --text "threads $(LAYOUT_THREADS)"
+
+$(ECO1_LAYOUT)/eco1.odb: $(ECO1_LAYOUT)/eco1.inputs
+	@echo "layout: pagg_top ECO 1"
+	@rm -f $@ $(ECO1_LAYOUT)/final.def $(ECO1_LAYOUT)/final.odb
+	@/usr/bin/time -f "eco1: %e s, %M kB" -o $(ECO1_LAYOUT)/eco1.time \
+	    env $(call layout_env,pagg_top) RESULTS=$(ECO1_LAYOUT) \
+	    START_ODB=$(LAYOUT)/pagg_top/10_eco.odb START_SPEF=$(LAYOUT)/pagg_top/10_eco.spef \
+	    ECO_SDC_FUNC=$(ECO1_SDC_FUNC) ECO_SDC_SHIFT=$(ECO1_SDC_SHIFT) \
+	    $(PNR) eco/eco1/eco1.tcl > $(ECO1_LAYOUT)/eco1.log 2>&1 \
+	    || { grep -E "^(Error|\[ERROR)" $(ECO1_LAYOUT)/eco1.log | tail -n 5; exit 1; }
+	@cat $(ECO1_LAYOUT)/eco1.time
+	@grep -E '^(cells_|final_)' $(ECO1_LAYOUT)/eco1.rpt
+
+$(ECO1_LAYOUT)/final.gds: $(ECO1_LAYOUT)/eco1.odb flow/gds.py $(GDS_CELLS_pagg_top) $(BLOCK_LEFS_pagg_top)
+	@echo "layout: pagg_top ECO 1 GDS"
+	@/usr/bin/time -f "gds: %e s, %M kB" -o $(ECO1_LAYOUT)/gds.time \
+	    $(GDS_TOOL) -rd def=$(ECO1_LAYOUT)/final.def -rd out=$@ -rd top=pagg_top -rd lyt=$(GDS_TECH) \
+	    -rd lefs="$(call level_lefs,pagg_top)" -rd cells="$(GDS_CELLS_pagg_top)" -rd empty="$(GDS_EMPTY)" \
+	    -r flow/gds.py > $(ECO1_LAYOUT)/gds.log 2>&1 || { tail -n 5 $(ECO1_LAYOUT)/gds.log; exit 1; }
+	@tail -n 1 $(ECO1_LAYOUT)/gds.log
