@@ -2,7 +2,7 @@
 # eco1.mk    ECO 1 on release 1.1's routed top
 # =============================================================================
 
-.PHONY: eco1 eco1-sources eco1-synth eco1-layout eco1-sim
+.PHONY: eco1 eco1-sources eco1-synth eco1-layout eco1-selftest
 
 ECO1          = $(BUILD)/eco1
 ECO1_SRC      = $(ECO1)/src
@@ -95,3 +95,23 @@ $(ECO1_LAYOUT)/final.gds: $(ECO1_LAYOUT)/eco1.odb flow/gds.py $(GDS_CELLS_pagg_t
 	    -rd lefs="$(call level_lefs,pagg_top)" -rd cells="$(GDS_CELLS_pagg_top)" -rd empty="$(GDS_EMPTY)" \
 	    -r flow/gds.py > $(ECO1_LAYOUT)/gds.log 2>&1 || { tail -n 5 $(ECO1_LAYOUT)/gds.log; exit 1; }
 	@tail -n 1 $(ECO1_LAYOUT)/gds.log
+
+# -----------------------------------------------------------------------------
+# Self-test on a spoiled start
+# -----------------------------------------------------------------------------
+# The stage must stop with a message when a register that it joins is
+# missing: here one bit of the egress's held count is taken out of a copy of
+# the start.
+ECO1_SPOILED = $(ECO1)/selftest
+
+eco1-selftest: $(LAYOUT)/pagg_top/10_eco.odb
+	@rm -rf $(ECO1_SPOILED)
+	@mkdir -p $(ECO1_SPOILED)/pnr
+	env LIBRARY=$(LIBRARY) BLOCK_LEFS="$(BLOCK_LEFS_pagg_top)" START_ODB=$< SPOILED_ODB=$(ECO1_SPOILED)/start.odb \
+	    REMOVE='u_packer.u_egress.held_q\[3\]*' $(PNR) eco/eco1/spoil.tcl > $(ECO1_SPOILED)/spoil.log 2>&1
+	! env $(call layout_env,pagg_top) RESULTS=$(ECO1_SPOILED)/pnr \
+	    START_ODB=$(ECO1_SPOILED)/start.odb START_SPEF=$(LAYOUT)/pagg_top/10_eco.spef \
+	    ECO_SDC_FUNC=$(ECO1_SDC_FUNC) ECO_SDC_SHIFT=$(ECO1_SDC_SHIFT) \
+	    $(PNR) eco/eco1/eco1.tcl > $(ECO1_SPOILED)/eco1.log 2>&1
+	grep -F 'eco: no register u_packer.u_egress.held_q[3] in the start database' $(ECO1_SPOILED)/eco1.log
+	@echo "selftest: the ECO stage stopped on the spoiled start"
