@@ -545,13 +545,13 @@ following table.
        neighbour, and the ECO's constraints bound the new crossing as the
        counters' snapshot registers are bounded (design specification,
        section 12).
-     - run eco1-1; the ECO's scan shift simulation
+     - run eco1-2; the ECO's scan shift simulation
    * - 7.10
      - The proposal named the egress's held count and the counters' hold
        register ``held_q`` alike.
      - minor
      - The ECO script finds every register by its full hierarchical name.
-     - run eco1-1
+     - run eco1-2
 
 Cases that held: a return with a count of 0 (the flag is never set),
 ``CREDIT_LIMIT`` 0 (no spend, so the first return above 255 sets the flag),

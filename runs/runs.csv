@@ -70,3 +70,7 @@ rel-1.1-0,2026-12-24,1f41234,both,signoff,,,,,,,make signoff --release on close-
 release-1.1,2026-12-24,57cf99a,pagg_slice,signoff,0.0,0.0,12.2,,0,5405.6,release run from a clean checkout: SIGNOFF PASS with the release bars (29 checks); figures equal to close-4; 20799 cells; 568 hold buffers
 release-1.1,2026-12-24,57cf99a,pagg_top,signoff,0.0,0.0,10.9,,0,50445.5,release run from a clean checkout: SIGNOFF PASS with the release bars (30 checks); figures equal to close-4; 42175 cells; 1607 hold buffers; handoff 14/14 and 15/15; 10 of 10 steps passed in 1955 s
 drc-review-1.1,2026-12-24,57cf99a,both,signoff drc,,,,,0,,DRC alone on the release-1.1 layouts with seeds 2 and 3 (slice, 36 of 104 windows each) and 2 (top, 130 of 648): every draw passed
+base-1.1-rebuild,2026-12-24,70ef3b9,both,signoff,0.0,0.0,,,0,,make signoff from a clean build folder on a new machine with the sign-off command 1.6d: slice and top SIGNOFF PASS; 10 of 10 steps in 2075 s
+eco1-0,2026-12-24,70ef3b9,pagg_top,eco,-3694.0,-3694.0,12.7,,0,,first trial of the ECO stage (script not yet committed): scan_en to the new STATUS register left under the crossing bound (shift) and -1.7 ps on a credit limit path; constraint and placement fixed
+eco1-1,2026-12-24,70ef3b9,pagg_top,signoff,,,,,,,first sign-off of the ECO configuration (not yet committed): the netlist reader refused cells named like their output nets; nets renamed
+eco1-2,2026-12-24,34bcf79,pagg_top,signoff,0.0,0.0,10.9,,0,6315.7,ECO configuration: 25 checks passed (frozen, equiv, slack, ir, drc, lvs among them); design, bench, coverage, gatesim and mutants wait for the testbench patch; 71 cells added; 191 nets rerouted

@@ -23,6 +23,27 @@ keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["u_packer.u_egress.overflow_q*", "u_cdc_snapshot.held_status_q*", "u_ring_stats.status_q*"]
 reason = "the three registers of ECO 1 (credit overflow flag, its snapshot hold bit and the STATUS register) are new sinks of the clock nets of the registers beside them"
 
+# The ECO's own targets (design specification, section 12.4)
+[[goal]]
+figure = "cells_added"
+max    = 80
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 5
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 250
+
 # -----------------------------------------------------------------------------
 # Restricted library: RVT and LVT only
 # -----------------------------------------------------------------------------

@@ -2,7 +2,7 @@
 # eco1.mk    ECO 1 on release 1.1's routed top
 # =============================================================================
 
-.PHONY: eco1 eco1-sources eco1-synth eco1-layout eco1-selftest
+.PHONY: eco1 eco1-sources eco1-synth eco1-layout eco1-selftest eco1-sim
 
 ECO1          = $(BUILD)/eco1
 ECO1_SRC      = $(ECO1)/src
@@ -115,3 +115,35 @@ eco1-selftest: $(LAYOUT)/pagg_top/10_eco.odb
 	    $(PNR) eco/eco1/eco1.tcl > $(ECO1_SPOILED)/eco1.log 2>&1
 	grep -F 'eco: no register u_packer.u_egress.held_q[3] in the start database' $(ECO1_SPOILED)/eco1.log
 	@echo "selftest: the ECO stage stopped on the spoiled start"
+
+# -----------------------------------------------------------------------------
+# Testbench runs of the patched sources
+# -----------------------------------------------------------------------------
+# The sign-off configuration takes twelve runs at most, so it leaves out the
+# second random seed. All thirteen run here.
+ECO1_TB_DIR  = $(ECO1)/tb
+ECO1_TB_RUNS = $(TB_RUNS) test=credit_overflow
+ECO1_TB_SOURCES = $(ECO1_SRC)/rtl/pagg_pkg.sv $(filter-out %/pagg_pkg.sv,$(filter %_pkg.sv,$(ECO1_RTL))) \
+                  $(filter-out %_pkg.sv,$(ECO1_RTL)) $(sort $(wildcard tb/macros/*.sv tb/macros/*.v)) $(TB_CELLS) \
+                  $(addprefix $(ECO1_SRC)/tb/,pagg_hash_pkg.sv pagg_tb_pkg.sv pagg_cache_pkg.sv \
+                  pagg_scoreboard_pkg.sv pagg_tb.sv)
+
+$(ECO1_TB_DIR)/verilator/V$(TB_TOP): $(ECO1_SRC)/applied
+	@mkdir -p $(@D)
+	@printf '%s\n' $(ECO1_TB_SOURCES) > $(ECO1_TB_DIR)/files.f
+	$(TB_VERILATOR) -Mdir $(@D) -o V$(TB_TOP) -f $(ECO1_TB_DIR)/files.f > $(ECO1_TB_DIR)/build.log 2>&1 \
+	  || { tail -n 40 $(ECO1_TB_DIR)/build.log; exit 1; }
+
+eco1-sim: $(ECO1_TB_DIR)/verilator/V$(TB_TOP)
+	@mkdir -p $(ECO1_TB_DIR)/runs
+	@failed=0; \
+	for run in $(ECO1_TB_RUNS); do \
+	  $< $(call TB_ARGS,$$run) > $(ECO1_TB_DIR)/runs/$$run.log 2>&1; \
+	  verdict=$$(grep -v '^- \|^FIGURE ' $(ECO1_TB_DIR)/runs/$$run.log | grep -v '^$$' | tail -n 1); \
+	  printf '%-22s %s\n' "$$run" "$$verdict"; \
+	  if [ "$$verdict" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $(ECO1_TB_DIR)/runs/$$run.log; then \
+	    failed=1; grep -m 3 'BENCH FAIL' $(ECO1_TB_DIR)/runs/$$run.log; \
+	  fi; \
+	done; \
+	grep -h '^FIGURE' $(ECO1_TB_DIR)/runs/test=workload.log; \
+	exit $$failed

@@ -128,6 +128,51 @@ Open or not checked:
 
 Nothing is left in `signoff/pending`.
 
+## ECO 1 and release 1.2 (open)
+
+ECO 1 adds the read-only register `STATUS` (index 0x0E of the control ring),
+whose bit 0 shows that a credit return took the held message credits above
+255 (interface specification, sections 6.4, 7.2, 7.3 and 8.1). It is made as
+a scripted ECO on release 1.1's routed top, which make rebuilds from the
+frozen sources, and leaves the slice untouched (design specification,
+section 12). Release 1.2 is not made yet: the ECO is not signed off.
+
+Done, with the run behind each item:
+
+- the change reviewed before it was written, and its findings in the design
+  review, section 7; the interface and design specifications updated
+- the RTL patch `eco/eco1/rtl.patch`, which `make eco1` applies to a copy of
+  the frozen sources, with the patched synthesis (32,902 cells)
+- the ECO stage `eco/eco1/eco1.tcl`, which adds 70 cells and one repair
+  buffer in free sites on the routed top without moving a start cell, joins
+  the three new flops to their neighbours' clock nets and scan chains, routes
+  the touched nets and fills again (run eco1-2: setup +114.5 ps, hold
+  +12.7 ps on the flow's extraction, no router marker); `make eco1-selftest`
+  shows it stopping on a start with a register taken out
+- the ECO's sign-off configuration `signoff/pagg_top_eco1.toml`, with a
+  `[frozen]` table on release 1.1's top and its own targets. In run eco1-2,
+  25 checks passed, among them frozen (71 cells added, 0 removed, 1 resized,
+  191 nets rerouted), equiv against the patched synthesis, slack (+131.4 ps
+  setup, +10.9 ps hold), ir, drc and lvs
+
+Open:
+
+- The testbench, reference model and unit testbench patches, with the new
+  run `credit_overflow`, are not landed. Until they are, the ECO
+  configuration fails design, bench, coverage, gatesim and mutants, since
+  the release testbench reads index 0x0E as unmapped in its `ring` run.
+- The sign-off command takes twelve bench runs at most, and the change asks
+  for a thirteenth. The ECO configuration lists the locked runs without the
+  second random seed, plus `credit_overflow`, and `make eco1-sim` runs all
+  thirteen.
+- A core reset of 8 to 14 cycles that falls in a snapshot handshake can let
+  the counters and `STATUS` of that snapshot come from two loads (design
+  review, finding 7.3). The hazard is release 1.1's, for the counters too, and
+  is not fixed.
+- Not run on the ECO'd top yet: the project's own equivalence, scan shift,
+  four-state reset, flat timing and hold report, the hand-off views,
+  `make signoff` with the ECO, and the record and release runs of release 1.2.
+
 ## Documents
 
 - Design specification (`doc/specification.rst`): floorplan, clocking,
@@ -171,6 +216,9 @@ The main make targets are listed in the following table.
 | `make hold-report` | hold buffers of each routed level by endpoint class |
 | `make breakdown` | cells, area and power of each routed level by class and unit, held to sign-off's totals |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command at each level, then the project's own checks |
+| `make eco1` | ECO 1: the patches applied to a copy of the frozen sources, the patched synthesis, the ECO stage on the routed top and its GDS |
+| `make eco1-sim` | the patched testbench's thirteen runs |
+| `make eco1-selftest` | the ECO stage on a start with one register taken out, which must stop |
 
 The project needs the machine's installed sign-off command (`signoff`), the
 four tools named in `tools/README.rst`, OpenROAD, Yosys, KLayout and
