@@ -88,10 +88,25 @@ row of this configuration. It also listed 13 bench runs where the command takes
 twelve at most. The configuration now lists the locked runs without the second
 random seed, plus ``credit_overflow``, and ``make eco1-sim`` runs all thirteen.
 
-3. Not done in this run
------------------------
+3. The project's own checks (run eco1-checks-1)
+-----------------------------------------------
 
-The testbench, reference model and unit testbench patches, the project's own
-checks on the ECO'd top (equivalence with the slices as boxes, scan shift,
-four-state reset, flat timing, hold report), the hand-off views and the
-record and release runs of release 1.2 were not run here.
+``make eco1-checks`` ran the level's own checks on the ECO'd top against the
+patched RTL. The equivalence check found the routed netlist equal to the
+patched RTL with the slices as boxes and ``scan_en`` held at 0 (``pagg_top:
+EQUIVALENT (exit 0) in 10.2 s``). The scan shift simulation passed through
+every chain with the new lengths, chains 16 and 19 now of 2,275 flops and
+inverting, chain 20 of 418. The four-state reset simulation passed on the
+RTL and on both netlists.
+
+4. Not done
+-----------
+
+The testbench, reference model and unit testbench patches are written but
+not landed: with them, ``make eco1-sim`` passed the twelve locked runs with
+release 1.1's figures (``FIGURE cycles 2799``, ``FIGURE rows_per_cycle
+3.573``), and the new run ``credit_overflow`` failed with 29 errors, among
+them ``held 252, return 4, -1 cycles after a start: STATUS 00000000,
+expected 1``, which is not yet diagnosed. Flat timing and the hold report on
+the ECO'd top, the hand-off views and the record and release runs of release
+1.2 were not run.

@@ -2,7 +2,7 @@
 # eco1.mk    ECO 1 on release 1.1's routed top
 # =============================================================================
 
-.PHONY: eco1 eco1-sources eco1-synth eco1-layout eco1-selftest eco1-sim
+.PHONY: eco1 eco1-sources eco1-synth eco1-layout eco1-selftest eco1-sim eco1-checks
 
 ECO1          = $(BUILD)/eco1
 ECO1_SRC      = $(ECO1)/src
@@ -147,3 +147,24 @@ eco1-sim: $(ECO1_TB_DIR)/verilator/V$(TB_TOP)
 	done; \
 	grep -h '^FIGURE' $(ECO1_TB_DIR)/runs/test=workload.log; \
 	exit $$failed
+
+# -----------------------------------------------------------------------------
+# The project's own checks on the ECO'd top
+# -----------------------------------------------------------------------------
+# The level's checks run on a build folder of the ECO, which links the
+# library and the slice's results and holds the ECO'd top, against the
+# patched RTL and the new chain lengths.
+ECO1_CHECK = $(MAKE) BUILD=$(ECO1) CHECK_STAGE=final CHECK_RTL="$(ECO1_RTL)" \
+    'CHAIN_REPORT=$$(BUILD)/pnr/$$(1)/$$(if $$(filter pagg_top,$$(1)),eco1,4_global_place).chains.rpt'
+
+.PHONY: eco1-links eco1-checks
+eco1-links:
+	@mkdir -p $(ECO1)/pnr $(ECO1)/synth
+	@ln -sfn ../lib $(ECO1)/lib
+	@ln -sfn ../../pnr/pagg_slice $(ECO1)/pnr/pagg_slice
+	@ln -sfn ../../synth/pagg_slice $(ECO1)/synth/pagg_slice
+
+eco1-checks: $(ECO1_LAYOUT)/eco1.odb eco1-links
+	$(ECO1_CHECK) equiv-top
+	$(ECO1_CHECK) scansim
+	$(ECO1_CHECK) xsim

@@ -169,9 +169,10 @@ Open:
   the counters and `STATUS` of that snapshot come from two loads (design
   review, finding 7.3). The hazard is release 1.1's, for the counters too, and
   is not fixed.
-- Not run on the ECO'd top yet: the project's own equivalence, scan shift,
-  four-state reset, flat timing and hold report, the hand-off views,
-  `make signoff` with the ECO, and the record and release runs of release 1.2.
+- Not run on the ECO'd top yet: flat timing and the hold report, the
+  hand-off views, `make signoff` with the ECO, and the record and release
+  runs of release 1.2. The project's equivalence, scan shift and four-state
+  reset checks passed on it (`make eco1-checks`, run eco1-checks-1).
 
 ## Documents
 
@@ -219,6 +220,7 @@ The main make targets are listed in the following table.
 | `make eco1` | ECO 1: the patches applied to a copy of the frozen sources, the patched synthesis, the ECO stage on the routed top and its GDS |
 | `make eco1-sim` | the patched testbench's thirteen runs |
 | `make eco1-selftest` | the ECO stage on a start with one register taken out, which must stop |
+| `make eco1-checks` | equivalence, scan shift and four-state reset of the ECO'd top against the patched RTL |
 
 The project needs the machine's installed sign-off command (`signoff`), the
 four tools named in `tools/README.rst`, OpenROAD, Yosys, KLayout and
