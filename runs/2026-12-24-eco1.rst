@@ -102,11 +102,17 @@ RTL and on both netlists.
 4. Not done
 -----------
 
-The testbench, reference model and unit testbench patches are written but
-not landed: with them, ``make eco1-sim`` passed the twelve locked runs with
-release 1.1's figures (``FIGURE cycles 2799``, ``FIGURE rows_per_cycle
-3.573``), and the new run ``credit_overflow`` failed with 29 errors, among
-them ``held 252, return 4, -1 cycles after a start: STATUS 00000000,
-expected 1``, which is not yet diagnosed. Flat timing and the hold report on
+The testbench, reference model and unit testbench patches are drafts. With
+them, ``make eco1-sim`` passed the twelve locked runs with release 1.1's
+figures (``FIGURE cycles 2799``, ``FIGURE rows_per_cycle 3.573``), and the new
+run ``credit_overflow`` failed with 29 errors, among them ``held 252, return
+4, -1 cycles after a start: STATUS 00000000, expected 1``. The bench takes a
+message's credit as spent in the cycle in which its header is presented,
+where the interface specification (section 6.4) and the RTL spend it 3
+cycles earlier. With the bench's spend lead set to 3 cycles only its second
+disagreement remains: it compares ``STATUS`` with ``STALL_CYCLES`` of one
+snapshot as if both counted the same cycle, while the stall count reaches
+its counter one cycle later than the flag. Both are faults of the draft
+bench, and the run stays in as a listed miss. Flat timing and the hold report on
 the ECO'd top, the hand-off views and the record and release runs of release
 1.2 were not run.

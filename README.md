@@ -157,10 +157,16 @@ Done, with the run behind each item:
 
 Open:
 
-- The testbench, reference model and unit testbench patches, with the new
-  run `credit_overflow`, are not landed. Until they are, the ECO
-  configuration fails design, bench, coverage, gatesim and mutants, since
-  the release testbench reads index 0x0E as unmapped in its `ring` run.
+- The testbench, reference model and unit testbench patches
+  (`eco/eco1/tb.patch`, `model.patch`, `tests.patch`) are drafts. With them
+  the twelve locked runs pass with release 1.1's figures, and the new run
+  `credit_overflow` fails, a listed miss: its checks take a message's credit
+  as spent in the cycle in which the header is presented, where the
+  interface specification (section 6.4) and the RTL spend it 3 cycles
+  earlier, and they compare `STATUS` with `STALL_CYCLES` of one snapshot as
+  if both counted the same cycle (run eco1-sim-1). The ECO configuration
+  therefore fails bench, coverage, gatesim and mutants, and has not been
+  run with these patches.
 - The sign-off command takes twelve bench runs at most, and the change asks
   for a thirteenth. The ECO configuration lists the locked runs without the
   second random seed, plus `credit_overflow`, and `make eco1-sim` runs all
