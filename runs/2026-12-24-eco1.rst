@@ -113,6 +113,9 @@ cycles earlier. With the bench's spend lead set to 3 cycles only its second
 disagreement remains: it compares ``STATUS`` with ``STALL_CYCLES`` of one
 snapshot as if both counted the same cycle, while the stall count reaches
 its counter one cycle later than the flag. Both are faults of the draft
-bench, and the run stays in as a listed miss. Flat timing and the hold report on
+bench. With the spend lead at 3 cycles by default and the cycle taken read
+as the last counted stall cycle plus 2 (the stall count is registered twice
+before its counter), all thirteen runs passed, ``credit_overflow`` among them
+(run eco1-sim-2). Flat timing and the hold report on
 the ECO'd top, the hand-off views and the record and release runs of release
 1.2 were not run.

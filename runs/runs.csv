@@ -76,3 +76,4 @@ eco1-1,2026-12-24,70ef3b9,pagg_top,signoff,,,,,,,first sign-off of the ECO confi
 eco1-2,2026-12-24,34bcf79,pagg_top,signoff,0.0,0.0,10.9,,0,6315.7,ECO configuration: 25 checks passed (frozen, equiv, slack, ir, drc, lvs among them); design, bench, coverage, gatesim and mutants wait for the testbench patch; 71 cells added; 191 nets rerouted
 eco1-checks-1,2026-12-24,fb9d312,pagg_top,checks,,,,,,,own checks on the ECO'd top: equivalence with the patched RTL (slices as boxes) EQUIVALENT; scan shift through all chains with the new lengths pass; four-state reset pass
 eco1-sim-1,2026-12-24,fb9d312,pagg_top,bench,,,,,,,draft testbench patch: twelve locked runs pass with 2799 cycles and 3.573 rows per cycle; credit_overflow fails with 29 errors (the bench spends a credit 3 cycles late and aligns STATUS with STALL_CYCLES); a listed miss
+eco1-sim-2,2026-12-24,58c0833,pagg_top,bench,,,,,,,testbench patch with a 3-cycle spend lead and the snapshot cycle read 2 cycles after the last counted stall: all thirteen runs pass; 2799 cycles and 3.573 rows per cycle

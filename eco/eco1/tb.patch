@@ -6,10 +6,10 @@ diff -ruN a/tb/pagg_tb.sv b/tb/pagg_tb.sv
    longint      end_header_cycle    = 0;
  
 +  // Credits held as the egress counts them. A return taken at an edge is
-+  // added in the cycle that follows, and a start spends its credit in the
-+  // cycle in which its header is first presented, spend_lead cycles earlier
-+  // where +spend_lead moves it. Each cycle is settled once its start is seen.
-+  int          spend_lead        = 0;
++  // added in the cycle that follows, and a start spends its credit
++  // spend_lead cycles before its header is first presented: 3 with an empty
++  // output buffer. Each cycle is settled once its start is seen.
++  int          spend_lead        = 3;
 +  int          held_exact        = 0;
 +  int          return_line[$];
 +  bit          start_now         = 1'b0;
@@ -547,7 +547,7 @@ diff -ruN a/tb/pagg_tb.sv b/tb/pagg_tb.sv
 +      delay = 0;
 +      return;
 +    end
-+    taken       = stall_log[stalls - 1] + 1;
++    taken       = stall_log[stalls - 1] + 2;
 +    delay       = int'(taken - ring_entry_core[id]);
 +    expect_flag = overflow_cycle < taken;
 +    $display("snapshot trial: request at %0d, cycle %0d taken, overflow in %0d, STATUS %08h",

@@ -158,15 +158,12 @@ Done, with the run behind each item:
 Open:
 
 - The testbench, reference model and unit testbench patches
-  (`eco/eco1/tb.patch`, `model.patch`, `tests.patch`) are drafts. With them
-  the twelve locked runs pass with release 1.1's figures, and the new run
-  `credit_overflow` fails, a listed miss: its checks take a message's credit
-  as spent in the cycle in which the header is presented, where the
-  interface specification (section 6.4) and the RTL spend it 3 cycles
-  earlier, and they compare `STATUS` with `STALL_CYCLES` of one snapshot as
-  if both counted the same cycle (run eco1-sim-1). The ECO configuration
-  therefore fails bench, coverage, gatesim and mutants, and has not been
-  run with these patches.
+  (`eco/eco1/tb.patch`, `model.patch`, `tests.patch`) are landed. With them
+  `make eco1-sim` passes all thirteen runs, `credit_overflow` among them, and
+  the locked runs keep release 1.1's figures (2,799 cycles, 3.573 rows per
+  cycle; run eco1-sim-2). The ECO configuration has not been run with them,
+  so its bench, coverage, gatesim and mutants results are not known, and CI
+  does not run it yet.
 - The sign-off command takes twelve bench runs at most, and the change asks
   for a thirteenth. The ECO configuration lists the locked runs without the
   second random seed, plus `credit_overflow`, and `make eco1-sim` runs all
