@@ -133,17 +133,18 @@ $(foreach level,pagg_slice pagg_top,$(foreach stage,$(LAYOUT_STAGES),\
 # From the routed slice with its extracted wires, one corner a session
 VIEW_CORNERS = SS TT FF
 
-# view_sessions LEVEL FOLDER [SETTINGS], later settings winning
+# view_sessions LEVEL FOLDER [SETTINGS] [LAYOUT FOLDER], later settings
+# winning; the logs go to the layout folder, by default the level's own
 define view_sessions
 	@mkdir -p $(2)
-	@rm -f $(LAYOUT)/$(1)/11_abstract.time
+	@rm -f $(or $(4),$(LAYOUT)/$(1))/11_abstract.time
 	@for corner in $(VIEW_CORNERS); do \
-	    /usr/bin/time -a -f "11_abstract $$$$corner: %e s, %M kB" -o $(LAYOUT)/$(1)/11_abstract.time \
+	    /usr/bin/time -a -f "11_abstract $$$$corner: %e s, %M kB" -o $(or $(4),$(LAYOUT)/$(1))/11_abstract.time \
 	        env $(call layout_env,$(1)) $(3) CORNER=$$$$corner VIEWS=$(2) $(PNR) flow/abstract.tcl \
-	        > $(LAYOUT)/$(1)/11_abstract.$$$$corner.log 2>&1 \
-	        || { grep -E "^(Error|\[ERROR)" $(LAYOUT)/$(1)/11_abstract.$$$$corner.log | tail -n 5; exit 1; }; \
+	        > $(or $(4),$(LAYOUT)/$(1))/11_abstract.$$$$corner.log 2>&1 \
+	        || { grep -E "^(Error|\[ERROR)" $(or $(4),$(LAYOUT)/$(1))/11_abstract.$$$$corner.log | tail -n 5; exit 1; }; \
 	done
-	@cat $(LAYOUT)/$(1)/11_abstract.time
+	@cat $(or $(4),$(LAYOUT)/$(1))/11_abstract.time
 endef
 
 define slice_views
@@ -202,6 +203,16 @@ HANDOFF         = $(BUILD)/handoff
 HANDOFF_THREADS = 2
 HANDOFF_CHECK   = $(PYTHON) scripts/check_handoff.py
 
+# The released design: release 1.1's slice, and the top after ECO 1 (design
+# specification, section 12), whose stage folder holds its routed database
+# under the names of the last layout stage and whose constraints name the
+# ECO's registers
+HANDOFF_FROM_pagg_slice = $(LAYOUT)/pagg_slice
+HANDOFF_FROM_pagg_top   = $(BUILD)/eco1/pnr/pagg_top
+HANDOFF_ENV_pagg_slice  =
+HANDOFF_ENV_pagg_top    = RESULTS=$(HANDOFF_FROM_pagg_top) SDC_FUNC=constraints/pagg_top_eco1.func.sdc \
+                          SDC_SHIFT=constraints/pagg_top_eco1.shift.sdc
+
 handoff: $(HANDOFF)/pagg_slice/manifest.txt $(HANDOFF)/pagg_top/manifest.txt
 	@$(call handoff_check,pagg_slice,$(HANDOFF)/pagg_slice) > $(HANDOFF)/pagg_slice/check.txt; \
 	status=$$?; cat $(HANDOFF)/pagg_slice/check.txt; exit $$status
@@ -209,22 +220,23 @@ handoff: $(HANDOFF)/pagg_slice/manifest.txt $(HANDOFF)/pagg_top/manifest.txt
 	    > $(HANDOFF)/pagg_top/check.txt; status=$$?; cat $(HANDOFF)/pagg_top/check.txt; exit $$status
 
 # handoff_check LEVEL FOLDER [OPTIONS]
-handoff_check = $(HANDOFF_CHECK) $(1) --views $(2) --layout $(LAYOUT)/$(1) --settings flow/settings/$(1).tcl \
+handoff_check = $(HANDOFF_CHECK) $(1) --views $(2) --layout $(HANDOFF_FROM_$(1)) --settings flow/settings/$(1).tcl \
     --empty '$(GDS_EMPTY)' $(3)
 
 define level_handoff
-$(HANDOFF)/$(1)/manifest.txt: $(LAYOUT)/$(1)/final.gds $(LAYOUT)/$(1)/11_abstract.inputs flow/handoff.tcl \
+$(HANDOFF)/$(1)/manifest.txt: $(HANDOFF_FROM_$(1))/final.gds $(HANDOFF_FROM_$(1))/11_abstract.inputs flow/handoff.tcl \
     scripts/handoff_manifest.py scripts/make_library.py
-	@echo "handoff: $(1)"
+	@echo "handoff: $(1) from $(HANDOFF_FROM_$(1))"
 	@rm -rf $(HANDOFF)/$(1)
 	@mkdir -p $(HANDOFF)/$(1)
-	$(call view_sessions,$(1),$(HANDOFF)/$(1),THREADS=$(HANDOFF_THREADS))
-	@env $(call layout_env,$(1)) THREADS=$(HANDOFF_THREADS) HANDOFF=$(HANDOFF)/$(1) $(PNR) flow/handoff.tcl \
-	    > $(LAYOUT)/$(1)/13_handoff.log 2>&1 || { grep -E "^(Error|\[ERROR)" $(LAYOUT)/$(1)/13_handoff.log | tail -n 5; exit 1; }
-	@cp $(LAYOUT)/$(1)/final.gds $(HANDOFF)/$(1)/$(1).gds
-	@for corner in $(VIEW_CORNERS); do cp $(LAYOUT)/$(1)/10_eco.spef $(HANDOFF)/$(1)/$(1)_$$$$corner.spef; done
+	$(call view_sessions,$(1),$(HANDOFF)/$(1),THREADS=$(HANDOFF_THREADS) $(HANDOFF_ENV_$(1)),$(HANDOFF_FROM_$(1)))
+	@env $(call layout_env,$(1)) THREADS=$(HANDOFF_THREADS) $(HANDOFF_ENV_$(1)) HANDOFF=$(HANDOFF)/$(1) \
+	    $(PNR) flow/handoff.tcl > $(HANDOFF_FROM_$(1))/13_handoff.log 2>&1 \
+	    || { grep -E "^(Error|\[ERROR)" $(HANDOFF_FROM_$(1))/13_handoff.log | tail -n 5; exit 1; }
+	@cp $(HANDOFF_FROM_$(1))/final.gds $(HANDOFF)/$(1)/$(1).gds
+	@for corner in $(VIEW_CORNERS); do cp $(HANDOFF_FROM_$(1))/10_eco.spef $(HANDOFF)/$(1)/$(1)_$$$$corner.spef; done
 	@cp scripts/make_library.py $(HANDOFF)/$(1)/
-	$(PYTHON) scripts/handoff_manifest.py $(1) --views $(HANDOFF)/$(1) --database $(LAYOUT)/$(1)/10_eco.odb \
+	$(PYTHON) scripts/handoff_manifest.py $(1) --views $(HANDOFF)/$(1) --database $(HANDOFF_FROM_$(1))/10_eco.odb \
 	    --library-script scripts/make_library.py
 	@ls $(HANDOFF)/$(1)
 endef

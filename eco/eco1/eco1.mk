@@ -157,14 +157,59 @@ eco1-sim: $(ECO1_TB_DIR)/verilator/V$(TB_TOP)
 ECO1_CHECK = $(MAKE) BUILD=$(ECO1) CHECK_STAGE=final CHECK_RTL="$(ECO1_RTL)" \
     'CHAIN_REPORT=$$(BUILD)/pnr/$$(1)/$$(if $$(filter pagg_top,$$(1)),eco1,4_global_place).chains.rpt'
 
-.PHONY: eco1-links eco1-checks
+.PHONY: eco1-links eco1-checks eco1-flat-timing eco1-hold-report
 eco1-links:
 	@mkdir -p $(ECO1)/pnr $(ECO1)/synth
 	@ln -sfn ../lib $(ECO1)/lib
 	@ln -sfn ../../pnr/pagg_slice $(ECO1)/pnr/pagg_slice
 	@ln -sfn ../../synth/pagg_slice $(ECO1)/synth/pagg_slice
 
-eco1-checks: $(ECO1_LAYOUT)/eco1.odb eco1-links
-	$(ECO1_CHECK) equiv-top
-	$(ECO1_CHECK) scansim
-	$(ECO1_CHECK) xsim
+eco1-checks: eco1-equiv-top eco1-scansim eco1-xsim
+
+.PHONY: eco1-equiv-top eco1-scansim eco1-xsim
+eco1-equiv-top eco1-scansim eco1-xsim: eco1-%: $(ECO1_LAYOUT)/eco1.odb eco1-links
+	$(ECO1_CHECK) $*
+
+# Flat timing of the ECO'd top with release 1.1's slices, from the sign-off
+# runs' netlists and parasitics of pagg_slice and pagg_top_eco1, under the
+# ECO's constraints
+ECO1_SIGNOFF_OUT = $(ECO1)/signoff
+
+eco1-flat-timing: eco1-links
+	@mkdir -p $(ECO1_SIGNOFF_OUT)
+	@ln -sfn ../../signoff/pagg_slice $(ECO1_SIGNOFF_OUT)/pagg_slice
+	@ln -sfn ../../signoff/pagg_top_eco1 $(ECO1_SIGNOFF_OUT)/pagg_top
+	@test -e $(ECO1_SIGNOFF_OUT)/pagg_top/layout/final.v \
+	    || { echo "eco1: no sign-off run of pagg_top_eco1 under $(SIGNOFF_OUT)"; exit 1; }
+	$(MAKE) -j 4 BUILD=$(ECO1) SIGNOFF_OUT=$(ECO1_SIGNOFF_OUT) FLAT_SDC=constraints/pagg_top_eco1 flat-timing
+
+# -----------------------------------------------------------------------------
+# The ECO'd top under the last layout stage's names
+# -----------------------------------------------------------------------------
+# The hold report, the views and the hand-off read a routed level as
+# 10_eco.odb with its extraction and stamp. Here these names point at the
+# ECO's database, extraction, DEF and stamp.
+ECO1_ENV         = RESULTS=$(ECO1_LAYOUT) SDC_FUNC=$(ECO1_SDC_FUNC) SDC_SHIFT=$(ECO1_SDC_SHIFT)
+ECO1_STAGE_NAMES = $(addprefix $(ECO1_LAYOUT)/10_eco.,odb spef def inputs)
+
+$(ECO1_STAGE_NAMES) &: $(ECO1_LAYOUT)/eco1.odb
+	@ln -sfn eco1.odb $(ECO1_LAYOUT)/10_eco.odb
+	@ln -sfn eco1.spef $(ECO1_LAYOUT)/10_eco.spef
+	@ln -sfn final.def $(ECO1_LAYOUT)/10_eco.def
+	@ln -sfn eco1.inputs $(ECO1_LAYOUT)/10_eco.inputs
+
+$(ECO1_LAYOUT)/11_abstract.inputs: $(ECO1_STAGE_NAMES) $(BLOCK_LEFS_pagg_top) $(BLOCK_LIBS_pagg_top) FORCE
+	@$(STAMP) $@ $(ECO1_LAYOUT)/10_eco.odb $(ECO1_LAYOUT)/10_eco.spef flow/abstract.tcl flow/stage.tcl \
+	    $(ECO1_SDC_FUNC) $(ECO1_SDC_SHIFT) $(filter-out $(SDC_FUNC_pagg_top) $(SDC_SHIFT_pagg_top),$(call SDC_FILES,pagg_top)) \
+	    $(BLOCK_LEFS_pagg_top) $(BLOCK_LIBS_pagg_top) \
+	    --text "$$(tclsh flow/settings.tcl flow/settings/pagg_top.tcl design)" --text "$(PNR)" \
+	    --text "corners $(VIEW_CORNERS)"
+
+# Hold cells of the ECO'd top by endpoint class
+eco1-hold-report: $(ECO1_STAGE_NAMES)
+	@echo "hold: pagg_top after ECO 1"
+	@rm -f $(ECO1_LAYOUT)/hold_buffers.rpt
+	@env $(call layout_env,pagg_top) $(ECO1_ENV) $(PNR) flow/hold_report.tcl \
+	    > $(ECO1_LAYOUT)/hold_report.log 2>&1 \
+	    || { grep -E "^(Error|\[ERROR)" $(ECO1_LAYOUT)/hold_report.log | tail -n 5; exit 1; }
+	@sed -n '/^class/,/^total/p' $(ECO1_LAYOUT)/hold_buffers.rpt
