@@ -170,9 +170,11 @@ endef
 
 # A level passes only with the verdict SIGNOFF PASS, since OPEN and
 # PARTIAL exit 0 as well. SIGNOFF_FLAGS=--record renews runs/signoff.csv
-# from a closing run.
+# from a closing run, and SIGNOFF_FLAGS_<level> gives one level's flags, so
+# that a new level can be recorded while the others are compared with their
+# records.
 SIGNOFF_FLAGS ?=
-signoff_level = $(call signoff_step,signoff-$(2),signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS),\
+signoff_level = $(call signoff_step,signoff-$(2),signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(SIGNOFF_FLAGS_$(1)),\
     tail -n 1 $(SIGNOFF_LOGS)/signoff-$(2).log | grep -q '^SIGNOFF PASS')
 
 signoff:
