@@ -213,3 +213,15 @@ eco1-hold-report: $(ECO1_STAGE_NAMES)
 	    > $(ECO1_LAYOUT)/hold_report.log 2>&1 \
 	    || { grep -E "^(Error|\[ERROR)" $(ECO1_LAYOUT)/hold_report.log | tail -n 5; exit 1; }
 	@sed -n '/^class/,/^total/p' $(ECO1_LAYOUT)/hold_buffers.rpt
+
+# -----------------------------------------------------------------------------
+# Picture of the cells that the ECO added
+# -----------------------------------------------------------------------------
+.PHONY: eco1-image
+ECO1_IMAGE = $(IMAGES)/pagg_top_eco1.png
+
+eco1-image: $(ECO1_IMAGE)
+
+$(ECO1_IMAGE): $(ECO1_LAYOUT)/eco1.odb $(LAYOUT)/pagg_top/10_eco.odb eco/eco1/image.py
+	$(PYTHON) eco/eco1/image.py --start $(LAYOUT)/pagg_top/final.def --eco $(ECO1_LAYOUT)/final.def \
+	    --lef $(filter-out %/asap7_tech_1x_201209.lef,$(call level_lefs,pagg_top)) --image $@ --pixels 1000
