@@ -77,3 +77,10 @@ eco1-2,2026-12-24,34bcf79,pagg_top,signoff,0.0,0.0,10.9,,0,6315.7,ECO configurat
 eco1-checks-1,2026-12-24,fb9d312,pagg_top,checks,,,,,,,own checks on the ECO'd top: equivalence with the patched RTL (slices as boxes) EQUIVALENT; scan shift through all chains with the new lengths pass; four-state reset pass
 eco1-sim-1,2026-12-24,fb9d312,pagg_top,bench,,,,,,,draft testbench patch: twelve locked runs pass with 2799 cycles and 3.573 rows per cycle; credit_overflow fails with 29 errors (the bench spends a credit 3 cycles late and aligns STATUS with STALL_CYCLES); a listed miss
 eco1-sim-2,2026-12-24,58c0833,pagg_top,bench,,,,,,,testbench patch with a 3-cycle spend lead and the snapshot cycle read 2 cycles after the last counted stall: all thirteen runs pass; 2799 cycles and 3.573 rows per cycle
+eco1-3,2026-12-24,9bd8719,pagg_top,signoff,0.0,0.0,10.9,,0,6315.7,ECO configuration with the testbench patch on eco1-2's layout: 30 checks passed and record failed (no row yet); mutants 29 of 30 (survivor: bit 30 of MESSAGES in the snapshot hold register) and 20 of 20; coverage 100% lines and 99.7% branches
+eco1-4,2026-12-24,7f2b383,pagg_top,eco,114.5,,12.7,,0,,ECO stage again after the STATUS exceptions were narrowed to the ring-side register: same report as eco1-2 (71 added; 1 resized); held_status_q D hold +110.6 ps at FF
+eco1-flat-1,2026-12-24,6f0b343,both,flat,131.3,,10.7,,0,,flat timing of release 1.1's slice with the ECO'd top (sign-off netlists of base-1.1-rebuild and eco1-3): func SS +131.3 ps; FF hold +10.7 ps; shift SS +613.9 ps
+eco1-hold-1,2026-12-24,6f0b343,pagg_top,hold,,,,,,,hold report of the ECO'd top: 381 scan input; 664 port register; 3 SRAM; 559 functional; 1607 in all as in release 1.1
+eco1-handoff-1,2026-12-24,6f0b343,both,handoff,,,,,,,make handoff with the ECO'd top: 14 of 14 and 15 of 15; LEF and pin order equal to release 1.1's top; same Liberty pins and arcs
+ci-eco1-1,2026-12-24,6f0b343,both,ci,,,,,,,CI dry run on a clean clone with the ECO configuration's lock; design; bench; coverage and mutants: 12 of 12 steps in 880 s beside a sign-off run
+record-1.2,2026-12-24,6e888b4,all,signoff,0.0,0.0,10.9,,0,,make signoff SIGNOFF_FLAGS_pagg_top_eco1=--record from a clean checkout: SIGNOFF PASS at pagg_slice (28); pagg_top (29; record equal to release 1.1's) and pagg_top_eco1 (29; recorded); 16 of 16 steps in 3735 s

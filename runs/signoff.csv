@@ -33,3 +33,20 @@ pagg_top,setup_slack_ns,0.131388
 pagg_top,synth_cells,32773
 pagg_top,timed_endpoints,54411
 pagg_top,wire_length_um,554088
+pagg_top_eco1,bench_cycles,2799
+pagg_top_eco1,bench_rows_per_cycle,3.573
+pagg_top_eco1,bench_steady_end_ns,4424.4
+pagg_top_eco1,bench_steady_start_ns,926.9
+pagg_top_eco1,cell_area_um2,6315.74
+pagg_top_eco1,core_area_um2,8379.42
+pagg_top_eco1,die_area_um2,61600.5
+pagg_top_eco1,excepted_endpoints,1285
+pagg_top_eco1,exceptions,14
+pagg_top_eco1,hold_slack_ns,0.010942
+pagg_top_eco1,max_delays_ns,11.25
+pagg_top_eco1,period_ns,1.25
+pagg_top_eco1,power_mw,247.245
+pagg_top_eco1,setup_slack_ns,0.131383
+pagg_top_eco1,synth_cells,32683
+pagg_top_eco1,timed_endpoints,54426
+pagg_top_eco1,wire_length_um,555141
