@@ -199,5 +199,6 @@ signoff:
 	$(call signoff_step,scansim-eco1,$(MAKE) eco1-scansim)
 	$(call signoff_step,equiv-top-eco1,$(MAKE) eco1-equiv-top)
 	$(call signoff_step,hold-report-eco1,$(MAKE) eco1-hold-report)
+	$(call signoff_step,check-cells-eco1,$(MAKE) eco1-check-cells)
 	@passed=$$(grep -c ' pass$$' $(SIGNOFF_LOGS)/results); failed=$$(grep -c ' fail$$' $(SIGNOFF_LOGS)/results); \
 	echo "signoff: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]

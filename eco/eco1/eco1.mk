@@ -166,6 +166,14 @@ eco1-links:
 
 eco1-checks: eco1-equiv-top eco1-scansim eco1-xsim
 
+# Threshold voltages, utilization, outline and channels of the ECO'd top,
+# against the start's scan swap
+.PHONY: eco1-check-cells
+eco1-check-cells: $(ECO1_LAYOUT)/eco1.odb
+	$(PYTHON) scripts/check_cells.py pagg_top --results $(ECO1_LAYOUT) --def $(ECO1_LAYOUT)/final.def \
+	    --start-def $(LAYOUT)/pagg_top/3_scan_swap.def --library $(LIBRARY) \
+	    --lef $(LAYOUT)/pagg_slice/pagg_slice.lef --slice-results $(LAYOUT)/pagg_slice
+
 .PHONY: eco1-equiv-top eco1-scansim eco1-xsim
 eco1-equiv-top eco1-scansim eco1-xsim: eco1-%: $(ECO1_LAYOUT)/eco1.odb eco1-links
 	$(ECO1_CHECK) $*
