@@ -14,6 +14,13 @@ placed copies of the hardened slice ``pagg_slice``. Chip integration places
 the top. The slice's views are delivered as well, for flat timing and for
 checks of the top's contents.
 
+Release 1.2 is release 1.1's slice and release 1.1's top after ECO 1, which
+adds the read-only register ``STATUS`` (design specification, section 12).
+For chip integration it changes the register map (section 8.1), the length
+of three scan chains (section 9) and the figures of the timing views (section
+10). No port, pin, pin place, layer, outline, supply pin, clock, mode or
+constraint on a port changes, and the slice's views are release 1.1's.
+
 ``make handoff`` writes the views of each level into ``build/handoff/<level>/``
 from its routed database. The views of each level are listed in the following
 table.
@@ -65,19 +72,32 @@ Stamps                      the database and constraints that the views were wri
 
 ``make handoff-selftest`` shows the check failing on spoiled copies of the
 slice's views. The check was run by ``make handoff`` on the layouts of
-release 1.1 (run release-1.1, commit 57cf99a). Its results are given in the
-following table.
+release 1.1 (run release-1.1, commit 57cf99a) and of release 1.2
+(run handoff-1.2, ``make handoff`` in the checkout of run release-1.2,
+commit 04a6e5e). Its results are given in the following table.
 
-==============  ======  ======  ======  ===================  =======
-Level           Checks  Passed  Pins    Clocked output arcs  Stamps
-==============  ======  ======  ======  ===================  =======
-``pagg_slice``  14      14      653     276
-``pagg_top``    15      15      1,170   1,160                11
-==============  ======  ======  ======  ===================  =======
+==============  =======  ======  ======  ======  ===================  =======
+Level           Release  Checks  Passed  Pins    Clocked output arcs  Stamps
+==============  =======  ======  ======  ======  ===================  =======
+``pagg_slice``  1.1      14      14      653     276
+``pagg_top``    1.1      15      15      1,170   1,160                11
+``pagg_slice``  1.2      14      14      653     276
+``pagg_top``    1.2      15      15      1,170   1,160                3
+==============  =======  ======  ======  ======  ===================  =======
 
 Pins counts the pins of the LEF, VDD and VSS among them. Stamps counts the
-top's stamps (ten stages and its own views) that hold the sums of the slice
-views as handed off.
+top's stamps that hold the sums of the slice views as handed off: in release
+1.1 its ten stages and its own views, in release 1.2 the ECO stage (counted
+twice, under its own name and under the last stage's) and the views.
+
+Views of release 1.1's top, written the same way from its rebuilt database,
+were compared once with those of run handoff-1.2: the LEF and the pin order
+are equal byte for byte, and each corner's Liberty has the same 1,168 pins
+with the same directions and the same 1,565 timing arcs, whose tables differ
+with the new extraction. The constraints differ by the ECO's three
+exceptions on ``u_ring_stats.status_q`` alone (two in ``func``, two in
+``shift``, one of them for ``scan_en``). The comparison was a one-off probe,
+not a make target.
 
 2. Outline and placement
 ========================
@@ -159,6 +179,8 @@ Level           Limit  At TT   Measured
 ``pagg_top``    2.0%   14 mV   1.67% on VSS, 1.72% on VDD at the bumps (run release-1.1)
 ==============  =====  ======  ===================================================
 
+The top after ECO 1 read the same drop on both rails (run release-1.2).
+
 The top's grid was sized for a bump of 16 um on a 50 um array for each rail.
 The VDD bumps are centred at (25 + 50i, 25 + 50j) um and the VSS bumps at
 (50 + 50i, 50 + 50j) um from the die's lower left corner. The VDD row at
@@ -173,7 +195,8 @@ slice's own figure comes on top of it within the 3% of each rail.
 
 The grid was sized for about 6.3 mW a way SRAM (design specification,
 section 9). The workload at TT takes 55.5 mW a slice and 247.4 mW for the
-top with its four slices (run release-1.1).
+top with its four slices (run release-1.1), and 247.2 mW for the top after
+ECO 1 (run release-1.2).
 
 5. Clocks and test
 ==================
@@ -223,26 +246,48 @@ decrementing it, so a frame reaches the block at place n of the chain,
 counting from 0, with hop count n (``ring_in_addr[7:6]``). A chain can hold
 up to four blocks. A frame spends two ``ring_clk`` cycles in each block.
 
+8.1 Register map of release 1.2
+-------------------------------
+
+Release 1.2 adds the read-only register ``STATUS`` at index 0x0E, in the
+snapshot group (interface specification, sections 7.2 and 7.3). Its bit 0,
+``CREDIT_OVERFLOW``, is set in the core in the cycle in which a credit return
+takes the held message credits above 255, so that at least one credit is
+lost, and stays set until a core reset. ``CONTROL.SNAPSHOT`` loads it
+together with the six counters, from the same ``core_clk`` cycle, and it
+reads 0 after a ring reset until the next snapshot. Its other bits read 0,
+and a write to it passes unchanged, as for the other read-only registers.
+
+In release 1.1 the index is not mapped, so a read of 0x0E there comes back
+as the frame went in, without ``done``. Driver software can tell the releases
+apart by that. The held credit count behaves as in release 1.1: it stays at
+255 when a return would take it higher (section 7), and ``STATUS`` only
+makes that loss visible. The transport engine should still grant no more
+credits than the block can hold.
+
 9. Scan
 =======
 
 The top brings 21 chains to its ports, each from ``scan_in[n]`` to
-``scan_out[n]`` and each on one clock. The chains are given in the following
-table, from the chain reports of the clock tree stage of release 1.1
-(``6_cts.chains.rpt``).
+``scan_out[n]`` and each on one clock. The chains of release 1.2 are given in
+the following table, from the chain reports of the clock tree stage of
+release 1.1 (``6_cts.chains.rpt``) and of ECO 1 (``eco1.chains.rpt``).
 
 ==============  ==============================  ============  ==========  ==========
 Chains          Registers                       Clock         Flops each  Output
 ==============  ==============================  ============  ==========  ==========
 4s, 4s + 2      slice ``s``, chains 0 and 2     ``core_clk``  1,214       true
 4s + 1, 4s + 3  slice ``s``, chains 1 and 3     ``core_clk``  1,215       inverted
-16 to 19        top ``core_clk`` registers      ``core_clk``  2,274       true
-20              top ``ring_clk`` registers      ``ring_clk``  417         inverted
+16, 19          top ``core_clk`` registers      ``core_clk``  2,275       inverted
+17, 18          top ``core_clk`` registers      ``core_clk``  2,274       true
+20              top ``ring_clk`` registers      ``ring_clk``  418         true
 ==============  ==============================  ============  ==========  ==========
 
 Here ``s`` is 0 to 3. Each scan flop passes its inverted output on, so a
-chain with an odd number of flops inverts the pattern. The longest chain
-loads in 22.74 us at 100 MHz, and every chain shifts at once.
+chain with an odd number of flops inverts the pattern. ECO 1 put one new flop
+into each of chains 16, 19 and 20, which in release 1.1 held 2,274, 2,274 and
+417 flops: their patterns change, and their outputs turn over. The longest
+chain loads in 22.75 us at 100 MHz, and every chain shifts at once.
 
 10. Timing views
 ================
@@ -272,11 +317,14 @@ given in the following table.
 Figure                                ``pagg_slice``    ``pagg_top``       Flat
 ====================================  ================  =================  =================
 Setup slack, ``func``, SS             +147.2 ps         +131.4 ps          +131.3 ps
-Hold slack, FF                        +12.2 ps          +10.9 ps           +9.6 ps
-Setup slack, ``shift``, SS            +1,139.9 ps       +823.7 ps          +613.9 ps
-Run                                   release-1.1       release-1.1        flat timing of
-                                                                           release-1.1
+Hold slack, FF                        +12.2 ps          +10.9 ps           +10.7 ps
+Setup slack, ``shift``, SS            +1,139.9 ps       +823.6 ps          +613.9 ps
+Run                                   release-1.2       release-1.2,       flat timing of
+                                                        after ECO 1        release-1.2
 ====================================  ================  =================  =================
+
+The slice's figures are release 1.1's. Release 1.1's top read +823.7 ps in
+``shift`` and +9.6 ps flat at FF; its other figures are those above.
 
 The top's Liberty leaves out the paths inside the slices, which only flat
 timing covers. The slice's views assume that its inputs change no earlier
@@ -288,9 +336,14 @@ launching registers give (design specification, section 8.3).
 
 The following items are not signed off or not checked.
 
-- Both levels gave SIGNOFF PASS with the release bars in run release-1.1
-  (commit 57cf99a), and the pending list is empty. Nothing of the sign-off
-  is open.
+- The slice, release 1.1's top and the top after ECO 1 gave SIGNOFF PASS
+  with the release bars in run release-1.2 (commit 04a6e5e), and the pending
+  list is empty. Nothing of the sign-off is open.
+- The sign-off command runs at most twelve bench runs, so it does not run
+  the patched testbench's second random seed on the ECO'd design; ``make
+  eco1-sim`` runs all thirteen. One mutant of the ECO's configuration
+  survives (bit 30 of ``MESSAGES`` in the snapshot's hold register), which a
+  short run cannot reach.
 - Electromigration is not checked, because the kit gives no current density
   limit (design specification, section 9.1).
 - The hand-off check compares pins, directions, ports and contents. It does

@@ -1299,7 +1299,9 @@ neighbour's scan chain just ahead of it, so chains 16 and 19 grow to 2,275
 flops and chain 20 to 418, and each of these chains gains one inversion. The
 ECO's constraints bound the new crossing from ``held_status_q`` to
 ``status_q`` as the counters' snapshot registers are bounded (1,250 ps, no
-hold check in functional mode, the shift period for ``scan_en``).
+hold check in functional mode, the shift period for ``scan_en``). These
+exceptions name ``u_ring_stats.status_q`` alone: ``held_status_q`` is a
+``core_clk`` register, and its paths keep every check of that clock.
 
 12.4 Targets of the ECO
 -----------------------
@@ -1324,3 +1326,32 @@ Figure               Bound  Derivation
 Run eco1-2 added 71 cells (one repair buffer), resized 1, moved and removed
 none, and rerouted 191 nets. Setup and hold must meet the top's limits, and
 the chains must shift with their new lengths.
+
+The resized cell (``u_ingress._16861_``, RVT to LVT, same footprint and
+place) is not listed under the frozen table's exceptions. The frozen check
+counts no change for it, and an exception that matches no change fails that
+check; it is counted in ``cells_resized`` and bounded by that goal.
+
+12.5 Results
+------------
+
+The ECO's figures in the release run of release 1.2 (run release-1.2) are
+given in the following table, against release 1.1's top from the same run.
+
+==============================  =================  =================
+Figure                          Release 1.1 top    After ECO 1
+==============================  =================  =================
+Setup slack, ``func``, SS       +131.4 ps          +131.4 ps
+Hold slack, FF                  +10.9 ps           +10.9 ps
+Setup slack, ``shift``, SS      +823.7 ps          +823.6 ps
+Flat setup SS / hold FF         +131.3 / +9.6 ps   +131.3 / +10.7 ps
+Placed cells                    42,175             42,246
+Standard cell area              6,308.6 um2        6,315.7 um2
+Power at TT, workload           247.4 mW           247.2 mW
+Cells added, removed            --                 71, 0
+Cells moved, resized            --                 0, 1
+Nets rerouted                   --                 191
+==============================  =================  =================
+
+All of the ECO's goals are met, and its configuration gave SIGNOFF PASS with
+the release bars.

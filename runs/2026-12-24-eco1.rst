@@ -99,23 +99,165 @@ every chain with the new lengths, chains 16 and 19 now of 2,275 flops and
 inverting, chain 20 of 418. The four-state reset simulation passed on the
 RTL and on both netlists.
 
-4. Not done
------------
+4. The testbench patch
+----------------------
 
-The testbench, reference model and unit testbench patches are drafts. With
-them, ``make eco1-sim`` passed the twelve locked runs with release 1.1's
+The testbench, reference model and unit testbench patches were first drafts.
+With them, ``make eco1-sim`` passed the twelve locked runs with release 1.1's
 figures (``FIGURE cycles 2799``, ``FIGURE rows_per_cycle 3.573``), and the new
 run ``credit_overflow`` failed with 29 errors, among them ``held 252, return
-4, -1 cycles after a start: STATUS 00000000, expected 1``. The bench takes a
+4, -1 cycles after a start: STATUS 00000000, expected 1``. The bench took a
 message's credit as spent in the cycle in which its header is presented,
 where the interface specification (section 6.4) and the RTL spend it 3
 cycles earlier. With the bench's spend lead set to 3 cycles only its second
-disagreement remains: it compares ``STATUS`` with ``STALL_CYCLES`` of one
+disagreement remained: it compared ``STATUS`` with ``STALL_CYCLES`` of one
 snapshot as if both counted the same cycle, while the stall count reaches
-its counter one cycle later than the flag. Both are faults of the draft
+its counter one cycle later than the flag. Both were faults of the draft
 bench. With the spend lead at 3 cycles by default and the cycle taken read
 as the last counted stall cycle plus 2 (the stall count is registered twice
 before its counter), all thirteen runs passed, ``credit_overflow`` among them
-(run eco1-sim-2). Flat timing and the hold report on
-the ECO'd top, the hand-off views and the record and release runs of release
-1.2 were not run.
+(run eco1-sim-2).
+
+5. Sign-off with the testbench patch (run eco1-3)
+-------------------------------------------------
+
+The ECO's configuration was run in full on commit 9bd8719 with the layout of
+run eco1-2. 30 checks passed, and only record failed, since
+``runs/signoff.csv`` held no row of the configuration yet. The function
+checks gave these results:
+
+- bench 16 of 16 items, with ``FIGURE cycles 2799`` and 3.573 rows per cycle
+- gatesim 24 of 24 (every run on the synthesis and on the final netlist)
+- coverage: lines 100% (1,049 of 1,049), branches 99.7% (382 of 383; the
+  ``else`` of ``pagg_packer_queue.sv`` line 27 is not reached, as in release
+  1.1)
+- mutants: 29 of 30 caught over all modules (96.7%, bar 85%) and 20 of 20 in
+  control logic (bar 70%)
+
+The surviving mutant holds bit 158 of the snapshot's hold register at 0
+(``pagg_cdc_snapshot.sv``, the load under ``core_take``). That bit is bit 30
+of the ``MESSAGES`` count, which a short run never reaches, and the
+sign-off command's rules bar a bench from reaching inside the design to
+preset it. No better test was written. The survivor stands as a listed miss
+of the testbench; the draw of release 1.1's configuration did not hold it.
+
+6. The crossing's exceptions
+----------------------------
+
+The ECO's constraints first selected the ``STATUS`` register by the pattern
+``*status_q*``, which also fits the core side's hold register
+``u_cdc_snapshot.held_status_q``. Its paths, all in ``core_clk``, then lost
+their hold check in ``func`` mode and took the crossing's 1,250 ps bound in
+both modes, which the hand-off's written constraints showed. The
+constraints now take that register out by its full name and stop when they
+find other than one ``STATUS`` register (commit 7f2b383). A timer session on
+the ECO'd database with the new constraints read the hold slack at its D
+input as +110.6 ps at FF and +251.4 ps at SS, in both modes, so no
+violation had been hidden. The ECO stage was run again with the new
+constraints (run eco1-4): the synthesis, the cells and the stage report were
+the same as in run eco1-2.
+
+7. The project's own checks and hand-off
+----------------------------------------
+
+These were run while the constraints were being mended, so their layouts
+differ in the run that made them, though not in content as far as the stage
+reports show:
+
+- ``make eco1-flat-timing`` (run eco1-flat-1), from the netlists and
+  parasitics of the sign-off runs of release 1.1's slice (run
+  base-1.1-rebuild) and of the ECO'd top (run eco1-3, layout of eco1-2), under
+  the mended constraints:
+
+  ::
+
+      flat func  SS  setup    131.3 ps  hold     29.8 ps  pass
+      flat func  FF  setup    414.4 ps  hold     10.7 ps  pass
+      flat shift SS  setup    613.9 ps  hold     29.8 ps  pass
+      flat shift FF  setup    961.6 ps  hold     10.7 ps  pass
+
+- ``make eco1-hold-report`` (run eco1-hold-1, layout of eco1-4): 381 hold buffers on scan
+  inputs, 664 at port registers, 3 at SRAM pins and 559 on other paths,
+  1,607 in all, as in release 1.1. The ECO added no hold buffer.
+- ``make handoff`` (run eco1-handoff-1, layout of eco1-2 and the first
+  constraints) wrote release 1.1's slice and the ECO'd top, and its check passed 14 of 14 items on the slice and 15 of 15
+  on the top. A one-off comparison with views written the same way from
+  release 1.1's top found the LEF and the pin order equal byte for byte, the
+  same 1,168 pins with the same directions and the same 1,565 timing arcs in
+  each corner's Liberty (whose tables differ with the new extraction), and
+  the constraints different only by the ECO's exceptions, which then still
+  named ``held_status_q`` too (section 6).
+
+8. Record and release runs
+--------------------------
+
+``make signoff`` now builds the ECO after both levels, signs off
+``pagg_top_eco1`` after ``pagg_top``, and runs the own checks of the ECO'd
+top after those of release 1.1's levels. ``SIGNOFF_FLAGS_pagg_top_eco1``
+gives the ECO's level flags of its own, so that its first record could be
+written while the slice and release 1.1's top were compared with their
+records.
+
+``make signoff SIGNOFF_JOBS=12 SIGNOFF_FLAGS_pagg_top_eco1=--record`` from a
+clean checkout of commit 6e888b4 with an empty build folder (run record-1.2)
+passed all 16 steps in 3,735 s. ``pagg_slice`` (28 checks) and ``pagg_top``
+(29 checks, record 19 of 19) gave SIGNOFF PASS with figures equal to release
+1.1's record, and ``pagg_top_eco1`` gave SIGNOFF PASS with 29 checks and
+wrote its record, which commit 04a6e5e holds. The checkout lay outside the
+project's folder, so the lock was not compared (N/A) in that run. Its
+figures of the ECO'd top equal those of run eco1-3 but for the synthesis of
+the patched RTL, which the mended constraints changed from 32,902 to 32,683
+cells (32,676 without buffers and ties), and for 8 fewer excepted endpoints.
+
+``make signoff SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--release`` was then run once
+from a clean checkout of commit 04a6e5e, which holds record-1.2's record,
+beside the locked limits and with an empty build folder (run release-1.2). It
+passed all 16 steps in 3,645 s::
+
+    PASS  signoff-slice       408 s
+    PASS  signoff-top        1246 s
+    PASS  signoff-top-eco1   1364 s
+    PASS  flat-timing-eco1     18 s
+    PASS  equiv-top-eco1       19 s
+    PASS  hold-report-eco1     29 s
+    signoff: 16 passed, 0 failed
+
+    SIGNOFF PASS pagg_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS pagg_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS pagg_top_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+
+The lock (``rtl/``, ``tb/`` and the limits) was compared and passed at each
+level, and each level's record check passed 19 of 19 items, so the slice and
+release 1.1's top still give release 1.1's figures. The ECO's figures equal
+record-1.2's in every item but the bench's simulation time. The ECO's
+configuration passed the frozen check (7 of 7), its goals (71 cells added, 0
+removed, 0 moved, 1 resized, 191 nets rerouted), slack (+131.4 ps setup at
+SS, +10.9 ps hold at FF, +823.6 ps in ``shift``), ir (1.72% VDD, 1.67% VSS),
+drc (130 of 648 windows), lvs, coverage (100% lines, 99.7% branches) and
+mutants (29 of 30 and 20 of 20, the survivor of section 5). Flat timing of
+the ECO'd top with release 1.1's slices gave the figures of section 7, and the
+hold report 1,607 buffers.
+
+After the run, in the same checkout (run handoff-1.2), ``make handoff`` wrote
+release 1.1's slice and the ECO'd top and passed 14 of 14 and 15 of 15 items
+in 108 s, ``make eco1-check-cells`` passed 10 of 10 (no SLVT cell, 97.1% RVT
+of 42,246 functional cells), and ``make eco1-image`` drew the same picture as
+on run eco1-4's layout. Compared with views written from release 1.1's top,
+the LEF and pin order were equal byte for byte, the Liberty views had the same
+pins and arcs, and the constraints differed only by the ECO's exceptions on
+``u_ring_stats.status_q``.
+
+9. Failed or left out on the way
+--------------------------------
+
+- eco1-0 and eco1-1 (section 1): a constraint and a placement fault, then
+  net names that the netlist reader refused.
+- eco1-2: the release testbench failed the patched design (section 2).
+- eco1-sim-1: the draft testbench failed ``credit_overflow`` (section 4).
+- eco1-3: record failed before the first record; one mutant survives
+  (section 5).
+- The first constraints excepted the core-side hold register too
+  (section 6).
+- A bench run with the second random seed beside ``credit_overflow`` (13 runs)
+  fails the sign-off command's design check (``13 runs (at most 12)``, seen
+  again with 1.6d on 2026-12-24); the configuration leaves that seed out.
