@@ -88,3 +88,4 @@ release-1.2,2026-12-24,04a6e5e,pagg_slice,signoff,0.0,0.0,12.2,,0,5405.6,release
 release-1.2,2026-12-24,04a6e5e,pagg_top,signoff,0.0,0.0,10.9,,0,50445.5,release run: release 1.1's top (the ECO's start) SIGNOFF PASS with the release bars (30 checks); record equal to release 1.1's
 release-1.2,2026-12-24,04a6e5e,pagg_top_eco1,signoff,0.0,0.0,10.9,,0,6315.7,release run: top after ECO 1 SIGNOFF PASS with the release bars (31 checks); 71 added; 0 removed; 0 moved; 1 resized; 191 nets rerouted; mutants 29 of 30; flat FF hold +10.7 ps; 16 of 16 steps in 3645 s
 handoff-1.2,2026-12-24,04a6e5e,both,handoff,,,,,,,make handoff in the release-1.2 checkout: 14 of 14 and 15 of 15; eco1-check-cells 10 of 10 (97.1% RVT; no SLVT); LEF and pins equal to release 1.1's top
+ci-eco1-2,2026-12-24,4686fdc,both,ci,,,,,,,CI dry run on a clean clone with an empty HOME: 12 of 12 steps in 884 s (signoff-eco1 310 s)
