@@ -75,3 +75,19 @@ set_output_delay {*}$ring -max 4000 [get_ports {scan_out[20]}]
 # -----------------------------------------------------------------------------
 set shift_mode 0
 source [file join [file dirname [info script]] pagg_top.crossings.sdc]
+
+# STATUS is loaded with the counters' snapshot registers under the same
+# handshake, so the crossing from its hold register is bounded as theirs is.
+# The pattern also fits the core side's hold register held_status_q, a
+# core_clk register timed as any other, so that one is taken out by name.
+set status_snapshot {}
+foreach cell [get_cells -hierarchical {*status_q*}] {
+  if {![string match {*held_status_q*} [get_full_name $cell]]} {
+    lappend status_snapshot $cell
+  }
+}
+if {[llength $status_snapshot] != 1} {
+  error "pagg_top: [llength $status_snapshot] STATUS registers found, 1 expected"
+}
+set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to $status_snapshot 1250
+set_false_path -hold -from [get_clocks core_clk] -to $status_snapshot

@@ -61,3 +61,18 @@ source [file join [file dirname [info script]] pagg_top.crossings.sdc]
 # its paths to the snapshot registers are held to the shift period and not
 # to the crossing bound above.
 set_max_delay 10000 -from [get_ports scan_en] -to $ring_snapshot
+
+# STATUS is loaded with the counters' snapshot registers under the same
+# handshake, so the crossing from its hold register is bounded as theirs is.
+# The core side's hold register held_status_q is taken out by name.
+set status_snapshot {}
+foreach cell [get_cells -hierarchical {*status_q*}] {
+  if {![string match {*held_status_q*} [get_full_name $cell]]} {
+    lappend status_snapshot $cell
+  }
+}
+if {[llength $status_snapshot] != 1} {
+  error "pagg_top: [llength $status_snapshot] STATUS registers found, 1 expected"
+}
+set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to $status_snapshot 1250
+set_max_delay 10000 -from [get_ports scan_en] -to $status_snapshot

@@ -81,7 +81,7 @@
       "+test=reset_ring",
       "+test=reset_both",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=credit_overflow"
     ]
   },
   "spec": "doc/specification.rst",

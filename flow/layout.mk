@@ -203,15 +203,10 @@ HANDOFF         = $(BUILD)/handoff
 HANDOFF_THREADS = 2
 HANDOFF_CHECK   = $(PYTHON) scripts/check_handoff.py
 
-# The released design: release 1.1's slice, and the top after ECO 1 (design
-# specification, section 12), whose stage folder holds its routed database
-# under the names of the last layout stage and whose constraints name the
-# ECO's registers
 HANDOFF_FROM_pagg_slice = $(LAYOUT)/pagg_slice
-HANDOFF_FROM_pagg_top   = $(BUILD)/eco1/pnr/pagg_top
+HANDOFF_FROM_pagg_top   = $(LAYOUT)/pagg_top
 HANDOFF_ENV_pagg_slice  =
-HANDOFF_ENV_pagg_top    = RESULTS=$(HANDOFF_FROM_pagg_top) SDC_FUNC=constraints/pagg_top_eco1.func.sdc \
-                          SDC_SHIFT=constraints/pagg_top_eco1.shift.sdc
+HANDOFF_ENV_pagg_top    =
 
 handoff: $(HANDOFF)/pagg_slice/manifest.txt $(HANDOFF)/pagg_top/manifest.txt
 	@$(call handoff_check,pagg_slice,$(HANDOFF)/pagg_slice) > $(HANDOFF)/pagg_slice/check.txt; \

@@ -149,8 +149,6 @@ check-bump-sources: $(LAYOUT)/pagg_top/10_eco.odb
 # -----------------------------------------------------------------------------
 # The flow stops at its first failure. Every check after it runs, and the
 # last line counts them. The checks of netlists take the final layouts.
-# Release 1.2 signs off the slice, the top of release 1.1 (the start of
-# ECO 1) and the top after ECO 1, with the project's own checks on each.
 SIGNOFF_LOGS = $(CHECKS)/signoff
 SIGNOFF_JOBS = 4
 FINAL_CHECK  = CHECK_STAGE=final
@@ -180,13 +178,11 @@ signoff_level = $(call signoff_step,signoff-$(2),signoff run signoff/$(1).toml -
 signoff:
 	$(MAKE) library synth
 	$(MAKE) layout-gds
-	$(MAKE) eco1
 	@rm -rf $(SIGNOFF_LOGS)
 	@mkdir -p $(SIGNOFF_LOGS)
 	$(call signoff_step,bump-sources,$(MAKE) check-bump-sources)
 	$(call signoff_level,pagg_slice,slice)
 	$(call signoff_level,pagg_top,top)
-	$(call signoff_level,pagg_top_eco1,top-eco1)
 	$(call signoff_step,flat-timing,$(MAKE) -j 4 flat-timing)
 	$(call signoff_step,check-cells,$(MAKE) check-cells)
 	$(call signoff_step,check-floorplan,$(MAKE) check-floorplan)
@@ -194,11 +190,6 @@ signoff:
 	$(call signoff_step,scansim,$(MAKE) $(FINAL_CHECK) scansim)
 	$(call signoff_step,equiv-slice,$(MAKE) $(FINAL_CHECK) equiv-slice)
 	$(call signoff_step,equiv-top,$(MAKE) $(FINAL_CHECK) equiv-top)
-	$(call signoff_step,flat-timing-eco1,$(MAKE) eco1-flat-timing)
-	$(call signoff_step,xsim-eco1,$(MAKE) eco1-xsim)
-	$(call signoff_step,scansim-eco1,$(MAKE) eco1-scansim)
-	$(call signoff_step,equiv-top-eco1,$(MAKE) eco1-equiv-top)
-	$(call signoff_step,hold-report-eco1,$(MAKE) eco1-hold-report)
-	$(call signoff_step,check-cells-eco1,$(MAKE) eco1-check-cells)
+	$(call signoff_step,hold-report,$(MAKE) hold-report)
 	@passed=$$(grep -c ' pass$$' $(SIGNOFF_LOGS)/results); failed=$$(grep -c ' fail$$' $(SIGNOFF_LOGS)/results); \
 	echo "signoff: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]

@@ -40,6 +40,26 @@ REG_SUM_THRESHOLD_LO = 0x01
 REG_SUM_THRESHOLD_HI = 0x02
 REG_COUNT_THRESHOLD = 0x03
 REG_CREDIT_LIMIT = 0x04
+REG_ROWS = 0x08
+REG_HITS = 0x09
+REG_MISSES = 0x0A
+REG_EVICTIONS = 0x0B
+REG_MESSAGES = 0x0C
+REG_STALL_CYCLES = 0x0D
+REG_STATUS = 0x0E
+
+# Snapshot registers and the counter each one takes; STALL_CYCLES counts
+# cycles, which this model does not have.
+SNAPSHOT_COUNTERS = {
+    REG_ROWS:         "rows",
+    REG_HITS:         "hits",
+    REG_MISSES:       "misses",
+    REG_EVICTIONS:    "evictions",
+    REG_MESSAGES:     "messages",
+    REG_STALL_CYCLES: None,
+}
+SNAPSHOT_REGISTERS = list(SNAPSHOT_COUNTERS) + [REG_STATUS]
+STATUS_CREDIT_OVERFLOW = 0x1
 
 REGISTER_RESET = {
     REG_CONTROL:          0x00000000,
@@ -285,10 +305,18 @@ class PaggModel:
     The packer takes the four eviction streams one entry at a time in slice
     order. Any other interleaving is legal, so compare with check_messages,
     which only relies on the parts that do not depend on it.
+
+    Messages start as soon as a credit is usable, so a grant that meets a
+    waiting message meets a count of 0, and no grant shares a cycle with a
+    start.
     """
 
     def __init__(self):
         self.registers = dict(REGISTER_RESET)
+        self.snapshot_values = {index: 0 for index in SNAPSHOT_REGISTERS}
+        self._core_state()
+
+    def _core_state(self):
         self.caches = [SliceCache() for _ in range(SLICES)]
         self.slice_query = [0] * SLICES
         self.queries = [Query(0)]
@@ -301,6 +329,7 @@ class PaggModel:
         self.flush_waiting = None
         self.flush_requested = False
         self.held_credits = 0
+        self.credit_overflow = False
         self.messages = []
 
         self.counters = collections.Counter()
@@ -326,15 +355,47 @@ class PaggModel:
         if index == REG_CONTROL:
             if data & 1:
                 self.ring_flush()
+            if data & 2:
+                self.snapshot()
             return
         if index in REGISTER_MASK:
             self.registers[index] = data & REGISTER_MASK[index]
             self._pump()
 
+    def read(self, index):
+        """Value a read frame returns, or None where it passes unserved."""
+        if index == REG_CONTROL:
+            return 0
+        if index in REGISTER_MASK:
+            return self.registers[index]
+        return self.snapshot_values.get(index)
+
+    def snapshot(self):
+        for index, name in SNAPSHOT_COUNTERS.items():
+            self.snapshot_values[index] = None if name is None else self.counters[name] % 2**32
+        self.snapshot_values[REG_STATUS] = STATUS_CREDIT_OVERFLOW if self.credit_overflow else 0
+
+    # A credit return above 255 leaves the count at 255 and sets the flag,
+    # which only a core reset clears.
     def grant(self, count):
         assert 0 <= count <= 15, "credit_count is four bits"
         self.held_credits += count
-        assert self.held_credits <= CREDIT_MAX, "transport engine granted more than 255 credits"
+        if self.held_credits > CREDIT_MAX:
+            self.held_credits = CREDIT_MAX
+            self.credit_overflow = True
+        self._pump()
+
+    # -------------------------------------------------------------------------
+    # Resets
+    # -------------------------------------------------------------------------
+
+    def core_reset(self):
+        """Rows in flight and staged entries are lost; ring registers stay."""
+        self._core_state()
+
+    def ring_reset(self):
+        self.registers = dict(REGISTER_RESET)
+        self.snapshot_values = {index: 0 for index in SNAPSHOT_REGISTERS}
         self._pump()
 
     # -------------------------------------------------------------------------

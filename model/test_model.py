@@ -212,6 +212,49 @@ def test_message_credits_and_limit():
     assert [message.eoq for message in model.messages] == [False, False, True]
 
 
+def test_credit_overflow_status():
+    model = pm.PaggModel()
+    assert model.read(pm.REG_STATUS) == 0
+    for _ in range(17):
+        model.grant(15)
+    model.grant(0)
+    model.snapshot()
+    assert model.held_credits == 255
+    assert model.read(pm.REG_STATUS) == 0
+
+    # one credit past 255 is lost and sets the flag, seen at the next snapshot
+    model.grant(1)
+    assert model.held_credits == 255
+    assert model.read(pm.REG_STATUS) == 0
+    model.write(pm.REG_CONTROL, 2)
+    assert model.read(pm.REG_STATUS) == pm.STATUS_CREDIT_OVERFLOW
+    model.write(pm.REG_STATUS, 0xFFFFFFFF)
+    assert model.read(pm.REG_STATUS) == pm.STATUS_CREDIT_OVERFLOW
+
+    # the count stays usable at 255: 256 empty queries start 255 messages
+    for _ in range(64):
+        model.beat([pm.Slot(eoq=True)] * 4)
+    assert len(model.messages) == 255
+    assert model.held_credits == 0
+    model.snapshot()
+    assert model.read(pm.REG_MESSAGES) == 255
+    assert model.read(pm.REG_STATUS) == pm.STATUS_CREDIT_OVERFLOW
+
+    # a ring reset clears the register until the next snapshot
+    model.ring_reset()
+    assert model.read(pm.REG_STATUS) == 0
+    model.snapshot()
+    assert model.read(pm.REG_STATUS) == pm.STATUS_CREDIT_OVERFLOW
+
+    # a core reset clears the flag and the credits, not the register
+    model.core_reset()
+    assert model.read(pm.REG_STATUS) == pm.STATUS_CREDIT_OVERFLOW
+    assert model.held_credits == 0
+    model.snapshot()
+    assert model.read(pm.REG_STATUS) == 0
+    assert model.read(pm.REG_MESSAGES) == 0
+
+
 def test_checker_catches_faults():
     model = open_model()
     model.beat([row(1, 5, dest=1), row(2, 6, dest=2), row(1, 7, dest=1, eoq=True)])

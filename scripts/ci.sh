@@ -36,11 +36,6 @@ step library       make library
 step signoff-slice signoff run signoff/pagg_slice.toml -j 8 --only lock,design,bench,coverage,mutants --out "$out/signoff_slice"
 step signoff-top   signoff run signoff/pagg_top.toml   -j 8 --only lock,design,bench,coverage,mutants --out "$out/signoff_top"
 
-# ECO 1: the frozen sources with its patches, and the same checks of the
-# ECO's configuration on the patched RTL and testbench
-step eco1-sources  make eco1-sources
-step signoff-eco1  signoff run signoff/pagg_top_eco1.toml -j 8 --only lock,design,bench,coverage,mutants --out "$out/signoff_eco1"
-
 # Reference model
 step model         python3 model/test_model.py
 

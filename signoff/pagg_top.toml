@@ -258,10 +258,10 @@ reason = "the ring holds the configuration copy stable from request to acknowled
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_cdc_snapshot.held_q"]
-to     = ["u_ring_stats.snapshot_q"]
+from   = ["u_cdc_snapshot.held_q", "u_cdc_snapshot.held_status_q"]
+to     = ["u_ring_stats.snapshot_q", "u_ring_stats.status_q"]
 modes  = ["func", "shift"]
-reason = "the core holds the counter snapshot stable from request to acknowledge, and the ring loads it under the synchronized acknowledge"
+reason = "the core holds the counter and STATUS snapshot stable from request to acknowledge, and the ring loads it under the synchronized acknowledge"
 
 # -----------------------------------------------------------------------------
 # Structure

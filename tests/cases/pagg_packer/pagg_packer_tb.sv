@@ -48,6 +48,7 @@ module pagg_packer_tb;
   logic                   flush_complete;
   logic                   message_started;
   logic                   stall_cycle;
+  logic                   credit_overflow;
 
   always #(PERIOD_NS / 2.0) clk = ~clk;
 
@@ -73,7 +74,8 @@ module pagg_packer_tb;
     .msg_last        (msg_last),
     .flush_complete  (flush_complete),
     .message_started (message_started),
-    .stall_cycle     (stall_cycle)
+    .stall_cycle     (stall_cycle),
+    .credit_overflow (credit_overflow)
   );
 
   // ==========================================================================
@@ -100,6 +102,7 @@ module pagg_packer_tb;
   int          grant_exact;
   int          granted_total;
   int          headers_presented;
+  int          excess_max;
   int          announced_total;
   int          received_total;
   int          started_pulses;
@@ -426,6 +429,7 @@ module pagg_packer_tb;
       end
       started_pulses += int'(message_started);
       stall_pulses   += int'(stall_cycle);
+      if (granted_total - headers_presented > excess_max) excess_max = granted_total - headers_presented;
 
       if (presented) begin
         headers_presented++;
@@ -530,7 +534,17 @@ module pagg_packer_tb;
     granted_total     = 0;
     headers_presented = 0;
     started_pulses    = 0;
+    excess_max        = 0;
     rst_n <= 1'b1;
+  endtask
+
+  // Grants counted when driven and starts when presented bound the count:
+  // at most 255 ahead means no credit lost, and far beyond that it must be.
+  task automatic check_overflow(string phase);
+    if (excess_max <= 255 && credit_overflow !== 1'b0)
+      fail($sformatf("%s: credit_overflow %b with at most %0d credits ahead", phase, credit_overflow, excess_max));
+    if (excess_max >= 255 + 64 && credit_overflow !== 1'b1)
+      fail($sformatf("%s: credit_overflow %b with %0d credits ahead", phase, credit_overflow, excess_max));
   endtask
 
   task automatic check_all_received(string phase);
@@ -543,6 +557,7 @@ module pagg_packer_tb;
     if (started_pulses != headers_presented) begin
       fail($sformatf("%s: %0d message_started pulses for %0d headers", phase, started_pulses, headers_presented));
     end
+    check_overflow(phase);
     $display("%s: %0d entries, %0d flushes, %0d headers, %0d full, %0d header-only, %0d ring acks",
              phase, received_total, next_flush, headers_presented, full_messages, header_only_count, complete_pulses);
   endtask
@@ -723,11 +738,18 @@ module pagg_packer_tb;
     wait_quiet(10);
     apply_reset();
     credit_limit <= 8'd0;
-    grant_budget = 300;
+    grant_budget = 255;
     while (grant_budget != 0) begin
       @(posedge clk);
     end
     cycles(4);
+    if (credit_overflow !== 1'b0) fail("credit_overflow set at 255 credits held");
+    grant_budget = 45;
+    while (grant_budget != 0) begin
+      @(posedge clk);
+    end
+    cycles(4);
+    if (credit_overflow !== 1'b1) fail("credit_overflow not set with 300 credits granted");
 
     // Only 255 of the 300 credits granted can be held, which the credit
     // check of the monitor then enforces.
@@ -896,6 +918,7 @@ module pagg_packer_tb;
     if (headers_presented != 0) begin
       fail("a message started after reset before any credit");
     end
+    if (credit_overflow !== 1'b0) fail("credit_overflow not cleared by the reset");
     grant_budget = 5;
     wait_quiet(30);
     check_all_received("after reset");

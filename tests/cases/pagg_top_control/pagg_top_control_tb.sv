@@ -99,7 +99,7 @@ module pagg_top_control_tb;
         endcase
       end
     end else begin
-      if (index <= 4 || (index >= 8 && index <= 13)) begin
+      if (index <= 4 || (index >= 8 && index <= 14)) begin
         e.done = 1;
         case (index)
           1: e.data = mirror_lo;
@@ -332,6 +332,33 @@ module pagg_top_control_tb;
 
   logic [31:0] snapshot_rows;
 
+  task automatic status_check(input string what, input bit expected);
+    logic [31:0] value;
+    ring_read(14, value);
+    if (value !== 32'(expected)) fail($sformatf("%s: STATUS reads %h, expected %0d", what, value, expected));
+  endtask
+
+  task automatic return_credits(input int total);
+    while (total > 0) begin
+      @(negedge core_clk);
+      credit_valid = 1;
+      credit_count = total > 15 ? 15 : 4'(total);
+      total -= credit_count;
+    end
+    @(negedge core_clk);
+    credit_valid = 0;
+    credit_count = 0;
+    repeat (4) @(posedge core_clk);
+  endtask
+
+  task automatic status_snapshot(input string what, input bit expected);
+    ring_write(0, 2);
+    wait_control_clear(1, what);
+    if (dut.u_packer.credit_overflow !== expected)
+      fail($sformatf("%s: packer model flag %0d, expected %0d", what, dut.u_packer.credit_overflow, expected));
+    status_check(what, expected);
+  endtask
+
   task automatic snapshot_check(input string what);
     logic [31:0] value[6];
     int expected[6];
@@ -346,6 +373,7 @@ module pagg_top_control_tb;
     expected[5] = dut.u_packer.stalls;
     for (int c = 0; c < 6; c++) if (value[c] !== 32'(expected[c]))
       fail($sformatf("%s: counter %0d reads %0d, expected %0d", what, c, value[c], expected[c]));
+    status_check(what, dut.u_packer.credit_overflow);
     if (expected[0] == 0) fail($sformatf("%s: no rows counted", what));
     snapshot_rows = value[0];
   endtask
@@ -399,14 +427,14 @@ module pagg_top_control_tb;
     for (int i = 0; i < 64; i++) begin
       automatic logic [31:0] sent = $urandom;
       ring_frame(0, 0, i, sent, 0, data_out, done_out, addr_out);
-      if ((i <= 4 || (i >= 8 && i <= 13)) != done_out) fail($sformatf("read of %h done %0d", i, done_out));
+      if ((i <= 4 || (i >= 8 && i <= 14)) != done_out) fail($sformatf("read of %h done %0d", i, done_out));
       case (i)
         0: if (data_out !== 0) fail("CONTROL reset value");
         1: if (data_out !== 32'h8000_0000) fail("SUM_THRESHOLD_LO reset value");
         2: if (data_out !== 32'h7F) fail("SUM_THRESHOLD_HI reset value");
         3: if (data_out !== 32'h1FFFF) fail("COUNT_THRESHOLD reset value");
         4: if (data_out !== 32'hFF) fail("CREDIT_LIMIT reset value");
-        8, 9, 10, 11, 12, 13: if (data_out !== 0) fail($sformatf("snapshot %h reset value", i));
+        8, 9, 10, 11, 12, 13, 14: if (data_out !== 0) fail($sformatf("snapshot %h reset value", i));
         default: if (data_out !== sent) fail($sformatf("unmapped read of %h changed the data", i));
       endcase
     end
@@ -415,7 +443,7 @@ module pagg_top_control_tb;
       ring_frame(1, 0, i, $urandom, 0, data_out, done_out, addr_out);
       if (done_out) fail($sformatf("write to %h served", i));
     end
-    for (int i = 8; i < 14; i++) begin
+    for (int i = 8; i <= 14; i++) begin
       ring_read(i, value);
       if (value !== 0) fail("a write reached a snapshot register");
     end
@@ -636,6 +664,30 @@ module pagg_top_control_tb;
     end
     quiesce();
     snapshot_check("snapshot at the end");
+
+    // credit overflow flag through the snapshot and both resets
+    phase = "credit overflow";
+    return_credits(255);
+    status_snapshot("255 credits held", 0);
+    return_credits(1);
+    status_check("overflow before a snapshot", 0);
+    status_snapshot("one credit past 255", 1);
+    core_reset(10);
+    wait_ready("core reset with the flag set");
+    status_check("core reset with the flag set", 1);
+    status_snapshot("snapshot after the core reset", 0);
+    return_credits(255);
+    return_credits(15);
+    status_snapshot("15 credits past 255", 1);
+    ring_reset(5);
+    wait_ready("ring reset with the flag set");
+    status_check("ring reset with the flag set", 0);
+    status_snapshot("snapshot after the ring reset", 1);
+    ring_frame(1, 0, 14, 0, 0, data_out, done_out, addr_out);
+    if (done_out) fail("write to STATUS served");
+    status_check("write to STATUS", 1);
+    core_reset(10);
+    wait_ready("core reset at the end");
 
     // both resets at once, released in either order
     phase = "both resets";
