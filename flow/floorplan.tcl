@@ -6,6 +6,7 @@ source flow/stage.tcl
 source $::env(GEOMETRY)
 source flow/pins.tcl
 source flow/scan.tcl
+source flow/spares.tcl
 source flow/floorplan_$level.tcl
 
 proc set_halo {inst halo} {
@@ -193,6 +194,9 @@ tapcell -distance $floorplan(tap_distance) \
   -tapcell_master $floorplan(tap_master) \
   -endcap_master $floorplan(tap_master) \
   -halo_width_x $halo_x -halo_width_y $halo_y
+
+# Spare cells
+place_spare_islands [spare_region]
 
 lassign $die die_llx die_lly die_urx die_ury
 lassign $core core_llx core_lly core_urx core_ury

@@ -100,6 +100,19 @@ proc strap_keepouts {} {
   dict create $pdn(pin_layer) $keepouts
 }
 
+# The logic east of the SRAM field's keep-out
+proc spare_region {} {
+  lassign [core_box] core_llx core_lly core_urx core_ury
+  set west $core_llx
+  foreach blockage [[ord::get_db_block] getBlockages] {
+    set box [$blockage getBBox]
+    if {![$blockage isSoft] && [microns [$box xMin]] <= $core_llx + 1e-3} {
+      set west [expr {max($west, [microns [$box xMax]])}]
+    }
+  }
+  list $west $core_lly $core_urx $core_ury
+}
+
 proc report_level_utilization {cell_area macro_area core_area} {
   puts [format "floorplan: utilization %.1f %% (cells and SRAMs over the core)" \
     [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]

@@ -173,6 +173,20 @@ proc place_level_pins {} {
   }
 }
 
+# The spine between its pin strips, from the south edge to the staging
+# SRAMs' keep-out
+proc spare_region {} {
+  global floorplan
+  lassign [core_box] core_llx core_lly core_urx core_ury
+  lassign [slice_size] width height
+  set north $core_ury
+  foreach inst [instances_of $floorplan(ram_master)] {
+    set north [expr {min($north, [microns [[$inst getBBox] yMin]] - $floorplan(ram_halo))}]
+  }
+  list [expr {$core_llx + $width + $floorplan(pin_strip)}] $core_lly \
+    [expr {$core_urx - $width - $floorplan(pin_strip)}] $north
+}
+
 # Cells and SRAMs over the core less the slices
 proc report_level_utilization {cell_area macro_area core_area} {
   global floorplan

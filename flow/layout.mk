@@ -57,7 +57,7 @@ $(GEOMETRY): $(LAYOUT)/geometry.inputs
 # -----------------------------------------------------------------------------
 # Each stage reads the database of the one before. Its stamp holds the sums
 # of its scripts, inputs and settings, so a stage reruns on new content only.
-STAGE_SCRIPT_1_floorplan    = flow/floorplan.tcl flow/floorplan_$(1).tcl flow/pins.tcl flow/scan.tcl
+STAGE_SCRIPT_1_floorplan    = flow/floorplan.tcl flow/floorplan_$(1).tcl flow/pins.tcl flow/scan.tcl flow/spares.tcl
 STAGE_SCRIPT_2_pdn          = flow/pdn.tcl flow/grid_$(1).tcl $(EXTRA_GRID_INPUTS_$(1))
 STAGE_SCRIPT_3_scan_swap    = flow/scan_swap.tcl flow/scan.tcl
 STAGE_SCRIPT_4_global_place = flow/global_place.tcl flow/scan.tcl
@@ -68,7 +68,7 @@ STAGE_SCRIPT_8_route        = flow/route.tcl flow/report.tcl
 STAGE_SCRIPT_9_fill         = flow/fill.tcl flow/report.tcl
 STAGE_SCRIPT_10_eco         = flow/eco.tcl flow/report.tcl
 
-STAGE_SETTINGS_1_floorplan    = design floorplan pdn scan
+STAGE_SETTINGS_1_floorplan    = design floorplan pdn scan spare
 STAGE_SETTINGS_2_pdn          = design floorplan pdn
 STAGE_SETTINGS_3_scan_swap    = design scan
 STAGE_SETTINGS_4_global_place = design scan place

@@ -167,6 +167,8 @@ proc check_constraints {report} {
       foreach item $items {
         if {[bounded_item $warning $item $bounded]} {
           puts $out "note: $item is bounded by set_max_delay alone"
+        } elseif {[spare_clock_pin $warning $item]} {
+          puts $out "note: $item is a spare flop's clock pin, tied low"
         } else {
           puts $out "fault: $warning: $item"
           incr faults
@@ -179,6 +181,30 @@ proc check_constraints {report} {
   if {$faults} {
     error "constraints: $faults items of check_setup, see $report"
   }
+}
+
+# A spare flop is on no clock while its clock pin stays on its island's
+# tie cell. Once a metal change connects the pin, it is checked as any other.
+proc spare_clock_pin {warning item} {
+  global spare
+  if {![string match {*unclocked register*} $warning] || ![info exists spare(prefix)]} {
+    return 0
+  }
+  lassign [split $item /] name pin
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL" || ![string match "$spare(prefix)_*" $name]} {
+    return 0
+  }
+  set net [[$inst findITerm $pin] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq $spare(tie)} {
+      return 1
+    }
+  }
+  return 0
 }
 
 # {warning {items}} from check_setup -verbose

@@ -20,8 +20,6 @@ set design(clock_wire_layer) M5
 set floorplan(utilization)   0.54
 set floorplan(core_margin)   0.54
 
-# Release 1.0's outline, kept with the top's (flow/settings/pagg_top.tcl)
-set floorplan(outline)       {120.798 79.650}
 set floorplan(site)          asap7sc7p5t
 
 set floorplan(ram_master)    fakeregfile_128x64
@@ -62,6 +60,27 @@ set pdn(ram_m5_pitch)        1.08
 set pdn(pin_layer)           M6
 
 # -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+# One island's cells (design specification, section 7.6): the mix of ECO 1's
+# logic and of the reset fix sketched for review finding 7.3
+set spare(prefix)            spare
+set spare(masters) {
+  SDFHx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R
+  AND2x2_ASAP7_75t_R AND2x2_ASAP7_75t_R AND2x2_ASAP7_75t_R AND2x2_ASAP7_75t_R
+  OR2x2_ASAP7_75t_R OR2x2_ASAP7_75t_R
+  NOR2xp33_ASAP7_75t_R NAND2xp33_ASAP7_75t_R
+  INVx1_ASAP7_75t_R INVx1_ASAP7_75t_R
+  AO22x1_ASAP7_75t_R AOI21xp33_ASAP7_75t_R XOR2xp5_ASAP7_75t_R FAx1_ASAP7_75t_R
+  AND4x1_ASAP7_75t_R BUFx2_ASAP7_75t_R
+}
+set spare(tie)               TIELOx1_ASAP7_75t_R
+set spare(tie_pin)           L
+set spare(inputs_per_tie)    16
+set spare(island_width)      12.0
+set spare(grid)              {3 2}
+
+# -----------------------------------------------------------------------------
 # Scan
 # -----------------------------------------------------------------------------
 # One line a chain: clock, scan input, scan output
@@ -72,7 +91,7 @@ set scan(chains) {
   {core_clk scan_in[3] scan_out[3]}
 }
 set scan(enable)             scan_en
-set scan(exclude)            {*u_sync_* *u_reset_sync.*}
+set scan(exclude)            {*u_sync_* *u_reset_sync.* spare_*}
 set scan(enable_fanout)      24
 set scan(enable_buffer)      BUFx4_ASAP7_75t_R
 
@@ -131,7 +150,9 @@ set route(fill_masters)      {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_AS
 # -----------------------------------------------------------------------------
 set eco(setup_margin)        0
 set eco(repair_setup)        1
-set eco(hold_margin)         6
+# Flat timing reads hold inside a slice 4 to 6 ps worse than the slice
+# alone, and release 1.3's slice closed at +6.7 ps with 6 here
+set eco(hold_margin)         10
 set eco(slew_margin)         15
 set eco(case_ports)          {}
 set eco(rounds)              2

@@ -21,10 +21,6 @@ set design(clock_wire_layer) M5
 set floorplan(utilization)   0.54
 set floorplan(core_margin)   2.16
 
-# Release 1.0's outlines are kept. The die derived from release 1.1's smaller
-# synthesis (348.840 x 174.420 um) leaves the row of VDD bumps at y = 175 um
-# off the die, and the top's drop then read 2.008% against 2.0%.
-set floorplan(outline)       {351.000 175.500}
 set floorplan(site)          asap7sc7p5t
 set floorplan(channel)       12.0
 set floorplan(pin_strip)     4.0
@@ -65,9 +61,10 @@ set pdn(m8_pitch)            10.8
 set pdn(m9_width)            2.0
 set pdn(m9_spacing)          1.125
 set pdn(m9_pitch)            6.25
-# A VSS strap over the slices' pin centres, where sign-off takes their
-# current, and a VDD strap 3.125 um off
-set pdn(m9_offset)           5.125
+# The slices' pin centres, where sign-off takes their current, lie 0.61 um
+# from a VDD strap and 2.5 um from a VSS strap. The VDD straps then run
+# under the centre of each bump column, of either rail.
+set pdn(m9_offset)           6.635
 set pdn(ram_m5_width)        0.12
 set pdn(ram_m5_pitch)        2.16
 set pdn(cut_pitch_m6_m7)     {0.34 0.08}
@@ -90,6 +87,27 @@ set pdn(slice_m8_width)      1.6
 set pdn(slice_dont_use_vias) {M7_M6widePWR*}
 
 # -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+# One island's cells (design specification, section 7.6): the mix of ECO 1's
+# logic and of the reset fix sketched for review finding 7.3
+set spare(prefix)            spare
+set spare(masters) {
+  SDFHx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R
+  AND2x2_ASAP7_75t_R AND2x2_ASAP7_75t_R AND2x2_ASAP7_75t_R AND2x2_ASAP7_75t_R
+  OR2x2_ASAP7_75t_R OR2x2_ASAP7_75t_R
+  NOR2xp33_ASAP7_75t_R NAND2xp33_ASAP7_75t_R
+  INVx1_ASAP7_75t_R INVx1_ASAP7_75t_R
+  AO22x1_ASAP7_75t_R AOI21xp33_ASAP7_75t_R XOR2xp5_ASAP7_75t_R FAx1_ASAP7_75t_R
+  AND4x1_ASAP7_75t_R BUFx2_ASAP7_75t_R
+}
+set spare(tie)               TIELOx1_ASAP7_75t_R
+set spare(tie_pin)           L
+set spare(inputs_per_tie)    16
+set spare(island_width)      12.0
+set spare(grid)              {3 4}
+
+# -----------------------------------------------------------------------------
 # Scan
 # -----------------------------------------------------------------------------
 # One line a chain: clock, scan input, scan output. Chains 0 to 15 run
@@ -102,7 +120,7 @@ set scan(chains) {
   {ring_clk scan_in[20] scan_out[20]}
 }
 set scan(enable)             scan_en
-set scan(exclude)            {*u_sync_* *u_reset_sync.*}
+set scan(exclude)            {*u_sync_* *u_reset_sync.* spare_*}
 set scan(enable_fanout)      24
 set scan(enable_buffer)      BUFx4_ASAP7_75t_R
 
