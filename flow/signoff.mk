@@ -133,6 +133,64 @@ check-cells-selftest:
 	$(PYTHON) scripts/check_cells_selftest.py --layout $(LAYOUT) --library $(LIBRARY) --work $(CHECKS)/cells
 
 # -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+# The report lists each level's spare islands from its final DEF. Its
+# selftest must see it fail on release 1.2's top, which holds no spare cell,
+# and on three spoiled copies of the slice: one cell placed rather than
+# fixed, one input off its tie net and one output on a net. Release 1.2's
+# top is built from its own commit, and SPARE_SELFTEST_DEF names its final
+# DEF (build/eco1/pnr/pagg_top/final.def of that checkout).
+.PHONY: spare-report spare-report-selftest
+
+SPARES              = $(CHECKS)/spares
+SPARE_SELFTEST_DEF ?=
+
+# spare_report LEVEL [DEF]
+spare_report = $(PYTHON) scripts/spare_report.py $(1) --results $(LAYOUT)/$(1) --library $(LIBRARY) \
+    $(if $(filter pagg_top,$(1)),--lef $(LAYOUT)/pagg_slice/pagg_slice.lef) $(if $(2),--def $(2))
+
+spare-report:
+	$(call spare_report,pagg_slice)
+	$(call spare_report,pagg_top)
+
+spare-report-selftest:
+	@test -f "$(SPARE_SELFTEST_DEF)" || { echo "selftest: SPARE_SELFTEST_DEF names no DEF of release 1.2's top"; exit 1; }
+	@rm -rf $(SPARES)
+	@mkdir -p $(SPARES)
+	sed 's/\(- spare_00_03 [^ ]* + \)FIXED/\1PLACED/' $(LAYOUT)/pagg_slice/final.def > $(SPARES)/placed.def
+	sed 's/ ( spare_01_02 A )//' $(LAYOUT)/pagg_slice/final.def > $(SPARES)/untied.def
+	sed 's/- spare_02_low0 ( spare_02_tie0 L )/& ( spare_02_17 Y )/' $(LAYOUT)/pagg_slice/final.def > $(SPARES)/driving.def
+	sed 's/- spare_05_low0 ( spare_05_tie0 L )/& ( u_spoiled A )/' \
+	    $(LAYOUT)/pagg_slice/final.def > $(SPARES)/shared.def
+	! cmp -s $(LAYOUT)/pagg_slice/final.def $(SPARES)/placed.def
+	! cmp -s $(LAYOUT)/pagg_slice/final.def $(SPARES)/untied.def
+	! cmp -s $(LAYOUT)/pagg_slice/final.def $(SPARES)/driving.def
+	! cmp -s $(LAYOUT)/pagg_slice/final.def $(SPARES)/shared.def
+
+	@echo "selftest: spare report on release 1.2's top (a failure is expected)"
+	! $(call spare_report,pagg_top,$(SPARE_SELFTEST_DEF)) > $(SPARES)/release.log 2>&1
+	grep -F 'spare_report: FAIL, no spare cell' $(SPARES)/release.log
+
+	@echo "selftest: spare report with spare_00_03 placed, not fixed (a failure is expected)"
+	! $(call spare_report,pagg_slice,$(SPARES)/placed.def) > $(SPARES)/placed.log 2>&1
+	grep -Fx 'FAIL  spare_00_03 is PLACED, not FIXED' $(SPARES)/placed.log
+
+	@echo "selftest: spare report with spare_01_02/A off its tie net (a failure is expected)"
+	! $(call spare_report,pagg_slice,$(SPARES)/untied.def) > $(SPARES)/untied.log 2>&1
+	grep -Fx 'FAIL  input spare_01_02/A is on no net' $(SPARES)/untied.log
+
+	@echo "selftest: spare report with spare_02_17/Y on a tie net (a failure is expected)"
+	! $(call spare_report,pagg_slice,$(SPARES)/driving.def) > $(SPARES)/driving.log 2>&1
+	grep -Fx 'FAIL  output spare_02_17/Y is on net spare_02_low0' $(SPARES)/driving.log
+
+	@echo "selftest: spare report with a tie net that reaches another cell (a failure is expected)"
+	! $(call spare_report,pagg_slice,$(SPARES)/shared.def) > $(SPARES)/shared.log 2>&1
+	grep -F 'FAIL  tie net spare_05_low0 also reaches u_spoiled/A' $(SPARES)/shared.log
+	@rm -f $(SPARES)/*.def
+	@echo "selftest: the spare report failed on every spoiled input"
+
+# -----------------------------------------------------------------------------
 # Bump points
 # -----------------------------------------------------------------------------
 # The top's feed points in its sign-off configuration follow its M9 straps.
@@ -191,5 +249,6 @@ signoff:
 	$(call signoff_step,equiv-slice,$(MAKE) $(FINAL_CHECK) equiv-slice)
 	$(call signoff_step,equiv-top,$(MAKE) $(FINAL_CHECK) equiv-top)
 	$(call signoff_step,hold-report,$(MAKE) hold-report)
+	$(call signoff_step,spare-report,$(MAKE) spare-report)
 	@passed=$$(grep -c ' pass$$' $(SIGNOFF_LOGS)/results); failed=$$(grep -c ' fail$$' $(SIGNOFF_LOGS)/results); \
 	echo "signoff: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]

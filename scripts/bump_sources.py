@@ -31,17 +31,36 @@ def read_straps(def_path, layer):
     return units, die, straps
 
 
-def bump_points(units, die, straps, net, pitch, pad, offset, step):
-    """Points on the net's straps under each bump of the net's own array"""
-    half = pad / 2
+def bump_array(units, die, pitch, pad, rails):
+    """Bump centres of each rail. The rails share one lattice at half the
+    rail pitch, the second rail's array offset by half a pitch in both
+    directions. The lattice is centred on the die with every bump whole on
+    it, and has an odd number of columns and rows, so that it is its own
+    mirror image about both centre lines of the die."""
     width_um = die[2] / units
     height_um = die[3] / units
+    step = pitch / 2
+    columns = int((width_um - pad) / step + 1e-9) + 1
+    rows = int((height_um - pad) / step + 1e-9) + 1
+    columns -= 1 - columns % 2
+    rows -= 1 - rows % 2
+    x0 = (width_um - (columns - 1) * step) / 2
+    y0 = (height_um - (rows - 1) * step) / 2
+    arrays = {}
+    for parity, net in enumerate(rails):
+        xs = [round(x0 + i * step, 3) for i in range(columns) if i % 2 == parity]
+        ys = [round(y0 + j * step, 3) for j in range(rows) if j % 2 == parity]
+        arrays[net] = (xs, ys)
+    return arrays
+
+
+def bump_points(units, straps, net, xs, ys, pad, step):
+    """Points on the net's straps under each bump of the net's own array"""
+    half = pad / 2
     points = []
 
-    y = pitch / 2 + offset
-    while y < height_um:
-        x = pitch / 2 + offset
-        while x < width_um:
+    for y in ys:
+        for x in xs:
             for width, x1, y1, x2, y2 in straps.get(net, []):
                 if x1 == x2:
                     centre = x1 / units
@@ -61,8 +80,6 @@ def bump_points(units, die, straps, net, pitch, pad, offset, step):
                             if low <= along <= high:
                                 points.append((round(along, 3), centre))
                             along += step
-            x += pitch
-        y += pitch
     return sorted(set(points))
 
 
@@ -91,19 +108,21 @@ def main():
     parser.add_argument("--pitch", type=float, default=50.0, help="bump pitch of each rail, um")
     parser.add_argument("--pad", type=float, default=16.0, help="bump pad width, um")
     parser.add_argument("--step", type=float, default=4.0, help="spacing of points along a strap, um")
-    parser.add_argument("--nets", default="VDD:0,VSS:25", help="net:offset of its array, um")
+    parser.add_argument("--rails", default="VDD,VSS", help="rails, the first at the lattice's lower left")
     parser.add_argument("--check", action="store_true", help="fail if the block differs")
     args = parser.parse_args()
 
     units, die, straps = read_straps(args.def_file, args.layer)
     sources = {}
-    for item in args.nets.split(","):
-        net, offset = item.split(":")
-        points = bump_points(units, die, straps, net, args.pitch, args.pad, float(offset), args.step)
+    arrays = bump_array(units, die, args.pitch, args.pad, args.rails.split(","))
+    for net, (xs, ys) in arrays.items():
+        points = bump_points(units, straps, net, xs, ys, args.pad, args.step)
         if not points:
             sys.exit("bump_sources: no %s strap of %s lies under a bump" % (args.layer, net))
         sources[net] = points
-        print("bump_sources: %s %d points" % (net, len(points)))
+        print("bump_sources: %s bumps at x = %s um, y = %s um" % (net, ", ".join("%.3f" % x for x in xs),
+                                                              ", ".join("%.3f" % y for y in ys)))
+        print("bump_sources: %s %d bumps, %d points" % (net, len(xs) * len(ys), len(points)))
 
     text = open(args.toml).read()
     block = block_text(args.layer, sources)

@@ -8,7 +8,7 @@ import re
 import sys
 from pathlib import Path
 
-from check_floorplan import Report, read_def, read_lef_sizes, read_settings, utilization
+from check_floorplan import Report, core_area, read_def, read_lef_sizes, read_settings, spare_prefix, utilization
 
 STANDARD_CELL = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
@@ -17,7 +17,6 @@ SLICES = ["u_slice0", "u_slice1", "u_slice2", "u_slice3"]
 
 MIN_RVT_PCT = 30.0
 UTILIZATION = 0.54
-UTILIZATION_TOLERANCE = 0.015
 ASPECT = 2.0
 ASPECT_TOLERANCE = 0.005
 MAX_CHANNEL_UM = 12.0
@@ -37,6 +36,17 @@ def latest_def(results):
     return stages[-1]
 
 
+def read_site(paths, name):
+    """Width and height of a placement site, in um."""
+    for path in paths:
+        text = Path(path).read_text(errors="replace")
+        match = re.search(rf"^SITE\s+{re.escape(name)}\s*$(.*?)^END\s+{re.escape(name)}", text, re.M | re.S)
+        size = match and re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", match.group(1))
+        if size:
+            return float(size.group(1)), float(size.group(2))
+    raise SystemExit(f"check_cells: no LEF defines site {name}")
+
+
 def die_size(path):
     text = path.read_text()
     unit = int(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M).group(1))
@@ -48,8 +58,9 @@ def die_size(path):
 # -----------------------------------------------------------------------------
 # Checks
 # -----------------------------------------------------------------------------
-def check_thresholds(report, level, design):
+def check_thresholds(report, level, design, spare):
     flavours = {"R": 0, "L": 0, "SL": 0}
+    spares = {"R": 0, "L": 0, "SL": 0}
     physical, slvt, unknown = 0, [], []
     for name, component in design["components"].items():
         master = component["master"]
@@ -59,6 +70,8 @@ def check_thresholds(report, level, design):
                 slvt.append(f"{name} ({master})")
             if PHYSICAL.match(master):
                 physical += 1
+            elif name.startswith(spare):
+                spares[match.group(1)] += 1
             else:
                 flavours[match.group(1)] += 1
         elif master not in MACROS[level]:
@@ -72,7 +85,9 @@ def check_thresholds(report, level, design):
     share = 100.0 * flavours["R"] / functional if functional else 0.0
     report.check("RVT share", functional > 0 and share >= MIN_RVT_PCT,
                  f"{share:.1f} % of {functional} functional cells (RVT {flavours['R']}, LVT {flavours['L']},"
-                 f" SLVT {flavours['SL']}; {physical} taps, fill and decap aside), limit {MIN_RVT_PCT:.0f} %")
+                 f" SLVT {flavours['SL']}; {physical} taps, fill and decap and {sum(spares.values())} spares aside), limit {MIN_RVT_PCT:.0f} %")
+    print(f"info  {'spare thresholds':<28} {sum(spares.values())} spare cells aside (RVT {spares['R']},"
+          f" LVT {spares['L']}, SLVT {spares['SL']})")
 
 
 def check_macros(report, level, design):
@@ -86,11 +101,19 @@ def check_macros(report, level, design):
                  ", ".join(f"{number} {master}" for master, number in MACROS[level].items()))
 
 
-def check_utilization(report, level, settings, start, checked, sizes):
-    measured = utilization(level, settings, start, sizes)
-    report.check("starting utilization", abs(measured - UTILIZATION) <= UTILIZATION_TOLERANCE,
-                 f"{100 * measured:.1f} % after the scan swap, target {100 * UTILIZATION:.0f}"
-                 f" +- {100 * UTILIZATION_TOLERANCE:.1f}")
+def check_utilization(report, level, settings, start, checked, sizes, site):
+    # The level must start within one row or one site of its target. Each
+    # margin is the change that taking a row or a site off the core makes.
+    spare = spare_prefix(settings)
+    site_width, row_height = site
+    measured = utilization(level, settings, start, sizes, leave_out=spare)
+    row_lower = utilization(level, settings, start, sizes, leave_out=spare, lower=row_height)
+    site_narrower = utilization(level, settings, start, sizes, leave_out=spare, narrower=site_width)
+    margin = max(row_lower - measured, site_narrower - measured)
+    report.check("starting utilization", abs(measured - UTILIZATION) <= margin,
+                 f"{100 * measured:.2f} % after the scan swap, spares aside, target {100 * UTILIZATION:.1f}"
+                 f" +- {100 * margin:.2f} (a row lower {100 * row_lower:.2f} %,"
+                 f" a site narrower {100 * site_narrower:.2f} %)")
 
     # The checked layout's figure, fill and decap aside. Masters without a
     # LEF size have failed above already.
@@ -100,11 +123,35 @@ def check_utilization(report, level, settings, start, checked, sizes):
     print(f"info  {'utilization':<28} {100 * final:.1f} % in the checked DEF, fill and decap aside")
 
 
-def check_outline(report, design):
+def report_spares(settings, design, sizes):
+    spare = spare_prefix(settings)
+    cells = functional_cells = 0
+    area = functional_area = 0.0
+    for name, component in design["components"].items():
+        master = component["master"]
+        if master not in sizes or not STANDARD_CELL.search(master) or PHYSICAL.match(master):
+            continue
+        width, height, _ = sizes[master]
+        if name.startswith(spare):
+            cells += 1
+            area += width * height
+        elif component["status"] != "UNPLACED":
+            functional_cells += 1
+            functional_area += width * height
+    core = core_area(settings, design, sizes)
+    print(f"info  {'spare cells':<28} {cells} cells, {area:.1f} um2, {100 * cells / functional_cells:.2f} %"
+          f" of the {functional_cells} functional cells ({100 * area / functional_area:.2f} % of their"
+          f" {functional_area:.1f} um2), {100 * area / core:.2f} % of the core")
+
+
+def check_outline(report, level, design):
     unit = design["units"]
     llx, lly, urx, ury = design["die"]
     width, height = (urx - llx) / unit, (ury - lly) / unit
     ratio = width / height
+    if level == "pagg_slice":
+        print(f"info  {'outline':<28} {width:.3f} x {height:.3f} um, ratio {ratio:.4f}")
+        return
     report.check("outline 2:1, long side south", abs(ratio - ASPECT) <= ASPECT * ASPECT_TOLERANCE,
                  f"{width:.3f} x {height:.3f} um, ratio {ratio:.4f}")
 
@@ -167,13 +214,15 @@ def main():
     print(f"check_cells: {arguments.level}, {checked_path}")
     report = Report()
 
-    check_thresholds(report, arguments.level, checked)
+    check_thresholds(report, arguments.level, checked, spare_prefix(settings))
     check_macros(report, arguments.level, checked)
-    check_utilization(report, arguments.level, settings, start, checked, sizes)
+    check_utilization(report, arguments.level, settings, start, checked, sizes,
+                      read_site(lefs, settings["floorplan"]["site"]))
+    report_spares(settings, checked, sizes)
+    check_outline(report, arguments.level, checked)
     if arguments.level == "pagg_top":
         if arguments.slice_results is None:
             raise SystemExit("check_cells: the top needs --slice-results")
-        check_outline(report, checked)
         check_slices(report, checked, sizes, die_size(latest_def(arguments.slice_results)))
 
     print(f"{report.passed} passed, {report.failed} failed")

@@ -37,6 +37,17 @@ def taller_die(text):
     return text[:match.start()] + f"DIEAREA ( {llx} {lly} ) ( {urx} {ury + 20000} )" + text[match.end():]
 
 
+def rows_taller(rows):
+    """The die taller by whole rows of 0.27 um."""
+    def spoil(text):
+        unit = int(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M).group(1))
+        match = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+        llx, lly, urx, ury = (int(value) for value in match.groups())
+        taller = f"DIEAREA ( {llx} {lly} ) ( {urx} {ury + round(rows * 0.27 * unit)} )"
+        return text[:match.start()] + taller + text[match.end():]
+    return spoil
+
+
 def move_slice(name, dx, dy):
     def spoil(text):
         match = re.search(rf"(- {name} \w+ \+ FIXED \( )(-?\d+) (-?\d+)( \))", text)
@@ -50,11 +61,15 @@ def rename_slice_master(text):
     return re.sub(r"- u_slice3 pagg_slice ", "- u_slice3 pagg_slice_copy ", text, count=1)
 
 
-# Level, what is spoiled, the spoiler, the DEF it acts on, the check that must fail
+# Level, what is spoiled, the spoiler, the DEF it acts on, the check that must fail.
+# The dies three rows taller stay inside the former 1.5 point tolerance. One
+# row could land within the margin when a level starts above its target.
 SPOILERS = (
     ("pagg_slice", "an SLVT logic cell", first_logic_to_slvt, "checked", "no SLVT"),
     ("pagg_slice", "every RVT cell made LVT", all_rvt_to_lvt, "checked", "RVT share"),
     ("pagg_slice", "a starting die 20% larger", lambda text: grow_die(text, 1.2), "start", "starting utilization"),
+    ("pagg_slice", "a starting die three rows taller", rows_taller(3), "start", "starting utilization"),
+    ("pagg_top", "a starting die three rows taller", rows_taller(3), "start", "starting utilization"),
     ("pagg_top", "a die 20 um taller", taller_die, "checked", "outline 2:1, long side south"),
     ("pagg_top", "u_slice3 on another master", rename_slice_master, "checked", "four slices, one master"),
     ("pagg_top", "u_slice0 1 um higher", move_slice("u_slice0", 0, 1000), "checked", "slice channels"),

@@ -47,7 +47,7 @@ def tcl_list(text):
 
 def read_settings(path):
     script = f"source {{{path}}}\n" + r"""
-foreach name {design floorplan pdn scan place} {
+foreach name {design floorplan pdn scan place spare} {
   if {![array exists $name]} { continue }
   foreach key [lsort [array names $name]] {
     puts "$name $key [list [regsub -all {\s+} [string trim [set ${name}($key)]] { }]]"
@@ -137,8 +137,11 @@ def read_def(path):
             match = re.search(r"-\s+(\S+)", entry)
             if not match:
                 continue
+            # Only the connections are read, because the points of a routed
+            # net have the same ( x y ) form
+            connections = re.split(r"\s\+\s", entry[match.end():], maxsplit=1)[0]
             design["nets"][unescape(match.group(1))] = [
-                (unescape(inst), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", entry)]
+                (unescape(inst), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", connections)]
 
     special = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.M | re.S)
     if special:
@@ -211,24 +214,46 @@ def expected_pin_sides(level, settings, pin_file):
     return rules
 
 
-def utilization(level, settings, design, sizes):
-    """Cells and SRAMs over the core, hardened blocks and their area left out."""
+def spare_prefix(settings):
+    prefix = settings.get("spare", {}).get("prefix")
+    if not prefix:
+        raise SystemExit("check_floorplan: the settings hold no spare(prefix)")
+    return prefix + "_"
+
+
+def core_area(settings, design, sizes, narrower=0.0, lower=0.0):
+    """Core less the hardened blocks, in um2, optionally shrunk in width or height."""
     unit = design["units"]
     margin = float(settings["floorplan"]["core_margin"])
     llx, lly, urx, ury = (value / unit for value in design["die"])
-    core = (urx - llx - 2 * margin) * (ury - lly - 2 * margin)
+    core = (urx - llx - 2 * margin - narrower) * (ury - lly - 2 * margin - lower)
+    block = settings["floorplan"].get("block_master")
+    for component in design["components"].values():
+        if component["master"] == block:
+            width, height, _ = master_size(sizes, block)
+            core -= width * height
+    return core
+
+
+def master_size(sizes, master):
+    if master not in sizes:
+        raise SystemExit(f"check_floorplan: no LEF size for {master}")
+    return sizes[master]
+
+
+def utilization(level, settings, design, sizes, leave_out=None, narrower=0.0, lower=0.0):
+    """Cells and SRAMs over the core, hardened blocks and names beginning with leave_out aside."""
     block = settings["floorplan"].get("block_master")
     area = 0.0
-    for component in design["components"].values():
+    for name, component in design["components"].items():
         master = component["master"]
-        if master not in sizes:
-            raise SystemExit(f"check_floorplan: no LEF size for {master}")
-        width, height, _ = sizes[master]
-        if master == block:
-            core -= width * height
-        elif not master.startswith("TAPCELL"):
-            area += width * height
-    return area / core
+        width, height, _ = master_size(sizes, master)
+        if master == block or master.startswith("TAPCELL"):
+            continue
+        if leave_out and name.startswith(leave_out):
+            continue
+        area += width * height
+    return area / core_area(settings, design, sizes, narrower, lower)
 
 
 def trace_chains(design, settings):
@@ -307,7 +332,7 @@ def main():
 
     # Utilization at the start of placement
     target = float(settings["floorplan"]["utilization"])
-    measured = utilization(arguments.level, settings, start, sizes)
+    measured = utilization(arguments.level, settings, start, sizes, leave_out=spare_prefix(settings))
     if arguments.level == "pagg_top":
         # The slices and the narrowest spine may hold the top below its target
         ok = measured <= target + UTILIZATION_TOLERANCE
@@ -315,7 +340,7 @@ def main():
     else:
         ok = abs(measured - target) <= UTILIZATION_TOLERANCE
         goal = f"{100 * target:.0f} +- {100 * UTILIZATION_TOLERANCE:.1f}"
-    report.check("utilization", ok, f"{100 * measured:.1f} % after the scan swap, target {goal}")
+    report.check("utilization", ok, f"{100 * measured:.1f} % after the scan swap, spares aside, target {goal}")
 
     # Halos and keep-outs
     macros = {name: c for name, c in placed["components"].items()
@@ -428,7 +453,7 @@ def check_scan(report, settings, placed):
     synchronizers = [flop for c in chains for flop in c["flops"]
                      if any(p.fullmatch(flop) for p in patterns) or re.search(r"(^|\.)u_(sync|reset_sync)", flop)]
     report.check("no synchronizer in chains", not synchronizers,
-                 f"{len(synchronizers)} synchronizer flops in chains" + (f", first {synchronizers[0]}" if synchronizers else ""))
+                 f"{len(synchronizers)} synchronizer or spare flops in chains" + (f", first {synchronizers[0]}" if synchronizers else ""))
 
     # Chains of one clock in lengths within one flop of each other
     by_clock = {}
@@ -438,12 +463,14 @@ def check_scan(report, settings, placed):
     report.check("balanced chains", all(value <= 1 for value in spread.values()),
                  ", ".join(f"{clock} {'/'.join(str(n) for n in by_clock[clock])}" for clock in by_clock))
 
-    # Every scan flop outside the synchronizers sits in one chain
+    # Every scan flop outside scan(exclude) sits in one chain
     chained = {flop for c in chains for flop in c["flops"]}
     scan_flops = {name for name, c in placed["components"].items() if c["master"].startswith("SDF")}
-    missing = sorted(scan_flops - chained)
+    excluded = {name for name in scan_flops if any(p.fullmatch(name) for p in patterns)}
+    missing = sorted(scan_flops - excluded - chained)
     report.check("all scan flops chained", not missing,
-                 f"{len(chained)} of {len(scan_flops)}" + (f", first missing {missing[0]}" if missing else ""))
+                 f"{len(chained)} of {len(scan_flops - excluded)}, {len(excluded)} excluded"
+                 + (f", first missing {missing[0]}" if missing else ""))
 
 
 if __name__ == "__main__":

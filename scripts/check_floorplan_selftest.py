@@ -42,12 +42,19 @@ def into_keep_out(text):
     return text[:match.start()] + match.group(1) + rect.group(1) + " " + rect.group(2) + match.group(4) + text[match.end():]
 
 
+def rename_spare_flop(text):
+    """The first spare flop renamed out of scan(exclude), so it counts as unchained."""
+    match = re.search(r"(- )spare_\d\d_\d\d( SDF\w+ )", text)
+    return text[:match.start()] + match.group(1) + "u_unchained_flop" + match.group(2) + text[match.end():]
+
+
 SPOILERS = (
     ("pin on the wrong edge", move_pin_west, "pin edges"),
     ("SRAM in the wrong orientation", flip_macro, "macro orientations"),
     ("SRAM without a halo", drop_halo, "halos"),
     ("chain cut from its output", cut_chain, "scan chains"),
     ("cell in a keep-out", into_keep_out, "keep-outs empty"),
+    ("spare flop under another name", rename_spare_flop, "all scan flops chained"),
 )
 
 
