@@ -76,140 +76,158 @@ lib  = { slow = "build/pnr/pagg_slice/pagg_slice_SS.lib", typical = "build/pnr/p
 [power]
 # bump points begin: written by scripts/bump_sources.py, do not edit
 sources.VDD = [
-  ["M9", 22.910, 17.000], ["M9", 22.910, 21.000], ["M9", 22.910, 25.000], ["M9", 22.910, 29.000],
-  ["M9", 22.910, 33.000], ["M9", 22.910, 67.000], ["M9", 22.910, 71.000], ["M9", 22.910, 75.000],
-  ["M9", 22.910, 79.000], ["M9", 22.910, 83.000], ["M9", 22.910, 117.000], ["M9", 22.910, 121.000],
-  ["M9", 22.910, 125.000], ["M9", 22.910, 129.000], ["M9", 22.910, 133.000], ["M9", 22.910, 167.000],
-  ["M9", 22.910, 171.000], ["M9", 29.160, 17.000], ["M9", 29.160, 21.000], ["M9", 29.160, 25.000],
-  ["M9", 29.160, 29.000], ["M9", 29.160, 33.000], ["M9", 29.160, 67.000], ["M9", 29.160, 71.000],
-  ["M9", 29.160, 75.000], ["M9", 29.160, 79.000], ["M9", 29.160, 83.000], ["M9", 29.160, 117.000],
-  ["M9", 29.160, 121.000], ["M9", 29.160, 125.000], ["M9", 29.160, 129.000], ["M9", 29.160, 133.000],
-  ["M9", 29.160, 167.000], ["M9", 29.160, 171.000], ["M9", 72.910, 17.000], ["M9", 72.910, 21.000],
-  ["M9", 72.910, 25.000], ["M9", 72.910, 29.000], ["M9", 72.910, 33.000], ["M9", 72.910, 67.000],
-  ["M9", 72.910, 71.000], ["M9", 72.910, 75.000], ["M9", 72.910, 79.000], ["M9", 72.910, 83.000],
-  ["M9", 72.910, 117.000], ["M9", 72.910, 121.000], ["M9", 72.910, 125.000], ["M9", 72.910, 129.000],
-  ["M9", 72.910, 133.000], ["M9", 72.910, 167.000], ["M9", 72.910, 171.000], ["M9", 79.160, 17.000],
-  ["M9", 79.160, 21.000], ["M9", 79.160, 25.000], ["M9", 79.160, 29.000], ["M9", 79.160, 33.000],
-  ["M9", 79.160, 67.000], ["M9", 79.160, 71.000], ["M9", 79.160, 75.000], ["M9", 79.160, 79.000],
-  ["M9", 79.160, 83.000], ["M9", 79.160, 117.000], ["M9", 79.160, 121.000], ["M9", 79.160, 125.000],
-  ["M9", 79.160, 129.000], ["M9", 79.160, 133.000], ["M9", 79.160, 167.000], ["M9", 79.160, 171.000],
-  ["M9", 122.910, 17.000], ["M9", 122.910, 21.000], ["M9", 122.910, 25.000], ["M9", 122.910, 29.000],
-  ["M9", 122.910, 33.000], ["M9", 122.910, 67.000], ["M9", 122.910, 71.000], ["M9", 122.910, 75.000],
-  ["M9", 122.910, 79.000], ["M9", 122.910, 83.000], ["M9", 122.910, 117.000], ["M9", 122.910, 121.000],
-  ["M9", 122.910, 125.000], ["M9", 122.910, 129.000], ["M9", 122.910, 133.000], ["M9", 122.910, 167.000],
-  ["M9", 122.910, 171.000], ["M9", 129.160, 17.000], ["M9", 129.160, 21.000], ["M9", 129.160, 25.000],
-  ["M9", 129.160, 29.000], ["M9", 129.160, 33.000], ["M9", 129.160, 67.000], ["M9", 129.160, 71.000],
-  ["M9", 129.160, 75.000], ["M9", 129.160, 79.000], ["M9", 129.160, 83.000], ["M9", 129.160, 117.000],
-  ["M9", 129.160, 121.000], ["M9", 129.160, 125.000], ["M9", 129.160, 129.000], ["M9", 129.160, 133.000],
-  ["M9", 129.160, 167.000], ["M9", 129.160, 171.000], ["M9", 172.910, 17.000], ["M9", 172.910, 21.000],
-  ["M9", 172.910, 25.000], ["M9", 172.910, 29.000], ["M9", 172.910, 33.000], ["M9", 172.910, 67.000],
-  ["M9", 172.910, 71.000], ["M9", 172.910, 75.000], ["M9", 172.910, 79.000], ["M9", 172.910, 83.000],
-  ["M9", 172.910, 117.000], ["M9", 172.910, 121.000], ["M9", 172.910, 125.000], ["M9", 172.910, 129.000],
-  ["M9", 172.910, 133.000], ["M9", 172.910, 167.000], ["M9", 172.910, 171.000], ["M9", 179.160, 17.000],
-  ["M9", 179.160, 21.000], ["M9", 179.160, 25.000], ["M9", 179.160, 29.000], ["M9", 179.160, 33.000],
-  ["M9", 179.160, 67.000], ["M9", 179.160, 71.000], ["M9", 179.160, 75.000], ["M9", 179.160, 79.000],
-  ["M9", 179.160, 83.000], ["M9", 179.160, 117.000], ["M9", 179.160, 121.000], ["M9", 179.160, 125.000],
-  ["M9", 179.160, 129.000], ["M9", 179.160, 133.000], ["M9", 179.160, 167.000], ["M9", 179.160, 171.000],
-  ["M9", 222.910, 17.000], ["M9", 222.910, 21.000], ["M9", 222.910, 25.000], ["M9", 222.910, 29.000],
-  ["M9", 222.910, 33.000], ["M9", 222.910, 67.000], ["M9", 222.910, 71.000], ["M9", 222.910, 75.000],
-  ["M9", 222.910, 79.000], ["M9", 222.910, 83.000], ["M9", 222.910, 117.000], ["M9", 222.910, 121.000],
-  ["M9", 222.910, 125.000], ["M9", 222.910, 129.000], ["M9", 222.910, 133.000], ["M9", 222.910, 167.000],
-  ["M9", 222.910, 171.000], ["M9", 229.160, 17.000], ["M9", 229.160, 21.000], ["M9", 229.160, 25.000],
-  ["M9", 229.160, 29.000], ["M9", 229.160, 33.000], ["M9", 229.160, 67.000], ["M9", 229.160, 71.000],
-  ["M9", 229.160, 75.000], ["M9", 229.160, 79.000], ["M9", 229.160, 83.000], ["M9", 229.160, 117.000],
-  ["M9", 229.160, 121.000], ["M9", 229.160, 125.000], ["M9", 229.160, 129.000], ["M9", 229.160, 133.000],
-  ["M9", 229.160, 167.000], ["M9", 229.160, 171.000], ["M9", 272.910, 17.000], ["M9", 272.910, 21.000],
-  ["M9", 272.910, 25.000], ["M9", 272.910, 29.000], ["M9", 272.910, 33.000], ["M9", 272.910, 67.000],
-  ["M9", 272.910, 71.000], ["M9", 272.910, 75.000], ["M9", 272.910, 79.000], ["M9", 272.910, 83.000],
-  ["M9", 272.910, 117.000], ["M9", 272.910, 121.000], ["M9", 272.910, 125.000], ["M9", 272.910, 129.000],
-  ["M9", 272.910, 133.000], ["M9", 272.910, 167.000], ["M9", 272.910, 171.000], ["M9", 279.160, 17.000],
-  ["M9", 279.160, 21.000], ["M9", 279.160, 25.000], ["M9", 279.160, 29.000], ["M9", 279.160, 33.000],
-  ["M9", 279.160, 67.000], ["M9", 279.160, 71.000], ["M9", 279.160, 75.000], ["M9", 279.160, 79.000],
-  ["M9", 279.160, 83.000], ["M9", 279.160, 117.000], ["M9", 279.160, 121.000], ["M9", 279.160, 125.000],
-  ["M9", 279.160, 129.000], ["M9", 279.160, 133.000], ["M9", 279.160, 167.000], ["M9", 279.160, 171.000],
-  ["M9", 322.910, 17.000], ["M9", 322.910, 21.000], ["M9", 322.910, 25.000], ["M9", 322.910, 29.000],
-  ["M9", 322.910, 33.000], ["M9", 322.910, 67.000], ["M9", 322.910, 71.000], ["M9", 322.910, 75.000],
-  ["M9", 322.910, 79.000], ["M9", 322.910, 83.000], ["M9", 322.910, 117.000], ["M9", 322.910, 121.000],
-  ["M9", 322.910, 125.000], ["M9", 322.910, 129.000], ["M9", 322.910, 133.000], ["M9", 322.910, 167.000],
-  ["M9", 322.910, 171.000], ["M9", 329.160, 17.000], ["M9", 329.160, 21.000], ["M9", 329.160, 25.000],
-  ["M9", 329.160, 29.000], ["M9", 329.160, 33.000], ["M9", 329.160, 67.000], ["M9", 329.160, 71.000],
-  ["M9", 329.160, 75.000], ["M9", 329.160, 79.000], ["M9", 329.160, 83.000], ["M9", 329.160, 117.000],
-  ["M9", 329.160, 121.000], ["M9", 329.160, 125.000], ["M9", 329.160, 129.000], ["M9", 329.160, 133.000],
-  ["M9", 329.160, 167.000], ["M9", 329.160, 171.000],
+  ["M9", 18.170, 4.210], ["M9", 18.170, 8.210], ["M9", 18.170, 12.210], ["M9", 18.170, 16.210],
+  ["M9", 18.170, 20.210], ["M9", 18.170, 54.210], ["M9", 18.170, 58.210], ["M9", 18.170, 62.210],
+  ["M9", 18.170, 66.210], ["M9", 18.170, 70.210], ["M9", 18.170, 104.210], ["M9", 18.170, 108.210],
+  ["M9", 18.170, 112.210], ["M9", 18.170, 116.210], ["M9", 18.170, 120.210], ["M9", 18.170, 154.210],
+  ["M9", 18.170, 158.210], ["M9", 18.170, 162.210], ["M9", 18.170, 166.210], ["M9", 18.170, 170.210],
+  ["M9", 24.420, 4.210], ["M9", 24.420, 8.210], ["M9", 24.420, 12.210], ["M9", 24.420, 16.210],
+  ["M9", 24.420, 20.210], ["M9", 24.420, 54.210], ["M9", 24.420, 58.210], ["M9", 24.420, 62.210],
+  ["M9", 24.420, 66.210], ["M9", 24.420, 70.210], ["M9", 24.420, 104.210], ["M9", 24.420, 108.210],
+  ["M9", 24.420, 112.210], ["M9", 24.420, 116.210], ["M9", 24.420, 120.210], ["M9", 24.420, 154.210],
+  ["M9", 24.420, 158.210], ["M9", 24.420, 162.210], ["M9", 24.420, 166.210], ["M9", 24.420, 170.210],
+  ["M9", 30.670, 4.210], ["M9", 30.670, 8.210], ["M9", 30.670, 12.210], ["M9", 30.670, 16.210],
+  ["M9", 30.670, 20.210], ["M9", 30.670, 54.210], ["M9", 30.670, 58.210], ["M9", 30.670, 62.210],
+  ["M9", 30.670, 66.210], ["M9", 30.670, 70.210], ["M9", 30.670, 104.210], ["M9", 30.670, 108.210],
+  ["M9", 30.670, 112.210], ["M9", 30.670, 116.210], ["M9", 30.670, 120.210], ["M9", 30.670, 154.210],
+  ["M9", 30.670, 158.210], ["M9", 30.670, 162.210], ["M9", 30.670, 166.210], ["M9", 30.670, 170.210],
+  ["M9", 68.170, 4.210], ["M9", 68.170, 8.210], ["M9", 68.170, 12.210], ["M9", 68.170, 16.210],
+  ["M9", 68.170, 20.210], ["M9", 68.170, 54.210], ["M9", 68.170, 58.210], ["M9", 68.170, 62.210],
+  ["M9", 68.170, 66.210], ["M9", 68.170, 70.210], ["M9", 68.170, 104.210], ["M9", 68.170, 108.210],
+  ["M9", 68.170, 112.210], ["M9", 68.170, 116.210], ["M9", 68.170, 120.210], ["M9", 68.170, 154.210],
+  ["M9", 68.170, 158.210], ["M9", 68.170, 162.210], ["M9", 68.170, 166.210], ["M9", 68.170, 170.210],
+  ["M9", 74.420, 4.210], ["M9", 74.420, 8.210], ["M9", 74.420, 12.210], ["M9", 74.420, 16.210],
+  ["M9", 74.420, 20.210], ["M9", 74.420, 54.210], ["M9", 74.420, 58.210], ["M9", 74.420, 62.210],
+  ["M9", 74.420, 66.210], ["M9", 74.420, 70.210], ["M9", 74.420, 104.210], ["M9", 74.420, 108.210],
+  ["M9", 74.420, 112.210], ["M9", 74.420, 116.210], ["M9", 74.420, 120.210], ["M9", 74.420, 154.210],
+  ["M9", 74.420, 158.210], ["M9", 74.420, 162.210], ["M9", 74.420, 166.210], ["M9", 74.420, 170.210],
+  ["M9", 80.670, 4.210], ["M9", 80.670, 8.210], ["M9", 80.670, 12.210], ["M9", 80.670, 16.210],
+  ["M9", 80.670, 20.210], ["M9", 80.670, 54.210], ["M9", 80.670, 58.210], ["M9", 80.670, 62.210],
+  ["M9", 80.670, 66.210], ["M9", 80.670, 70.210], ["M9", 80.670, 104.210], ["M9", 80.670, 108.210],
+  ["M9", 80.670, 112.210], ["M9", 80.670, 116.210], ["M9", 80.670, 120.210], ["M9", 80.670, 154.210],
+  ["M9", 80.670, 158.210], ["M9", 80.670, 162.210], ["M9", 80.670, 166.210], ["M9", 80.670, 170.210],
+  ["M9", 118.170, 4.210], ["M9", 118.170, 8.210], ["M9", 118.170, 12.210], ["M9", 118.170, 16.210],
+  ["M9", 118.170, 20.210], ["M9", 118.170, 54.210], ["M9", 118.170, 58.210], ["M9", 118.170, 62.210],
+  ["M9", 118.170, 66.210], ["M9", 118.170, 70.210], ["M9", 118.170, 104.210], ["M9", 118.170, 108.210],
+  ["M9", 118.170, 112.210], ["M9", 118.170, 116.210], ["M9", 118.170, 120.210], ["M9", 118.170, 154.210],
+  ["M9", 118.170, 158.210], ["M9", 118.170, 162.210], ["M9", 118.170, 166.210], ["M9", 118.170, 170.210],
+  ["M9", 124.420, 4.210], ["M9", 124.420, 8.210], ["M9", 124.420, 12.210], ["M9", 124.420, 16.210],
+  ["M9", 124.420, 20.210], ["M9", 124.420, 54.210], ["M9", 124.420, 58.210], ["M9", 124.420, 62.210],
+  ["M9", 124.420, 66.210], ["M9", 124.420, 70.210], ["M9", 124.420, 104.210], ["M9", 124.420, 108.210],
+  ["M9", 124.420, 112.210], ["M9", 124.420, 116.210], ["M9", 124.420, 120.210], ["M9", 124.420, 154.210],
+  ["M9", 124.420, 158.210], ["M9", 124.420, 162.210], ["M9", 124.420, 166.210], ["M9", 124.420, 170.210],
+  ["M9", 130.670, 4.210], ["M9", 130.670, 8.210], ["M9", 130.670, 12.210], ["M9", 130.670, 16.210],
+  ["M9", 130.670, 20.210], ["M9", 130.670, 54.210], ["M9", 130.670, 58.210], ["M9", 130.670, 62.210],
+  ["M9", 130.670, 66.210], ["M9", 130.670, 70.210], ["M9", 130.670, 104.210], ["M9", 130.670, 108.210],
+  ["M9", 130.670, 112.210], ["M9", 130.670, 116.210], ["M9", 130.670, 120.210], ["M9", 130.670, 154.210],
+  ["M9", 130.670, 158.210], ["M9", 130.670, 162.210], ["M9", 130.670, 166.210], ["M9", 130.670, 170.210],
+  ["M9", 168.170, 4.210], ["M9", 168.170, 8.210], ["M9", 168.170, 12.210], ["M9", 168.170, 16.210],
+  ["M9", 168.170, 20.210], ["M9", 168.170, 54.210], ["M9", 168.170, 58.210], ["M9", 168.170, 62.210],
+  ["M9", 168.170, 66.210], ["M9", 168.170, 70.210], ["M9", 168.170, 104.210], ["M9", 168.170, 108.210],
+  ["M9", 168.170, 112.210], ["M9", 168.170, 116.210], ["M9", 168.170, 120.210], ["M9", 168.170, 154.210],
+  ["M9", 168.170, 158.210], ["M9", 168.170, 162.210], ["M9", 168.170, 166.210], ["M9", 168.170, 170.210],
+  ["M9", 174.420, 4.210], ["M9", 174.420, 8.210], ["M9", 174.420, 12.210], ["M9", 174.420, 16.210],
+  ["M9", 174.420, 20.210], ["M9", 174.420, 54.210], ["M9", 174.420, 58.210], ["M9", 174.420, 62.210],
+  ["M9", 174.420, 66.210], ["M9", 174.420, 70.210], ["M9", 174.420, 104.210], ["M9", 174.420, 108.210],
+  ["M9", 174.420, 112.210], ["M9", 174.420, 116.210], ["M9", 174.420, 120.210], ["M9", 174.420, 154.210],
+  ["M9", 174.420, 158.210], ["M9", 174.420, 162.210], ["M9", 174.420, 166.210], ["M9", 174.420, 170.210],
+  ["M9", 180.670, 4.210], ["M9", 180.670, 8.210], ["M9", 180.670, 12.210], ["M9", 180.670, 16.210],
+  ["M9", 180.670, 20.210], ["M9", 180.670, 54.210], ["M9", 180.670, 58.210], ["M9", 180.670, 62.210],
+  ["M9", 180.670, 66.210], ["M9", 180.670, 70.210], ["M9", 180.670, 104.210], ["M9", 180.670, 108.210],
+  ["M9", 180.670, 112.210], ["M9", 180.670, 116.210], ["M9", 180.670, 120.210], ["M9", 180.670, 154.210],
+  ["M9", 180.670, 158.210], ["M9", 180.670, 162.210], ["M9", 180.670, 166.210], ["M9", 180.670, 170.210],
+  ["M9", 218.170, 4.210], ["M9", 218.170, 8.210], ["M9", 218.170, 12.210], ["M9", 218.170, 16.210],
+  ["M9", 218.170, 20.210], ["M9", 218.170, 54.210], ["M9", 218.170, 58.210], ["M9", 218.170, 62.210],
+  ["M9", 218.170, 66.210], ["M9", 218.170, 70.210], ["M9", 218.170, 104.210], ["M9", 218.170, 108.210],
+  ["M9", 218.170, 112.210], ["M9", 218.170, 116.210], ["M9", 218.170, 120.210], ["M9", 218.170, 154.210],
+  ["M9", 218.170, 158.210], ["M9", 218.170, 162.210], ["M9", 218.170, 166.210], ["M9", 218.170, 170.210],
+  ["M9", 224.420, 4.210], ["M9", 224.420, 8.210], ["M9", 224.420, 12.210], ["M9", 224.420, 16.210],
+  ["M9", 224.420, 20.210], ["M9", 224.420, 54.210], ["M9", 224.420, 58.210], ["M9", 224.420, 62.210],
+  ["M9", 224.420, 66.210], ["M9", 224.420, 70.210], ["M9", 224.420, 104.210], ["M9", 224.420, 108.210],
+  ["M9", 224.420, 112.210], ["M9", 224.420, 116.210], ["M9", 224.420, 120.210], ["M9", 224.420, 154.210],
+  ["M9", 224.420, 158.210], ["M9", 224.420, 162.210], ["M9", 224.420, 166.210], ["M9", 224.420, 170.210],
+  ["M9", 230.670, 4.210], ["M9", 230.670, 8.210], ["M9", 230.670, 12.210], ["M9", 230.670, 16.210],
+  ["M9", 230.670, 20.210], ["M9", 230.670, 54.210], ["M9", 230.670, 58.210], ["M9", 230.670, 62.210],
+  ["M9", 230.670, 66.210], ["M9", 230.670, 70.210], ["M9", 230.670, 104.210], ["M9", 230.670, 108.210],
+  ["M9", 230.670, 112.210], ["M9", 230.670, 116.210], ["M9", 230.670, 120.210], ["M9", 230.670, 154.210],
+  ["M9", 230.670, 158.210], ["M9", 230.670, 162.210], ["M9", 230.670, 166.210], ["M9", 230.670, 170.210],
+  ["M9", 268.170, 4.210], ["M9", 268.170, 8.210], ["M9", 268.170, 12.210], ["M9", 268.170, 16.210],
+  ["M9", 268.170, 20.210], ["M9", 268.170, 54.210], ["M9", 268.170, 58.210], ["M9", 268.170, 62.210],
+  ["M9", 268.170, 66.210], ["M9", 268.170, 70.210], ["M9", 268.170, 104.210], ["M9", 268.170, 108.210],
+  ["M9", 268.170, 112.210], ["M9", 268.170, 116.210], ["M9", 268.170, 120.210], ["M9", 268.170, 154.210],
+  ["M9", 268.170, 158.210], ["M9", 268.170, 162.210], ["M9", 268.170, 166.210], ["M9", 268.170, 170.210],
+  ["M9", 274.420, 4.210], ["M9", 274.420, 8.210], ["M9", 274.420, 12.210], ["M9", 274.420, 16.210],
+  ["M9", 274.420, 20.210], ["M9", 274.420, 54.210], ["M9", 274.420, 58.210], ["M9", 274.420, 62.210],
+  ["M9", 274.420, 66.210], ["M9", 274.420, 70.210], ["M9", 274.420, 104.210], ["M9", 274.420, 108.210],
+  ["M9", 274.420, 112.210], ["M9", 274.420, 116.210], ["M9", 274.420, 120.210], ["M9", 274.420, 154.210],
+  ["M9", 274.420, 158.210], ["M9", 274.420, 162.210], ["M9", 274.420, 166.210], ["M9", 274.420, 170.210],
+  ["M9", 280.670, 4.210], ["M9", 280.670, 8.210], ["M9", 280.670, 12.210], ["M9", 280.670, 16.210],
+  ["M9", 280.670, 20.210], ["M9", 280.670, 54.210], ["M9", 280.670, 58.210], ["M9", 280.670, 62.210],
+  ["M9", 280.670, 66.210], ["M9", 280.670, 70.210], ["M9", 280.670, 104.210], ["M9", 280.670, 108.210],
+  ["M9", 280.670, 112.210], ["M9", 280.670, 116.210], ["M9", 280.670, 120.210], ["M9", 280.670, 154.210],
+  ["M9", 280.670, 158.210], ["M9", 280.670, 162.210], ["M9", 280.670, 166.210], ["M9", 280.670, 170.210],
+  ["M9", 318.170, 4.210], ["M9", 318.170, 8.210], ["M9", 318.170, 12.210], ["M9", 318.170, 16.210],
+  ["M9", 318.170, 20.210], ["M9", 318.170, 54.210], ["M9", 318.170, 58.210], ["M9", 318.170, 62.210],
+  ["M9", 318.170, 66.210], ["M9", 318.170, 70.210], ["M9", 318.170, 104.210], ["M9", 318.170, 108.210],
+  ["M9", 318.170, 112.210], ["M9", 318.170, 116.210], ["M9", 318.170, 120.210], ["M9", 318.170, 154.210],
+  ["M9", 318.170, 158.210], ["M9", 318.170, 162.210], ["M9", 318.170, 166.210], ["M9", 318.170, 170.210],
+  ["M9", 324.420, 4.210], ["M9", 324.420, 8.210], ["M9", 324.420, 12.210], ["M9", 324.420, 16.210],
+  ["M9", 324.420, 20.210], ["M9", 324.420, 54.210], ["M9", 324.420, 58.210], ["M9", 324.420, 62.210],
+  ["M9", 324.420, 66.210], ["M9", 324.420, 70.210], ["M9", 324.420, 104.210], ["M9", 324.420, 108.210],
+  ["M9", 324.420, 112.210], ["M9", 324.420, 116.210], ["M9", 324.420, 120.210], ["M9", 324.420, 154.210],
+  ["M9", 324.420, 158.210], ["M9", 324.420, 162.210], ["M9", 324.420, 166.210], ["M9", 324.420, 170.210],
+  ["M9", 330.670, 4.210], ["M9", 330.670, 8.210], ["M9", 330.670, 12.210], ["M9", 330.670, 16.210],
+  ["M9", 330.670, 20.210], ["M9", 330.670, 54.210], ["M9", 330.670, 58.210], ["M9", 330.670, 62.210],
+  ["M9", 330.670, 66.210], ["M9", 330.670, 70.210], ["M9", 330.670, 104.210], ["M9", 330.670, 108.210],
+  ["M9", 330.670, 112.210], ["M9", 330.670, 116.210], ["M9", 330.670, 120.210], ["M9", 330.670, 154.210],
+  ["M9", 330.670, 158.210], ["M9", 330.670, 162.210], ["M9", 330.670, 166.210], ["M9", 330.670, 170.210],
 ]
 sources.VSS = [
-  ["M9", 44.785, 42.000], ["M9", 44.785, 46.000], ["M9", 44.785, 50.000], ["M9", 44.785, 54.000],
-  ["M9", 44.785, 58.000], ["M9", 44.785, 92.000], ["M9", 44.785, 96.000], ["M9", 44.785, 100.000],
-  ["M9", 44.785, 104.000], ["M9", 44.785, 108.000], ["M9", 44.785, 142.000], ["M9", 44.785, 146.000],
-  ["M9", 44.785, 150.000], ["M9", 44.785, 154.000], ["M9", 44.785, 158.000], ["M9", 51.035, 42.000],
-  ["M9", 51.035, 46.000], ["M9", 51.035, 50.000], ["M9", 51.035, 54.000], ["M9", 51.035, 58.000],
-  ["M9", 51.035, 92.000], ["M9", 51.035, 96.000], ["M9", 51.035, 100.000], ["M9", 51.035, 104.000],
-  ["M9", 51.035, 108.000], ["M9", 51.035, 142.000], ["M9", 51.035, 146.000], ["M9", 51.035, 150.000],
-  ["M9", 51.035, 154.000], ["M9", 51.035, 158.000], ["M9", 57.285, 42.000], ["M9", 57.285, 46.000],
-  ["M9", 57.285, 50.000], ["M9", 57.285, 54.000], ["M9", 57.285, 58.000], ["M9", 57.285, 92.000],
-  ["M9", 57.285, 96.000], ["M9", 57.285, 100.000], ["M9", 57.285, 104.000], ["M9", 57.285, 108.000],
-  ["M9", 57.285, 142.000], ["M9", 57.285, 146.000], ["M9", 57.285, 150.000], ["M9", 57.285, 154.000],
-  ["M9", 57.285, 158.000], ["M9", 94.785, 42.000], ["M9", 94.785, 46.000], ["M9", 94.785, 50.000],
-  ["M9", 94.785, 54.000], ["M9", 94.785, 58.000], ["M9", 94.785, 92.000], ["M9", 94.785, 96.000],
-  ["M9", 94.785, 100.000], ["M9", 94.785, 104.000], ["M9", 94.785, 108.000], ["M9", 94.785, 142.000],
-  ["M9", 94.785, 146.000], ["M9", 94.785, 150.000], ["M9", 94.785, 154.000], ["M9", 94.785, 158.000],
-  ["M9", 101.035, 42.000], ["M9", 101.035, 46.000], ["M9", 101.035, 50.000], ["M9", 101.035, 54.000],
-  ["M9", 101.035, 58.000], ["M9", 101.035, 92.000], ["M9", 101.035, 96.000], ["M9", 101.035, 100.000],
-  ["M9", 101.035, 104.000], ["M9", 101.035, 108.000], ["M9", 101.035, 142.000], ["M9", 101.035, 146.000],
-  ["M9", 101.035, 150.000], ["M9", 101.035, 154.000], ["M9", 101.035, 158.000], ["M9", 107.285, 42.000],
-  ["M9", 107.285, 46.000], ["M9", 107.285, 50.000], ["M9", 107.285, 54.000], ["M9", 107.285, 58.000],
-  ["M9", 107.285, 92.000], ["M9", 107.285, 96.000], ["M9", 107.285, 100.000], ["M9", 107.285, 104.000],
-  ["M9", 107.285, 108.000], ["M9", 107.285, 142.000], ["M9", 107.285, 146.000], ["M9", 107.285, 150.000],
-  ["M9", 107.285, 154.000], ["M9", 107.285, 158.000], ["M9", 144.785, 42.000], ["M9", 144.785, 46.000],
-  ["M9", 144.785, 50.000], ["M9", 144.785, 54.000], ["M9", 144.785, 58.000], ["M9", 144.785, 92.000],
-  ["M9", 144.785, 96.000], ["M9", 144.785, 100.000], ["M9", 144.785, 104.000], ["M9", 144.785, 108.000],
-  ["M9", 144.785, 142.000], ["M9", 144.785, 146.000], ["M9", 144.785, 150.000], ["M9", 144.785, 154.000],
-  ["M9", 144.785, 158.000], ["M9", 151.035, 42.000], ["M9", 151.035, 46.000], ["M9", 151.035, 50.000],
-  ["M9", 151.035, 54.000], ["M9", 151.035, 58.000], ["M9", 151.035, 92.000], ["M9", 151.035, 96.000],
-  ["M9", 151.035, 100.000], ["M9", 151.035, 104.000], ["M9", 151.035, 108.000], ["M9", 151.035, 142.000],
-  ["M9", 151.035, 146.000], ["M9", 151.035, 150.000], ["M9", 151.035, 154.000], ["M9", 151.035, 158.000],
-  ["M9", 157.285, 42.000], ["M9", 157.285, 46.000], ["M9", 157.285, 50.000], ["M9", 157.285, 54.000],
-  ["M9", 157.285, 58.000], ["M9", 157.285, 92.000], ["M9", 157.285, 96.000], ["M9", 157.285, 100.000],
-  ["M9", 157.285, 104.000], ["M9", 157.285, 108.000], ["M9", 157.285, 142.000], ["M9", 157.285, 146.000],
-  ["M9", 157.285, 150.000], ["M9", 157.285, 154.000], ["M9", 157.285, 158.000], ["M9", 194.785, 42.000],
-  ["M9", 194.785, 46.000], ["M9", 194.785, 50.000], ["M9", 194.785, 54.000], ["M9", 194.785, 58.000],
-  ["M9", 194.785, 92.000], ["M9", 194.785, 96.000], ["M9", 194.785, 100.000], ["M9", 194.785, 104.000],
-  ["M9", 194.785, 108.000], ["M9", 194.785, 142.000], ["M9", 194.785, 146.000], ["M9", 194.785, 150.000],
-  ["M9", 194.785, 154.000], ["M9", 194.785, 158.000], ["M9", 201.035, 42.000], ["M9", 201.035, 46.000],
-  ["M9", 201.035, 50.000], ["M9", 201.035, 54.000], ["M9", 201.035, 58.000], ["M9", 201.035, 92.000],
-  ["M9", 201.035, 96.000], ["M9", 201.035, 100.000], ["M9", 201.035, 104.000], ["M9", 201.035, 108.000],
-  ["M9", 201.035, 142.000], ["M9", 201.035, 146.000], ["M9", 201.035, 150.000], ["M9", 201.035, 154.000],
-  ["M9", 201.035, 158.000], ["M9", 207.285, 42.000], ["M9", 207.285, 46.000], ["M9", 207.285, 50.000],
-  ["M9", 207.285, 54.000], ["M9", 207.285, 58.000], ["M9", 207.285, 92.000], ["M9", 207.285, 96.000],
-  ["M9", 207.285, 100.000], ["M9", 207.285, 104.000], ["M9", 207.285, 108.000], ["M9", 207.285, 142.000],
-  ["M9", 207.285, 146.000], ["M9", 207.285, 150.000], ["M9", 207.285, 154.000], ["M9", 207.285, 158.000],
-  ["M9", 244.785, 42.000], ["M9", 244.785, 46.000], ["M9", 244.785, 50.000], ["M9", 244.785, 54.000],
-  ["M9", 244.785, 58.000], ["M9", 244.785, 92.000], ["M9", 244.785, 96.000], ["M9", 244.785, 100.000],
-  ["M9", 244.785, 104.000], ["M9", 244.785, 108.000], ["M9", 244.785, 142.000], ["M9", 244.785, 146.000],
-  ["M9", 244.785, 150.000], ["M9", 244.785, 154.000], ["M9", 244.785, 158.000], ["M9", 251.035, 42.000],
-  ["M9", 251.035, 46.000], ["M9", 251.035, 50.000], ["M9", 251.035, 54.000], ["M9", 251.035, 58.000],
-  ["M9", 251.035, 92.000], ["M9", 251.035, 96.000], ["M9", 251.035, 100.000], ["M9", 251.035, 104.000],
-  ["M9", 251.035, 108.000], ["M9", 251.035, 142.000], ["M9", 251.035, 146.000], ["M9", 251.035, 150.000],
-  ["M9", 251.035, 154.000], ["M9", 251.035, 158.000], ["M9", 257.285, 42.000], ["M9", 257.285, 46.000],
-  ["M9", 257.285, 50.000], ["M9", 257.285, 54.000], ["M9", 257.285, 58.000], ["M9", 257.285, 92.000],
-  ["M9", 257.285, 96.000], ["M9", 257.285, 100.000], ["M9", 257.285, 104.000], ["M9", 257.285, 108.000],
-  ["M9", 257.285, 142.000], ["M9", 257.285, 146.000], ["M9", 257.285, 150.000], ["M9", 257.285, 154.000],
-  ["M9", 257.285, 158.000], ["M9", 294.785, 42.000], ["M9", 294.785, 46.000], ["M9", 294.785, 50.000],
-  ["M9", 294.785, 54.000], ["M9", 294.785, 58.000], ["M9", 294.785, 92.000], ["M9", 294.785, 96.000],
-  ["M9", 294.785, 100.000], ["M9", 294.785, 104.000], ["M9", 294.785, 108.000], ["M9", 294.785, 142.000],
-  ["M9", 294.785, 146.000], ["M9", 294.785, 150.000], ["M9", 294.785, 154.000], ["M9", 294.785, 158.000],
-  ["M9", 301.035, 42.000], ["M9", 301.035, 46.000], ["M9", 301.035, 50.000], ["M9", 301.035, 54.000],
-  ["M9", 301.035, 58.000], ["M9", 301.035, 92.000], ["M9", 301.035, 96.000], ["M9", 301.035, 100.000],
-  ["M9", 301.035, 104.000], ["M9", 301.035, 108.000], ["M9", 301.035, 142.000], ["M9", 301.035, 146.000],
-  ["M9", 301.035, 150.000], ["M9", 301.035, 154.000], ["M9", 301.035, 158.000], ["M9", 307.285, 42.000],
-  ["M9", 307.285, 46.000], ["M9", 307.285, 50.000], ["M9", 307.285, 54.000], ["M9", 307.285, 58.000],
-  ["M9", 307.285, 92.000], ["M9", 307.285, 96.000], ["M9", 307.285, 100.000], ["M9", 307.285, 104.000],
-  ["M9", 307.285, 108.000], ["M9", 307.285, 142.000], ["M9", 307.285, 146.000], ["M9", 307.285, 150.000],
-  ["M9", 307.285, 154.000], ["M9", 307.285, 158.000], ["M9", 344.785, 42.000], ["M9", 344.785, 46.000],
-  ["M9", 344.785, 50.000], ["M9", 344.785, 54.000], ["M9", 344.785, 58.000], ["M9", 344.785, 92.000],
-  ["M9", 344.785, 96.000], ["M9", 344.785, 100.000], ["M9", 344.785, 104.000], ["M9", 344.785, 108.000],
-  ["M9", 344.785, 142.000], ["M9", 344.785, 146.000], ["M9", 344.785, 150.000], ["M9", 344.785, 154.000],
-  ["M9", 344.785, 158.000],
+  ["M9", 46.295, 29.210], ["M9", 46.295, 33.210], ["M9", 46.295, 37.210], ["M9", 46.295, 41.210],
+  ["M9", 46.295, 45.210], ["M9", 46.295, 79.210], ["M9", 46.295, 83.210], ["M9", 46.295, 87.210],
+  ["M9", 46.295, 91.210], ["M9", 46.295, 95.210], ["M9", 46.295, 129.210], ["M9", 46.295, 133.210],
+  ["M9", 46.295, 137.210], ["M9", 46.295, 141.210], ["M9", 46.295, 145.210], ["M9", 52.545, 29.210],
+  ["M9", 52.545, 33.210], ["M9", 52.545, 37.210], ["M9", 52.545, 41.210], ["M9", 52.545, 45.210],
+  ["M9", 52.545, 79.210], ["M9", 52.545, 83.210], ["M9", 52.545, 87.210], ["M9", 52.545, 91.210],
+  ["M9", 52.545, 95.210], ["M9", 52.545, 129.210], ["M9", 52.545, 133.210], ["M9", 52.545, 137.210],
+  ["M9", 52.545, 141.210], ["M9", 52.545, 145.210], ["M9", 96.295, 29.210], ["M9", 96.295, 33.210],
+  ["M9", 96.295, 37.210], ["M9", 96.295, 41.210], ["M9", 96.295, 45.210], ["M9", 96.295, 79.210],
+  ["M9", 96.295, 83.210], ["M9", 96.295, 87.210], ["M9", 96.295, 91.210], ["M9", 96.295, 95.210],
+  ["M9", 96.295, 129.210], ["M9", 96.295, 133.210], ["M9", 96.295, 137.210], ["M9", 96.295, 141.210],
+  ["M9", 96.295, 145.210], ["M9", 102.545, 29.210], ["M9", 102.545, 33.210], ["M9", 102.545, 37.210],
+  ["M9", 102.545, 41.210], ["M9", 102.545, 45.210], ["M9", 102.545, 79.210], ["M9", 102.545, 83.210],
+  ["M9", 102.545, 87.210], ["M9", 102.545, 91.210], ["M9", 102.545, 95.210], ["M9", 102.545, 129.210],
+  ["M9", 102.545, 133.210], ["M9", 102.545, 137.210], ["M9", 102.545, 141.210], ["M9", 102.545, 145.210],
+  ["M9", 146.295, 29.210], ["M9", 146.295, 33.210], ["M9", 146.295, 37.210], ["M9", 146.295, 41.210],
+  ["M9", 146.295, 45.210], ["M9", 146.295, 79.210], ["M9", 146.295, 83.210], ["M9", 146.295, 87.210],
+  ["M9", 146.295, 91.210], ["M9", 146.295, 95.210], ["M9", 146.295, 129.210], ["M9", 146.295, 133.210],
+  ["M9", 146.295, 137.210], ["M9", 146.295, 141.210], ["M9", 146.295, 145.210], ["M9", 152.545, 29.210],
+  ["M9", 152.545, 33.210], ["M9", 152.545, 37.210], ["M9", 152.545, 41.210], ["M9", 152.545, 45.210],
+  ["M9", 152.545, 79.210], ["M9", 152.545, 83.210], ["M9", 152.545, 87.210], ["M9", 152.545, 91.210],
+  ["M9", 152.545, 95.210], ["M9", 152.545, 129.210], ["M9", 152.545, 133.210], ["M9", 152.545, 137.210],
+  ["M9", 152.545, 141.210], ["M9", 152.545, 145.210], ["M9", 196.295, 29.210], ["M9", 196.295, 33.210],
+  ["M9", 196.295, 37.210], ["M9", 196.295, 41.210], ["M9", 196.295, 45.210], ["M9", 196.295, 79.210],
+  ["M9", 196.295, 83.210], ["M9", 196.295, 87.210], ["M9", 196.295, 91.210], ["M9", 196.295, 95.210],
+  ["M9", 196.295, 129.210], ["M9", 196.295, 133.210], ["M9", 196.295, 137.210], ["M9", 196.295, 141.210],
+  ["M9", 196.295, 145.210], ["M9", 202.545, 29.210], ["M9", 202.545, 33.210], ["M9", 202.545, 37.210],
+  ["M9", 202.545, 41.210], ["M9", 202.545, 45.210], ["M9", 202.545, 79.210], ["M9", 202.545, 83.210],
+  ["M9", 202.545, 87.210], ["M9", 202.545, 91.210], ["M9", 202.545, 95.210], ["M9", 202.545, 129.210],
+  ["M9", 202.545, 133.210], ["M9", 202.545, 137.210], ["M9", 202.545, 141.210], ["M9", 202.545, 145.210],
+  ["M9", 246.295, 29.210], ["M9", 246.295, 33.210], ["M9", 246.295, 37.210], ["M9", 246.295, 41.210],
+  ["M9", 246.295, 45.210], ["M9", 246.295, 79.210], ["M9", 246.295, 83.210], ["M9", 246.295, 87.210],
+  ["M9", 246.295, 91.210], ["M9", 246.295, 95.210], ["M9", 246.295, 129.210], ["M9", 246.295, 133.210],
+  ["M9", 246.295, 137.210], ["M9", 246.295, 141.210], ["M9", 246.295, 145.210], ["M9", 252.545, 29.210],
+  ["M9", 252.545, 33.210], ["M9", 252.545, 37.210], ["M9", 252.545, 41.210], ["M9", 252.545, 45.210],
+  ["M9", 252.545, 79.210], ["M9", 252.545, 83.210], ["M9", 252.545, 87.210], ["M9", 252.545, 91.210],
+  ["M9", 252.545, 95.210], ["M9", 252.545, 129.210], ["M9", 252.545, 133.210], ["M9", 252.545, 137.210],
+  ["M9", 252.545, 141.210], ["M9", 252.545, 145.210], ["M9", 296.295, 29.210], ["M9", 296.295, 33.210],
+  ["M9", 296.295, 37.210], ["M9", 296.295, 41.210], ["M9", 296.295, 45.210], ["M9", 296.295, 79.210],
+  ["M9", 296.295, 83.210], ["M9", 296.295, 87.210], ["M9", 296.295, 91.210], ["M9", 296.295, 95.210],
+  ["M9", 296.295, 129.210], ["M9", 296.295, 133.210], ["M9", 296.295, 137.210], ["M9", 296.295, 141.210],
+  ["M9", 296.295, 145.210], ["M9", 302.545, 29.210], ["M9", 302.545, 33.210], ["M9", 302.545, 37.210],
+  ["M9", 302.545, 41.210], ["M9", 302.545, 45.210], ["M9", 302.545, 79.210], ["M9", 302.545, 83.210],
+  ["M9", 302.545, 87.210], ["M9", 302.545, 91.210], ["M9", 302.545, 95.210], ["M9", 302.545, 129.210],
+  ["M9", 302.545, 133.210], ["M9", 302.545, 137.210], ["M9", 302.545, 141.210], ["M9", 302.545, 145.210],
 ]
 # bump points end
 

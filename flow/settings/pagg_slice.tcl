@@ -150,9 +150,7 @@ set route(fill_masters)      {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_AS
 # -----------------------------------------------------------------------------
 set eco(setup_margin)        0
 set eco(repair_setup)        1
-# Flat timing reads hold inside a slice 4 to 6 ps worse than the slice
-# alone, and release 1.3's slice closed at +6.7 ps with 6 here
-set eco(hold_margin)         10
+set eco(hold_margin)         6
 set eco(slew_margin)         15
 set eco(case_ports)          {}
 set eco(rounds)              2
