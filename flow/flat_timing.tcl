@@ -131,10 +131,26 @@ proc timed {direction name} {
   expr {[llength $paths] > 0}
 }
 
+# A spare flop's clock pin counts as unclocked by design while a tie cell
+# drives it (design specification, section 7.6)
+proc tied_spare_clock {name} {
+  set pin [get_pins -quiet $name]
+  if {$pin eq "" || ![string match {*spare_*/CLK} $name]} {
+    return 0
+  }
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    if {[string match TIELO* [get_property [get_cells -of_objects $driver] ref_name]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 with_output_to_variable text { check_setup -verbose }
 set warning ""
 set bounded 0
 set unused 0
+set spare_clocks 0
 set open {}
 foreach line [split $text \n] {
   if {[regexp {^Warning: (.*)$} $line -> warning]} {
@@ -145,6 +161,8 @@ foreach line [split $text \n] {
       incr bounded
     } elseif {[string match "*unconstrained endpoint*" $warning] && [timed to $item]} {
       incr bounded
+    } elseif {[string match "*unclocked register*" $warning] && [tied_spare_clock $item]} {
+      incr spare_clocks
     } elseif {[string match "*unconstrained endpoint*" $warning] && [llength [get_ports -quiet $item]]
               && [get_property [get_ports $item] direction] eq "input" && ![loaded $item]} {
       incr unused
@@ -271,6 +289,7 @@ puts $out [format "%-22s %10.1f ps" hold_tns [total_negative_slack -min]]
 puts $out [format "%-22s %10d" endpoints $endpoints]
 puts $out [format "%-22s %10d" bounded_by_max_delay $bounded]
 puts $out [format "%-22s %10d" unused_inputs $unused]
+puts $out [format "%-22s %10d" spare_clock_pins $spare_clocks]
 foreach fault $faults {
   puts $out "fault: $fault"
 }
