@@ -190,6 +190,14 @@ spare-report-selftest:
 	@rm -f $(SPARES)/*.def
 	@echo "selftest: the spare report failed on every spoiled input"
 
+# Pictures of each routed level with its islands in red
+.PHONY: spare-images
+spare-images: $(IMAGES)/pagg_slice_spares.png $(IMAGES)/pagg_top_spares.png
+
+$(IMAGES)/%_spares.png: $(LAYOUT)/%/10_eco.odb scripts/spare_image.py
+	$(PYTHON) scripts/spare_image.py --def $(LAYOUT)/$*/final.def \
+	    --lef $(filter-out %/asap7_tech_1x_201209.lef,$(call level_lefs,$*)) --image $@ --pixels 1000
+
 # -----------------------------------------------------------------------------
 # Bump points
 # -----------------------------------------------------------------------------
