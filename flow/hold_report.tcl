@@ -291,6 +291,22 @@ if {$sum != $total} {
   error "hold: $sum buffers in classes, $total found"
 }
 
+# Endpoints of each class by the unit that holds them
+puts $out ""
+puts $out "Padded endpoints by class and unit"
+puts $out ""
+set units {}
+dict for {name endpoint} $endpoints {
+  set unit [lindex [split $name ./] 0]
+  if {![string match u_* $unit]} {
+    set unit (top)
+  }
+  dict incr units "[dict get $endpoint class] $unit"
+}
+foreach key [lsort [dict keys $units]] {
+  puts $out [format "%-14s %-22s %8d" {*}$key [dict get $units $key]]
+}
+
 puts $out ""
 puts $out "Delay cells outside the hold repair, by name"
 puts $out ""
