@@ -561,3 +561,108 @@ snapshot), a snapshot requested during a core reset and during a ring reset
 alone, a ring reset alone with the flag set (0 until the next snapshot, which
 reads 1), and reads of 0x0E before any snapshot, with a hop count other than
 0, and a write to 0x0E.
+
+8. Release 1.3: outlines, bump array and spare cells
+====================================================
+
+The change of release 1.3 was reviewed before its layout, from the
+requirements, the design specification's floorplan, power grid and outline
+sections, and the proposed outlines, pins, bump array and spare cells alone.
+The review recomputed both outlines, the channel, the pin places of each edge,
+the bump positions against each edge and each slice's pin columns, and the
+islands' size and ties. Its findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 9 30 17
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 8.1
+     - The top's synthesized count falls from 32,773 to 32,683 cells although
+       ECO 1 adds 71, and the proposal set the slice's count with SRAMs
+       (17,157) against one without (17,149), so it was not clear that ECO
+       1's logic is in the outline.
+     - minor
+     - The outlines come from the synthesis of release 1.2's RTL, which holds
+       ECO 1's registers. Synthesis returned 90 cells fewer for the changed
+       RTL. Section 7.2 now gives every count on one basis and names the RTL.
+     - ``make check-cells`` (starting utilization)
+   * - 8.2
+     - With the spare cells counted, the slice starts at 54.06% and the top
+       at 54.11%, above the 54% that the outline is derived for.
+     - moderate
+     - None. Starting utilization counts the function's cells and the SRAMs,
+       and the spares are an ECO reserve given as their own share, as the
+       change of release 1.3 states. Section 7.2 gives both figures.
+     - ``make check-cells`` (starting utilization, spare share)
+   * - 8.3
+     - Nothing showed that the top meets 2.0% on the new array. With 14
+       lattice columns the rails change places between the west and east pin
+       columns, so each slice has one rail's bump column 24.4 um from its pin
+       column (12.6 um in release 1.2).
+     - moderate
+     - Confirmed: that array read 2.09% on VSS at the north-west slice (run
+       ir-13a). The lattice now has an odd number of columns and rows and is
+       its own mirror image, so both rails' bump columns lie 11.9 and
+       13.1 um from every pin column. It read 1.77% on VSS and 1.29% on VDD
+       (run ir-13b).
+     - sign-off ``ir`` at the top, runs ir-13a and ir-13b, the release run
+   * - 8.4
+     - The islands do not reach the staging SRAMs' pin channels at the top
+       or the way SRAMs' pin channels in the slice, which section 7.1 named
+       as places of logic.
+     - moderate
+     - None needed. Both SRAM blocks, their channels included, are keep-outs
+       that hold no standard cell, and section 7.1 now says so. The islands
+       cover every region that holds cells. The spare report names the logic
+       around each island (ingress, packer and crossings at the top, input
+       queue, pipeline and eviction queue in the slice).
+     - ``make check-floorplan``, ``make spare-report``
+   * - 8.5
+     - The exemptions are by name. A spare flop that a metal change uses stays
+       out of the chains, and one whose clock the change forgets would still
+       pass the flow's constraint check as unclocked by design.
+     - moderate
+     - The constraint check passes a spare flop's clock pin only while a tie
+       of its island drives it. Section 7.6 requires a metal change to rename
+       a spare cell that it uses and to stitch a used flop into a chain. No
+       metal change was made to try this.
+     - flow constraint check of every stage; ``make spare-report``
+   * - 8.6
+     - The requirements say that every cell serves the function, and the
+       design now holds 756 spare cells (4 x 126 + 252) that serve none.
+     - moderate
+     - Not fixed. The change of release 1.3 asks for the reserve so that a
+       late fix, such as that of finding 7.3, can be made in metal alone.
+       The spares are counted and reported apart from the function's cells.
+       The conflict is listed in the README.
+     - ``make spare-report``, ``make check-cells``
+   * - 8.7
+     - Moving the bump array moves the block's origin against the package's
+       bumps, and the integration notes still gave release 1.2's points.
+     - minor
+     - The integration notes give the new array's origin for each rail and
+       its points (section 4.2 there).
+     - ``make check-bump-sources``
+   * - 8.8
+     - The west pin span of release 1.2 (82.3 to 93.2 um) ends 0.08 um inside
+       the north-west slice of the new outline.
+     - minor
+     - The pins are placed between the built slices by the floorplan, not at
+       fixed places. Section 7.3 and the integration notes give the spans of
+       release 1.3's layout.
+     - ``make check-floorplan`` (pin sides)
+
+Cases that held: both outlines and their rounding, the 2:1 ratio, the built
+channel of 11.706 um, the pin faces of the slices, the pin places of every
+edge (51% used on the slice's edge, 55.6% on the south edge and 66% in the
+west channel), every bump whole on the die, bumps of both rails over the
+staging SRAMs, the split of the drop into 1.0% and 2.0%, and the islands'
+size, ties and threshold. The island mix covers ECO 1's cells and the fix of
+finding 7.3 by type. The effect of the spares on equivalence and structure
+could not be shown from the documents, and is covered by sign-off's
+``equiv`` and ``structure`` checks.

@@ -598,9 +598,10 @@ SRAM pin edge faces logic. With 1.08 um between the two SRAMs of a column, the
 SRAM block is 51.6 x 68.3 um.
 
 In the spine the four staging SRAMs stand upright in two facing pairs north
-of the ingress and egress logic, with the packer's datapath in a 10 um channel
-inside each pair. A strip of 4 um is left free beside each slice's pin edge
-for pin access. The staging SRAMs block M1 to M4 only, so the signals of the
+of the ingress, packer and egress logic, with a pin channel of 10 um inside
+each pair. The whole SRAM block, its channels included, is kept free of cells,
+and the wires to the SRAM pins enter the channels from the south. A strip of
+4 um is left free beside each slice's pin edge for pin access. The staging SRAMs block M1 to M4 only, so the signals of the
 two north slices pass over them on M5 and M7.
 
 7.2 Derived sizes
@@ -608,28 +609,29 @@ two north slices pass over them on M5 and M7.
 
 The outlines are derived from the synthesized netlists of both levels by
 ``flow/geometry.py``. Every flop is counted as its scan twin
-(``SDFHx1_ASAP7_75t_R``), and the SRAMs at their LEF sizes. The figures below
-come from the synthesis of release 1.1's RTL (section 7.5) on 8 threads, in
-run close-4, with release 1.0's beside them. The synthesized sizes are set
-against the plan in the following table.
+(``SDFHx1_ASAP7_75t_R``), and the SRAMs at their LEF sizes. From release 1.3
+the figures come from the synthesis of release 1.2's RTL, which holds ECO 1's
+change (section 12), on 8 threads. The synthesized sizes are set against the
+plan and the earlier releases in the following table.
 
-=========================  ==========  ===========  ===========  ==========  ===========  ===========
-Figure                     Slice plan  Slice 1.0    Slice 1.1    Top plan    Top 1.0      Top 1.1
-=========================  ==========  ===========  ===========  ==========  ===========  ===========
-Cells, SRAMs included      21,000      17,195       17,157       15,000      35,532       32,777
-Registers                  4,769       4,860        4,860        8,175       9,535        9,535
-Clock gates                            48           48                       168          168
-SRAM macros                8           8            8            4           4            4
-Cell area, SRAMs aside     3,046 um2   2,435.9 um2  2,432.7 um2  3,533 um2   4,943.6 um2  4,701.4 um2
-RVT share of cells                     99.0%        99.0%                    96.3%        96.2%
-=========================  ==========  ===========  ===========  ==========  ===========  ===========
+=========================  ==========  ===========  ===========  ==========  ===========  ===========  ===========
+Figure                     Slice plan  Slice 1.0    Slice 1.3    Top plan    Top 1.0      Top 1.1      Top 1.3
+=========================  ==========  ===========  ===========  ==========  ===========  ===========  ===========
+Cells, SRAMs included      21,000      17,195       17,157       15,000      35,532       32,777       32,687
+Registers                  4,769       4,860        4,860        8,175       9,535        9,535        9,538
+Clock gates                            48           48                       168          168          169
+SRAM macros                8           8            8            4           4            4            4
+Cell area, SRAMs aside     3,046 um2   2,435.9 um2  2,432.7 um2  3,533 um2   4,943.6 um2  4,701.4 um2  4,695.8 um2
+RVT share of cells                     99.0%        99.0%                    96.3%        96.2%        96.3%
+=========================  ==========  ===========  ===========  ==========  ===========  ===========  ===========
 
-The slice is smaller than planned at an ``IQ_DEPTH`` of 12. The top has 2.2
-times its planned cells. Its 9,535 registers alone, each a flop with only an
-inverted output and most with an inverter behind it (5,912 inverters), come
-to about 15,400 cells, so the plan's 15,000 cannot be reached with the
-register count that the architecture sets. Release 1.1 took 2,755 cells out
-of the dispatch window and the packer (section 7.5). The sign-off size check
+The slice's RTL is release 1.1's, so its synthesis is unchanged. The top's
+RTL adds ECO 1's three registers and their logic, and synthesis, which does
+not give the same netlist for a changed RTL, returned 90 cells fewer than for
+release 1.1. The top has 2.2 times its planned cells. Its 9,538 registers
+alone, each a flop with only an inverted output and most with an inverter
+behind it, come to about 15,400 cells, so the plan's 15,000 cannot be reached
+with the register count that the architecture sets. The sign-off size check
 allows 1.5 times the locked ``cells`` limit (63,000 for a slice and 45,000 at
 the top), so both levels meet it.
 
@@ -639,14 +641,17 @@ the spine and the same margins. With the slice's width ``w``, its height ``h``
 and the spine's width ``s``, the die is ``2w + s + 4.32`` wide and
 ``2h + 16.32`` high, so the 2:1 ratio gives ``w = 2h + 14.16 - s/2``. The
 slice's core, with margins of 0.54 um, must hold its cells and SRAMs at 54%.
+Starting utilization counts the synthesized cells and the SRAMs only. The
+spare cells of section 7.6 are an ECO reserve and are given as their own
+share.
 
 The narrowest spine holds the four staging SRAMs of 16.72 um, two SRAM
 channels of 10 um and two pin-access strips of 4 um, which is 94.88 um. At
 that width the top's cells and SRAMs would fill 58.6% of the core beside the
 slices, so the spine is widened until they fill 54%. The slice's outline is
 then rounded up to whole rows (0.27 um) and sites (0.054 um), and the top's
-core height down to whole rows, which sets the channel. The derivation from
-release 1.1's synthesis is given in the following table.
+core height down to whole rows, which sets the channel. The derivation of
+release 1.3 is given in the following table.
 
 =====================================  ==========================================  ===================
 Quantity                               Arithmetic                                  Result
@@ -656,40 +661,32 @@ Way SRAM area                          8 x 8.36 x 33.6                          
 Slice core needed at 54%               (2,786.9 + 2,247.2) / 0.54                  9,322 um2
 Slice die                              rounded to rows and sites                   120.744 x 79.110 um
 Slice core                             less margins of 0.54 um                     119.664 x 78.030 um
-Slice utilization                      5,034.1 / (119.664 x 78.030)                53.9%
-Top cell area, scan flops counted      32,773 cells                                5,395.0 um2
+Slice utilization                      5,034.0 / (119.664 x 78.030)                53.9%
+Top cell area, scan flops counted      32,683 cells                                5,389.5 um2
 Staging SRAM area                      4 x 16.72 x 84                              5,617.9 um2
 Top die                                2:1, height 2 x 79.110 + 11.880 + 4.32      348.840 x 174.420 um
 Top core                               less margins of 2.16 um                     344.520 x 170.100 um
 Channel between slices of a column     170.100 - 2 x 79.110                        11.880 um
 Spine                                  344.520 - 2 x 120.744                       103.032 um
 Top core less the slices               344.520 x 170.100 - 4 x 120.744 x 79.110    20,394.6 um2
-Top utilization                        (5,395.0 + 5,617.9) / 20,394.6              54.0%
+Top utilization                        (5,389.5 + 5,617.9) / 20,394.6              54.0%
 =====================================  ==========================================  ===================
 
-The derived die is 2.16 um narrower and 1.08 um lower than release 1.0's.
-The top is fed at bumps on a fixed 50 um array (section 9.1), and on that die
-the row of VDD bumps at y = 175 um falls off the die's north edge. Without it
-the top's static drop read 2.008% on VDD against the limit of 2.0% (run
-close-3a). Release 1.1 therefore keeps release 1.0's outlines, given in the
-following table, and its levels start below 54%.
+Each level starts within one row or one site of 54%. One row less would take
+the slice to 54.1% and the top to 54.2%, and one site less the slice to 53.9%
+and the top to 54.0%, as ``make check-cells`` reports. With the spare cells
+counted, the slice would start at 54.1% and the top at 54.1%.
 
-==============  ======================  ======================  ==================
-Level           Derived outline         Kept outline            Utilization, kept
-==============  ======================  ======================  ==================
-``pagg_slice``  120.744 x 79.110 um     120.798 x 79.650 um     53.5%
-``pagg_top``    348.840 x 174.420 um    351.000 x 175.500 um    52.8%
-==============  ======================  ======================  ==================
-
-In the kept outlines the spine is 105.084 um and the channel 11.880 um. The
-slices are placed with their origins on the common pitch of their pin
+The slices are placed with their origins on the common pitch of their pin
 layers, so that their pins lie on the top's tracks. This narrows the built
-channel to 11.55 um (cell check of run close-4).
+channel to 11.706 um, between y = 81.414 and 93.120 um. Release 1.1 and 1.2
+kept release 1.0's outlines (slice 120.798 x 79.650 um at 53.5%, top 351.000
+x 175.500 um at 52.8%), because on the derived die the bump array of that
+time, counted from the die's corner, lost its north row of VDD bumps (run
+close-3a). Release 1.3 places the bump array on the die (section 9.1).
 
 The plan took 21,000 cells at an average of 0.080 um2 for logic and gave a
-slice of 125.9 x 79.6 um and a spine of 94.9 um, with the top at about 48%. The
-smaller slice and the larger top moved both outlines, and release 1.0's
-synthesis gave the outlines that release 1.1 keeps.
+slice of 125.9 x 79.6 um and a spine of 94.9 um, with the top at about 48%.
 
 7.3 Pins
 --------
@@ -699,20 +696,20 @@ The pins of each edge are counted from the interface specification, sections
 technology LEF (``asap7_tech_1x_201209.lef``). M4 and M6 run horizontally with
 pitches of 48 nm and 64 nm, and M5 and M7 run vertically with pitches of 48 nm
 and 64 nm. Pins are placed on every second track, and in the slice clear of
-the M6 supply pins. The counts of the floorplan of commit 63800ad are given in
-the following table.
+the M6 supply pins. The counts of release 1.3's layout are given in the
+following table, with the spans between pin centres.
 
 ==========================  =====  ==================  ======  ==========  =====
 Edge                         Pins  Span                Layers  Pin places   Used
 ==========================  =====  ==================  ======  ==========  =====
-Slice, east (short) edge      651  2.0 to 77.7 um      M4, M6       1,294    50%
-Top, south, under spine     1,035  123.4 to 227.6 um   M5, M7       1,900    54%
-Top, west, in the channel     133  82.3 to 93.2 um     M4, M6         199    67%
+Slice, east (short) edge      651  2.028 to 77.004 um  M4, M6       1,285    51%
+Top, south, under spine     1,035  123.408 to 225.372  M5, M7       1,860    56%
+Top, west, in the channel     133  81.936 to 92.560    M4, M6         202    66%
 ==========================  =====  ==================  ======  ==========  =====
 
 The slice's 651 pins are 449 ``lane_``, 131 ``evict_``, 57 ``cfg_``, 3 ``stat_``, 9
 ``scan_``, and the clock and reset. The span leaves 2 um free at each end of the
-79.65 um edge. The south edge carries the 514 ``row_`` pins, the 516 ``msg_`` pins
+79.11 um edge. The south edge carries the 514 ``row_`` pins, the 516 ``msg_`` pins
 and the 5 ``credit_`` pins. The west edge carries the 86 ``ring_`` pins, the two
 clocks and two resets, and the 43 scan pins.
 
@@ -804,8 +801,94 @@ Level           Die                     Die area      Core area for cells       
 ``pagg_top``    351.000 x 175.500 um    61,600.5 um2  20,858.4 um2 beside slices   54.0%
 ==============  ======================  ============  ===========================  ============
 
-Release 1.1 keeps these outlines, at 53.5% in the slice and 52.8% at the top
-(section 7.2).
+Release 1.1 and 1.2 kept these outlines, at 53.5% in the slice and 52.8% at
+the top. Release 1.3 takes the outlines derived from release 1.2's RTL
+(section 7.2), given in the following table. Both stay within the goals
+above.
+
+==============  ======================  ============  ===========================  ============
+Level           Die                     Die area      Core area for cells          Utilization
+==============  ======================  ============  ===========================  ============
+``pagg_slice``  120.744 x 79.110 um     9,552.1 um2   9,337.4 um2                  53.9%
+``pagg_top``    348.840 x 174.420 um    60,844.7 um2  20,394.6 um2 beside slices   54.0%
+==============  ======================  ============  ===========================  ============
+
+7.6 Spare cells
+---------------
+
+From release 1.3 both levels carry spare cells, so that a small late change
+can be made in the metal layers alone. The spares are an ECO reserve and are
+not counted in the starting utilization of section 7.2. Each level holds
+islands of one fixed mix, and every island has its own tie cells.
+
+The mix of an island follows the cells that ECO 1 added (section 12.3) and
+those that a fix of review finding 7.3 would take. ECO 1 took 71 cells: 31
+AND2 at the register read, 9 OR2, 7 NOR2, 6 inverters, 3 full adders, AND3
+and AND4 gates, 2 NAND2, an XOR2, an AOI21, an AO22, an AO21, a NOR4 and a
+NOR5, and 3 scan flops. The fix of finding 7.3 holds the answering side of
+the snapshot handshake in its acknowledge while a core reset falls inside
+the handshake, until the ring side has dropped its request. In the netlist
+this changes the next state of ``acknowledge_q`` from ``rst_n & next`` to
+``(rst_n & next) | (!rst_n & acknowledge_q & request_seen)``: one AND2, one
+inverter and one AO22 in place of the reset gate, with no new flop. The
+masters of one island are given in the following table. All are RVT.
+
+==========================  =====  ====================================================
+Master                      Cells  Use
+==========================  =====  ====================================================
+``SDFHx1_ASAP7_75t_R``      2      flops, with scan input, for a new register
+``AND2x2_ASAP7_75t_R``      4      read and enable gating, reset terms
+``OR2x2_ASAP7_75t_R``       2      flag and status terms
+``NOR2xp33_ASAP7_75t_R``    1      reset and decode terms
+``NAND2xp33_ASAP7_75t_R``   1      decode terms
+``INVx1_ASAP7_75t_R``       2      polarity of the flops' ``QN`` outputs
+``AO22x1_ASAP7_75t_R``      1      a register's next state with a hold term (7.3)
+``AOI21xp33_ASAP7_75t_R``   1      carry and compare terms
+``XOR2xp5_ASAP7_75t_R``     1      sum and compare bits
+``FAx1_ASAP7_75t_R``        1      a counter or adder bit
+``AND4x1_ASAP7_75t_R``      1      address decode (AND3 with two inputs joined)
+``BUFx2_ASAP7_75t_R``       1      a repeater on a new long net
+``TIELOx1_ASAP7_75t_R``     3      ties, at most 16 inputs each
+==========================  =====  ====================================================
+
+An island is 8.53 um of one row (2.30 um2). Every input of a spare cell, the
+flops' clock, data, scan input and scan enable included, is tied low through
+the island's ties, and every output is left open. Spare flops are on no clock
+and in no scan chain. The islands are placed at the floorplan, at the centres
+of a grid over the level's region of standard cells, in the row nearest each
+centre. They are fixed and marked don't-touch, so that placement, repair,
+the clock tree, hold repair, detailed placement and fill leave them as they
+are. The regions and islands of each level are given in the following table.
+
+==============  ==============================================  =====  =======  =======
+Level           Region                                          Grid   Islands  Cells
+==============  ==============================================  =====  =======  =======
+``pagg_slice``  the core east of the SRAM field's keep-out      3 x 2  6        126
+``pagg_top``    the spine between its pin strips, from the      3 x 4  12       252
+                south edge of the core to the staging SRAMs'
+                keep-out
+==============  ==============================================  =====  =======  =======
+
+In release 1.3's top every cell of the ingress, the packer with its egress,
+the ring nodes and the crossings lies within 26 um of an island, measured
+along x and y, and the spare report names the logic around each island
+(ingress, packer and configuration crossing at the top, input queue,
+pipeline and eviction queue in the slice). No other place of either level
+holds standard cells. The SRAM field of the
+slice, its pin channels included, and the staging SRAMs' block of the top,
+its pin channels included, are keep-outs, and the channels between the slices
+are plain. The four slices add 4 x 126 cells, so the whole design holds 756
+spare cells.
+
+A spare cell is found by its name, ``spare_II_NN`` for cell NN of island II
+and ``spare_II_tieK`` for its ties. The flow's constraint check passes a
+spare flop's unclocked clock pin only while that pin is driven by a tie of
+its island, and scan stitching leaves out every cell named ``spare_*``. A
+metal change that uses a spare cell renames it, connects its clock and
+stitches a used flop into the chain of its neighbours, as ECO 1 did with its
+new flops. ``make spare-report`` lists every spare cell of each routed level
+by island, master and place, and fails on a level without spares and on a
+spare cell that is not fixed, not tied or not left open.
 
 8. Timing budgets
 =================
@@ -1007,17 +1090,47 @@ The bump points are given in the integration notes.
 9.1 Top grid over the slices
 ----------------------------
 
-The top is fed at bumps of 16 um on a 50 um array for each rail, the VSS array
-offset by 25 um in both directions. The array is the power boundary of the
-block and is not sized with the grid. With the frozen outline the VDD bumps
-lie at x = 25, 75, ... 325 um and y = 25, 75, 125 and 175 um, and the VSS
-bumps at x = 50, 100, ... 350 um and y = 50, 100, 150 um. The VDD row at
-y = 175 um and the VSS column at x = 350 um straddle the die's north and east
-edges, and only the straps under their halves on the die are fed. Each slice draws 55.5 mW, or
-79.3 mA on each rail at 0.70 V (runs signoff-s12 and close-2). Sign-off reads
-a slice through its abstract and takes that current at the centre of each M6
-supply pin, which puts the centres of all four slices' pins in two columns,
-at x = 62.56 um (west) and 288.44 um (east). In the sign-off run of the first
+The top is fed at bumps of 16 um on a 50 um array for each rail, the VSS
+array offset by 25 um in both directions. Each slice draws 55.5 mW, or
+79.3 mA on each rail at 0.70 V, which is 90% of the top's power. Sign-off
+reads a slice through its abstract and takes that current at the centre of
+each M6 supply pin, which puts the centres of all four slices' pins in two
+columns at the slices' mid-width, x = 62.532 um (west) and 286.308 um (east)
+on release 1.3's die. The bump array is placed from these columns.
+
+Both rails share one lattice of 25 um. The lattice is centred on the die,
+holds only bumps that lie whole on the die, and has an odd number of columns
+and rows, so that it is its own mirror image about both centre lines of the
+die. The east slices are mirrored copies (MY) of the west ones, so each slice
+then sees the same bumps of each rail around its pin-centre column. On the
+348.840 x 174.420 um die the lattice has 13 columns and 7 rows, and the bumps
+lie as given in the following table.
+
+======  ================================  =============================  =====  ==========================
+Rail    x (um)                            y (um)                         Bumps  Nearest to a pin column
+======  ================================  =============================  =====  ==========================
+VDD     24.42, 74.42, ... 324.42 (7)      12.21, 62.21, 112.21, 162.21   28     11.9 um (74.42, 274.42)
+VSS     49.42, 99.42, ... 299.42 (6)      37.21, 87.21, 137.21           18     13.1 um (49.42, 299.42)
+======  ================================  =============================  =====  ==========================
+
+Every bump lies whole on the die, at least 16.4 um from the east and west
+edges and 4.2 um from the north and south edges. No row or column of either
+rail is lost to an edge. A 14th column would fit (the lattice from x = 11.92
+to 336.92 um), but it breaks the mirror symmetry: the rails then change
+places between the west and east pin columns, and each slice has one rail's
+bump column 0.6 um from its pin column and the other's 24.4 um away. That
+array was tried first (run ir-13a) and read 2.09% on VSS at the north-west
+slice's pin column against the limit of 2.0%, with VDD at 1.77%. Chip
+integration must place the block so that these points meet the package's
+bumps: the VDD lattice's origin lies at (24.42, 12.21) um and the VSS
+lattice's at (49.42, 37.21) um from the die's lower left corner, on a 50 um
+pitch.
+
+Release 1.2 counted its array from the die's corner on the 351.000 x
+175.500 um die (VDD at x = 25 to 325 um and y = 25 to 175 um, VSS at x = 50 to
+350 um and y = 50 to 150 um), and its north VDD row and east VSS column
+straddled the die's edges. On release 1.3's die that array lost the north VDD
+row and read 2.008% (run close-3a). In the sign-off run of the first
 grid (run signoff-t17, commit 68ba53d) the worst VSS node read 63.6 mV
 (9.1%), of which 42 mV lay along one 0.288 um M6 pin over the 15 um from the
 bump's M9 strap to the pin centre and 16 mV in the one M9 strap that the bump
@@ -1031,10 +1144,11 @@ other rail's, so that the top lays a 1.6 um M8 strap over every pin with
 took M6 tracks from the slice's own routing (0.576 um pins left 1,589 tracks
 over 115% at the slice's global route, against 400). The stack from M6 to M8
 has a V6 and a V7 cut every 0.128 um along the pin, two M7 tracks apart. M9
-carries 2.0 um straps at 3.125 um, the rails alternating, and a VSS strap
-lies over each column of pin centres, with a VDD strap 3.125 um off. Each
-16 um bump covers two straps of its own rail, and three where a strap centre
-falls within 0.75 um of the bump centre. The sizes and the current that each
+carries 2.0 um straps at 3.125 um, the rails alternating. From release 1.3
+a VDD strap runs under the centre of every bump column of either rail, so
+each slice's pin-centre column lies 0.61 um from a VDD strap and 2.5 um from
+a VSS strap (release 1.2: on a VSS strap, 3.125 um from a VDD strap). A VDD
+bump covers three VDD straps and a VSS bump two VSS straps. The sizes and the current that each
 part carries are given in the following table.
 
 ==========================  ==============================  ==========================  ==========
@@ -1058,9 +1172,9 @@ Margin                                                                          
 
 The budgets add up to the 14 mV of the top. Along a pin the two layers share
 the current in inverse proportion to their resistance, 0.21 ohm/um together.
-A pin is fed from the M9 strap over its centre, or for VDD from the one
-3.125 um off, so the whole current of a VDD pin runs at most 3.1 um, or
-5.7 mA x 0.21 ohm/um x 3.1 um = 3.7 mV. The current moves from M8 into M6
+A pin is fed from the nearest M9 strap of its rail, at most 2.5 um from its
+centre, so the whole current of a VSS pin runs at most 2.5 um, or
+5.3 mA x 0.21 ohm/um x 2.5 um = 2.8 mV. The current moves from M8 into M6
 within lambda = 1 / sqrt(g (r6 + r8)) = 1.16 um of the centre, where
 g = 1 / (16.4 ohm x 0.128 um) per um, and the whole current then runs in
 M6, which adds (I / 2) r6^2 / (r6 + r8) lambda, or 3.7 mV for VDD.
@@ -1078,7 +1192,10 @@ signoff-t17). On this grid it read 1.65% on VSS and 1.66% on VDD before
 routing, and 1.68% (11.7 mV) on VSS and 1.73% (12.1 mV) on VDD on the routed
 top of commit d6a8503 (run grid-t8). The closing sign-off read 1.67% on VSS
 and 1.72% on VDD at the top (run close-2), and the same on release 1.1's
-layouts (run close-4).
+layouts (run close-4). On release 1.3's die and bump array the sign-off
+analysis read 1.77% (12.4 mV) on VSS at the north-east slice's pin column and
+1.29% (9.05 mV) on VDD at the north-west slice's (run ir-13b). The slice's own
+drop comes on top of these and is limited to 1.0%.
 
 The kit gives no current density limit, so electromigration is not checked.
 The highest densities are at the pin centres, about 10 mA per um of M6 width
@@ -1150,6 +1267,11 @@ Run                  What it drives and checks
 ``random``           Random mixes of rows, markers, flushes, ring accesses and credit patterns,
                      in two seeds.
 ===================  ============================================================================
+
+ECO 1 added the run ``credit_overflow`` (section 12), so the testbench has
+thirteen runs, and ``make sim`` runs them all. The sign-off command takes at
+most twelve, so the top's configuration lists ``credit_overflow`` in place of
+the second seed of ``random``, which the command then does not run.
 
 The models are listed in the following table. They run outside CI, and each
 counterexample they give becomes a testbench case.
@@ -1223,6 +1345,11 @@ levels".
 
 12.1 Change
 -----------
+
+From release 1.3 the patches of ECO 1 are part of the RTL, testbench,
+reference model and unit testbenches, and both levels are laid out from
+them. This section keeps the ECO as it was made for release 1.2, which stays
+buildable from its commit.
 
 ECO 1 adds the read-only register ``STATUS`` at index 0x0E of the control ring,
 whose bit 0 (``CREDIT_OVERFLOW``) shows that a credit return took the held
