@@ -881,9 +881,12 @@ are plain. The four slices add 4 x 126 cells, so the whole design holds 756
 spare cells.
 
 A spare cell is found by its name, ``spare_II_NN`` for cell NN of island II
-and ``spare_II_tieK`` for its ties. The flow's constraint check passes a
-spare flop's unclocked clock pin only while that pin is driven by a tie of
-its island, and scan stitching leaves out every cell named ``spare_*``. A
+and ``spare_II_tieK`` for its ties. The flow's constraint check and the flat
+timing sessions pass a spare flop's unclocked clock pin only while that pin
+is driven by a tie of its island, and scan stitching leaves out every cell
+named ``spare_*``. The sign-off configurations need no exception for the
+spares: sign-off's structure, equivalence, crossing and constraint checks
+pass with them as they stand. A
 metal change that uses a spare cell renames it, connects its clock and
 stitches a used flop into the chain of its neighbours, as ECO 1 did with its
 new flops. ``make spare-report`` lists every spare cell of each routed level
