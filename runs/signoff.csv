@@ -3,36 +3,36 @@ pagg_slice,bench_cycles,2799
 pagg_slice,bench_rows_per_cycle,3.573
 pagg_slice,bench_steady_end_ns,4424.4
 pagg_slice,bench_steady_start_ns,926.9
-pagg_slice,cell_area_um2,3132.96
-pagg_slice,core_area_um2,5307.72
-pagg_slice,die_area_um2,9621.56
+pagg_slice,cell_area_um2,3139.92
+pagg_slice,core_area_um2,5267.02
+pagg_slice,die_area_um2,9552.06
 pagg_slice,excepted_endpoints,4
 pagg_slice,exceptions,4
-pagg_slice,hold_slack_ns,0.012221
+pagg_slice,hold_slack_ns,0.006737
 pagg_slice,max_delays_ns,1.25
 pagg_slice,period_ns,1.25
-pagg_slice,power_mw,55.5197
-pagg_slice,setup_slack_ns,0.147181
+pagg_slice,power_mw,55.4068
+pagg_slice,setup_slack_ns,0.120455
 pagg_slice,synth_cells,17149
 pagg_slice,timed_endpoints,30900
-pagg_slice,wire_length_um,193641
+pagg_slice,wire_length_um,190462
 pagg_top,bench_cycles,2799
 pagg_top,bench_rows_per_cycle,3.573
 pagg_top,bench_steady_end_ns,4424.4
 pagg_top,bench_steady_start_ns,926.9
-pagg_top,cell_area_um2,6308.59
-pagg_top,core_area_um2,8379.42
-pagg_top,die_area_um2,61600.5
-pagg_top,excepted_endpoints,1280
-pagg_top,exceptions,10
-pagg_top,hold_slack_ns,0.010935
+pagg_top,cell_area_um2,6386.39
+pagg_top,core_area_um2,8099.6
+pagg_top,die_area_um2,60844.7
+pagg_top,excepted_endpoints,1285
+pagg_top,exceptions,14
+pagg_top,hold_slack_ns,0.011681
 pagg_top,max_delays_ns,11.25
 pagg_top,period_ns,1.25
-pagg_top,power_mw,247.397
-pagg_top,setup_slack_ns,0.131388
-pagg_top,synth_cells,32773
-pagg_top,timed_endpoints,54411
-pagg_top,wire_length_um,554088
+pagg_top,power_mw,246.972
+pagg_top,setup_slack_ns,0.131719
+pagg_top,synth_cells,32683
+pagg_top,timed_endpoints,54429
+pagg_top,wire_length_um,569423
 pagg_top_eco1,bench_cycles,2799
 pagg_top_eco1,bench_rows_per_cycle,3.573
 pagg_top_eco1,bench_steady_end_ns,4424.4
