@@ -14,12 +14,15 @@ placed copies of the hardened slice ``pagg_slice``. Chip integration places
 the top. The slice's views are delivered as well, for flat timing and for
 checks of the top's contents.
 
-Release 1.2 is release 1.1's slice and release 1.1's top after ECO 1, which
-adds the read-only register ``STATUS`` (design specification, section 12).
-For chip integration it changes the register map (section 8.1), the length
-of three scan chains (section 9) and the figures of the timing views (section
-10). No port, pin, pin place, layer, outline, supply pin, clock, mode or
-constraint on a port changes, and the slice's views are release 1.1's.
+Release 1.3 has release 1.2's function (release 1.1 with the read-only
+register ``STATUS`` of ECO 1) on new outlines at both levels, with a new bump
+array and spare cells for metal-only changes. For chip integration it
+changes the outlines and the slices' places (section 2), the pin positions,
+though not their edges or order (section 3), the bump array (section 4.2),
+the scan chains' lengths (section 9) and the figures of the timing views
+(section 10), and it adds spare cells (section 4.3). Ports, layers, supply
+pin layers, clocks, modes and the constraints on the ports are release 1.2's.
+Release 1.2 (commit 04a6e5e) stays buildable from its commit.
 
 ``make handoff`` writes the views of each level into ``build/handoff/<level>/``
 from its routed database. The views of each level are listed in the following
@@ -72,9 +75,10 @@ Stamps                      the database and constraints that the views were wri
 
 ``make handoff-selftest`` shows the check failing on spoiled copies of the
 slice's views. The check was run by ``make handoff`` on the layouts of
-release 1.1 (run release-1.1, commit 57cf99a) and of release 1.2
-(run handoff-1.2, ``make handoff`` in the checkout of run release-1.2,
-commit 04a6e5e). Its results are given in the following table.
+release 1.1 (run release-1.1, commit 57cf99a), release 1.2 (run handoff-1.2,
+commit 04a6e5e) and release 1.3 (run handoff-1.3, ``make handoff`` in the
+checkout of run release-1.3, commit 57fcae9). Its results are given in the
+following table.
 
 ==============  =======  ======  ======  ======  ===================  =======
 Level           Release  Checks  Passed  Pins    Clocked output arcs  Stamps
@@ -83,42 +87,39 @@ Level           Release  Checks  Passed  Pins    Clocked output arcs  Stamps
 ``pagg_top``    1.1      15      15      1,170   1,160                11
 ``pagg_slice``  1.2      14      14      653     276
 ``pagg_top``    1.2      15      15      1,170   1,160                3
+``pagg_slice``  1.3      14      14      653     276
+``pagg_top``    1.3      15      15      1,170   1,160                11
 ==============  =======  ======  ======  ======  ===================  =======
 
 Pins counts the pins of the LEF, VDD and VSS among them. Stamps counts the
-top's stamps that hold the sums of the slice views as handed off: in release
-1.1 its ten stages and its own views, in release 1.2 the ECO stage (counted
-twice, under its own name and under the last stage's) and the views.
-
-Views of release 1.1's top, written the same way from its rebuilt database,
-were compared once with those of run handoff-1.2: the LEF and the pin order
-are equal byte for byte, and each corner's Liberty has the same 1,168 pins
-with the same directions and the same 1,565 timing arcs, whose tables differ
-with the new extraction. The constraints differ by the ECO's three
-exceptions on ``u_ring_stats.status_q`` alone (two in ``func``, two in
-``shift``, one of them for ``scan_en``). The comparison was a one-off probe,
-not a make target.
+top's stamps that hold the sums of the slice views as handed off: in releases
+1.1 and 1.3 its ten stages and its own views, in release 1.2 the ECO stage
+(counted twice, under its own name and under the last stage's) and the
+views. In release 1.3 the slice's views have the same pins and arcs as
+before, and its LEF the new outline and pin places.
 
 2. Outline and placement
 ========================
 
 The outlines and the slices' places are given in the following table, in um
-from the lower left corner of each level's die. The figures are those of the
-layouts of release 1.1 (run release-1.1), whose outlines are release 1.0's.
+from the lower left corner of each level's die. The figures are those of
+release 1.3's layouts.
 
 =============  =====================  ==========================  ===========
 Level or copy  Outline                Lower left corner in top    Orientation
 =============  =====================  ==========================  ===========
-``pagg_top``   351.000 x 175.500
-``u_slice0``   120.798 x 79.650       (2.160, 93.504)             R0
-``u_slice1``   120.798 x 79.650       (2.160, 2.304)              R0
-``u_slice2``   120.798 x 79.650       (228.042, 93.504)           MY
-``u_slice3``   120.798 x 79.650       (228.042, 2.304)            MY
+``pagg_top``   348.840 x 174.420
+``u_slice0``   120.744 x 79.110       (2.160, 93.120)             R0
+``u_slice1``   120.744 x 79.110       (2.160, 2.304)              R0
+``u_slice2``   120.744 x 79.110       (225.936, 93.120)           MY
+``u_slice3``   120.744 x 79.110       (225.936, 2.304)            MY
 =============  =====================  ==========================  ===========
 
 The top is delivered with its long side south. The slices stand in two
 columns with the spine of the top's logic between them, and the channel
-between the two slices of a column is 11.55 um.
+between the two slices of a column is 11.706 um. Release 1.2's outlines were
+351.000 x 175.500 um for the top and 120.798 x 79.650 um for the slice, so
+the top's die area falls from 61,600.5 to 60,844.7 um2.
 
 3. Pins and layers
 ==================
@@ -130,18 +131,20 @@ ring, clock, reset and scan ports sit on the west edge, in the channel
 between the west slices. ``flow/pagg_top.pins`` gives the order that the
 floorplan follows, and ``pagg_top.pins`` in the hand-off lists every pin as
 placed. The pin edges are given in the following table, from the pin lists
-of release 1.1.
+of release 1.3.
 
 ==============  =====  ======  ====  ====  ======================
 Level           Edge   Pins    M4    M6    Span along the edge
 ==============  =====  ======  ====  ====  ======================
-``pagg_slice``  east   651     495   156   2.028 to 77.484 um
-``pagg_top``    west   133     77    56    82.476 to 92.880 um
+``pagg_slice``  east   651     494   157   2.028 to 77.004 um
+``pagg_top``    west   133     77    56    81.936 to 92.560 um
 ==============  =====  ======  ====  ====  ======================
 
-The top's south edge carries 1,035 pins, 591 on M5 and 444 on M7, from
-123.468 to 227.532 um. Spans are given between pin centres. The slice routes on M1 to M6 and the top's signals
-reach M7. M8 and M9 carry the top's supplies.
+The top's south edge carries 1,035 pins, 590 on M5 and 445 on M7, from
+123.408 to 225.372 um (release 1.2: 123.468 to 227.532 um). Every pin keeps
+its edge and its place in the order. Spans are given between pin centres.
+The slice routes on M1 to M6 and the top's signals reach M7. M8 and M9 carry
+the top's supplies.
 
 4. Power
 ========
@@ -149,15 +152,15 @@ reach M7. M8 and M9 carry the top's supplies.
 4.1 Supply pins
 ---------------
 
-The supply pins are straps across each level. Those of release 1.1 are
-given in the following table, from its hand-off LEFs (design specification,
+The supply pins are straps across each level. Those of release 1.3 are
+given in the following table, from its layouts (design specification,
 section 9.1).
 
 ==============  =====  ==============  =========  ==========  =============
 Level           Layer  Direction       Width      Pitch       Straps a rail
 ==============  =====  ==============  =========  ==========  =============
 ``pagg_slice``  M6     horizontal      0.288 um   5.4 um      15 VSS, 14 VDD
-``pagg_top``    M9     vertical        2.0 um     6.25 um     55
+``pagg_top``    M9     vertical        2.0 um     6.25 um     54 VDD, 55 VSS
 ==============  =====  ==============  =========  ==========  =============
 
 Each rail's M6 pins of the slice lie half the 5.4 um pitch from the other
@@ -175,28 +178,42 @@ typical corner's 0.70 V, where sign-off takes the power.
 ==============  =====  ======  ===================================================
 Level           Limit  At TT   Measured
 ==============  =====  ======  ===================================================
-``pagg_slice``  1.0%   7 mV    0.72% on VSS, 0.27% on VDD over its pins (run release-1.1)
-``pagg_top``    2.0%   14 mV   1.67% on VSS, 1.72% on VDD at the bumps (run release-1.1)
+``pagg_slice``  1.0%   7 mV    0.27% VDD (1.9 mV), 0.69% VSS (4.8 mV) over its pins (run release-1.3)
+``pagg_top``    2.0%   14 mV   1.29% VDD (9.1 mV), 1.77% VSS (12.4 mV) at the bumps (run release-1.3)
 ==============  =====  ======  ===================================================
 
-The top after ECO 1 read the same drop on both rails (run release-1.2).
-
-The top's grid was sized for a bump of 16 um on a 50 um array for each rail.
-The VDD bumps are centred at (25 + 50i, 25 + 50j) um and the VSS bumps at
-(50 + 50i, 50 + 50j) um from the die's lower left corner. The VDD row at
-y = 175 um and the VSS column at x = 350 um straddle the die's edges, and the
-drop holds only with them, so the die cannot shrink under this array. Sign-off feeds each
-rail at points 4 um apart on the M9 straps under its bumps, 238 points on VDD
-and 285 on VSS. This bump array is the power boundary of the block: the
-package's bump map must be at least as dense, and the drop figures hold for
-this arrangement only. The top's figure counts each slice's current as the
+The top's grid is fed at bumps of 16 um on a 50 um array for each rail, the
+VSS array offset by 25 um in both directions. From release 1.3 the array is
+placed on the die rather than counted from its corner (design specification,
+section 9.1). The VDD bumps are centred at (24.42 + 50i, 12.21 + 50j) um for
+i = 0 to 6 and j = 0 to 3, and the VSS bumps at (49.42 + 50i, 37.21 + 50j) um
+for i = 0 to 5 and j = 0 to 2, from the die's lower left corner: 28 VDD and
+18 VSS bumps, each whole on the die. Chip integration must place the block so
+that the package's bumps of each rail meet these points, on the package's
+own 50 um lattice. Release 1.2's array started at (25, 25) um for VDD and
+(50, 50) um for VSS on its larger die. Sign-off feeds each rail at points
+4 um apart on the M9 straps under its bumps, 420 points on VDD and 180 on
+VSS. This bump array is the power boundary of the block: the package's bump
+map must be at least as dense, and the drop figures hold for this
+arrangement only. The top's figure counts each slice's current as the
 sign-off command takes it, at the centres of the slice's pins, and the
 slice's own figure comes on top of it within the 3% of each rail.
 
 The grid was sized for about 6.3 mW a way SRAM (design specification,
-section 9). The workload at TT takes 55.5 mW a slice and 247.4 mW for the
-top with its four slices (run release-1.1), and 247.2 mW for the top after
-ECO 1 (run release-1.2).
+section 9). The workload at TT takes 55.4 mW a slice and 247.0 mW for the
+top with its four slices (run release-1.3).
+
+4.3 Spare cells
+---------------
+
+Both levels hold spare cells for metal-only changes: 6 islands of 21 cells
+in the slice and 12 at the top, 756 cells in the whole design (design
+specification, section 7.6). Every spare input is tied low through the
+island's own tie cells and every output is open, so the spares draw only
+leakage and add nothing to the timing views. They are fixed in the layout
+and named ``spare_II_NN`` and ``spare_II_tieK``. ``make spare-report`` lists
+each one by island, master and place. A later change that uses a spare cell
+renames it, and leaves the block's outline, pins and base layers as they are.
 
 5. Clocks and test
 ==================
@@ -269,25 +286,26 @@ credits than the block can hold.
 =======
 
 The top brings 21 chains to its ports, each from ``scan_in[n]`` to
-``scan_out[n]`` and each on one clock. The chains of release 1.2 are given in
-the following table, from the chain reports of the clock tree stage of
-release 1.1 (``6_cts.chains.rpt``) and of ECO 1 (``eco1.chains.rpt``).
+``scan_out[n]`` and each on one clock. The chains of release 1.3 are given in
+the following table, from the chain reports of the clock tree stage
+(``6_cts.chains.rpt``) of each level.
 
 ==============  ==============================  ============  ==========  ==========
 Chains          Registers                       Clock         Flops each  Output
 ==============  ==============================  ============  ==========  ==========
 4s, 4s + 2      slice ``s``, chains 0 and 2     ``core_clk``  1,214       true
 4s + 1, 4s + 3  slice ``s``, chains 1 and 3     ``core_clk``  1,215       inverted
-16, 19          top ``core_clk`` registers      ``core_clk``  2,275       inverted
-17, 18          top ``core_clk`` registers      ``core_clk``  2,274       true
+16, 18          top ``core_clk`` registers      ``core_clk``  2,274       true
+17, 19          top ``core_clk`` registers      ``core_clk``  2,275       inverted
 20              top ``ring_clk`` registers      ``ring_clk``  418         true
 ==============  ==============================  ============  ==========  ==========
 
 Here ``s`` is 0 to 3. Each scan flop passes its inverted output on, so a
-chain with an odd number of flops inverts the pattern. ECO 1 put one new flop
-into each of chains 16, 19 and 20, which in release 1.1 held 2,274, 2,274 and
-417 flops: their patterns change, and their outputs turn over. The longest
-chain loads in 22.75 us at 100 MHz, and every chain shifts at once.
+chain with an odd number of flops inverts the pattern. The top's chains are
+stitched again by place, so chains 16 to 19 hold other flops than in release
+1.2 (where 16 and 19 held 2,275 and 17 and 18 held 2,274), and chains 16 and
+17 turn over against release 1.2. The spare flops are in no chain. The
+longest chain loads in 22.75 us at 100 MHz, and every chain shifts at once.
 
 10. Timing views
 ================
@@ -313,18 +331,14 @@ router's extraction, which the Liberty was written from. Sign-off extracts
 each layout again, so its figures come from its own parasitics. They are
 given in the following table.
 
-====================================  ================  =================  =================
-Figure                                ``pagg_slice``    ``pagg_top``       Flat
-====================================  ================  =================  =================
-Setup slack, ``func``, SS             +147.2 ps         +131.4 ps          +131.3 ps
-Hold slack, FF                        +12.2 ps          +10.9 ps           +10.7 ps
-Setup slack, ``shift``, SS            +1,139.9 ps       +823.6 ps          +613.9 ps
-Run                                   release-1.2       release-1.2,       flat timing of
-                                                        after ECO 1        release-1.2
-====================================  ================  =================  =================
-
-The slice's figures are release 1.1's. Release 1.1's top read +823.7 ps in
-``shift`` and +9.6 ps flat at FF; its other figures are those above.
+==========================  ==============  ============  ==========================
+Figure                      ``pagg_slice``  ``pagg_top``  Flat
+==========================  ==============  ============  ==========================
+Setup slack, ``func``, SS   +120.5 ps       +131.7 ps     +130.6 ps
+Hold slack, FF              +6.7 ps         +11.7 ps      +4.3 ps
+Setup slack, ``shift``, SS  +1,131.6 ps     +761.1 ps     +550.0 ps
+Run                         release-1.3     release-1.3   flat timing of release-1.3
+==========================  ==============  ============  ==========================
 
 The top's Liberty leaves out the paths inside the slices, which only flat
 timing covers. The slice's views assume that its inputs change no earlier
@@ -336,22 +350,19 @@ launching registers give (design specification, section 8.3).
 
 The following items are not signed off or not checked.
 
-- The slice, release 1.1's top and the top after ECO 1 gave SIGNOFF PASS
-  with the release bars in run release-1.2 (commit 04a6e5e), and the pending
-  list is empty. Nothing of the sign-off is open.
+- Both levels gave SIGNOFF PASS with the release bars in run release-1.3
+  (commit 57fcae9), and the pending list is empty. Nothing of the sign-off
+  is open.
 - The sign-off command runs at most twelve bench runs, so it does not run
-  the patched testbench's second random seed on the ECO'd design; ``make
-  eco1-sim`` runs all thirteen. One mutant of the ECO's configuration
-  survives (bit 30 of ``MESSAGES`` in the snapshot's hold register), which a
-  short run cannot reach.
+  the testbench's second random seed; ``make sim`` runs all thirteen.
+- A core reset of 8 to 14 cycles inside a snapshot handshake can give a
+  snapshot from two loads (design review, finding 7.3). It is not fixed.
 - Electromigration is not checked, because the kit gives no current density
   limit (design specification, section 9.1).
 - The hand-off check compares pins, directions, ports and contents. It does
   not compare the Liberty's delays with flat timing, nor the LEF's
   obstructions with the wires beneath them.
-- Sign-off ran DRC on the windows that it drew, 36 of 104 in the slice and
-  130 of 648 at the top (run release-1.1). Further draws, two in the slice
-  and one at the top, also passed (run drc-review-1.1). They overlap, and no
-  run covered every window of either die.
+- Sign-off ran DRC on the windows that it drew, 36 of 104 in the slice and 126 of 630 at the top (run release-1.3). No run covered
+  every window of either die.
 - The SRAM cells are empty in both GDS files, so DRC and LVS of the chip do
   not see inside them.

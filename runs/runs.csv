@@ -89,3 +89,10 @@ release-1.2,2026-12-24,04a6e5e,pagg_top,signoff,0.0,0.0,10.9,,0,50445.5,release 
 release-1.2,2026-12-24,04a6e5e,pagg_top_eco1,signoff,0.0,0.0,10.9,,0,6315.7,release run: top after ECO 1 SIGNOFF PASS with the release bars (31 checks); 71 added; 0 removed; 0 moved; 1 resized; 191 nets rerouted; mutants 29 of 30; flat FF hold +10.7 ps; 16 of 16 steps in 3645 s
 handoff-1.2,2026-12-24,04a6e5e,both,handoff,,,,,,,make handoff in the release-1.2 checkout: 14 of 14 and 15 of 15; eco1-check-cells 10 of 10 (97.1% RVT; no SLVT); LEF and pins equal to release 1.1's top
 ci-eco1-2,2026-12-24,4686fdc,both,ci,,,,,,,CI dry run on a clean clone with an empty HOME: 12 of 12 steps in 884 s (signoff-eco1 310 s)
+ir-13a,2026-12-24,2849d34,pagg_top,signoff ir,,,,,,,first top layout on the derived outline; 14-column bump lattice centred on the die: VSS 2.09% at u_slice0 (fail); VDD 1.77%
+ir-13b,2026-12-24,2849d34,pagg_top,signoff ir,,,,,,,same layout; 13-column mirror-symmetric lattice (28 VDD and 18 VSS bumps): VDD 1.29%; VSS 1.77%; kept
+record-1.3,2026-12-24,baeab23,pagg_slice,signoff,0.0,0.0,6.7,,0,3139.9,record run from a clean checkout: SIGNOFF PASS (27 checks); 126 spare cells; hold buffers 141
+record-1.3,2026-12-24,baeab23,pagg_top,signoff,0.0,0.0,11.7,,0,6386.4,record run: SIGNOFF PASS (28 checks); 252 spare cells; hold buffers 1661; 11 of 12 steps (flat timing failed on the spare flops' tied clock pins; fixed in c5842ad); flat FF hold +4.3 ps
+release-1.3,2026-12-24,57fcae9,pagg_slice,signoff,0.0,0.0,6.7,,0,3139.9,release run from a clean checkout beside the lock: SIGNOFF PASS with the release bars (29 checks); record matched; 126 spare cells; hold buffers 141
+release-1.3,2026-12-24,57fcae9,pagg_top,signoff,0.0,0.0,11.7,,0,6386.4,release run: SIGNOFF PASS with the release bars (30 checks); record 19 of 19; drop VDD 1.29% VSS 1.77%; 252 spare cells; hold buffers 1661; flat FF hold +4.3 ps; 12 of 12 steps in 2148 s
+handoff-1.3,2026-12-24,57fcae9,both,handoff,,,,,,,make handoff in the release-1.3 checkout: 14 of 14 and 15 of 15

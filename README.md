@@ -13,185 +13,143 @@ hardened slice partitions (`pagg_slice`) inside the top (`pagg_top`).
 
 ## Targets and measured results
 
-Release 1.2 is commit 04a6e5e: release 1.1's slice, and release 1.1's top
-after ECO 1, which adds the read-only register `STATUS` with a credit
-overflow flag (design specification, section 12). Release 1.1 (commit
-57cf99a) and release 1.0 (commit e0f9f5d) stay buildable from their
-commits. The following table compares the specification's targets with the
-results of release 1.2's release run (run release-1.2), in which `pagg_slice`,
-`pagg_top` (release 1.1's top, the ECO's start) and `pagg_top_eco1` (the top
-after ECO 1) gave SIGNOFF PASS with the release bars. The top's column is the
-ECO'd top. "flat" is `make eco1-flat-timing` on the netlists and parasitics of
-that run.
+Release 1.3 is commit 57fcae9: release 1.2's function on outlines derived
+again at 54% starting utilization, with a bump array placed on the die from
+the slices' current and spare cells for metal-only changes at both levels
+(design specification, sections 7.2, 7.6 and 9.1). Release 1.2 (commit
+04a6e5e), release 1.1 (commit 57cf99a) and release 1.0 (commit e0f9f5d) stay
+buildable from their commits. The following table compares the
+specification's targets with the results of release 1.3's release run (run
+release-1.3), in which both levels gave SIGNOFF PASS with the release bars.
+"flat" is `make flat-timing` on the netlists and parasitics of that run.
 
-| Target | Limit | pagg_slice | pagg_top after ECO 1 |
+| Target | Limit | pagg_slice | pagg_top |
 |---|---|---|---|
-| Setup at SS, func, 1.25 ns, 5% OCV | slack >= 0 | +147.2 ps | +131.4 ps; +131.3 ps flat |
-| Hold at FF | slack >= 0 | +12.2 ps | +10.9 ps; +10.7 ps flat |
-| Setup at SS, shift, 10 ns | slack >= 0 | +1,139.9 ps | +823.6 ps; +613.9 ps flat |
+| Setup at SS, func, 1.25 ns, 5% OCV | slack >= 0 | +120.5 ps | +131.7 ps; +130.6 ps flat |
+| Hold at FF | slack >= 0 | +6.7 ps | +11.7 ps; +4.3 ps flat |
+| Setup at SS, shift, 10 ns | slack >= 0 | +1,131.6 ps | +761.1 ps; +550.0 ps flat |
 | Clocks, constraints, exceptions, crossings | sign-off checks | pass | pass |
-| Skew at port registers, func, SS | <= 62.5 ps | 17.5 ps | 5.6 ps |
-| Throughput, sustained workload | >= 3.5 rows/cycle | 3.573 (bench run `workload`) | same bench, patched |
-| Synthesized cells, buffers and ties aside | <= 1.5 x `cells` | 17,143 of 63,000 | 32,676 of 45,000 (patched RTL) |
-| Placed cells, taps, fill and decap aside | about 99,000 in all (plan) | 20,799 | 42,246; 125,442 with the four slices |
-| Die area | goal | 9,621.6 of 9,622 um2 | 61,600.5 of 61,601 um2 |
-| Static IR drop | 1.0% slice, 2.0% top | 0.72% VSS (5.0 mV), 0.27% VDD over its pins | 1.72% VDD (12.1 mV), 1.67% VSS (11.7 mV) at 16 um bumps on a 50 um array each |
-| DRC, LVS, routing | clean | pass (DRC on 36 of 104 windows) | pass (DRC on 130 of 648 windows) |
-| No SLVT cell at any level | none | none (`make check-cells`) | none (`make eco1-check-cells`) |
-| RVT share of standard cells | >= 30% | 98.6% (`make check-cells`) | 97.1% (`make eco1-check-cells`) |
-| Starting utilization | 54% | 53.5% | 52.8% (core less the slices, release 1.1) |
-| Outline | top 2:1, long side south | 120.798 x 79.650 um | 351.000 x 175.500 um |
-| Channels between slices | <= 12 um | | 11.55 um (`make eco1-check-cells`) |
+| Skew at port registers, func, SS | <= 62.5 ps | 25.6 ps | 19.0 ps |
+| Throughput, sustained workload | >= 3.5 rows/cycle | 3.573 (bench run `workload`) | same bench |
+| Synthesized cells, buffers and ties aside | <= 1.5 x `cells` | 17,143 of 63,000 | 32,676 of 45,000 |
+| Placed cells, taps, fill, decap and spares aside | about 99,000 in all (plan) | 20,498 | 42,627; 124,619 with the four slices |
+| Spare cells | about 1% of the level's cells or less | 126 (0.61%) in 6 islands | 252 (0.59%) in 12 islands |
+| Die area | goal | 9,552.1 um2 of 9,622 um2 | 60,844.7 um2 of 61,601 um2 |
+| Static IR drop | 1.0% slice, 2.0% top | 0.27% VDD (1.9 mV), 0.69% VSS (4.8 mV) | 1.29% VDD (9.1 mV), 1.77% VSS (12.4 mV) |
+| DRC, LVS, routing | clean | pass (DRC on 36 of 104 windows) | pass (DRC on 126 of 630 windows) |
+| No SLVT cell at any level | none | none (`make check-cells`) | none (`make check-cells`) |
+| RVT share of standard cells | >= 30% | 98.9% | 96.8% |
+| Starting utilization | 54% | 53.9% | 54.0% (core less the slices) |
+| Outline | top 2:1, long side south | 120.744 x 79.110 um | 348.840 x 174.420 um |
+| Channels between slices | <= 12 um | | 11.706 um |
 | Coverage (lines, branches) | >= 90% | 100%, 100% | 100%, 99.7% |
 | Mutants caught | >= 85% of all, >= 70% of control | 30 of 30, 20 of 20 | 29 of 30, 20 of 20 |
-| Power, workload at TT | | 55.5 mW | 247.2 mW with the slices |
-| ECO 1: cells added, removed, moved, resized | 80, 0, 0, 5 (specification, section 12.4) | untouched | 71, 0, 0, 1 |
-| ECO 1: nets rerouted | 250 | | 191 |
+| Power, workload at TT | | 55.4 mW | 247.0 mW with the slices |
 
-### ECO 1
+### Release 1.3 against release 1.2
 
-ECO 1 is a scripted base-layer change on release 1.1's routed top, which make
-rebuilds from the frozen sources (`eco/eco1/`, `make eco1`). The RTL,
-testbench, reference model and unit testbench changes are patches that make
-applies to a copy of the frozen `rtl/`, `tb/`, `model/` and `tests/`. The
-stage adds 70 cells of logic (three of them flops on their neighbours' clock
-nets and scan chains) in free sites beside the registers that they join,
-moves no start cell, routes the touched nets, and repairs one slew limit with
-one buffer and one cell changed from RVT to LVT. The top before and after the
-ECO is compared in the following table (run release-1.2, both levels of the
-same run; the hold buffers of release 1.1's top from `make hold-report` of run
-release-1.1, and those after the ECO from `make eco1-hold-report` of run
-release-1.2).
+The two releases are compared in the following table (runs release-1.2 and
+release-1.3; hold buffers from `make hold-report`, release 1.2's on its ECO'd
+top).
 
-| Figure | pagg_top, release 1.1 | pagg_top after ECO 1 |
-|---|---|---|
-| Worst setup, func SS | +131.4 ps | +131.4 ps |
-| Worst hold, FF | +10.9 ps | +10.9 ps |
-| Worst setup, shift SS | +823.7 ps | +823.6 ps |
-| Flat setup, func SS / hold, FF | +131.3 ps / +9.6 ps | +131.3 ps / +10.7 ps |
-| Placed cells | 42,175 | 42,246 |
-| Standard cell area | 6,308.6 um2 | 6,315.7 um2 |
-| Wire length | 554,088 um | 555,141 um |
-| Hold buffers | 1,607 | 1,607 |
-| Power at TT, workload | 247.4 mW | 247.2 mW |
-| Scan chains 16, 19, 20 | 2,274, 2,274, 417 flops | 2,275, 2,275, 418 flops |
-
-For chip integration only the register map, the three chains' lengths and
-the timing views' figures change: the hand-off LEF and pin order are equal
-to release 1.1's, and the Liberty views have the same pins and arcs
-(integration notes, sections 1 and 8.1). The picture shows the ECO's cells
-in red and the resized cell in blue, in the window of the top that holds
-them (`make eco1-image`; the layouts of runs eco1-4 and release-1.2 gave the same
-picture):
-
-![Cells of ECO 1](doc/images/pagg_top_eco1.png)
-
-### Release 1.1 against release 1.0
-
-Release 1.1 recovers cells and area that the function does not need, with the
-same function, cycle for cycle at the top's ports, and the same targets. Its
-figures are set against release 1.0's in the following table (runs
-release-1.0 and release-1.1; hold buffers from `make hold-report`, standard
-cells' power from `make breakdown`).
-
-| Figure | 1.0 slice | 1.1 slice | 1.0 top | 1.1 top |
+| Figure | 1.2 slice | 1.3 slice | 1.2 top | 1.3 top |
 |---|---|---|---|---|
-| Synthesized cells | 17,181 | 17,143 | 35,521 | 32,766 |
-| Placed cells | 21,747 | 20,799 | 44,923 | 42,175 |
-| Placed cells, whole design | | | 131,911 | 125,371 |
-| Standard cell area | 3,191.0 um2 | 3,133.0 um2 | 6,572.5 um2 | 6,308.6 um2 |
-| Hold buffers on scan inputs | 34 | 40 | 318 | 381 |
-| Hold buffers at port registers | 816 | 79 | 547 | 664 |
-| Hold buffers at SRAM pins | 264 | 211 | 25 | 3 |
-| Other hold buffers | 267 | 238 | 373 | 559 |
-| Hold buffers, whole design | | | 6,787 | 3,879 |
-| Standard cells' power at TT | 3.774 mW | 3.777 mW | 8.486 mW | 8.137 mW |
-| Standard cells' leakage at TT | 3 uW | 3 uW | 7 uW | 6 uW |
-| Level's power at TT (SRAMs estimated) | 55.5 mW | 55.5 mW | 247.8 mW | 247.4 mW |
-| Level's leakage at TT (SRAMs estimated) | 1.035 mW | 1.034 mW | 0.523 mW | 0.522 mW |
-| Die area | 9,621.6 um2 | 9,621.6 um2 | 61,600.5 um2 | 61,600.5 um2 |
-| Worst setup, func SS | +165.3 ps | +147.2 ps | +145.0 ps | +131.4 ps |
-| Worst hold, FF | +11.4 ps | +12.2 ps | +12.5 ps | +10.9 ps |
+| Die | 120.798 x 79.650 um | 120.744 x 79.110 um | 351.000 x 175.500 um | 348.840 x 174.420 um |
+| Die area | 9,621.6 um2 | 9,552.1 um2 | 61,600.5 um2 | 60,844.7 um2 |
+| Starting utilization | 53.5% | 53.9% | 52.8% | 54.0% |
+| Placed cells, spares aside | 20,799 | 20,498 | 42,246 | 42,627 |
+| Spare cells | 0 | 126 | 0 | 252 |
+| Hold buffers | 568 | 141 | 1,607 | 1,661 |
+| Worst setup, func SS | +147.2 ps | +120.5 ps | +131.4 ps | +131.7 ps |
+| Worst hold, FF | +12.2 ps | +6.7 ps | +10.9 ps | +11.7 ps |
+| Static drop, VDD | 0.27% | 0.27% | 1.72% | 1.29% |
+| Static drop, VSS | 0.72% | 0.69% | 1.67% | 1.77% |
+| Wire length | 193,641 um | 190,462 um | 555,141 um | 569,423 um |
+| Power at TT, workload | 55.5 mW | 55.4 mW | 247.2 mW | 247.0 mW |
 
-Three changes did the work. The dispatch window's lane gather was rebuilt as
-a one-hot AND-OR, and the top's new netlist was proved equal to release 1.0's
-RTL (design specification, section 7.5). The slice's inputs now assume the
-earliest arrival that the top's launching registers give, 20 ps after the
-slice's mean register arrival, in place of 0 ps (design specification, section
-8.3), which removed most of the slice's port hold buffers. The top's clock
-tree is bounded to 15 ps of skew, in place of 30 ps, which the builder had
-spent to 25.6 ps on the smaller top. The top still carries more hold buffers
-than in release 1.0, in every class. Outlines derived from the smaller synthesis were tried and left
-out, because the smaller die drops a row of VDD bumps and the top's drop then
-read 2.008% against 2.0%. Nearly all the power and leakage lie in the SRAM
-models, so power barely moved. The run record "Release 1.1: power and area
-recovery" gives every step, including those left out.
+Both levels now start at 54%. The top's die is 2.16 um narrower and 1.08 um
+lower. On that die, release 1.2's bump array, counted from the die's corner,
+lost its north row of VDD bumps. Release 1.3 centres one lattice of both rails
+on the die, with an odd number of columns and rows so that it is its own
+mirror image like the slices, and every bump lies whole on the die. A lattice
+with one more column read 2.09% on VSS and was left out (run ir-13a). The
+top's hold buffers grow from 1,607 to 1,661: 148 more on functional paths,
+most of them in the ingress, and 113 fewer on scan inputs. The run record
+"Release 1.3: outlines at 54%, bump array and spare cells" gives the
+derivation, the drops, the hold buffers by class and what failed on the way.
+
+### Spare cells
+
+Each level holds islands of 18 RVT cells (two scan flops, AND, OR, NAND,
+NOR, inverter, AO22, AOI21, XOR, full adder, AND4 and buffer) with three tie
+cells, placed and fixed at the floorplan across every region of standard
+cells: 6 islands in the slice's logic and 12 in the top's spine (design
+specification, section 7.6). Their inputs are tied low and their outputs are
+open, and the spare flops are on no clock and in no chain. `make
+spare-report` lists them by island, master and place. The picture shows the
+top's islands in red:
+
+![Spare islands of the top](doc/images/pagg_top_spares.png)
 
 ## Status
 
-Release 1.2 (commit 04a6e5e) is signed off. One
+Release 1.3 (commit 57fcae9) is signed off. One
 `make signoff SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--release` run from a clean
 checkout of that commit with an empty build folder, beside the locked limits
-(run release-1.2, 2026-12-24), gave SIGNOFF PASS with the release bars for
-`pagg_slice`, for `pagg_top` (release 1.1's top, whose figures still equal
-release 1.1's record) and for `pagg_top_eco1` (the top after ECO 1, recorded
-by run record-1.2 on commit 6e888b4), and all 16 steps of `make signoff`
-passed. Later commits change only documents, run records and one more own
-check (`make eco1-check-cells`, run on the release run's layout after it).
+(run release-1.3, 2026-12-24), gave SIGNOFF PASS with the release bars for
+`pagg_slice` and `pagg_top`, recorded by run record-1.3 on commit
+baeab23, and all 12 steps of `make signoff` passed. Later commits change only
+documents and run records.
 
 Closed:
 
 - the design specification, interface specification, design review and
-  integration notes, with ECO 1's change, review findings (design review,
-  section 7) and its own specification section
+  integration notes, with release 1.3's outlines, bump array and spare cells
+  and their review (design review, section 8)
 - the reference model and both protocol models
-- the RTL at full size (`IQ_DEPTH` 12), frozen as of release 1.1, with ECO 1
-  as the patch `eco/eco1/rtl.patch`
-- the self-checking testbench (twelve runs, 3.573 rows per cycle, flush and
-  configuration latencies bounded), locked as of release 1.0, and the unit
-  testbenches; for ECO 1 their patches, with the new run `credit_overflow`
-- both levels placed, routed and streamed to GDS by make, the ECO stage on
-  the routed top, and hand-off views of release 1.1's slice and the ECO'd top
-  checked against their layouts
-- **SIGNOFF PASS** with the release bars for `pagg_slice`, `pagg_top` and
-  `pagg_top_eco1`
+- the RTL at full size (`IQ_DEPTH` 12), release 1.2's, with ECO 1's change
+  in the sources
+- the self-checking testbench (thirteen runs, 3.573 rows per cycle, flush and
+  configuration latencies bounded) and the unit testbenches
+- both levels placed, routed and streamed to GDS by make on the outlines of
+  release 1.3, and hand-off views checked against their layouts
+- **SIGNOFF PASS** with the release bars for `pagg_slice` and `pagg_top`
 - the project's own checks: flat timing in both modes at SS and FF, the
   four-state reset and scan shift simulations, equivalence of the routed
-  netlists, and the cell, RVT, outline, channel and floorplan checks, on
-  release 1.1's levels and on the ECO'd top
+  netlists, the hold report, the spare report, and the cell, RVT, outline,
+  channel and floorplan checks
 
 Open or not checked:
 
-- The sign-off command takes twelve bench runs at most, and ECO 1 adds a
-  thirteenth. The ECO's configuration lists the locked runs without the second
-  random seed, plus `credit_overflow`; `make eco1-sim` runs all thirteen, and
-  the sign-off command does not run the second seed on the patched design.
-- One mutant of the ECO's configuration survives: bit 158 of the snapshot's
-  hold register (bit 30 of `MESSAGES`) stuck at 0. A short run does not count
-  2^30 messages, and a bench may not reach inside the design to preset the
-  count, so no better test was written. The bar is met with 29 of 30.
+- The sign-off command takes twelve bench runs at most (tried again with
+  signoff 1.6d: "13 runs (at most 12)"). The configuration of the top lists
+  `credit_overflow` in place of the second random seed, which was the last
+  of release 1.2's locked list, so the sign-off command does not run that
+  seed. `make sim` runs all thirteen.
+- One mutant of the top survives: bit 158 of the snapshot's hold register (bit
+  30 of `MESSAGES`) stuck at 0. A short run does not count 2^30 messages, and
+  a bench may not reach inside the design to preset the count, so no better
+  test was written, and the testbench is locked in this release. The bar is
+  met with 29 of 30.
 - A core reset of 8 to 14 cycles that falls in a snapshot handshake can let
   the counters and `STATUS` of that snapshot come from two loads (design
-  review, finding 7.3). The hazard is release 1.1's, for the counters too,
-  and is not fixed.
-- The one cell that the ECO resized is not listed under the frozen table's
-  exceptions: the frozen check counts no change for it (same place and
-  footprint), and a name that matches no change fails that check. It is
-  counted in `cells_resized` and bounded by the ECO's goal.
+  review, finding 7.3). It is not fixed in this release. The spare cells hold
+  the cells that the fix would take (design specification, section 7.6).
+- The spare cells serve no function until a change uses them, against the
+  requirement that every cell serves the function (design review, finding
+  8.6). No metal-only change has been made with them.
+- The top pads more hold paths than release 1.2 (1,661 buffers against
+  1,607), and the cause in the ingress was not isolated (run record, section 4).
 - Electromigration is not checked, because the kit gives no current density
   limit (design specification, section 9.1).
-- The drop at the top holds for the bump array assumed in the specification
-  (16 um bumps on a 50 um array for each rail). The north row of VDD bumps
-  straddles the die's edge, and the outlines cannot shrink without losing it.
+- The drop at the top holds for the bump array given in the integration
+  notes (16 um bumps on a 50 um array for each rail, placed on the die).
 - Sign-off's DRC covered only the windows that it drew (36 of 104 in the
-  slice, 130 of 648 at the top). Two more draws in the slice and one at the
-  top also passed on release 1.1 (run drc-review-1.1), but no run covered
-  every window. The SRAMs have no layout, so DRC and LVS see only their LEF
-  pins.
+  slice, 126 of 630 at the top), and no run covered every window. The SRAMs
+  have no layout, so DRC and LVS see only their LEF pins.
 - The top pads every hold path to 12 ps, because flat timing counts its port
   budgets from the mean arrival of all registers, the slices' among them,
-  which lies about 6 ps earlier. Port registers and other paths are its
-  largest classes of hold buffers (664 and 559).
+  which lies about 6 ps earlier.
 - The slice's clip of the sum threshold was removed. A slice driven alone
   needs a threshold of at most 2^39 - 2^31, which the top guarantees.
 
@@ -200,9 +158,8 @@ Nothing is left in `signoff/pending`.
 ## Documents
 
 - Design specification (`doc/specification.rst`): floorplan, clocking,
-  derived sizes, the RTL freeze and ECO 1 (section 12).
-- ECO 1 (`eco/eco1/`): the patches of the frozen sources, the ECO stage, its
-  make file and picture script.
+  derived sizes, spare cells, power grid and bump array, and ECO 1
+  (section 12).
 - Interface specification (`doc/interface.rst`): ports, formats, protocols,
   registers and resets.
 - Design review (`doc/design_review.rst`): review findings with their fixes
@@ -217,9 +174,8 @@ Nothing is left in `signoff/pending`.
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls after installing what it
-needs. It runs the sign-off command on the sources of both levels and of the
-ECO's configuration with its patches applied (lock, design, bench, coverage,
-mutants), the reference model's self-checks, the unit
+needs. It runs the sign-off command on the sources of both levels (lock,
+design, bench, coverage, mutants), the reference model's self-checks, the unit
 testbenches, the restricted library, synthesis of both levels, the slice's
 layout through global placement with the floorplan checker, the equivalence
 check of the placed slice against its RTL, and the sign-off command's early
@@ -232,25 +188,19 @@ The main make targets are listed in the following table.
 | `make library` | restricted RVT and LVT library from the installed kit |
 | `make synth` | synthesis of both levels |
 | `make layout-gds` | both levels from floorplan to GDS |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC and pin order of the released design (release 1.1's slice, the ECO'd top), checked against the layout |
-| `make sim` | the testbench's twelve runs |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC and pin order of both levels, checked against the layout |
+| `make sim` | the testbench's thirteen runs |
 | `make unit` | the unit testbenches of `tests/cases`, each run in its own log |
 | `make xsim` | four-state reset simulation of both levels |
 | `make scansim` | scan shift simulation of both levels |
 | `make model` | the protocol models (outside CI, needs the Debian package rumur) |
 | `make flat-timing` | timing of the whole design, both modes, SS and FF |
-| `make check-cells` | threshold voltages, utilization, outline and slice channels of both layouts |
-| `make hold-report` | hold buffers of each routed level by endpoint class |
+| `make check-cells` | threshold voltages, starting utilization, spare share, outline and slice channels of both layouts |
+| `make hold-report` | hold buffers of each routed level by endpoint class and unit |
+| `make spare-report` | every spare cell of each routed level by island, master and place |
+| `make spare-images` | pictures of each routed level with its spare islands |
 | `make breakdown` | cells, area and power of each routed level by class and unit, held to sign-off's totals |
-| `make signoff` | every level from a clean checkout to GDS and the ECO, the sign-off command at each level (slice, top, top after ECO 1), then the project's own checks |
-| `make eco1` | ECO 1: the patches applied to a copy of the frozen sources, the patched synthesis, the ECO stage on the routed top and its GDS |
-| `make eco1-sim` | the patched testbench's thirteen runs |
-| `make eco1-selftest` | the ECO stage on a start with one register taken out, which must stop |
-| `make eco1-checks` | equivalence, scan shift and four-state reset of the ECO'd top against the patched RTL |
-| `make eco1-flat-timing` | flat timing of release 1.1's slices with the ECO'd top, both modes, SS and FF |
-| `make eco1-hold-report` | hold buffers of the ECO'd top by endpoint class |
-| `make eco1-check-cells` | threshold voltages, utilization, outline and channels of the ECO'd top |
-| `make eco1-image` | picture of the cells that the ECO added |
+| `make signoff` | every level from a clean checkout to GDS, the sign-off command at each level, then the project's own checks |
 
 The project needs the machine's installed sign-off command (`signoff`), the
 four tools named in `tools/README.rst`, OpenROAD, Yosys, KLayout and
