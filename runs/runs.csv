@@ -96,3 +96,4 @@ record-1.3,2026-12-24,baeab23,pagg_top,signoff,0.0,0.0,11.7,,0,6386.4,record run
 release-1.3,2026-12-24,57fcae9,pagg_slice,signoff,0.0,0.0,6.7,,0,3139.9,release run from a clean checkout beside the lock: SIGNOFF PASS with the release bars (29 checks); record matched; 126 spare cells; hold buffers 141
 release-1.3,2026-12-24,57fcae9,pagg_top,signoff,0.0,0.0,11.7,,0,6386.4,release run: SIGNOFF PASS with the release bars (30 checks); record 19 of 19; drop VDD 1.29% VSS 1.77%; 252 spare cells; hold buffers 1661; flat FF hold +4.3 ps; 12 of 12 steps in 2148 s
 handoff-1.3,2026-12-24,57fcae9,both,handoff,,,,,,,make handoff in the release-1.3 checkout: 14 of 14 and 15 of 15
+ci-1.3,2026-12-24,9ead18f,both,ci,,,,,,,CI dry run on a clean clone with an empty HOME: 10 of 10 steps in 521 s
