@@ -95,7 +95,8 @@ def check_islands(islands, settings, pins, faults):
                 faults.append(f"{cell['name']}: no LEF pins for {cell['master']}")
 
 
-def check_connections(islands, design, pins, faults):
+def check_connections(islands, design, pins, faults, allow_used=False):
+    """Ties and open outputs; with allow_used, the spares that a metal change took, by name."""
     spares = {cell["name"]: cell for cells in islands.values() for cell in cells}
     net_of, drivers = {}, {}
     for net, connections in design["nets"].items():
@@ -113,8 +114,21 @@ def check_connections(islands, design, pins, faults):
         if others:
             faults.append(f"tie net {net} also reaches {others[0]}" + (f" and {len(others) - 1} more" if len(others) > 1 else ""))
 
+    # A used spare drives a net and has every input off the ties
+    used = {}
     for cell in spares.values():
-        for pin, direction in sorted(pins.get(cell["master"], {}).items()):
+        cell_pins = pins.get(cell["master"], {})
+        outputs = [net_of.get((cell["name"], pin)) for pin, direction in cell_pins.items() if direction == "OUTPUT"]
+        if allow_used and not cell["tie"] and any(net is not None for net in outputs):
+            used[cell["name"]] = {pin: net_of.get((cell["name"], pin)) for pin in sorted(cell_pins)}
+            for pin, direction in sorted(cell_pins.items()):
+                net = net_of.get((cell["name"], pin))
+                if net is None:
+                    faults.append(f"used {cell['name']}/{pin} is on no net")
+                elif direction == "INPUT" and net in drivers:
+                    faults.append(f"used {cell['name']}/{pin} is still on tie net {net}")
+            continue
+        for pin, direction in sorted(cell_pins.items()):
             net = net_of.get((cell["name"], pin))
             if direction not in ("INPUT", "OUTPUT"):
                 faults.append(f"{cell['name']}/{pin} has direction {direction}")
@@ -126,6 +140,7 @@ def check_connections(islands, design, pins, faults):
                 faults.append(f"input {cell['name']}/{pin} is on no net")
             elif direction == "INPUT" and cell["island"] not in drivers.get(net, ()):
                 faults.append(f"input {cell['name']}/{pin} is on net {net}, driven by no tie of island {cell['island']}")
+    return used
 
 
 # -----------------------------------------------------------------------------
@@ -195,6 +210,25 @@ def print_islands(level, islands, design, sizes, prefix):
         print(f"{island:<7} {len(cells) - ties:>5} {ties:>5} {area:>9.2f} {where} {short_masters(cells)}")
 
 
+def print_used(level, islands, used, pins):
+    print(f"\nSpare cells of {level} used by a metal change, with the nets on their pins\n")
+    print(f"{'instance':<15} {'master':<24} {'drives':<28} inputs")
+    masters = {cell["name"]: cell["master"] for cells in islands.values() for cell in cells}
+    for name, nets in sorted(used.items()):
+        directions = pins.get(masters[name], {})
+        drives = ", ".join(net for pin, net in nets.items() if directions.get(pin) == "OUTPUT")
+        inputs = " ".join(f"{pin}={net}" for pin, net in nets.items() if directions.get(pin) == "INPUT")
+        print(f"{name:<15} {masters[name]:<24} {drives:<28} {inputs}")
+    print(f"\nSpare cells left in each island of {level}\n")
+    print(f"{'island':<7} {'used':>5} {'left':>5}  left masters")
+    for island, cells in islands.items():
+        logic = [cell for cell in cells if not cell["tie"]]
+        left = [cell for cell in logic if cell["name"] not in used]
+        print(f"{island:<7} {len(logic) - len(left):>5} {len(left):>5}  {short_masters(left)}")
+    print(f"\n{level}: {len(used)} spare cells used, "
+          f"{sum(1 for cells in islands.values() for cell in cells if not cell['tie']) - len(used)} left")
+
+
 def print_level(level, islands, design, sizes, settings, prefix):
     spares = [cell for cells in islands.values() for cell in cells]
     ties = sum(1 for cell in spares if cell["tie"])
@@ -225,6 +259,8 @@ def main():
     parser.add_argument("--library", type=Path, default=Path("build/lib"))
     parser.add_argument("--lef", type=Path, action="append", default=[], help="further LEF, such as a block's")
     parser.add_argument("--settings", type=Path, help="default flow/settings/LEVEL.tcl")
+    parser.add_argument("--used", action="store_true",
+                        help="a level after a metal change: spares that drive a net with no input tied are used")
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.settings or Path(f"flow/settings/{arguments.level}.tcl"))
@@ -249,11 +285,13 @@ def main():
     masters = {cell["master"] for cells in islands.values() for cell in cells}
     pins = read_lef_pins(lefs, masters)
     check_islands(islands, settings, pins, faults)
-    check_connections(islands, design, pins, faults)
+    used = check_connections(islands, design, pins, faults, allow_used=arguments.used)
 
     print_cells(arguments.level, islands, design["units"])
     print_islands(arguments.level, islands, design, sizes, prefix)
     print_level(arguments.level, islands, design, sizes, settings, prefix)
+    if arguments.used:
+        print_used(arguments.level, islands, used, pins)
 
     print()
     for fault in faults[:LISTED_FAULTS]:
