@@ -152,7 +152,7 @@ eco2-sim: $(ECO2_TB_DIR)/verilator/V$(TB_TOP)
 eco2-unit: $(ECO2_SRC)/applied
 	@rm -rf $(ECO2)/unit-tree
 	@mkdir -p $(ECO2)/unit-tree
-	@cp -r $(ECO2_SRC)/rtl $(ECO2_SRC)/tests $(ECO2_SRC)/model $(ECO2)/unit-tree/
+	@cp -r $(ECO2_SRC)/rtl $(ECO2_SRC)/tb $(ECO2_SRC)/tests $(ECO2_SRC)/model $(ECO2)/unit-tree/
 	@cp -r tools scripts Makefile $(ECO2)/unit-tree/
 	$(MAKE) -C $(ECO2)/unit-tree -f $(CURDIR)/Makefile BUILD=$(CURDIR)/$(ECO2)/unit-build unit
 
@@ -224,3 +224,61 @@ eco2-hold-report: $(ECO2_STAGE_NAMES)
 	    > $(ECO2_LAYOUT)/hold_report.log 2>&1 \
 	    || { grep -E "^(Error|\[ERROR)" $(ECO2_LAYOUT)/hold_report.log | tail -n 5; exit 1; }
 	@sed -n '/^class/,/^total/p' $(ECO2_LAYOUT)/hold_buffers.rpt
+
+# -----------------------------------------------------------------------------
+# Picture of the spares used and the rerouted nets
+# -----------------------------------------------------------------------------
+.PHONY: eco2-image
+ECO2_IMAGE = $(IMAGES)/pagg_top_eco2.png
+
+eco2-image: $(ECO2_IMAGE)
+
+$(ECO2_IMAGE): $(ECO2_LAYOUT)/eco2.odb eco/eco2/image.py
+	$(PYTHON) eco/eco2/image.py --def $(ECO2_LAYOUT)/final.def --report $(ECO2_LAYOUT)/eco2.rpt \
+	    --lef $(call level_lefs,pagg_top) --image $@ --pixels 1000
+
+# The spare report must fail on a copy of the ECO'd top in which a used
+# spare has lost an input
+.PHONY: eco2-spare-report-selftest
+eco2-spare-report-selftest: $(ECO2_LAYOUT)/eco2.odb
+	@mkdir -p $(ECO2)/selftest
+	sed 's/ ( spare_09_06 B )//' $(ECO2_LAYOUT)/final.def > $(ECO2)/selftest/unconnected.def
+	! cmp -s $(ECO2_LAYOUT)/final.def $(ECO2)/selftest/unconnected.def
+	@echo "selftest: spare report with spare_09_06/B unconnected (a failure is expected)"
+	! $(PYTHON) scripts/spare_report.py pagg_top --results $(ECO2_LAYOUT) --library $(LIBRARY) \
+	    --lef $(LAYOUT)/pagg_slice/pagg_slice.lef --def $(ECO2)/selftest/unconnected.def --used \
+	    > $(ECO2)/selftest/unconnected.log 2>&1
+	grep -Fx 'FAIL  used spare_09_06/B is on no net' $(ECO2)/selftest/unconnected.log
+	@rm -f $(ECO2)/selftest/unconnected.def
+	@echo "selftest: the spare report failed on the spoiled ECO'd top"
+
+# -----------------------------------------------------------------------------
+# The new tests on release 1.3's RTL
+# -----------------------------------------------------------------------------
+# The testbench and unit testbench patches without the RTL patch must fail:
+# the run reset_core on a snapshot answered before a core reset, and the
+# handshake's sweep on a request served again.
+ECO2_BEFORE     = $(ECO2)/before
+ECO2_TB_BEFORE  = $(subst $(ECO2_SRC)/rtl/,$(ECO2_BEFORE)/src/rtl/,$(subst $(ECO2_SRC)/tb/,$(ECO2_BEFORE)/src/tb/,$(ECO2_TB_SOURCES)))
+
+.PHONY: eco2-before
+eco2-before: $(ECO2_SRC)/applied
+	@rm -rf $(ECO2_BEFORE)/src
+	@for file in $(ECO2_FROZEN); do install -D -m 644 $$file $(ECO2_BEFORE)/src/$$file; done
+	@for patch in $(filter-out eco/eco2/rtl.patch,$(ECO2_PATCHES)); do \
+	    patch -d $(ECO2_BEFORE)/src -p1 -F0 -s --no-backup-if-mismatch < $$patch; done
+	@mkdir -p $(ECO2_BEFORE)/verilator
+	@printf '%s\n' $(ECO2_TB_BEFORE) > $(ECO2_BEFORE)/files.f
+	$(TB_VERILATOR) -Mdir $(ECO2_BEFORE)/verilator -o V$(TB_TOP) -f $(ECO2_BEFORE)/files.f \
+	    > $(ECO2_BEFORE)/build.log 2>&1 || { tail -n 40 $(ECO2_BEFORE)/build.log; exit 1; }
+	@echo "eco2: run reset_core on release 1.3's RTL (a failure is expected)"
+	! $(ECO2_BEFORE)/verilator/V$(TB_TOP) $(call TB_ARGS,test=reset_core) > $(ECO2_BEFORE)/reset_core.log 2>&1 \
+	    || ! grep -q 'BENCH FAIL' $(ECO2_BEFORE)/reset_core.log
+	grep -m 3 'BENCH FAIL .*holds the counters after the reset' $(ECO2_BEFORE)/reset_core.log
+	grep 'snapshot across a core reset:' $(ECO2_BEFORE)/reset_core.log | tail -n 1
+	@echo "eco2: handshake sweep on release 1.3's RTL (a failure is expected)"
+	! cd $(ECO2_BEFORE)/src && $(UNIT_SIM) -f tests/cases/pagg_cdc_handshake/pagg_cdc_handshake.f \
+	    $(SIM_TOP_FLAG) pagg_cdc_handshake_tb +seed=1 +mode=0 +random=0 > ../sweep.log 2>&1 \
+	    || ! grep -q 'BENCH FAIL' $(ECO2_BEFORE)/sweep.log
+	grep -m 2 'served again' $(ECO2_BEFORE)/sweep.log
+	@echo "eco2: both new tests failed on release 1.3's RTL"
