@@ -666,3 +666,136 @@ size, ties and threshold. The island mix covers ECO 1's cells and the fix of
 finding 7.3 by type. The effect of the spares on equivalence and structure
 could not be shown from the documents, and is covered by sign-off's
 ``equiv`` and ``structure`` checks.
+
+9. ECO 2: acknowledge held through a reset
+==========================================
+
+The fix of finding 7.3 (design specification, section 13; interface
+specification, sections 8.1 to 8.4) was reviewed before it was made, from the
+requirements, the interface specification's register, reset and crossing
+sections, the handshake's RTL with its four instances, and the proposed
+change alone. The review worked core resets of 8 to 40 cycles starting in
+every phase of the snapshot and flush handshakes, ring resets alone and
+overlapping a core reset in either order, and power-up from random, all-ones
+and unknown states, with the ring's phase moved in steps of 156 ps, in
+simulations of its own (46,512 core reset cases for each of the snapshot and
+the flush, 124,200 ring reset cases, 755 two-state and one four-state
+power-up). Its findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 9 30 17
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 9.1
+     - Release 1.3. A threshold write starts a transfer, the core takes a
+       snapshot and raises its acknowledge, and a core reset of 8 to 14
+       cycles clears it after the ring has sampled it. After the reset the
+       core takes the pending transfer at once, so it serves the ring again
+       at once, serves the snapshot again, and the ring loads its snapshot
+       registers 75 ps after the hold registers changed (112 cases within
+       one core cycle, 448 within one ring cycle).
+     - serious
+     - The acknowledge stays up through the reset until the request falls,
+       so the core never serves the request again. No case remains.
+     - run ``reset_core`` (snapshot across a core reset: fails on release
+       1.3's RTL with 17 errors, passes on the patched RTL); unit
+       testbench sweep, mode 0
+   * - 9.2
+     - Release 1.3, as 9.1 with a new snapshot request served in the ring
+       cycle in which the old one completes. The ring completes the new
+       request on the acknowledge raised again for the old one, 6.3 ns after
+       the core's take (224 cases).
+     - moderate
+     - As 9.1.
+     - unit testbench sweep, mode 0 (two back-to-back requests must raise
+       two acknowledges; release 1.3 raised three)
+   * - 9.3
+     - Release 1.3, flush. A flush that the core has finished and
+       acknowledged is run a second time after a core reset of 8 cycles,
+       with no request asking for it (80 cases).
+     - minor
+     - As 9.1. A flush that is under way at the reset is still run again
+       from its start, which is right, because the reset dropped its
+       markers (interface specification, section 8.1).
+     - unit testbench sweep, mode 0 with completion 24 cycles after the
+       take (fails on release 1.3's RTL at offsets 26 to 31)
+   * - 9.4
+     - The first proposed RTL, four states, both resets at their minimum
+       lengths from an unknown start. The core reset ends before the ring's
+       request is known, ``if (acknowledge_q)`` takes its else branch on X,
+       and three acknowledges stay unknown for good, so the reload never
+       completes.
+     - moderate
+     - The acknowledge's next state is written as one expression, which
+       clears an unknown acknowledge once the request is known. It has the
+       same truth table over all 128 rows.
+     - ``make eco2-xsim`` (both resets at their minimum lengths from an
+       unknown start, on the patched RTL and the ECO'd netlist)
+   * - 9.5
+     - The proposed text of the interface specification said that a
+       transfer completes with what the core took before the reset, that an
+       untaken one waits for the reload, and that every request is served
+       exactly once, and section 8.3 still said that a reset returns its
+       side to idle.
+     - moderate
+     - Sections 8.1 to 8.4 rewritten: the core reset returns the copies to
+       their reset values, an untaken transfer is the reload, a flush under
+       way is run again, and an acknowledge that is up stays up.
+     - run ``reset_core``; interface specification, section 8
+   * - 9.6
+     - Both versions, reload. A core reset that withdraws a reload request
+       shortly after a ring reset lets the core's next request complete on
+       the ring's answer to the withdrawn one (936 of 124,200 cases).
+     - minor
+     - None needed. That answer starts a transfer after the reset, so the
+       copies were right in every case. Section 8.3 now says so.
+     - runs ``reset_ring`` and ``reset_both``; unit testbench, mode 1
+   * - 9.7
+     - With the change, a transfer taken before a core reset is not taken
+       again, so the copies wait for the reload's own transfer (93.7 ns in
+       place of 48.7 ns in the review's trace).
+     - none
+     - The specification bounds no reload time, and the copies are unused
+       until ``row_ready`` rises.
+     - run ``reset_core``
+   * - 9.8
+     - The planned netlist change ``next | (acknowledge_q & request_seen)``
+       was checked against the proposed RTL over all 128 rows, and holds
+       only if synthesis kept the registers' polarity.
+     - none
+     - Equivalence of the ECO'd netlist with the synthesis of the patched
+       RTL, for every instance.
+     - sign-off ``equiv`` and ``rtl`` of ``pagg_top_eco2``;
+       ``make eco2-equiv-top``
+
+The review concluded that the change is better for the snapshot and the
+flush and neutral for the configuration transfer and the reload, and that a
+parameter to keep release 1.3's behaviour in two instances would add a
+variant for no gain. All four instances change. Finding 7.3 is closed by the
+change of release 1.4, and finding 8.5's renaming rule is replaced: a used
+spare keeps its name (design specification, section 7.6).
+
+The testbench of the change found further points, listed here without a
+fault to fix:
+
+* The reload's half of the change (the ring as the answering side) cannot
+  fail at the handshake's ports, because the core sees the ring's
+  acknowledge within two core cycles, before a ring reset can act. No test
+  shows it.
+* ``acknowledge_q`` has no reset value of its own. It clears once the
+  request is seen low, so at power-up it depends on the other side's reset.
+* The top testbench runs at one phase between the clocks, where release
+  1.3's fault shows for reset starts 9 to 13 core cycles after the
+  ``SNAPSHOT`` frame enters the ring. Other phases are swept only by the
+  unit testbench.
+* A core reset can withdraw a reload request and raise the next one before
+  the ring sees the gap, so that the ring serves one request twice (release
+  1.3 too). It only repeats a transfer, and the unit testbench exempts it.
+* A flush that the core acknowledged before a core reset reads as done,
+  although the messages that it started are lost in the reset (release 1.3
+  too).

@@ -14,15 +14,22 @@ placed copies of the hardened slice ``pagg_slice``. Chip integration places
 the top. The slice's views are delivered as well, for flat timing and for
 checks of the top's contents.
 
-Release 1.3 has release 1.2's function (release 1.1 with the read-only
+Release 1.4 is release 1.3's layout with ECO 2, a metal-only change of the
+top that keeps an acknowledge of the clock handshakes up through a reset, so
+that a snapshot or flush answered before a core reset is not served again
+(section 6.1; design specification, section 13). For chip integration it
+changes the reset behaviour of a pending snapshot, flush or configuration
+transfer (section 6.1), the top's metal masks M1 to M4 and V1 to V3 (section
+3.1), the top's GDS, netlist, SPEF and timing views (section 10), and uses
+eight of the top's spare cells (section 4.3). The outlines, pins and their
+order, the bump array, the supply pins, the slices and their views, the
+scan chains, clocks, modes and the constraints on the ports are release
+1.3's. Release 1.3 (commit 57fcae9) and release 1.2 (commit 04a6e5e) stay
+buildable from their commits.
+
+Release 1.3 had release 1.2's function (release 1.1 with the read-only
 register ``STATUS`` of ECO 1) on new outlines at both levels, with a new bump
-array and spare cells for metal-only changes. For chip integration it
-changes the outlines and the slices' places (section 2), the pin positions,
-though not their edges or order (section 3), the bump array (section 4.2),
-the scan chains' lengths (section 9) and the figures of the timing views
-(section 10), and it adds spare cells (section 4.3). Ports, layers, supply
-pin layers, clocks, modes and the constraints on the ports are release 1.2's.
-Release 1.2 (commit 04a6e5e) stays buildable from its commit.
+array and spare cells for metal-only changes.
 
 ``make handoff`` writes the views of each level into ``build/handoff/<level>/``
 from its routed database. The views of each level are listed in the following
@@ -146,6 +153,22 @@ its edge and its place in the order. Spans are given between pin centres.
 The slice routes on M1 to M6 and the top's signals reach M7. M8 and M9 carry
 the top's supplies.
 
+3.1 Masks of release 1.4
+------------------------
+
+ECO 2 changes only metal and via masks of the top, given in the following
+table. The slices' layouts are release 1.3's.
+
+==========================  ==================================================
+Masks                       Release 1.4 against release 1.3
+==========================  ==================================================
+M2, M3, V1, V2              changed: the wires of 26 nets
+M1                          changed: the M1 pads of new V1 vias on spare pins
+M4, V3                      changed: one via stack taken out
+V0, M5 to M9, V4 to V9      kept
+Base layers                 kept: every cell, its place, fill and taps
+==========================  ==================================================
+
 4. Power
 ========
 
@@ -212,8 +235,14 @@ specification, section 7.6). Every spare input is tied low through the
 island's own tie cells and every output is open, so the spares draw only
 leakage and add nothing to the timing views. They are fixed in the layout
 and named ``spare_II_NN`` and ``spare_II_tieK``. ``make spare-report`` lists
-each one by island, master and place. A later change that uses a spare cell
-renames it, and leaves the block's outline, pins and base layers as they are.
+each one by island, master and place. A change that uses a spare cell keeps
+its name and place, and leaves the block's outline, pins and base layers as
+they are.
+
+ECO 2 uses eight spare cells of the top, in islands 06, 09 and 10 (design
+specification, section 13.2), and leaves 208 of its 216 logic spares and all
+of the slices'. ``make eco2-spare-report`` lists each used spare with the
+net that it drives and the spares left in each island.
 
 5. Clocks and test
 ==================
@@ -244,6 +273,18 @@ times are 8 ``core_clk`` cycles for ``core_rst_n``, and 4 ``ring_clk`` cycles
 and 8 ``core_clk`` cycles for ``ring_rst_n`` (interface specification,
 section 8.4). ``row_ready`` rises once the core has reloaded its
 configuration after either reset.
+
+6.1 A pending request at a core reset
+-------------------------------------
+
+From release 1.4, a ring flush or snapshot that the core has answered before
+a core reset completes once, with the values that the core took before the
+reset, and is not served again. A snapshot read after such a reset can
+therefore show the counters from before it. A request that the core had not
+answered is served after the reset and the reload, and a flush that was under
+way at the reset is run again from its start. Release 1.3 and earlier served
+an answered request again after the reset (interface specification, section
+8.1).
 
 7. Message credits after a core reset
 =====================================
@@ -355,8 +396,6 @@ The following items are not signed off or not checked.
   is open.
 - The sign-off command runs at most twelve bench runs, so it does not run
   the testbench's second random seed; ``make sim`` runs all thirteen.
-- A core reset of 8 to 14 cycles inside a snapshot handshake can give a
-  snapshot from two loads (design review, finding 7.3). It is not fixed.
 - Electromigration is not checked, because the kit gives no current density
   limit (design specification, section 9.1).
 - The hand-off check compares pins, directions, ports and contents. It does

@@ -575,10 +575,23 @@ after the pin falls. After the pin rises, ``credit_valid`` is taken again from
 the third rising edge of ``core_clk``, and the core reloads its configuration
 (section 8.3) before ``row_ready`` rises.
 
-A ring flush or snapshot that was pending at the core reset completes after
-it, because the core sees the ring's request again and serves it. A snapshot
-whose values the core had already taken before the reset can complete with
-those values.
+A ring flush or snapshot that is pending at a core reset completes once at
+the ring. When the core has answered it before the reset (taken the snapshot
+or finished the flush, and raised its acknowledge), the acknowledge stays up
+through the reset, and after it, until the core sees the ring drop its
+request. The core does not serve that request again, and a snapshot
+completes with the counters and ``STATUS`` taken before the reset. A request
+that the core had not answered is served after the reset, once the reload of
+section 8.3 is done, so a flush that was under way at the reset is run again
+from its start. Release 1.3 and earlier served an answered request again
+after the reset, and a snapshot could then combine values taken before and
+after it.
+
+The core reset returns the core copies of the configuration to their reset
+values, whether or not a transfer was under way. A transfer that the core had
+taken before the reset is not taken again. A transfer that it had not taken
+is taken in the first cycles after the reset and completes the reload of
+section 8.3.
 
 8.2 Reset of the ring alone
 ---------------------------
@@ -586,7 +599,10 @@ those values.
 ``ring_rst_n`` low resets every ``ring_clk`` register: the ring registers to
 the values of section 7.2 and the ring's side of every crossing.
 ``ring_out_valid`` is 0, and frames that enter are dropped. A pending flush
-or snapshot request is withdrawn. The core side sees the ring reset as a
+or snapshot request is withdrawn. An acknowledge that the ring has raised for
+a reload request of the core stays up through a ring reset until the core
+drops its request. The ring reset discards the transfer that the request
+started, and the core requests a new reload after the ring reset ends. The core side sees the ring reset as a
 synchronized level. While it is seen, the core ignores requests from the ring
 and holds ``row_ready`` at 0, but goes on draining its queues and sending
 messages with its current configuration copies. After the ring reset ends the
@@ -600,9 +616,13 @@ After either reset, the core requests a reload. The ring answers by sending
 all of ``SUM_THRESHOLD``, ``COUNT_THRESHOLD`` and ``CREDIT_LIMIT`` as one
 qualified transfer, and ``row_ready`` may rise once the core has taken it.
 Each later write to one of these registers is sent the same way. Every
-crossing between the clocks uses a four-phase request and acknowledge, so a
-reset of one side alone returns its signals to idle and never looks like a
-new request to the other side.
+crossing between the clocks uses a four-phase request and acknowledge. A
+reset of the requesting side returns its request to 0. A reset of the
+answering side returns that side to idle, except that an acknowledge that is
+up stays up until the request falls. Neither reset is seen by the other side
+as a new request. After a core reset, the core's first reload request can be
+completed by the ring's answer to a request that the reset withdrew. That
+answer starts a transfer after the reset, so the reload is still delivered.
 
 8.4 Minimum reset length
 ------------------------
@@ -619,6 +639,15 @@ Reset           Minimum low time
 The resets may be asserted and released in any order and at any time, also
 in the middle of a transfer between the clocks. No port accepts a transfer
 while the logic behind it is in reset.
+
+The lengths need not cover a handshake's round trip. An acknowledge that is
+up at a reset of the answering side is not cleared by it, whatever the
+reset's length, and falls within 4 cycles of that side's clock after the
+request falls. A pending snapshot whose acknowledge is up therefore
+completes with the values taken before a core reset of any length (section
+8.1). At power-up, with both resets asserted together at their minimum
+lengths, every acknowledge has fallen before ``ring_rst_n`` rises (design
+review, finding 9.4).
 
 9. Scan
 =======

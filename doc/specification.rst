@@ -887,9 +887,13 @@ is driven by a tie of its island, and scan stitching leaves out every cell
 named ``spare_*``. The sign-off configurations need no exception for the
 spares: sign-off's structure, equivalence, crossing and constraint checks
 pass with them as they stand. A
-metal change that uses a spare cell renames it, connects its clock and
-stitches a used flop into the chain of its neighbours, as ECO 1 did with its
-new flops. ``make spare-report`` lists every spare cell of each routed level
+metal change that uses a spare cell keeps its name, because the frozen check
+of sign-off matches cells by name and counts a renamed spare as one cell
+removed and one added (run eco2-rename, section 13.4). It takes the spare's
+inputs off the tie net and connects them and the output to the change's
+nets. A used spare flop is also connected to the clock net and scan enable of
+a register beside it and stitched into that register's chain, as ECO 1 did
+with its new flops. ECO 2 (section 13) used no flop, so that part is untried. ``make spare-report`` lists every spare cell of each routed level
 by island, master and place, and fails on a level without spares and on a
 spare cell that is not fixed, not tied or not left open.
 
@@ -1485,3 +1489,125 @@ Nets rerouted                   --                 191
 
 All of the ECO's goals are met, and its configuration gave SIGNOFF PASS with
 the release bars.
+
+
+13. ECO 2: acknowledge held through a reset
+==========================================
+
+13.1 Change
+-----------
+
+Release 1.4 fixes design review finding 7.3. A core reset that falls after
+the core has taken a snapshot and raised its acknowledge made the core serve
+the still pending request again after the reset, so that one snapshot could
+combine two loads of the hold registers (design review, findings 9.1 to 9.3).
+From release 1.4 the answering side of every clock handshake keeps an
+acknowledge that is up until its synchronized request falls, through its own
+reset and through the cycles after it in which ``target_allow`` is low
+(interface specification, sections 8.1 to 8.4). The change is in the shared
+handshake module, so it reaches all four instances, and the review's cases
+show it to be better for the snapshot and the flush and neutral for the
+configuration transfer and reload.
+
+No port, pin, clock, mode or register changes. The change is made on release
+1.3's routed top (commit 57fcae9) as a metal-only ECO. Make rebuilds that top
+from the frozen RTL, scripts, constraints and settings, and the slices are
+not touched. The RTL change is the patch ``eco/eco2/rtl.patch``, which make
+applies to a copy of the frozen RTL together with the testbench and unit
+testbench patches, as for ECO 1.
+
+13.2 Netlist change
+-------------------
+
+The next state of each handshake's ``acknowledge_q`` becomes
+
+    ``next | (acknowledge_q & request_seen)``
+
+where ``next`` is release 1.3's next state. With the acknowledge low the new
+term is 0. With it high, ``next`` is ``target_rst_n & request_seen &
+target_allow``, so the OR gives ``request_seen``. The flops of the level have
+``QN`` alone, so the term is ``NOR(acknowledge_q QN, request_seen QN)``,
+where ``request_seen`` is the second stage of the handshake's request
+synchronizer, and an OR2 joins it to release 1.3's next-state net ahead of the
+flop's ``D`` pin. Each handshake takes two spare cells and no new flop, and
+the gate that drives the old next state keeps its place and now drives the
+OR2. The cells used in release 1.4 are given in the following table.
+
+===============================  ========  ======  ==========================================
+Acknowledge register             Clock     Island  Spare cells (distance of the island)
+===============================  ========  ======  ==========================================
+``u_cdc_snapshot.u_snapshot``    core_clk  09      ``spare_09_13`` AOI21, ``spare_09_06`` OR2
+                                                   (6.1 um)
+``u_cdc_flush``                  core_clk  10      ``spare_10_13`` AOI21, ``spare_10_06`` OR2
+                                                   (12.2 um)
+``u_cdc_config.u_transfer``      core_clk  09      ``spare_09_08`` NOR2, ``spare_09_07`` OR2
+                                                   (4.6 um)
+``u_cdc_config.u_reload``        ring_clk  06      ``spare_06_13`` AOI21, ``spare_06_06`` OR2
+                                                   (30.4 um)
+===============================  ========  ======  ==========================================
+
+The NOR is an AOI21 with its two AND inputs joined where the island has one
+free, else a NOR2. The inputs of ``NOR2xp33`` lie so close that their M2
+access left end-of-line markers at islands 06 and 10 in the first trials,
+where the AOI21 routed clean (section 13.3). The ECO script
+``eco/eco2/eco2.tcl`` finds each register and its nets by name in the routed
+database, takes the nearest island within 50 um whose free spares can build
+the change, and stops with an error when no island can. A spare is free while
+every input is on its island's tie net and its output is on no net.
+
+13.3 Routing
+------------
+
+The detailed router rips up and reroutes any wire near a violation, on every
+layer, and in a first trial that routed the changed nets among the others it
+rerouted its neighbours and ended with 459 markers. The ECO therefore holds
+every other net during its route: each net's wires are copied to special
+wires of the same shapes, its own wire is detached, and after the route the
+special wires are removed and the wire is attached again. The 26 nets whose
+pins change are routed whole, on M2 and M3 with V1 down to the cells' pins:
+the four old next-state nets, the four acknowledge ``QN`` nets, the four
+synchronizer ``QN`` nets, the eight new nets and the six tie nets of the
+islands used. No cell is added, removed, moved or resized, and no repair,
+hold fixing, detailed placement or fill runs. The script compares every net's
+wire shapes and every cell with the start and reports what changed.
+
+The masks that the ECO changes and those it keeps are given in the following
+table.
+
+==================  ===========================================================
+Layers              Change
+==================  ===========================================================
+M2, M3, V1, V2      new wires and vias of the 26 nets, and their old wires taken out
+M1                  the M1 pads of the new V1 vias on the spare cells' pins
+M4, V3              one via stack taken out with the old wire of the reload's
+                    next-state net
+V0, V4 to V9, M5    unchanged
+to M9, Pad
+Base layers         unchanged: every cell, its place and orientation, fill and taps
+==================  ===========================================================
+
+13.4 Targets of the ECO
+-----------------------
+
+The ECO is signed off by its own configuration, ``signoff/pagg_top_eco2.toml``,
+with the top's limits and a ``[frozen]`` table whose start is release 1.3's
+rebuilt top. It keeps ports, pins, pin order, outline, base layers and the
+clock tree, and every layer of section 13.3 that the ECO keeps. The frozen
+check compares the listed layers, so the configuration names the kept ones.
+Its own targets are bounds on the frozen check's figures, given in the
+following table.
+
+===================  =====  ====================================================================
+Figure               Bound  Derivation
+===================  =====  ====================================================================
+``cells_added``      0      a metal-only change adds no cell
+``cells_removed``    0      nor takes one out
+``cells_moved``      0      every cell keeps its place
+``cells_resized``    0      and its master
+``nets_rerouted``    52     twice the 26 nets whose pins the planned netlist change moves
+===================  =====  ====================================================================
+
+A renamed spare would count as one cell removed and one added: a copy of the
+ECO'd DEF with ``spare_09_13`` renamed passed the frozen check's items but
+gave ``cells_added`` 1 and ``cells_removed`` 1 (run eco2-rename). The used
+spares therefore keep their names.
