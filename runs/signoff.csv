@@ -50,3 +50,20 @@ pagg_top_eco1,setup_slack_ns,0.131383
 pagg_top_eco1,synth_cells,32683
 pagg_top_eco1,timed_endpoints,54426
 pagg_top_eco1,wire_length_um,555141
+pagg_top_eco2,bench_cycles,2799
+pagg_top_eco2,bench_rows_per_cycle,3.573
+pagg_top_eco2,bench_steady_end_ns,4424.4
+pagg_top_eco2,bench_steady_start_ns,926.9
+pagg_top_eco2,cell_area_um2,6386.39
+pagg_top_eco2,core_area_um2,8099.6
+pagg_top_eco2,die_area_um2,60844.7
+pagg_top_eco2,excepted_endpoints,1285
+pagg_top_eco2,exceptions,14
+pagg_top_eco2,hold_slack_ns,0.011681
+pagg_top_eco2,max_delays_ns,11.25
+pagg_top_eco2,period_ns,1.25
+pagg_top_eco2,power_mw,246.972
+pagg_top_eco2,setup_slack_ns,0.131719
+pagg_top_eco2,synth_cells,33480
+pagg_top_eco2,timed_endpoints,54429
+pagg_top_eco2,wire_length_um,569680
