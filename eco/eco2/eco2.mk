@@ -272,13 +272,13 @@ eco2-before: $(ECO2_SRC)/applied
 	$(TB_VERILATOR) -Mdir $(ECO2_BEFORE)/verilator -o V$(TB_TOP) -f $(ECO2_BEFORE)/files.f \
 	    > $(ECO2_BEFORE)/build.log 2>&1 || { tail -n 40 $(ECO2_BEFORE)/build.log; exit 1; }
 	@echo "eco2: run reset_core on release 1.3's RTL (a failure is expected)"
-	! $(ECO2_BEFORE)/verilator/V$(TB_TOP) $(call TB_ARGS,test=reset_core) > $(ECO2_BEFORE)/reset_core.log 2>&1 \
-	    || ! grep -q 'BENCH FAIL' $(ECO2_BEFORE)/reset_core.log
+	$(ECO2_BEFORE)/verilator/V$(TB_TOP) $(call TB_ARGS,test=reset_core) > $(ECO2_BEFORE)/reset_core.log 2>&1 || true
 	grep -m 3 'BENCH FAIL .*holds the counters after the reset' $(ECO2_BEFORE)/reset_core.log
+	! grep -qx 'BENCH PASS' $(ECO2_BEFORE)/reset_core.log
 	grep 'snapshot across a core reset:' $(ECO2_BEFORE)/reset_core.log | tail -n 1
 	@echo "eco2: handshake sweep on release 1.3's RTL (a failure is expected)"
-	! cd $(ECO2_BEFORE)/src && $(UNIT_SIM) -f tests/cases/pagg_cdc_handshake/pagg_cdc_handshake.f \
-	    $(SIM_TOP_FLAG) pagg_cdc_handshake_tb +seed=1 +mode=0 +random=0 > ../sweep.log 2>&1 \
-	    || ! grep -q 'BENCH FAIL' $(ECO2_BEFORE)/sweep.log
+	cd $(ECO2_BEFORE)/src && $(UNIT_SIM) -f tests/cases/pagg_cdc_handshake/pagg_cdc_handshake.f \
+	    $(SIM_TOP_FLAG) pagg_cdc_handshake_tb +seed=1 +mode=0 +random=0 > ../sweep.log 2>&1 || true
 	grep -m 2 'served again' $(ECO2_BEFORE)/sweep.log
+	grep 'BENCH FAIL' $(ECO2_BEFORE)/sweep.log | tail -n 1
 	@echo "eco2: both new tests failed on release 1.3's RTL"
