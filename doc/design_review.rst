@@ -770,8 +770,8 @@ power-up). Its findings are listed in the following table.
      - none
      - Equivalence of the ECO'd netlist with the synthesis of the patched
        RTL, for every instance.
-     - sign-off ``equiv`` and ``rtl`` of ``pagg_top_eco2``;
-       ``make eco2-equiv-top``
+     - sign-off ``equiv`` and ``rtl`` of ``pagg_top_eco2`` (``make
+       eco2-equiv-top`` ends without an answer, and is listed open)
 
 The review concluded that the change is better for the snapshot and the
 flush and neutral for the configuration transfer and the reload, and that a

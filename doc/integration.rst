@@ -83,9 +83,10 @@ Stamps                      the database and constraints that the views were wri
 ``make handoff-selftest`` shows the check failing on spoiled copies of the
 slice's views. The check was run by ``make handoff`` on the layouts of
 release 1.1 (run release-1.1, commit 57cf99a), release 1.2 (run handoff-1.2,
-commit 04a6e5e) and release 1.3 (run handoff-1.3, ``make handoff`` in the
-checkout of run release-1.3, commit 57fcae9). Its results are given in the
-following table.
+commit 04a6e5e), release 1.3 (run handoff-1.3, ``make handoff`` in the
+checkout of run release-1.3, commit 57fcae9) and release 1.4 (run
+handoff-1.4, ``make handoff`` in the checkout of run release-1.4, commit
+d48ddd0). Its results are given in the following table.
 
 ==============  =======  ======  ======  ======  ===================  =======
 Level           Release  Checks  Passed  Pins    Clocked output arcs  Stamps
@@ -96,6 +97,8 @@ Level           Release  Checks  Passed  Pins    Clocked output arcs  Stamps
 ``pagg_top``    1.2      15      15      1,170   1,160                3
 ``pagg_slice``  1.3      14      14      653     276
 ``pagg_top``    1.3      15      15      1,170   1,160                11
+``pagg_slice``  1.4      14      14      653     276
+``pagg_top``    1.4      15      15      1,170   1,160                3
 ==============  =======  ======  ======  ======  ===================  =======
 
 Pins counts the pins of the LEF, VDD and VSS among them. Stamps counts the
@@ -103,7 +106,9 @@ top's stamps that hold the sums of the slice views as handed off: in releases
 1.1 and 1.3 its ten stages and its own views, in release 1.2 the ECO stage
 (counted twice, under its own name and under the last stage's) and the
 views. In release 1.3 the slice's views have the same pins and arcs as
-before, and its LEF the new outline and pin places.
+before, and its LEF the new outline and pin places. In release 1.4 the top's
+views come from the ECO'd top, whose stamps are its ECO stage (counted
+twice) and its views, and the slice's views are release 1.3's.
 
 2. Outline and placement
 ========================
@@ -378,8 +383,12 @@ Figure                      ``pagg_slice``  ``pagg_top``  Flat
 Setup slack, ``func``, SS   +120.5 ps       +131.7 ps     +130.6 ps
 Hold slack, FF              +6.7 ps         +11.7 ps      +4.3 ps
 Setup slack, ``shift``, SS  +1,131.6 ps     +761.1 ps     +550.0 ps
-Run                         release-1.3     release-1.3   flat timing of release-1.3
+Run                         release-1.4     release-1.4   flat timing of release-1.4
 ==========================  ==============  ============  ==========================
+
+The top's figures are those of the ECO'd top (``pagg_top_eco2``), and equal
+release 1.3's, since ECO 2 changes no path near the worst ones. Its Liberty
+differs from release 1.3's only by the extraction of the 26 rerouted nets.
 
 The top's Liberty leaves out the paths inside the slices, which only flat
 timing covers. The slice's views assume that its inputs change no earlier
@@ -391,9 +400,12 @@ launching registers give (design specification, section 8.3).
 
 The following items are not signed off or not checked.
 
-- Both levels gave SIGNOFF PASS with the release bars in run release-1.3
-  (commit 57fcae9), and the pending list is empty. Nothing of the sign-off
-  is open.
+- Both levels, and the ECO'd top, gave SIGNOFF PASS with the release bars in
+  run release-1.4 (commit d48ddd0), and the pending list is empty. Nothing of
+  the sign-off is open.
+- The project's own equivalence check of the ECO'd top against the patched
+  RTL ends without an answer (design specification, section 13.5). Sign-off's
+  ``equiv`` and ``rtl`` checks prove the ECO'd netlist.
 - The sign-off command runs at most twelve bench runs, so it does not run
   the testbench's second random seed; ``make sim`` runs all thirteen.
 - Electromigration is not checked, because the kit gives no current density

@@ -1611,3 +1611,42 @@ A renamed spare would count as one cell removed and one added: a copy of the
 ECO'd DEF with ``spare_09_13`` renamed passed the frozen check's items but
 gave ``cells_added`` 1 and ``cells_removed`` 1 (run eco2-rename). The used
 spares therefore keep their names.
+
+13.5 Results
+------------
+
+The ECO's figures in the release run of release 1.4 (run release-1.4) are
+given in the following table, against release 1.3's top from the same run.
+
+==============================  =================  =================
+Figure                          Release 1.3 top    After ECO 2
+==============================  =================  =================
+Setup slack, ``func``, SS       +131.7 ps          +131.7 ps
+Hold slack, FF                  +11.7 ps           +11.7 ps
+Setup slack, ``shift``, SS      +761.1 ps          +761.1 ps
+Flat setup SS / hold FF         +130.6 / +4.3 ps   +130.6 / +4.3 ps
+Placed cells, spares counted    42,879             42,879
+Spare cells used                0                  8
+Cells added, removed            --                 0, 0
+Cells moved, resized            --                 0, 0
+Nets rerouted                   --                 26
+Wire length                     569,423 um         569,680 um
+Static drop, VDD / VSS          1.29 / 1.77%       1.29 / 1.77%
+Power at TT, workload           246.97 mW          246.97 mW
+==============================  =================  =================
+
+All of the ECO's goals are met, and its configuration gave SIGNOFF PASS with
+the release bars. The acknowledge's new term adds an AOI21 or NOR2 and an
+OR2, within 31 um of the register, to paths of one clock, and the worst
+slacks of the level lie elsewhere and do not move. On the ECO stage's own
+extraction the four acknowledge registers' ``D`` pins have at least +572.5 ps
+of setup slack at SS (``u_cdc_flush``) and +50.8 ps of hold slack at FF
+(``u_cdc_snapshot.u_snapshot``) in ``func`` mode, so no path of the change
+needed a spare buffer for hold.
+
+Sign-off's ``equiv`` check proves the ECO'd netlist equal to the synthesis
+of the patched RTL, and its ``rtl`` check to the patched RTL. The project's
+own equivalence checker (``make eco2-equiv-top``) ends without an answer on
+the ECO'd top, where it proves release 1.3's top against its RTL, and stays
+listed as open (run record "ECO 2: acknowledge held through a reset",
+section 5).

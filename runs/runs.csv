@@ -97,3 +97,12 @@ release-1.3,2026-12-24,57fcae9,pagg_slice,signoff,0.0,0.0,6.7,,0,3139.9,release 
 release-1.3,2026-12-24,57fcae9,pagg_top,signoff,0.0,0.0,11.7,,0,6386.4,release run: SIGNOFF PASS with the release bars (30 checks); record 19 of 19; drop VDD 1.29% VSS 1.77%; 252 spare cells; hold buffers 1661; flat FF hold +4.3 ps; 12 of 12 steps in 2148 s
 handoff-1.3,2026-12-24,57fcae9,both,handoff,,,,,,,make handoff in the release-1.3 checkout: 14 of 14 and 15 of 15
 ci-1.3,2026-12-24,9ead18f,both,ci,,,,,,,CI dry run on a clean clone with an empty HOME: 10 of 10 steps in 521 s
+eco2try-a,2026-12-25,31be653,pagg_top,eco,,,,,459,,metal-only ECO 2 routed among unheld nets (M2-M4): router ripped neighbours; 459 markers; stopped
+eco2try-h,2026-12-25,31be653,pagg_top,eco,0,0,12.1,0,0,6386.4,other nets held as special wires; AOI21 first; new wires on M2 and M3; 26 nets rerouted; 0 cells added/moved/resized
+eco2-a,2026-12-25,31be653,pagg_top_eco2,signoff,0.0,0.0,11.7,,,6386.4,sign-off of the ECO'd top without the bench checks: 19 checks pass incl. frozen 19 of 19; goals wanted the bench figure
+eco2-rename,2026-12-25,31be653,pagg_top_eco2,signoff,,,,,,,frozen check on a copy with one used spare renamed: items pass but cells_added 1 and cells_removed 1
+record-1.4,2026-12-25,76c481a,all,signoff,0.0,0.0,11.7,,0,6386.4,record run from a clean checkout: SIGNOFF PASS for pagg_slice; pagg_top and pagg_top_eco2; 20 of 21 steps (equiv-top-eco2 inconclusive)
+release-1.4,2026-12-25,d48ddd0,pagg_slice,signoff,0.0,0.0,6.7,,0,3139.9,release run from a clean checkout beside the lock: SIGNOFF PASS with the release bars (29 checks); record matched
+release-1.4,2026-12-25,d48ddd0,pagg_top,signoff,0.0,0.0,11.7,,0,6386.4,release run: release 1.3's top as ECO 2's start; SIGNOFF PASS with the release bars (30 checks); record 19 of 19
+release-1.4,2026-12-25,d48ddd0,pagg_top_eco2,signoff,0.0,0.0,11.7,,0,6386.4,release run: ECO'd top SIGNOFF PASS with the release bars (31 checks); frozen 19 of 19; 0 cells added/removed/moved/resized; 26 nets rerouted; 8 spares used; 20 of 21 steps in 4571 s (equiv-top-eco2 inconclusive)
+handoff-1.4,2026-12-25,d48ddd0,both,handoff,,,,,,,make handoff in the release-1.4 checkout: 14 of 14 and 15 of 15; top views from the ECO'd top

@@ -13,17 +13,22 @@ hardened slice partitions (`pagg_slice`) inside the top (`pagg_top`).
 
 ## Targets and measured results
 
-Release 1.3 is commit 57fcae9: release 1.2's function on outlines derived
-again at 54% starting utilization, with a bump array placed on the die from
-the slices' current and spare cells for metal-only changes at both levels
-(design specification, sections 7.2, 7.6 and 9.1). Release 1.2 (commit
-04a6e5e), release 1.1 (commit 57cf99a) and release 1.0 (commit e0f9f5d) stay
-buildable from their commits. The following table compares the
-specification's targets with the results of release 1.3's release run (run
-release-1.3), in which both levels gave SIGNOFF PASS with the release bars.
-"flat" is `make flat-timing` on the netlists and parasitics of that run.
+Release 1.4 is commit d48ddd0: release 1.3's layout with ECO 2, a
+metal-only change of the top that fixes design review finding 7.3. An
+acknowledge of the clock handshakes now stays up through a reset of its side
+until the request falls, so that a snapshot or flush that the core answered
+before a core reset is not served again (design specification, section 13;
+interface specification, section 8). The change uses eight spare cells and
+rewires 26 nets on M1 to M4, and every cell, the slices, the pins and the
+bumps stay as in release 1.3 (commit 57fcae9). Release 1.2 (commit 04a6e5e),
+release 1.1 (commit 57cf99a) and release 1.0 (commit e0f9f5d) stay buildable
+from their commits. The following table compares the specification's targets
+with the results of release 1.4's release run (run release-1.4), in which
+`pagg_slice`, release 1.3's `pagg_top` and the ECO'd top `pagg_top_eco2` gave
+SIGNOFF PASS with the release bars. "flat" is `make eco2-flat-timing` on the
+netlists and parasitics of that run.
 
-| Target | Limit | pagg_slice | pagg_top |
+| Target | Limit | pagg_slice | pagg_top after ECO 2 |
 |---|---|---|---|
 | Setup at SS, func, 1.25 ns, 5% OCV | slack >= 0 | +120.5 ps | +131.7 ps; +130.6 ps flat |
 | Hold at FF | slack >= 0 | +6.7 ps | +11.7 ps; +4.3 ps flat |
@@ -31,9 +36,9 @@ release-1.3), in which both levels gave SIGNOFF PASS with the release bars.
 | Clocks, constraints, exceptions, crossings | sign-off checks | pass | pass |
 | Skew at port registers, func, SS | <= 62.5 ps | 25.6 ps | 19.0 ps |
 | Throughput, sustained workload | >= 3.5 rows/cycle | 3.573 (bench run `workload`) | same bench |
-| Synthesized cells, buffers and ties aside | <= 1.5 x `cells` | 17,143 of 63,000 | 32,676 of 45,000 |
+| Synthesized cells, buffers and ties aside | <= 1.5 x `cells` | 17,149 of 63,000 | 33,480 of 45,000 (patched RTL) |
 | Placed cells, taps, fill, decap and spares aside | about 99,000 in all (plan) | 20,498 | 42,627; 124,619 with the four slices |
-| Spare cells | about 1% of the level's cells or less | 126 (0.61%) in 6 islands | 252 (0.59%) in 12 islands |
+| Spare cells | about 1% of the level's cells or less | 126 (0.61%) in 6 islands | 252 (0.59%) in 12 islands, 8 used |
 | Die area | goal | 9,552.1 um2 of 9,622 um2 | 60,844.7 um2 of 61,601 um2 |
 | Static IR drop | 1.0% slice, 2.0% top | 0.27% VDD (1.9 mV), 0.69% VSS (4.8 mV) | 1.29% VDD (9.1 mV), 1.77% VSS (12.4 mV) |
 | DRC, LVS, routing | clean | pass (DRC on 36 of 104 windows) | pass (DRC on 126 of 630 windows) |
@@ -45,38 +50,40 @@ release-1.3), in which both levels gave SIGNOFF PASS with the release bars.
 | Coverage (lines, branches) | >= 90% | 100%, 100% | 100%, 99.7% |
 | Mutants caught | >= 85% of all, >= 70% of control | 30 of 30, 20 of 20 | 29 of 30, 20 of 20 |
 | Power, workload at TT | | 55.4 mW | 247.0 mW with the slices |
+| ECO 2: cells added, removed, moved, resized | 0 each | | 0, 0, 0, 0 |
+| ECO 2: nets rerouted | <= 52 | | 26 |
 
-### Release 1.3 against release 1.2
+### Release 1.4 against release 1.3
 
-The two releases are compared in the following table (runs release-1.2 and
-release-1.3; hold buffers from `make hold-report`, release 1.2's on its ECO'd
-top).
+The ECO'd top is compared with release 1.3's top in the following table,
+both from run release-1.4 (hold buffers from `make hold-report` and `make
+eco2-hold-report`).
 
-| Figure | 1.2 slice | 1.3 slice | 1.2 top | 1.3 top |
-|---|---|---|---|---|
-| Die | 120.798 x 79.650 um | 120.744 x 79.110 um | 351.000 x 175.500 um | 348.840 x 174.420 um |
-| Die area | 9,621.6 um2 | 9,552.1 um2 | 61,600.5 um2 | 60,844.7 um2 |
-| Starting utilization | 53.5% | 53.9% | 52.8% | 54.0% |
-| Placed cells, spares aside | 20,799 | 20,498 | 42,246 | 42,627 |
-| Spare cells | 0 | 126 | 0 | 252 |
-| Hold buffers | 568 | 141 | 1,607 | 1,661 |
-| Worst setup, func SS | +147.2 ps | +120.5 ps | +131.4 ps | +131.7 ps |
-| Worst hold, FF | +12.2 ps | +6.7 ps | +10.9 ps | +11.7 ps |
-| Static drop, VDD | 0.27% | 0.27% | 1.72% | 1.29% |
-| Static drop, VSS | 0.72% | 0.69% | 1.67% | 1.77% |
-| Wire length | 193,641 um | 190,462 um | 555,141 um | 569,423 um |
-| Power at TT, workload | 55.5 mW | 55.4 mW | 247.2 mW | 247.0 mW |
+| Figure | Release 1.3 top | Release 1.4 top |
+|---|---|---|
+| Placed cells, spares aside | 42,627 | 42,627 |
+| Spare cells used, left | 0, 216 logic cells | 8, 208 logic cells |
+| Nets rerouted against release 1.3 | | 26 |
+| Masks changed | | M1 to M4, V1 to V3 |
+| Hold buffers | 1,661 | 1,661 |
+| Worst setup, func SS | +131.7 ps | +131.7 ps |
+| Worst hold, FF | +11.7 ps | +11.7 ps |
+| Flat setup SS, hold FF | +130.6 ps, +4.3 ps | +130.6 ps, +4.3 ps |
+| Static drop, VDD, VSS | 1.29%, 1.77% | 1.29%, 1.77% |
+| Wire length | 569,423 um | 569,680 um |
+| Power at TT, workload | 246.97 mW | 246.97 mW |
 
-Both levels now start at 54%. The top's die is 2.16 um narrower and 1.08 um
-lower. On that die, release 1.2's bump array, counted from the die's corner,
-lost its north row of VDD bumps. Release 1.3 centres one lattice of both rails
-on the die, with an odd number of columns and rows so that it is its own
-mirror image like the slices, and every bump lies whole on the die. A lattice
-with one more column read 2.09% on VSS and was left out (run ir-13a). The
-top's hold buffers grow from 1,607 to 1,661: 148 more on functional paths,
-most of them in the ingress, and 113 fewer on scan inputs. The run record
-"Release 1.3: outlines at 54%, bump array and spare cells" gives the
-derivation, the drops, the hold buffers by class and what failed on the way.
+The four acknowledge registers each take an AOI21 or NOR2 and an OR2 of the
+nearest island with free spares (islands 06, 09 and 10). Every other net was
+held as special wires while the 26 changed nets were routed, so their wires
+are release 1.3's exactly, and the new wires lie on M2 and M3. The picture
+shows the ECO's region of the spine: used spares filled red, other spares
+outlined red, the acknowledge registers orange, and the new wires on M2
+(blue) and M3 (green). The run record "ECO 2: acknowledge held through a
+reset" gives the review, the tests on release 1.3's RTL, the trials of the
+route and the sign-off.
+
+![ECO 2 in the spine of the top](doc/images/pagg_top_eco2.png)
 
 ### Spare cells
 
@@ -93,60 +100,84 @@ top's islands in red:
 
 ## Status
 
-Release 1.3 (commit 57fcae9) is signed off. One
+Release 1.4 (commit d48ddd0) is signed off. One
 `make signoff SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--release` run from a clean
 checkout of that commit with an empty build folder, beside the locked limits
-(run release-1.3, 2026-12-24), gave SIGNOFF PASS with the release bars for
-`pagg_slice` and `pagg_top`, recorded by run record-1.3 on commit
-baeab23, and all 12 steps of `make signoff` passed. Later commits change only
+(run release-1.4, 2026-12-25), gave SIGNOFF PASS with the release bars for
+`pagg_slice`, `pagg_top` (release 1.3's top, the start of ECO 2) and
+`pagg_top_eco2`, recorded by run record-1.4 on commit 76c481a. Of the 21
+steps of `make signoff`, 20 passed in 4,571 s. The one that failed is the
+project's own equivalence check of the ECO'd top, which ends without an
+answer (listed below). Later commits change only
 documents and run records.
 
 Closed:
 
 - the design specification, interface specification, design review and
-  integration notes, with release 1.3's outlines, bump array and spare cells
-  and their review (design review, section 8)
+  integration notes, with ECO 2's change, masks and reset behaviour and its
+  review (design review, section 9)
+- review finding 7.3: a core reset inside a snapshot handshake no longer lets
+  the core serve the request again (run `reset_core` fails on release 1.3's
+  RTL and passes on the patched RTL, `make eco2-before`; the handshake's unit
+  sweep likewise; design review, findings 9.1 to 9.3)
 - the reference model and both protocol models
-- the RTL at full size (`IQ_DEPTH` 12), release 1.2's, with ECO 1's change
-  in the sources
+- the RTL at full size (`IQ_DEPTH` 12), release 1.3's, with ECO 2's change as
+  the patch `eco/eco2/rtl.patch`
 - the self-checking testbench (thirteen runs, 3.573 rows per cycle, flush and
-  configuration latencies bounded) and the unit testbenches
-- both levels placed, routed and streamed to GDS by make on the outlines of
-  release 1.3, and hand-off views checked against their layouts
-- **SIGNOFF PASS** with the release bars for `pagg_slice` and `pagg_top`
+  configuration latencies bounded) and the unit testbenches, with ECO 2's
+  patches
+- both levels placed, routed and streamed to GDS by make on release 1.3's
+  outlines, ECO 2 on the routed top by a script, and hand-off views checked
+  against their layouts
+- **SIGNOFF PASS** with the release bars for `pagg_slice`, `pagg_top` and
+  `pagg_top_eco2`
 - the project's own checks: flat timing in both modes at SS and FF, the
   four-state reset and scan shift simulations, equivalence of the routed
-  netlists, the hold report, the spare report, and the cell, RVT, outline,
-  channel and floorplan checks
+  slice and of release 1.3's top, the hold report, the spare report, and the
+  cell, RVT, outline, channel and floorplan checks, on release 1.3's top and
+  on the ECO'd top
 
 Open or not checked:
 
+- The equivalence checker of `tools/` gave no answer (INCONCLUSIVE, no
+  relation between the registers found in its 600 s budget) on the ECO'd top
+  against the patched RTL, in three set-ups: hints from the ECO's synthesis,
+  hints from release 1.3's synthesis, and both resets held at the start (run
+  record, section 4). It proved release 1.3's top in 8 s. Sign-off's `equiv`
+  (against the synthesis of the patched RTL) and `rtl` checks prove the ECO'd
+  netlist, and its `gatesim` passes every run on it. `make signoff` keeps the
+  step, which fails.
 - The sign-off command takes twelve bench runs at most (tried again with
-  signoff 1.6d: "13 runs (at most 12)"). The configuration of the top lists
-  `credit_overflow` in place of the second random seed, which was the last
-  of release 1.2's locked list, so the sign-off command does not run that
-  seed. `make sim` runs all thirteen.
+  signoff 1.6d: "13 runs (at most 12)"). The configurations of the top list
+  `credit_overflow` in place of the second random seed, so the sign-off
+  command does not run that seed. `make sim` and `make eco2-sim` run all
+  thirteen.
 - One mutant of the top survives: bit 158 of the snapshot's hold register (bit
   30 of `MESSAGES`) stuck at 0. A short run does not count 2^30 messages, and
   a bench may not reach inside the design to preset the count, so no better
-  test was written, and the testbench is locked in this release. The bar is
-  met with 29 of 30.
-- A core reset of 8 to 14 cycles that falls in a snapshot handshake can let
-  the counters and `STATUS` of that snapshot come from two loads (design
-  review, finding 7.3). It is not fixed in this release. The spare cells hold
-  the cells that the fix would take (design specification, section 7.6).
-- The spare cells serve no function until a change uses them, against the
-  requirement that every cell serves the function (design review, finding
-  8.6). No metal-only change has been made with them.
+  test was written. The bar is met with 29 of 30.
+- The reload's half of ECO 2 (the ring answering the core) cannot fail at the
+  handshake's ports, so no test shows it (design review, section 9).
+- `acknowledge_q` has no reset value of its own since release 1.4. It clears
+  once the other side's request is seen low, so at power-up it depends on the
+  other side's reset (design review, section 9).
+- The spare cells that ECO 2 did not use (208 at the top, 504 in the slices)
+  serve no function, against the requirement that every cell serves the
+  function (design review, finding 8.6). No spare flop has been used, so the
+  rule for a used flop's clock and chain (design specification, section 7.6)
+  is untried.
 - The top pads more hold paths than release 1.2 (1,661 buffers against
-  1,607), and the cause in the ingress was not isolated (run record, section 4).
+  1,607), and the cause in the ingress was not isolated (release 1.3's run
+  record, section 4).
 - Electromigration is not checked, because the kit gives no current density
   limit (design specification, section 9.1).
 - The drop at the top holds for the bump array given in the integration
   notes (16 um bumps on a 50 um array for each rail, placed on the die).
 - Sign-off's DRC covered only the windows that it drew (36 of 104 in the
-  slice, 126 of 630 at the top), and no run covered every window. The SRAMs
-  have no layout, so DRC and LVS see only their LEF pins.
+  slice, 126 of 630 at the top), and no run covered every window, so the
+  ECO's region may be outside them. The router left no marker on the ECO's
+  nets, and sign-off's routing check passed every net. The SRAMs have no
+  layout, so DRC and LVS see only their LEF pins.
 - The top pads every hold path to 12 ps, because flat timing counts its port
   budgets from the mean arrival of all registers, the slices' among them,
   which lies about 6 ps earlier.
@@ -158,8 +189,8 @@ Nothing is left in `signoff/pending`.
 ## Documents
 
 - Design specification (`doc/specification.rst`): floorplan, clocking,
-  derived sizes, spare cells, power grid and bump array, and ECO 1
-  (section 12).
+  derived sizes, spare cells, power grid and bump array, ECO 1 (section 12)
+  and ECO 2 (section 13).
 - Interface specification (`doc/interface.rst`): ports, formats, protocols,
   registers and resets.
 - Design review (`doc/design_review.rst`): review findings with their fixes
@@ -174,9 +205,10 @@ Nothing is left in `signoff/pending`.
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls after installing what it
-needs. It runs the sign-off command on the sources of both levels (lock,
-design, bench, coverage, mutants), the reference model's self-checks, the unit
-testbenches, the restricted library, synthesis of both levels, the slice's
+needs. It runs the sign-off command on the sources of both levels and of the
+ECO'd top on the patched sources (lock, design, bench, coverage, mutants), the
+reference model's self-checks, the unit testbenches, those on the patched
+sources, the restricted library, synthesis of both levels, the slice's
 layout through global placement with the floorplan checker, the equivalence
 check of the placed slice against its RTL, and the sign-off command's early
 checks of both levels.
@@ -200,7 +232,12 @@ The main make targets are listed in the following table.
 | `make spare-report` | every spare cell of each routed level by island, master and place |
 | `make spare-images` | pictures of each routed level with its spare islands |
 | `make breakdown` | cells, area and power of each routed level by class and unit, held to sign-off's totals |
-| `make signoff` | every level from a clean checkout to GDS, the sign-off command at each level, then the project's own checks |
+| `make eco2` | ECO 2 on release 1.3's routed top, to GDS (`eco/eco2/`) |
+| `make eco2-sim`, `eco2-unit` | the testbench's thirteen runs and the unit testbenches on the patched sources |
+| `make eco2-before` | the new tests of ECO 2 on release 1.3's RTL, which must fail |
+| `make eco2-selftest` | the ECO stage on a start whose spares are in use, which must stop |
+| `make eco2-spare-report`, `eco2-image` | the spares that ECO 2 used, and its picture |
+| `make signoff` | every level from a clean checkout to GDS, ECO 2 included, the sign-off command at each level, then the project's own checks |
 
 The project needs the machine's installed sign-off command (`signoff`), the
 four tools named in `tools/README.rst`, OpenROAD, Yosys, KLayout and
