@@ -106,3 +106,4 @@ release-1.4,2026-12-25,d48ddd0,pagg_slice,signoff,0.0,0.0,6.7,,0,3139.9,release 
 release-1.4,2026-12-25,d48ddd0,pagg_top,signoff,0.0,0.0,11.7,,0,6386.4,release run: release 1.3's top as ECO 2's start; SIGNOFF PASS with the release bars (30 checks); record 19 of 19
 release-1.4,2026-12-25,d48ddd0,pagg_top_eco2,signoff,0.0,0.0,11.7,,0,6386.4,release run: ECO'd top SIGNOFF PASS with the release bars (31 checks); frozen 19 of 19; 0 cells added/removed/moved/resized; 26 nets rerouted; 8 spares used; 20 of 21 steps in 4571 s (equiv-top-eco2 inconclusive)
 handoff-1.4,2026-12-25,d48ddd0,both,handoff,,,,,,,make handoff in the release-1.4 checkout: 14 of 14 and 15 of 15; top views from the ECO'd top
+ci-1.4,2026-12-25,eacac7c,both,ci,,,,,,,CI dry run on a clean clone with an empty HOME: 13 of 13 steps in 875 s (ECO 2's source checks and patched unit testbenches included)

@@ -141,9 +141,10 @@ Open or not checked:
 
 - The equivalence checker of `tools/` gave no answer (INCONCLUSIVE, no
   relation between the registers found in its 600 s budget) on the ECO'd top
-  against the patched RTL, in three set-ups: hints from the ECO's synthesis,
-  hints from release 1.3's synthesis, and both resets held at the start (run
-  record, section 4). It proved release 1.3's top in 8 s. Sign-off's `equiv`
+  against the patched RTL, in five set-ups, with hints from the ECO's
+  synthesis or from release 1.3's, with both resets held at the start, and in
+  two other modes of the checker (run record "ECO 2: acknowledge held through
+  a reset", section 5). It proved release 1.3's top in 8 s. Sign-off's `equiv`
   (against the synthesis of the patched RTL) and `rtl` checks prove the ECO'd
   netlist, and its `gatesim` passes every run on it. `make signoff` keeps the
   step, which fails.
