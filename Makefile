@@ -14,7 +14,6 @@ STAMP  = $(PYTHON) scripts/stamp.py
 -include tools/sim.mk
 -include model/model.mk
 -include flow/signoff.mk
--include eco/eco2/eco2.mk
 
 .PHONY: all library synth synth-slice synth-top FORCE
 .PRECIOUS: $(BUILD)/synth/%/inputs.sha256

@@ -203,11 +203,8 @@ HANDOFF         = $(BUILD)/handoff
 HANDOFF_THREADS = 2
 HANDOFF_CHECK   = $(PYTHON) scripts/check_handoff.py
 
-# The released design: release 1.3's slice, and the top after ECO 2 (design
-# specification, section 13), whose folder holds its routed database under
-# the names of the last layout stage
 HANDOFF_FROM_pagg_slice = $(LAYOUT)/pagg_slice
-HANDOFF_FROM_pagg_top   = $(BUILD)/eco2/pnr/pagg_top
+HANDOFF_FROM_pagg_top   = $(LAYOUT)/pagg_top
 HANDOFF_ENV_pagg_slice  =
 HANDOFF_ENV_pagg_top    =
 

@@ -206,19 +206,15 @@ $(IMAGES)/%_spares.png: $(LAYOUT)/%/10_eco.odb scripts/spare_image.py
 # check-bump-sources fails when they no longer match the routed top.
 bump-sources: $(LAYOUT)/pagg_top/10_eco.odb
 	$(PYTHON) scripts/bump_sources.py $(LAYOUT)/pagg_top/final.def --toml signoff/pagg_top.toml
-	$(PYTHON) scripts/bump_sources.py $(LAYOUT)/pagg_top/final.def --toml signoff/pagg_top_eco2.toml
 
 check-bump-sources: $(LAYOUT)/pagg_top/10_eco.odb
 	$(PYTHON) scripts/bump_sources.py $(LAYOUT)/pagg_top/final.def --toml signoff/pagg_top.toml --check
-	$(PYTHON) scripts/bump_sources.py $(LAYOUT)/pagg_top/final.def --toml signoff/pagg_top_eco2.toml --check
 
 # -----------------------------------------------------------------------------
 # Sign-off
 # -----------------------------------------------------------------------------
 # The flow stops at its first failure. Every check after it runs, and the
 # last line counts them. The checks of netlists take the final layouts.
-# Release 1.4 signs off the slice, the top of release 1.3 (the start of
-# ECO 2) and the top after ECO 2, with the project's own checks on each.
 SIGNOFF_LOGS = $(CHECKS)/signoff
 SIGNOFF_JOBS = 4
 FINAL_CHECK  = CHECK_STAGE=final
@@ -248,13 +244,11 @@ signoff_level = $(call signoff_step,signoff-$(2),signoff run signoff/$(1).toml -
 signoff:
 	$(MAKE) library synth
 	$(MAKE) layout-gds
-	$(MAKE) eco2 eco2-synth
 	@rm -rf $(SIGNOFF_LOGS)
 	@mkdir -p $(SIGNOFF_LOGS)
 	$(call signoff_step,bump-sources,$(MAKE) check-bump-sources)
 	$(call signoff_level,pagg_slice,slice)
 	$(call signoff_level,pagg_top,top)
-	$(call signoff_level,pagg_top_eco2,top-eco2)
 	$(call signoff_step,flat-timing,$(MAKE) -j 4 flat-timing)
 	$(call signoff_step,check-cells,$(MAKE) check-cells)
 	$(call signoff_step,check-floorplan,$(MAKE) check-floorplan)
@@ -264,13 +258,5 @@ signoff:
 	$(call signoff_step,equiv-top,$(MAKE) $(FINAL_CHECK) equiv-top)
 	$(call signoff_step,hold-report,$(MAKE) hold-report)
 	$(call signoff_step,spare-report,$(MAKE) spare-report)
-	$(call signoff_step,eco2-sim,$(MAKE) eco2-sim)
-	$(call signoff_step,eco2-unit,$(MAKE) eco2-unit)
-	$(call signoff_step,flat-timing-eco2,$(MAKE) eco2-flat-timing)
-	$(call signoff_step,xsim-eco2,$(MAKE) eco2-xsim)
-	$(call signoff_step,scansim-eco2,$(MAKE) eco2-scansim)
-	$(call signoff_step,equiv-top-eco2,$(MAKE) eco2-equiv-top)
-	$(call signoff_step,hold-report-eco2,$(MAKE) eco2-hold-report)
-	$(call signoff_step,spare-report-eco2,$(MAKE) eco2-spare-report)
 	@passed=$$(grep -c ' pass$$' $(SIGNOFF_LOGS)/results); failed=$$(grep -c ' fail$$' $(SIGNOFF_LOGS)/results); \
 	echo "signoff: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]

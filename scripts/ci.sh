@@ -36,12 +36,6 @@ step library       make library
 step signoff-slice signoff run signoff/pagg_slice.toml -j 8 --only lock,design,bench,coverage,mutants --out "$out/signoff_slice"
 step signoff-top   signoff run signoff/pagg_top.toml   -j 8 --only lock,design,bench,coverage,mutants --out "$out/signoff_top"
 
-# ECO 2: the frozen sources with its patches, and the same checks of the
-# ECO's configuration on the patched RTL and testbench
-step eco2-sources  make eco2-sources
-step signoff-eco2  signoff run signoff/pagg_top_eco2.toml -j 8 --only lock,design,bench,coverage,mutants --out "$out/signoff_eco2"
-step eco2-unit     make eco2-unit
-
 # Reference model
 step model         python3 model/test_model.py
 

@@ -13,6 +13,12 @@ hardened slice partitions (`pagg_slice`) inside the top (`pagg_top`).
 
 ## Targets and measured results
 
+Main is moving to release 1.5, which adds a 1 GHz speed grade. Its base is
+release 1.4's function: ECO 2's RTL, testbench and unit test changes are now
+part of the sources, and ECO 2's stage and configuration are gone from the
+tree. Release 1.4 (commit d48ddd0) stays buildable from its commit, with
+`make eco2`, and its figures below come from its release run.
+
 Release 1.4 is commit d48ddd0: release 1.3's layout with ECO 2, a
 metal-only change of the top that fixes design review finding 7.3. An
 acknowledge of the clock handshakes now stays up through a reset of its side
@@ -233,12 +239,7 @@ The main make targets are listed in the following table.
 | `make spare-report` | every spare cell of each routed level by island, master and place |
 | `make spare-images` | pictures of each routed level with its spare islands |
 | `make breakdown` | cells, area and power of each routed level by class and unit, held to sign-off's totals |
-| `make eco2` | ECO 2 on release 1.3's routed top, to GDS (`eco/eco2/`) |
-| `make eco2-sim`, `eco2-unit` | the testbench's thirteen runs and the unit testbenches on the patched sources |
-| `make eco2-before` | the new tests of ECO 2 on release 1.3's RTL, which must fail |
-| `make eco2-selftest` | the ECO stage on a start whose spares are in use, which must stop |
-| `make eco2-spare-report`, `eco2-image` | the spares that ECO 2 used, and its picture |
-| `make signoff` | every level from a clean checkout to GDS, ECO 2 included, the sign-off command at each level, then the project's own checks |
+| `make signoff` | every level from a clean checkout to GDS, the sign-off command at each level, then the project's own checks |
 
 The project needs the machine's installed sign-off command (`signoff`), the
 four tools named in `tools/README.rst`, OpenROAD, Yosys, KLayout and
