@@ -12,6 +12,7 @@ foreach key {top out lib sdc rtl} {
 if {![info exists option(blackbox)]} { set option(blackbox) {} }
 if {![info exists option(keep)]} { set option(keep) {} }
 if {![info exists option(threads)]} { set option(threads) 8 }
+if {![info exists option(goal)] || $option(goal) eq ""} { set option(goal) balanced }
 file mkdir $option(out)
 
 set_thread_count $option(threads)
@@ -88,7 +89,7 @@ set_clock_latency 0 [all_clocks]
 # -----------------------------------------------------------------------------
 # Synthesis and results
 # -----------------------------------------------------------------------------
-synthesize -stages $option(out)/stages
+synthesize -stages $option(out)/stages -goal $option(goal)
 
 report_results                 > $option(out)/results.txt
 report_cell_usage              > $option(out)/cells.txt
