@@ -52,6 +52,11 @@ SYNTH_SDC    = $(filter constraints/$*.func.sdc constraints/$*.crossings.sdc con
 BLACKBOX_pagg_slice =
 BLACKBOX_pagg_top   = pagg_slice
 KEEP_pagg_slice     =
+# The top's own cells must fit the kept outline at 54%, so its synthesis
+# weighs area first and keeps the balanced build only where that is smaller
+# or faster (design specification, section 14)
+GOAL_pagg_slice     = balanced
+GOAL_pagg_top       = area
 KEEP_pagg_top       = pagg_ingress pagg_packer pagg_counters pagg_cdc_config pagg_cdc_snapshot \
                       pagg_ring_node_config pagg_ring_node_stats
 
@@ -62,13 +67,13 @@ synth-top: $(BUILD)/synth/pagg_top/synth.v
 $(BUILD)/synth/%/inputs.sha256: $(LIBRARY)/manifest.txt FORCE
 	@$(STAMP) $@ $(RTL_ORDERED) $(SYNTH_SDC) $(SYNTH_SCRIPT) tools/tools.mk $(LIBRARY)/manifest.txt \
 	    --text "$(SYNTH_VERSION)" --text "threads $(SYNTH_THREADS)" --text "blackbox $(BLACKBOX_$*)" \
-	    --text "keep $(KEEP_$*)"
+	    --text "keep $(KEEP_$*)" --text "goal $(GOAL_$*)"
 
 $(BUILD)/synth/%/synth.v: $(BUILD)/synth/%/inputs.sha256
 	rm -rf $(@D)/stages
 	$(SYNTH) $(SYNTH_FLAGS) $(SYNTH_SCRIPT) top=$* out=$(@D) lib=$(LIBRARY) \
 	    sdc=constraints/$*.func.sdc rtl="$(RTL_ORDERED)" blackbox="$(BLACKBOX_$*)" \
-	    keep="$(KEEP_$*)" threads=$(SYNTH_THREADS) > $(@D)/synth.log 2>&1 || { tail -n 20 $(@D)/synth.log; exit 1; }
+	    keep="$(KEEP_$*)" goal=$(GOAL_$*) threads=$(SYNTH_THREADS) > $(@D)/synth.log 2>&1 || { tail -n 20 $(@D)/synth.log; exit 1; }
 	! grep -E '$(SYNTH_LOG_FAULTS)' $(@D)/synth.log
 	$(PYTHON) scripts/cell_counts.py $@ --lib $(LIBRARY) --top $* --min-rvt 30 > $(@D)/counts.txt
 	@cat $(@D)/counts.txt
