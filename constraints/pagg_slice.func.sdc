@@ -6,7 +6,12 @@
 # -----------------------------------------------------------------------------
 # core_clk
 # -----------------------------------------------------------------------------
-create_clock -name core_clk -period 1250 [get_ports core_clk]
+# The functional period: 1250 ps in the 800 MHz grade. A speed grade's own
+# mode file sets core_period before it sources this one.
+if {![info exists core_period]} {
+  set core_period 1250
+}
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 
 source [file join [file dirname [info script]] pagg_common.sdc]
 
@@ -26,9 +31,9 @@ set inputs  [delete_from_list [all_inputs] [get_ports {core_clk core_rst_n}]]
 set outputs [all_outputs]
 
 set_input_delay  {*}$core -min  20 $inputs
-set_input_delay  {*}$core -max 625 $inputs
+set_input_delay  {*}$core -max [expr {$core_period / 2}] $inputs
 set_output_delay {*}$core -min   0 $outputs
-set_output_delay {*}$core -max 625 $outputs
+set_output_delay {*}$core -max [expr {$core_period / 2}] $outputs
 
 # -----------------------------------------------------------------------------
 # Reset
@@ -37,5 +42,5 @@ set_output_delay {*}$core -max 625 $outputs
 # reset synchronizer. It is bounded to one period in place of a port budget.
 # Hold is not checked, because the pin has no timing relation to the clock
 # and the second stage resolves a metastable first stage.
-set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] 1250
+set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] $core_period
 set_false_path -hold -from [get_ports core_rst_n]

@@ -8,6 +8,12 @@
 # -----------------------------------------------------------------------------
 create_clock -name core_clk -period 10000 [get_ports core_clk]
 
+# The functional period: 1250 ps in the 800 MHz grade. A speed grade's own
+# mode file sets core_period before it sources this one.
+if {![info exists core_period]} {
+  set core_period 1250
+}
+
 source [file join [file dirname [info script]] pagg_common.sdc]
 
 # The register file has a typical view only, so it takes twice the derate
@@ -34,9 +40,9 @@ set_output_delay {*}$core -max 5000 $outputs
 # Reset
 # -----------------------------------------------------------------------------
 # core_rst_n is asynchronous at the pin and feeds only the first stage of the
-# reset synchronizer. It keeps the functional bound of one 1250 ps period in
-# place of a port budget. Hold is not checked, because the pin has no timing
+# reset synchronizer. It keeps the functional bound of one period in place
+# of a port budget. Hold is not checked, because the pin has no timing
 # relation to the clock and the second stage resolves a metastable first
 # stage.
-set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] 1250
+set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] $core_period
 set_false_path -hold -from [get_ports core_rst_n]

@@ -8,11 +8,11 @@
 # -----------------------------------------------------------------------------
 # Both reset pins are asynchronous and feed only the first stages of the
 # two-stage synchronizers, here and inside each slice. Each is bounded to one
-# functional core_clk period (1250 ps) in both modes, in place of a port
+# functional core_clk period (core_period) in both modes, in place of a port
 # budget. Hold is not checked, because the pins have no timing relation to
 # the clocks and each second stage resolves a metastable first stage.
-set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] 1250
-set_max_delay -ignore_clock_latency -from [get_ports ring_rst_n] 1250
+set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] $core_period
+set_max_delay -ignore_clock_latency -from [get_ports ring_rst_n] $core_period
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 
 # -----------------------------------------------------------------------------
@@ -29,12 +29,12 @@ set ring_snapshot [get_cells -hierarchical {*snapshot_q[*}]
 # Its data is held on the sending side and taken under the synchronized
 # request (configuration) or acknowledge (counter snapshot). The two clocks
 # are asynchronous, so each crossing is bounded to one functional core_clk
-# period (1250 ps), the shorter of the two, in shift as well. The bound
+# period (core_period), the shorter of the two, in shift as well. The bound
 # holds every bit of a held word ahead of the handshake edge that takes it.
 # Hold does not apply across the two clocks, except into the snapshot
 # registers in shift, where one source drives both.
-set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [concat $first_stages $core_copies] 1250
-set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [concat $first_stages $ring_snapshot] 1250
+set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [concat $first_stages $core_copies] $core_period
+set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [concat $first_stages $ring_snapshot] $core_period
 set_false_path -hold -from [get_clocks ring_clk] -to [concat $first_stages $core_copies]
 if {[info exists shift_mode] && $shift_mode} {
   set_false_path -hold -from [get_clocks core_clk] -to $first_stages

@@ -6,7 +6,12 @@
 # -----------------------------------------------------------------------------
 # Clocks
 # -----------------------------------------------------------------------------
-create_clock -name core_clk -period 1250  [get_ports core_clk]
+# The functional period: 1250 ps in the 800 MHz grade. A speed grade's own
+# mode file sets core_period before it sources this one.
+if {![info exists core_period]} {
+  set core_period 1250
+}
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 
 source [file join [file dirname [info script]] pagg_common.sdc]
@@ -44,9 +49,9 @@ set core_scan_out [get_ports {scan_out[*]}]
 set core_scan_in  [delete_from_list $core_scan_in  [get_ports {scan_in[20]}]]
 set core_scan_out [delete_from_list $core_scan_out [get_ports {scan_out[20]}]]
 set_input_delay  {*}$core -min   0 $core_scan_in
-set_input_delay  {*}$core -max 500 $core_scan_in
+set_input_delay  {*}$core -max [expr {0.4 * $core_period}] $core_scan_in
 set_output_delay {*}$core -min   0 $core_scan_out
-set_output_delay {*}$core -max 500 $core_scan_out
+set_output_delay {*}$core -max [expr {0.4 * $core_period}] $core_scan_out
 
 # scan_en is 0 for the whole of functional operation. It is held there so
 # that its paths, which reach ring_clk registers as well, are timed only in
@@ -89,5 +94,5 @@ foreach cell [get_cells -hierarchical {*status_q*}] {
 if {[llength $status_snapshot] != 1} {
   error "pagg_top: [llength $status_snapshot] STATUS registers found, 1 expected"
 }
-set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to $status_snapshot 1250
+set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to $status_snapshot $core_period
 set_false_path -hold -from [get_clocks core_clk] -to $status_snapshot

@@ -9,6 +9,12 @@
 create_clock -name core_clk -period 10000 [get_ports core_clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 
+# The functional period: 1250 ps in the 800 MHz grade. A speed grade's own
+# mode file sets core_period before it sources this one.
+if {![info exists core_period]} {
+  set core_period 1250
+}
+
 source [file join [file dirname [info script]] pagg_common.sdc]
 
 # The staging SRAMs have a typical view only, so they take twice the derate
@@ -74,5 +80,5 @@ foreach cell [get_cells -hierarchical {*status_q*}] {
 if {[llength $status_snapshot] != 1} {
   error "pagg_top: [llength $status_snapshot] STATUS registers found, 1 expected"
 }
-set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to $status_snapshot 1250
+set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to $status_snapshot $core_period
 set_max_delay 10000 -from [get_ports scan_en] -to $status_snapshot

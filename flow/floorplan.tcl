@@ -7,7 +7,7 @@ source $::env(GEOMETRY)
 source flow/pins.tcl
 source flow/scan.tcl
 source flow/spares.tcl
-source flow/floorplan_$level.tcl
+source flow/floorplan_$design(top).tcl
 
 proc set_halo {inst halo} {
   set margin [dbu $halo]

@@ -16,10 +16,10 @@ proc slice_size {} {
 # Lowest and highest origin of the slice rows on the common pitch of the
 # slice's pin layers
 proc slice_rows {} {
-  global floorplan
+  global floorplan design
   lassign [core_box] core_llx core_lly core_urx core_ury
   lassign [slice_size] width height
-  array set slice_floorplan [level_settings pagg_slice floorplan]
+  array set slice_floorplan [level_settings $design(slice) floorplan]
   set step 1
   foreach layer $slice_floorplan(pin_layers) {
     set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer]]

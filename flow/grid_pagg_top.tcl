@@ -20,8 +20,8 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $pdn(cut_pitch_m8_m9)
 
 # Slices: a wide M8 strap over each M6 supply pin, joined by dense stacks.
 # The rails' pins lie half a pitch apart, so each strap covers its own pin.
-array set slice_pdn [level_settings pagg_slice pdn]
-array set slice_floorplan [level_settings pagg_slice floorplan]
+array set slice_pdn [level_settings $design(slice) pdn]
+array set slice_floorplan [level_settings $design(slice) floorplan]
 set first_pin [expr {$slice_floorplan(core_margin) + $slice_pdn(m6_offset)}]
 define_pdn_grid -name slices -macro -cells $floorplan(block_master) -voltage_domains CORE
 add_pdn_stripe -grid slices -layer M8 -width $pdn(slice_m8_width) \

@@ -11,31 +11,64 @@ IMAGES         = doc/images
 RESOLUTION_pagg_slice = 0.2
 RESOLUTION_pagg_top   = 0.22
 
-.PHONY: layout layout-slice layout-top ci-place layout-images check-floorplan
+.PHONY: layout layout-slice layout-top layout-slice-1g layout-top-1g ci-place layout-images check-floorplan
 
-layout: layout-slice layout-top
+layout: layout-slice layout-top layout-slice-1g layout-top-1g
 layout-slice: $(LAYOUT)/pagg_slice/final.gds $(LAYOUT)/pagg_slice/pagg_slice.lef
 layout-top: $(LAYOUT)/pagg_top/final.gds
+layout-slice-1g: $(LAYOUT)/pagg_slice_1g/final.gds $(LAYOUT)/pagg_slice_1g/pagg_slice.lef
+layout-top-1g: $(LAYOUT)/pagg_top_1g/final.gds
 
 # -----------------------------------------------------------------------------
-# Inputs by level
+# Configurations
 # -----------------------------------------------------------------------------
-NETLIST_pagg_slice = $(BUILD)/synth/pagg_slice/synth.v
-NETLIST_pagg_top   = $(BUILD)/synth/pagg_top/synth.v
-SDC_FUNC_pagg_slice  = constraints/pagg_slice.func.sdc
-SDC_SHIFT_pagg_slice = constraints/pagg_slice.shift.sdc
-SDC_FUNC_pagg_top    = constraints/pagg_top.func.sdc
-SDC_SHIFT_pagg_top   = constraints/pagg_top.shift.sdc
-SDC_FILES            = $(SDC_FUNC_$(1)) $(SDC_SHIFT_$(1)) \
-                       $(wildcard constraints/pagg_common.sdc constraints/$(1).crossings.sdc)
+# Each level is built in two speed grades, 800 MHz and 1 GHz, each in a
+# folder of its own. A configuration names its module, constraints and
+# settings. Both grades start from the same netlists, so the 1 GHz grade
+# has the 800 MHz grade's cell area and outline (design specification,
+# section 14).
+CONFIGS              = pagg_slice pagg_top pagg_slice_1g pagg_top_1g
+MODULE_pagg_slice    = pagg_slice
+MODULE_pagg_top      = pagg_top
+MODULE_pagg_slice_1g = pagg_slice
+MODULE_pagg_top_1g   = pagg_top
+
+# The slice configuration whose views each top reads
+SLICE_pagg_top       = pagg_slice
+SLICE_pagg_top_1g    = pagg_slice_1g
+
+NETLIST_pagg_slice    = $(BUILD)/synth/pagg_slice/synth.v
+NETLIST_pagg_top      = $(BUILD)/synth/pagg_top/synth.v
+NETLIST_pagg_slice_1g = $(NETLIST_pagg_slice)
+NETLIST_pagg_top_1g   = $(NETLIST_pagg_top)
+
+SDC_FUNC_pagg_slice     = constraints/pagg_slice.func.sdc
+SDC_SHIFT_pagg_slice    = constraints/pagg_slice.shift.sdc
+SDC_FUNC_pagg_top       = constraints/pagg_top.func.sdc
+SDC_SHIFT_pagg_top      = constraints/pagg_top.shift.sdc
+SDC_FUNC_pagg_slice_1g  = constraints/pagg_slice_1g.func.sdc
+SDC_SHIFT_pagg_slice_1g = constraints/pagg_slice_1g.shift.sdc
+SDC_FUNC_pagg_top_1g    = constraints/pagg_top_1g.func.sdc
+SDC_SHIFT_pagg_top_1g   = constraints/pagg_top_1g.shift.sdc
+SDC_FILES               = $(sort $(SDC_FUNC_$(1)) $(SDC_SHIFT_$(1)) \
+                          $(wildcard constraints/pagg_common.sdc constraints/$(MODULE_$(1)).*.sdc))
+
+# A grade's settings file reads the 800 MHz grade's first
+SETTINGS_FILES = $(sort flow/settings/$(1).tcl flow/settings/$(MODULE_$(1)).tcl)
 
 # The top sees each slice through the views of its placed block
-BLOCK_LEFS_pagg_slice =
-BLOCK_LIBS_pagg_slice =
-BLOCK_LEFS_pagg_top   = $(LAYOUT)/pagg_slice/pagg_slice.lef
-BLOCK_LIBS_pagg_top   = $(addprefix $(LAYOUT)/pagg_slice/pagg_slice_,SS.lib TT.lib FF.lib)
-EXTRA_INPUTS_pagg_top = flow/pagg_top.pins flow/settings/pagg_slice.tcl
-EXTRA_GRID_INPUTS_pagg_top = flow/settings/pagg_slice.tcl
+BLOCK_LEFS_pagg_slice    =
+BLOCK_LIBS_pagg_slice    =
+BLOCK_LEFS_pagg_slice_1g =
+BLOCK_LIBS_pagg_slice_1g =
+BLOCK_LEFS_pagg_top      = $(LAYOUT)/pagg_slice/pagg_slice.lef
+BLOCK_LIBS_pagg_top      = $(addprefix $(LAYOUT)/pagg_slice/pagg_slice_,SS.lib TT.lib FF.lib)
+BLOCK_LEFS_pagg_top_1g   = $(LAYOUT)/pagg_slice_1g/pagg_slice.lef
+BLOCK_LIBS_pagg_top_1g   = $(addprefix $(LAYOUT)/pagg_slice_1g/pagg_slice_,SS.lib TT.lib FF.lib)
+EXTRA_INPUTS_pagg_top    = flow/pagg_top.pins $(call SETTINGS_FILES,pagg_slice)
+EXTRA_INPUTS_pagg_top_1g = flow/pagg_top.pins $(call SETTINGS_FILES,pagg_slice_1g)
+EXTRA_GRID_INPUTS_pagg_top    = $(call SETTINGS_FILES,pagg_slice)
+EXTRA_GRID_INPUTS_pagg_top_1g = $(call SETTINGS_FILES,pagg_slice_1g)
 
 PNR_HOOKS ?=
 
@@ -57,8 +90,8 @@ $(GEOMETRY): $(LAYOUT)/geometry.inputs
 # -----------------------------------------------------------------------------
 # Each stage reads the database of the one before. Its stamp holds the sums
 # of its scripts, inputs and settings, so a stage reruns on new content only.
-STAGE_SCRIPT_1_floorplan    = flow/floorplan.tcl flow/floorplan_$(1).tcl flow/pins.tcl flow/scan.tcl flow/spares.tcl
-STAGE_SCRIPT_2_pdn          = flow/pdn.tcl flow/grid_$(1).tcl $(EXTRA_GRID_INPUTS_$(1))
+STAGE_SCRIPT_1_floorplan    = flow/floorplan.tcl flow/floorplan_$(MODULE_$(1)).tcl flow/pins.tcl flow/scan.tcl flow/spares.tcl
+STAGE_SCRIPT_2_pdn          = flow/pdn.tcl flow/grid_$(MODULE_$(1)).tcl $(EXTRA_GRID_INPUTS_$(1))
 STAGE_SCRIPT_3_scan_swap    = flow/scan_swap.tcl flow/scan.tcl
 STAGE_SCRIPT_4_global_place = flow/global_place.tcl flow/scan.tcl
 STAGE_SCRIPT_5_place        = flow/place.tcl flow/report.tcl
@@ -116,14 +149,16 @@ $(LAYOUT)/$(1)/$(2).odb: $(LAYOUT)/$(1)/$(2).inputs
 	@cat $(LAYOUT)/$(1)/$(2).time
 endef
 
-$(foreach level,pagg_slice pagg_top,$(foreach stage,$(LAYOUT_STAGES),\
+$(foreach level,$(CONFIGS),$(foreach stage,$(LAYOUT_STAGES),\
     $(eval $(call layout_stage,$(level),$(stage)))))
 
 # Short names: layout-slice-floorplan, layout-top-place and so on
-LAYOUT_SHORT_pagg_slice = slice
-LAYOUT_SHORT_pagg_top   = top
+LAYOUT_SHORT_pagg_slice    = slice
+LAYOUT_SHORT_pagg_top      = top
+LAYOUT_SHORT_pagg_slice_1g = slice-1g
+LAYOUT_SHORT_pagg_top_1g   = top-1g
 stage_name = layout-$(LAYOUT_SHORT_$(1))-$(subst $(space),-,$(wordlist 2,9,$(subst _, ,$(2))))
-$(foreach level,pagg_slice pagg_top,$(foreach stage,$(LAYOUT_STAGES),\
+$(foreach level,$(CONFIGS),$(foreach stage,$(LAYOUT_STAGES),\
     $(eval .PHONY: $(call stage_name,$(level),$(stage)))\
     $(eval $(call stage_name,$(level),$(stage)): $(LAYOUT)/$(level)/$(stage).odb)))
 
@@ -148,13 +183,13 @@ define view_sessions
 endef
 
 define slice_views
-$(LAYOUT)/pagg_slice/pagg_slice.lef: $(LAYOUT)/pagg_slice/11_abstract.inputs
-	@echo "layout: pagg_slice views"
-	$(call view_sessions,pagg_slice,$(LAYOUT)/pagg_slice)
-endef
-$(eval $(slice_views))
+$(LAYOUT)/$(1)/pagg_slice.lef: $(LAYOUT)/$(1)/11_abstract.inputs
+	@echo "layout: $(1) views"
+	$(call view_sessions,$(1),$(LAYOUT)/$(1))
 
-$(addprefix $(LAYOUT)/pagg_slice/pagg_slice_,$(addsuffix .lib,$(VIEW_CORNERS))): $(LAYOUT)/pagg_slice/pagg_slice.lef
+$(addprefix $(LAYOUT)/$(1)/pagg_slice_,$(addsuffix .lib,$(VIEW_CORNERS))): $(LAYOUT)/$(1)/pagg_slice.lef
+endef
+$(foreach config,pagg_slice pagg_slice_1g,$(eval $(call slice_views,$(config))))
 
 $(LAYOUT)/%/11_abstract.inputs: $(LAYOUT)/%/10_eco.odb FORCE
 	@$(STAMP) $@ $< $(LAYOUT)/$*/10_eco.spef flow/abstract.tcl flow/stage.tcl $(call SDC_FILES,$*) \
@@ -171,8 +206,10 @@ GDS_TOOL   = klayout -zz
 GDS_TECH   = $(PLATFORM_DIR)/KLayout/asap7.lyt
 GDS_EMPTY  = fake.*
 CELL_GDS   = $(sort $(wildcard $(LIBRARY)/gds/*.gds))
-GDS_CELLS_pagg_slice = $(CELL_GDS)
-GDS_CELLS_pagg_top   = $(CELL_GDS) $(LAYOUT)/pagg_slice/final.gds
+GDS_CELLS_pagg_slice    = $(CELL_GDS)
+GDS_CELLS_pagg_top      = $(CELL_GDS) $(LAYOUT)/pagg_slice/final.gds
+GDS_CELLS_pagg_slice_1g = $(CELL_GDS)
+GDS_CELLS_pagg_top_1g   = $(CELL_GDS) $(LAYOUT)/pagg_slice_1g/final.gds
 level_lefs = $(abspath $(wildcard $(LIBRARY)/lef/asap7_tech_*.lef) \
     $(sort $(wildcard $(LIBRARY)/lef/asap7sc7p5t_*.lef $(LIBRARY)/macros/*.lef)) $(BLOCK_LEFS_$(1)))
 
@@ -180,16 +217,16 @@ define level_gds
 $(LAYOUT)/$(1)/final.gds: $(LAYOUT)/$(1)/10_eco.odb flow/gds.py $(GDS_CELLS_$(1)) $(BLOCK_LEFS_$(1))
 	@echo "layout: $(1) GDS"
 	@/usr/bin/time -f "12_gds: %e s, %M kB" -o $(LAYOUT)/$(1)/12_gds.time \
-	    $(GDS_TOOL) -rd def=$(LAYOUT)/$(1)/final.def -rd out=$$@ -rd top=$(1) -rd lyt=$(GDS_TECH) \
+	    $(GDS_TOOL) -rd def=$(LAYOUT)/$(1)/final.def -rd out=$$@ -rd top=$(MODULE_$(1)) -rd lyt=$(GDS_TECH) \
 	    -rd lefs="$(call level_lefs,$(1))" -rd cells="$(GDS_CELLS_$(1))" -rd empty="$(GDS_EMPTY)" \
 	    -r flow/gds.py > $(LAYOUT)/$(1)/12_gds.log 2>&1 || { tail -n 5 $(LAYOUT)/$(1)/12_gds.log; exit 1; }
 	@tail -n 1 $(LAYOUT)/$(1)/12_gds.log
 	@cat $(LAYOUT)/$(1)/12_gds.time
 endef
-$(foreach level,pagg_slice pagg_top,$(eval $(call level_gds,$(level))))
+$(foreach level,$(CONFIGS),$(eval $(call level_gds,$(level))))
 
 .PHONY: layout-gds handoff
-layout-gds: $(LAYOUT)/pagg_slice/final.gds $(LAYOUT)/pagg_top/final.gds
+layout-gds: $(foreach config,$(CONFIGS),$(LAYOUT)/$(config)/final.gds)
 
 # -----------------------------------------------------------------------------
 # Hand-off views

@@ -10,7 +10,7 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-source flow/grid_$level.tcl
+source flow/grid_$design(top).tcl
 pdngen -failed_via_report $results/2_pdn.failed_vias.rpt
 hook grid
 

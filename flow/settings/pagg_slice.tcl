@@ -16,7 +16,9 @@ set design(clock_wire_layer) M5
 # -----------------------------------------------------------------------------
 # Floorplan
 # -----------------------------------------------------------------------------
-# The outline comes from the geometry of both levels (flow/geometry.py)
+# Release 1.3's outline, kept for both speed grades. flow/geometry.py still
+# derives one from the netlists and reports both.
+set floorplan(outline)       {120.744 79.110}
 set floorplan(utilization)   0.54
 set floorplan(core_margin)   0.54
 

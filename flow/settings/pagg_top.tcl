@@ -6,6 +6,7 @@
 # Design
 # -----------------------------------------------------------------------------
 set design(top)              pagg_top
+set design(slice)            pagg_slice
 set design(modes)            {func shift}
 set design(corner)           SS
 set design(thresholds)       {RVT LVT}
@@ -20,6 +21,8 @@ set design(clock_wire_layer) M5
 # staging SRAMs the least width of the spine.
 set floorplan(utilization)   0.54
 set floorplan(core_margin)   2.16
+# Release 1.3's outline, kept for both speed grades
+set floorplan(outline)       {348.840 174.420}
 
 set floorplan(site)          asap7sc7p5t
 set floorplan(channel)       12.0
