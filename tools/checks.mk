@@ -4,9 +4,22 @@
 
 .PHONY: equiv-slice equiv-top xsim scansim checks-selftest
 
-EQUIV_DIR     = $(BUILD)/eq
-XSIM_DIR      = $(BUILD)/xsim
-SCANSIM_DIR   = $(BUILD)/scansim
+# -----------------------------------------------------------------------------
+# Speed grade
+# -----------------------------------------------------------------------------
+# GRADE=1g checks pagg_slice_1g and pagg_top_1g, and writes into folders of
+# its own under each output folder. The 800 MHz grade keeps the plain paths.
+GRADE ?=
+ifneq ($(filter-out 1g,$(GRADE)),)
+$(error GRADE '$(GRADE)' is no speed grade: leave it empty for 800 MHz or give 1g)
+endif
+CHECK_SLICE  = pagg_slice$(if $(GRADE),_$(GRADE))
+CHECK_TOP    = pagg_top$(if $(GRADE),_$(GRADE))
+CHECK_FOLDER = $(if $(GRADE),/$(GRADE))
+
+EQUIV_DIR     = $(BUILD)/eq$(CHECK_FOLDER)
+XSIM_DIR      = $(BUILD)/xsim$(CHECK_FOLDER)
+SCANSIM_DIR   = $(BUILD)/scansim$(CHECK_FOLDER)
 NETLIST_DIR   = $(EQUIV_DIR)/netlists/$(CHECK_STAGE)
 EQUIV_THREADS = 4
 EQUIV_BUDGET  = 600
@@ -20,7 +33,8 @@ CHECK_RTL = rtl/pagg_pkg.sv $(filter-out rtl/pagg_pkg.sv,$(shell git ls-files 'r
 # Netlists of the placed databases
 # -----------------------------------------------------------------------------
 # A later stage of the layout can be checked with CHECK_STAGE=NAME. The full
-# netlist is simulated, and the copy without scan_out goes to eqcheck.
+# netlist is simulated, and the copy without scan_out goes to eqcheck. Each
+# netlist is named by its configuration and holds the module of its level.
 CHECK_STAGE = 5_place
 
 $(NETLIST_DIR)/%.v: $(BUILD)/pnr/%/$(CHECK_STAGE).odb tools/netlist.tcl
@@ -29,10 +43,10 @@ $(NETLIST_DIR)/%.v: $(BUILD)/pnr/%/$(CHECK_STAGE).odb tools/netlist.tcl
 	    $(PNR) tools/netlist.tcl > $(NETLIST_DIR)/$*.log 2>&1 || { tail -n 5 $(NETLIST_DIR)/$*.log; exit 1; }
 	mv $@.part $@
 
-EQUIV_NETLIST_pagg_slice = $(NETLIST_DIR)/pagg_slice.equiv.v
-EQUIV_NETLIST_pagg_top   = $(NETLIST_DIR)/pagg_top.equiv.v
-SIM_NETLIST_pagg_slice   = $(NETLIST_DIR)/pagg_slice.v
-SIM_NETLIST_pagg_top     = $(NETLIST_DIR)/pagg_top.v
+EQUIV_NETLIST_pagg_slice = $(NETLIST_DIR)/$(CHECK_SLICE).equiv.v
+EQUIV_NETLIST_pagg_top   = $(NETLIST_DIR)/$(CHECK_TOP).equiv.v
+SIM_NETLIST_pagg_slice   = $(NETLIST_DIR)/$(CHECK_SLICE).v
+SIM_NETLIST_pagg_top     = $(NETLIST_DIR)/$(CHECK_TOP).v
 
 # -----------------------------------------------------------------------------
 # Equivalence
@@ -45,13 +59,13 @@ EQUIV_LIBS = $(filter-out %FAKE.lib,$(wildcard $(BUILD)/lib/lib/asap7sc7p5t_*_SS
 EQUIV_RUN = $(PYTHON) tools/equiv.py --gatesyn $(SYNTH) --eqcheck $(EQUIV) --threads $(EQUIV_THREADS) \
             --budget $(EQUIV_BUDGET) $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out --constant scan_en=0
 
-equiv-slice: $(NETLIST_DIR)/pagg_slice.v
-	@echo "equiv: placed pagg_slice against the RTL"
+equiv-slice: $(SIM_NETLIST_pagg_slice)
+	@echo "equiv: $(CHECK_STAGE) netlist of $(CHECK_SLICE) against the RTL"
 	@$(EQUIV_RUN) --top pagg_slice --work $(EQUIV_DIR)/pagg_slice --netlist $(EQUIV_NETLIST_pagg_slice) \
 	    --stages $(BUILD)/synth/pagg_slice/stages --clock core_clk $(CHECK_RTL)
 
-equiv-top: $(NETLIST_DIR)/pagg_top.v
-	@echo "equiv: placed pagg_top against the RTL, slices as boxes"
+equiv-top: $(SIM_NETLIST_pagg_top)
+	@echo "equiv: $(CHECK_STAGE) netlist of $(CHECK_TOP) against the RTL, slices as boxes"
 	@$(EQUIV_RUN) --top pagg_top --work $(EQUIV_DIR)/pagg_top --netlist $(EQUIV_NETLIST_pagg_top) \
 	    --stages $(BUILD)/synth/pagg_top/stages --clock core_clk --clock ring_clk \
 	    --blackbox pagg_slice $(CHECK_RTL)
@@ -96,6 +110,7 @@ XSIM_BENCH  = tests/cases/xsim
 SIM_MACROS  = tb/macros/fakeregfile_128x64.sv tb/macros/fakeram_256x128.sv
 
 xsim: $(SIM_NETLIST_pagg_slice) $(SIM_NETLIST_pagg_top) $(XSIM_DIR)/cells/models.f
+	@echo "xsim: the RTL and the $(CHECK_STAGE) netlists of $(CHECK_SLICE) and $(CHECK_TOP)"
 	@rm -f $(XSIM_DIR)/failed
 	$(call sim_run,$(XSIM_DIR),rtl_slice,XSIM PASS,$(XSIM_RTL) $(SIM_MACROS) -f $(XSIM_DIR)/cells/models.f \
 	    $(XSIM_BENCH)/xsim_slice_tb.sv --top xsim_slice_tb)
@@ -114,13 +129,14 @@ SCANSIM_BENCH = tests/cases/scansim/scan_tb.sv
 CHAIN_REPORT  = $(BUILD)/pnr/$(1)/4_global_place.chains.rpt
 
 scansim: $(SIM_NETLIST_pagg_slice) $(SIM_NETLIST_pagg_top) $(SCANSIM_DIR)/cells/models.f
+	@echo "scansim: the $(CHECK_STAGE) netlists of $(CHECK_SLICE) and $(CHECK_TOP)"
 	@rm -f $(SCANSIM_DIR)/failed
 	@mkdir -p $(SCANSIM_DIR)/pagg_slice $(SCANSIM_DIR)/pagg_top
 	@$(PYTHON) scripts/scan_chains.py --netlist $(SIM_NETLIST_pagg_slice) --top pagg_slice \
-	    --report $(call CHAIN_REPORT,pagg_slice) --out $(SCANSIM_DIR)/pagg_slice/chains.svh
+	    --report $(call CHAIN_REPORT,$(CHECK_SLICE)) --out $(SCANSIM_DIR)/pagg_slice/chains.svh
 	@$(PYTHON) scripts/scan_chains.py --netlist $(SIM_NETLIST_pagg_top) --top pagg_top \
-	    --report $(call CHAIN_REPORT,pagg_top) --out $(SCANSIM_DIR)/pagg_top/chains.svh \
-	    --block pagg_slice=$(SIM_NETLIST_pagg_slice)=$(call CHAIN_REPORT,pagg_slice)
+	    --report $(call CHAIN_REPORT,$(CHECK_TOP)) --out $(SCANSIM_DIR)/pagg_top/chains.svh \
+	    --block pagg_slice=$(SIM_NETLIST_pagg_slice)=$(call CHAIN_REPORT,$(CHECK_SLICE))
 	$(call sim_run,$(SCANSIM_DIR),net_slice,SCAN PASS,+incdir+$(SCANSIM_DIR)/pagg_slice \
 	    $(SIM_NETLIST_pagg_slice) $(SIM_MACROS) -f $(SCANSIM_DIR)/cells/models.f $(SCANSIM_BENCH) --top scan_tb)
 	$(call sim_run,$(SCANSIM_DIR),net_top,SCAN PASS,+define+SCAN_TOP +incdir+$(SCANSIM_DIR)/pagg_top \
@@ -160,11 +176,11 @@ checks-selftest: $(SIM_NETLIST_pagg_slice) $(XSIM_DIR)/cells/models.f $(SCANSIM_
 
 	@echo "selftest: scan shift with one scan input tied low (failures are expected)"
 	$(PYTHON) scripts/scan_chains.py --netlist $(SIM_NETLIST_pagg_slice) --top pagg_slice \
-	    --report $(call CHAIN_REPORT,pagg_slice) --out $(SELFTEST_SCANSIM)/chains.svh > /dev/null
+	    --report $(call CHAIN_REPORT,$(CHECK_SLICE)) --out $(SELFTEST_SCANSIM)/chains.svh > /dev/null
 	$(PYTHON) scripts/spoil_netlist.py $(SIM_NETLIST_pagg_slice) $(SELFTEST_SCANSIM)/cut.v \
 	    --tie SDFHx1_ASAP7_75t_R.SI --index 600
 	! $(PYTHON) scripts/scan_chains.py --netlist $(SELFTEST_SCANSIM)/cut.v --top pagg_slice \
-	    --report $(call CHAIN_REPORT,pagg_slice) --out $(SELFTEST_SCANSIM)/cut/chains.svh
+	    --report $(call CHAIN_REPORT,$(CHECK_SLICE)) --out $(SELFTEST_SCANSIM)/cut/chains.svh
 	$(call sim_run,$(SELFTEST_SCANSIM)/cut,net_slice,SCAN PASS,+incdir+$(SELFTEST_SCANSIM) \
 	    $(SELFTEST_SCANSIM)/cut.v $(SIM_MACROS) -f $(SCANSIM_DIR)/cells/models.f $(SCANSIM_BENCH) --top scan_tb)
 	test -e $(SELFTEST_SCANSIM)/cut/failed

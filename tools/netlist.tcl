@@ -5,6 +5,7 @@
 # Environment: ODB (input), NETLIST (full netlist), EQUIV_NETLIST (copy for
 # eqcheck without the ports listed in REMOVE_PORTS)
 read_db $::env(ODB)
+puts "netlist: [[ord::get_db_block] getName] from $::env(ODB)"
 
 # Fill cells carry no function and have no simulation model
 set fillers {}
