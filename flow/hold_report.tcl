@@ -253,6 +253,8 @@ foreach chain $scan(chains) {
 # -----------------------------------------------------------------------------
 set out [open $results/hold_buffers.rpt w]
 puts $out "Hold buffers of $design(top), [file tail $results]/10_eco.odb with its extracted wires"
+set periods [lmap clock [all_clocks] { format "%s %g ps" [get_full_name $clock] [get_property $clock period] }]
+puts $out "Clocks of [lindex $design(modes) 0] mode: [join [lsort $periods] {, }]"
 puts $out ""
 set mix [threshold_mix]
 puts $out [format "%-22s %8d" cells [expr {[dict get $mix R] + [dict get $mix L] + [dict get $mix other]}]]

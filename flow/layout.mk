@@ -231,29 +231,43 @@ layout-gds: $(foreach config,$(CONFIGS),$(LAYOUT)/$(config)/final.gds)
 # -----------------------------------------------------------------------------
 # Hand-off views
 # -----------------------------------------------------------------------------
-# What chip integration receives, from the routed database of each level.
-# ASAP7 has one set of extraction rules, so each corner's SPEF is the one
-# extraction that the timing views were written from. The check compares
-# every view with the layout and stamps that made it, and the slice's views
-# with those that the top's stages read.
+# What chip integration receives, from the routed database of each
+# configuration, in a folder of the configuration's own. The views keep the
+# module's name. ASAP7 has one set of extraction rules, so each corner's SPEF
+# is the one extraction that the timing views were written from. The check
+# compares every view with the layout and stamps that made it, and the
+# slice's views with those that the top's stages read.
 HANDOFF         = $(BUILD)/handoff
 HANDOFF_THREADS = 2
 HANDOFF_CHECK   = $(PYTHON) scripts/check_handoff.py
 
-HANDOFF_FROM_pagg_slice = $(LAYOUT)/pagg_slice
-HANDOFF_FROM_pagg_top   = $(LAYOUT)/pagg_top
-HANDOFF_ENV_pagg_slice  =
-HANDOFF_ENV_pagg_top    =
+# Speed grade of the checks: empty for 800 MHz, 1g for 1 GHz. The slice of
+# a grade is the one whose views its top reads.
+GRADE ?=
+ifneq ($(filter-out 1g,$(GRADE)),)
+$(error GRADE '$(GRADE)' is no speed grade: leave it empty for 800 MHz or give 1g)
+endif
+CHECK_TOP_CONFIG   = pagg_top$(if $(GRADE),_$(GRADE))
+CHECK_SLICE_CONFIG = $(SLICE_$(CHECK_TOP_CONFIG))
 
-handoff: $(HANDOFF)/pagg_slice/manifest.txt $(HANDOFF)/pagg_top/manifest.txt
-	@$(call handoff_check,pagg_slice,$(HANDOFF)/pagg_slice) > $(HANDOFF)/pagg_slice/check.txt; \
-	status=$$?; cat $(HANDOFF)/pagg_slice/check.txt; exit $$status
-	@$(call handoff_check,pagg_top,$(HANDOFF)/pagg_top,--block pagg_slice=$(HANDOFF)/pagg_slice) \
-	    > $(HANDOFF)/pagg_top/check.txt; status=$$?; cat $(HANDOFF)/pagg_top/check.txt; exit $$status
+HANDOFF_FROM_pagg_slice    = $(LAYOUT)/pagg_slice
+HANDOFF_FROM_pagg_top      = $(LAYOUT)/pagg_top
+HANDOFF_FROM_pagg_slice_1g = $(LAYOUT)/pagg_slice_1g
+HANDOFF_FROM_pagg_top_1g   = $(LAYOUT)/pagg_top_1g
+HANDOFF_ENV_pagg_slice     =
+HANDOFF_ENV_pagg_top       =
+HANDOFF_ENV_pagg_slice_1g  =
+HANDOFF_ENV_pagg_top_1g    =
 
-# handoff_check LEVEL FOLDER [OPTIONS]
+# Both grades, or the one that GRADE names; each top after its slice
+HANDOFF_CONFIGS = $(if $(GRADE),$(CHECK_SLICE_CONFIG) $(CHECK_TOP_CONFIG),$(CONFIGS))
+
+handoff: $(foreach config,$(HANDOFF_CONFIGS),handoff-$(LAYOUT_SHORT_$(config)))
+
+# handoff_check CONFIG FOLDER [OPTIONS]
 handoff_check = $(HANDOFF_CHECK) $(1) --views $(2) --layout $(HANDOFF_FROM_$(1)) --settings flow/settings/$(1).tcl \
     --empty '$(GDS_EMPTY)' $(3)
+handoff_block = $(if $(SLICE_$(1)),--block $(MODULE_$(SLICE_$(1)))=$(HANDOFF)/$(SLICE_$(1)))
 
 define level_handoff
 $(HANDOFF)/$(1)/manifest.txt: $(HANDOFF_FROM_$(1))/final.gds $(HANDOFF_FROM_$(1))/11_abstract.inputs flow/handoff.tcl \
@@ -265,55 +279,75 @@ $(HANDOFF)/$(1)/manifest.txt: $(HANDOFF_FROM_$(1))/final.gds $(HANDOFF_FROM_$(1)
 	@env $(call layout_env,$(1)) THREADS=$(HANDOFF_THREADS) $(HANDOFF_ENV_$(1)) HANDOFF=$(HANDOFF)/$(1) \
 	    $(PNR) flow/handoff.tcl > $(HANDOFF_FROM_$(1))/13_handoff.log 2>&1 \
 	    || { grep -E "^(Error|\[ERROR)" $(HANDOFF_FROM_$(1))/13_handoff.log | tail -n 5; exit 1; }
-	@cp $(HANDOFF_FROM_$(1))/final.gds $(HANDOFF)/$(1)/$(1).gds
-	@for corner in $(VIEW_CORNERS); do cp $(HANDOFF_FROM_$(1))/10_eco.spef $(HANDOFF)/$(1)/$(1)_$$$$corner.spef; done
+	@cp $(HANDOFF_FROM_$(1))/final.gds $(HANDOFF)/$(1)/$(MODULE_$(1)).gds
+	@for corner in $(VIEW_CORNERS); do \
+	    cp $(HANDOFF_FROM_$(1))/10_eco.spef $(HANDOFF)/$(1)/$(MODULE_$(1))_$$$$corner.spef; \
+	done
 	@cp scripts/make_library.py $(HANDOFF)/$(1)/
-	$(PYTHON) scripts/handoff_manifest.py $(1) --views $(HANDOFF)/$(1) --database $(HANDOFF_FROM_$(1))/10_eco.odb \
-	    --library-script scripts/make_library.py
+	$(PYTHON) scripts/handoff_manifest.py $(1) --module $(MODULE_$(1)) --views $(HANDOFF)/$(1) \
+	    --database $(HANDOFF_FROM_$(1))/10_eco.odb --library-script scripts/make_library.py
 	@ls $(HANDOFF)/$(1)
-endef
-$(foreach level,pagg_slice pagg_top,$(eval $(call level_handoff,$(level))))
 
-# The check must fail on spoiled copies of the slice's views: a LEF without
-# one pin, a Liberty with one direction turned, a fast view that took the
-# slow corner's clock to output, and a top that read another slice LEF
-HANDOFF_SPOILED = $(BUILD)/checks/handoff
+.PHONY: handoff-$(LAYOUT_SHORT_$(1))
+handoff-$(LAYOUT_SHORT_$(1)): $(HANDOFF)/$(1)/manifest.txt $(if $(SLICE_$(1)),handoff-$(LAYOUT_SHORT_$(SLICE_$(1))))
+	@$(call handoff_check,$(1),$(HANDOFF)/$(1),$(call handoff_block,$(1))) > $(HANDOFF)/$(1)/check.txt; \
+	status=$$$$?; cat $(HANDOFF)/$(1)/check.txt; exit $$$$status
+endef
+$(foreach config,$(CONFIGS),$(eval $(call level_handoff,$(config))))
+
+# The check must fail on spoiled copies of the grade's slice views: a LEF
+# without one pin, a Liberty with one direction turned, a fast view that
+# took the slow corner's clock to output, a top that read another slice LEF,
+# and slice views whose manifest names the other grade's layout
+HANDOFF_SPOILED = $(BUILD)/checks$(if $(GRADE),/$(GRADE))/handoff
+HANDOFF_SLICE   = $(HANDOFF)/$(CHECK_SLICE_CONFIG)
+HANDOFF_TOP     = $(HANDOFF)/$(CHECK_TOP_CONFIG)
+OTHER_SLICE     = $(if $(GRADE),pagg_slice,pagg_slice_1g)
 
 .PHONY: handoff-selftest
 handoff-selftest:
 	@rm -rf $(HANDOFF_SPOILED)
-	@for case in pin direction corner block; do \
+	@for case in pin direction corner block grade; do \
 	    mkdir -p $(HANDOFF_SPOILED)/$$case; \
-	    for file in $(abspath $(HANDOFF)/pagg_slice)/*; do ln -s $$file $(HANDOFF_SPOILED)/$$case/; done; \
+	    for file in $(abspath $(HANDOFF_SLICE))/*; do ln -s $$file $(HANDOFF_SPOILED)/$$case/; done; \
 	done
 	@cd $(HANDOFF_SPOILED) && rm pin/pagg_slice.lef direction/pagg_slice_SS.lib corner/pagg_slice_FF.lib \
-	    block/pagg_slice.lef
-	sed '/^  PIN evict_done$$/,/^  END evict_done$$/d' $(HANDOFF)/pagg_slice/pagg_slice.lef \
+	    block/pagg_slice.lef grade/manifest.txt
+	sed '/^  PIN evict_done$$/,/^  END evict_done$$/d' $(HANDOFF_SLICE)/pagg_slice.lef \
 	    > $(HANDOFF_SPOILED)/pin/pagg_slice.lef
 	sed '/pin("evict_done")/,/direction/s/direction : output;/direction : input;/' \
-	    $(HANDOFF)/pagg_slice/pagg_slice_SS.lib > $(HANDOFF_SPOILED)/direction/pagg_slice_SS.lib
-	cp $(HANDOFF)/pagg_slice/pagg_slice_SS.lib $(HANDOFF_SPOILED)/corner/pagg_slice_FF.lib
-	sed '1a # another abstract' $(HANDOFF)/pagg_slice/pagg_slice.lef > $(HANDOFF_SPOILED)/block/pagg_slice.lef
-	! cmp -s $(HANDOFF)/pagg_slice/pagg_slice.lef $(HANDOFF_SPOILED)/pin/pagg_slice.lef
-	! cmp -s $(HANDOFF)/pagg_slice/pagg_slice_SS.lib $(HANDOFF_SPOILED)/direction/pagg_slice_SS.lib
-	! cmp -s $(HANDOFF)/pagg_slice/pagg_slice.lef $(HANDOFF_SPOILED)/block/pagg_slice.lef
+	    $(HANDOFF_SLICE)/pagg_slice_SS.lib > $(HANDOFF_SPOILED)/direction/pagg_slice_SS.lib
+	cp $(HANDOFF_SLICE)/pagg_slice_SS.lib $(HANDOFF_SPOILED)/corner/pagg_slice_FF.lib
+	sed '1a # another abstract' $(HANDOFF_SLICE)/pagg_slice.lef > $(HANDOFF_SPOILED)/block/pagg_slice.lef
+	sed 's|^# Database $(HANDOFF_FROM_$(CHECK_SLICE_CONFIG))/|# Database $(HANDOFF_FROM_$(OTHER_SLICE))/|' \
+	    $(HANDOFF_SLICE)/manifest.txt > $(HANDOFF_SPOILED)/grade/manifest.txt
+	! cmp -s $(HANDOFF_SLICE)/pagg_slice.lef $(HANDOFF_SPOILED)/pin/pagg_slice.lef
+	! cmp -s $(HANDOFF_SLICE)/pagg_slice_SS.lib $(HANDOFF_SPOILED)/direction/pagg_slice_SS.lib
+	! cmp -s $(HANDOFF_SLICE)/pagg_slice.lef $(HANDOFF_SPOILED)/block/pagg_slice.lef
+	! cmp -s $(HANDOFF_SLICE)/manifest.txt $(HANDOFF_SPOILED)/grade/manifest.txt
 
 	@echo "selftest: hand-off check with evict_done left out of the LEF (a failure is expected)"
-	! $(call handoff_check,pagg_slice,$(HANDOFF_SPOILED)/pin) > $(HANDOFF_SPOILED)/pin.log
+	! $(call handoff_check,$(CHECK_SLICE_CONFIG),$(HANDOFF_SPOILED)/pin) > $(HANDOFF_SPOILED)/pin.log
 	grep -F 'evict_done only in the DEF' $(HANDOFF_SPOILED)/pin.log
 
 	@echo "selftest: hand-off check with evict_done an input at SS (a failure is expected)"
-	! $(call handoff_check,pagg_slice,$(HANDOFF_SPOILED)/direction) > $(HANDOFF_SPOILED)/direction.log
+	! $(call handoff_check,$(CHECK_SLICE_CONFIG),$(HANDOFF_SPOILED)/direction) > $(HANDOFF_SPOILED)/direction.log
 	grep -F 'evict_done: direction INPUT in the Liberty, OUTPUT in the LEF' $(HANDOFF_SPOILED)/direction.log
 
 	@echo "selftest: hand-off check with the SS view as the FF view (a failure is expected)"
-	! $(call handoff_check,pagg_slice,$(HANDOFF_SPOILED)/corner) > $(HANDOFF_SPOILED)/corner.log
+	! $(call handoff_check,$(CHECK_SLICE_CONFIG),$(HANDOFF_SPOILED)/corner) > $(HANDOFF_SPOILED)/corner.log
 	grep -E '^FAIL .* corner order' $(HANDOFF_SPOILED)/corner.log
 
 	@echo "selftest: hand-off check of the top against another slice LEF (a failure is expected)"
-	! $(call handoff_check,pagg_top,$(HANDOFF)/pagg_top,--block pagg_slice=$(HANDOFF_SPOILED)/block) \
+	! $(call handoff_check,$(CHECK_TOP_CONFIG),$(HANDOFF_TOP),--block pagg_slice=$(HANDOFF_SPOILED)/block) \
 	    > $(HANDOFF_SPOILED)/block.log
 	grep -F 'read another pagg_slice.lef' $(HANDOFF_SPOILED)/block.log
+
+	@echo "selftest: hand-off check of the top against slice views from $(OTHER_SLICE) (a failure is expected)"
+	! $(call handoff_check,$(CHECK_TOP_CONFIG),$(HANDOFF_TOP),--block pagg_slice=$(HANDOFF_SPOILED)/grade) \
+	    > $(HANDOFF_SPOILED)/grade.log
+	grep -F 'holds views of $(HANDOFF_FROM_$(OTHER_SLICE)), the stages read views of $(HANDOFF_FROM_$(CHECK_SLICE_CONFIG))' \
+	    $(HANDOFF_SPOILED)/grade.log
 	@echo "selftest: the hand-off check failed on every spoiled view"
 
 # -----------------------------------------------------------------------------
@@ -321,21 +355,25 @@ handoff-selftest:
 # -----------------------------------------------------------------------------
 # The slice through global placement, with every check that stops a stage:
 # unmatched constraint names, check_setup, macro legality and the supplies
-ci-place: $(LAYOUT)/pagg_slice/4_global_place.odb
-	$(PYTHON) scripts/check_floorplan.py pagg_slice --results $(LAYOUT)/pagg_slice \
+ci-place: $(LAYOUT)/$(CHECK_SLICE_CONFIG)/4_global_place.odb
+	$(PYTHON) scripts/check_floorplan.py $(CHECK_SLICE_CONFIG) --results $(LAYOUT)/$(CHECK_SLICE_CONFIG) \
 	    --stage 4_global_place --library $(LIBRARY)
-	$(PYTHON) scripts/check_floorplan_selftest.py --results $(LAYOUT)/pagg_slice \
-	    --stage 4_global_place --library $(LIBRARY)
+	$(PYTHON) scripts/check_floorplan_selftest.py --level $(CHECK_SLICE_CONFIG) \
+	    --results $(LAYOUT)/$(CHECK_SLICE_CONFIG) --stage 4_global_place --library $(LIBRARY)
 
-check-floorplan: layout
-	$(PYTHON) scripts/check_floorplan.py pagg_slice --results $(LAYOUT)/pagg_slice --library $(LIBRARY)
-	$(PYTHON) scripts/check_floorplan.py pagg_top --results $(LAYOUT)/pagg_top --library $(LIBRARY) \
-	    --lef $(LAYOUT)/pagg_slice/pagg_slice.lef
+check-floorplan: layout-$(LAYOUT_SHORT_$(CHECK_SLICE_CONFIG)) layout-$(LAYOUT_SHORT_$(CHECK_TOP_CONFIG))
+	$(PYTHON) scripts/check_floorplan.py $(CHECK_SLICE_CONFIG) --results $(LAYOUT)/$(CHECK_SLICE_CONFIG) \
+	    --library $(LIBRARY)
+	$(PYTHON) scripts/check_floorplan.py $(CHECK_TOP_CONFIG) --results $(LAYOUT)/$(CHECK_TOP_CONFIG) \
+	    --library $(LIBRARY) $(addprefix --lef ,$(BLOCK_LEFS_$(CHECK_TOP_CONFIG)))
 
-# Hold cells of the routed levels by the class of endpoint that they pad.
-# The databases are read as they stand and never rebuilt from here.
+# Hold cells of the routed levels by the class of endpoint that they pad,
+# each configuration's in its layout folder. The databases are read as they
+# stand and never rebuilt from here.
 .PHONY: hold-report
-hold-report: hold-report-slice hold-report-top
+hold-report: hold-report-$(LAYOUT_SHORT_$(CHECK_SLICE_CONFIG)) hold-report-$(LAYOUT_SHORT_$(CHECK_TOP_CONFIG))
+	@$(call hold_grades,pagg_slice)
+	@$(call hold_grades,pagg_top)
 
 define level_hold_report
 .PHONY: hold-report-$(LAYOUT_SHORT_$(1))
@@ -346,15 +384,35 @@ hold-report-$(LAYOUT_SHORT_$(1)):
 	    || { grep -E "^(Error|\[ERROR)" $(LAYOUT)/$(1)/hold_report.log | tail -n 5; exit 1; }
 	@sed -n '/^class/,/^total/p' $(LAYOUT)/$(1)/hold_buffers.rpt
 endef
-$(foreach level,pagg_slice pagg_top,$(eval $(call level_hold_report,$(level))))
+$(foreach level,$(CONFIGS),$(eval $(call level_hold_report,$(level))))
+
+# Hold buffers by class in both grades of a module, where both reports
+# stand and are newer than their databases
+hold_grades = \
+    slow=$(LAYOUT)/$(1)/hold_buffers.rpt; fast=$(LAYOUT)/$(1)_1g/hold_buffers.rpt; \
+    if [ -e $$slow ] && [ -e $$fast ]; then \
+        for report in $$slow $$fast; do \
+            if [ $$report -ot $$(dirname $$report)/10_eco.odb ]; then \
+                echo "hold: $$report is older than its database, so the grades are not compared"; exit 0; \
+            fi; \
+        done; \
+        echo "hold: $(1) in both grades"; \
+        awk 'FNR == 1 { grade++ } /^class/ { inside = 1; next } \
+             inside { buffers[grade, $$1] = $$2; if (grade == 1) order[++rows] = $$1 } /^total/ { inside = 0 } \
+             END { printf "%-14s %8s %8s\n", "class", "800MHz", "1GHz"; \
+                   for (row = 1; row <= rows; row++) \
+                       printf "%-14s %8s %8s\n", order[row], buffers[1, order[row]], buffers[2, order[row]] }' \
+            $$slow $$fast; \
+    else \
+        echo "hold: $(1) is compared across the grades once both reports stand"; \
+    fi
 
 # Cells, area and power of the routed levels by class and unit, with totals
 # that must match sign-off. The top counts each slice with its own run.
-BREAKDOWN_SIGNOFF         = $(BUILD)/signoff
-BREAKDOWN_BLOCKS_pagg_top = --block pagg_slice=$(BREAKDOWN_SIGNOFF)/pagg_slice/report.json
+BREAKDOWN_SIGNOFF = $(BUILD)/signoff
 
 .PHONY: breakdown
-breakdown: breakdown-slice breakdown-top
+breakdown: breakdown-$(LAYOUT_SHORT_$(CHECK_SLICE_CONFIG)) breakdown-$(LAYOUT_SHORT_$(CHECK_TOP_CONFIG))
 
 define level_breakdown
 .PHONY: breakdown-$(LAYOUT_SHORT_$(1))
@@ -362,17 +420,20 @@ breakdown-$(LAYOUT_SHORT_$(1)):
 	@echo "breakdown: $(1)"
 	@$(PYTHON) scripts/breakdown.py --level $(1) --def $(LAYOUT)/$(1)/final.def --lef $$(call level_lefs,$(1)) \
 	    --power $(BREAKDOWN_SIGNOFF)/$(1)/power/instances.tsv --report $(BREAKDOWN_SIGNOFF)/$(1)/report.json \
-	    --settings signoff/$(1).toml $(BREAKDOWN_BLOCKS_$(1)) > $(LAYOUT)/$(1)/breakdown.txt \
-	    || { rm -f $(LAYOUT)/$(1)/breakdown.txt; exit 1; }
+	    --settings signoff/$(1).toml \
+	    $(if $(SLICE_$(1)),--block $(MODULE_$(SLICE_$(1)))=$(BREAKDOWN_SIGNOFF)/$(SLICE_$(1))/report.json) \
+	    > $(LAYOUT)/$(1)/breakdown.txt || { rm -f $(LAYOUT)/$(1)/breakdown.txt; exit 1; }
 	@sed -n '/^By class/,/^level/p' $(LAYOUT)/$(1)/breakdown.txt
 endef
-$(foreach level,pagg_slice pagg_top,$(eval $(call level_breakdown,$(level))))
+$(foreach level,$(CONFIGS),$(eval $(call level_breakdown,$(level))))
 
-layout-images: $(IMAGES)/pagg_slice_placed.png $(IMAGES)/pagg_top_placed.png \
-    $(IMAGES)/pagg_slice_routed.png $(IMAGES)/pagg_top_routed.png
+# Pictures of the grade's levels. The 1 GHz grade's carry the configuration
+# in their names, such as pagg_slice_1g_routed.png.
+layout-images: $(foreach stage,placed routed,\
+    $(foreach config,$(CHECK_SLICE_CONFIG) $(CHECK_TOP_CONFIG),$(IMAGES)/$(config)_$(stage).png))
 
 $(IMAGES)/%_placed.png: $(LAYOUT)/%/5_place.odb flow/image.tcl
-	env LEVEL=$* LIBRARY=$(LIBRARY) DEF=$(LAYOUT)/$*/5_place.def IMAGE=$@ RESOLUTION=$(RESOLUTION_$*) \
+	env LEVEL=$* LIBRARY=$(LIBRARY) DEF=$(LAYOUT)/$*/5_place.def IMAGE=$@ RESOLUTION=$(RESOLUTION_$(MODULE_$*)) \
 	    BLOCK_LEFS="$(BLOCK_LEFS_$*)" QT_QPA_PLATFORM=offscreen \
 	    $(IMAGE_TOOL) flow/image.tcl > $(LAYOUT)/$*/image.log 2>&1 || { tail -n 5 $(LAYOUT)/$*/image.log; exit 1; }
 
@@ -382,6 +443,6 @@ ROUTED_RESOLUTION_pagg_top   = 0.7
 ROUTED_HIDE                  = M6 M7 V5 V6
 
 $(IMAGES)/%_routed.png: $(LAYOUT)/%/10_eco.odb flow/image.tcl
-	env LEVEL=$* LIBRARY=$(LIBRARY) DEF=$(LAYOUT)/$*/final.def IMAGE=$@ RESOLUTION=$(ROUTED_RESOLUTION_$*) \
+	env LEVEL=$* LIBRARY=$(LIBRARY) DEF=$(LAYOUT)/$*/final.def IMAGE=$@ RESOLUTION=$(ROUTED_RESOLUTION_$(MODULE_$*)) \
 	    BLOCK_LEFS="$(BLOCK_LEFS_$*)" HIDE="$(ROUTED_HIDE)" QT_QPA_PLATFORM=offscreen \
 	    $(IMAGE_TOOL) flow/image.tcl > $(LAYOUT)/$*/image.log 2>&1 || { tail -n 5 $(LAYOUT)/$*/image.log; exit 1; }

@@ -4,6 +4,7 @@
 # =============================================================================
 
 import argparse
+import hashlib
 import re
 import subprocess
 import sys
@@ -46,6 +47,8 @@ def tcl_list(text):
 
 
 def read_settings(path):
+    """The arrays of a configuration's settings. A grade's settings source the
+    800 MHz grade's by a path from the repository root, where this runs."""
     script = f"source {{{path}}}\n" + r"""
 foreach name {design floorplan pdn scan place spare} {
   if {![array exists $name]} { continue }
@@ -149,6 +152,20 @@ def read_def(path):
     return design
 
 
+def read_stamp(path):
+    """Sum of each file that a stage's stamp lists, by the file's real path"""
+    sums = {}
+    for line in Path(path).read_text().splitlines():
+        words = line.split(None, 1)
+        if len(words) == 2 and words[0] != "text":
+            sums[Path(words[1].strip()).resolve()] = words[0]
+    return sums
+
+
+def digest(path):
+    return hashlib.sha256(Path(path).read_bytes()).hexdigest()
+
+
 # -----------------------------------------------------------------------------
 # Checks
 # -----------------------------------------------------------------------------
@@ -200,9 +217,9 @@ def read_pin_file(path):
     return order
 
 
-def expected_pin_sides(level, settings, pin_file):
+def expected_pin_sides(module, settings, pin_file):
     """Map from a port pattern to its edge and layers."""
-    if level == "pagg_slice":
+    if module == "pagg_slice":
         floorplan = settings["floorplan"]
         layers = tcl_list(floorplan["pin_layers"])
         return [(re.escape(prefix) + ".*", floorplan["pin_edge"], layers)
@@ -241,7 +258,7 @@ def master_size(sizes, master):
     return sizes[master]
 
 
-def utilization(level, settings, design, sizes, leave_out=None, narrower=0.0, lower=0.0):
+def utilization(settings, design, sizes, leave_out=None, narrower=0.0, lower=0.0):
     """Cells and SRAMs over the core, hardened blocks and names beginning with leave_out aside."""
     block = settings["floorplan"].get("block_master")
     area = 0.0
@@ -312,17 +329,21 @@ def trace_chains(design, settings):
 
 def main():
     parser = argparse.ArgumentParser(description="Hold a placed level to its floorplan and scan targets.")
-    parser.add_argument("level", choices=["pagg_slice", "pagg_top"])
-    parser.add_argument("--results", type=Path, required=True, help="the level's layout folder")
+    parser.add_argument("level", help="configuration, such as pagg_slice or pagg_top_1g")
+    parser.add_argument("--results", type=Path, required=True, help="the configuration's layout folder")
     parser.add_argument("--stage", default="5_place", help="stage whose DEF is checked (default 5_place)")
     parser.add_argument("--def", dest="def_file", type=Path, help="a DEF in place of the stage's")
     parser.add_argument("--library", type=Path, default=Path("build/lib"))
-    parser.add_argument("--lef", type=Path, action="append", default=[], help="further LEF, such as a block's")
+    parser.add_argument("--lef", type=Path, action="append", default=[],
+                        help="a block's LEF, as the stages of the level read it")
     parser.add_argument("--settings", type=Path, help="default flow/settings/LEVEL.tcl")
     parser.add_argument("--pins", type=Path, default=Path("flow/pagg_top.pins"))
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.settings or Path(f"flow/settings/{arguments.level}.tcl"))
+    module = settings["design"].get("top")
+    if module not in ("pagg_slice", "pagg_top"):
+        raise SystemExit(f"check_floorplan: the settings of {arguments.level} name module {module}")
     lefs = sorted((arguments.library / "lef").glob("*.lef")) + sorted((arguments.library / "macros").glob("*.lef"))
     sizes = read_lef_sizes(lefs + arguments.lef)
     placed = read_def(arguments.def_file or arguments.results / f"{arguments.stage}.def")
@@ -330,10 +351,29 @@ def main():
     unit = placed["units"]
     report = Report()
 
+    # The layout folder and block views of this configuration, since both
+    # speed grades share outlines, pins and placements
+    folder = arguments.results.resolve().name
+    report.check("layout folder", folder == arguments.level,
+                 f"{arguments.results} of module {module}" + ("" if folder == arguments.level
+                                                             else f", not the folder of {arguments.level}"))
+    if arguments.lef:
+        stamp = arguments.results / f"{arguments.stage}.inputs"
+        read = read_stamp(stamp) if stamp.is_file() else {}
+        faults = [] if stamp.is_file() else [f"no stamp {stamp}"]
+        for lef in arguments.lef:
+            listed = read.get(lef.resolve())
+            if listed is None:
+                faults.append(f"{lef} is not among the inputs of {stamp}")
+            elif listed != digest(lef):
+                faults.append(f"{lef} changed after {arguments.stage}")
+        report.check("block LEFs", not faults,
+                     "; ".join(faults) if faults else f"{len(arguments.lef)} as {stamp.name} lists them")
+
     # Utilization at the start of placement
     target = float(settings["floorplan"]["utilization"])
-    measured = utilization(arguments.level, settings, start, sizes, leave_out=spare_prefix(settings))
-    if arguments.level == "pagg_top":
+    measured = utilization(settings, start, sizes, leave_out=spare_prefix(settings))
+    if module == "pagg_top":
         # The slices and the narrowest spine may hold the top below its target
         ok = measured <= target + UTILIZATION_TOLERANCE
         goal = f"at most {100 * target:.0f} + {100 * UTILIZATION_TOLERANCE:.1f}"
@@ -367,7 +407,7 @@ def main():
             print(f"info  {'soft keep-outs':<28} {len(softly)} cells in {soft_count} soft keep-outs")
 
     # Pin edges and layers
-    rules = expected_pin_sides(arguments.level, settings, arguments.pins)
+    rules = expected_pin_sides(module, settings, arguments.pins)
     tolerance = round(0.5 * unit)
     wrong, unruled = [], []
     for name, pin in placed["pins"].items():
@@ -383,15 +423,15 @@ def main():
                  + (f"; {wrong[0]}" if wrong else "") + (f"; no rule for {unruled[0]}" if unruled else ""))
 
     # Macro orientations
-    faults = check_orientations(arguments.level, settings, placed, macros, sizes)
+    faults = check_orientations(module, settings, placed, macros, sizes)
     report.check("macro orientations", not faults, "; ".join(faults[:3]) if faults else f"{len(macros)} macros as planned")
 
     # Routing layers
     signal_top = layer_number(settings["design"]["signal_layers"].split("-")[1])
-    limit = 6 if arguments.level == "pagg_slice" else 7
+    limit = 6 if module == "pagg_slice" else 7
     high_pins = [name for name, pin in placed["pins"].items() if (layer_number(pin["layer"]) or 0) > signal_top]
     supply = sorted((layer_number(layer) for layer in placed["special_layers"] if layer.startswith("M")))
-    supply_limit = 6 if arguments.level == "pagg_slice" else 9
+    supply_limit = 6 if module == "pagg_slice" else 9
     report.check("routing layers", signal_top <= limit and not high_pins and supply and supply[-1] <= supply_limit,
                  f"signals to M{signal_top} (limit M{limit}), supply M{supply[0] if supply else '?'}"
                  f" to M{supply[-1] if supply else '?'} (limit M{supply_limit})"
@@ -405,11 +445,11 @@ def main():
     return 1 if report.failed else 0
 
 
-def check_orientations(level, settings, placed, macros, sizes):
+def check_orientations(module, settings, placed, macros, sizes):
     floorplan = settings["floorplan"]
     unit = placed["units"]
     faults = []
-    if level == "pagg_slice":
+    if module == "pagg_slice":
         groups = [(floorplan["ram_master"], float(floorplan["ram_channel"]))]
     else:
         groups = [(floorplan["ram_master"], float(floorplan["ram_channel"])), (floorplan["block_master"], None)]

@@ -58,14 +58,25 @@ SPOILERS = (
 )
 
 
-def run(checker, level, results, library, definition):
-    done = subprocess.run([sys.executable, checker, level, "--results", str(results), "--library", str(library),
-                           "--def", str(definition)], capture_output=True, text=True)
+def run(checker, level, results, stage, library, definition, *options):
+    done = subprocess.run([sys.executable, checker, level, "--results", str(results), "--stage", stage,
+                           "--library", str(library), "--def", str(definition), *options],
+                          capture_output=True, text=True)
     return done.returncode, done.stdout
+
+
+def expect_failure(name, check, code, output):
+    line = next((l for l in output.splitlines() if re.match(rf"FAIL\s+{re.escape(check)}\s", l)), None)
+    if code == 1 and line:
+        print(f"ok    {name}: {line}")
+        return True
+    print(f"FAIL  {name}: exit {code}, no failed '{check}' line\n{output}")
+    return False
 
 
 def main():
     parser = argparse.ArgumentParser(description="Show that the floorplan checker fails on spoiled DEF copies.")
+    parser.add_argument("--level", default="pagg_slice", help="slice configuration, such as pagg_slice_1g")
     parser.add_argument("--results", type=Path, default=Path("build/pnr/pagg_slice"))
     parser.add_argument("--stage", default="4_global_place")
     parser.add_argument("--library", type=Path, default=Path("build/lib"))
@@ -77,7 +88,7 @@ def main():
     with tempfile.TemporaryDirectory() as folder:
         clean = Path(folder) / "clean.def"
         clean.write_text(original)
-        code, output = run(checker, "pagg_slice", arguments.results, arguments.library, clean)
+        code, output = run(checker, arguments.level, arguments.results, arguments.stage, arguments.library, clean)
         if code == 0:
             passed += 1
             print("ok    clean copy passes")
@@ -88,14 +99,30 @@ def main():
         for name, spoil, check in SPOILERS:
             spoiled = Path(folder) / "spoiled.def"
             spoiled.write_text(spoil(original))
-            code, output = run(checker, "pagg_slice", arguments.results, arguments.library, spoiled)
-            line = next((l for l in output.splitlines() if re.match(rf"FAIL\s+{re.escape(check)}\s", l)), None)
-            if code == 1 and line:
+            code, output = run(checker, arguments.level, arguments.results, arguments.stage, arguments.library,
+                               spoiled)
+            if expect_failure(name, check, code, output):
                 passed += 1
-                print(f"ok    {name}: {line}")
             else:
                 failed += 1
-                print(f"FAIL  {name}: exit {code}, no failed '{check}' line\n{output}")
+
+        # The other speed grade's configuration on this layout folder, and a
+        # block LEF that no stage read, each on the clean copy
+        other = "pagg_slice" if arguments.level != "pagg_slice" else "pagg_slice_1g"
+        code, output = run(checker, other, arguments.results, arguments.stage, arguments.library, clean)
+        if expect_failure(f"checked as {other}", "layout folder", code, output):
+            passed += 1
+        else:
+            failed += 1
+
+        unread = Path(folder) / "fakeregfile_128x64.lef"
+        unread.write_text((arguments.library / "macros" / "fakeregfile_128x64.lef").read_text())
+        code, output = run(checker, arguments.level, arguments.results, arguments.stage, arguments.library, clean,
+                           "--lef", str(unread))
+        if expect_failure("LEF that no stage read", "block LEFs", code, output):
+            passed += 1
+        else:
+            failed += 1
 
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0

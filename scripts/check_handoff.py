@@ -342,12 +342,40 @@ def read_stamp(path):
     return sums
 
 
-def fill_masters(settings):
-    result = subprocess.run(["tclsh"], input=f"source {settings}\nputs $route(fill_masters)\n",
-                            capture_output=True, text=True)
-    if result.returncode or not result.stdout.split():
-        raise Unreadable(f"{settings}: no route(fill_masters) ({result.stderr.strip()})")
-    return set(result.stdout.split())
+def read_settings(settings):
+    """Module and fill masters of a configuration. A grade's settings source the
+    800 MHz grade's by a path from the repository root, where this runs."""
+    script = f"source {{{settings}}}\nputs $design(top)\nputs $route(fill_masters)\n"
+    result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True)
+    lines = result.stdout.splitlines()
+    if result.returncode or len(lines) != 2 or not lines[0].strip() or not lines[1].split():
+        raise Unreadable(f"{settings}: no design(top) or route(fill_masters) ({result.stderr.strip()})")
+    return lines[0].strip(), set(lines[1].split())
+
+
+def read_clocks(path):
+    """Each create_clock line by clock name, spaces evened"""
+    clocks = {}
+    for line in Path(path).read_text().splitlines():
+        match = re.match(r"\s*create_clock\s.*-name\s+(\S+)", line)
+        if match:
+            clocks[match.group(1)] = " ".join(line.split())
+    if not clocks:
+        raise Unreadable(f"{path}: no create_clock")
+    return clocks
+
+
+def manifest_database(folder):
+    """Database path and sha256 that a hand-off manifest names"""
+    path = folder / "manifest.txt"
+    match = re.search(r"^# Database (\S+), sha256 ([0-9a-f]{64})$", path.read_text(), re.M)
+    if not match:
+        raise Unreadable(f"{path}: no database line")
+    return Path(match.group(1)), match.group(2)
+
+
+def same_folder(one, other):
+    return Path(one).resolve() == Path(other).resolve()
 
 
 # -----------------------------------------------------------------------------
@@ -359,7 +387,7 @@ class Report:
         self.failed = []
 
     def check(self, name, faults, detail):
-        print(f"{'PASS' if not faults else 'FAIL'}  {self.level:<10} {name:<22} {detail}")
+        print(f"{'PASS' if not faults else 'FAIL'}  {self.level:<13} {name:<22} {detail}")
         for fault in faults[:SHOWN]:
             print(f"      {fault}")
         if len(faults) > SHOWN:
@@ -480,6 +508,17 @@ def check_sdc(report, mode, names, lef):
     report.check(f"SDC {mode} against LEF", faults, f"{len(names)} port names")
 
 
+def check_clocks(report, mode, written, layout_clocks):
+    """The written constraints hold the clocks that the layout's stages timed"""
+    faults = [f"{name}: '{written.get(name, 'none')}' written, '{layout_clocks.get(name, 'none')}' in the layout"
+              for name in sorted(set(written) | set(layout_clocks)) if written.get(name) != layout_clocks.get(name)]
+    periods = []
+    for name, line in sorted(written.items()):
+        period = re.search(r"-period (\S+)", line)
+        periods.append(f"{name} {period.group(1) if period else 'without a period'}")
+    report.check(f"SDC {mode} clocks", faults, f"{', '.join(periods)} as in check_setup.{mode}.sdc")
+
+
 def check_pin_order(report, rows, design):
     units = design["units"]
     expected = Counter()
@@ -542,9 +581,15 @@ def check_gds(report, path, design, level, empty, blocks):
                  + (f"; {' '.join(blocks)} as its hand-off GDS" if blocks else ""))
 
 
-def check_stamps(report, layout, views, level):
-    """The views were written from the present database, under its constraints"""
+def check_stamps(report, layout, views, config, module):
+    """The views were written from the present database of this configuration's
+    layout folder, under the configuration's own constraints"""
     faults = []
+    named, named_sum = manifest_database(views)
+    if not same_folder(named, layout / "10_eco.odb"):
+        faults.append(f"the manifest names {named}, not {layout / '10_eco.odb'}")
+    elif named_sum != digest(layout / "10_eco.odb"):
+        faults.append(f"{named} changed after the manifest was written")
     abstract = read_stamp(layout / "11_abstract.inputs")
     routed = read_stamp(layout / "10_eco.inputs")
     database = [path for path in abstract if path.endswith("/10_eco.odb")]
@@ -554,21 +599,31 @@ def check_stamps(report, layout, views, level):
     if digest(layout / "10_eco.odb") != abstract[database[0]]:
         faults.append(f"{layout / '10_eco.odb'} changed after the views were written")
     for corner in CORNERS:
-        if digest(views / f"{level}_{corner}.spef") != abstract[parasitics[0]]:
-            faults.append(f"{level}_{corner}.spef is not the parasitics that the views were written from")
+        if digest(views / f"{module}_{corner}.spef") != abstract[parasitics[0]]:
+            faults.append(f"{module}_{corner}.spef is not the parasitics that the views were written from")
     shared = [path for path in abstract if path.startswith("constraints/") and path in routed]
     if not shared:
         raise Unreadable(f"no constraint file in both {layout / '10_eco.inputs'} and 11_abstract.inputs")
     faults += [f"{path} changed between the routed layout and the views" for path in shared
                if abstract[path] != routed[path]]
-    report.check("views from database", faults, f"10_eco.odb, 10_eco.spef, {len(shared)} constraint files")
+    own = [f"constraints/{config}.{mode}.sdc" for mode in MODES]
+    faults += [f"{path} is not among the constraints of the layout and the views" for path in own if path not in shared]
+    graded = re.compile(rf"constraints/{re.escape(module)}_\w+\.({'|'.join(MODES)})\.sdc")
+    faults += [f"{path}, another configuration's constraints, made the layout and the views" for path in shared
+               if graded.fullmatch(path) and path not in own]
+    report.check("views from database", faults,
+                 f"{named}, 10_eco.spef, {len(shared)} constraint files with {' '.join(own)}")
 
 
 def check_blocks(report, layout, blocks):
-    """Each block's hand-off views are those that every stage of this level read"""
+    """Each block's hand-off views are those that every stage of this level
+    read, and come from the layout folder whose views the stages read, which
+    holds the other speed grade apart even where a view is the same"""
     stamps = sorted(layout.glob("*.inputs"))
     faults, read = [], 0
     for name, folder in blocks.items():
+        database, _ = manifest_database(folder)
+        sources = set()
         for view in [f"{name}.lef"] + [f"{name}_{corner}.lib" for corner in CORNERS]:
             expected = digest(folder / view)
             found = 0
@@ -576,11 +631,14 @@ def check_blocks(report, layout, blocks):
                 for path, value in read_stamp(stamp).items():
                     if Path(path).name == view:
                         found += 1
+                        sources.add(str(Path(path).parent))
                         if value != expected:
                             faults.append(f"{stamp.name} read another {view} ({path})")
             if not found:
                 faults.append(f"no stamp of {layout} lists {view}")
             read += found
+        faults += [f"{folder} holds views of {database.parent}, the stages read views of {source}"
+                   for source in sorted(sources) if not same_folder(source, database.parent)]
     report.check("block views in stamps", faults, f"{read} entries in {len(stamps)} stamps")
 
 
@@ -589,57 +647,64 @@ def check_blocks(report, layout, blocks):
 # -----------------------------------------------------------------------------
 def main():
     parser = argparse.ArgumentParser(
-        description="Compare a level's hand-off views with the routed database that they were written from.")
-    parser.add_argument("level")
-    parser.add_argument("--views", type=Path, required=True, help="hand-off folder of the level")
+        description="Compare a configuration's hand-off views with the routed database that they were written from.")
+    parser.add_argument("config", help="configuration, such as pagg_slice_1g")
+    parser.add_argument("--views", type=Path, required=True, help="hand-off folder of the configuration")
     parser.add_argument("--layout", type=Path, required=True, help="layout folder with 10_eco.def and the stamps")
-    parser.add_argument("--settings", type=Path, required=True, help="layout settings, for the fill masters")
-    parser.add_argument("--block", action="append", default=[], help="NAME=FOLDER of a hardened block's views")
+    parser.add_argument("--settings", type=Path, required=True,
+                        help="layout settings, for the module and the fill masters")
+    parser.add_argument("--block", action="append", default=[], help="MODULE=FOLDER of a hardened block's views")
     parser.add_argument("--empty", default="", help="pattern of masters that have no layout of their own")
     arguments = parser.parse_args()
-    level, views, layout = arguments.level, arguments.views, arguments.layout
+    config, views, layout = arguments.config, arguments.views, arguments.layout
     blocks = dict(item.split("=", 1) for item in arguments.block)
     blocks = {name: Path(folder) for name, folder in blocks.items()}
-    report = Report(level)
+    report = Report(config)
 
     try:
+        module, fill = read_settings(arguments.settings)
         expected = [views / name for name in
-                    [f"{level}.gds", f"{level}.lef", f"{level}.v", f"{level}.pins"]
-                    + [f"{level}_{corner}.lib" for corner in CORNERS]
-                    + [f"{level}_{corner}.spef" for corner in CORNERS]
-                    + [f"{level}.{mode}.sdc" for mode in MODES]]
+                    [f"{module}.gds", f"{module}.lef", f"{module}.v", f"{module}.pins"]
+                    + [f"{module}_{corner}.lib" for corner in CORNERS]
+                    + [f"{module}_{corner}.spef" for corner in CORNERS]
+                    + [f"{module}.{mode}.sdc" for mode in MODES]]
+        expected += [views / "manifest.txt"]
         expected += [folder / f"{name}{suffix}" for name, folder in blocks.items()
                      for suffix in [".gds", ".lef"] + [f"_{corner}.lib" for corner in CORNERS]]
+        expected += [folder / "manifest.txt" for folder in blocks.values()]
         expected += [layout / name for name in ("10_eco.def", "10_eco.odb", "10_eco.inputs", "11_abstract.inputs")]
+        expected += [layout / f"check_setup.{mode}.sdc" for mode in MODES]
         missing = [str(path) for path in expected if not path.is_file()]
         if missing:
             raise Unreadable(f"missing: {shown(missing)}")
 
         design = read_def(layout / "10_eco.def")
-        lef = read_lef(views / f"{level}.lef", design["units"])
+        lef = read_lef(views / f"{module}.lef", design["units"])
         check_lef(report, lef, design)
-        liberties = {corner: read_liberty(views / f"{level}_{corner}.lib") for corner in CORNERS}
+        liberties = {corner: read_liberty(views / f"{module}_{corner}.lib") for corner in CORNERS}
         for corner in CORNERS:
             check_liberty(report, corner, liberties[corner], lef)
         check_corner_order(report, liberties)
-        ports, masters = read_netlist(views / f"{level}.v", level)
-        check_netlist(report, ports, masters, lef, fill_masters(arguments.settings))
+        ports, masters = read_netlist(views / f"{module}.v", module)
+        check_netlist(report, ports, masters, lef, fill)
         for corner in CORNERS:
-            check_spef(report, corner, *read_spef_ports(views / f"{level}_{corner}.spef"), lef, level)
+            check_spef(report, corner, *read_spef_ports(views / f"{module}_{corner}.spef"), lef, module)
         for mode in MODES:
-            check_sdc(report, mode, read_sdc_ports(views / f"{level}.{mode}.sdc"), lef)
-        check_pin_order(report, read_pin_order(views / f"{level}.pins"), design)
-        check_gds(report, views / f"{level}.gds", design, level, arguments.empty, blocks)
-        check_stamps(report, layout, views, level)
+            check_sdc(report, mode, read_sdc_ports(views / f"{module}.{mode}.sdc"), lef)
+            check_clocks(report, mode, read_clocks(views / f"{module}.{mode}.sdc"),
+                         read_clocks(layout / f"check_setup.{mode}.sdc"))
+        check_pin_order(report, read_pin_order(views / f"{module}.pins"), design)
+        check_gds(report, views / f"{module}.gds", design, module, arguments.empty, blocks)
+        check_stamps(report, layout, views, config, module)
         if blocks:
             check_blocks(report, layout, blocks)
     except (Unreadable, OSError) as error:
         report.check("readable", [str(error)], "a view or the layout could not be read")
 
     if report.failed:
-        print(f"check_handoff: {level}: FAIL, {len(report.failed)} checks differ: {', '.join(report.failed)}")
+        print(f"check_handoff: {config}: FAIL, {len(report.failed)} checks differ: {', '.join(report.failed)}")
         return 1
-    print(f"check_handoff: {level}: views match the layout")
+    print(f"check_handoff: {config}: views match the layout")
     return 0
 
 

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # =============================================================================
-# handoff_manifest.py    Manifest of a level's hand-off folder
+# handoff_manifest.py    Manifest of a configuration's hand-off folder
 # =============================================================================
 
 import argparse
@@ -30,23 +30,25 @@ def commit():
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Write manifest.txt of a level's hand-off folder.")
-    parser.add_argument("level")
+    parser = argparse.ArgumentParser(description="Write manifest.txt of a configuration's hand-off folder.")
+    parser.add_argument("config")
+    parser.add_argument("--module", help="module of the views, by default the configuration's name")
     parser.add_argument("--views", type=Path, required=True)
     parser.add_argument("--database", type=Path, required=True)
     parser.add_argument("--library-script", type=Path, required=True)
     arguments = parser.parse_args()
-    level, views = arguments.level, arguments.views
+    config, views = arguments.config, arguments.views
+    module = arguments.module or config
 
-    contents = [(f"{level}.gds", "layout with the kit's cells merged; SRAM cells are empty")]
-    contents += [(f"{level}.lef", "abstract: size, pins, obstructions, supply pins")]
-    contents += [(f"{level}_{corner}.lib", f"timing model at {corner}, func mode, extracted wires")
+    contents = [(f"{module}.gds", "layout with the kit's cells merged; SRAM cells are empty")]
+    contents += [(f"{module}.lef", "abstract: size, pins, obstructions, supply pins")]
+    contents += [(f"{module}_{corner}.lib", f"timing model at {corner}, func mode, extracted wires")
                  for corner in CORNERS]
-    contents += [(f"{level}_{corner}.spef", f"parasitics for {corner}, one rule set for all corners")
+    contents += [(f"{module}_{corner}.spef", f"parasitics for {corner}, one rule set for all corners")
                  for corner in CORNERS]
-    contents += [(f"{level}.v", "routed netlist without fill cells")]
-    contents += [(f"{level}.{mode}.sdc", f"constraints of {mode} mode") for mode in ("func", "shift")]
-    contents += [(f"{level}.pins", "pin order: edge, port, direction, layer, centre")]
+    contents += [(f"{module}.v", "routed netlist without fill cells")]
+    contents += [(f"{module}.{mode}.sdc", f"constraints of {mode} mode") for mode in ("func", "shift")]
+    contents += [(f"{module}.pins", "pin order: edge, port, direction, layer, centre")]
     contents += [(arguments.library_script.name, "library restriction script (RVT and LVT only)")]
 
     missing = [name for name, _ in contents if not (views / name).is_file()]
@@ -55,7 +57,8 @@ def main():
         return 1
 
     lines = [
-        f"# Hand-off views of {level}, written by scripts/handoff_manifest.py",
+        f"# Hand-off views of {config}" + (f", module {module}" if module != config else "")
+        + ", written by scripts/handoff_manifest.py",
         f"# Written at commit {commit()}",
         f"# Database {arguments.database}, sha256 {digest(arguments.database)}",
         f"# Library  built from the ASAP7 kit by {arguments.library_script}, copied here",
