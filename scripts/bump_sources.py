@@ -1,11 +1,13 @@
 #!/usr/bin/env python3
 # =============================================================================
-# bump_sources.py    Supply feed points under the top's bumps
+# bump_sources.py    Supply feed points under a top's bumps
 # =============================================================================
 
 import argparse
+import os
 import re
 import sys
+import tomllib
 
 BEGIN = "# bump points begin: written by scripts/bump_sources.py, do not edit"
 END = "# bump points end"
@@ -102,8 +104,10 @@ def block_text(layer, sources):
 
 def main():
     parser = argparse.ArgumentParser(description="feed points of each rail under its bumps")
-    parser.add_argument("def_file")
-    parser.add_argument("--toml", required=True, help="configuration whose bump block is written or checked")
+    parser.add_argument("config", help="a top's configuration, such as pagg_top or pagg_top_1g")
+    parser.add_argument("--def", dest="def_file", help="routed top, default the configuration's [files] def")
+    parser.add_argument("--toml", help="configuration whose bump block is written or checked,"
+                                       " default signoff/CONFIG.toml")
     parser.add_argument("--layer", default="M9")
     parser.add_argument("--pitch", type=float, default=50.0, help="bump pitch of each rail, um")
     parser.add_argument("--pad", type=float, default=16.0, help="bump pad width, um")
@@ -112,7 +116,15 @@ def main():
     parser.add_argument("--check", action="store_true", help="fail if the block differs")
     args = parser.parse_args()
 
-    units, die, straps = read_straps(args.def_file, args.layer)
+    toml = args.toml or "signoff/%s.toml" % args.config
+    if not os.path.isfile(toml):
+        sys.exit("bump_sources: %s is missing" % toml)
+    def_file = args.def_file or tomllib.load(open(toml, "rb")).get("files", {}).get("def")
+    if not def_file or not os.path.isfile(def_file):
+        sys.exit("bump_sources: the routed DEF %s of %s is missing" % (def_file, args.config))
+    print("bump_sources: %s, %s against %s" % (args.config, toml, def_file))
+
+    units, die, straps = read_straps(def_file, args.layer)
     sources = {}
     arrays = bump_array(units, die, args.pitch, args.pad, args.rails.split(","))
     for net, (xs, ys) in arrays.items():
@@ -124,19 +136,19 @@ def main():
                                                               ", ".join("%.3f" % y for y in ys)))
         print("bump_sources: %s %d bumps, %d points" % (net, len(xs) * len(ys), len(points)))
 
-    text = open(args.toml).read()
+    text = open(toml).read()
     block = block_text(args.layer, sources)
     pattern = re.compile(re.escape(BEGIN) + r".*?" + re.escape(END) + r"\n", re.S)
     if not pattern.search(text):
-        sys.exit("bump_sources: %s has no bump block" % args.toml)
+        sys.exit("bump_sources: %s has no bump block" % toml)
     new_text = pattern.sub(lambda match: block, text)
 
     if args.check:
         if new_text != text:
-            sys.exit("bump_sources: the bump block of %s differs from the grid of %s" % (args.toml, args.def_file))
-        print("bump_sources: %s matches the grid" % args.toml)
+            sys.exit("bump_sources: the bump block of %s differs from the grid of %s" % (toml, def_file))
+        print("bump_sources: %s matches the grid" % toml)
         return
-    open(args.toml, "w").write(new_text)
+    open(toml, "w").write(new_text)
 
 
 if __name__ == "__main__":

@@ -58,7 +58,7 @@ def die_size(path):
 # -----------------------------------------------------------------------------
 # Checks
 # -----------------------------------------------------------------------------
-def check_thresholds(report, level, design, spare):
+def check_thresholds(report, module, design, spare):
     flavours = {"R": 0, "L": 0, "SL": 0}
     spares = {"R": 0, "L": 0, "SL": 0}
     physical, slvt, unknown = 0, [], []
@@ -74,7 +74,7 @@ def check_thresholds(report, level, design, spare):
                 spares[match.group(1)] += 1
             else:
                 flavours[match.group(1)] += 1
-        elif master not in MACROS[level]:
+        elif master not in MACROS[module]:
             unknown.append(f"{name} ({master})")
 
     report.check("known masters", not unknown,
@@ -90,25 +90,25 @@ def check_thresholds(report, level, design, spare):
           f" LVT {spares['L']}, SLVT {spares['SL']})")
 
 
-def check_macros(report, level, design):
+def check_macros(report, module, design):
     counts = {}
     for component in design["components"].values():
-        if component["master"] in MACROS[level]:
+        if component["master"] in MACROS[module]:
             counts[component["master"]] = counts.get(component["master"], 0) + 1
-    wrong = [f"{counts.get(master, 0)} {master}, not {number}" for master, number in MACROS[level].items()
+    wrong = [f"{counts.get(master, 0)} {master}, not {number}" for master, number in MACROS[module].items()
              if counts.get(master, 0) != number]
     report.check("macro count", not wrong, "; ".join(wrong) if wrong else
-                 ", ".join(f"{number} {master}" for master, number in MACROS[level].items()))
+                 ", ".join(f"{number} {master}" for master, number in MACROS[module].items()))
 
 
-def check_utilization(report, level, settings, start, checked, sizes, site):
+def check_utilization(report, settings, start, checked, sizes, site):
     # The level must start within one row or one site of its target. Each
     # margin is the change that taking a row or a site off the core makes.
     spare = spare_prefix(settings)
     site_width, row_height = site
-    measured = utilization(level, settings, start, sizes, leave_out=spare)
-    row_lower = utilization(level, settings, start, sizes, leave_out=spare, lower=row_height)
-    site_narrower = utilization(level, settings, start, sizes, leave_out=spare, narrower=site_width)
+    measured = utilization(settings, start, sizes, leave_out=spare)
+    row_lower = utilization(settings, start, sizes, leave_out=spare, lower=row_height)
+    site_narrower = utilization(settings, start, sizes, leave_out=spare, narrower=site_width)
     margin = max(row_lower - measured, site_narrower - measured)
     report.check("starting utilization", abs(measured - UTILIZATION) <= margin,
                  f"{100 * measured:.2f} % after the scan swap, spares aside, target {100 * UTILIZATION:.1f}"
@@ -119,7 +119,7 @@ def check_utilization(report, level, settings, start, checked, sizes, site):
     # LEF size have failed above already.
     kept = {name: c for name, c in checked["components"].items()
             if c["master"] in sizes and not PHYSICAL.match(c["master"])}
-    final = utilization(level, settings, dict(checked, components=kept), sizes)
+    final = utilization(settings, dict(checked, components=kept), sizes)
     print(f"info  {'utilization':<28} {100 * final:.1f} % in the checked DEF, fill and decap aside")
 
 
@@ -144,12 +144,12 @@ def report_spares(settings, design, sizes):
           f" {functional_area:.1f} um2), {100 * area / core:.2f} % of the core")
 
 
-def check_outline(report, level, design):
+def check_outline(report, module, design):
     unit = design["units"]
     llx, lly, urx, ury = design["die"]
     width, height = (urx - llx) / unit, (ury - lly) / unit
     ratio = width / height
-    if level == "pagg_slice":
+    if module == "pagg_slice":
         print(f"info  {'outline':<28} {width:.3f} x {height:.3f} um, ratio {ratio:.4f}")
         return
     report.check("outline 2:1, long side south", abs(ratio - ASPECT) <= ASPECT * ASPECT_TOLERANCE,
@@ -196,7 +196,7 @@ def check_slices(report, design, sizes, slice_die):
 
 def main():
     parser = argparse.ArgumentParser(description="Hold a level's latest layout to its cell and outline targets.")
-    parser.add_argument("level", choices=["pagg_slice", "pagg_top"])
+    parser.add_argument("level", help="a configuration with its own settings, such as pagg_slice or pagg_top_1g")
     parser.add_argument("--results", type=Path, required=True, help="the level's layout folder")
     parser.add_argument("--def", dest="def_file", type=Path, help="a DEF in place of the latest stage's")
     parser.add_argument("--start-def", type=Path, help="a DEF in place of 3_scan_swap.def")
@@ -206,21 +206,24 @@ def main():
     arguments = parser.parse_args()
 
     settings = read_settings(Path(f"flow/settings/{arguments.level}.tcl"))
+    module = settings["design"].get("top")
+    if module not in MACROS:
+        raise SystemExit(f"check_cells: {arguments.level} builds {module}, neither pagg_slice nor pagg_top")
     lefs = sorted((arguments.library / "lef").glob("*.lef")) + sorted((arguments.library / "macros").glob("*.lef"))
     sizes = read_lef_sizes(lefs + arguments.lef)
     checked_path = arguments.def_file or latest_def(arguments.results)
     checked = read_def(checked_path)
     start = read_def(arguments.start_def or arguments.results / "3_scan_swap.def")
-    print(f"check_cells: {arguments.level}, {checked_path}")
+    print(f"check_cells: {arguments.level} ({module}), {checked_path}")
     report = Report()
 
-    check_thresholds(report, arguments.level, checked, spare_prefix(settings))
-    check_macros(report, arguments.level, checked)
-    check_utilization(report, arguments.level, settings, start, checked, sizes,
+    check_thresholds(report, module, checked, spare_prefix(settings))
+    check_macros(report, module, checked)
+    check_utilization(report, settings, start, checked, sizes,
                       read_site(lefs, settings["floorplan"]["site"]))
     report_spares(settings, checked, sizes)
-    check_outline(report, arguments.level, checked)
-    if arguments.level == "pagg_top":
+    check_outline(report, module, checked)
+    if module == "pagg_top":
         if arguments.slice_results is None:
             raise SystemExit("check_cells: the top needs --slice-results")
         check_slices(report, checked, sizes, die_size(latest_def(arguments.slice_results)))

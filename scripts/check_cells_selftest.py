@@ -61,7 +61,7 @@ def rename_slice_master(text):
     return re.sub(r"- u_slice3 pagg_slice ", "- u_slice3 pagg_slice_copy ", text, count=1)
 
 
-# Level, what is spoiled, the spoiler, the DEF it acts on, the check that must fail.
+# Module, what is spoiled, the spoiler, the DEF it acts on, the check that must fail.
 # The dies three rows taller stay inside the former 1.5 point tolerance. One
 # row could land within the margin when a level starts above its target.
 SPOILERS = (
@@ -77,12 +77,12 @@ SPOILERS = (
 )
 
 
-def run(checker, level, arguments, checked, start):
-    command = [sys.executable, checker, level, "--results", str(arguments.layout / level),
+def run(checker, config, module, arguments, checked, start):
+    command = [sys.executable, checker, config, "--results", str(arguments.layout / config),
                "--library", str(arguments.library), "--def", str(checked), "--start-def", str(start)]
-    if level == "pagg_top":
-        command += ["--lef", str(arguments.layout / "pagg_slice" / "pagg_slice.lef"),
-                    "--slice-results", str(arguments.layout / "pagg_slice")]
+    if module == "pagg_top":
+        command += ["--lef", str(arguments.layout / arguments.slice / "pagg_slice.lef"),
+                    "--slice-results", str(arguments.layout / arguments.slice)]
     done = subprocess.run(command, capture_output=True, text=True)
     return done.returncode, done.stdout + done.stderr
 
@@ -92,37 +92,40 @@ def main():
     parser.add_argument("--layout", type=Path, default=Path("build/pnr"))
     parser.add_argument("--library", type=Path, default=Path("build/lib"))
     parser.add_argument("--work", type=Path, required=True, help="folder for the spoiled copies")
+    parser.add_argument("--slice", default="pagg_slice", help="the slice's configuration")
+    parser.add_argument("--top", default="pagg_top", help="the top's configuration, which reads the slice's views")
     arguments = parser.parse_args()
 
     checker = str(Path(__file__).with_name("check_cells.py"))
     arguments.work.mkdir(parents=True, exist_ok=True)
     passed = failed = 0
-    for level in ("pagg_slice", "pagg_top"):
-        sources = {"checked": latest_def(arguments.layout / level), "start": arguments.layout / level / "3_scan_swap.def"}
+    for config, module in ((arguments.slice, "pagg_slice"), (arguments.top, "pagg_top")):
+        sources = {"checked": latest_def(arguments.layout / config),
+                   "start": arguments.layout / config / "3_scan_swap.def"}
         texts = {kind: path.read_text() for kind, path in sources.items()}
 
-        code, output = run(checker, level, arguments, sources["checked"], sources["start"])
+        code, output = run(checker, config, module, arguments, sources["checked"], sources["start"])
         if code == 0:
             passed += 1
-            print(f"ok    {level}: {sources['checked'].name} as it stands passes")
+            print(f"ok    {config}: {sources['checked'].name} as it stands passes")
         else:
             failed += 1
-            print(f"FAIL  {level}: {sources['checked'].name} as it stands fails:\n{output}")
+            print(f"FAIL  {config}: {sources['checked'].name} as it stands fails:\n{output}")
 
-        for spoiled_level, name, spoil, kind, check in SPOILERS:
-            if spoiled_level != level:
+        for spoiled_module, name, spoil, kind, check in SPOILERS:
+            if spoiled_module != module:
                 continue
-            spoiled = arguments.work / f"{level}.{kind}.def"
+            spoiled = arguments.work / f"{config}.{kind}.def"
             spoiled.write_text(spoil(texts[kind]))
             paths = dict(sources, **{kind: spoiled})
-            code, output = run(checker, level, arguments, paths["checked"], paths["start"])
+            code, output = run(checker, config, module, arguments, paths["checked"], paths["start"])
             line = next((l for l in output.splitlines() if re.match(rf"FAIL\s+{re.escape(check)}\s", l)), None)
             if code == 1 and line:
                 passed += 1
-                print(f"ok    {level}, {name}: {line}")
+                print(f"ok    {config}, {name}: {line}")
             else:
                 failed += 1
-                print(f"FAIL  {level}, {name}: exit {code}, no failed '{check}' line\n{output}")
+                print(f"FAIL  {config}, {name}: exit {code}, no failed '{check}' line\n{output}")
             spoiled.unlink()
 
     print(f"{passed} passed, {failed} failed")

@@ -30,28 +30,33 @@ step() {
 }
 
 # The restricted library comes first: every sign-off corner reads it
-step library       make library
+step library        make library
 
 # Sign-off of sources: lock, design, bench, coverage and mutants at both levels
-step signoff-slice signoff run signoff/pagg_slice.toml -j 8 --only lock,design,bench,coverage,mutants --out "$out/signoff_slice"
-step signoff-top   signoff run signoff/pagg_top.toml   -j 8 --only lock,design,bench,coverage,mutants --out "$out/signoff_top"
+step signoff-slice  signoff run signoff/pagg_slice.toml -j 8 --only lock,design,bench,coverage,mutants --out "$out/signoff_slice"
+step signoff-top    signoff run signoff/pagg_top.toml   -j 8 --only lock,design,bench,coverage,mutants --out "$out/signoff_top"
 
 # Reference model
-step model         python3 model/test_model.py
+step model          python3 model/test_model.py
 
 # Unit testbenches
-step unit          make unit
+step unit           make unit
 
-# Synthesis and the slice through global placement
-step synth         make synth-slice synth-top
-step place-slice   make ci-place
+# Synthesis and the slice of each grade through global placement. The
+# 1 GHz slice adds about 25 s here (stages 1 to 4 in 6.3 s, the floorplan
+# check and its selftest in 17 s), and its early check below took 59 s at
+# -j 4.
+step synth          make synth-slice synth-top
+step place-slice    make ci-place
+step place-slice-1g make ci-place GRADE=1g
 
 # The placed slice against its RTL
-step equiv-slice   make equiv-slice
+step equiv-slice    make equiv-slice
 
-# Constraints and taps of each level
-step early-slice   signoff run signoff/pagg_slice.toml -j 8 --early build/pnr/pagg_slice/4_global_place.def --out "$out/early_slice"
-step early-top     signoff run signoff/pagg_top.toml   -j 8 --early build/synth/pagg_top/synth.v --out "$out/early_top"
+# Constraints and taps of each level, and of the 1 GHz slice
+step early-slice    signoff run signoff/pagg_slice.toml    -j 8 --early build/pnr/pagg_slice/4_global_place.def --out "$out/early_slice"
+step early-top      signoff run signoff/pagg_top.toml      -j 8 --early build/synth/pagg_top/synth.v --out "$out/early_top"
+step early-slice-1g signoff run signoff/pagg_slice_1g.toml -j 8 --early build/pnr/pagg_slice_1g/4_global_place.def --out "$out/early_slice_1g"
 
 echo
 if [ $failed -gt 0 ]; then

@@ -253,7 +253,7 @@ def print_level(level, islands, design, sizes, settings, prefix):
 
 def main():
     parser = argparse.ArgumentParser(description="List the spare cells of a routed level and check their ties.")
-    parser.add_argument("level", choices=["pagg_slice", "pagg_top"])
+    parser.add_argument("level", help="a configuration with its own settings, such as pagg_slice or pagg_top_1g")
     parser.add_argument("--results", type=Path, required=True, help="the level's layout folder")
     parser.add_argument("--def", dest="def_file", type=Path, help="a DEF in place of final.def")
     parser.add_argument("--library", type=Path, default=Path("build/lib"))
