@@ -69,6 +69,8 @@ Threshold voltages                  RVT and LVT only, RVT at least 30% of the st
                                     at each level
 ==================================  ==============================================================
 
+The targets of the 1 GHz speed grade are given in section 14.
+
 2. Clocks, resets and modes
 ===========================
 
@@ -1650,3 +1652,260 @@ own equivalence checker (``make eco2-equiv-top``) ends without an answer on
 the ECO'd top, where it proves release 1.3's top against its RTL, and stays
 listed as open (run record "ECO 2: acknowledge held through a reset",
 section 5).
+
+14. Speed grade at 1 GHz
+========================
+
+The 1 GHz grade serves a NIC whose query and transport engines run at 1 GHz.
+It has the function, RTL, testbench and synthesized netlists of the 800 MHz
+grade and is closed again at a ``core_clk`` period of 1.000 ns. Its
+configurations ``pagg_slice_1g`` and ``pagg_top_1g`` lay out the modules
+``pagg_slice`` and ``pagg_top`` in release 1.3's outlines, 120.744 x 79.110 um
+and 348.840 x 174.420 um. The pins and pin order of both levels, the slice
+placements, the channels and the spare islands are those of section 7, so the
+grade fits the chip floorplan of the 800 MHz grade. The constraint files
+``constraints/pagg_slice_1g.*.sdc`` and ``constraints/pagg_top_1g.*.sdc`` set
+``core_period`` to 1000 ps and read the 800 MHz grade's files. Both grades are
+built from one source tree at each release.
+
+14.1 Targets
+------------
+
+The targets of the grade are given in the following table beside those of the
+800 MHz grade. Clocks, uncertainty, ports, SRAM power, drop, layers, die
+areas and throughput stand in the locked sign-off limits of the two
+configurations.
+
+=======================================  ==========================  ========================================
+Target                                   800 MHz grade               1 GHz grade
+=======================================  ==========================  ========================================
+Configurations                           ``pagg_slice``,             ``pagg_slice_1g``, ``pagg_top_1g``
+                                         ``pagg_top``
+``core_clk``, ``func``                   1.25 ns                     1.000 ns at SS with 5% OCV, hold also
+                                                                     at FF
+``ring_clk``, ``func``                   10 ns                       10 ns
+Both clocks, ``shift``                   10 ns                       10 ns
+Setup and hold uncertainty               35 ps and 10 ps             35 ps and 10 ps
+``row_*``, ``credit_*``, ``msg_*``       550, 625 and 500 ps         550, 625 and 500 ps
+``ring_*``                               4.5 ns                      4.5 ns
+Top ``scan_*`` in ``func``               40% of the period           40% of the period (400 ps)
+Every top port in ``shift``              40% of 10 ns                40% of 10 ns
+Slice ports                              50% of the period           50% of the period (500 ps in ``func``)
+Skew at port registers                   at most 62.5 ps             at most 50 ps, 5% of the period
+Outlines                                 120.744 x 79.110 um,        the same
+                                         348.840 x 174.420 um
+Die area goals                           9,622 and 61,601 um2        9,553 and 60,845 um2
+Starting utilization                     54%, within a row           54%, within a row, in the same outlines
+SRAM power added for the drop            2.0 mW each                 2.5 mW each
+Static drop per rail                     1.0% slice, 2.0% top        1.0% slice, 2.0% top
+Routing and supply layers                slice M6, top M7,           the same
+                                         power on M8 and M9
+Threshold voltages                       RVT and LVT only, RVT at    the same
+                                         least 30% at each level
+Throughput, sustained                    3.5 rows a cycle            3.5 rows a cycle (3.5 G rows/s)
+                                         (2.8 G rows/s)
+Same-key loop                            one cycle                   one cycle
+Write-back latency                       at most 6 cycles            at most 6 cycles
+=======================================  ==========================  ========================================
+
+The engines' budgets stay in ps, because the engines' own delays and the
+chip's wires do not shrink with the clock. The slice's budgets are half the
+period and follow it (section 8.3). Sign-off's clock check measures the skew
+at port registers against 5% of the period at ASAP7, and run release-1.4
+measured 25.6 ps in the slice and 19.0 ps at the top.
+
+14.2 Budgets at 1.000 ns
+------------------------
+
+The budgets are worked from the 800 MHz figures. Planned figures follow
+section 8, from the kit's Liberty at SS, and leave out wire and clock skew. A
+register to register step has 965 ps, the period less the setup uncertainty,
+for its cells, wire, clock skew and setup, and a port keeps inside the period
+less its outside budget and the uncertainty (section 8.3). The planned cells
+and budgets are given in the following table.
+
+===============================  =====================================  ====================  ==============================
+Step                             Planned cells                          Threshold             Budget at 1.000 ns
+===============================  =====================================  ====================  ==============================
+Same-key loop, P4 to P4          section 8.1, ``SDFHx1``, ``XOR2xp5``,  flops RVT, logic LVT  833 ps of cells and margins,
+                                 ``AOI21xp5``, ``OAI21xp5``,                                  167 ps for wire and clock
+                                 ``OR3x1``, ``AO22x1``                                        (417 ps at 1.25 ns)
+P1 SRAM read and key compare     section 8.2, ``fakeregfile_128x64``,   logic LVT             530 ps of cells and margins,
+                                 ``XNOR2xp5``, ``NAND4xp75``,                                 470 ps for wire and clock
+                                 ``NOR4xp25``
+P2 forwarding and way choice     section 8.2, ``SDFHx1``, ``AO22x1``,   flops RVT, logic LVT  708 ps of cells and margins,
+                                 ``AOI21xp5``, ``BUFx4``                                      292 ps for wire and clock
+Ingress crossbar                 one-hot AND-OR of eight sources a      flops RVT, logic LVT  965 ps, where run release-1.4
+                                 lane bit (section 7.5)                 where needed          took 1,045 ps
+Packer and egress                stream heads, staging address, queue   flops RVT, logic LVT  965 ps, where run release-1.4
+                                 and egress beat registers              where needed          took 1,083 ps
+``row_*`` ports                  skid buffer, ``row_ready`` register    as above              550 ps outside, 415 ps inside
+``credit_*`` ports               egress credit count                    as above              625 ps outside, 340 ps inside
+``msg_*`` ports                  ``msg_ready`` tree of four levels,     as above              500 ps outside, 465 ps inside
+                                 about 250 ps (section 8.3)
+Slice ports                      queue write select, output registers   as above              500 ps outside, 465 ps inside
+===============================  =====================================  ====================  ==============================
+
+The measured slacks of the worst path of each kind are given in the following
+table. They come from sign-off's timing at SS in ``func`` of the routed
+800 MHz levels (run release-1.4) and from the placement of ``pagg_slice_1g``
+at SS with ideal clocks after repair (placement of ``pagg_slice_1g``, first
+run), whose paths outside its 20 worst are given as above +143 ps. The
+estimate at 1.000 ns takes 250 ps from the register paths and the top's
+ports, whose budgets stay in ps, and 125 ps from the slice's ports, whose
+budgets are half the period.
+
+=============================================  =====  ===========  ==========  ==========
+Path, worst of its kind                        Level  1.25 ns,     1.000 ns,   1.000 ns,
+                                                      release-1.4  estimate    placed
+=============================================  =====  ===========  ==========  ==========
+P3 update into the P4 sum and count            slice  +166.3 ps    -83.7 ps    +81.1 ps
+P3 seal test into the P4 seal bit              slice  +201.8 ps    -48.2 ps    +87.0 ps
+Sum threshold into ``sum_limit_less``          slice  +180.4 ps    -69.6 ps    +76.8 ps
+P0 queue head into the SRAM read address       slice  +202.1 ps    -47.9 ps    above +143
+P1 key compare                                 slice  +338.6 ps    +88.6 ps    above +143
+SRAM read data into the P2 registers           slice  +897.4 ps    +647.4 ps   above +143
+``scan_en`` into the P4 clock gate             slice  +120.5 ps    -4.5 ps     above +143
+``lane_valid`` into an input queue clock gate  slice  +147.0 ps    +22.0 ps    above +143
+Stream head into the staging address           top    +131.7 ps    -118.3 ps
+Skid buffer into the hash register             top    +148.5 ps    -101.5 ps
+Dispatch window into the lane registers        top    +169.9 ps    -80.1 ps
+Egress beat into the ``msg_data`` register     top    +429.9 ps    +179.9 ps
+``row_data`` into the accepted-row counter     top    +154.0 ps    -96.0 ps
+``row_valid`` into the skid buffer's gate      top    +158.4 ps    -91.6 ps
+``row_ready``, output                          top    +459.8 ps    +209.8 ps
+``credit_count`` into the credit register      top    +258.7 ps    +8.7 ps
+``msg_ready`` into the egress skid's gate      top    +150.5 ps    -99.5 ps
+``msg_last``, output                           top    +421.3 ps    +171.3 ps
+=============================================  =====  ===========  ==========  ==========
+
+Placed figures have ideal clocks, so they hold neither clock skew nor the
+early clock of a clock gate. The SRAM read data and the key compare keep
+their margin, but the read address into the SRAMs, which section 8 does not
+budget, falls short.
+
+14.3 The gap and its levers
+---------------------------
+
+The slice's worst path in run release-1.4 has +120.5 ps of slack at 1.25 ns,
+so with wire, clock and margins it takes 1,129.5 ps, 129.5 ps more than
+1.000 ns. It is the ``scan_en`` input into the P4 stage's clock gate, whose
+outside budget shrinks with the period, so at 1.000 ns it is short by about
+4.5 ps. The worst register path, the P3 update into the P4 sum, is 83.7 ps
+over, and the top's worst, the packer's, 118.3 ps (section 14.2). The
+placement of ``pagg_slice_1g``, first run, met 1.000 ns with ideal clocks
+and +76.8 ps to spare, at 98.0% RVT and a placed cell area of 5,260.0 um2,
+against 99.1% and 5,253.5 um2 in the placement of run release-1.4, both at
+56.3%. That margin must carry the clock tree and the routed wire.
+
+The same-key loop stays one cycle, which is a requirement, so no stage can go
+into it. The levers are used in the following order:
+
+1. Threshold swap. An LVT cell has the footprint of its RVT twin, so a swap
+   changes neither area nor starting utilization. At SS, 40 ps input slew and
+   5.76 fF load the kit's LVT ``INVx1``, ``NAND2xp5``, ``AOI21xp5``,
+   ``XOR2xp5``, ``FAx1``, ``AO22x1``, ``OR3x1`` and ``NAND4xp75`` take 72%
+   to 81% of their RVT twins' delay. The 800 MHz grade is 98.9% RVT in the
+   slice and 96.8% at the top (run release-1.4), and the floor of 30% RVT at
+   each level bounds the swap. The placed path from the loop select to the
+   P4 seal bit still holds 539 ps of RVT logic, and the packer's worst path
+   in run release-1.4 348 ps, so swapping them would save about 110 ps and
+   70 ps (estimate, at 20% a cell). Leakage is reported for each grade.
+2. Sizing after placement.
+3. Restructuring within the loop's cycle, in the seal test or the select. In
+   both runs the worst loop paths start at the loop select register or the
+   P4 seal bit, whose fan-out to the sum and count bits lies ahead of the
+   adder. Sections 4.4 and 8.1 plan the select at the end of the cycle,
+   where it picks one of two finished results.
+4. One stage added off the loop at most. Write-back takes 5 cycles and may
+   take 6 (section 4.3), so one stage is the limit.
+
+An RTL change is made only where a placed 1 GHz timing report shows a path
+that swap and sizing cannot close. It is listed in section 7.5 with that
+report as its reason and is built into both grades, so it must keep both
+grades within a row of 54% in the kept outlines. The derivation of section
+7.2 leaves the slice about 8 um2 below 54.0%, or about 22 scan flops of
+0.36 um2, so a stage fits only where it registers few bits. If the grade
+cannot close under these rules, the best period and the path that limits it
+are given in section 14.6, and no outline or utilization is relaxed. Hold at
+FF is reported by endpoint class as for the 800 MHz grade, because the LVT
+cells also speed up the short paths.
+
+14.4 Synchronizers
+------------------
+
+The crossings between the clocks and both resets pass through the two-stage
+synchronizers ``pagg_sync`` and ``pagg_reset_sync``. Six run on ``core_clk``
+at the top and one in each slice, and the five on ``ring_clk`` keep 10 ns.
+Every ``core_clk`` stage of release 1.4's layouts is
+``DFFHQNx1_ASAP7_75t_R``, except one second stage (the top's ring-reset
+level), which is its LVT twin with a shorter setup. The settling time left to
+a first stage, the period less its clock to output and the setup of the
+second stage, is given in the following table. It is read from the kit's
+Liberty at SS with 20 ps clock slew, 1.44 fF on the first stage's output
+(the second stage's ``D`` pin and a short wire) and 40 ps data slew.
+
+=========================================  ===========  ===========
+Figure                                     1.25 ns      1.000 ns
+=========================================  ===========  ===========
+Period                                     1,250 ps     1,000 ps
+First stage, clock to ``QN``               82.7 ps      82.7 ps
+Second stage, setup                        21.2 ps      21.2 ps
+Settling time left to the first stage      1,146.1 ps   896.1 ps
+=========================================  ===========  ===========
+
+The settling time falls by 250 ps, to 78% of the 800 MHz grade's. The kit's
+Liberty gives no resolution time constant for its flops and the kit has no
+other metastability figure, so no failure rate is derived for either grade.
+In run release-1.4 the worst path from a first to a second stage, in the
+top's core reset synchronizer, had +999.7 ps of slack with its wire and the
+35 ps uncertainty, or about +749.7 ps at 1.000 ns (estimate).
+
+The constraints bound each crossing and each reset pin to one functional
+``core_clk`` period, now 1,000 ps. A held word is taken only after its
+request or acknowledge has passed both stages, so a bound of one period keeps
+every bit ahead of the edge that takes it in both grades. In run release-1.4
+the worst slacks against the bound of 1,250 ps were +914.9 ps from
+``core_rst_n`` into the top's reset synchronizer, +1,006.4 ps into a
+handshake's first stage, +1,050.3 ps into the counter snapshot and
++1,069.8 ps into the core copies of the configuration. At 1,000 ps these
+make about +664.9, +756.4, +800.3 and +819.8 ps (estimate). The placement of
+``pagg_slice_1g``, first run, meets the slice's reset bound with +956.2 ps.
+The handshake latencies of sections 4.7 and 6 are counted in clock cycles
+and keep their counts.
+
+14.5 Power feed
+---------------
+
+At 1 GHz the currents that follow the clock rise by about 25%. A way SRAM
+takes 2 x 2 x 1.345 pJ x 1.0 GHz = 5.38 mW at its clock pins and 2.5 mW
+added, 7.88 mW against the 6.3 mW that the grids of section 9 are sized for,
+and a slice draws about 99 mA on each rail against 79.3 mA (estimate). The
+static drops of run release-1.4, scaled by 1.25, are given in the following
+table.
+
+=============  ====================  ================  ======
+Level, rail    800 MHz, release-1.4  1 GHz, estimate   Share
+=============  ====================  ================  ======
+Top, VSS       1.77% (12.4 mV)       2.21%             2.0%
+Top, VDD       1.29% (9.1 mV)        1.61%             2.0%
+Slice, VSS     0.69% (4.8 mV)        0.86%             1.0%
+Slice, VDD     0.27% (1.9 mV)        0.34%             1.0%
+=============  ====================  ================  ======
+
+The top's VSS drop would exceed its share, and the two VSS drops together,
+3.07%, the 3% of the rail. The pins, straps and via stacks over the slices
+are budgeted to the whole 14 mV of the top's share (section 9.1), so the feed
+is redesigned for this grade at the grid stage. The share of the lattice
+sites that carry VSS (now 18 bumps against 28 for VDD), the M9 straps and
+the slices' supply pins may change, and the bump size and pitch stay. A drop
+analysis at 1 GHz currents is run on the new grid before routing, and chip
+integration takes the grade's own bump points. The results are given in
+section 14.6.
+
+14.6 Results
+------------
+
+The figures of the grade's release run, with the drop analysis of the new
+feed at the grid stage, are given in this section. No figure of either has
+been measured yet.
