@@ -799,3 +799,177 @@ fault to fix:
 * A flush that the core acknowledged before a core reset reads as done,
   although the messages that it started are lost in the reset (release 1.3
   too).
+
+10. Release 1.5: the 1 GHz grade
+================================
+
+The 1 GHz grade (design specification, section 14) was reviewed twice before
+its flow. The first review read the grade's plan and its limits against the
+requirements and the 800 MHz grade's figures, and its findings were fixed in
+the plan before the limits were locked. Their rows are given in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 9 30 17
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 10.1
+     - At 1 GHz every current rises by about 25%, so the top's VSS drop of
+       1.77% reads about 2.2% and the slice's 0.86%, and the straps and via
+       stacks over the slices' supply pins are already near their limits.
+     - serious
+     - Limits unchanged. The feed is redesigned for the grade at the grid
+       stage after a drop analysis at 1 GHz currents: M9 pairs at 50/7 um,
+       so that each bump covers three straps of its own rail (section 14.5).
+     - runs ir-1g-a to ir-1g-g; sign-off ``ir`` of ``pagg_slice_1g`` and
+       ``pagg_top_1g``
+   * - 10.2
+     - The plan quoted the loop's 833 ps of cells without wire and clock. The
+       slice's worst path at 800 MHz takes about 1,130 ps, 130 ps over
+       1.000 ns, and the loop is one cycle by requirement.
+     - serious
+     - The gap and its levers are stated in order (section 14.3), and a
+       placed 1 GHz slice with the loop closed at SS gates the rest.
+     - placement of ``pagg_slice_1g``, first run (+76.8 ps, ideal clocks);
+       routed ``pagg_slice_1g`` (+59.8 ps); sign-off ``slack`` of
+       ``pagg_slice_1g``; runs ``same_key`` and ``seal`` at 1.000 ns
+   * - 10.3
+     - The kept outlines start at 53.9% and 54.0%, so RTL changes in both
+       grades, or synthesis at 1.000 ns, would move the 800 MHz grade off
+       54% in its own outline.
+     - serious
+     - Both grades share the netlists, synthesized at 1.25 ns; timing is
+       closed after the floorplan by threshold swap and sizing. No RTL
+       change was needed.
+     - ``make check-cells`` and ``check-cells GRADE=1g`` (starting
+       utilization of all four configurations)
+   * - 10.4
+     - The first limits scaled the engines' port budgets by 0.8, which a top
+       could meet while missing by up to 125 ps against engines that keep
+       their delays.
+     - serious
+     - The budgets of 550, 625 and 500 ps are kept in ps.
+     - sign-off ``slack`` of ``pagg_top_1g`` in ``func`` at SS; flat timing
+       of the grade
+
+The second review read only the requirements, the design specification's
+section 14 as first written, its power grid section and the interface
+specification's register behaviour across the clocks and its resets. It
+recomputed the budgets, the crossings at a core period of 1.000 ns and the
+drop budgets at 1 GHz currents. Its findings are listed in the following
+table, with what the layouts of the grade then showed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 9 30 17
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 10.5
+     - Six path classes of the top are short at 1.000 ns by the estimate of
+       section 14.2 (release 1.4's slack less 250 ps): the packer's stream
+       head into the staging address by 118.3 ps, the skid buffer into the
+       hash by 101.5 ps, ``msg_ready``, ``row_data``, ``row_valid`` and the
+       dispatch window by 80 to 100 ps. A threshold swap of the packer's
+       348 ps of RVT logic saves at most 97 ps, and the plan allows no
+       restructuring at the top.
+     - serious
+     - None needed. The estimate holds release 1.4's cells, which repair
+       sized for 1.25 ns. Repaired at 1.000 ns, the top met the period after
+       the tree and routing with the same netlist, by swap and sizing (RVT
+       90.7%), and no RTL change was made (section 14.6).
+     - run layout-1g-b (routed ``pagg_top_1g``, +0.9 ps in the flow);
+       sign-off ``slack`` of ``pagg_top_1g`` (36 of 36); flat timing of the
+       grade
+   * - 10.6
+     - The rule for an RTL change rests on a placed report with ideal
+       clocks, which misses the early clock of a clock gate and the SRAMs'
+       clock pins by 120 to 190 ps, so a change could be found only after
+       routing, late for both grades.
+     - serious
+     - The decision was taken on the timing after the clock tree and after
+       routing: the slice met 1.000 ns at every stage (+17.5 ps after the
+       tree, +59.8 ps routed), the top after routing. Section 14.3 names
+       timing after the tree as the basis.
+     - run layout-1g-a (reports of stages 6 to 10 of both levels)
+   * - 10.7
+     - Section 14.2 leaves out the CRC hash (-101.5 ps by its estimate), the
+       P0 read address (-47.9 ps), P2's measured figure and the top's side
+       of the slice boundary, whose share falls from 625 to 500 ps.
+     - moderate
+     - The routed grade is timed flat across both levels in both modes,
+       which covers every class including the boundary. Section 14.6 gives
+       the flat figures.
+     - ``make flat-timing GRADE=1g``; sign-off port budgets of both levels
+   * - 10.8
+     - A stage off the loop widens the same-key window, moves write-back to
+       6 cycles and may move interface counts in both grades.
+     - moderate
+     - None needed: no stage was added, since no path needed one.
+     - runs ``same_key``, ``seal`` and ``workload`` at 1.000 ns (bench of
+       ``pagg_slice_1g`` and ``pagg_top_1g``)
+   * - 10.9
+     - A loop restructured to select between two finished results needs a
+       second adder of 57 bits, beyond the slice's 8 um2 of headroom.
+     - moderate
+     - None needed: the loop closed without restructuring.
+     - sign-off ``slack`` of ``pagg_slice_1g``; ``make check-cells
+       GRADE=1g``
+   * - 10.10
+     - At 1 GHz currents the top's drop budgets add to 15.5 mV on VSS and
+       11.3 mV on VDD against 14 mV each, and the two rails together leave
+       1.2 mV, so moving bump sites between the rails cannot bring both
+       under 14 mV with margin. The plan sets no target for the redesign.
+     - serious
+     - Target set: each rail under 14 mV at 1 GHz currents with the top's
+       own cells. Moving four sites from VDD to VSS moved the miss to VDD
+       (2.12% and 2.50%), as the finding says. The M9 pairs moved to
+       50/7 um, so that each bump lies over three straps of its own rail:
+       VSS 1.87% and VDD 1.49% with release 1.3's 46 sites.
+     - runs ir-1g-a to ir-1g-g; sign-off ``ir`` of ``pagg_top_1g``
+   * - 10.11
+     - At 1.000 ns the core reset of 8 cycles is shorter than one
+       ``ring_clk`` period, so a withdrawn reload request can be missed by
+       the ring's synchronizer, and the 800 MHz testbench runs 8 core cycles
+       to a ring cycle, not 10.
+     - moderate
+     - The 1 GHz configurations run all twelve runs of the testbench at a
+       core period of 1.000 ns against the ring's 10 ns, including the
+       resets at their minimum lengths, alone and together, and the
+       snapshot across a core reset. The top testbench does not sweep the
+       ten phases of a ring period (listed, as for the 800 MHz grade).
+     - bench of ``pagg_slice_1g`` and ``pagg_top_1g`` (``reset_core``,
+       ``reset_ring``, ``reset_both``)
+   * - 10.12
+     - Section 14.4's settling time leaves out the 35 ps uncertainty, wire
+       and skew, so about 750 ps, not 896 ps, is left at 1.000 ns.
+     - minor
+     - Section 14.4 gives the sign-off slack of the first to second stage
+       of the grade's synchronizers beside the Liberty figure.
+     - sign-off ``slack`` of ``pagg_top_1g``
+   * - 10.13
+     - The interface specification bounds the ring's acknowledge fall at
+       power-up by 4 ``ring_clk`` cycles (43 ns with the core's 3 ns), above
+       the 40 ns of the ``ring_rst_n`` minimum. The claim holds only because
+       the RTL takes about 3 cycles.
+     - minor
+     - Not changed in this release, since the bound is the same in both
+       grades. The four-state reset simulation checks that no control
+       output is unknown after the resets, but no test asserts the
+       acknowledge low before ``ring_rst_n`` rises (listed).
+     - ``make xsim`` and ``xsim GRADE=1g``
+   * - 10.14
+     - Section 14.2 gives a register step 965 ps for cells, wire, skew and
+       setup, while its table splits 1,000 ps.
+     - minor
+     - Section 14.2 now states that the planned figures hold the 35 ps
+       uncertainty, as in section 8.
+     - none needed

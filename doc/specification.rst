@@ -1721,8 +1721,10 @@ The budgets are worked from the 800 MHz figures. Planned figures follow
 section 8, from the kit's Liberty at SS, and leave out wire and clock skew. A
 register to register step has 965 ps, the period less the setup uncertainty,
 for its cells, wire, clock skew and setup, and a port keeps inside the period
-less its outside budget and the uncertainty (section 8.3). The planned cells
-and budgets are given in the following table.
+less its outside budget and the uncertainty (section 8.3). The planned
+figures of cells and margins hold the 35 ps uncertainty, as in section 8, so
+each budget and its allowance for wire and clock add up to the period. The
+planned cells and budgets are given in the following table.
 
 ===============================  =====================================  ====================  ==============================
 Step                             Planned cells                          Threshold             Budget at 1.000 ns
@@ -1820,8 +1822,11 @@ into it. The levers are used in the following order:
 4. One stage added off the loop at most. Write-back takes 5 cycles and may
    take 6 (section 4.3), so one stage is the limit.
 
-An RTL change is made only where a placed 1 GHz timing report shows a path
-that swap and sizing cannot close. It is listed in section 7.5 with that
+An RTL change is made only where a 1 GHz timing report after the clock tree
+shows a path that swap and sizing cannot close. A placed report with ideal
+clocks is not enough, because it leaves out the early clock of a clock gate
+and the SRAMs' clock pins, which cost 120 to 190 ps on the slice's port and
+SRAM address paths in run release-1.4. It is listed in section 7.5 with that
 report as its reason and is built into both grades, so it must keep both
 grades within a row of 54% in the kept outlines. The derivation of section
 7.2 leaves the slice about 8 um2 below 54.0%, or about 22 scan flops of
@@ -1854,7 +1859,10 @@ Second stage, setup                        21.2 ps      21.2 ps
 Settling time left to the first stage      1,146.1 ps   896.1 ps
 =========================================  ===========  ===========
 
-The settling time falls by 250 ps, to 78% of the 800 MHz grade's. The kit's
+The settling time falls by 250 ps, to 78% of the 800 MHz grade's. With the
+uncertainty, wire and skew counted, the worst path from a first to a second
+stage in sign-off's timing of ``pagg_top_1g`` at SS (run timing-1g-b) is the
+flush handshake's request synchronizer, with +743.1 ps of slack. The kit's
 Liberty gives no resolution time constant for its flops and the kit has no
 other metastability figure, so no failure rate is derived for either grade.
 In run release-1.4 the worst path from a first to a second stage, in the
@@ -1898,10 +1906,47 @@ The top's VSS drop would exceed its share, and the two VSS drops together,
 are budgeted to the whole 14 mV of the top's share (section 9.1), so the feed
 is redesigned for this grade at the grid stage. The share of the lattice
 sites that carry VSS (now 18 bumps against 28 for VDD), the M9 straps and
-the slices' supply pins may change, and the bump size and pitch stay. A drop
-analysis at 1 GHz currents is run on the new grid before routing, and chip
-integration takes the grade's own bump points. The results are given in
-section 14.6.
+the slices' supply pins may change, and the bump size and pitch stay. The
+target is each rail under 14 mV at the top at 1 GHz currents, with the top's
+own cells counted.
+
+The analysis is sign-off's static drop of the top, with the 1 GHz grade's
+limits (2.5 mW a staging SRAM), the workload run at 1.000 ns and each slice
+at the 69.6 mW of the 1 GHz slice's own sign-off power. The solver takes the
+power of the routed netlist, so the 800 MHz grade's routed top, whose grid
+the 1 GHz grade had up to this stage, was analysed first, and the trial grid
+on a routed trial of the 1 GHz top. The candidates and their drops are given
+in the following table.
+
+=======  ===========================================  ==========  ==========
+Run      Grid and bump sites                          VDD         VSS
+=======  ===========================================  ==========  ==========
+ir-1g-a  800 MHz grid, 28 VDD and 18 VSS sites        1.62%       2.22%
+ir-1g-b  as ir-1g-a, VDD's four sites nearest the     2.12%       1.73%
+         pin columns in the outer rows given to VSS
+ir-1g-c  as ir-1g-b with the inner rows' four sites   2.50%       1.75%
+ir-1g-d  as ir-1g-a, VDD's four corner sites to VSS   1.69%       2.17%
+ir-1g-e  M9 pairs at 50/7 um, 28 VDD and 18 VSS       1.49%       1.87%
+ir-1g-f  as ir-1g-e with the corner sites to VSS      1.54%       1.84%
+ir-1g-g  as ir-1g-e with the outer column's inner     1.59%       1.85%
+         sites to VSS
+=======  ===========================================  ==========  ==========
+
+The drops of the two rails add to about 27 mV on the 800 MHz grid, so a site
+given to VSS near a pin column moves 3.4 mV from one rail to the other, and
+sites far from the pin columns move little. The grid was therefore changed.
+On the 800 MHz grid the M9 straps stand at 3.125 um, so the 25 um lattice is
+eight half pitches and every bump column of either rail is centred on a VDD
+strap: a VDD bump covers three VDD straps and a VSS bump only two. The
+1 GHz grade sets the M9 pairs to 7.143 um (50/7 um), so that the lattice is
+seven half pitches and each bump column is centred on a strap of its own
+rail, and every bump covers three straps of its rail. The straps are 1.99 um
+wide at 1.58 um gaps. The bump sites stay release 1.3's 28 VDD and 18 VSS
+(run ir-1g-e), because the best reassignment (ir-1g-f) gained 0.03% on VSS
+for a less regular array. The slice pin-centre columns then lie 1.17 um from
+a VSS strap and 2.40 um from a VDD strap. The slices, their supply pins and
+the 800 MHz grade's grid are unchanged. Chip integration takes the grade's
+own feed points (integration notes, section 4.2).
 
 14.6 Results
 ------------
