@@ -14,25 +14,24 @@ placed copies of the hardened slice ``pagg_slice``. Chip integration places
 the top. The slice's views are delivered as well, for flat timing and for
 checks of the top's contents.
 
-Release 1.4 is release 1.3's layout with ECO 2, a metal-only change of the
-top that keeps an acknowledge of the clock handshakes up through a reset, so
-that a snapshot or flush answered before a core reset is not served again
-(section 6.1; design specification, section 13). For chip integration it
-changes the reset behaviour of a pending snapshot, flush or configuration
-transfer (section 6.1), the top's metal masks M1 to M4 and V1 to V3 (section
-3.1), the top's GDS, netlist, SPEF and timing views (section 10), and uses
-eight of the top's spare cells (section 4.3). The outlines, pins and their
-order, the bump array, the supply pins, the slices and their views, the
-scan chains, clocks, modes and the constraints on the ports are release
-1.3's. Release 1.3 (commit 57fcae9) and release 1.2 (commit 04a6e5e) stay
+Release 1.5 delivers the block in two speed grades, built from one source
+tree: the 800 MHz grade (configurations ``pagg_slice`` and ``pagg_top``) and
+the 1 GHz grade (``pagg_slice_1g`` and ``pagg_top_1g``), whose modules are
+the same ``pagg_slice`` and ``pagg_top``. What differs between the grades is
+given in section 1.2. Release 1.5's function is release 1.4's: ECO 2's change
+is now part of the RTL, so both grades are laid out anew from it, on release
+1.3's outlines, pins, slice placements and spare islands. Release 1.4 (commit
+d48ddd0), release 1.3 (commit 57fcae9) and release 1.2 (commit 04a6e5e) stay
 buildable from their commits.
 
-Release 1.3 had release 1.2's function (release 1.1 with the read-only
-register ``STATUS`` of ECO 1) on new outlines at both levels, with a new bump
-array and spare cells for metal-only changes.
+Release 1.4 was release 1.3's layout with ECO 2, a metal-only change of the
+top that keeps an acknowledge of the clock handshakes up through a reset
+(section 6.1). Release 1.3 had release 1.2's function on new outlines at both
+levels, with a new bump array and spare cells for metal-only changes.
 
-``make handoff`` writes the views of each level into ``build/handoff/<level>/``
-from its routed database. The views of each level are listed in the following
+``make handoff`` writes the views of each configuration into
+``build/handoff/<configuration>/`` from its routed database, the files named
+after the module. The views of each level are listed in the following
 table.
 
 ==========================  ================================================================
@@ -110,6 +109,36 @@ before, and its LEF the new outline and pin places. In release 1.4 the top's
 views come from the ECO'd top, whose stamps are its ECO stage (counted
 twice) and its views, and the slice's views are release 1.3's.
 
+1.2 Speed grades
+----------------
+
+The two grades are one design for chip integration: the same function, RTL,
+outlines, signal pins and their order, slice placements, port budgets and
+scan chains. They differ in the period, the timing views, the power and the
+top's M9 straps, as given in the following table.
+
+==============================  ==============================  ==============================
+Item                            800 MHz grade                   1 GHz grade
+==============================  ==============================  ==============================
+Configurations                  ``pagg_slice``, ``pagg_top``    ``pagg_slice_1g``,
+                                                                ``pagg_top_1g``
+``core_clk`` in ``func``        1.25 ns                         1.000 ns
+Constraints                     ``pagg_*.func.sdc``,            ``pagg_*_1g.func.sdc``,
+                                ``pagg_*.shift.sdc``            ``pagg_*_1g.shift.sdc``
+Port budgets of the engines     550, 625 and 500 ps             550, 625 and 500 ps
+Slice port budgets              625 ps (half the period)        500 ps (half the period)
+Timing views                    ``build/handoff/pagg_slice``,   ``build/handoff/pagg_slice_1g``,
+                                ``pagg_top``                    ``pagg_top_1g``
+Top M9 straps                   2.0 um, pairs at 6.25 um        1.99 um, pairs at 7.143 um
+Bump sites                      28 VDD, 18 VSS                  28 VDD, 18 VSS, the same places
+Feed points on M9               420 VDD, 180 VSS                420 VDD, 270 VSS
+Power and leakage               section 4.2                     section 4.2
+==============================  ==============================  ==============================
+
+The slices of a top must be its own grade's: the 1 GHz top's timing, power
+and drop count the 1 GHz slice's views and run. Mixing the grades' GDS or
+views fails the hand-off check (section 1.1).
+
 2. Outline and placement
 ========================
 
@@ -180,16 +209,18 @@ Base layers                 kept: every cell, its place, fill and taps
 4.1 Supply pins
 ---------------
 
-The supply pins are straps across each level. Those of release 1.3 are
+The supply pins are straps across each level. Those of release 1.5 are
 given in the following table, from its layouts (design specification,
-section 9.1).
+sections 9.1 and 14.5).
 
-==============  =====  ==============  =========  ==========  =============
-Level           Layer  Direction       Width      Pitch       Straps a rail
-==============  =====  ==============  =========  ==========  =============
-``pagg_slice``  M6     horizontal      0.288 um   5.4 um      15 VSS, 14 VDD
-``pagg_top``    M9     vertical        2.0 um     6.25 um     54 VDD, 55 VSS
-==============  =====  ==============  =========  ==========  =============
+=================  =====  ==============  =========  ==========  ==============
+Configuration      Layer  Direction       Width      Pitch       Straps a rail
+=================  =====  ==============  =========  ==========  ==============
+``pagg_slice``     M6     horizontal      0.288 um   5.4 um      15 VSS, 14 VDD
+``pagg_slice_1g``  M6     horizontal      0.288 um   5.4 um      15 VSS, 14 VDD
+``pagg_top``       M9     vertical        2.0 um     6.25 um     54 VDD, 55 VSS
+``pagg_top_1g``    M9     vertical        1.99 um    7.143 um    48 VDD, 48 VSS
+=================  =====  ==============  =========  ==========  ==============
 
 Each rail's M6 pins of the slice lie half the 5.4 um pitch from the other
 rail's. The top lays a 1.6 um M8 strap over every slice pin and joins it
