@@ -16,23 +16,57 @@ pagg_slice,setup_slack_ns,0.120455
 pagg_slice,synth_cells,17149
 pagg_slice,timed_endpoints,30900
 pagg_slice,wire_length_um,190462
+pagg_slice_1g,bench_cycles,2743
+pagg_slice_1g,bench_rows_per_cycle,3.646
+pagg_slice_1g,bench_steady_end_ns,3482.5
+pagg_slice_1g,bench_steady_start_ns,740.5
+pagg_slice_1g,cell_area_um2,3187.14
+pagg_slice_1g,core_area_um2,5267.02
+pagg_slice_1g,die_area_um2,9552.06
+pagg_slice_1g,excepted_endpoints,4
+pagg_slice_1g,exceptions,4
+pagg_slice_1g,hold_slack_ns,0.011462
+pagg_slice_1g,max_delays_ns,1
+pagg_slice_1g,period_ns,1
+pagg_slice_1g,power_mw,69.6154
+pagg_slice_1g,setup_slack_ns,0.060292
+pagg_slice_1g,synth_cells,17149
+pagg_slice_1g,timed_endpoints,30900
+pagg_slice_1g,wire_length_um,195556
 pagg_top,bench_cycles,2799
 pagg_top,bench_rows_per_cycle,3.573
 pagg_top,bench_steady_end_ns,4424.4
 pagg_top,bench_steady_start_ns,926.9
-pagg_top,cell_area_um2,6386.39
+pagg_top,cell_area_um2,6353.35
 pagg_top,core_area_um2,8099.6
 pagg_top,die_area_um2,60844.7
 pagg_top,excepted_endpoints,1285
 pagg_top,exceptions,14
-pagg_top,hold_slack_ns,0.011681
+pagg_top,hold_slack_ns,0.012707
 pagg_top,max_delays_ns,11.25
 pagg_top,period_ns,1.25
-pagg_top,power_mw,246.972
-pagg_top,setup_slack_ns,0.131719
-pagg_top,synth_cells,32683
-pagg_top,timed_endpoints,54429
-pagg_top,wire_length_um,569423
+pagg_top,power_mw,247.058
+pagg_top,setup_slack_ns,0.130757
+pagg_top,synth_cells,32626
+pagg_top,timed_endpoints,54432
+pagg_top,wire_length_um,559525
+pagg_top_1g,bench_cycles,2743
+pagg_top_1g,bench_rows_per_cycle,3.646
+pagg_top_1g,bench_steady_end_ns,3482.5
+pagg_top_1g,bench_steady_start_ns,740.5
+pagg_top_1g,cell_area_um2,6436.4
+pagg_top_1g,core_area_um2,8099.6
+pagg_top_1g,die_area_um2,60844.7
+pagg_top_1g,excepted_endpoints,1285
+pagg_top_1g,exceptions,14
+pagg_top_1g,hold_slack_ns,0.011578
+pagg_top_1g,max_delays_ns,11
+pagg_top_1g,period_ns,1
+pagg_top_1g,power_mw,309.847
+pagg_top_1g,setup_slack_ns,0.005211
+pagg_top_1g,synth_cells,32626
+pagg_top_1g,timed_endpoints,54432
+pagg_top_1g,wire_length_um,554862
 pagg_top_eco1,bench_cycles,2799
 pagg_top_eco1,bench_rows_per_cycle,3.573
 pagg_top_eco1,bench_steady_end_ns,4424.4
