@@ -83,9 +83,13 @@ Stamps                      the database and constraints that the views were wri
 slice's views. The check was run by ``make handoff`` on the layouts of
 release 1.1 (run release-1.1, commit 57cf99a), release 1.2 (run handoff-1.2,
 commit 04a6e5e), release 1.3 (run handoff-1.3, ``make handoff`` in the
-checkout of run release-1.3, commit 57fcae9) and release 1.4 (run
+checkout of run release-1.3, commit 57fcae9), release 1.4 (run
 handoff-1.4, ``make handoff`` in the checkout of run release-1.4, commit
-d48ddd0). Its results are given in the following table.
+d48ddd0) and release 1.5 (run handoff-1.5, ``make handoff`` in the checkout
+of run release-1.5, commit a13b3df, all four configurations). From release
+1.5 the check also compares each view's clocks with its layout's
+constraints and fails on views or stamps of the other grade. Its results are
+given in the following table.
 
 ==============  =======  ======  ======  ======  ===================  =======
 Level           Release  Checks  Passed  Pins    Clocked output arcs  Stamps
@@ -98,6 +102,10 @@ Level           Release  Checks  Passed  Pins    Clocked output arcs  Stamps
 ``pagg_top``    1.3      15      15      1,170   1,160                11
 ``pagg_slice``  1.4      14      14      653     276
 ``pagg_top``    1.4      15      15      1,170   1,160                3
+``pagg_slice``  1.5      16      16      653     276
+``pagg_top``    1.5      17      17      1,170   1,160                11
+1 GHz slice     1.5      16      16      653     276
+1 GHz top       1.5      17      17      1,170   1,160                11
 ==============  =======  ======  ======  ======  ===================  =======
 
 Pins counts the pins of the LEF, VDD and VSS among them. Stamps counts the
@@ -107,7 +115,9 @@ top's stamps that hold the sums of the slice views as handed off: in releases
 views. In release 1.3 the slice's views have the same pins and arcs as
 before, and its LEF the new outline and pin places. In release 1.4 the top's
 views come from the ECO'd top, whose stamps are its ECO stage (counted
-twice) and its views, and the slice's views are release 1.3's.
+twice) and its views, and the slice's views are release 1.3's. In release 1.5
+each top's stamps are again its ten stages and its views, and those of the
+1 GHz top name the 1 GHz slice's views.
 
 1.2 Speed grades
 ----------------
@@ -187,21 +197,14 @@ its edge and its place in the order. Spans are given between pin centres.
 The slice routes on M1 to M6 and the top's signals reach M7. M8 and M9 carry
 the top's supplies.
 
-3.1 Masks of release 1.4
-------------------------
+3.1 Masks
+---------
 
-ECO 2 changes only metal and via masks of the top, given in the following
-table. The slices' layouts are release 1.3's.
-
-==========================  ==================================================
-Masks                       Release 1.4 against release 1.3
-==========================  ==================================================
-M2, M3, V1, V2              changed: the wires of 26 nets
-M1                          changed: the M1 pads of new V1 vias on spare pins
-M4, V3                      changed: one via stack taken out
-V0, M5 to M9, V4 to V9      kept
-Base layers                 kept: every cell, its place, fill and taps
-==========================  ==================================================
+Release 1.5 lays out both levels of both grades anew, from RTL that holds
+ECO 2's change and a top synthesized with area first, so every mask of the
+800 MHz grade's top differs from release 1.4's. The 800 MHz slice is
+release 1.4's netlist laid out again. Release 1.4 itself changed only the
+top's M1 to M4 and V1 to V3 against release 1.3 (ECO 2).
 
 4. Power
 ========
@@ -232,35 +235,53 @@ the top's M9 straps.
 
 The static drop is limited to 3% of the supply on each rail, shared between
 the levels as given in the following table. The millivolts are taken at the
-typical corner's 0.70 V, where sign-off takes the power.
+typical corner's 0.70 V, where sign-off takes the power. The figures come
+from run release-1.5.
 
-==============  =====  ======  ===================================================
-Level           Limit  At TT   Measured
-==============  =====  ======  ===================================================
-``pagg_slice``  1.0%   7 mV    0.27% VDD (1.9 mV), 0.69% VSS (4.8 mV) over its pins (run release-1.3)
-``pagg_top``    2.0%   14 mV   1.29% VDD (9.1 mV), 1.77% VSS (12.4 mV) at the bumps (run release-1.3)
-==============  =====  ======  ===================================================
+==================  =====  ======  ===========================  ===========================
+Configuration       Limit  At TT   VDD                          VSS
+==================  =====  ======  ===========================  ===========================
+``pagg_slice``      1.0%   7 mV    0.27% (1.9 mV)               0.69% (4.8 mV)
+``pagg_slice_1g``   1.0%   7 mV    0.32% (2.3 mV)               0.71% (5.0 mV)
+``pagg_top``        2.0%   14 mV   1.29% (9.1 mV)               1.77% (12.4 mV)
+``pagg_top_1g``     2.0%   14 mV   1.49% (10.4 mV)              1.87% (13.1 mV)
+==================  =====  ======  ===========================  ===========================
 
-The top's grid is fed at bumps of 16 um on a 50 um array for each rail, the
-VSS array offset by 25 um in both directions. From release 1.3 the array is
-placed on the die rather than counted from its corner (design specification,
-section 9.1). The VDD bumps are centred at (24.42 + 50i, 12.21 + 50j) um for
-i = 0 to 6 and j = 0 to 3, and the VSS bumps at (49.42 + 50i, 37.21 + 50j) um
-for i = 0 to 5 and j = 0 to 2, from the die's lower left corner: 28 VDD and
-18 VSS bumps, each whole on the die. Chip integration must place the block so
-that the package's bumps of each rail meet these points, on the package's
-own 50 um lattice. Release 1.2's array started at (25, 25) um for VDD and
-(50, 50) um for VSS on its larger die. Sign-off feeds each rail at points
-4 um apart on the M9 straps under its bumps, 420 points on VDD and 180 on
-VSS. This bump array is the power boundary of the block: the package's bump
-map must be at least as dense, and the drop figures hold for this
-arrangement only. The top's figure counts each slice's current as the
-sign-off command takes it, at the centres of the slice's pins, and the
-slice's own figure comes on top of it within the 3% of each rail.
+Both grades are fed at bumps of 16 um on a 50 um array for each rail, the
+VSS array offset by 25 um in both directions, placed on the die (design
+specification, section 9.1). The VDD bumps are centred at (24.42 + 50i,
+12.21 + 50j) um for i = 0 to 6 and j = 0 to 3, and the VSS bumps at
+(49.42 + 50i, 37.21 + 50j) um for i = 0 to 5 and j = 0 to 2, from the die's
+lower left corner: 28 VDD and 18 VSS bumps, each whole on the die, in both
+grades. Chip integration must place the block so that the package's bumps
+of each rail meet these points, on the package's own 50 um lattice.
 
-The grid was sized for about 6.3 mW a way SRAM (design specification,
-section 9). The workload at TT takes 55.4 mW a slice and 247.0 mW for the
-top with its four slices (run release-1.3).
+The grades differ in the M9 straps under the bumps (section 4.1). In the
+1 GHz grade every bump column is centred on a strap of its own rail, so each
+bump of either rail covers three straps of its rail, where a VSS bump of the
+800 MHz grade covers two. Sign-off feeds each rail at points 4 um apart on
+the straps under its bumps: 420 points on VDD and 180 on VSS in the 800 MHz
+grade, 420 and 270 in the 1 GHz grade. The points of each grade stand in its
+sign-off configuration, written from its routed top by ``make
+bump-sources`` (with ``GRADE=1g`` for the 1 GHz grade). This bump array is
+the power boundary of the block: the package's bump map must be at least as
+dense, and the drop figures hold for this arrangement only. The top's
+figure counts each slice's current as the sign-off command takes it, at the
+centres of the slice's pins, and the slice's own figure comes on top of it
+within the 3% of each rail.
+
+The grids were sized for about 6.3 mW a way SRAM at 800 MHz (design
+specification, section 9); at 1 GHz a way SRAM takes about 7.9 mW. The
+power of the workload at TT is given in the following table.
+
+==================  ==========================  ==========================
+Configuration       Power, workload at TT       Leakage at TT
+==================  ==========================  ==========================
+``pagg_slice``      55.4 mW                     1.03 mW
+``pagg_slice_1g``   69.6 mW                     1.04 mW
+``pagg_top``        247.1 mW with the slices    0.52 mW, slices apart
+``pagg_top_1g``     309.8 mW with the slices    0.53 mW, slices apart
+==================  ==========================  ==========================
 
 4.3 Spare cells
 ---------------
@@ -275,10 +296,9 @@ each one by island, master and place. A change that uses a spare cell keeps
 its name and place, and leaves the block's outline, pins and base layers as
 they are.
 
-ECO 2 uses eight spare cells of the top, in islands 06, 09 and 10 (design
-specification, section 13.2), and leaves 208 of its 216 logic spares and all
-of the slices'. ``make eco2-spare-report`` lists each used spare with the
-net that it drives and the spares left in each island.
+Release 1.5 lays out ECO 2's change from the RTL, so every spare cell of
+both grades is free again: 216 logic spares and 36 ties at each top, and 108
+logic spares and 18 ties in each slice.
 
 5. Clocks and test
 ==================
@@ -406,20 +426,23 @@ There is no Liberty of ``shift`` mode. The chip's shift timing needs the
 netlists, the SPEF and the shift SDC of both levels. The SPEF is the
 router's extraction, which the Liberty was written from. Sign-off extracts
 each layout again, so its figures come from its own parasitics. They are
-given in the following table.
+given in the following table, from run release-1.5 and the flat timing of
+that run.
 
-==========================  ==============  ============  ==========================
-Figure                      ``pagg_slice``  ``pagg_top``  Flat
-==========================  ==============  ============  ==========================
-Setup slack, ``func``, SS   +120.5 ps       +131.7 ps     +130.6 ps
-Hold slack, FF              +6.7 ps         +11.7 ps      +4.3 ps
-Setup slack, ``shift``, SS  +1,131.6 ps     +761.1 ps     +550.0 ps
-Run                         release-1.4     release-1.4   flat timing of release-1.4
-==========================  ==============  ============  ==========================
+==========================  ============  ============  ============  ============
+Figure                      Slice         Slice         Top           Top
+                            800 MHz       1 GHz         800 MHz       1 GHz
+==========================  ============  ============  ============  ============
+Setup slack, ``func``, SS   +120.5 ps     +60.3 ps      +130.8 ps     +5.2 ps
+Hold slack, FF              +6.7 ps       +11.5 ps      +12.7 ps      +11.6 ps
+Setup slack, ``shift``, SS  +1,131.6 ps   +892.0 ps     +856.7 ps     +592.0 ps
+Flat setup, ``func``, SS                                +152.5 ps     +21.9 ps
+Flat hold, FF                                           +6.7 ps       +2.0 ps
+==========================  ============  ============  ============  ============
 
-The top's figures are those of the ECO'd top (``pagg_top_eco2``), and equal
-release 1.3's, since ECO 2 changes no path near the worst ones. Its Liberty
-differs from release 1.3's only by the extraction of the 26 rerouted nets.
+Each grade's views describe its own layout, with its own clock tree and
+repair, and are written from its own constraints. A top and its slices must
+be taken from the same grade.
 
 The top's Liberty leaves out the paths inside the slices, which only flat
 timing covers. The slice's views assume that its inputs change no earlier
@@ -431,12 +454,13 @@ launching registers give (design specification, section 8.3).
 
 The following items are not signed off or not checked.
 
-- Both levels, and the ECO'd top, gave SIGNOFF PASS with the release bars in
-  run release-1.4 (commit d48ddd0), and the pending list is empty. Nothing of
-  the sign-off is open.
-- The project's own equivalence check of the ECO'd top against the patched
-  RTL ends without an answer (design specification, section 13.5). Sign-off's
-  ``equiv`` and ``rtl`` checks prove the ECO'd netlist.
+- All four configurations gave SIGNOFF PASS with the release bars in run
+  release-1.5, and the pending list is empty. Nothing of the sign-off is
+  open.
+- The 1 GHz top meets 1.000 ns with 5.2 ps of setup slack at SS, and flat
+  timing across both levels with 21.9 ps, against 130.8 and 152.5 ps in the
+  800 MHz grade, so the 1 GHz grade has little margin for engines whose
+  delays exceed the port budgets.
 - The sign-off command runs at most twelve bench runs, so it does not run
   the testbench's second random seed; ``make sim`` runs all thirteen.
 - Electromigration is not checked, because the kit gives no current density
@@ -444,7 +468,8 @@ The following items are not signed off or not checked.
 - The hand-off check compares pins, directions, ports and contents. It does
   not compare the Liberty's delays with flat timing, nor the LEF's
   obstructions with the wires beneath them.
-- Sign-off ran DRC on the windows that it drew, 36 of 104 in the slice and 126 of 630 at the top (run release-1.3). No run covered
-  every window of either die.
+- Sign-off ran DRC on the windows that it drew, 36 of 104 in each slice and
+  126 of 630 at each top (run release-1.5). No run covered every window of
+  either die.
 - The SRAM cells are empty in both GDS files, so DRC and LVS of the chip do
   not see inside them.

@@ -1494,10 +1494,14 @@ the release bars.
 
 
 13. ECO 2: acknowledge held through a reset
-==========================================
+===========================================
 
 13.1 Change
 -----------
+
+From release 1.5 the patches of ECO 2 are part of the RTL, testbench and unit
+testbenches, and both grades are laid out from them. This section keeps the
+ECO as it was made for release 1.4, which stays buildable from its commit.
 
 Release 1.4 fixes design review finding 7.3. A core reset that falls after
 the core has taken a snapshot and raised its acknowledge made the core serve
@@ -1951,6 +1955,38 @@ own feed points (integration notes, section 4.2).
 14.6 Results
 ------------
 
-The figures of the grade's release run, with the drop analysis of the new
-feed at the grid stage, are given in this section. No figure of either has
-been measured yet.
+Both grades were laid out from the shared netlists, and no RTL change was
+needed. The results of the grade's sign-off runs are given in the following
+table beside the 800 MHz grade's, from run release-1.5 (the project's
+checks of the same run for flat timing, cells and hold buffers).
+
+====================================  ============  ============  ============  ============
+Figure                                Slice         Slice         Top           Top
+                                      800 MHz       1 GHz         800 MHz       1 GHz
+====================================  ============  ============  ============  ============
+Setup slack, ``func``, SS             +120.5 ps     +60.3 ps      +130.8 ps     +5.2 ps
+Hold slack, FF                        +6.7 ps       +11.5 ps      +12.7 ps      +11.6 ps
+Setup slack, ``shift``, SS            +1,131.6 ps   +892.0 ps     +856.7 ps     +592.0 ps
+Flat setup, ``func``, SS                                          +152.5 ps     +21.9 ps
+Flat hold, FF                                                     +6.7 ps       +2.0 ps
+Skew at port registers                25.6 ps       33.6 ps       19.8 ps       20.4 ps
+Functional cells, spares aside        20,498        21,111        42,455        43,215
+LVT share                             1.1%          3.0%          2.6%          9.6%
+Starting utilization                  53.91%        53.91%        53.90%        53.90%
+Hold buffers                          141           630           1,837         1,905
+Static drop, VDD                      0.27%         0.32%         1.29%         1.49%
+Static drop, VSS                      0.69%         0.71%         1.77%         1.87%
+Power at TT, workload                 55.4 mW       69.6 mW       247.1 mW      309.8 mW
+Leakage at TT                         1.03 mW       1.04 mW       0.52 mW       0.53 mW
+Wire length                           190,462 um    195,556 um    559,525 um    554,862 um
+Throughput, sustained                 3.573         3.646         3.573         3.646
+====================================  ============  ============  ============  ============
+
+The top's power counts its four slices, and its leakage only its own cells
+and staging SRAMs. Most of a slice's leakage is its eight SRAMs' 0.129 mW
+each, so the LVT cells add little. The throughput is in rows a cycle, from
+the workload run at each grade's period. Hold buffers grow with the LVT
+share, since the same swap that closes setup speeds the short paths at FF:
+in the slice the functional class rises from 0 to 271 buffers and the SRAM
+class from 106 to 208. The top's hold buffers pad mostly its input ports'
+registers (837 and 767), whose budgets count from the mean clock arrival.

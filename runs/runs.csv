@@ -107,3 +107,26 @@ release-1.4,2026-12-25,d48ddd0,pagg_top,signoff,0.0,0.0,11.7,,0,6386.4,release r
 release-1.4,2026-12-25,d48ddd0,pagg_top_eco2,signoff,0.0,0.0,11.7,,0,6386.4,release run: ECO'd top SIGNOFF PASS with the release bars (31 checks); frozen 19 of 19; 0 cells added/removed/moved/resized; 26 nets rerouted; 8 spares used; 20 of 21 steps in 4571 s (equiv-top-eco2 inconclusive)
 handoff-1.4,2026-12-25,d48ddd0,both,handoff,,,,,,,make handoff in the release-1.4 checkout: 14 of 14 and 15 of 15; top views from the ECO'd top
 ci-1.4,2026-12-25,eacac7c,both,ci,,,,,,,CI dry run on a clean clone with an empty HOME: 13 of 13 steps in 875 s (ECO 2's source checks and patched unit testbenches included)
+synth-15a,2026-12-25,a0b5f0f,pagg_top,synthesis,0,0,,,,5440.1,release 1.4's RTL balanced: 33480 cells; 54.2% in release 1.3's outline
+synth-15b,2026-12-25,74aa9d3,pagg_top,synthesis,0,0,,,,5375.5,area first: 32626 cells; 53.9%; estimate +4 ps at 1250 ps
+layout-1g-a,2026-12-25,9824b5f,pagg_slice_1g,eco,0.0,0.0,12.5,0,,,first 1 GHz slice: placed +76.8 ps (ideal clocks); after the tree +17.5; routed +59.8 ps; RVT 97.1%
+layout-1g-a,2026-12-25,9824b5f,pagg_top_1g,eco,0.0,0.0,12.2,90,,,first 1 GHz top on the 800 MHz grid: placed +65.6 ps; after the tree -8.2; global route -1.6; routed +1.1 ps; RVT 90.7%
+ir-1g-a,2026-12-25,9824b5f,pagg_top,ir,,,,,,,800 MHz grid at 1 GHz currents: VDD 1.62%; VSS 2.22% (fail)
+ir-1g-b,2026-12-25,9824b5f,pagg_top,ir,,,,,,,four VDD sites near the pin columns (outer rows) to VSS: VDD 2.12% (fail); VSS 1.73%
+ir-1g-c,2026-12-25,9824b5f,pagg_top,ir,,,,,,,four VDD sites near the pin columns (inner rows) to VSS: VDD 2.50% (fail); VSS 1.75%
+ir-1g-d,2026-12-25,9824b5f,pagg_top,ir,,,,,,,VDD corner sites to VSS: VDD 1.69%; VSS 2.17% (fail)
+ir-1g-e,2026-12-25,9824b5f,pagg_top_1g,ir,,,,,,,M9 pairs at 7.143 um on a routed trial of the 1 GHz top: VDD 1.49%; VSS 1.87%
+ir-1g-f,2026-12-25,9824b5f,pagg_top_1g,ir,,,,,,,as ir-1g-e with the corner sites to VSS: VDD 1.54%; VSS 1.84%
+ir-1g-g,2026-12-25,9824b5f,pagg_top_1g,ir,,,,,,,as ir-1g-e with the outer column's inner sites to VSS: VDD 1.59%; VSS 1.85%
+layout-1g-b,2026-12-25,3d74119,pagg_top_1g,eco,0.0,0.0,12.2,90,,,1 GHz top with M9 pairs at 7.143 um: routed +0.9 ps; RVT 90.7%; final DEF equal to the trial's
+timing-1g-b,2026-12-25,3d74119,pagg_top_1g,signoff,0.0,0.0,,,,,sign-off slack and electrical only: slack 36 of 36; electrical 13 of 13
+ci-1.5a,2026-12-25,3d74119,both,ci,,,,,,,CI dry run on a clean clone with an empty HOME: 12 of 12 steps in 592 s (1 GHz slice through global placement and its early check included)
+record-1.5,2026-12-25,3d74119,pagg_slice,signoff,0.0,0.0,6.7,,0,3139.9,make signoff SIGNOFF_FLAGS=--record: SIGNOFF PASS; 24 of 24 steps in 4228 s
+record-1.5,2026-12-25,3d74119,pagg_top,signoff,0.0,0.0,12.7,,0,6353.4,SIGNOFF PASS; setup +130.8 ps; IR 1.29% VDD 1.77% VSS
+record-1.5,2026-12-25,3d74119,pagg_slice_1g,signoff,0.0,0.0,11.5,,0,3187.1,SIGNOFF PASS at 1.000 ns; setup +60.3 ps; IR 0.32% VDD 0.71% VSS
+record-1.5,2026-12-25,3d74119,pagg_top_1g,signoff,0.0,0.0,11.6,,0,6436.4,SIGNOFF PASS at 1.000 ns; setup +5.2 ps; flat +21.9/+2.0 ps; IR 1.49% VDD 1.87% VSS
+release-1.5,2026-12-25,a13b3df,pagg_slice,signoff,0.0,0.0,6.7,,0,3139.9,release run from a clean checkout beside the lock: SIGNOFF PASS with the release bars (29 checks); record matched
+release-1.5,2026-12-25,a13b3df,pagg_top,signoff,0.0,0.0,12.7,,0,6353.4,SIGNOFF PASS with the release bars (30 checks); setup +130.8 ps; flat +152.5/+6.7 ps
+release-1.5,2026-12-25,a13b3df,pagg_slice_1g,signoff,0.0,0.0,11.5,,0,3187.1,SIGNOFF PASS with the release bars at 1.000 ns (29 checks); setup +60.3 ps
+release-1.5,2026-12-25,a13b3df,pagg_top_1g,signoff,0.0,0.0,11.6,,0,6436.4,SIGNOFF PASS with the release bars at 1.000 ns (30 checks); setup +5.2 ps; flat +21.9/+2.0 ps; 24 of 24 steps in 3568 s
+handoff-1.5,2026-12-25,a13b3df,all,handoff,,,,,,,make handoff in the release-1.5 checkout: 16 of 16 for each slice and 17 of 17 for each top
