@@ -130,3 +130,4 @@ release-1.5,2026-12-25,a13b3df,pagg_top,signoff,0.0,0.0,12.7,,0,6353.4,SIGNOFF P
 release-1.5,2026-12-25,a13b3df,pagg_slice_1g,signoff,0.0,0.0,11.5,,0,3187.1,SIGNOFF PASS with the release bars at 1.000 ns (29 checks); setup +60.3 ps
 release-1.5,2026-12-25,a13b3df,pagg_top_1g,signoff,0.0,0.0,11.6,,0,6436.4,SIGNOFF PASS with the release bars at 1.000 ns (30 checks); setup +5.2 ps; flat +21.9/+2.0 ps; 24 of 24 steps in 3568 s
 handoff-1.5,2026-12-25,a13b3df,all,handoff,,,,,,,make handoff in the release-1.5 checkout: 16 of 16 for each slice and 17 of 17 for each top
+ci-1.5,2026-12-25,c3e1a80,all,ci,,,,,,,CI dry run on a clean clone with an empty HOME: 12 of 12 steps in 479 s
