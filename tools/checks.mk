@@ -7,15 +7,18 @@
 # -----------------------------------------------------------------------------
 # Speed grade
 # -----------------------------------------------------------------------------
-# GRADE=1g checks pagg_slice_1g and pagg_top_1g, and writes into folders of
-# its own under each output folder. The 800 MHz grade keeps the plain paths.
+# GRADE=1g checks pagg_slice_1g and pagg_top_1g, GRADE=ram64 the derivative
+# on 64-bit staging SRAMs with the 800 MHz slice, each in folders of its own
+# under each output folder. The 800 MHz grade keeps the plain paths.
 GRADE ?=
-ifneq ($(filter-out 1g,$(GRADE)),)
-$(error GRADE '$(GRADE)' is no speed grade: leave it empty for 800 MHz or give 1g)
+ifneq ($(filter-out 1g ram64,$(GRADE)),)
+$(error GRADE '$(GRADE)' names no build: leave it empty for 800 MHz, or give 1g or ram64)
 endif
-CHECK_SLICE  = pagg_slice$(if $(GRADE),_$(GRADE))
+CHECK_SLICE  = pagg_slice$(if $(filter 1g,$(GRADE)),_1g)
 CHECK_TOP    = pagg_top$(if $(GRADE),_$(GRADE))
 CHECK_FOLDER = $(if $(GRADE),/$(GRADE))
+# The synthesis whose stages the top's proof reads
+CHECK_TOP_SYNTH = $(BUILD)/synth/pagg_top$(if $(filter ram64,$(GRADE)),_ram64)
 
 EQUIV_DIR     = $(BUILD)/eq$(CHECK_FOLDER)
 XSIM_DIR      = $(BUILD)/xsim$(CHECK_FOLDER)
@@ -25,9 +28,11 @@ EQUIV_THREADS = 4
 EQUIV_BUDGET  = 600
 SIM_THREADS   = 4
 
-# Committed RTL, the shared package first
+# Committed RTL, the shared package first. The derivative's define selects
+# the bank wrapper of two 64-bit SRAMs.
 CHECK_RTL = rtl/pagg_pkg.sv $(filter-out rtl/pagg_pkg.sv,$(shell git ls-files 'rtl/*_pkg.sv')) \
             $(filter-out %_pkg.sv,$(shell git ls-files 'rtl/*.sv'))
+CHECK_DEFINES = $(if $(filter ram64,$(GRADE)),PAGG_STAGING_RAM64)
 
 # -----------------------------------------------------------------------------
 # Netlists of the placed databases
@@ -51,10 +56,11 @@ SIM_NETLIST_pagg_top     = $(NETLIST_DIR)/$(CHECK_TOP).v
 # -----------------------------------------------------------------------------
 # Equivalence
 # -----------------------------------------------------------------------------
-# SS views of every cell family and both SRAMs. The DFFHQN views that the
+# SS views of every cell family and the SRAMs. The DFFHQN views that the
 # library adds are left out, since no such cell is used.
 EQUIV_LIBS = $(filter-out %FAKE.lib,$(wildcard $(BUILD)/lib/lib/asap7sc7p5t_*_SS_nldm_*.lib)) \
-             $(BUILD)/lib/macros/fakeregfile_128x64.lib $(BUILD)/lib/macros/fakeram_256x128.lib
+             $(BUILD)/lib/macros/fakeregfile_128x64.lib \
+             $(BUILD)/lib/macros/$(if $(filter ram64,$(GRADE)),fakeram_256x64,fakeram_256x128).lib
 
 EQUIV_RUN = $(PYTHON) tools/equiv.py --gatesyn $(SYNTH) --eqcheck $(EQUIV) --threads $(EQUIV_THREADS) \
             --budget $(EQUIV_BUDGET) $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out --constant scan_en=0
@@ -67,8 +73,8 @@ equiv-slice: $(SIM_NETLIST_pagg_slice)
 equiv-top: $(SIM_NETLIST_pagg_top)
 	@echo "equiv: $(CHECK_STAGE) netlist of $(CHECK_TOP) against the RTL, slices as boxes"
 	@$(EQUIV_RUN) --top pagg_top --work $(EQUIV_DIR)/pagg_top --netlist $(EQUIV_NETLIST_pagg_top) \
-	    --stages $(BUILD)/synth/pagg_top/stages --clock core_clk --clock ring_clk \
-	    --blackbox pagg_slice $(CHECK_RTL)
+	    --stages $(CHECK_TOP_SYNTH)/stages --clock core_clk --clock ring_clk \
+	    --blackbox pagg_slice $(addprefix --define ,$(CHECK_DEFINES)) $(CHECK_RTL)
 
 # -----------------------------------------------------------------------------
 # Cell models
@@ -107,14 +113,14 @@ endef
 
 XSIM_RTL    = $(CHECK_RTL)
 XSIM_BENCH  = tests/cases/xsim
-SIM_MACROS  = tb/macros/fakeregfile_128x64.sv tb/macros/fakeram_256x128.sv
+SIM_MACROS  = tb/macros/fakeregfile_128x64.sv tb/macros/fakeram_256x128.sv tb/macros/fakeram_256x64.sv
 
 xsim: $(SIM_NETLIST_pagg_slice) $(SIM_NETLIST_pagg_top) $(XSIM_DIR)/cells/models.f
 	@echo "xsim: the RTL and the $(CHECK_STAGE) netlists of $(CHECK_SLICE) and $(CHECK_TOP)"
 	@rm -f $(XSIM_DIR)/failed
 	$(call sim_run,$(XSIM_DIR),rtl_slice,XSIM PASS,$(XSIM_RTL) $(SIM_MACROS) -f $(XSIM_DIR)/cells/models.f \
 	    $(XSIM_BENCH)/xsim_slice_tb.sv --top xsim_slice_tb)
-	$(call sim_run,$(XSIM_DIR),rtl_top,XSIM PASS,$(XSIM_RTL) $(SIM_MACROS) -f $(XSIM_DIR)/cells/models.f \
+	$(call sim_run,$(XSIM_DIR),rtl_top,XSIM PASS,$(addprefix +define+,$(CHECK_DEFINES)) $(XSIM_RTL) $(SIM_MACROS) -f $(XSIM_DIR)/cells/models.f \
 	    $(XSIM_BENCH)/xsim_top_tb.sv --top xsim_top_tb)
 	$(call sim_run,$(XSIM_DIR),net_slice,XSIM PASS,$(SIM_NETLIST_pagg_slice) $(SIM_MACROS) \
 	    -f $(XSIM_DIR)/cells/models.f $(XSIM_BENCH)/xsim_slice_tb.sv --top xsim_slice_tb)

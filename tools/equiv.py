@@ -21,6 +21,7 @@ def parse_arguments():
     parser.add_argument("--lib", action="append", default=[], help="Liberty file, once each")
     parser.add_argument("--clock", action="append", required=True)
     parser.add_argument("--blackbox", action="append", default=[])
+    parser.add_argument("--define", action="append", default=[], help="macro defined for the RTL")
     parser.add_argument("--remove-port", action="append", default=[])
     parser.add_argument("--constant", action="append", default=[], help="NAME=0|1")
     parser.add_argument("--gatesyn", default="gatesyn", help="synthesis command, for the reference")
@@ -56,6 +57,8 @@ def main():
         command += ["--blackbox", box]
     for port in arguments.remove_port:
         command += ["--remove-port", port]
+    for name in arguments.define:
+        command += ["-D", name]
     command += [os.path.realpath(path) for path in arguments.rtl]
     with open(os.path.join(work, "ref.log"), "w") as log:
         if subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode != 0:

@@ -6,7 +6,7 @@ foreach word $argv {
     if {![regexp {^(\w+)=(.*)$} $word -> key value]} { error "synth.tcl: '$word' is not KEY=VALUE" }
     set option($key) $value
 }
-foreach key {top out lib sdc rtl} {
+foreach key {top out lib sdc rtl macros} {
     if {![info exists option($key)]} { error "synth.tcl: $key= is missing" }
 }
 if {![info exists option(blackbox)]} { set option(blackbox) {} }
@@ -27,14 +27,16 @@ foreach vt {RVT LVT} {
         read_liberty [lindex [glob $option(lib)/lib/asap7sc7p5t_${family}_${vt}_SS_nldm_*.lib] 0]
     }
 }
-read_liberty $option(lib)/macros/fakeregfile_128x64.lib
-read_liberty $option(lib)/macros/fakeram_256x128.lib
+foreach macro $option(macros) {
+    read_liberty $option(lib)/macros/$macro.lib
+}
 
 read_lef -tech $option(lib)/lef/asap7_tech_1x_201209.lef
 read_lef $option(lib)/lef/asap7sc7p5t_28_R_1x_220121a.lef
 read_lef $option(lib)/lef/asap7sc7p5t_28_L_1x_220121a.lef
-read_lef $option(lib)/macros/fakeregfile_128x64.lef
-read_lef $option(lib)/macros/fakeram_256x128.lef
+foreach macro $option(macros) {
+    read_lef $option(lib)/macros/$macro.lef
+}
 
 # -----------------------------------------------------------------------------
 # Cell choice
@@ -70,6 +72,9 @@ set_clock_gating -cells ICGx1_ASAP7_75t_R
 # Design and constraints
 # -----------------------------------------------------------------------------
 set sources [list -top $option(top)]
+if {[info exists option(defines)]} {
+    foreach name $option(defines) { lappend sources -define $name }
+}
 foreach box $option(blackbox) { lappend sources -blackbox $box }
 read_rtl {*}$sources {*}$option(rtl)
 
