@@ -15,7 +15,7 @@ STAMP  = $(PYTHON) scripts/stamp.py
 -include model/model.mk
 -include flow/signoff.mk
 
-.PHONY: all library synth synth-slice synth-top FORCE
+.PHONY: all library synth synth-slice synth-top synth-top-ram64 FORCE
 .PRECIOUS: $(BUILD)/synth/%/inputs.sha256
 .DELETE_ON_ERROR:
 all: library synth
@@ -48,7 +48,6 @@ $(LIBRARY)/manifest.txt: $(LIBRARY)/inputs.sha256
 RTL          = $(shell git ls-files 'rtl/*.sv')
 RTL_ORDERED  = $(filter %_pkg.sv,$(RTL)) $(filter-out %_pkg.sv,$(RTL))
 SDC          = $(shell git ls-files 'constraints/*.sdc')
-SYNTH_SDC    = $(filter constraints/$*.func.sdc constraints/$*.crossings.sdc constraints/pagg_common.sdc,$(SDC))
 BLACKBOX_pagg_slice =
 BLACKBOX_pagg_top   = pagg_slice
 KEEP_pagg_slice     =
@@ -59,23 +58,43 @@ GOAL_pagg_slice     = balanced
 GOAL_pagg_top       = area
 KEEP_pagg_top       = pagg_ingress pagg_packer pagg_counters pagg_cdc_config pagg_cdc_snapshot \
                       pagg_ring_node_config pagg_ring_node_stats
+MACROS_pagg_slice   = fakeregfile_128x64 fakeram_256x128
+MACROS_pagg_top     = fakeregfile_128x64 fakeram_256x128
 
-synth: synth-slice synth-top
+# The derivative on 64-bit staging SRAMs is the top with the other bank
+# wrapper, which its define selects, synthesized in a folder of its own
+# with the top's settings
+SYNTH_TOP_pagg_top_ram64 = pagg_top
+DEFINES_pagg_top_ram64   = PAGG_STAGING_RAM64
+BLACKBOX_pagg_top_ram64  = $(BLACKBOX_pagg_top)
+GOAL_pagg_top_ram64      = $(GOAL_pagg_top)
+KEEP_pagg_top_ram64      = $(KEEP_pagg_top)
+MACROS_pagg_top_ram64    = fakeregfile_128x64 fakeram_256x64
+
+# Module and constraints of a synthesis folder
+synth_top   = $(or $(SYNTH_TOP_$(1)),$(1))
+synth_sdc   = $(filter constraints/$(1).func.sdc constraints/$(call synth_top,$(1)).func.sdc \
+              constraints/$(call synth_top,$(1)).crossings.sdc constraints/pagg_common.sdc,$(SDC))
+
+synth: synth-slice synth-top synth-top-ram64
 synth-slice: $(BUILD)/synth/pagg_slice/synth.v
 synth-top: $(BUILD)/synth/pagg_top/synth.v
+synth-top-ram64: $(BUILD)/synth/pagg_top_ram64/synth.v
 
 $(BUILD)/synth/%/inputs.sha256: $(LIBRARY)/manifest.txt FORCE
-	@$(STAMP) $@ $(RTL_ORDERED) $(SYNTH_SDC) $(SYNTH_SCRIPT) tools/tools.mk $(LIBRARY)/manifest.txt \
+	@$(STAMP) $@ $(RTL_ORDERED) $(call synth_sdc,$*) $(SYNTH_SCRIPT) tools/tools.mk $(LIBRARY)/manifest.txt \
 	    --text "$(SYNTH_VERSION)" --text "threads $(SYNTH_THREADS)" --text "blackbox $(BLACKBOX_$*)" \
-	    --text "keep $(KEEP_$*)" --text "goal $(GOAL_$*)"
+	    --text "keep $(KEEP_$*)" --text "goal $(GOAL_$*)" --text "macros $(MACROS_$*)" \
+	    --text "defines $(DEFINES_$*)"
 
 $(BUILD)/synth/%/synth.v: $(BUILD)/synth/%/inputs.sha256
 	rm -rf $(@D)/stages
-	$(SYNTH) $(SYNTH_FLAGS) $(SYNTH_SCRIPT) top=$* out=$(@D) lib=$(LIBRARY) \
-	    sdc=constraints/$*.func.sdc rtl="$(RTL_ORDERED)" blackbox="$(BLACKBOX_$*)" \
-	    keep="$(KEEP_$*)" goal=$(GOAL_$*) threads=$(SYNTH_THREADS) > $(@D)/synth.log 2>&1 || { tail -n 20 $(@D)/synth.log; exit 1; }
+	$(SYNTH) $(SYNTH_FLAGS) $(SYNTH_SCRIPT) top=$(call synth_top,$*) out=$(@D) lib=$(LIBRARY) \
+	    sdc=constraints/$*.func.sdc rtl="$(RTL_ORDERED)" defines="$(DEFINES_$*)" blackbox="$(BLACKBOX_$*)" \
+	    keep="$(KEEP_$*)" goal=$(GOAL_$*) macros="$(MACROS_$*)" threads=$(SYNTH_THREADS) \
+	    > $(@D)/synth.log 2>&1 || { tail -n 20 $(@D)/synth.log; exit 1; }
 	! grep -E '$(SYNTH_LOG_FAULTS)' $(@D)/synth.log
-	$(PYTHON) scripts/cell_counts.py $@ --lib $(LIBRARY) --top $* --min-rvt 30 > $(@D)/counts.txt
+	$(PYTHON) scripts/cell_counts.py $@ --lib $(LIBRARY) --top $(call synth_top,$*) --min-rvt 30 > $(@D)/counts.txt
 	@cat $(@D)/counts.txt
 
 # -----------------------------------------------------------------------------

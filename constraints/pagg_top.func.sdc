@@ -16,9 +16,13 @@ create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 
 source [file join [file dirname [info script]] pagg_common.sdc]
 
-# The staging SRAMs have a typical view only, so they take twice the derate
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
-set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+# The staging SRAMs have a typical view only, so they take twice the
+# derate. The derivative's mode file names its own SRAM first.
+if {![info exists staging_ram]} {
+  set staging_ram fakeram_256x128
+}
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$staging_ram]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */$staging_ram]
 
 source /opt/signoff/sdc.tcl
 

@@ -37,6 +37,59 @@ proc greatest_divisor {a b} {
   return $a
 }
 
+# The staging SRAMs as four columns, one a bank. With one SRAM a bank the
+# columns follow the database's order. With several, each bank's SRAMs
+# share the parent instance and stand from north to south by name.
+proc staging_columns {} {
+  global floorplan
+  set rams [instances_of $floorplan(ram_master)]
+  set rows $floorplan(ram_rows)
+  if {[llength $rams] != 4 * $rows} {
+    error "floorplan: [llength $rams] $floorplan(ram_master) found, [expr {4 * $rows}] expected"
+  }
+  if {$rows == 1} {
+    return [lmap inst $rams { list $inst }]
+  }
+  set banks [dict create]
+  foreach inst $rams {
+    regexp {^(.*)[./][^./]+$} [$inst getName] -> bank
+    dict lappend banks $bank $inst
+  }
+  set columns {}
+  foreach bank [lsort -dictionary [dict keys $banks]] {
+    set members [lsort -command compare_names [dict get $banks $bank]]
+    if {[llength $members] != $rows} {
+      error "floorplan: bank $bank holds [llength $members] SRAMs, $rows expected"
+    }
+    lappend columns $members
+  }
+  return $columns
+}
+
+proc compare_names {a b} {
+  string compare [$a getName] [$b getName]
+}
+
+# Origins of the SRAM rows from north to south. The north row's pins meet
+# the tracks of their layer, and each row below keeps at least the row gap
+# and moves down to the next track.
+proc row_origins {inst core_llx core_ury ram_height} {
+  global floorplan
+  set y [expr {$core_ury - $ram_height}]
+  set origins {}
+  for {set row 0} {$row < $floorplan(ram_rows)} {incr row} {
+    $inst setOrient R0
+    $inst setLocation [dbu $core_llx] [dbu $y]
+    lassign [pin_track_shift $inst] shift pitch
+    if {$shift > 0} {
+      set y [expr {$y + $shift - $pitch}]
+    }
+    lappend origins $y
+    set y [expr {$y - $ram_height - $floorplan(ram_row_gap)}]
+  }
+  return $origins
+}
+
 # -----------------------------------------------------------------------------
 # Slices and staging SRAMs
 # -----------------------------------------------------------------------------
@@ -71,37 +124,34 @@ proc place_blocks {} {
   keep_out [expr {$spine_urx - $floorplan(pin_strip)}] $core_lly $spine_urx $core_ury
 
   # Staging SRAMs at the north end, the two pairs back to back in the
-  # middle of the spine, each facing across its own channel
-  set rams [instances_of $floorplan(ram_master)]
-  if {[llength $rams] != 4} {
-    error "floorplan: [llength $rams] $floorplan(ram_master) found, 4 expected"
-  }
-  set master [[lindex $rams 0] getMaster]
+  # middle of the spine, each facing across its own channel. A bank built
+  # from several SRAMs stands as one column, so that all its pins face the
+  # same channel.
+  set columns [staging_columns]
+  set first [lindex $columns 0 0]
+  set master [$first getMaster]
   set ram_width [microns [$master getWidth]]
   set ram_height [microns [$master getHeight]]
   set pair [expr {2 * $ram_width + $floorplan(ram_channel)}]
   set back [expr {2 * $floorplan(ram_halo)}]
-  set y [expr {$core_ury - $ram_height}]
-  [lindex $rams 0] setOrient R0
-  [lindex $rams 0] setLocation [dbu $core_llx] [dbu $y]
-  lassign [pin_track_shift [lindex $rams 0]] shift pitch
-  if {$shift > 0} {
-    set y [expr {$y + $shift - $pitch}]
-  }
+  set rows [row_origins $first $core_llx $core_ury $ram_height]
   set middle [expr {($spine_llx + $spine_urx) / 2}]
   set west [expr {$middle - $back / 2 - $pair}]
   set east [expr {$middle + $back / 2}]
-  # From west to east, each SRAM moved on until its pins meet reachable
+  # From west to east, each column moved on until its pins meet reachable
   # tracks, and the next one kept its distance
   set x [expr {round($west / 0.004) * 0.004}]
   set gaps [list $floorplan(ram_channel) $back $floorplan(ram_channel) 0]
-  foreach inst $rams orient {MY R0 MY R0} gap $gaps {
-    set x [expr {$x + [pin_access_shift $inst $x $y $orient]}]
-    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
-    set_halo $inst $floorplan(ram_halo)
-    block_pin_vias $inst $floorplan(pin_via_reach)
+  foreach column $columns orient {MY R0 MY R0} gap $gaps {
+    set x [expr {$x + [pin_access_shift [lindex $column 0] $x [lindex $rows 0] $orient]}]
+    foreach inst $column y $rows {
+      place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+      set_halo $inst $floorplan(ram_halo)
+      block_pin_vias $inst $floorplan(pin_via_reach)
+    }
     set x [expr {$x + $ram_width + $gap}]
   }
+  set y [lindex $rows end]
   set east [expr {$x - $pair}]
   set bottom [expr {$y - $floorplan(ram_halo)}]
   keep_out $west $bottom [expr {$east + $pair}] $core_ury

@@ -27,7 +27,9 @@ report_placed $results/7_global_route.before
 
 # Repair on the routes, then route what it touched
 global_route -start_incremental
-repair_design {*}[tool_options repair_design]
+if {$route(repair_design)} {
+  repair_design {*}[tool_options repair_design]
+}
 repair_timing -setup -setup_margin $route(setup_margin)
 repair_timing -hold -hold_margin $route(hold_margin) -max_buffer_percent $cts(hold_buffer_percent)
 detailed_placement

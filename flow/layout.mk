@@ -11,13 +11,15 @@ IMAGES         = doc/images
 RESOLUTION_pagg_slice = 0.2
 RESOLUTION_pagg_top   = 0.22
 
-.PHONY: layout layout-slice layout-top layout-slice-1g layout-top-1g ci-place layout-images check-floorplan
+.PHONY: layout layout-slice layout-top layout-slice-1g layout-top-1g layout-top-ram64 ci-place layout-images \
+        check-floorplan
 
-layout: layout-slice layout-top layout-slice-1g layout-top-1g
+layout: layout-slice layout-top layout-slice-1g layout-top-1g layout-top-ram64
 layout-slice: $(LAYOUT)/pagg_slice/final.gds $(LAYOUT)/pagg_slice/pagg_slice.lef
 layout-top: $(LAYOUT)/pagg_top/final.gds
 layout-slice-1g: $(LAYOUT)/pagg_slice_1g/final.gds $(LAYOUT)/pagg_slice_1g/pagg_slice.lef
 layout-top-1g: $(LAYOUT)/pagg_top_1g/final.gds
+layout-top-ram64: $(LAYOUT)/pagg_top_ram64/final.gds
 
 # -----------------------------------------------------------------------------
 # Configurations
@@ -26,21 +28,25 @@ layout-top-1g: $(LAYOUT)/pagg_top_1g/final.gds
 # folder of its own. A configuration names its module, constraints and
 # settings. Both grades start from the same netlists, so the 1 GHz grade
 # has the 800 MHz grade's cell area and outline (design specification,
-# section 14).
-CONFIGS              = pagg_slice pagg_top pagg_slice_1g pagg_top_1g
-MODULE_pagg_slice    = pagg_slice
-MODULE_pagg_top      = pagg_top
-MODULE_pagg_slice_1g = pagg_slice
-MODULE_pagg_top_1g   = pagg_top
+# section 14). The derivative on 64-bit staging SRAMs is a third top at
+# 800 MHz, with a netlist of its own and the 800 MHz slices (section 15).
+CONFIGS                 = pagg_slice pagg_top pagg_slice_1g pagg_top_1g pagg_top_ram64
+MODULE_pagg_slice       = pagg_slice
+MODULE_pagg_top         = pagg_top
+MODULE_pagg_slice_1g    = pagg_slice
+MODULE_pagg_top_1g      = pagg_top
+MODULE_pagg_top_ram64   = pagg_top
 
 # The slice configuration whose views each top reads
-SLICE_pagg_top       = pagg_slice
-SLICE_pagg_top_1g    = pagg_slice_1g
+SLICE_pagg_top          = pagg_slice
+SLICE_pagg_top_1g       = pagg_slice_1g
+SLICE_pagg_top_ram64    = pagg_slice
 
-NETLIST_pagg_slice    = $(BUILD)/synth/pagg_slice/synth.v
-NETLIST_pagg_top      = $(BUILD)/synth/pagg_top/synth.v
-NETLIST_pagg_slice_1g = $(NETLIST_pagg_slice)
-NETLIST_pagg_top_1g   = $(NETLIST_pagg_top)
+NETLIST_pagg_slice      = $(BUILD)/synth/pagg_slice/synth.v
+NETLIST_pagg_top        = $(BUILD)/synth/pagg_top/synth.v
+NETLIST_pagg_slice_1g   = $(NETLIST_pagg_slice)
+NETLIST_pagg_top_1g     = $(NETLIST_pagg_top)
+NETLIST_pagg_top_ram64  = $(BUILD)/synth/pagg_top_ram64/synth.v
 
 SDC_FUNC_pagg_slice     = constraints/pagg_slice.func.sdc
 SDC_SHIFT_pagg_slice    = constraints/pagg_slice.shift.sdc
@@ -50,6 +56,8 @@ SDC_FUNC_pagg_slice_1g  = constraints/pagg_slice_1g.func.sdc
 SDC_SHIFT_pagg_slice_1g = constraints/pagg_slice_1g.shift.sdc
 SDC_FUNC_pagg_top_1g    = constraints/pagg_top_1g.func.sdc
 SDC_SHIFT_pagg_top_1g   = constraints/pagg_top_1g.shift.sdc
+SDC_FUNC_pagg_top_ram64  = constraints/pagg_top_ram64.func.sdc
+SDC_SHIFT_pagg_top_ram64 = constraints/pagg_top_ram64.shift.sdc
 SDC_FILES               = $(sort $(SDC_FUNC_$(1)) $(SDC_SHIFT_$(1)) \
                           $(wildcard constraints/pagg_common.sdc constraints/$(MODULE_$(1)).*.sdc))
 
@@ -65,10 +73,14 @@ BLOCK_LEFS_pagg_top      = $(LAYOUT)/pagg_slice/pagg_slice.lef
 BLOCK_LIBS_pagg_top      = $(addprefix $(LAYOUT)/pagg_slice/pagg_slice_,SS.lib TT.lib FF.lib)
 BLOCK_LEFS_pagg_top_1g   = $(LAYOUT)/pagg_slice_1g/pagg_slice.lef
 BLOCK_LIBS_pagg_top_1g   = $(addprefix $(LAYOUT)/pagg_slice_1g/pagg_slice_,SS.lib TT.lib FF.lib)
+BLOCK_LEFS_pagg_top_ram64 = $(BLOCK_LEFS_pagg_top)
+BLOCK_LIBS_pagg_top_ram64 = $(BLOCK_LIBS_pagg_top)
 EXTRA_INPUTS_pagg_top    = flow/pagg_top.pins $(call SETTINGS_FILES,pagg_slice)
 EXTRA_INPUTS_pagg_top_1g = flow/pagg_top.pins $(call SETTINGS_FILES,pagg_slice_1g)
+EXTRA_INPUTS_pagg_top_ram64 = $(EXTRA_INPUTS_pagg_top)
 EXTRA_GRID_INPUTS_pagg_top    = $(call SETTINGS_FILES,pagg_slice)
 EXTRA_GRID_INPUTS_pagg_top_1g = $(call SETTINGS_FILES,pagg_slice_1g)
+EXTRA_GRID_INPUTS_pagg_top_ram64 = $(EXTRA_GRID_INPUTS_pagg_top)
 
 PNR_HOOKS ?=
 
@@ -157,6 +169,7 @@ LAYOUT_SHORT_pagg_slice    = slice
 LAYOUT_SHORT_pagg_top      = top
 LAYOUT_SHORT_pagg_slice_1g = slice-1g
 LAYOUT_SHORT_pagg_top_1g   = top-1g
+LAYOUT_SHORT_pagg_top_ram64 = top-ram64
 stage_name = layout-$(LAYOUT_SHORT_$(1))-$(subst $(space),-,$(wordlist 2,9,$(subst _, ,$(2))))
 $(foreach level,$(CONFIGS),$(foreach stage,$(LAYOUT_STAGES),\
     $(eval .PHONY: $(call stage_name,$(level),$(stage)))\
@@ -210,6 +223,7 @@ GDS_CELLS_pagg_slice    = $(CELL_GDS)
 GDS_CELLS_pagg_top      = $(CELL_GDS) $(LAYOUT)/pagg_slice/final.gds
 GDS_CELLS_pagg_slice_1g = $(CELL_GDS)
 GDS_CELLS_pagg_top_1g   = $(CELL_GDS) $(LAYOUT)/pagg_slice_1g/final.gds
+GDS_CELLS_pagg_top_ram64 = $(GDS_CELLS_pagg_top)
 level_lefs = $(abspath $(wildcard $(LIBRARY)/lef/asap7_tech_*.lef) \
     $(sort $(wildcard $(LIBRARY)/lef/asap7sc7p5t_*.lef $(LIBRARY)/macros/*.lef)) $(BLOCK_LEFS_$(1)))
 
@@ -241,11 +255,13 @@ HANDOFF         = $(BUILD)/handoff
 HANDOFF_THREADS = 2
 HANDOFF_CHECK   = $(PYTHON) scripts/check_handoff.py
 
-# Speed grade of the checks: empty for 800 MHz, 1g for 1 GHz. The slice of
-# a grade is the one whose views its top reads.
+# Speed grade or derivative of the checks: empty for 800 MHz, 1g for 1 GHz,
+# ram64 for the derivative on 64-bit staging SRAMs. The slice of a grade is
+# the one whose views its top reads, so the derivative's is the 800 MHz
+# slice.
 GRADE ?=
-ifneq ($(filter-out 1g,$(GRADE)),)
-$(error GRADE '$(GRADE)' is no speed grade: leave it empty for 800 MHz or give 1g)
+ifneq ($(filter-out 1g ram64,$(GRADE)),)
+$(error GRADE '$(GRADE)' names no build: leave it empty for 800 MHz, or give 1g or ram64)
 endif
 CHECK_TOP_CONFIG   = pagg_top$(if $(GRADE),_$(GRADE))
 CHECK_SLICE_CONFIG = $(SLICE_$(CHECK_TOP_CONFIG))
@@ -254,10 +270,12 @@ HANDOFF_FROM_pagg_slice    = $(LAYOUT)/pagg_slice
 HANDOFF_FROM_pagg_top      = $(LAYOUT)/pagg_top
 HANDOFF_FROM_pagg_slice_1g = $(LAYOUT)/pagg_slice_1g
 HANDOFF_FROM_pagg_top_1g   = $(LAYOUT)/pagg_top_1g
+HANDOFF_FROM_pagg_top_ram64 = $(LAYOUT)/pagg_top_ram64
 HANDOFF_ENV_pagg_slice     =
 HANDOFF_ENV_pagg_top       =
 HANDOFF_ENV_pagg_slice_1g  =
 HANDOFF_ENV_pagg_top_1g    =
+HANDOFF_ENV_pagg_top_ram64 =
 
 # Both grades, or the one that GRADE names; each top after its slice
 HANDOFF_CONFIGS = $(if $(GRADE),$(CHECK_SLICE_CONFIG) $(CHECK_TOP_CONFIG),$(CONFIGS))
@@ -302,7 +320,7 @@ $(foreach config,$(CONFIGS),$(eval $(call level_handoff,$(config))))
 HANDOFF_SPOILED = $(BUILD)/checks$(if $(GRADE),/$(GRADE))/handoff
 HANDOFF_SLICE   = $(HANDOFF)/$(CHECK_SLICE_CONFIG)
 HANDOFF_TOP     = $(HANDOFF)/$(CHECK_TOP_CONFIG)
-OTHER_SLICE     = $(if $(GRADE),pagg_slice,pagg_slice_1g)
+OTHER_SLICE     = $(if $(filter 1g,$(GRADE)),pagg_slice,pagg_slice_1g)
 
 .PHONY: handoff-selftest
 handoff-selftest:
@@ -366,14 +384,23 @@ check-floorplan: layout-$(LAYOUT_SHORT_$(CHECK_SLICE_CONFIG)) layout-$(LAYOUT_SH
 	    --library $(LIBRARY)
 	$(PYTHON) scripts/check_floorplan.py $(CHECK_TOP_CONFIG) --results $(LAYOUT)/$(CHECK_TOP_CONFIG) \
 	    --library $(LIBRARY) $(addprefix --lef ,$(BLOCK_LEFS_$(CHECK_TOP_CONFIG)))
+ifeq ($(GRADE),ram64)
+	$(PYTHON) scripts/check_floorplan_selftest.py --level $(CHECK_TOP_CONFIG) --results $(LAYOUT)/$(CHECK_TOP_CONFIG) \
+	    --stage 5_place --library $(LIBRARY) $(addprefix --lef ,$(BLOCK_LEFS_$(CHECK_TOP_CONFIG))) \
+	    --only 'staging SRAM rows abutted'
+endif
 
 # Hold cells of the routed levels by the class of endpoint that they pad,
 # each configuration's in its layout folder. The databases are read as they
 # stand and never rebuilt from here.
 .PHONY: hold-report
 hold-report: hold-report-$(LAYOUT_SHORT_$(CHECK_SLICE_CONFIG)) hold-report-$(LAYOUT_SHORT_$(CHECK_TOP_CONFIG))
-	@$(call hold_grades,pagg_slice)
-	@$(call hold_grades,pagg_top)
+ifeq ($(GRADE),ram64)
+	@$(call hold_grades,pagg_top,pagg_top_ram64,derivative)
+else
+	@$(call hold_grades,pagg_slice,pagg_slice_1g,1GHz)
+	@$(call hold_grades,pagg_top,pagg_top_1g,1GHz)
+endif
 
 define level_hold_report
 .PHONY: hold-report-$(LAYOUT_SHORT_$(1))
@@ -386,25 +413,26 @@ hold-report-$(LAYOUT_SHORT_$(1)):
 endef
 $(foreach level,$(CONFIGS),$(eval $(call level_hold_report,$(level))))
 
-# Hold buffers by class in both grades of a module, where both reports
-# stand and are newer than their databases
+# Hold buffers by class in the 800 MHz configuration of a module and in
+# another build of it, where both reports stand and are newer than their
+# databases. hold_grades CONFIG OTHER TITLE
 hold_grades = \
-    slow=$(LAYOUT)/$(1)/hold_buffers.rpt; fast=$(LAYOUT)/$(1)_1g/hold_buffers.rpt; \
+    slow=$(LAYOUT)/$(1)/hold_buffers.rpt; fast=$(LAYOUT)/$(2)/hold_buffers.rpt; \
     if [ -e $$slow ] && [ -e $$fast ]; then \
         for report in $$slow $$fast; do \
             if [ $$report -ot $$(dirname $$report)/10_eco.odb ]; then \
-                echo "hold: $$report is older than its database, so the grades are not compared"; exit 0; \
+                echo "hold: $$report is older than its database, so the builds are not compared"; exit 0; \
             fi; \
         done; \
-        echo "hold: $(1) in both grades"; \
+        echo "hold: $(1) against $(2)"; \
         awk 'FNR == 1 { grade++ } /^class/ { inside = 1; next } \
              inside { buffers[grade, $$1] = $$2; if (grade == 1) order[++rows] = $$1 } /^total/ { inside = 0 } \
-             END { printf "%-14s %8s %8s\n", "class", "800MHz", "1GHz"; \
+             END { printf "%-14s %8s %8s\n", "class", "800MHz", "$(3)"; \
                    for (row = 1; row <= rows; row++) \
                        printf "%-14s %8s %8s\n", order[row], buffers[1, order[row]], buffers[2, order[row]] }' \
             $$slow $$fast; \
     else \
-        echo "hold: $(1) is compared across the grades once both reports stand"; \
+        echo "hold: $(1) is compared with $(2) once both reports stand"; \
     fi
 
 # Cells, area and power of the routed levels by class and unit, with totals

@@ -9,12 +9,14 @@
 # Speed grade
 # -----------------------------------------------------------------------------
 # GRADE=1g checks pagg_slice_1g and pagg_top_1g, and writes under
-# build/checks/1g. The 800 MHz grade keeps the plain paths.
+# build/checks/1g; GRADE=ram64 checks the derivative on 64-bit staging
+# SRAMs with the 800 MHz slice, under build/checks/ram64. The 800 MHz grade
+# keeps the plain paths.
 GRADE ?=
-ifneq ($(filter-out 1g,$(GRADE)),)
-$(error GRADE '$(GRADE)' is no speed grade: leave it empty for 800 MHz or give 1g)
+ifneq ($(filter-out 1g ram64,$(GRADE)),)
+$(error GRADE '$(GRADE)' names no build: leave it empty for 800 MHz, or give 1g or ram64)
 endif
-SIGNOFF_SLICE = pagg_slice$(if $(GRADE),_$(GRADE))
+SIGNOFF_SLICE = pagg_slice$(if $(filter 1g,$(GRADE)),_1g)
 SIGNOFF_TOP   = pagg_top$(if $(GRADE),_$(GRADE))
 
 CHECKS        = $(BUILD)/checks
@@ -110,14 +112,15 @@ flat-timing: $(foreach session,$(FLAT_SESSIONS),flat-$(subst _,-,$(session)))
 # A session must fail on each spoiled input: core_clk shortened by a fifth
 # in a copy of the grade's constraints, row_ready left without an output
 # delay, and the slice's parasitics missing. The base file's period is a
-# default that a grade's file overrides, so the 800 MHz grade spoils that
-# line and the 1 GHz grade its own file. Each grade's file sources the base
-# from its own folder, so the copies sit side by side.
+# default that the 1 GHz grade's file overrides, so the 800 MHz grade and
+# the derivative spoil that line and the 1 GHz grade its own file. Each
+# file sources the base from its own folder, so the copies sit side by side.
 FLAT_SPOILED        = $(FLAT)/selftest
 FLAT_SDC_COPIES     = $(sort constraints/pagg_top.func.sdc constraints/pagg_top.crossings.sdc \
                       constraints/pagg_common.sdc $(FLAT_SDC).func.sdc)
-FLAT_PERIOD         = $(if $(GRADE),1000,1250)
-FLAT_SPOILED_PERIOD = $(if $(GRADE),800,1000)
+FLAT_PERIOD         = $(if $(filter 1g,$(GRADE)),1000,1250)
+FLAT_SPOILED_PERIOD = $(if $(filter 1g,$(GRADE)),800,1000)
+FLAT_PERIOD_SDC     = $(if $(filter 1g,$(GRADE)),$(notdir $(FLAT_SDC)),pagg_top).func.sdc
 
 flat-timing-selftest: $(FLAT_INPUTS)
 	@rm -rf $(FLAT_SPOILED)
@@ -125,9 +128,9 @@ flat-timing-selftest: $(FLAT_INPUTS)
 	cp $(FLAT_SDC_COPIES) $(FLAT_SPOILED)/period/
 	cp $(FLAT_SDC_COPIES) $(FLAT_SPOILED)/output/
 	sed -i 's/^\( *set core_period\) $(FLAT_PERIOD)$$/\1 $(FLAT_SPOILED_PERIOD)/' \
-	    $(FLAT_SPOILED)/period/$(notdir $(FLAT_SDC)).func.sdc
+	    $(FLAT_SPOILED)/period/$(FLAT_PERIOD_SDC)
 	sed -i '/set_output_delay .*get_ports row_ready/d' $(FLAT_SPOILED)/output/pagg_top.func.sdc
-	! cmp -s $(FLAT_SDC).func.sdc $(FLAT_SPOILED)/period/$(notdir $(FLAT_SDC)).func.sdc
+	! cmp -s constraints/$(FLAT_PERIOD_SDC) $(FLAT_SPOILED)/period/$(FLAT_PERIOD_SDC)
 	! cmp -s constraints/pagg_top.func.sdc $(FLAT_SPOILED)/output/pagg_top.func.sdc
 
 	@echo "selftest: flat timing with core_clk at $(FLAT_SPOILED_PERIOD) ps (a failure is expected)"
@@ -254,13 +257,13 @@ check-bump-sources-selftest:
 # -----------------------------------------------------------------------------
 # Sign-off
 # -----------------------------------------------------------------------------
-# The library, synthesis and the layouts of all four configurations are
+# The library, synthesis and the layouts of all five configurations are
 # built first, and a failure there stops the target. The steps then check
-# the bump points of both tops, run the sign-off command on each
-# configuration, each slice before the top that reads it, and run the
-# project's own checks once for each grade, the 1 GHz grade's steps named
-# with -1g. Every step runs after a failed one, and the last line counts
-# them. The checks of netlists take the final layouts.
+# the bump points of the three tops, run the sign-off command on each
+# configuration, each slice before the tops that read it, and run the
+# project's own checks once for each grade and for the derivative, their
+# steps named with -1g and -ram64. Every step runs after a failed one, and
+# the last line counts them. The checks of netlists take the final layouts.
 SIGNOFF_LOGS = $(CHECKS)/signoff
 SIGNOFF_JOBS = 4
 FINAL_CHECK  = CHECK_STAGE=final
@@ -291,7 +294,8 @@ signoff_level = $(call signoff_step,signoff-$(2),signoff run signoff/$(1).toml -
 # grade_checks MAKE GRADE SUFFIX, the project's own checks of one grade.
 # The make command comes in as an argument, because make runs a line as a
 # sub-make (under -n too) only where $(MAKE) stands in the line's own text.
-# GRADE is passed even when empty, so that a GRADE given to make signoff
+# The derivative's slice is the 800 MHz grade's, so its proof is not
+# repeated. GRADE is passed even when empty, so that a GRADE given to make signoff
 # reaches no step of the 800 MHz grade.
 define grade_checks
 	$(call signoff_step,flat-timing$(3),$(1) -j 4 flat-timing GRADE=$(2))
@@ -299,7 +303,7 @@ define grade_checks
 	$(call signoff_step,check-floorplan$(3),$(1) check-floorplan GRADE=$(2))
 	$(call signoff_step,xsim$(3),$(1) $(FINAL_CHECK) xsim GRADE=$(2))
 	$(call signoff_step,scansim$(3),$(1) $(FINAL_CHECK) scansim GRADE=$(2))
-	$(call signoff_step,equiv-slice$(3),$(1) $(FINAL_CHECK) equiv-slice GRADE=$(2))
+	$(if $(filter ram64,$(2)),,$(call signoff_step,equiv-slice$(3),$(1) $(FINAL_CHECK) equiv-slice GRADE=$(2)))
 	$(call signoff_step,equiv-top$(3),$(1) $(FINAL_CHECK) equiv-top GRADE=$(2))
 	$(call signoff_step,hold-report$(3),$(1) hold-report GRADE=$(2))
 	$(call signoff_step,spare-report$(3),$(1) spare-report GRADE=$(2))
@@ -312,11 +316,14 @@ signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
 	$(call signoff_step,bump-sources,$(MAKE) check-bump-sources GRADE=)
 	$(call signoff_step,bump-sources-1g,$(MAKE) check-bump-sources GRADE=1g)
+	$(call signoff_step,bump-sources-ram64,$(MAKE) check-bump-sources GRADE=ram64)
 	$(call signoff_level,pagg_slice,slice)
 	$(call signoff_level,pagg_top,top)
 	$(call signoff_level,pagg_slice_1g,slice-1g)
 	$(call signoff_level,pagg_top_1g,top-1g)
+	$(call signoff_level,pagg_top_ram64,top-ram64)
 	$(call grade_checks,$(MAKE),,)
 	$(call grade_checks,$(MAKE),1g,-1g)
+	$(call grade_checks,$(MAKE),ram64,-ram64)
 	@passed=$$(grep -c ' pass$$' $(SIGNOFF_LOGS)/results); failed=$$(grep -c ' fail$$' $(SIGNOFF_LOGS)/results); \
 	echo "signoff: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]

@@ -12,7 +12,9 @@ from check_floorplan import Report, core_area, read_def, read_lef_sizes, read_se
 
 STANDARD_CELL = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
-MACROS = {"pagg_slice": {"fakeregfile_128x64": 8}, "pagg_top": {"fakeram_256x128": 4, "pagg_slice": 4}}
+# Macros by module, and by configuration where one differs from its module
+MACROS = {"pagg_slice": {"fakeregfile_128x64": 8}, "pagg_top": {"fakeram_256x128": 4, "pagg_slice": 4},
+          "pagg_top_ram64": {"fakeram_256x64": 8, "pagg_slice": 4}}
 SLICES = ["u_slice0", "u_slice1", "u_slice2", "u_slice3"]
 
 MIN_RVT_PCT = 30.0
@@ -58,7 +60,7 @@ def die_size(path):
 # -----------------------------------------------------------------------------
 # Checks
 # -----------------------------------------------------------------------------
-def check_thresholds(report, module, design, spare):
+def check_thresholds(report, macros, design, spare):
     flavours = {"R": 0, "L": 0, "SL": 0}
     spares = {"R": 0, "L": 0, "SL": 0}
     physical, slvt, unknown = 0, [], []
@@ -74,7 +76,7 @@ def check_thresholds(report, module, design, spare):
                 spares[match.group(1)] += 1
             else:
                 flavours[match.group(1)] += 1
-        elif master not in MACROS[module]:
+        elif master not in macros:
             unknown.append(f"{name} ({master})")
 
     report.check("known masters", not unknown,
@@ -90,15 +92,15 @@ def check_thresholds(report, module, design, spare):
           f" LVT {spares['L']}, SLVT {spares['SL']})")
 
 
-def check_macros(report, module, design):
+def check_macros(report, macros, design):
     counts = {}
     for component in design["components"].values():
-        if component["master"] in MACROS[module]:
+        if component["master"] in macros:
             counts[component["master"]] = counts.get(component["master"], 0) + 1
-    wrong = [f"{counts.get(master, 0)} {master}, not {number}" for master, number in MACROS[module].items()
+    wrong = [f"{counts.get(master, 0)} {master}, not {number}" for master, number in macros.items()
              if counts.get(master, 0) != number]
     report.check("macro count", not wrong, "; ".join(wrong) if wrong else
-                 ", ".join(f"{number} {master}" for master, number in MACROS[module].items()))
+                 ", ".join(f"{number} {master}" for master, number in macros.items()))
 
 
 def check_utilization(report, settings, start, checked, sizes, site):
@@ -217,8 +219,9 @@ def main():
     print(f"check_cells: {arguments.level} ({module}), {checked_path}")
     report = Report()
 
-    check_thresholds(report, module, checked, spare_prefix(settings))
-    check_macros(report, module, checked)
+    macros = MACROS.get(arguments.level, MACROS[module])
+    check_thresholds(report, macros, checked, spare_prefix(settings))
+    check_macros(report, macros, checked)
     check_utilization(report, settings, start, checked, sizes,
                       read_site(lefs, settings["floorplan"]["site"]))
     report_spares(settings, checked, sizes)

@@ -477,6 +477,19 @@ def check_orientations(module, settings, placed, macros, sizes):
                 gap = (right - left) / unit - width
                 if abs(gap - channel) > 0.5:
                     faults.append(f"{master} pair at x {left / unit:.1f} has a {gap:.1f} um channel, not {channel}")
+        # Stacked SRAMs of one column keep at least the row gap, since
+        # abutted rows bring one SRAM's supply bar within spacing of the
+        # next one's
+        row_gap = float(floorplan.get("ram_row_gap", 0))
+        if channel is not None and row_gap > 0:
+            height = sizes[master][1]
+            for x in columns:
+                stack = sorted(c["y"] for c in macros.values() if c["master"] == master and c["x"] == x)
+                for lower, upper in zip(stack, stack[1:]):
+                    gap = (upper - lower) / unit - height
+                    if gap < row_gap - 1e-6:
+                        faults.append(f"{master} column at x {x / unit:.1f} has a {gap:.3f} um row gap,"
+                                      f" under {row_gap}")
     return faults
 
 

@@ -48,6 +48,16 @@ def rename_spare_flop(text):
     return text[:match.start()] + match.group(1) + "u_unchained_flop" + match.group(2) + text[match.end():]
 
 
+def abut_rows(text):
+    """The first 64-bit staging SRAM moved down onto the SRAM below it."""
+    rams = [(m.start(), m.end(), m.group(1), int(m.group(2)), int(m.group(3)), m.group(4))
+            for m in re.finditer(r"(- \S+ fakeram_256x64 \+ (?:FIXED|PLACED|FIRM) \( )(\d+) (\d+)( \))", text)]
+    start, end, head, x, y, tail = max(rams, key=lambda ram: ram[4])
+    below = max(ram[4] for ram in rams if ram[3] == x and ram[4] < y)
+    height = round(42.0 * int(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M).group(1)))
+    return text[:start] + f"{head}{x} {below + height}{tail}" + text[end:]
+
+
 SPOILERS = (
     ("pin on the wrong edge", move_pin_west, "pin edges"),
     ("SRAM in the wrong orientation", flip_macro, "macro orientations"),
@@ -55,6 +65,7 @@ SPOILERS = (
     ("chain cut from its output", cut_chain, "scan chains"),
     ("cell in a keep-out", into_keep_out, "keep-outs empty"),
     ("spare flop under another name", rename_spare_flop, "all scan flops chained"),
+    ("staging SRAM rows abutted", abut_rows, "macro orientations"),
 )
 
 
@@ -80,7 +91,13 @@ def main():
     parser.add_argument("--results", type=Path, default=Path("build/pnr/pagg_slice"))
     parser.add_argument("--stage", default="4_global_place")
     parser.add_argument("--library", type=Path, default=Path("build/lib"))
+    parser.add_argument("--lef", action="append", default=[], help="a block's LEF, passed to the checker")
+    parser.add_argument("--only", action="append", default=[],
+                        help="run only this spoiled copy and the clean one, such as 'staging SRAM rows abutted'")
     arguments = parser.parse_args()
+    unknown = [name for name in arguments.only if name not in [spoiler[0] for spoiler in SPOILERS]]
+    if unknown:
+        raise SystemExit(f"check_floorplan_selftest: no spoiled copy named {unknown[0]}")
 
     checker = str(Path(__file__).with_name("check_floorplan.py"))
     original = (arguments.results / f"{arguments.stage}.def").read_text()
@@ -88,7 +105,9 @@ def main():
     with tempfile.TemporaryDirectory() as folder:
         clean = Path(folder) / "clean.def"
         clean.write_text(original)
-        code, output = run(checker, arguments.level, arguments.results, arguments.stage, arguments.library, clean)
+        blocks = [word for lef in arguments.lef for word in ("--lef", str(lef))]
+        code, output = run(checker, arguments.level, arguments.results, arguments.stage, arguments.library, clean,
+                           *blocks)
         if code == 0:
             passed += 1
             print("ok    clean copy passes")
@@ -97,14 +116,23 @@ def main():
             print(f"FAIL  clean copy fails:\n{output}")
 
         for name, spoil, check in SPOILERS:
+            if arguments.only and name not in arguments.only:
+                continue
+            if not arguments.only and spoil is abut_rows:
+                # A slice holds no staging SRAM
+                continue
             spoiled = Path(folder) / "spoiled.def"
             spoiled.write_text(spoil(original))
             code, output = run(checker, arguments.level, arguments.results, arguments.stage, arguments.library,
-                               spoiled)
+                               spoiled, *blocks)
             if expect_failure(name, check, code, output):
                 passed += 1
             else:
                 failed += 1
+
+        if arguments.only:
+            print(f"{passed} passed, {failed} failed")
+            return 1 if failed else 0
 
         # The other speed grade's configuration on this layout folder, and a
         # block LEF that no stage read, each on the clean copy

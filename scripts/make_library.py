@@ -25,7 +25,7 @@ FAMILIES = {
 }
 MULTI_BIT = ("DFFHQNH2V2X", "DFFHQNV2X", "DFFHQNV4X")
 TECH_LEF = "asap7_tech_1x_201209.lef"
-MACROS = ("fakeregfile_128x64", "fakeram_256x128")
+MACROS = ("fakeregfile_128x64", "fakeram_256x128", "fakeram_256x64")
 VIEWS = ("lef", "lib", "gds", "macros")
 
 # Names that must never reach the library

@@ -138,6 +138,7 @@ set route(layer_adjustments) {M2-M6 0.0}
 set route(row_adjustments)   {M2 0.25 M3 0.25 M4 0.25 M5 0.25}
 set route(congestion_iterations) 100
 set route(max_overflow)      0
+set route(repair_design)     1
 set route(setup_margin)      0
 # Global route mends real hold misses only. With the margin there, the top
 # took 2,710 more buffers for ends that its estimate moved by a few ps, and

@@ -33,6 +33,8 @@ set floorplan(block_master)  pagg_slice
 set floorplan(block_halo)    0.54
 
 set floorplan(ram_master)    fakeram_256x128
+set floorplan(ram_rows)      1
+set floorplan(ram_row_gap)   0
 set floorplan(ram_channel)   10.0
 set floorplan(ram_mouth)     30.0
 set floorplan(ram_halo)      0.54
@@ -178,6 +180,7 @@ set route(congestion_iterations) 100
 # and the detailed routes of the 89, 366 and 525-edge cases ended with no
 # marker. Below this count the stage goes on and detailed routing judges.
 set route(max_overflow)      1000
+set route(repair_design)     1
 set route(setup_margin)      0
 # Global route mends real hold misses only. With the margin there, the top
 # took 2,710 more buffers for ends that its estimate moved by a few ps, and
