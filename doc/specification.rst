@@ -721,8 +721,19 @@ which runs vertically, and M8 carries power. A top wire can therefore cross a
 slice on M7 but cannot turn over it. A pin under a slice could reach the spine
 only by running north over the slice and east through the channel, which the
 west signals use, and a pin on the west edge beside a slice could not reach it
-at all. The signals of the two north slices (about 650 each) use 1,300 of the
-3,834 vertical tracks of M5 and M7 across the spine, or 34%.
+at all. The signals of the two north slices (about 650 each) take 1,300
+vertical tracks of M5 and M7 across the spine. By the TRACKS lines of the
+800 MHz top's power grid stage (run release-1.5), the spine's 103.032 um hold
+2,146 M5 tracks and 1,610 M7 tracks, the M7 track on its east edge included.
+The core grid's M5 straps cross the spine south of the staging SRAMs in 46
+pairs, VSS at x = 125.580 to 222.780 um every 2.16 um and VDD 0.192 um east of
+it. Every strap is 0.12 um wide and lies on an M5 track, so with the spacing
+of 0.072 um beside wide metal it blocks the tracks within 0.144 um of its
+centre, and a pair blocks 9. That leaves 2,146 - 46 x 9 + 1,610 = 3,342 free
+tracks, and the north slices' signals take 1,300 / 3,342 = 38.9% of them. Over
+the staging SRAMs, the SRAMs' own M5 straps and the core grid's straps that
+continue north in the pin channels and beside the block together block 468 M5
+tracks, which leaves 3,288 free tracks and a share of 39.5%.
 
 7.4 First placement
 -------------------
@@ -1056,9 +1067,13 @@ Both SRAM types need 50 ps of hold in their typical view, and the fast corner
 adds 10 ps of uncertainty. An RVT scan flop's clock to output at FF (0.77 V,
 0 C) is about 45 ps at 2.88 fF. Every SRAM input driven from a nearby register
 therefore needs about 15 to 25 ps more delay at the fast corner. These are 80
-inputs of each way SRAM (640 in a slice) and 138 of each staging SRAM (552 in
+inputs of each way SRAM (640 in a slice) and 131 of each staging SRAM (524 in
 the top), and the hold repair adds delay cells there that the first synthesis
-does not count.
+does not count. Inputs on a constant net have no hold path and are left out.
+In the synthesized netlists these are the 64 write mask inputs of each way
+SRAM and seven write data bits of each staging SRAM, bit 127 on a tie-high
+net and bits 126 to 121 on a tie-low net, so a staging SRAM has 138 - 7 = 131
+inputs to pad.
 
 9. Power and IR drop
 ====================
@@ -1990,3 +2005,371 @@ share, since the same swap that closes setup speeds the short paths at FF:
 in the slice the functional class rises from 0 to 271 buffers and the SRAM
 class from 106 to 208. The top's hold buffers pad mostly its input ports'
 registers (837 and 767), whose budgets count from the mean clock arrival.
+
+15. Derivative on 64-bit staging SRAMs
+======================================
+
+The derivative serves a chip whose memory list holds single-port SRAMs of
+64-bit words and no 256 x 128 SRAM. It is the 800 MHz grade's top with each
+staging bank built from two ``fakeram_256x64``, and it is an 800 MHz product
+only. Its configuration ``pagg_top_ram64`` lays out the module ``pagg_top``
+with the define ``PAGG_STAGING_RAM64``, which selects the bank wrapper
+``pagg_stage_ram64`` in ``pagg_staging``. The packer, the function, the
+interface, the testbench and the slices are unchanged, and the derivative's
+top reads the views of the 800 MHz slice. It is built from the same sources
+beside the four configurations of release 1.5.
+
+15.1 Memories
+-------------
+
+A bank holds bits 127:64 of an entry in ``u_high`` and bits 63:0 in
+``u_low``. Both SRAMs take the same address, enable, write enable and clock,
+so the bank keeps its 256 x 128 organisation, one access a cycle and its read
+latency. The memories of the whole design are given in the following table.
+
+========================  ===============  =====  ==========  =============
+SRAM                      Size             Level  Derivative  800 MHz grade
+========================  ===============  =====  ==========  =============
+``fakeram_256x64``        16.72 x 42.0 um  top    8           0
+``fakeram_256x128``       16.72 x 84.0 um  top    0           4
+``fakeregfile_128x64``    8.36 x 33.6 um   slice  32          32
+All                                               40          36
+========================  ===============  =====  ==========  =============
+
+Two ``fakeram_256x64`` have the area of one ``fakeram_256x128``, so the
+staging SRAMs take 5,617.9 um2 in both tops (5,503.8 um2 in the Liberty
+views). A ``fakeram_256x64`` has 139 signal pins (64 write data, 64 read
+data, 8 address, enable, write enable and clock) on one 42.0 um edge on M4,
+and blocks M1 to M4. The derivative's synthesis gives 32,479 cells besides
+the SRAMs, 147 fewer than the 800 MHz top's 32,626, with the same 9,538
+registers. At the floorplan, with the scan flops counted, the cells take
+5,378.5 um2 against 5,375.5 um2, so the top starts at
+(5,378.5 + 5,617.9) / 20,394.6 = 53.92%, against 53.90%.
+
+The starting utilization is the project's measure of section 7.2, the top's
+own cells and SRAMs over the core less the four slices, and it is the measure
+that the target of 54% applies to. The density of the spine's standard-cell
+region is given for information in the following table, as the cell area at
+the floorplan over the area of the rows in the floorplan stage's DEF. Every
+row holds 1,758 sites of 0.054 um from x = 126.954 to 221.886 um, and no hard
+placement blockage lies over a row.
+
+==============================  ==================================  ==================================
+Figure                          800 MHz top                         Derivative
+==============================  ==================================  ==================================
+Rows                            316, y = 2.160 to 87.480 um         312, y = 2.160 to 86.400 um
+Area open to cells              316 x 94.932 x 0.27 = 8,099.6 um2   312 x 94.932 x 0.27 = 7,997.1 um2
+Cell area, scan flops counted   5,375.5 um2                         5,378.5 um2
+Density                         5,375.5 / 8,099.6 = 66.4%           5,378.5 / 7,997.1 = 67.3%
+==============================  ==================================  ==================================
+
+The derivative's region is four rows shorter, under the longer SRAM block,
+so its density is 0.9 points higher, while its starting utilization moves
+from 53.90% to 53.92%.
+
+15.2 SRAM block
+---------------
+
+The eight SRAMs stand in two rows of four at the north end of the spine, in
+the place of the 800 MHz top's four. Each bank is one column, with
+``u_high`` in the north row and ``u_low`` below it, so both halves face the
+same pin channel and the bank's 128 data bits and its control reach the
+packer together. The columns are MY, R0, MY and R0 from west to east and
+hold banks 0 to 3. As in section 7.1, the two pairs stand back to back and
+each pair faces across a pin channel of 10 um.
+
+The rows cannot abut. A ``fakeram_256x64`` has M4 supply bars of 0.096 um
+across its width, VSS from y = 0.000 to 0.096 um at its bottom and VDD from
+41.856 to 41.952 um at its top. Abutted, the south SRAM's top VDD bar would
+lie 0.048 um from the north SRAM's bottom VSS bar, where the spacing table of
+M4 in the technology LEF asks 0.072 um beside metal wider than 0.025 um. The
+rows are therefore planned 1.08 um apart, as the stacked way SRAMs of a slice.
+The north row is placed against the core's north edge with its pins on the M4
+tracks, and the south row moves down to the next track below the planned gap.
+The sizes of the block are derived in the following table from the SRAM
+origins in the floorplan stage's DEF of both tops. The placement stage's DEF
+holds the same origins.
+
+===================================  ========================================  ===================
+Quantity                             Arithmetic                                Result
+===================================  ========================================  ===================
+Spacing of abutted rows              42.000 - 41.952                           0.048 um
+Row gap, planned                     as between the way SRAMs of a slice       1.080 um
+Row gap, placed                      130.224 - 87.120 - 42.000                 1.104 um (23 M4
+                                                                               pitches)
+Block height                         42.000 + 1.104 + 42.000                   85.104 um
+Block width                          4 x 16.720 + 2 x 10.000 + 1.092           87.972 um
+Block, derivative                    (130.457, 87.120) to (218.429, 172.224)   87.972 x 85.104 um
+Block, 800 MHz top                   (130.457, 88.224) to (218.429, 172.224)   87.972 x 84.000 um
+Spine                                225.936 - 122.904                         103.032 um
+Spine beside the block, west, east   130.457 - 122.904, 225.936 - 218.429      7.553, 7.507 um
+===================================  ========================================  ===================
+
+The block keeps the width and the west, east and north edges of the 800 MHz
+top's block and reaches 1.104 um further south. The pairs stand 1.092 um
+apart, which is two halos of 0.54 um and a pin-access step of 0.012 um. Each
+SRAM has a halo of 0.54 um. The hard keep-out covers the block from 0.54 um
+below its south row to the core's north edge (x = 130.440 to 218.429 um,
+y = 86.580 to 172.260 um), together with the strips of 3.5 um between it
+and the pin strips, which are narrower than the least row of 14 um. The soft
+keep-outs under the channels' mouths reach 30 um below it, to y = 56.580 um.
+The spine's region of standard cells therefore ends 1.104 um further south
+and loses 95.032 x 1.104 = 104.9 um2. The 3 x 4 spare islands of section 7.6
+keep their 252 cells, and the upper three rows of islands lie one to four
+rows (0.27 to 1.08 um) further south.
+
+15.3 Pin channels
+-----------------
+
+Every wire to an SRAM pin enters its channel from the south, as in the
+800 MHz top. The west channel serves banks 0 and 1 and the east channel
+banks 2 and 3, and each is 10.000 um wide between the SRAM edges (x =
+147.177 to 157.177 um and 191.709 to 201.709 um) in both tops. The nets on
+the SRAM signal pins of a channel's two columns are given in the following
+table, from the synthesized netlists and from the placement stage's DEF.
+
+========================================  ================  ================
+Figure, one channel                       800 MHz top       Derivative
+========================================  ================  ================
+SRAM signal pins                          2 x 267 = 534     4 x 139 = 556
+Nets, synthesized                         391               391
+Read data, write data nets                256, 123          256, 123
+Address, enable, write, clock nets        8, 2, 1, 1        8, 2, 1, 1
+SRAM loads, address, enable, write net    2, 1, 2           4, 2, 4
+Nets after placement, west and east       403, 412          475, 498
+========================================  ================  ================
+
+Each write data net serves one bit of both banks of its channel, and two
+constant nets drive seven bits of each bank (bit 127 tied high and bits 126 to
+121 tied low), so a channel takes the same 391 nets in both tops. The address,
+enable and write nets reach two SRAMs for each bank they serve, where the
+800 MHz top has one. Placement's repair splits more of these nets in the
+derivative, whose loads within a bank lie up to 43 um apart, and leaves 72 and
+86 more nets at the channels.
+
+The vertical tracks across a channel at its south end follow from its width
+and the TRACKS lines of the power grid stage's DEF of both tops, which carry
+the pitches of the technology LEF. The M3 tracks on the SRAM edges at
+x = 147.177 and 191.709 um are not counted. The tracks of each channel are
+given in the following table.
+
+==============  ========  ===================  =======================  ======
+Channel, layer  Pitch     Tracks in 10.000 um  Under the core's straps  Free
+==============  ========  ===================  =======================  ======
+West, M3        0.036 um  277                                           277
+West, M5        0.048 um  209                  36, 8 straps             173
+West, M7        0.064 um  156                                           156
+West, all                 642                  36                       606
+East, M3        0.036 um  277                                           277
+East, M5        0.048 um  209                  36, 8 straps             173
+East, M7        0.064 um  156                                           156
+East, all                 642                  36                       606
+==============  ========  ===================  =======================  ======
+
+Each pair of the core grid's M5 straps blocks 9 M5 tracks, as derived in
+section 7.3. Four pairs run north through each channel, with VSS at
+x = 149.340 to 155.820 um in the west and 192.540 to 199.020 um in the east.
+The pairs at x = 147.180 and 201.180 um, which lie inside the channels' edges,
+end south of the SRAM block. The first strap in a channel lies 2.163 um from
+the west channel's west edge and 0.831 um from the east channel's, but each
+channel holds four whole pairs, so both lose 36 M5 tracks. Channels, tracks
+and straps are the same in both tops.
+
+The nets at a channel after placement are counted in each placement stage's
+DEF as the distinct nets of its NETS section that reach a signal pin of the
+channel's SRAMs, all 556 pins in the derivative and 534 in the 800 MHz top,
+with ``core_clk`` among them. With one track a net (estimate), the 391
+synthesized nets take 391 / 606 = 64.5% of a channel's free tracks in both
+tops. The placed nets take 475 / 606 = 78.4% in the west channel and
+498 / 606 = 82.2% in the east channel of the derivative, against
+403 / 606 = 66.5% and 412 / 606 = 68.0% in the 800 MHz top. The signals of the
+north slices that pass over the block on M5 and M7 (section 7.3) come on top
+of these shares.
+
+15.4 Clock tree
+---------------
+
+The SRAM clock pins are taken off ``core_clk`` before the tree is built and
+hung on it afterwards, each on a ``BUFx12f_ASAP7_75t_R`` in the row nearest
+its pin, so every one of the eight SRAMs is a sink with its own buffer. A
+bank's two clock pins lie in one column on the pin edge, 41.676 um above each
+SRAM's origin, at y = 128.796 um for ``u_low`` and 171.900 um for ``u_high``,
+so they are 130.224 - 87.120 = 43.104 um apart. If one net served both, the
+north pin would lag the south one by the wire between them, which the tree
+cannot balance within one net. The wire runs on M5, the channel's vertical
+layer, whose platform values of 19.3 ohm and 0.172 fF per um give 832 ohm
+and 7.4 fF over 43.104 um. Each clock pin takes 25 fF in the SRAM's view, so
+the Elmore delay to the far pin is 832 ohm x (7.4 / 2 + 25) fF = 24 ps, and
+25 ps on M4 with 20.3 ohm and 0.189 fF per um (estimate).
+
+No row lies in the SRAM block, its channels, the strips of 3.5 um beside it or
+the pin strips, so the row nearest every clock pin is the top row below the
+block's keep-out (y = 86.130 to 86.400 um). Each ``u_low`` buffer therefore
+stands about 43 um below its pin and each ``u_high`` buffer about 86 um. Each
+SRAM's buffer is fed from the level of the register tree that brings its clock
+pin closest to the mean arrival of the top's ``core_clk`` registers, the
+packer's among them, as in the 800 MHz top. Every level is tried on the
+placement's estimated wires, with the buffer's own wire to its pin, so the
+choice counts each SRAM's distance. The skew at port registers is limited to
+62.5 ps, 5% of the period.
+
+The buffers and the clock arrivals at the SRAM pins after the derivative's
+clock-tree stage are given in the following table. ``clkbuf_macro_0`` to
+``clkbuf_macro_7`` drive the SRAMs in the table's order. A buffer's place is
+its origin in the clock-tree stage's DEF (orientation FS). The distance runs
+along x and y from the centre of the buffer's output pin, 0.736 um east and
+0.135 um north of its origin, to the centre of the SRAM's clock pin
+(x = 0.012 um, y = 41.676 um in the SRAM's LEF). The tap level, the tap net,
+the wire to the tap and the arrival come from the stage's report of the SRAM
+clocks. The tap level is the number of buffers and inverters between the
+clock port and the tap net, and the wire to the tap runs along x and y from
+the buffer's first place to the nearest pin of the tap net. The arrival is
+the latest rising arrival at SS on the placement's estimated wires, against a
+target of 487.1 ps, the mean arrival at the ``core_clk`` registers.
+
+=============  ==================  =======  ===============================  ===========  ========
+SRAM           Buffer at           To pin   Tap level and net                Wire to tap  Arrival
+=============  ==================  =======  ===============================  ===========  ========
+Bank 0, high   (146.394, 86.130)   85.7 um  6, ``clknet_5_1__f_core_clk``    25.2 um      466.2 ps
+Bank 0, low    (147.366, 86.130)   43.5 um  7, ``clknet_leaf_12_core_clk``   16.2 um      483.0 ps
+Bank 1, high   (157.032, 86.130)   86.2 um  6, ``clknet_5_1__f_core_clk``    10.1 um      468.7 ps
+Bank 1, low    (158.004, 86.130)   44.1 um  7, ``clknet_leaf_12_core_clk``   10.1 um      486.7 ps
+Bank 2, high   (191.214, 86.130)   85.9 um  6, ``clknet_5_3__f_core_clk``    18.3 um      474.2 ps
+Bank 2, low    (192.186, 86.130)   43.8 um  7, ``clknet_leaf_14_core_clk``   19.0 um      480.0 ps
+Bank 3, high   (201.906, 86.130)   86.6 um  6, ``clknet_5_3__f_core_clk``    10.1 um      482.8 ps
+Bank 3, low    (201.798, 85.050)   44.4 um  7, ``clknet_leaf_14_core_clk``   10.1 um      492.0 ps
+=============  ==================  =======  ===============================  ===========  ========
+
+Legalization moved ``clkbuf_macro_7`` four rows south of the top row, because
+``clkbuf_macro_6`` took its place. Every ``u_high`` is fed one level earlier
+than its ``u_low``, which more than makes up for its longer wire, so the north
+half of each bank sees its clock first. The two halves differ by
+483.0 - 466.2 = 16.8 ps in bank 0, 486.7 - 468.7 = 18.0 ps in bank 1,
+480.0 - 474.2 = 5.8 ps in bank 2 and 492.0 - 482.8 = 9.2 ps in bank 3. The
+eight arrivals span 466.2 to 492.0 ps, or 25.8 ps. The 800 MHz top's four
+staging SRAMs arrive at 480.9 to 500.9 ps against a target of 491.5 ps (run
+release-1.5). These figures come before routing. The final latencies, and
+setup and hold at the SRAM pins, are given by sign-off's clock and timing
+checks on the routed derivative and are reported with its results
+(section 15.8).
+
+The hold delay of section 8.4 is needed at 74 inputs of each ``u_low`` and 67
+of each ``u_high``, whose write data bit 63 (bit 127 of the entry) is tied
+high and bits 62 to 57 tied low in the synthesized netlist. That is
+8 x 74 - 4 x 7 = 564 inputs at the top, against 4 x 138 - 4 x 7 = 524 in the
+800 MHz top.
+
+15.5 Power
+----------
+
+The ``fakeram_256x64`` view gives its clock pin 1.345 pJ for each edge (in
+units of 1 pF and 1 V), as the ``fakeram_256x128`` view does, and sign-off
+adds 2 mW to every macro. The staging power that the drop is taken with is
+given in the following table.
+
+==============  ========================  ========================================  ========
+Top             Staging SRAMs             Each                                      Block
+==============  ========================  ========================================  ========
+800 MHz top     4 ``fakeram_256x128``     2 x 1.345 pJ x 0.8 GHz + 2 mW = 4.15 mW   16.6 mW
+Derivative      8 ``fakeram_256x64``      2 x 1.345 pJ x 0.8 GHz + 2 mW = 4.15 mW   33.2 mW
+==============  ========================  ========================================  ========
+
+The block's power doubles with the same data, because the views charge the
+clock-pin energy per macro and not per bit, and sign-off adds 2 mW per
+macro. The added 16.6 mW lies in the spine's SRAM block, north of the
+packer, where the top's own cells draw little. Both staging SRAM views give
+a leakage of 128.9 uW (``cell_leakage_power`` in units of 1 uW), or 0.129 mW
+an SRAM. Four more SRAMs add 0.52 mW, so the top's leakage, 0.52 mW in the
+800 MHz top (run release-1.5), roughly doubles to about 1.04 mW. These
+figures rest on the typical-only SRAM views and are estimates. The power at
+TT on the workload and the leakage are reported beside the 800 MHz top's.
+
+15.6 IR drop
+------------
+
+The static drop is limited to 2.0% of 0.70 V at the top, 14 mV on each rail,
+and to 1.0% in a slice (section 9). The 800 MHz top's VSS read 1.77%
+(12.4 mV) in run release-1.5, which leaves 1.6 mV. The added 16.6 mW draws
+16.6 mW / 0.70 V = 23.7 mA on each rail. Section 9.1 budgets 4.5 mV for a
+slice's 79.3 mA spreading in M9 and M8 from its nearest bumps, so 23.7 mA
+drawn at the worst node's bumps would take up to 23.7 / 79.3 x 4.5 mV =
+1.3 mV of the 1.6 mV (estimate). Because the margin is this thin, the drop
+is analysed at the grid stage, before routing.
+
+The grid-stage analysis takes each staging SRAM at its sign-off power of
+4.15 mW. The 6.3 mW of a way SRAM, which section 9.1 took for the four
+staging SRAMs of the 800 MHz top, would add 8 x (6.3 - 4.15) = 17.2 mW, or
+24.5 mA on each rail, that sign-off does not count, and could read up to
+about 1.4 mV high at the worst node. Besides the worst node, the analysis
+reads the nodes of the SRAM block: the SRAMs' M4 bars and the M5 straps over
+each SRAM (0.12 um every 1.08 um, the rails alternating), which stack
+through M6 and M7 to the M8 straps. The bump lattice and its sites stay
+release 1.3's (integration notes, section 4.2), and the grid over the SRAM
+block is changed only where the analysis needs it.
+
+15.7 Targets
+------------
+
+The targets of the derivative are given in the following table beside those
+of the 800 MHz top. Clocks, uncertainty, ports, SRAM power, drop, layers,
+die area and throughput stand in the derivative's locked sign-off limits.
+The SRAM views have a typical corner only, so the figures that rest on them
+are marked as estimates.
+
+=======================================  ==========================  ========================================
+Target                                   800 MHz top                 Derivative
+=======================================  ==========================  ========================================
+Configuration                            ``pagg_top``                ``pagg_top_ram64``, module ``pagg_top``,
+                                                                     define ``PAGG_STAGING_RAM64``
+Staging SRAMs                            4 ``fakeram_256x128``       8 ``fakeram_256x64``, two a bank
+SRAM macros, whole design                36                          40
+``core_clk``, ``func``                   1.25 ns                     1.25 ns
+``ring_clk``, ``func``                   10 ns                       10 ns
+Both clocks, ``shift``                   10 ns                       10 ns
+Setup corner and OCV                     SS (0.63 V, 100 C), 5%      the same
+                                         early and late on cells
+                                         and nets, 10% on SRAM
+                                         views
+Hold corners                             SS and FF (0.77 V, 0 C)     the same
+``ring_clk`` and ``core_clk``            asynchronous                asynchronous
+SRAM timing at SS and FF                 typical-only views with     the same (estimate)
+                                         10% OCV (estimate)
+Setup and hold uncertainty               35 ps and 10 ps             35 ps and 10 ps
+``row_*``, ``credit_*``, ``msg_*``       550, 625 and 500 ps         550, 625 and 500 ps
+``ring_*``                               4.5 ns                      4.5 ns
+Top ``scan_*`` in ``func``               40% of the period           40% of the period
+Every top port in ``shift``              40% of 10 ns                40% of 10 ns
+Scan                                     full at both levels, 21     the same
+                                         chains at the top's ports
+Clock gating                             at both levels, test        the same
+                                         enable ``scan_en``
+Outline                                  348.840 x 174.420 um        the same
+Die area goal                            61,601 um2                  60,845 um2
+Pins and pin order                       section 7.3                 the same
+Slice placements and channel             section 7.2, 11.706 um      the same
+Staging SRAM block                       87.972 x 84.000 um          87.972 x 85.104 um, two pin channels
+                                                                     of 10 um
+Spare islands                            3 x 4, 252 cells            the same, upper rows up to 1.08 um
+                                                                     further south
+Bump lattice                             release 1.3's               release 1.3's
+Starting utilization                     54%, within a row           54%, within a row
+Density of the spine's rows              66.4%, for information      67.3%, for information
+Skew at port registers                   at most 62.5 ps             at most 62.5 ps
+SRAM power added for the drop            2.0 mW each                 2.0 mW each
+Staging SRAM power for the drop          4 x 4.15 = 16.6 mW          8 x 4.15 = 33.2 mW (estimate)
+                                         (estimate)
+SRAM inputs padded for hold at FF        524 (estimate)              564 (estimate)
+Static drop per rail                     1.0% slice, 2.0% top        1.0% slice, 2.0% top
+Threshold voltages                       RVT and LVT only, RVT at    the same
+                                         least 30% at each level
+Routing and supply layers                slice M6, top M7,           the same
+                                         power on M8 and M9
+Throughput, sustained                    3.5 rows a cycle            3.5 rows a cycle
+                                         (2.8 G rows/s)              (2.8 G rows/s)
+=======================================  ==========================  ========================================
+
+15.8 Results
+------------
+
+The results of the derivative's release run are given in its run record and
+in the README.
