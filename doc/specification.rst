@@ -2000,11 +2000,14 @@ Throughput, sustained                 3.573         3.646         3.573         
 The top's power counts its four slices, and its leakage only its own cells
 and staging SRAMs. Most of a slice's leakage is its eight SRAMs' 0.129 mW
 each, so the LVT cells add little. The throughput is in rows a cycle, from
-the workload run at each grade's period. Hold buffers grow with the LVT
-share, since the same swap that closes setup speeds the short paths at FF:
-in the slice the functional class rises from 0 to 271 buffers and the SRAM
-class from 106 to 208. The top's hold buffers pad mostly its input ports'
-registers (837 and 767), whose budgets count from the mean clock arrival.
+the workload run at each grade's period. In the slice the functional class
+of hold buffers rises from 0 to 271 and the SRAM class from 106 to 208. The
+LVT cells are not the cause: 338 of the 489 extra buffers come from the ECO
+stage's hold repair, which ran in the 1 GHz slice alone because one SRAM
+input lay 3.3 ps under its margin, and the rest follow a capture clock 9 to
+10 ps later on the same ends (run record "Speed grade at 1 GHz", section 6).
+The top's hold buffers pad mostly its input ports' registers (837 and 767),
+whose budgets count from the mean clock arrival.
 
 15. Derivative on 64-bit staging SRAMs
 ======================================

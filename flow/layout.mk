@@ -435,6 +435,26 @@ hold_grades = \
         echo "hold: $(1) is compared with $(2) once both reports stand"; \
     fi
 
+# Hold ends of a routed slice by the repair that padded them, with their
+# clock latencies, thresholds and slack without the padding, at 10_eco and
+# at 9_fill, and the ECO's hold repair replayed on 9_fill. Nothing is
+# written into the databases. hold-cause-slice and hold-cause-slice-1g,
+# then scripts/hold_compare.py sets both grades side by side. HOLD_ENDPOINTS
+# names a table of the other grade, whose ends are then timed as well.
+define level_hold_cause
+.PHONY: hold-cause-$(LAYOUT_SHORT_$(1))
+hold-cause-$(LAYOUT_SHORT_$(1)):
+	@for stage in 10_eco 9_fill; do \
+	    env $(call layout_env,$(1)) STAGE=$$$$stage ENDPOINTS=$(HOLD_ENDPOINTS) $(PNR) flow/hold_cause.tcl \
+	        > $(LAYOUT)/$(1)/hold_cause.$$$$stage.log 2>&1 \
+	        || { grep -E "^(Error|\[ERROR)" $(LAYOUT)/$(1)/hold_cause.$$$$stage.log | tail -n 5; exit 1; }; \
+	done
+	@env $(call layout_env,$(1)) $(PNR) flow/hold_eco_replay.tcl > $(LAYOUT)/$(1)/hold_eco_replay.log 2>&1 \
+	    || { grep -E "^(Error|\[ERROR)" $(LAYOUT)/$(1)/hold_eco_replay.log | tail -n 5; exit 1; }
+	@grep '^eco replay' $(LAYOUT)/$(1)/hold_eco_replay.log
+endef
+$(foreach level,pagg_slice pagg_slice_1g,$(eval $(call level_hold_cause,$(level))))
+
 # Cells, area and power of the routed levels by class and unit, with totals
 # that must match sign-off. The top counts each slice with its own run.
 BREAKDOWN_SIGNOFF = $(BUILD)/signoff

@@ -228,6 +228,17 @@ $(IMAGES)/%_spares.png: $(LAYOUT)/%/10_eco.odb scripts/spare_image.py
 	    --lef $(filter-out %/asap7_tech_1x_201209.lef,$(call level_lefs,$*)) --image $@ --pixels 1000
 
 # -----------------------------------------------------------------------------
+# Drop at the staging SRAMs
+# -----------------------------------------------------------------------------
+# The worst node of each rail beside the worst at the staging SRAMs and in
+# their block, from the top's sign-off run, whose layout and solver output
+# it reads as they stand
+.PHONY: ir-block
+ir-block:
+	$(PYTHON) scripts/ir_block.py $(SIGNOFF_OUT)/$(SIGNOFF_TOP) \
+	    $(addprefix --lef ,$(wildcard $(LIBRARY)/macros/fakeram_256x*.lef))
+
+# -----------------------------------------------------------------------------
 # Bump points
 # -----------------------------------------------------------------------------
 # The feed points in each top's sign-off configuration follow its M9

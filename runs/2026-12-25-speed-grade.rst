@@ -199,15 +199,76 @@ functional      0             271           645           801
 Total           141           630           1,837         1,905
 ==============  ============  ============  ============  ============
 
-The slice's hold buffers grow with its LVT share: the swap that closes setup
-at SS speeds the short paths at FF too. The top's port registers take most
+The slice's growth does not come from the LVT swap. A later analysis of
+these databases (``flow/hold_cause.tcl`` and ``flow/hold_eco_replay.tcl``,
+section 6) found no LVT launch register and at most one LVT cell among the
+320 data cells of the functional ends in either grade. It found two causes.
+The ECO stage's hold repair, which runs only when the worst hold slack lies
+under its 6 ps margin, ran in the 1 GHz slice alone (+2.7 ps, one SRAM
+write-data input at 2.66 ps) and added 338 of the 489 extra buffers. The
+rest follow a later capture clock on the same ends after the tree. The
+source of that skew was not isolated. The top's port registers take most
 of its buffers in both grades, because its input budgets count from the
 mean clock arrival, which flat timing takes over the slices' registers as
 well. The 800 MHz top now takes 1,837 buffers, against 1,661 in release 1.4
 and 1,607 in release 1.2, 176 more with the area-first netlist; the growth
 in the ingress was not isolated, and stays listed.
 
-6. What failed or went unchecked
+6. Hold buffers of the 1 GHz slice
+----------------------------------
+
+The 1 GHz slice's 489 extra hold buffers were traced on the routed, filled
+and pre-ECO databases of run release-1.5, which were read and not written
+(``make hold-cause-slice hold-cause-slice-1g`` with ``HOLD_ENDPOINTS`` set to
+the other grade's table, then ``scripts/hold_compare.py``). The buffers by
+class and by the repair that inserted them are given in the following table.
+
+==============  ==============  ==============  ==============  ==============
+Class           800 MHz, tree   1 GHz, tree     1 GHz, global   1 GHz, ECO
+                                                route
+==============  ==============  ==============  ==============  ==============
+scan_in         8               10              0               35
+port_register   27              16              0               90
+sram            106             167             3               38
+functional      0               96              0               175
+Total           141             289             3               338
+==============  ==============  ==============  ==============  ==============
+
+The ECO's hold repair runs only where the worst hold slack lies under
+``eco(hold_margin)``, 6 ps. The 800 MHz slice reached the ECO at +6.5 ps and
+the 1 GHz slice at +2.7 ps, with one endpoint under the margin
+(``u_pipe.g_way[3].u_ram.u_entry/wdata_in[62]``, 2.66 ps on extracted
+wires). From that endpoint the repair padded 309 ends, 308 of which already
+met the margin (median +18.8 ps). Replayed in memory on each grade's filled
+database, the same repair adds 338 buffers to the 1 GHz slice, which gives
+its 630 and 12.53 ps exactly, and would add 285 to the 800 MHz slice.
+
+The tree's repair padded 96 functional ends in the 1 GHz slice and none at
+800 MHz, 95 of them in the P4 victim registers. On the same ends at FF the
+capture clock arrives 9 to 10 ps later at 1 GHz and the launch clock 2 to
+4 ps later, so the skew grows by about 6 ps extracted, and the capture
+flops' hold time by 2 ps. Clock to Q and data delay move by less than
+0.5 ps. The medians of the change (1 GHz less 800 MHz) are given in the
+following table.
+
+=========================  =======  ==========  ==========  =======  =========
+Ends                       Slack    Clock to Q  Data delay  Skew     Hold time
+=========================  =======  ==========  ==========  =======  =========
+Functional, tree           -8.00    -0.30       -0.10       +7.03    +2.02
+Functional, ECO            -5.65    +0.30       +0.20       +6.48    +2.01
+SRAM inputs, tree          -11.61   0.00        -1.00       +12.13   0.00
+Scan inputs, tree          -17.36   -0.60       0.00        +14.96   +1.73
+=========================  =======  ==========  ==========  =======  =========
+
+The slack without padding was timed on placement estimates after removing
+the hold buffers, so only the difference between the grades is used. The
+tree settings are the same in both grades. The 1 GHz setup repair behind the
+tree resized 1,241 cells, 577 of them to another threshold, against 516 and
+36, and whether the tree builder spent skew on setup or the tree came out
+otherwise was not isolated. The clock paths of the P4 victim registers were
+not compared cell by cell.
+
+7. What failed or went unchecked
 --------------------------------
 
 - The placement's estimate of section 14.2 of the design specification
