@@ -973,3 +973,158 @@ table, with what the layouts of the grade then showed.
      - Section 14.2 now states that the planned figures hold the 35 ps
        uncertainty, as in section 8.
      - none needed
+
+11. Release 1.6: the derivative on 64-bit staging SRAMs
+=======================================================
+
+The derivative (design specification, section 15) was reviewed twice before
+its flow. The first review read the derivative's plan and its limits file
+against the requirements, the plan, the specification's floorplan and power
+sections and the SRAM views, and recomputed the area, pins, channel tracks,
+staging power, drop headroom, address and read timing, hold into the SRAMs
+and starting utilization. It found no serious fault, and its three moderate
+findings were fixed in the plan before the limits were locked. Their rows
+are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 9 30 17
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 11.1
+     - Two abutted rows of ``fakeram_256x64`` put the south SRAM's top VDD
+       bar (41.856 to 41.952 um) 0.048 um from the north SRAM's bottom VSS
+       bar, against the 0.072 um M4 spacing of the technology LEF. The
+       kit's DRC deck checks a smaller spacing and would pass it.
+     - moderate
+     - The rows stand at least 1.08 um apart (``floorplan(ram_row_gap)``);
+       aligned to the M4 tracks the gap is 1.104 um (section 15.2). The
+       floorplan check fails a column whose SRAMs stand closer, and its
+       spoiled copy with the rows abutted shows it.
+     - ``make check-floorplan GRADE=ram64`` (macro orientations and row
+       gap, with the spoiled copy); sign-off ``drc`` of ``pagg_top_ram64``
+   * - 11.2
+     - If both halves of a bank share one clock net, the north SRAM's clock
+       pin lies about 43 um past the south one's, about 24 ps of wire that
+       the tree cannot balance on one net.
+     - moderate
+     - Every staging SRAM is its own sink, with a buffer of its own, tapped
+       at the level of the tree that brings it nearest the registers' mean
+       arrival (section 15.4).
+     - ``6_cts.macros.rpt`` of ``pagg_top_ram64``; sign-off ``clocks`` and
+       hold of ``pagg_top_ram64`` at FF
+   * - 11.3
+     - The specification's grid-stage rule takes 6.3 mW a staging SRAM; for
+       eight that reads about 2 mV more at the worst node than sign-off at
+       4.15 mW each, over the 1.6 mV of VSS headroom. The plan also left
+       out that the top's leakage doubles.
+     - moderate
+     - The drop analysis takes each staging SRAM at its sign-off power and
+       reads the SRAM block's own nodes beside the worst node
+       (``make ir-block``); leakage is reported beside the 800 MHz top's.
+     - runs ir-ram64-a and release-1.6 (sign-off ``ir`` and ``power`` of
+       ``pagg_top_ram64``)
+
+The second review read only the requirements and the design specification's
+floorplan, power and derivative sections (7, 9 and 15, with 8.4 for one
+count), with the SRAM and technology views for figures. It worked the
+block's geometry, channels, clock branch, power and drop budget in numbers.
+Its findings are listed in the following table, with what the layouts of the
+derivative then showed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 9 30 17
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 11.4
+     - Section 15.6 scales the slices' spreading budget of 4.5 mV, where
+       the 800 MHz top's measured 12.4 mV less the local terms of section
+       9.1 leaves 5.7 mV, and leaves out the SRAMs' leakage. Scaled so, the
+       added 24.5 mA takes 1.76 mV, over the 1.6 mV of VSS headroom
+       (14.16 mV against 14 mV).
+     - moderate
+     - Measured, not estimated: sign-off's solver on the routed derivative,
+       with each staging SRAM at its Liberty power and 2 mW and each slice
+       at its own run's 55.41 mW, read the worst VSS node at ``u_slice2``,
+       12.36 mV (1.77%), as in the 800 MHz top, and VDD 9.05 mV (1.29%).
+       The SRAM block's own nodes read at most 7.53 mV on VSS and 4.80 mV
+       on VDD, so the added current stays in the spine's grid and no grid
+       change was needed.
+     - runs ir-ram64-a and release-1.6 (sign-off ``ir`` of
+       ``pagg_top_ram64``; ``make ir-block GRADE=ram64``)
+   * - 11.5
+     - No cell may stand in the SRAM block, so each SRAM's clock buffer
+       stands in the row below the block's keep-out, 43 um from a south
+       SRAM's clock pin and 86 um from a north one's, about 30 ps apart on
+       M5, more than the 24 ps that section 15.4 gives as the reason to
+       split the net.
+     - moderate
+     - Each buffer's tap level is chosen with its own wire counted, on the
+       placement's estimate: every north SRAM taps level 6 and every south
+       one level 7, so the halves of a bank arrive 5.8 to 18.0 ps apart at
+       SS (section 15.4). Sign-off times every SRAM path at SS and FF on the
+       extracted clock wires. No limit is set between the halves, since
+       each half's paths are timed on their own.
+     - ``6_cts.macros.rpt`` of ``pagg_top_ram64``; sign-off ``slack`` and
+       ``clocks`` of ``pagg_top_ram64``
+   * - 11.6
+     - The starting utilization of 53.92% divides by the core less the
+       slices, where cells may stand only in the spine's rows, which they
+       fill to 67.0% (66.1% at the 800 MHz top).
+     - moderate
+     - None needed: the target is the plan's definition (cells and SRAMs
+       over the core less the slice footprints, specification section
+       7.2). Section 15.1 gives the density of the spine's rows beside it,
+       67.3% against 66.4%, for information.
+     - ``make check-cells GRADE=ram64`` (utilization)
+   * - 11.7
+     - The requirements fix four 256 x 128 staging SRAMs and 36 macros, and
+       name no derivative.
+     - moderate
+     - None: the derivative is a fifth configuration built beside the
+       required design, whose 36 macros, outline and figures stay as they
+       are. Its own limits are locked with the others.
+     - sign-off ``lock`` of every configuration
+   * - 11.8
+     - The targets table of section 15.7 leaves out the corners with OCV,
+       the clocks' relation and scan with clock gating, and does not mark
+       the figures that rest on the SRAMs' typical views.
+     - minor
+     - Rows added and estimates marked (section 15.7).
+     - sign-off ``slack``, ``corners`` and ``crossings`` of
+       ``pagg_top_ram64``; ``make scansim GRADE=ram64``
+   * - 11.9
+     - The strap pattern lies 1.33 um differently in the two channels, so
+       one channel must lose 44 to 50 M5 tracks, not 36.
+     - minor
+     - Not a fault: counted from the grid stage's DEF, every core M5 strap
+       sits on an M5 track and four pairs cross each channel, so each loses
+       36 tracks. Section 15.3 gives each channel's count.
+     - ``2_pdn.def`` of both tops; global route overflow of
+       ``pagg_top_ram64``
+   * - 11.10
+     - Sections 8.4 and 15.4 count hold delay at every SRAM input, though
+       constant nets drive some write-data bits.
+     - minor
+     - Counted from the netlists: seven write-data inputs of each bank are
+       constant, so 524 inputs need hold delay at the 800 MHz top and 564
+       at the derivative (sections 8.4 and 15.4).
+     - ``make hold-report GRADE=ram64`` (SRAM class)
+   * - 11.11
+     - Section 7.3 gives 3,834 vertical M5 and M7 tracks across the spine,
+       where release 1.3's spine holds 3,755 before the straps are taken
+       off.
+     - minor
+     - Recounted from the grid stage's DEF: 3,756 tracks, 3,342 free of
+       the straps south of the SRAMs, so the north slices' 1,300 signals
+       take 38.9% (section 7.3).
+     - global route overflow of ``pagg_top`` and ``pagg_top_ram64``

@@ -38,6 +38,8 @@ def read_lef_sizes(paths):
 def drops(path, rail):
     """(drop in V, instance, x, y) of every node that the solver wrote."""
     nodes = []
+    if not path.is_file():
+        sys.exit(f"ir_block: no {path}")
     with open(path) as handle:
         for row in csv.DictReader(handle):
             voltage = float(row["Voltage"])
