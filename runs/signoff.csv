@@ -101,3 +101,20 @@ pagg_top_eco2,setup_slack_ns,0.131719
 pagg_top_eco2,synth_cells,33480
 pagg_top_eco2,timed_endpoints,54429
 pagg_top_eco2,wire_length_um,569680
+pagg_top_ram64,bench_cycles,2799
+pagg_top_ram64,bench_rows_per_cycle,3.573
+pagg_top_ram64,bench_steady_end_ns,4424.4
+pagg_top_ram64,bench_steady_start_ns,926.9
+pagg_top_ram64,cell_area_um2,6546.46
+pagg_top_ram64,core_area_um2,7997.07
+pagg_top_ram64,die_area_um2,60844.7
+pagg_top_ram64,excepted_endpoints,1285
+pagg_top_ram64,exceptions,14
+pagg_top_ram64,hold_slack_ns,0.012419
+pagg_top_ram64,max_delays_ns,11.25
+pagg_top_ram64,period_ns,1.25
+pagg_top_ram64,power_mw,264.549
+pagg_top_ram64,setup_slack_ns,0.088843
+pagg_top_ram64,synth_cells,32479
+pagg_top_ram64,timed_endpoints,54509
+pagg_top_ram64,wire_length_um,578826
