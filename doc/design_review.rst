@@ -1071,9 +1071,11 @@ derivative then showed.
      - Each buffer's tap level is chosen with its own wire counted, on the
        placement's estimate: every north SRAM taps level 6 and every south
        one level 7, so the halves of a bank arrive 5.8 to 18.0 ps apart at
-       SS (section 15.4). Sign-off times every SRAM path at SS and FF on the
-       extracted clock wires. No limit is set between the halves, since
-       each half's paths are timed on their own.
+       SS on that estimate. Routed, the estimate proved about 30 ps slow on
+       the north SRAMs' wires, and they arrive 33 to 46 ps before the south
+       ones (section 15.4). Each half's paths are timed with its own clock
+       and keep over 100 ps of setup and 33 ps of hold, so no limit is set
+       between the halves, and the spread is listed.
      - ``6_cts.macros.rpt`` of ``pagg_top_ram64``; sign-off ``slack`` and
        ``clocks`` of ``pagg_top_ram64``
    * - 11.6

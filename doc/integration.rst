@@ -24,6 +24,14 @@ is now part of the RTL, so both grades are laid out anew from it, on release
 d48ddd0), release 1.3 (commit 57fcae9) and release 1.2 (commit 04a6e5e) stay
 buildable from their commits.
 
+Release 1.6 adds a derivative of the 800 MHz top for a chip whose memory
+list holds 64-bit SRAMs only: configuration ``pagg_top_ram64``, still the
+module ``pagg_top``, with each staging bank built from two
+``fakeram_256x64`` (section 1.3). It takes the 800 MHz slices. Release 1.6
+builds release 1.5's four configurations from the same sources, with the
+same layouts, and release 1.5 (commit a13b3df) stays buildable from its
+commit.
+
 Release 1.4 was release 1.3's layout with ECO 2, a metal-only change of the
 top that keeps an acknowledge of the clock handshakes up through a reset
 (section 6.1). Release 1.3 had release 1.2's function on new outlines at both
@@ -50,7 +58,8 @@ File                        Content
 ==========================  ================================================================
 
 The SRAM macros (``fakeregfile_128x64`` in the slice, ``fakeram_256x128`` at
-the top) have no layout in the kit. Their LEF and Liberty come from the
+the top, ``fakeram_256x64`` at the derivative's top) have no layout in the
+kit. Their LEF and Liberty come from the
 restricted library that the restriction script builds (design specification,
 section 10). None of the views is committed, and every one is rebuilt from the
 repository by make.
@@ -85,8 +94,10 @@ release 1.1 (run release-1.1, commit 57cf99a), release 1.2 (run handoff-1.2,
 commit 04a6e5e), release 1.3 (run handoff-1.3, ``make handoff`` in the
 checkout of run release-1.3, commit 57fcae9), release 1.4 (run
 handoff-1.4, ``make handoff`` in the checkout of run release-1.4, commit
-d48ddd0) and release 1.5 (run handoff-1.5, ``make handoff`` in the checkout
-of run release-1.5, commit a13b3df, all four configurations). From release
+d48ddd0), release 1.5 (run handoff-1.5, ``make handoff`` in the checkout
+of run release-1.5, commit a13b3df, all four configurations) and release
+1.6 (run handoff-1.6, ``make handoff`` in the checkout of run release-1.6,
+commit 544aab5, all five configurations). From release
 1.5 the check also compares each view's clocks with its layout's
 constraints and fails on views or stamps of the other grade. Its results are
 given in the following table.
@@ -106,6 +117,11 @@ Level           Release  Checks  Passed  Pins    Clocked output arcs  Stamps
 ``pagg_top``    1.5      17      17      1,170   1,160                11
 1 GHz slice     1.5      16      16      653     276
 1 GHz top       1.5      17      17      1,170   1,160                11
+``pagg_slice``  1.6      16      16      653     276
+``pagg_top``    1.6      17      17      1,170   1,160                11
+1 GHz slice     1.6      16      16      653     276
+1 GHz top       1.6      17      17      1,170   1,160                11
+Derivative      1.6      17      17      1,170   1,160                11
 ==============  =======  ======  ======  ======  ===================  =======
 
 Pins counts the pins of the LEF, VDD and VSS among them. Stamps counts the
@@ -117,7 +133,8 @@ before, and its LEF the new outline and pin places. In release 1.4 the top's
 views come from the ECO'd top, whose stamps are its ECO stage (counted
 twice) and its views, and the slice's views are release 1.3's. In release 1.5
 each top's stamps are again its ten stages and its views, and those of the
-1 GHz top name the 1 GHz slice's views.
+1 GHz top name the 1 GHz slice's views. In release 1.6 the derivative's stamps name the
+800 MHz slice's views, as those of ``pagg_top`` do.
 
 1.2 Speed grades
 ----------------
@@ -148,6 +165,41 @@ Power and leakage               section 4.2                     section 4.2
 The slices of a top must be its own grade's: the 1 GHz top's timing, power
 and drop count the 1 GHz slice's views and run. Mixing the grades' GDS or
 views fails the hand-off check (section 1.1).
+
+1.3 Derivative on 64-bit staging SRAMs
+--------------------------------------
+
+``pagg_top_ram64`` is the 800 MHz top for a memory list without a
+256 x 128 SRAM. Each staging bank is two ``fakeram_256x64``, bits 127:64 in
+``u_high`` and bits 63:0 in ``u_low``, with the same address, enable, write
+enable and clock, so a bank keeps its organisation, one access a cycle and
+its read latency (design specification, section 15). The RTL define
+``PAGG_STAGING_RAM64`` selects the bank wrapper. What the derivative keeps
+and what it changes are given in the following table.
+
+==============================  ==============================  ==============================
+Item                            ``pagg_top``                    ``pagg_top_ram64``
+==============================  ==============================  ==============================
+Staging SRAMs                   4 ``fakeram_256x128``           8 ``fakeram_256x64``, two rows
+                                                                of four, a bank a column
+SRAM macros, whole design       36                              40
+SRAM block                      87.972 x 84.000 um              87.972 x 85.104 um, rows
+                                                                1.104 um apart
+Power at TT, workload           247.1 mW with the slices        264.6 mW with the slices
+Leakage at TT, slices apart     0.52 mW                         1.04 mW
+Drop at the SRAM block          0.33% VDD, 0.49% VSS            0.69% VDD, 1.08% VSS
+Outline, pins and pin order     sections 2 and 3                the same
+Slices and their placements     800 MHz slice, section 2        the same views and places
+Port budgets, clocks, modes     section 5                       the same
+Function and interface          interface specification         the same
+Scan chains                     section 9                       the same
+Bumps, M9 straps, feed points   section 4                       the same
+==============================  ==============================  ==============================
+
+The SRAM block stands 1.104 um further south than the 800 MHz top's, inside
+the same keep-out, and nothing of the block shows at the top's boundary.
+The derivative's views stand in ``build/handoff/pagg_top_ram64/``, and its
+sign-off configuration takes the 800 MHz slice's views and run.
 
 2. Outline and placement
 ========================
@@ -200,6 +252,12 @@ the top's supplies.
 3.1 Masks
 ---------
 
+Release 1.6 builds release 1.5's four configurations again from the same
+sources, and their final DEFs in run record-1.6 equal those of run
+release-1.5, so their masks are release 1.5's. The derivative's top is a
+layout of its own, so every mask of it differs from ``pagg_top``'s, while
+its slices are the 800 MHz slice's.
+
 Release 1.5 lays out both levels of both grades anew, from RTL that holds
 ECO 2's change and a top synthesized with area first, so every mask of the
 800 MHz grade's top differs from release 1.4's. The 800 MHz slice is
@@ -212,18 +270,19 @@ top's M1 to M4 and V1 to V3 against release 1.3 (ECO 2).
 4.1 Supply pins
 ---------------
 
-The supply pins are straps across each level. Those of release 1.5 are
+The supply pins are straps across each level. Those of release 1.6 are
 given in the following table, from its layouts (design specification,
 sections 9.1 and 14.5).
 
-=================  =====  ==============  =========  ==========  ==============
-Configuration      Layer  Direction       Width      Pitch       Straps a rail
-=================  =====  ==============  =========  ==========  ==============
-``pagg_slice``     M6     horizontal      0.288 um   5.4 um      15 VSS, 14 VDD
-``pagg_slice_1g``  M6     horizontal      0.288 um   5.4 um      15 VSS, 14 VDD
-``pagg_top``       M9     vertical        2.0 um     6.25 um     54 VDD, 55 VSS
-``pagg_top_1g``    M9     vertical        1.99 um    7.143 um    48 VDD, 48 VSS
-=================  =====  ==============  =========  ==========  ==============
+==================  =====  ==============  =========  ==========  ==============
+Configuration       Layer  Direction       Width      Pitch       Straps a rail
+==================  =====  ==============  =========  ==========  ==============
+``pagg_slice``      M6     horizontal      0.288 um   5.4 um      15 VSS, 14 VDD
+``pagg_slice_1g``   M6     horizontal      0.288 um   5.4 um      15 VSS, 14 VDD
+``pagg_top``        M9     vertical        2.0 um     6.25 um     54 VDD, 55 VSS
+``pagg_top_1g``     M9     vertical        1.99 um    7.143 um    48 VDD, 48 VSS
+``pagg_top_ram64``  M9     vertical        2.0 um     6.25 um     54 VDD, 55 VSS
+==================  =====  ==============  =========  ==========  ==============
 
 Each rail's M6 pins of the slice lie half the 5.4 um pitch from the other
 rail's. The top lays a 1.6 um M8 strap over every slice pin and joins it
@@ -236,7 +295,7 @@ the top's M9 straps.
 The static drop is limited to 3% of the supply on each rail, shared between
 the levels as given in the following table. The millivolts are taken at the
 typical corner's 0.70 V, where sign-off takes the power. The figures come
-from run release-1.5.
+from run release-1.5 and, for the derivative, run release-1.6.
 
 ==================  =====  ======  ===========================  ===========================
 Configuration       Limit  At TT   VDD                          VSS
@@ -245,6 +304,7 @@ Configuration       Limit  At TT   VDD                          VSS
 ``pagg_slice_1g``   1.0%   7 mV    0.32% (2.3 mV)               0.71% (5.0 mV)
 ``pagg_top``        2.0%   14 mV   1.29% (9.1 mV)               1.77% (12.4 mV)
 ``pagg_top_1g``     2.0%   14 mV   1.49% (10.4 mV)              1.87% (13.1 mV)
+``pagg_top_ram64``  2.0%   14 mV   1.29% (9.1 mV)               1.77% (12.4 mV)
 ==================  =====  ======  ===========================  ===========================
 
 Both grades are fed at bumps of 16 um on a 50 um array for each rail, the
@@ -281,7 +341,16 @@ Configuration       Power, workload at TT       Leakage at TT
 ``pagg_slice_1g``   69.6 mW                     1.04 mW
 ``pagg_top``        247.1 mW with the slices    0.52 mW, slices apart
 ``pagg_top_1g``     309.8 mW with the slices    0.53 mW, slices apart
+``pagg_top_ram64``  264.6 mW with the slices    1.04 mW, slices apart
 ==================  ==========================  ==========================
+
+The derivative's eight staging SRAMs take 34.3 mW against the 800 MHz top's
+17.2 mW (sign-off's macro power, leakage included), because the SRAMs' views
+charge each macro its clock-pin energy whatever its width and sign-off adds
+2 mW a macro. Its worst drop nodes are those of the 800 MHz top, at the
+slices' pins, and its SRAM block reads at most 1.08% on VSS (design
+specification, section 15.6). It uses the 800 MHz grade's bumps, straps and
+feed points.
 
 4.3 Spare cells
 ---------------
@@ -426,19 +495,19 @@ There is no Liberty of ``shift`` mode. The chip's shift timing needs the
 netlists, the SPEF and the shift SDC of both levels. The SPEF is the
 router's extraction, which the Liberty was written from. Sign-off extracts
 each layout again, so its figures come from its own parasitics. They are
-given in the following table, from run release-1.5 and the flat timing of
+given in the following table, from run release-1.6 and the flat timing of
 that run.
 
-==========================  ============  ============  ============  ============
-Figure                      Slice         Slice         Top           Top
-                            800 MHz       1 GHz         800 MHz       1 GHz
-==========================  ============  ============  ============  ============
-Setup slack, ``func``, SS   +120.5 ps     +60.3 ps      +130.8 ps     +5.2 ps
-Hold slack, FF              +6.7 ps       +11.5 ps      +12.7 ps      +11.6 ps
-Setup slack, ``shift``, SS  +1,131.6 ps   +892.0 ps     +856.7 ps     +592.0 ps
-Flat setup, ``func``, SS                                +152.5 ps     +21.9 ps
-Flat hold, FF                                           +6.7 ps       +2.0 ps
-==========================  ============  ============  ============  ============
+==========================  ============  ============  ============  ============  ============
+Figure                      Slice         Slice         Top           Top           Derivative
+                            800 MHz       1 GHz         800 MHz       1 GHz         800 MHz
+==========================  ============  ============  ============  ============  ============
+Setup slack, ``func``, SS   +120.5 ps     +60.3 ps      +130.8 ps     +5.2 ps       +88.8 ps
+Hold slack, FF              +6.7 ps       +11.5 ps      +12.7 ps      +11.6 ps      +12.4 ps
+Setup slack, ``shift``, SS  +1,131.6 ps   +892.0 ps     +856.7 ps     +592.0 ps     +945.2 ps
+Flat setup, ``func``, SS                                +152.5 ps     +21.9 ps      +88.9 ps
+Flat hold, FF                                           +6.7 ps       +2.0 ps       +6.7 ps
+==========================  ============  ============  ============  ============  ============
 
 Each grade's views describe its own layout, with its own clock tree and
 repair, and are written from its own constraints. A top and its slices must
@@ -454,8 +523,8 @@ launching registers give (design specification, section 8.3).
 
 The following items are not signed off or not checked.
 
-- All four configurations gave SIGNOFF PASS with the release bars in run
-  release-1.5, and the pending list is empty. Nothing of the sign-off is
+- All five configurations gave SIGNOFF PASS with the release bars in run
+  release-1.6, and the pending list is empty. Nothing of the sign-off is
   open.
 - The 1 GHz top meets 1.000 ns with 5.2 ps of setup slack at SS, and flat
   timing across both levels with 21.9 ps, against 130.8 and 152.5 ps in the
@@ -463,13 +532,17 @@ The following items are not signed off or not checked.
   delays exceed the port budgets.
 - The sign-off command runs at most twelve bench runs, so it does not run
   the testbench's second random seed; ``make sim`` runs all thirteen.
+- The derivative's staging SRAM clocks arrive over 54 ps on its routed wires
+  (the north row first), where the 800 MHz top's span 6 ps, and its setup
+  slack is 42 ps below the 800 MHz top's. Every SRAM path keeps over 100 ps
+  of setup and 33 ps of hold slack (design specification, section 15.4).
 - Electromigration is not checked, because the kit gives no current density
   limit (design specification, section 9.1).
 - The hand-off check compares pins, directions, ports and contents. It does
   not compare the Liberty's delays with flat timing, nor the LEF's
   obstructions with the wires beneath them.
 - Sign-off ran DRC on the windows that it drew, 36 of 104 in each slice and
-  126 of 630 at each top (run release-1.5). No run covered every window of
+  126 of 630 at each top (run release-1.6). No run covered every window of
   either die.
-- The SRAM cells are empty in both GDS files, so DRC and LVS of the chip do
+- The SRAM cells are empty in every GDS file, so DRC and LVS of the chip do
   not see inside them.

@@ -69,7 +69,8 @@ Threshold voltages                  RVT and LVT only, RVT at least 30% of the st
                                     at each level
 ==================================  ==============================================================
 
-The targets of the 1 GHz speed grade are given in section 14.
+The targets of the 1 GHz speed grade are given in section 14, and those of
+the derivative on 64-bit staging SRAMs in section 15.
 
 2. Clocks, resets and modes
 ===========================
@@ -2251,10 +2252,30 @@ half of each bank sees its clock first. The two halves differ by
 480.0 - 474.2 = 5.8 ps in bank 2 and 492.0 - 482.8 = 9.2 ps in bank 3. The
 eight arrivals span 466.2 to 492.0 ps, or 25.8 ps. The 800 MHz top's four
 staging SRAMs arrive at 480.9 to 500.9 ps against a target of 491.5 ps (run
-release-1.5). These figures come before routing. The final latencies, and
-setup and hold at the SRAM pins, are given by sign-off's clock and timing
-checks on the routed derivative and are reported with its results
-(section 15.8).
+release-1.5). These figures come before routing.
+
+On the router's extracted wires the estimate does not hold for the north
+SRAMs. The latest rising arrivals at SS in the routed database (flow timer
+on ``10_eco.spef`` of run ram64-b, whose layout run release-1.6 rebuilt bit
+for bit) are given in the following table, beside
+the mean arrival at the ``core_clk`` registers.
+
+=============================  ==================  ==================
+Clock pins                     800 MHz top         Derivative
+=============================  ==================  ==================
+Staging SRAMs, north row       432.7 to 438.6 ps   407.5 to 427.7 ps
+Staging SRAMs, south row                           451.7 to 461.4 ps
+Mean of the registers          475.1 ps            472.0 ps
+=============================  ==================  ==================
+
+The estimate had taken the 86 um wire to a north SRAM as about 30 ps slower
+than it routed, so the tap one level earlier leaves each ``u_high`` 33 to
+46 ps ahead of its ``u_low``, and the eight SRAMs span 54 ps where the
+800 MHz top's four span 6 ps. Every SRAM path is timed with its own clock,
+and none is among the worst: on the same extracted wires the worst setup
+into an SRAM input has +106.2 ps (+177.0 ps at the 800 MHz top), the worst
+hold +33.8 ps (+51.6 ps), and the worst setup from a read +408.7 ps
+(+699.3 ps). The worst path of the derivative lies in the ingress.
 
 The hold delay of section 8.4 is needed at 74 inputs of each ``u_low`` and 67
 of each ``u_high``, whose write data bit 63 (bit 127 of the entry) is tied
@@ -2374,5 +2395,26 @@ Throughput, sustained                    3.5 rows a cycle            3.5 rows a 
 15.8 Results
 ------------
 
-The results of the derivative's release run are given in its run record and
-in the README.
+The derivative's results from run release-1.6 are given in the following
+table beside those of the 800 MHz top, and in more detail in its run record.
+
+====================================  ==================  ==================
+Result                                ``pagg_top``        ``pagg_top_ram64``
+====================================  ==================  ==================
+Sign-off                              SIGNOFF PASS        SIGNOFF PASS
+Setup at SS, ``func``                 +130.8 ps           +88.8 ps
+Hold at FF                            +12.7 ps            +12.4 ps
+Flat setup and hold, ``func``         +152.5, +6.7 ps     +88.9, +6.7 ps
+Skew at port registers                19.8 ps             21.2 ps
+Starting utilization                  53.90%              53.92%
+Static drop VDD, VSS, worst node      1.29%, 1.77%        1.29%, 1.77%
+Static drop at the staging SRAMs      0.33%, 0.49%        0.69%, 1.08%
+Power at TT, workload, with slices    247.1 mW            264.6 mW
+Leakage at TT, slices apart           0.52 mW             1.04 mW
+Throughput                            3.573 rows/cycle    3.573 rows/cycle
+====================================  ==================  ==================
+
+The drop at the worst node is the 800 MHz top's, at a slice's pins, so the
+estimate of section 15.6, up to 1.3 mV more there, did not hold: the
+staging current stays in the spine's grid, whose worst node reads 7.53 mV
+on VSS against 3.46 mV in the 800 MHz top. The grid was not changed.

@@ -131,3 +131,20 @@ release-1.5,2026-12-25,a13b3df,pagg_slice_1g,signoff,0.0,0.0,11.5,,0,3187.1,SIGN
 release-1.5,2026-12-25,a13b3df,pagg_top_1g,signoff,0.0,0.0,11.6,,0,6436.4,SIGNOFF PASS with the release bars at 1.000 ns (30 checks); setup +5.2 ps; flat +21.9/+2.0 ps; 24 of 24 steps in 3568 s
 handoff-1.5,2026-12-25,a13b3df,all,handoff,,,,,,,make handoff in the release-1.5 checkout: 16 of 16 for each slice and 17 of 17 for each top
 ci-1.5,2026-12-25,c3e1a80,all,ci,,,,,,,CI dry run on a clean clone with an empty HOME: 12 of 12 steps in 479 s
+synth-ram64,2026-12-25,c7c9ee8,pagg_top_ram64,synthesis,0,0,,,,10188.5,32479 cells and 8 fakeram_256x64; 3.0 um2 above the 800 MHz top; starting utilization 53.92%
+ram64-a,2026-12-25,c7c9ee8*,pagg_top_ram64,global route,,,,59662,,,working tree of c7c9ee8 without its routing setting; stopped (GRT-0232): repair of limits on the global route buffered 12572 nets with 15930 cells; first route 184 edges
+ram64-b,2026-12-25,c7c9ee8,pagg_top_ram64,eco,0.0,0.0,12.7,186,0,,routed with the global route's repair of limits left out; setup +71.5 ps in the flow; 742 hold and 1631 limit buffers in the ECO
+so-ram64-a,2026-12-25,c7c9ee8,pagg_top_ram64,signoff,0.0,0.0,12.4,,0,6546.5,whole sign-off of ram64-b: 28 passed; levels and record failed (no slice run in that build; no record row yet); setup +88.8 ps
+ir-ram64-a,2026-12-25,c7c9ee8,pagg_top_ram64,signoff,,,,,,,power and ir after the slice's own run: VDD 1.29% VSS 1.77% at the slices' pins; SRAM block 0.69% VDD 1.08% VSS; 264.6 mW with slices
+record-1.6,2026-12-25,4a58193,pagg_slice,signoff,0.0,0.0,6.7,,0,3139.9,make signoff SIGNOFF_FLAGS=--record: SIGNOFF PASS; figures equal to release-1.5's
+record-1.6,2026-12-25,4a58193,pagg_top,signoff,0.0,0.0,12.7,,0,6353.4,SIGNOFF PASS; setup +130.8 ps; flat +152.5/+6.7 ps; figures equal to release-1.5's
+record-1.6,2026-12-25,4a58193,pagg_slice_1g,signoff,0.0,0.0,11.5,,0,3187.1,SIGNOFF PASS at 1.000 ns; figures equal to release-1.5's
+record-1.6,2026-12-25,4a58193,pagg_top_1g,signoff,0.0,0.0,11.6,,0,6436.4,SIGNOFF PASS at 1.000 ns; setup +5.2 ps; figures equal to release-1.5's
+record-1.6,2026-12-25,4a58193,pagg_top_ram64,signoff,0.0,0.0,12.4,,0,6546.5,SIGNOFF PASS; setup +88.8 ps; flat +88.9/+6.7 ps; IR 1.29% VDD 1.77% VSS; 34 of 34 steps in 5386 s after a restart (the first attempt stopped on a full disk after building the layouts)
+handoff-1.6,2026-12-25,544aab5,all,handoff,,,,,,,make handoff in the release-1.6 checkout: 16 of 16 for each slice and 17 of 17 for each of the three tops in 255 s
+ci-1.6,2026-12-25,544aab5,all,ci,,,,,,,CI dry run on a clean clone with an empty HOME: 13 of 13 steps in 824 s (beside the release run)
+release-1.6,2026-12-25,544aab5,pagg_slice,signoff,0.0,0.0,6.7,,0,3139.9,release run from a clean checkout beside the lock: SIGNOFF PASS with the release bars (29 checks); record matched
+release-1.6,2026-12-25,544aab5,pagg_top,signoff,0.0,0.0,12.7,,0,6353.4,SIGNOFF PASS with the release bars (30 checks); setup +130.8 ps; flat +152.5/+6.7 ps
+release-1.6,2026-12-25,544aab5,pagg_slice_1g,signoff,0.0,0.0,11.5,,0,3187.1,SIGNOFF PASS with the release bars at 1.000 ns (29 checks); setup +60.3 ps
+release-1.6,2026-12-25,544aab5,pagg_top_1g,signoff,0.0,0.0,11.6,,0,6436.4,SIGNOFF PASS with the release bars at 1.000 ns (30 checks); setup +5.2 ps; flat +21.9/+2.0 ps
+release-1.6,2026-12-25,544aab5,pagg_top_ram64,signoff,0.0,0.0,12.4,,0,6546.5,SIGNOFF PASS with the release bars (30 checks); setup +88.8 ps; flat +88.9/+6.7 ps; IR 1.29% VDD 1.77% VSS; 34 of 34 steps in 6571 s
