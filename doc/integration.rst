@@ -420,6 +420,11 @@ are therefore lost. The transport engine must grant its credits again after
 every core reset of the block, once ``row_ready`` has risen or at any later
 time. A ring reset alone leaves the credits as they are.
 
+A core reset ends a message under way on ``msg_`` without its remaining beats
+or ``msg_last``, and the transport engine drops a message that a core reset
+has cut. A ring flush acknowledged before the reset may have lost its last
+messages.
+
 8. Control ring
 ===============
 

@@ -115,7 +115,8 @@ Key                   CRC-32      Slice  Set
 A beat that is accepted is never lost. When a slice's input queue has no
 credit, its rows wait in the ingress skid buffer and ``row_ready`` falls once
 the skid buffer is full. ``row_ready`` does not depend combinationally on
-``row_valid``.
+``row_valid``. ``row_valid`` may fall, and ``row_data`` may change, before a
+beat is accepted.
 
 4. Aggregation
 ==============
@@ -349,6 +350,7 @@ Bits       Field
 63:0       key
 103:64     sum, 40-bit two's complement
 120:104    count
+126:121    zero
 127        slot holds an entry
 =========  ======================================================
 
@@ -383,8 +385,9 @@ eviction queue.
 A ring flush (section 7.3) is handled the same way, except that no message
 carries the end-of-query flag and no header-only message is sent. The ring's
 flush request is acknowledged once the last message of the flush has been
-started. A ring flush that stages nothing is acknowledged when the packer
-takes the last flush-done.
+started. A ring flush that stages nothing is acknowledged once the packer
+has taken the last flush-done and every message queued before it has
+started.
 
 The time that a flush takes is bounded for the following state. One slice
 holds ``E`` entries in ``F`` full sets, which are spread evenly over its 128
@@ -424,14 +427,13 @@ in this way too. Starting a message (its header beat first presented on
 ``msg_``) spends one credit. The count never exceeds 255 and the transport
 engine must not grant more than that.
 
-The count is updated once a cycle. The credits of a ``credit_valid`` taken
-at a rising edge of ``core_clk`` are added in the cycle that begins at the
-next rising edge. A message's credit is spent in the cycle in which the
-egress issues its header, which is 3 cycles before the header is first
-presented on ``msg_`` when the output buffer is empty, and earlier when beats
-wait there. The new count is ``min(held + returned - spent, 255)``, so a
-return that would take the count above 255 leaves it at 255 and the credits
-above 255 are lost. The egress then sets ``STATUS.CREDIT_OVERFLOW`` (section
+The count is updated once a cycle. Credits taken at a rising edge of
+``core_clk`` and a header issued in the cycle that begins at that edge are
+one update, and the count shows both from the next rising edge. The egress
+issues a header 3 cycles before it is first presented on ``msg_`` when the
+output buffer is empty, and earlier when beats wait there. The new count is
+``min(held + returned - spent, 255)``, so a return that would take the count
+above 255 leaves it at 255 and the credits above 255 are lost. The egress then sets ``STATUS.CREDIT_OVERFLOW`` (section
 7.3) in the cycle in which ``held + returned - spent`` exceeds 255. The flag
 stays set until a core reset, and the held count behaves exactly as it does
 without it.
@@ -470,9 +472,12 @@ frame with hop count zero is served by the register at its index: a write
 updates the register, a read replaces ``data`` with the register's value, and
 ``done`` is set. A frame with hop count zero and no writable (for a write) or
 readable (for a read) register at its index passes unchanged. A frame that
-arrives with ``done`` 1 passes unchanged.
+arrives with ``done`` 1 passes unchanged, whatever its hop count.
 
-Every frame leaves exactly two ``ring_clk`` cycles after it enters. In cycles
+Every frame leaves exactly two ``ring_clk`` cycles after it enters. A frame
+taken at a rising edge of ``ring_clk`` is on ``ring_out_`` from the next
+rising edge, which is when it leaves ``ring_out_`` in the bounds of sections
+6.3 and 7.3, and the next block takes it one edge later. In cycles
 with ``ring_in_valid`` 0 the other input fields are don't-care, and
 ``ring_out_valid`` is 0 two cycles later.
 
@@ -507,14 +512,18 @@ flush is acknowledged (section 6.3), then 0. Writing 0 has no effect, and
 writing 1 while a flush is pending has no effect either. A flush inserts a
 marker of type ring flush into all four slices' input queues. The beats
 accepted up to and including the ``core_clk`` cycle in which the core sees the
-request go ahead of the flush.
+request go ahead of the flush. The core sees the request within 4
+``core_clk`` cycles of the write's frame leaving ``ring_out_``. While a flush
+that a ring reset withdrew is still running, it sees a new request only once
+that flush has finished.
 
 ``CONTROL.SNAPSHOT``: writing 1 requests a snapshot of the six counters and
 of ``STATUS``. The bit reads 1 until the snapshot registers 0x08 to 0x0E hold
 the values of one ``core_clk`` cycle, then 0. The cycle taken comes after the
 write's frame enters the ring. Writing 0 has no effect. Writing 1 while a
 snapshot is pending has no effect either, unless the write is served in the
-``ring_clk`` cycle in which the snapshot completes, which requests a new one.
+``ring_clk`` cycle in which the snapshot completes (the last cycle in which
+``CONTROL`` reads ``SNAPSHOT`` 1), which requests a new one.
 
 ``SUM_THRESHOLD``: the 40-bit value of 0x02 and 0x01. The slices use
 ``min(SUM_THRESHOLD, 2^39 - 2^31)``. Reads return the value as written.
@@ -526,7 +535,8 @@ snapshot is pending has no effect either, unless the write is served in the
 The counters count in ``core_clk``, wrap at 2^32 and are cleared by a core
 reset. ``ROWS`` counts accepted slots with ``valid`` 1. ``STALL_CYCLES``
 counts the cycles in which ``msg_valid`` is 1 and ``msg_ready`` is 0, and the
-cycles in which a message is ready to start but no credit is usable.
+cycles in which a message is ready to start but no credit is usable. A cycle
+of both kinds counts once.
 
 ``STATUS``: bit 0 (``CREDIT_OVERFLOW``) is the core's credit overflow flag
 (section 6.4), and the other bits read 0. Like the counters, the snapshot
@@ -563,7 +573,11 @@ have no reset (the dispatch window's beat slots, the lane rows, the queue
 entries and the output beat), because no port shows them until a write after
 the reset has filled them. The way SRAMs and staging SRAMs keep their contents, and the clear
 walk of section 5.5 makes the caches empty before any row is issued. The ring
-registers keep their values. Staged entries and rows in flight are lost.
+registers keep their values. Staged entries and rows in flight are lost. A
+core reset ends a message under way on ``msg_`` without its remaining beats
+or ``msg_last``, and the transport engine drops a message that a core reset
+has cut. A ring flush acknowledged before the reset may have lost its last
+messages.
 
 While ``core_rst_n`` is low, ``row_ready`` and ``msg_valid`` are 0 and
 ``credit_valid`` is ignored, so credits returned during a core reset are lost
@@ -598,16 +612,19 @@ section 8.3.
 
 ``ring_rst_n`` low resets every ``ring_clk`` register: the ring registers to
 the values of section 7.2 and the ring's side of every crossing.
-``ring_out_valid`` is 0, and frames that enter are dropped. A pending flush
-or snapshot request is withdrawn. An acknowledge that the ring has raised for
-a reload request of the core stays up through a ring reset until the core
-drops its request. The ring reset discards the transfer that the request
-started, and the core requests a new reload after the ring reset ends. The core side sees the ring reset as a
+``ring_out_valid`` is 0, and frames that enter are dropped. Frames that enter
+at the first two rising edges of ``ring_clk`` after ``ring_rst_n`` rises are
+dropped too. ``row_ready`` is 0 from the third rising edge of ``core_clk``
+after ``ring_rst_n`` falls. A pending flush or snapshot request is withdrawn.
+An acknowledge that the ring has raised for a reload request of the core stays
+up through a ring reset until the core drops its request. The ring reset
+discards the transfer that the request started, and the core requests a new
+reload after the ring reset ends. The core side sees the ring reset as a
 synchronized level. While it is seen, the core ignores requests from the ring
 and holds ``row_ready`` at 0, but goes on draining its queues and sending
 messages with its current configuration copies. After the ring reset ends the
-core reloads its configuration (section 8.3), so the core copies then hold
-the reset values of section 7.2.
+core reloads its configuration (section 8.3), so the core copies then hold the
+reset values of section 7.2.
 
 8.3 Configuration reload
 ------------------------

@@ -58,7 +58,9 @@ Setup and hold uncertainty          35 ps and 10 ps
 On-chip variation                   5% early and late on cells and nets, 10% on SRAM views
                                     that have a typical corner only
 Throughput                          3.5 rows per cycle sustained on 1,024 uniformly hashed
-                                    groups while credits are open
+                                    groups while credits are open, as the mean over random
+                                    sets of 1,024 keys; a set whose hash loads the slices
+                                    unevenly can run below it
 Write-back latency                  a row's entry written back at most 6 cycles after the row
                                     leaves the input queue
 Size                                36 SRAM macros and about 99,000 placed instances, planned

@@ -37,7 +37,7 @@ the 1 GHz grade and `GRADE=ram64` for the derivative.
 | Setup at SS, shift, 10 ns | slack >= 0 | +1,131.6 ps | +856.7 ps; +645.6 ps flat | +892.0 ps | +592.0 ps; +374.3 ps flat | +945.2 ps; +733.9 ps flat |
 | Clocks, constraints, exceptions, crossings | sign-off checks | pass | pass | pass | pass | pass |
 | Skew at port registers, func, SS | 5% of the period (62.5 ps, 50 ps) | 25.6 ps | 19.8 ps | 33.6 ps | 20.4 ps | 21.2 ps |
-| Throughput, sustained workload | >= 3.5 rows/cycle | 3.573 | same bench | 3.646 at 1.000 ns | same bench | 3.573 |
+| Throughput, sustained workload | >= 3.5 rows/cycle, as the mean over random sets of 1,024 keys; a set whose hash loads the slices unevenly can run below it | 3.573 | same bench | 3.646 at 1.000 ns | same bench | 3.573 |
 | Synthesized cells, buffers and ties aside | <= 1.5 x `cells` | 17,149 of 63,000 | 32,626 of 45,000 | the same netlist | the same netlist | 32,479 of 45,000 |
 | Functional cells, spares aside | about 99,000 in all (plan) | 20,498 | 42,455; 124,447 with the slices | 21,111 | 43,215; 127,659 with the slices | 44,183; 126,175 with the slices |
 | Die area | goal | 9,552.1 of 9,622 um2 | 60,844.7 of 61,601 um2 | 9,552.1 of 9,553 um2 | 60,844.7 of 60,845 um2 | 60,844.7 of 60,845 um2 |
