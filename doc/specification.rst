@@ -511,11 +511,15 @@ its four reads own every bank and writes wait.
 A slice goes on with the next query as soon as its flush walk is done. The
 packer therefore stops taking a stream once it has taken that stream's
 flush-done, until the destinations queued for that flush have been read out
-of staging. When all four flush-dones of an end of query are in, every non-empty
-destination is queued, and the last message of the query carries the
-end-of-query flag. A query that leaves nothing staged is closed by a
-header-only message. A ring flush is handled alike, but no message carries the
-end-of-query flag and no header-only message is sent. The message formats and
+of staging. When all four flush-dones of an end of query are in, the flush's
+scan queues every non-empty destination that is not already queued, and the
+last of them carries the end-of-query flag. A register records whether the
+scan queued any destination. When it queued none, a full destination queued
+earlier may still wait for a credit, and it leaves without the flag, because a
+header-only message closes the query once the queue and the drain are empty. A
+ring flush is handled alike, but no message carries the end-of-query flag, no
+header-only message is sent, and a flush whose scan queued nothing is
+acknowledged once every earlier message has started. The message formats and
 these rules are given in the interface specification, sections 6.1 to 6.3.
 
 The egress holds the count of granted message credits. It is 0 after a core
