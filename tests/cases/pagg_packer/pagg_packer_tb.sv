@@ -127,6 +127,20 @@ module pagg_packer_tb;
   int          partial_scope;
   int          partial_dest;
 
+  // Headers taken at the port and acknowledge cycles
+  typedef struct {
+    int dest;
+    int count;
+    bit eoq;
+    int start;
+  } header_t;
+
+  header_t     header_log   [$];
+  header_t     expect_log   [$];
+  int          complete_log [$];
+  int          port_cycle;
+  int          header_start;
+
   // Previous cycle at the port
   bit           held_before;
   logic [511:0] held_data;
@@ -308,6 +322,7 @@ module pagg_packer_tb;
     if (message_entries == 0 && (!message_eoq || message_dest != 0)) begin
       fail("a header-only message is not dest 0 with end of query");
     end
+    header_log.push_back('{message_dest, message_entries, message_eoq, header_start});
     in_message = message_entries != 0;
     if (message_entries == 0) begin
       header_only_count++;
@@ -406,6 +421,7 @@ module pagg_packer_tb;
   endtask
 
   always @(posedge clk) begin
+    port_cycle++;
     if (!rst_n) begin
       held_before        = 1'b0;
       in_message         = 1'b0;
@@ -432,6 +448,7 @@ module pagg_packer_tb;
       if (granted_total - headers_presented > excess_max) excess_max = granted_total - headers_presented;
 
       if (presented) begin
+        header_start = port_cycle;
         headers_presented++;
         announced_total += int'(msg_data[HDR_COUNT_LSB +: FILL_W]);
         if (headers_presented > granted_total) begin
@@ -440,6 +457,7 @@ module pagg_packer_tb;
       end
 
       if (flush_complete) begin
+        complete_log.push_back(port_cycle);
         complete_pulses++;
         if (next_flush >= flush_ring.size() || !flush_ring[next_flush]) begin
           fail("flush_complete where no ring flush is outstanding");
@@ -815,48 +833,261 @@ module pagg_packer_tb;
   endtask
 
   // ==========================================================================
-  // Main sequence
+  // Flushes behind waiting messages
   // ==========================================================================
 
-  initial begin
-    int seed;
-    if ($value$plusargs("seed=%d", seed)) begin
-      void'($urandom(seed));
+  typedef enum {HOLD_LIMIT, HOLD_CREDIT, HOLD_STALL, HOLD_OPEN} hold_t;
+
+  // Loops over all destinations take their bound from a variable, because
+  // the simulator unrolls constant loops and the build then takes very long.
+  int    dest_total = DESTS;
+
+  string scenario_name;
+  hold_t scenario_hold;
+  int    scenario_errors;
+
+  task automatic scenario_fail(string text);
+    fail($sformatf("%s: %s", scenario_name, text));
+  endtask
+
+  task automatic expect_header(int dest, int count, bit eoq);
+    expect_log.push_back('{dest, count, eoq, 0});
+  endtask
+
+  // Every eviction credit back means every beat sent was taken.
+  task automatic wait_taken();
+    int guard = 0;
+    while (stream_items[0].size() + stream_items[1].size() + stream_items[2].size() + stream_items[3].size() != 0
+           || slice_credit[0] + slice_credit[1] + slice_credit[2] + slice_credit[3] != SLICES * EVICT_CREDITS) begin
+      @(posedge clk);
+      guard++;
+      if (guard > 5000) begin
+        scenario_fail($sformatf("the packer stopped taking eviction beats, %0d %0d %0d %0d left, %0d headers presented",
+                                stream_items[0].size() + EVICT_CREDITS - slice_credit[0],
+                                stream_items[1].size() + EVICT_CREDITS - slice_credit[1],
+                                stream_items[2].size() + EVICT_CREDITS - slice_credit[2],
+                                stream_items[3].size() + EVICT_CREDITS - slice_credit[3], headers_presented));
+        return;
+      end
     end
-    scan_en            = 1'b0;
-    evict_valid        = '0;
-    evict_done         = '0;
-    evict_flush        = '0;
-    evict_key          = '0;
-    evict_sum          = '0;
-    evict_count        = '0;
-    evict_dest         = '0;
-    rst_n              = 1'b0;
-    credit_limit       = 8'd255;
-    credit_valid       = 1'b0;
-    credit_count       = '0;
-    msg_ready          = 1'b0;
-    ready_pct          = 100;
-    grant_exact        = 0;
-    check_streaming    = 1'b0;
-    total_sent         = 0;
-    received_total     = 0;
-    announced_total    = 0;
-    next_flush         = 0;
-    complete_pulses    = 0;
-    stall_pulses       = 0;
-    ready_stalls       = 0;
-    header_only_count  = 0;
-    full_messages      = 0;
-    partial_scope      = -1;
-    partial_dest       = -1;
+    cycles(8);
+  endtask
+
+  // The specification does not require the packer to take entries while
+  // msg_ready is 0, so a stalled scenario reports what is left and goes on.
+  task automatic wait_settled();
+    int left;
+    if (scenario_hold != HOLD_STALL) begin
+      wait_taken();
+      return;
+    end
+    cycles(300);
+    left = SLICES * EVICT_CREDITS - slice_credit[0] - slice_credit[1] - slice_credit[2] - slice_credit[3];
     for (int s = 0; s < SLICES; s++) begin
-      stream_scope[s] = 0;
-      stream_seq[s]   = 0;
-      send_pct[s]     = 100;
+      left += stream_items[s].size();
+    end
+    $display("%s: %0d eviction beats not taken while msg_ready is 0", scenario_name, left);
+  endtask
+
+  // A failed scenario can leave the monitor a flush or some entries behind,
+  // so it is brought level after the reset to keep the next verdict its own.
+  // A message stalled at the port stops the packer taking entries once its
+  // entry beats are read, so the stall is held by an empty query's
+  // header-only message instead.
+  task automatic begin_scenario(string name, hold_t hold);
+    credit_limit <= 8'd255;
+    ready_pct    = 100;
+    grant_budget = 100;
+    for (int s = 0; s < SLICES; s++) begin
+      send_pct[s] = 100;
+    end
+    wait_quiet(20);
+    apply_reset();
+    next_flush      = flush_ring.size();
+    received_total  = total_sent;
+    announced_total = total_sent;
+    header_log.delete();
+    expect_log.delete();
+    complete_log.delete();
+    scenario_name   = name;
+    scenario_hold   = hold;
+    scenario_errors = errors;
+
+    case (hold)
+      HOLD_LIMIT: begin
+        credit_limit <= 8'd0;
+        grant_budget = 200;
+      end
+      HOLD_STALL: begin
+        ready_pct    = 0;
+        grant_budget = 200;
+        add_marker_all(1'b0);
+        expect_header(0, 0, 1'b1);
+      end
+      HOLD_OPEN: begin
+        grant_budget = 200;
+      end
+      default: ;
+    endcase
+  endtask
+
+  task automatic check_held();
+    if ((scenario_hold == HOLD_LIMIT || scenario_hold == HOLD_CREDIT) && headers_presented != 0) begin
+      scenario_fail($sformatf("%0d messages started while egress was held", headers_presented));
+    end
+    if (complete_log.size() != 0) begin
+      scenario_fail("flush_complete while the messages of the flush wait");
+    end
+  endtask
+
+  task automatic release_egress();
+    case (scenario_hold)
+      HOLD_LIMIT:  credit_limit <= 8'd255;
+      HOLD_CREDIT: grant_budget = 200;
+      HOLD_STALL:  ready_pct = 100;
+      default: ;
+    endcase
+  endtask
+
+  // The headers must match the expected list exactly. A ring acknowledge
+  // must follow the start of the header given by ack_after.
+  task automatic end_scenario(int acks, int ack_after);
+    int shown = 0;
+    wait_quiet(40);
+    check_all_received(scenario_name);
+
+    if (header_log.size() != expect_log.size()) begin
+      scenario_fail($sformatf("%0d headers seen, %0d expected", header_log.size(), expect_log.size()));
+    end
+    for (int i = 0; i < header_log.size() || i < expect_log.size(); i++) begin
+      string seen;
+      string wanted;
+      seen   = i < header_log.size() ? $sformatf("dest %0d count %0d eoq %0d", header_log[i].dest,
+                                               header_log[i].count, header_log[i].eoq) : "none";
+      wanted = i < expect_log.size() ? $sformatf("dest %0d count %0d eoq %0d", expect_log[i].dest,
+                                               expect_log[i].count, expect_log[i].eoq) : "none";
+      if (seen != wanted && shown < 6) begin
+        scenario_fail($sformatf("header %0d is %s, expected %s", i, seen, wanted));
+        shown++;
+      end
+    end
+    if (headers_presented != expect_log.size()) begin
+      scenario_fail($sformatf("%0d headers presented, %0d expected", headers_presented, expect_log.size()));
     end
 
-    apply_reset();
+    if (complete_log.size() != acks) begin
+      scenario_fail($sformatf("%0d flush_complete pulses, %0d expected", complete_log.size(), acks));
+    end
+    if (ack_after >= 0 && complete_log.size() > 0) begin
+      if (header_log.size() <= ack_after) begin
+        scenario_fail("flush_complete although the flush's message never left");
+      end else if (complete_log[0] < header_log[ack_after].start) begin
+        scenario_fail($sformatf("flush_complete %0d cycles before its last message started",
+                                header_log[ack_after].start - complete_log[0]));
+      end
+    end
+
+    if (errors == scenario_errors) begin
+      $display("scenario %s: pass", scenario_name);
+    end else begin
+      $display("scenario %s: FAIL, %0d errors", scenario_name, errors - scenario_errors);
+    end
+  endtask
+
+  // Full destinations queued ahead of an end of query that stages nothing
+  task automatic scenario_full_waiting(string name, hold_t hold, int dests[$]);
+    begin_scenario(name, hold);
+    foreach (dests[i]) begin
+      add_entries(0, DEST_SLOTS, dests[i], dests[i]);
+    end
+    wait_settled();
+    add_marker_all(1'b0);
+    wait_settled();
+    cycles(100);
+    check_held();
+    release_egress();
+    foreach (dests[i]) begin
+      expect_header(dests[i], DEST_SLOTS, 1'b0);
+    end
+    expect_header(0, 0, 1'b1);
+    end_scenario(0, -1);
+  endtask
+
+  // Every destination fills in the last round, so the queue holds all 64
+  // (or, with open egress, most of them) when the flush-dones are taken.
+  task automatic scenario_all_full(string name, hold_t hold);
+    begin_scenario(name, hold);
+    for (int i = 0; i < dest_total * DEST_SLOTS; i++) begin
+      add_entry(0, i % DESTS);
+    end
+    add_marker_all(1'b0);
+    wait_settled();
+    if (hold == HOLD_OPEN) begin
+      $display("%s: %0d of 64 messages started when the flush-dones were taken", name, headers_presented);
+      if (headers_presented >= DESTS) begin
+        scenario_fail("no full message was left waiting at the end of query");
+      end
+    end else begin
+      cycles(100);
+      check_held();
+      release_egress();
+    end
+    for (int d = 0; d < dest_total; d++) begin
+      expect_header(d, DEST_SLOTS, 1'b0);
+    end
+    expect_header(0, 0, 1'b1);
+    end_scenario(0, -1);
+  endtask
+
+  // A full destination waits while the scan stages three fresh ones, one
+  // below it and two above.
+  task automatic scenario_full_and_fresh(string name, hold_t hold);
+    begin_scenario(name, hold);
+    add_entries(0, DEST_SLOTS, 60, 60);
+    wait_taken();
+    add_entries(2, 2, 2, 2);
+    add_entries(3, 1, 9, 9);
+    add_entries(1, 3, 33, 33);
+    add_entries(0, 1, 33, 33);
+    add_marker_all(1'b0);
+    wait_taken();
+    cycles(100);
+    check_held();
+    release_egress();
+    expect_header(60, DEST_SLOTS, 1'b0);
+    expect_header(2, 2, 1'b0);
+    expect_header(9, 1, 1'b0);
+    expect_header(33, 4, 1'b1);
+    end_scenario(0, -1);
+  endtask
+
+  // A ring flush that stages nothing behind a waiting full destination,
+  // optionally followed by an end of query that stages nothing either
+  task automatic scenario_ring_waiting(string name, hold_t hold, bit then_eoq);
+    begin_scenario(name, hold);
+    add_entries(0, DEST_SLOTS, 12, 12);
+    wait_taken();
+    add_marker_all(1'b1);
+    wait_taken();
+    if (then_eoq) begin
+      add_marker_all(1'b0);
+      wait_sent();
+    end
+    cycles(100);
+    check_held();
+    release_egress();
+    expect_header(12, DEST_SLOTS, 1'b0);
+    if (then_eoq) begin
+      expect_header(0, 0, 1'b1);
+    end
+    end_scenario(1, 0);
+  endtask
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+
+  task automatic run_base();
     grant_budget = 1000;
 
     phase_fill();
@@ -925,6 +1156,82 @@ module pagg_packer_tb;
 
     phase_random(40);
     check_all_received("random");
+  endtask
+
+  task automatic run_flush_wait();
+    scenario_full_waiting("a limit 0", HOLD_LIMIT, '{5});
+    scenario_full_waiting("a limit 0, four full", HOLD_LIMIT, '{9, 5, 33, 2});
+    scenario_full_waiting("b no credit", HOLD_CREDIT, '{5});
+    scenario_full_waiting("b no credit, four full", HOLD_CREDIT, '{9, 5, 33, 2});
+    scenario_full_waiting("c msg_ready 0", HOLD_STALL, '{5});
+    scenario_full_waiting("c msg_ready 0, four full", HOLD_STALL, '{9, 5, 33, 2});
+    scenario_all_full("d limit 0, all full", HOLD_LIMIT);
+    scenario_all_full("d no credit, all full", HOLD_CREDIT);
+    scenario_all_full("d msg_ready 0, all full", HOLD_STALL);
+    scenario_all_full("d open egress, all full", HOLD_OPEN);
+    scenario_full_and_fresh("e limit 0, full and fresh", HOLD_LIMIT);
+    scenario_full_and_fresh("e no credit, full and fresh", HOLD_CREDIT);
+    scenario_ring_waiting("f ring, limit 0", HOLD_LIMIT, 1'b0);
+    scenario_ring_waiting("f ring, no credit", HOLD_CREDIT, 1'b0);
+    scenario_ring_waiting("f ring then end of query, limit 0", HOLD_LIMIT, 1'b1);
+  endtask
+
+  // ==========================================================================
+  // Main sequence
+  // ==========================================================================
+
+  initial begin
+    string test;
+    int    seed;
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
+    end
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "all";
+    end
+    scan_en            = 1'b0;
+    evict_valid        = '0;
+    evict_done         = '0;
+    evict_flush        = '0;
+    evict_key          = '0;
+    evict_sum          = '0;
+    evict_count        = '0;
+    evict_dest         = '0;
+    rst_n              = 1'b0;
+    credit_limit       = 8'd255;
+    credit_valid       = 1'b0;
+    credit_count       = '0;
+    msg_ready          = 1'b0;
+    ready_pct          = 100;
+    grant_exact        = 0;
+    check_streaming    = 1'b0;
+    total_sent         = 0;
+    received_total     = 0;
+    announced_total    = 0;
+    next_flush         = 0;
+    complete_pulses    = 0;
+    stall_pulses       = 0;
+    ready_stalls       = 0;
+    header_only_count  = 0;
+    full_messages      = 0;
+    partial_scope      = -1;
+    partial_dest       = -1;
+    for (int s = 0; s < SLICES; s++) begin
+      stream_scope[s] = 0;
+      stream_seq[s]   = 0;
+      send_pct[s]     = 100;
+    end
+
+    apply_reset();
+    if (test == "all") begin
+      run_base();
+    end
+    if (test == "all" || test == "flush_wait") begin
+      run_flush_wait();
+    end
+    if (test != "all" && test != "flush_wait") begin
+      fail($sformatf("unknown test %s", test));
+    end
 
     if (stall_pulses < ready_stalls) begin
       fail($sformatf("%0d stall pulses for %0d msg_ready stalls", stall_pulses, ready_stalls));
