@@ -58,4 +58,5 @@ unit: $(UNIT_MODEL)/dispatch.txt
 	$(call unit_run,pagg_packer,pagg_packer,pagg_packer,+seed=1)
 	$(call unit_run,pagg_slice,pagg_slice,pagg_slice,+seed=1)
 	$(call unit_run,pagg_top_control,pagg_top_control,pagg_top_control,+seed=1)
+	$(call unit_run,pagg_top_eoq,pagg_top_eoq,pagg_top_eoq,)
 	@! test -e $(UNIT_DIR)/failed
