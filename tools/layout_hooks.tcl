@@ -2,6 +2,15 @@
 # layout_hooks.tcl    laypnr options and hooks of the layout stages
 # =============================================================================
 
+# A level whose settings turn crosstalk repair off gets none of the
+# router's cures of nets that neighbours may throw, such as nets into or
+# over hardened blocks, which no limit of sign-off asks for
+proc pnr_hook_setup {} {
+  if {[info exists ::design(crosstalk_repair)] && !$::design(crosstalk_repair)} {
+    set_signoff_parts -noise_cures 0
+  }
+}
+
 # The tree builder spends skew on timing unless -max_skew bounds it
 proc pnr_options_clock_tree {} {
   return [list -max_skew $::cts(max_skew)]
