@@ -22,10 +22,11 @@ set floorplan(ram_row_gap)   1.08
 set cts(macro_masters)       fakeram_256x64
 
 # -----------------------------------------------------------------------------
-# Routing
+# Repair, every stage
 # -----------------------------------------------------------------------------
-# The global route's slews and loads are met with margin (worst slew 248 of
-# 320 ps), yet the repair of limits on these wires buffered 12,572 nets with
-# 15,930 cells, which overflowed the spine, where the 800 MHz top took 109.
-# The limits are held again by the ECO stage on extracted wires.
-set route(repair_design)     0
+# No crosstalk repair. The router buffers nets into or over hardened blocks
+# against noise from their neighbours, which no limit of sign-off asks for.
+# Around the two rows of SRAMs that took 12,572 nets at global route, which
+# overflowed the spine, and 1,470 nets at the ECO stage, which left 1.4 ps
+# of setup at sign-off. Without it global route buffers 2 nets.
+set design(crosstalk_repair) 0
