@@ -37,36 +37,36 @@ pagg_top,bench_cycles,2799
 pagg_top,bench_rows_per_cycle,3.573
 pagg_top,bench_steady_end_ns,4424.4
 pagg_top,bench_steady_start_ns,926.9
-pagg_top,cell_area_um2,6353.35
+pagg_top,cell_area_um2,6410.74
 pagg_top,core_area_um2,8099.6
 pagg_top,die_area_um2,60844.7
 pagg_top,excepted_endpoints,1285
 pagg_top,exceptions,14
-pagg_top,hold_slack_ns,0.012707
+pagg_top,hold_slack_ns,0.013323
 pagg_top,max_delays_ns,11.25
 pagg_top,period_ns,1.25
-pagg_top,power_mw,247.058
-pagg_top,setup_slack_ns,0.130757
-pagg_top,synth_cells,32626
-pagg_top,timed_endpoints,54432
-pagg_top,wire_length_um,559525
+pagg_top,power_mw,247.174
+pagg_top,setup_slack_ns,0.078484
+pagg_top,synth_cells,32466
+pagg_top,timed_endpoints,54437
+pagg_top,wire_length_um,546949
 pagg_top_1g,bench_cycles,2743
 pagg_top_1g,bench_rows_per_cycle,3.646
 pagg_top_1g,bench_steady_end_ns,3482.5
 pagg_top_1g,bench_steady_start_ns,740.5
-pagg_top_1g,cell_area_um2,6436.4
+pagg_top_1g,cell_area_um2,6589.27
 pagg_top_1g,core_area_um2,8099.6
 pagg_top_1g,die_area_um2,60844.7
 pagg_top_1g,excepted_endpoints,1285
 pagg_top_1g,exceptions,14
-pagg_top_1g,hold_slack_ns,0.011578
+pagg_top_1g,hold_slack_ns,0.011473
 pagg_top_1g,max_delays_ns,11
 pagg_top_1g,period_ns,1
-pagg_top_1g,power_mw,309.847
-pagg_top_1g,setup_slack_ns,0.005211
-pagg_top_1g,synth_cells,32626
-pagg_top_1g,timed_endpoints,54432
-pagg_top_1g,wire_length_um,554862
+pagg_top_1g,power_mw,310.138
+pagg_top_1g,setup_slack_ns,0.011571
+pagg_top_1g,synth_cells,32466
+pagg_top_1g,timed_endpoints,54437
+pagg_top_1g,wire_length_um,556397
 pagg_top_eco1,bench_cycles,2799
 pagg_top_eco1,bench_rows_per_cycle,3.573
 pagg_top_eco1,bench_steady_end_ns,4424.4
@@ -105,16 +105,16 @@ pagg_top_ram64,bench_cycles,2799
 pagg_top_ram64,bench_rows_per_cycle,3.573
 pagg_top_ram64,bench_steady_end_ns,4424.4
 pagg_top_ram64,bench_steady_start_ns,926.9
-pagg_top_ram64,cell_area_um2,6546.46
+pagg_top_ram64,cell_area_um2,6251.55
 pagg_top_ram64,core_area_um2,7997.07
 pagg_top_ram64,die_area_um2,60844.7
 pagg_top_ram64,excepted_endpoints,1285
 pagg_top_ram64,exceptions,14
-pagg_top_ram64,hold_slack_ns,0.012419
+pagg_top_ram64,hold_slack_ns,0.012625
 pagg_top_ram64,max_delays_ns,11.25
 pagg_top_ram64,period_ns,1.25
-pagg_top_ram64,power_mw,264.549
-pagg_top_ram64,setup_slack_ns,0.088843
-pagg_top_ram64,synth_cells,32479
-pagg_top_ram64,timed_endpoints,54509
-pagg_top_ram64,wire_length_um,578826
+pagg_top_ram64,power_mw,263.916
+pagg_top_ram64,setup_slack_ns,0.096987
+pagg_top_ram64,synth_cells,32561
+pagg_top_ram64,timed_endpoints,54514
+pagg_top_ram64,wire_length_um,542879
