@@ -32,6 +32,15 @@ builds release 1.5's four configurations from the same sources, with the
 same layouts, and release 1.5 (commit a13b3df) stays buildable from its
 commit.
 
+Release 1.7 corrects the close of a query behind a full destination that
+waits for a credit (interface specification, section 6.3). The transport
+engine now sees that destination's message without the end-of-query flag,
+followed by a header-only message with it, where release 1.6 put the flag
+on the waiting message. All five configurations are laid out anew from the
+corrected RTL on the same outlines, pins, slice placements, spare islands
+and bumps, and release 1.6 (commit 544aab5) stays buildable from its
+commit.
+
 Release 1.4 was release 1.3's layout with ECO 2, a metal-only change of the
 top that keeps an acknowledge of the clock handshakes up through a reset
 (section 6.1). Release 1.3 had release 1.2's function on new outlines at both
@@ -97,7 +106,9 @@ handoff-1.4, ``make handoff`` in the checkout of run release-1.4, commit
 d48ddd0), release 1.5 (run handoff-1.5, ``make handoff`` in the checkout
 of run release-1.5, commit a13b3df, all four configurations) and release
 1.6 (run handoff-1.6, ``make handoff`` in the checkout of run release-1.6,
-commit 544aab5, all five configurations). From release
+commit 544aab5, all five configurations) and release 1.7 (run handoff-1.7,
+``make handoff`` in the checkout of run release-1.7, commit bb0c686, all
+five configurations). From release
 1.5 the check also compares each view's clocks with its layout's
 constraints and fails on views or stamps of the other grade. Its results are
 given in the following table.
@@ -122,6 +133,11 @@ Level           Release  Checks  Passed  Pins    Clocked output arcs  Stamps
 1 GHz slice     1.6      16      16      653     276
 1 GHz top       1.6      17      17      1,170   1,160                11
 Derivative      1.6      17      17      1,170   1,160                11
+``pagg_slice``  1.7      16      16      653     276
+``pagg_top``    1.7      17      17      1,170   1,160                11
+1 GHz slice     1.7      16      16      653     276
+1 GHz top       1.7      17      17      1,170   1,160                11
+Derivative      1.7      17      17      1,170   1,160                11
 ==============  =======  ======  ======  ======  ===================  =======
 
 Pins counts the pins of the LEF, VDD and VSS among them. Stamps counts the
@@ -252,6 +268,12 @@ the top's supplies.
 3.1 Masks
 ---------
 
+Release 1.7 lays out every top anew from a netlist with one more register,
+so every mask of the three tops differs from release 1.6's. The slices'
+RTL is unchanged, and the 800 MHz slice's final DEF in run record-1.7
+equals the one that release 1.6's commit builds, so the slices' masks are
+release 1.6's.
+
 Release 1.6 builds release 1.5's four configurations again from the same
 sources, and their final DEFs in run record-1.6 equal those of run
 release-1.5, so their masks are release 1.5's. The derivative's top is a
@@ -295,16 +317,16 @@ the top's M9 straps.
 The static drop is limited to 3% of the supply on each rail, shared between
 the levels as given in the following table. The millivolts are taken at the
 typical corner's 0.70 V, where sign-off takes the power. The figures come
-from run release-1.5 and, for the derivative, run release-1.6.
+from run release-1.7.
 
 ==================  =====  ======  ===========================  ===========================
 Configuration       Limit  At TT   VDD                          VSS
 ==================  =====  ======  ===========================  ===========================
 ``pagg_slice``      1.0%   7 mV    0.27% (1.9 mV)               0.69% (4.8 mV)
 ``pagg_slice_1g``   1.0%   7 mV    0.32% (2.3 mV)               0.71% (5.0 mV)
-``pagg_top``        2.0%   14 mV   1.29% (9.1 mV)               1.77% (12.4 mV)
+``pagg_top``        2.0%   14 mV   1.29% (9.0 mV)               1.77% (12.4 mV)
 ``pagg_top_1g``     2.0%   14 mV   1.49% (10.4 mV)              1.87% (13.1 mV)
-``pagg_top_ram64``  2.0%   14 mV   1.29% (9.1 mV)               1.77% (12.4 mV)
+``pagg_top_ram64``  2.0%   14 mV   1.29% (9.0 mV)               1.77% (12.4 mV)
 ==================  =====  ======  ===========================  ===========================
 
 Both grades are fed at bumps of 16 um on a 50 um array for each rail, the
@@ -339,9 +361,9 @@ Configuration       Power, workload at TT       Leakage at TT
 ==================  ==========================  ==========================
 ``pagg_slice``      55.4 mW                     1.03 mW
 ``pagg_slice_1g``   69.6 mW                     1.04 mW
-``pagg_top``        247.1 mW with the slices    0.52 mW, slices apart
-``pagg_top_1g``     309.8 mW with the slices    0.53 mW, slices apart
-``pagg_top_ram64``  264.6 mW with the slices    1.04 mW, slices apart
+``pagg_top``        247.2 mW with the slices    0.53 mW, slices apart
+``pagg_top_1g``     310.1 mW with the slices    0.53 mW, slices apart
+``pagg_top_ram64``  263.9 mW with the slices    1.04 mW, slices apart
 ==================  ==========================  ==========================
 
 The derivative's eight staging SRAMs take 34.3 mW against the 800 MHz top's
@@ -500,18 +522,18 @@ There is no Liberty of ``shift`` mode. The chip's shift timing needs the
 netlists, the SPEF and the shift SDC of both levels. The SPEF is the
 router's extraction, which the Liberty was written from. Sign-off extracts
 each layout again, so its figures come from its own parasitics. They are
-given in the following table, from run release-1.6 and the flat timing of
+given in the following table, from run release-1.7 and the flat timing of
 that run.
 
 ==========================  ============  ============  ============  ============  ============
 Figure                      Slice         Slice         Top           Top           Derivative
                             800 MHz       1 GHz         800 MHz       1 GHz         800 MHz
 ==========================  ============  ============  ============  ============  ============
-Setup slack, ``func``, SS   +120.5 ps     +60.3 ps      +130.8 ps     +5.2 ps       +88.8 ps
-Hold slack, FF              +6.7 ps       +11.5 ps      +12.7 ps      +11.6 ps      +12.4 ps
-Setup slack, ``shift``, SS  +1,131.6 ps   +892.0 ps     +856.7 ps     +592.0 ps     +945.2 ps
-Flat setup, ``func``, SS                                +152.5 ps     +21.9 ps      +88.9 ps
-Flat hold, FF                                           +6.7 ps       +2.0 ps       +6.7 ps
+Setup slack, ``func``, SS   +120.5 ps     +60.3 ps      +78.5 ps      +11.6 ps      +97.0 ps
+Hold slack, FF              +6.7 ps       +11.5 ps      +13.3 ps      +11.5 ps      +12.6 ps
+Setup slack, ``shift``, SS  +1,131.6 ps   +892.0 ps     +874.2 ps     +634.8 ps     +915.8 ps
+Flat setup, ``func``, SS                                +78.5 ps      +10.8 ps      +96.4 ps
+Flat hold, FF                                           +6.7 ps       +3.1 ps       +6.7 ps
 ==========================  ============  ============  ============  ============  ============
 
 Each grade's views describe its own layout, with its own clock tree and
@@ -529,25 +551,26 @@ launching registers give (design specification, section 8.3).
 The following items are not signed off or not checked.
 
 - All five configurations gave SIGNOFF PASS with the release bars in run
-  release-1.6, and the pending list is empty. Nothing of the sign-off is
+  release-1.7, and the pending list is empty. Nothing of the sign-off is
   open.
-- The 1 GHz top meets 1.000 ns with 5.2 ps of setup slack at SS, and flat
-  timing across both levels with 21.9 ps, against 130.8 and 152.5 ps in the
+- The 1 GHz top meets 1.000 ns with 11.6 ps of setup slack at SS, and flat
+  timing across both levels with 10.8 ps, against 78.5 and 78.5 ps in the
   800 MHz grade, so the 1 GHz grade has little margin for engines whose
   delays exceed the port budgets.
 - The sign-off command runs at most twelve bench runs, so it does not run
   the testbench's second random seed; ``make sim`` runs all thirteen.
-- The derivative's staging SRAM clocks arrive over 54 ps on its routed wires
-  (the north row first), where the 800 MHz top's span 6 ps, and its setup
-  slack is 42 ps below the 800 MHz top's. Every SRAM path keeps over 100 ps
-  of setup and 33 ps of hold slack (design specification, section 15.4).
+- The derivative's staging SRAM clocks arrived over 54 ps on release 1.6's
+  routed wires (the north row first), where the 800 MHz top's span 6 ps,
+  and every SRAM path kept over 100 ps of setup and 33 ps of hold slack
+  (design specification, section 15.4). They were not measured again on
+  release 1.7's layout.
 - Electromigration is not checked, because the kit gives no current density
   limit (design specification, section 9.1).
 - The hand-off check compares pins, directions, ports and contents. It does
   not compare the Liberty's delays with flat timing, nor the LEF's
   obstructions with the wires beneath them.
 - Sign-off ran DRC on the windows that it drew, 36 of 104 in each slice and
-  126 of 630 at each top (run release-1.6). No run covered every window of
+  126 of 630 at each top (run release-1.7). No run covered every window of
   either die.
 - The SRAM cells are empty in every GDS file, so DRC and LVS of the chip do
   not see inside them.

@@ -2424,3 +2424,57 @@ The drop at the worst node is the 800 MHz top's, at a slice's pins, so the
 estimate of section 15.6, up to 1.3 mV more there, did not hold: the
 staging current stays in the spine's grid, whose worst node reads 7.53 mV
 on VSS against 3.46 mV in the 800 MHz top. The grid was not changed.
+
+16. Release 1.7
+===============
+
+16.1 Close of a query
+---------------------
+
+Release 1.7 changes one rule of the packer. The end-of-query flag, and a
+ring flush's acknowledge, go only on a message that the flush's own scan
+queued. A register (``flush_queued_q``) is cleared when the flush starts
+and set by the scan's first push. While it is clear, a full destination
+queued before the flush leaves without the flag, and the header-only
+message closes the query once the queue and the drain are empty (interface
+specification, section 6.3). Up to release 1.6 such a destination took the
+flag when it still waited for a credit as the scan ended. The change adds
+one register to the top. It changes no port and no timing budget, and no
+message of a query that ends without such a wait.
+
+16.2 Crosstalk repair
+---------------------
+
+The router repairs nets that switching neighbours may disturb, nets into or
+over hardened blocks among them, although no limit of sign-off asks for
+it. In the derivative, whose SRAM block stands in two rows between the
+slices, that repair buffered 12,572 nets at global route in release 1.6,
+which is why that release left the repair of limits there out, and 1,470
+nets at the ECO stage of release 1.7's first layout, which left 1.4 ps of
+setup slack. The derivative's settings turn crosstalk repair off at every
+stage, and its repair of limits at global route is the 800 MHz top's
+again. The other four configurations keep it, and the slice's layout
+equals release 1.6's.
+
+16.3 Results
+------------
+
+The results of run release-1.7 are given in the following table beside
+those of run release-1.6.
+
+============================  ==============  ==============  ==============  ==============  ==============
+Result                        Slice 800 MHz   Top 800 MHz     Slice 1 GHz     Top 1 GHz       Derivative
+============================  ==============  ==============  ==============  ==============  ==============
+Setup at SS, release 1.7      +120.5 ps       +78.5 ps        +60.3 ps        +11.6 ps        +97.0 ps
+Setup at SS, release 1.6      +120.5 ps       +130.8 ps       +60.3 ps        +5.2 ps         +88.8 ps
+Hold at FF, release 1.7       +6.7 ps         +13.3 ps        +11.5 ps        +11.5 ps        +12.6 ps
+Flat setup and hold, 1.7                      +78.5, +6.7 ps                  +10.8, +3.1 ps  +96.4, +6.7 ps
+Hold buffers, release 1.7     141             2,479           630             1,834           1,895
+Hold buffers, release 1.6     141             1,837           630             1,905           1,698
+RVT share, release 1.7        98.9%           90.6%           97.0%           87.2%           96.7%
+============================  ==============  ==============  ==============  ==============  ==============
+
+The slices are release 1.6's layouts. The tops' layouts moved with the
+new netlist, by up to 52 ps of setup slack at the 800 MHz top, and the
+cause of that spread was not isolated (run record "Release 1.7: end of
+query behind a waiting message").

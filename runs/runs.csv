@@ -148,3 +148,19 @@ release-1.6,2026-12-25,544aab5,pagg_top,signoff,0.0,0.0,12.7,,0,6353.4,SIGNOFF P
 release-1.6,2026-12-25,544aab5,pagg_slice_1g,signoff,0.0,0.0,11.5,,0,3187.1,SIGNOFF PASS with the release bars at 1.000 ns (29 checks); setup +60.3 ps
 release-1.6,2026-12-25,544aab5,pagg_top_1g,signoff,0.0,0.0,11.6,,0,6436.4,SIGNOFF PASS with the release bars at 1.000 ns (30 checks); setup +5.2 ps; flat +21.9/+2.0 ps
 release-1.6,2026-12-25,544aab5,pagg_top_ram64,signoff,0.0,0.0,12.4,,0,6546.5,SIGNOFF PASS with the release bars (30 checks); setup +88.8 ps; flat +88.9/+6.7 ps; IR 1.29% VDD 1.77% VSS; 34 of 34 steps in 6571 s
+eoq-tests,2026-12-25,7e92204*,pagg_top,simulation,,,,,,,packer unit bench +test=flush_wait: 8 of 15 scenarios fail on release 1.6's packer (flag on the waiting destination; no header-only message) and 15 of 15 pass on 20f0a9b; top end-of-query bench fails on release 1.6's packer (MESSAGES 1) and passes on 20f0a9b
+record-1.7,2026-12-25,20f0a9b,pagg_slice,signoff,0.0,0.0,6.7,,0,3139.9,make signoff SIGNOFF_FLAGS=--record from a clean checkout: SIGNOFF PASS; final DEF equal to the one release 1.6's commit builds
+record-1.7,2026-12-25,20f0a9b,pagg_top,signoff,0.0,0.0,13.3,,0,6410.7,SIGNOFF PASS; setup +78.5 ps (release 1.6: +130.8); flat +78.5/+6.7 ps; 2479 hold buffers
+record-1.7,2026-12-25,20f0a9b,pagg_slice_1g,signoff,0.0,0.0,11.5,,0,3187.1,SIGNOFF PASS at 1.000 ns; figures equal to release-1.6's
+record-1.7,2026-12-25,20f0a9b,pagg_top_1g,signoff,0.0,0.0,11.5,,0,6589.3,SIGNOFF PASS at 1.000 ns; setup +11.6 ps; flat +10.8/+3.1 ps
+record-1.7,2026-12-25,20f0a9b,pagg_top_ram64,signoff,0.0,0.0,3.1,,0,6543.0,SIGNOFF PASS but setup +1.4 ps; flat hold -1.0 ps at port registers failed make signoff (33 of 34 steps in 6143 s); the ECO's repair of limits buffered 1470 nets (RSZ-9972: nets into or over blocks)
+ram64-c0,2026-12-25,7e92204*,pagg_top_ram64,eco,0.0,0.0,13.1,105,0,,crosstalk cures off and global-route repair still left out: 46 repair and 1047 hold buffers in the ECO; setup +45.0 ps in the flow; not signed off
+ram64-c,2026-12-25,7e92204*,pagg_top_ram64,eco,0.0,0.0,12.6,108,0,,crosstalk cures off and global-route repair back: 2 nets buffered at global route; 44 repair and 1037 hold buffers in the ECO; sign-off slack +97.0/+12.6 ps; flat +96.4/+6.7 ps
+record-1.7,2026-12-25,829cbce,pagg_top_ram64,signoff,0.0,0.0,12.6,,0,6251.6,in the record-1.7 checkout after the derivative's change: slice run again then the derivative with --record: SIGNOFF PASS; setup +97.0 ps; 263.9 mW with slices; IR 1.29% VDD 1.77% VSS
+release-1.7,2026-12-25,bb0c686,pagg_slice,signoff,0.0,0.0,6.7,,0,3139.9,release run from a clean checkout beside the lock: SIGNOFF PASS with the release bars (29 checks); record matched; final DEFs of all five equal record-1.7's
+release-1.7,2026-12-25,bb0c686,pagg_top,signoff,0.0,0.0,13.3,,0,6410.7,SIGNOFF PASS with the release bars (30 checks); setup +78.5 ps; flat +78.5/+6.7 ps
+release-1.7,2026-12-25,bb0c686,pagg_slice_1g,signoff,0.0,0.0,11.5,,0,3187.1,SIGNOFF PASS with the release bars at 1.000 ns (29 checks); setup +60.3 ps
+release-1.7,2026-12-25,bb0c686,pagg_top_1g,signoff,0.0,0.0,11.5,,0,6589.3,SIGNOFF PASS with the release bars at 1.000 ns (30 checks); setup +11.6 ps; flat +10.8/+3.1 ps
+release-1.7,2026-12-25,bb0c686,pagg_top_ram64,signoff,0.0,0.0,12.6,,0,6251.6,SIGNOFF PASS with the release bars (30 checks); setup +97.0 ps; flat +96.4/+6.7 ps; IR 1.29% VDD 1.77% VSS; 34 of 34 steps in 5703 s
+ci-1.7,2026-12-25,bb0c686,all,ci,,,,,,,.ci/run on a clean clone with an empty HOME: 13 of 13 steps in 673 s
+handoff-1.7,2026-12-25,bb0c686,all,handoff,,,,,,,make handoff in the release-1.7 checkout: 16 of 16 for each slice and 17 of 17 for each of the three tops in 234 s
